@@ -1,0 +1,193 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone.
+Each fault was shown with a concrete failing case. Rows R1 to R11 come from
+that review. Rows R12 to R16 come from a second review of the amended plan,
+which covered the delay loads, the training reference, the dividers and the
+port budgets. Every fix is now part of the specification.
+
+No test of the bench passes yet, so every test below is marked "test not
+passing yet". The names are those of the test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - The wrap actions were reversed. At +300 ppm with an offset of 3.9, F
+       passes 4 at cycle 84. Wrapping to 0.0008 moved the read position from
+       328.0004 to 335.9992, skipping a frame, and the planned ``out_valid``
+       low dropped another, so each wrap lost 8 samples. At -300 ppm a frame
+       was repeated.
+     - high
+     - Passing 4 skips one reference frame with ``out_valid`` high. Falling
+       below 0 holds ``out_valid`` low for one cycle.
+     - bench runs across wraps at +300 and -300 ppm, bit-exact against the
+       model, with the skip and hold counters checked (test not passing yet)
+   * - R2
+     - A wrap inside a capture or training window put the reference, the time
+       index and the captured pairs one frame out of step. At +300 ppm F wraps
+       every 3,333 cycles, so about 31% of windows held one, and the Newton
+       step loaded garbage.
+     - high
+     - A window starts only at a frame from which F cannot wrap within 1,024
+       frames. A drift of 976 ppm or more is refused with a status flag.
+     - bench run with F preset so that a wrap would fall at frame 400 of the
+       window. Training starts after the wrap and the sums match the model
+       (test not passing yet)
+   * - R3
+     - The delay load ignored the time since the window's start. Loading about
+       1,360 cycles after the window's first sample left the delay 1.6 samples
+       off at 300 ppm, and the loop never converged.
+     - high
+     - The correction is extrapolated to the load frame with ``4*N*d_drift``
+       and loaded in the same cycle in all lanes and the top.
+     - closed-loop bench run at 300 ppm starting 0.3 sample off. The error
+       falls below 0.01 sample after the second load (test not passing yet)
+   * - R4
+     - A lane's own delay ``F + l*drift`` leaves [0, 4) near a wrap. At +300
+       ppm lane 3 read 4.0003 as 0.0003 and interpolated four samples off. At
+       -5e-5 per sample lane 3 needed the next frame's sample a cycle before
+       it arrived.
+     - high
+     - Signed integer part from -1 to 4, a six-position window select and one
+       frame of lookahead. Latency becomes 20 of 22 cycles.
+     - bench runs through 20 wraps of each sign, checking lanes 1 to 3 next to
+       each wrap, and an assertion that the window never uses a sample not yet
+       registered (test not passing yet)
+   * - R5
+     - The dividers were held in reset, so ck_d2 and ck_d4 had no edge during
+       the synchronous reset and their domains left it unknown. The lanes also
+       left reset two cycles after the top, so a frame in the first cycle
+       after reset was dropped.
+     - high
+     - Dividers run during reset. A reset sequencer holds the reset over two
+       ck_d4 edges and releases it at a ck_d4 edge. Lanes and top port
+       registers get equal reset stages.
+     - four-state simulation from all-X with ``rst_n`` low for 32 cycles,
+       divider-phase simulation after reset and after soft reset, and bench cases
+       with a frame in the first cycle after reset and a reset in mid profile
+       load (test not passing yet)
+   * - R6
+     - The AHB handshake into ck_d4 hung or repeated under resets. A read
+       during ``rst_n`` waited for an acknowledge that never came, a soft-reset
+       write could be seen again after the reset, and ``hresetn`` alone could
+       leave a handshake that completed the next access at once.
+     - high
+     - A datapath-ready flag on hclk, ERROR while it is clear, the soft-reset
+       bit on hclk, and both ends of the handshake cleared by either reset. A
+       transfer caught by a reset ends with ERROR.
+     - bench cases: a read during ``rst_n`` (ERROR within two cycles), a
+       soft-reset write followed by a read in the next cycle, and ``hresetn``
+       between request and acknowledge, then an access in the first cycle
+       after it (test not passing yet)
+   * - R7
+     - The outline could not hold a lane plus the capture SRAM. A 77.5 um lane
+       in a row-first outline gave a height of 157 um against 163.5 um needed.
+       The planned M4 exchange over the SRAMs was impossible, because they
+       block M1 to M4.
+     - high
+     - Height first: ``H = L + 84 um`` plus halos, width ``2.2 H``, lane row
+       centered. The exchange runs on M6 over the SRAMs.
+     - assertion in the floorplan script from the first synthesis, the early
+       sign-off run and the macros check on the placed top
+   * - R8
+     - The plan built a Gauss-Newton step where a Newton step is required.
+       Without the second derivative and the ``e*h`` sums the step differs
+       whenever the error is large, as on the first step from drift 0.
+     - medium
+     - The lanes add the second-derivative Horner chain and send ``e*g`` and
+       ``q = g*g + e*h``. The top sums ``q`` with weights ``n^0`` to ``n^2``.
+     - one Newton step compared with the model's on the same capture (test
+       not passing yet)
+   * - R9
+     - Partial AHB writes to wide SRAM words were lost or corrupted other
+       words. A single-slice write never committed and a later write committed
+       stale slices.
+     - medium
+     - Every write is a read, merge and write of the whole word, merged by
+       HSIZE and byte lane.
+     - bench cases: a middle slice, a halfword and a WRAP8 burst starting
+       mid-word, each read back with its neighbours (test not passing yet)
+   * - R10
+     - The 257 pass-through input pins do not fit the 12 um channel mouth on
+       M5 alone (117 places at two-track spacing), and pins left free on the
+       south edge land under the lanes.
+     - medium
+     - Pins are confined to the mouth on M3, M5 and M7 at two-track spacing,
+       374 places.
+     - floorplan check that every ``pt_in`` pin lies in the mouth, and global
+       route with no overflow in that channel
+   * - R11
+     - The insertion targets cannot hold at FF (cells 0.5 to 0.6 times as
+       slow, one RC set), and the plan had made them slow-corner figures with
+       an invented 5% tolerance.
+     - medium
+     - The window is the 100 ps skew limit centered on the target. The tree is
+       built to the SS figure and the FF figure is listed as a miss with its
+       cause.
+     - the clock script at both corners, against 545 to 645 ps and 664 to
+       764 ps
+   * - R12
+     - A delay load applied modulo 4 moved the output by four samples with no
+       skip or hold. With F = 0 and a true offset of -0.1, the load was 3.9,
+       and the previous frame was output again without any status.
+     - high
+     - Corrections are signed deltas applied through the ordinary skip and
+       hold rules, so a crossing of 0 or 4 skips or holds one frame and is
+       counted. Absolute loads are used only for initialization.
+     - bench runs with a correction that crosses 0 (F = 0, -0.1) and one that
+       crosses 4, checking the hold or skip, its counter and every output
+       against the model (test not passing yet)
+   * - R13
+     - Nothing aligned the stored training reference with the stream. A window
+       starting at frame 700 compared the output with reference frame 0, so
+       the Newton step worked on an error that had nothing to do with the
+       delay.
+     - high
+     - A reference-grid frame counter ``m`` from the release of ``rst_n`` (+1
+       per frame, +2 on a skip, +0 on a hold), a training signal with a period
+       of 4,096 samples, a ``REF_PHASE`` register, readout at
+       ``(m + REF_PHASE) mod 1024`` rotated within the word, and the window's
+       first frame reported in a register.
+     - bench run with a nonzero ``REF_PHASE`` and skips before the window,
+       checking the window-start register and the sums against the model
+       (test not passing yet)
+   * - R14
+     - A skip dropped the skipped frame's drift. The delay lost 0.0004 sample
+       per skip at 100 ppm, a whole sample after about 2,500 skips.
+     - medium
+     - On a skip F advances by ``8*drift - 4``. ``N`` counts reference-grid
+       frames, skipped ones included and holds excluded.
+     - bench run at 100 ppm through at least 20 skips, bit-exact against the
+       model, with a skip between the window and the load (test not passing
+       yet)
+   * - R15
+     - Clearing the running divider at reset could give a ck_d4 period of
+       three ck_adc cycles, which static timing never checks, so an SRAM write
+       at the reset edge could corrupt a profile.
+     - high
+     - The count runs through resets. On ``rst_n`` entry it is held at 0 for
+       four cycles, which can only lengthen a period. The soft reset never
+       touches it. The reset release is aligned to the count.
+     - divider-phase simulation with ``rst_n`` asserted at each of the four
+       count values, asserting that no ck_d2 or ck_d4 period is short, with an
+       SRAM write at the reset edge and the profile read back (test not passing
+       yet)
+   * - R16
+     - Referred to the ck_adc port, the 470 ps output budget cannot close. The
+       output register is clocked 500 ps or more after the port, beyond the
+       471 ps that the budget leaves.
+     - high
+     - Port budgets count from the mean clock arrival at the port registers,
+       as sign-off measures them. The constraints and the integration notes
+       state this.
+     - sign-off's timing checks on the routed top at both corners, and the early
+       sign-off run holds the constraints at every landing

@@ -1,0 +1,999 @@
+=========================
+tumaco-lin specification
+=========================
+
+tumaco-lin corrects the output of one 12-bit, 4.25 GS/s converter of the
+receiver. It removes the converter's nonlinear distortion with a memory
+postdistorter and moves every sample onto the reference channel's time grid
+with a cubic Farrow interpolator. The stream arrives as four polyphase lanes,
+one sample per lane per ck_adc cycle (1062.5 MHz), and leaves in the same form.
+The top estimates the sampling frequency offset (drift) and the sampling time
+offset from a training capture and loads the result into the lanes. The
+postdistorter follows the reference thesis on low-complexity linearization and
+SFO compensation, Section 3.2, and the interpolator and the estimator follow its
+Sections 2.8, 4.4 and 4.5 and Appendix A.2.
+
+The kit is ASAP7. Timing is closed at SS (0.63 V, 100 C) and at FF.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (planning)
+   * - Lane partition, hardened once and placed four times
+     - ``tumaco_lane``
+     - ``u_lane0`` to ``u_lane3``, west to east
+     - 26,000
+   * - Top
+     - ``tumaco_lin``
+     - one
+     - 14,000
+
+The lane's size is set by ``FARROW_TAPS``, the taps per Farrow subfilter. It is
+4 by default, may be set from 3 to 6 in the lane RTL after the first synthesis,
+and is never overridden per instance. Each lane has a static input
+``lane_index[1:0]``, tied at the top, so the four instances share one netlist
+and one layout.
+
+You will find the ports and registers, with the behaviour that you can observe
+at them, in the port and register description. The bit-exact lane arithmetic is
+in the lane datapath description, and the Newton step in the estimator
+description.
+
+
+Data flow
+=========
+
+A frame is the four samples that arrive in one ck_adc cycle. The top registers
+the 48-bit frame at the west edge and sends the whole frame to all four lanes,
+so each lane keeps the raw history of every phase. Each lane linearizes its own
+phase and publishes the 16-bit result. The top passes each lane's linearized
+sample to the other three lanes over the lane exchange, which has only buffers
+at the top. Each lane then interpolates its corrected sample from the exchanged
+history and returns it to the top, which registers the four corrected samples
+at the east edge as 64 bits plus ``out_valid``.
+
+During training, each lane also forms the error against the stored reference
+and two terms of the Newton step, and sends sums of them to the top on ck_d2.
+
+Lane pipeline
+-------------
+
+Cycles are counted in ck_adc from the top's input register (cycle 0).
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - top input register (west edge)
+   * - 1
+     - lane intake register, raw frame and valid
+   * - 2
+     - features: bias add, modulus and ReLU, linear taps from the raw history
+   * - 3 to 4
+     - 21 products: 5 linear taps, 4 bias-modulus and 4 bias-ReLU branches of
+       2 taps each
+   * - 5 to 6
+     - adder tree and rounding to the 16-bit linearized sample, which is
+       registered on ``hist_out``
+   * - 7
+     - exchanged samples registered from ``hist_in`` at the receiving lane
+   * - 8
+     - one frame of lookahead, so that a lane whose delay is just below zero
+       finds the next frame's sample
+   * - 9
+     - window select: the integer part of the delay picks six positions of
+       history
+   * - 10 to 12
+     - four subfilters of ``FARROW_TAPS`` taps, products and sums
+   * - 13 to 18
+     - Horner: three multiply-adds, two cycles each
+   * - 19
+     - rounding, saturation and the lane output register (``cor_data``)
+   * - 20
+     - top output register (east edge)
+
+Latency budget
+--------------
+
+A frame captured by the top's input register at one ck_adc edge reaches the
+top's output register exactly 20 edges later. The limit is 22. The two spare
+cycles are kept for paths that placement shows to be long and are not spent
+anywhere else. Channel alignment in the receiver relies on this bound, so any
+change to the table above must keep the total at 22 or less and update this
+section.
+
+The error-gradient stage runs beside cycles 13 to 18. It uses the same
+subfilter outputs for the first and second derivatives of the interpolated
+sample with respect to the delay, ``g`` and ``h``, and forms
+``e = corrected - reference``, ``e*g`` and ``q = g*g + e*h``. Over each ck_d2
+cycle the lane adds the two consecutive values of each term (sum) and keeps the
+later one (last), so that the top can rebuild the time-index weights exactly
+with ``n = 8j + 4c + lane_index``, where ``j`` counts ck_d2 cycles in the
+window and ``c`` is 0 for the earlier frame of the pair and 1 for the later.
+These terms do not count against the latency.
+
+
+Delay accumulator
+=================
+
+The delay of output sample ``n`` of the reference grid is
+``tau(n) = epsilon + n*drift``, as in the reference thesis, Section 4.4. The
+output is the input interpolated at position ``n - tau(n)``, so a larger delay
+reads older input. For reference frame ``m``, read from input frame ``k``,
+lane ``l`` uses
+
+``tau = 4*(m - k) + F + l*drift``
+
+where ``F`` is the frame accumulator. ``F`` stays in [0, 4). It is held
+identically in every lane and in the top, and all copies change in the same
+ck_adc cycle, so no control passes between the lanes cycle by cycle. The
+fractional part of the lane's own delay goes down the Horner chain as ``mu``.
+The integer part selects the window in the same cycle as the add and the wrap.
+This add, wrap and select is the lane's only recurrence that cannot be
+pipelined, and it sets the lane's critical loop.
+
+Near a wrap a lane's own delay ``F + l*drift`` can lie just outside [0, 4), so
+the integer part is signed, from -1 to 4, and the select covers six positions,
+including the lookahead frame.
+
+Normal operation, skip and hold
+-------------------------------
+
+Let ``F`` be the accumulator value used for the last output frame ``m``. In the
+next cycle the lanes form ``F_cand = F + 4*drift`` and apply exactly one rule:
+
+.. list-table:: Accumulator rules
+   :header-rows: 1
+
+   * - Condition
+     - Output in this cycle
+     - New ``F``
+     - Status
+   * - 0 <= ``F_cand`` < 4
+     - frame ``m+1``, ``out_valid`` high
+     - ``F_cand``
+     -
+   * - ``F_cand`` >= 4 (skip)
+     - frame ``m+2``, ``out_valid`` high. Frame ``m+1`` is never output.
+     - ``F_cand - 4 + 4*drift``
+     - ``stat_skip`` pulse, skip counter +1
+   * - ``F_cand`` < 0 (hold)
+     - none, ``out_valid`` low
+     - frame ``m+1`` follows in the next cycle at ``F_cand + 4``
+     - ``stat_hold`` pulse, hold counter +1
+
+On a skip, ``F`` advances by ``8*drift - 4``, because two reference frames pass
+in one cycle. The extra ``4*drift`` is the skipped frame's drift. Without it the
+delay loses ``4*drift`` on every skip (0.0004 sample at 100 ppm), which adds up
+to a whole sample after about 2,500 skips. On a hold, the input advances one
+frame and the reference grid does not.
+
+The drift is limited to ``|drift| < 2^-10`` sample per sample (976 ppm). A
+larger value is refused and flagged in a status register, as described below.
+
+Delay loads
+-----------
+
+A delay load is applied at the capture phase (the one ck_adc cycle in each
+ck_d4 period in which ck_d4 data is taken into ck_adc registers), in the same
+ck_adc cycle in every lane and in the top. ``dly_drift`` always replaces the
+drift. ``dly_abs`` selects one of two kinds of load:
+
+.. list-table:: Delay loads
+   :header-rows: 1
+
+   * - Kind
+     - ``dly_abs``
+     - Effect
+     - Use
+   * - Absolute
+     - 1
+     - ``F := dly_value``, with 0 <= value < 4. No skip or hold is counted.
+     - initialization only: after reset and when a profile that carries a
+       delay is applied
+   * - Correction
+     - 0
+     - ``F_cand = F + 4*drift_new + dly_value``, to which the skip and hold
+       rules above apply
+     - every estimator result
+
+A correction that crosses 0 or 4 therefore holds or skips one frame and is
+counted, like any other wrap. The top clamps the correction to
+``|dly_value| < 3.5`` samples, so that one skip or one hold always brings the
+corrected ``F`` back into range.
+
+Absolute loads are never used for corrections. A correction applied as an
+absolute value modulo 4 moves the output by four samples without a skip or a
+hold. For example, with ``F = 0`` and a true offset of -0.1 sample, the
+absolute load is 3.9, and the previous frame is output a second time with no
+trace in the status.
+
+The estimator's correction
+--------------------------
+
+The Newton step estimates the offset at the first frame of the training window
+and the drift over the window. The correction is extrapolated to the load
+frame ``m_L``:
+
+``dly_value = d_eps + 4*N*d_drift``, ``drift_new = drift + d_drift``
+
+where ``N`` counts reference-grid frames from the window's first frame to
+``m_L``. Skipped frames are counted and held cycles are not. The top issues a
+correction only at a capture phase from which its copy of ``F`` cannot reach 0
+or 4 within the next eight frames. Otherwise it waits one more ck_d4 period.
+``N`` is therefore known one ck_d4 period ahead of the load. A Hessian whose
+determinant is not positive produces no load and sets a flag.
+
+
+Training and capture
+====================
+
+Window start
+------------
+
+Capture and training use fixed memory addresses and time indices, so a window
+must contain no skip or hold. A window of 1,024 frames starts only at a frame
+from which the top's copy of ``F`` cannot reach 0 or 4 within 1,024 frames.
+Because ``|drift| < 2^-10``, ``F`` moves by less than 4 over one window, so
+such a frame comes within one wrap period. A larger drift is refused with a
+status flag, and no window starts.
+
+Reference alignment
+-------------------
+
+The training signal is periodic with 4,096 samples, that is 1,024 frames, and
+each lane's reference SRAM holds its phase's 1,024 samples. The top keeps a
+reference-grid frame counter ``m``, modulo 1,024, that starts at 0 with the
+first frame after ``rst_n`` is released. It advances by 1 for each output
+frame, by 2 on a skip and by 0 on a hold, so it follows the reference grid
+through every wrap that happens outside a window.
+
+The reference sample for frame ``m`` in lane ``l`` is read from address
+``(m + REF_PHASE) mod 1024`` of that lane's reference, where ``REF_PHASE`` is a
+register. The readout fetches word ``floor(i/4)`` and the next word, where
+``i = (m + REF_PHASE) mod 1024``, and rotates them so that ``ref_data`` always
+carries the reference samples of the exact next four output frames, sample 0 at
+``[15:0]``. The value of ``m`` at the window's first frame is stored in a
+register, so software can relate the estimate to the reference.
+
+Without this counter the readout started at address 0 whatever frame the
+window began at, and the error was formed against a reference up to 1,023
+frames away.
+
+Capture
+-------
+
+A capture writes 1,024 frames per lane. Each 128-bit capture word holds four
+frames of one lane, each as a pair of the raw sample (sign-extended to 16 bits)
+and the corrected sample. The word layout and the readout over AHB are given in
+the port and register description.
+
+
+Top units
+=========
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - Sample intake and output registers
+     - ck_adc
+     - west input register, east output register with ``out_valid``
+   * - Capture control
+     - ck_adc into ck_d4
+     - packs four raw and four corrected samples of a lane into one 128-bit
+       word per ck_d4 cycle and writes the four capture SRAMs
+   * - Reference readout
+     - ck_d4
+     - reads and rotates the reference words, drives ``ref_data`` and
+       ``ref_valid`` for exactly the window's 1,024 frames
+   * - Profile loader
+     - ck_d4
+     - reads the selected profile, writes it into every lane's shadow
+       coefficient bank over ``coef_*``, then applies it at a common frame
+   * - Delay control
+     - ck_adc, ck_d4
+     - the top's copy of ``F``, the frame counter ``m``, the window-start and
+       load-timing rules, ``dly_*``
+   * - SFO estimator
+     - ck_d2, ck_d4
+     - cascaded accumulators on ck_d2 build the time-index-weighted sums of
+       ``e*g`` (powers 0 and 1) and ``q`` (powers 0 to 2), and a Newton step on
+       ck_d4 (2x2 solve, sequential divider) gives ``d_eps`` and ``d_drift``
+   * - AHB-Lite port and registers
+     - hclk
+     - 32-bit slave with wait states, memory windows, a request and acknowledge
+       handshake into ck_d4 for every SRAM or ck_d4 register access
+   * - Clock and reset
+     - ck_adc
+     - top dividers, scan bypass muxes, reset synchronizers, reset sequencer,
+       soft reset
+   * - Pass-through
+     - ck_pt
+     - two register stages of 256 bits, from the south edge to the north edge
+
+The cascaded accumulators follow the reference thesis, Paper F. Every lane
+port is driven by a register on one side and captured by a register on the
+other, with only buffers between them at the top.
+
+Memory ownership
+----------------
+
+The SRAMs are single-port without a write mask. An AHB write into a wide word
+is a read, a merge by HSIZE and byte lane, and a write of the whole word,
+through the ck_d4 handshake. A memory belongs either to the datapath (capture
+running, training running or profile loading) or to the AHB port. An AHB
+access to a memory that the datapath owns completes with an ERROR response and
+changes nothing.
+
+
+Memories
+========
+
+.. list-table:: Memories (all on ck_d4, behind wrappers)
+   :header-rows: 1
+
+   * - Count
+     - Kit macro
+     - Size (um)
+     - Wrapper
+     - Contents
+   * - 4
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - ``sram_256x128``
+     - capture, one per lane: 1,024 frames of raw and corrected samples
+   * - 4
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - ``sram_256x64``
+     - training reference, one per lane: 1,024 samples of 16 bits. Word ``w``
+       holds frames ``4w`` to ``4w+3``, frame ``4w`` at ``[15:0]``
+   * - 1
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - ``sram_64x256``
+     - 12 coefficient profiles of 5 words, profile ``p`` at words ``5p`` to
+       ``5p+4``
+
+One 128-bit or 64-bit word per lane per ck_d4 cycle carries four samples, which
+is exactly the lane's rate. The profile word layout is given in the port and
+register description. Word 4 of a profile stays in the top and holds the
+initial delay and drift for an absolute load.
+
+The kit's SRAM views are typical-only. Every timing figure on a path into or
+out of an SRAM rests on them, carries a 10% derate, and is an estimate. The kit
+ships no model for fakeram7_64x256, so the project provides one. All SRAM pins
+are on the west edge on M4.
+
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Source
+     - Relation
+   * - ck_adc
+     - 1062.5 MHz
+     - 941.176
+     - 28.24
+     - converter, west edge
+     - master
+   * - ck_d2
+     - 531.25 MHz
+     - 1882.353
+     - 56.47
+     - one divider in each lane and one at the top
+     - synchronous to ck_adc
+   * - ck_d4
+     - 265.625 MHz
+     - 3764.706
+     - 112.94
+     - one divider at the top
+     - synchronous to ck_adc
+   * - hclk
+     - 250 MHz
+     - 4000
+     - 120
+     - AHB fabric, north edge
+     - asynchronous
+   * - ck_pt
+     - 1062.5 MHz
+     - 941.176
+     - 28.24
+     - pass-through bus, south edge
+     - asynchronous
+
+Hold uncertainty is 8 ps for every clock, at SS and FF. In the ``shift`` mode,
+ck_adc, hclk and ck_pt run at 100 MHz (10 ns, 300 ps setup and 8 ps hold
+uncertainty), and every divided clock is ck_adc through the clock mux in its
+divider wrapper, selected by ``scan_mode``.
+
+Dividers
+--------
+
+The top's divider count ``c`` (2 bits) advances on every ck_adc edge and runs
+through every reset. ck_d2 is high while ``c`` is even, and ck_d4 is high while
+``c`` is 2 or 3, so both rise as ``c`` enters 2 and every ck_d4 rising edge is a
+ck_d2 and a ck_adc rising edge. Each divided clock is a register followed by a
+clock buffer inside a ``clock_divider`` wrapper, and the generated clock is
+defined on that buffer's output.
+
+The rising edges fall on a count other than 0 on purpose. When ``rst_n`` is
+first seen low (the first cycle in which the synchronized ``rst_n`` is low),
+the count is forced to 0 and held there for four ck_adc cycles, so that it is
+known after power-up. Holding the count at 0 can then only lengthen a period of
+ck_d2 or ck_d4, never shorten it. A ck_d4 high phase can shrink to one ck_adc
+cycle (941 ps), which is still longer than ck_adc's own high phase. The AHB
+soft reset never touches the count.
+
+Each lane receives the count as ``div_phase[1:0]`` on ck_adc, through a fixed
+number of top registers. The lane's ck_d2 divider compensates that delay, so its
+rising edges fall in the same ck_adc cycle as the top's. ck_d2 is one SDC clock
+defined on the output of all five ck_d2 divider buffers, so paths from the
+lanes' ck_d2 registers to the top's are timed as ordinary single-clock paths.
+
+Timing among ck_adc, ck_d2 and ck_d4
+------------------------------------
+
+All paths among ck_adc, ck_d2 and ck_d4 are timed as synchronous. There is no
+false path or clock group among them. The only exception is the multicycle
+path into the lanes:
+
+.. list-table:: Multicycle paths
+   :header-rows: 1
+
+   * - From
+     - To
+     - Setup / hold
+     - Reason
+   * - top ck_d4 registers driving ``ref_*``, ``coef_*`` and ``dly_*``
+     - lane ck_adc registers enabled at the capture phase
+     - 4 / 3 ck_adc cycles
+     - the capture enable fires only in the last ck_adc cycle of each ck_d4
+       period, derived from ``div_phase``. A testbench assertion checks that it
+       fires nowhere else
+
+The estimator terms leave the lanes on ck_d2 registers and are captured by the
+top's ck_d2 registers. Capture control takes ck_adc data into ck_d4 registers as
+an ordinary synchronous path of one ck_adc period.
+
+Asynchronous crossings
+----------------------
+
+hclk and ck_pt are asynchronous to every other clock. The pass-through has no
+crossing. Each crossing below keeps a bounded delay of one ck_d4 period
+(3764 ps) with no hold check.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - AHB request, hclk to ck_d4
+     - two-flop synchronizer on the request, with address, data and byte enables
+       held stable until the acknowledge
+   * - AHB acknowledge, ck_d4 to hclk
+     - two-flop synchronizer on the acknowledge, with read data held stable
+   * - ``rst_n`` into ck_adc
+     - reset synchronizer, then the reset sequencer
+   * - ``rst_n`` into hclk
+     - reset synchronizer feeding the datapath-ready flag
+   * - soft reset, hclk to ck_adc
+     - two-flop synchronizer into the reset sequencer
+   * - ``hresetn`` into hclk and into ck_d4
+     - reset synchronizers, and the ck_d4 copy clears that end of the handshake
+
+
+Resets
+======
+
+``rst_n`` resets the ck_adc family (ck_adc, ck_d2 and ck_d4) and ``hresetn``
+resets the AHB side. Both are active low and asynchronous at their pins. Every
+flop inside has a synchronous reset, because ASAP7's scan flops have no
+asynchronous reset. The pass-through has no reset and holds data only.
+
+Reset sequencer
+---------------
+
+The sequencer runs on ck_adc. It starts a family reset when it sees the
+synchronized ``rst_n`` low or the synchronized soft reset. It keeps the family
+reset asserted while the request lasts and over at least two ck_d4 rising edges
+(at least eight ck_adc cycles), and it deasserts it in the ck_adc cycle that
+ends with a ck_d4 rising edge. The first active edge of ck_adc, ck_d2 and ck_d4
+after any reset is therefore the same edge, and every divider is in phase.
+
+The dividers run during the reset, because a stopped divided clock would leave
+its domain unreset. The lanes get their ``rst_n`` through as many register
+stages as the top's port registers, so that no port takes a frame before the
+logic behind it leaves reset, and a frame in the first cycle after a reset is
+not lost.
+
+Reset of one domain alone
+-------------------------
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - ck_adc family
+     - AHB side
+     - Divider count
+   * - ``rst_n`` low, ``hresetn`` high
+     - reset as above, with ``out_valid`` low. Capture, training, profile
+       loading and the estimator stop and clear. Memory contents are kept.
+     - the datapath-ready flag clears through its synchronizer. Every access
+       to an SRAM or a ck_d4 register, including one in flight, ends with ERROR
+       and starts no request
+     - forced to 0 for four cycles, then runs
+   * - soft reset written over AHB
+     - as for ``rst_n``
+     - the datapath-ready flag clears in the same hclk cycle as the write, and
+       sets again after the family reset is released
+     - untouched
+   * - ``hresetn`` low, ``rst_n`` high
+     - runs on, and a capture, training or load in progress completes
+     - the port and its registers reset. Both ends of the handshake clear, so
+       no transfer completes twice after the reset
+     - untouched
+
+The AHB register map, including the soft-reset bit and the datapath-ready flag,
+is given in the port and register description.
+
+
+Clock targets
+=============
+
+The insertion delay from the ck_adc port to the lane flops is set by the
+receiver, which balances the four channels against each other. The window for
+each target is the 100 ps skew limit centered on the target.
+
+.. list-table:: Clock targets
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Window
+   * - Insertion, ck_adc port to every lane flop on ck_adc
+     - 595 ps
+     - 545 to 645 ps
+   * - Insertion, ck_adc port to every lane flop on a divided clock
+     - 714 ps
+     - 664 to 764 ps
+   * - Skew within each clock domain, over its flops at both levels
+     - at most 100 ps
+     - both corners
+   * - Skew between ck_adc and a divided clock at each pair of crossing flops
+     - at most 100 ps
+     - both corners
+
+The top's own registers on ck_adc and on the divided clocks are held to the
+same windows, because the skew limit covers both levels. The two targets differ
+by 119 ps, more than the 100 ps allowed at crossing flops. The ck_adc registers
+that launch into or capture from a divided clock are therefore placed on a late
+branch (600 ps or later), and the divided-clock registers at crossings on an
+early one (700 ps or earlier).
+
+The lane's own insertion from its ck_adc pin, ``P_lane``, is built once and is
+the same in all four instances. The top's trunk is built to
+``595 ps - P_lane`` at every lane's ck_adc pin. The lane's ck_d2 tree is built
+so that its insertion from the same pin is ``P_lane + 119 ps``. ``P_lane`` is
+measured on the lane's routed layout and passed to the top's clock tree script,
+which builds the trunk to the remainder.
+
+Insertion at FF
+---------------
+
+ASAP7's cells are 0.5 to 0.6 times as slow at FF as at SS, and the kit has one
+RC set, so a tree that gives 595 ps at SS gives about 300 to 360 ps at FF. No
+standard-cell tree meets the figure at both corners. The tree is built to the
+SS figure. The FF figure is measured and stays listed as a miss with this
+cause. The skew limits hold at both corners.
+
+
+Ports and budgets
+=================
+
+.. list-table:: Top ports
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Edge
+     - Budget
+   * - Samples in
+     - ``adc_data[47:0]``, ``adc_valid``
+     - ck_adc
+     - west
+     - input delay 425 ps
+   * - Corrected out
+     - ``out_data[63:0]``, ``out_valid``
+     - ck_adc
+     - east
+     - output delay 470 ps
+   * - AHB-Lite
+     - ``ahb_*``
+     - hclk
+     - north
+     - input and output delay 2.2 ns
+   * - Pass-through
+     - ``pt_in[255:0]``, ``pt_out[255:0]``
+     - ck_pt
+     - south in, north out
+     - input and output delay 375 ps
+   * - Clocks and resets
+     - ``ck_adc``, ``rst_n`` (west), ``hclk``, ``hresetn`` (north),
+       ``ck_pt`` (south)
+     -
+     -
+     -
+   * - Scan
+     - ``scan_mode``, ``scan_enable``, ``scan_in[55:0]``, ``scan_out[55:0]``
+     - shift clocks
+     - north
+     -
+
+Lane ``l``'s raw sample is ``adc_data[12l+11:12l]`` and its corrected sample
+``out_data[16l+15:16l]``.
+
+Every port budget counts from the mean clock arrival at the block's port
+registers. In the constraints this is a virtual clock that carries the
+neighbouring channels' balanced insertion, so the launching or capturing
+register outside sees the same clock arrival as the block's own port registers.
+Referred to the ck_adc port instead, the 470 ps output budget cannot close. The
+output register is clocked 500 ps or more after the port, and that latency
+alone uses more than the 471 ps that the budget leaves in a 941 ps period.
+
+What remains inside the block after the budget and the setup uncertainty:
+
+.. list-table:: Internal share of each port path
+   :header-rows: 1
+
+   * - Path
+     - Period (ps)
+     - Budget (ps)
+     - Left for the block (ps)
+   * - ``adc_*`` to the input register
+     - 941.2
+     - 425
+     - 488.0
+   * - output register to ``out_*``
+     - 941.2
+     - 470
+     - 443.0
+   * - ``pt_in`` to the first stage, second stage to ``pt_out``
+     - 941.2
+     - 375
+     - 538.0
+   * - ``ahb_*`` in and out
+     - 4000
+     - 2200
+     - 1680
+
+
+Floorplan
+=========
+
+The floorplan is derived from the lane's area, the capture SRAM's height and
+the 2.2:1 outline, in that order. A row-first outline (height = row width /
+2.2) is too short for any realistic lane. Every figure marked "planning" below
+uses the planning cell count. The floorplan script computes the real figures
+from the first synthesis with the same formulas and holds them by assertions.
+
+Grids
+-----
+
+.. list-table:: Grids used in the derivation
+   :header-rows: 1
+
+   * - Grid
+     - Pitch (um)
+   * - Row height
+     - 0.27
+   * - Site
+     - 0.054
+   * - M3 / M5 / M7 vertical tracks
+     - 0.036 / 0.048 / 0.064
+   * - Lane grid (common multiple of site, M3 and M5 tracks)
+     - 0.432
+   * - Lane side grid (common multiple of the lane grid and the row)
+     - 2.16
+
+The four lanes are placed in R0, with x positions that are multiples of
+0.432 um, so that the pins of all four instances of the one abstract fall on
+the top's M3 and M5 tracks and their cells on the top's site grid.
+
+Lane side
+---------
+
+``L = sqrt(A / 0.58)``, rounded up to a multiple of 2.16 um, where ``A`` is the
+lane's standard-cell area after scan insertion. At the planning figure of
+26,000 cells and 0.134 um2 per cell, ``A = 3,484 um2``, ``sqrt(A / 0.58) =
+77.50 um`` and ``L = 77.76 um`` (288 rows), at 57.6% utilization. The lane's
+``A`` and ``L`` are computed from the first synthesis and held by an assertion
+in the floorplan script.
+
+Lane row
+--------
+
+The channel between lanes is 11.664 um, the largest multiple of 0.432 um that
+stays within the 12 um limit. The row is ``4L + 3 x 11.664 um``, which is
+346.03 um at the planning ``L``.
+
+Height and width
+----------------
+
+The lanes sit on the south edge. Above them, and separated by a 4.05 um gap
+(two 2 um halos, rounded up to 15 rows), lies the SRAM band, whose height is the
+capture SRAM's 84 um. A 2 um halo separates the band from the north edge.
+
+``H = L + 4.05 + 84 + 2``, rounded up to whole rows, and ``W = 2.2 H``.
+
+Since 2.2 rows is exactly 11 sites, ``W`` always falls on the site grid.
+
+.. list-table:: Outline (planning values)
+   :header-rows: 1
+
+   * - Figure
+     - Formula
+     - Planning value (um)
+   * - Lane side ``L``
+     - ``sqrt(A / 0.58)`` on the 2.16 um grid
+     - 77.76
+   * - Height ``H``
+     - ``L + 4.05 + 84 + 2``, whole rows
+     - 167.94 (622 rows)
+   * - Width ``W``
+     - ``2.2 H``
+     - 369.468
+   * - Lane row
+     - ``4L + 3 x 11.664``
+     - 346.032
+   * - West margin
+     - ``(W - row) / 2``, down to the 0.432 um grid
+     - 11.664
+   * - East margin
+     - ``W - row - west margin``
+     - 11.772
+   * - North clearance above the band
+     - ``H - L - 4.05 - 84``
+     - 2.13
+   * - Lane x origins
+     - west margin + ``i (L + 11.664)``
+     - 11.664, 101.088, 190.512, 279.936
+
+``H``, ``W`` and the margins are computed from the first synthesis and held by
+an assertion in the floorplan script. The west margin holds the input registers
+next to the ``adc_*`` pins, and the east margin the output registers next to the
+``out_*`` pins. Beside the lane row each margin is about 910 um2, against about
+24 um2 for the 65 output scan flops (SDFHx1, 0.36 um2), which leaves ample room
+for the port buffers.
+
+SRAM band
+---------
+
+Each lane's capture and reference SRAMs form a group above that lane. The
+group's west SRAM is mirrored (pins east) and its east SRAM is unmirrored (pins
+west), with a 10 um logic strip between them that both pin edges face. The
+reference SRAM sits at the south end of the band, next to its lane's pins. A
+group is 43.44 um wide, or 47.44 um with its 2 um halos. No SRAM pin edge faces
+another SRAM. Every SRAM keeps the kit's orientation or its mirror, so its M4
+pins stay on a vertical edge.
+
+The groups of ``u_lane0`` and ``u_lane1`` are pushed west and those of
+``u_lane2`` and ``u_lane3`` east, to open the band's center. The profile SRAM
+(mirrored, pins east) sits west of the pass-through corridor, and its logic
+strip lies along the corridor. The estimator, the profile loader and the AHB
+port fill the band east of the corridor, with the AHB port under the north
+edge.
+
+.. list-table:: SRAM band at the planning size (x in um, SRAM bodies)
+   :header-rows: 1
+
+   * - Element
+     - Orientation
+     - x from
+     - x to
+   * - ``u_lane0`` capture / strip / reference
+     - MY / logic / R0
+     - 13.66
+     - 57.10
+   * - ``u_lane1`` capture / strip / reference
+     - MY / logic / R0
+     - 91.42
+     - 134.86
+   * - profile SRAM
+     - MY
+     - 138.86
+     - 172.11
+   * - pass-through corridor (no SRAM)
+     -
+     - 178.85
+     - 190.51
+   * - estimator, profile loader, AHB port
+     -
+     - 190.51
+     - 232.50
+   * - ``u_lane2`` reference / strip / capture
+     - MY / logic / R0
+     - 234.50
+     - 277.94
+   * - ``u_lane3`` reference / strip / capture
+     - MY / logic / R0
+     - 312.26
+     - 355.70
+
+The groups of ``u_lane1`` and ``u_lane2`` reach about 10 um over the channel
+next to them, which costs nothing, because the capture and reference buses are
+short either way. The band's free area, about 18,000 um2 after halos, holds
+the top's 14,000 planned cells (about 1,900 um2) at a low density. The fakeram pins need
+about five hold buffers each, and the 10 um strips leave room for them.
+
+Lane pins and the lane grid
+---------------------------
+
+All lane signal pins are on the north edge, on M5 at two-track spacing, which
+gives ``L / 0.096`` places (810 at the planning size) for 477 signal pins. The
+``ck_adc`` pin is at the middle of the north edge. The lane's supply is
+horizontal M6 stripes across its whole width, brought out as pins.
+
+Pass-through channel
+--------------------
+
+The pass-through enters on the south edge in the channel between ``u_lane1``
+and ``u_lane2``, where its first register stage is placed. It continues north
+through the corridor above that channel, kept free of SRAMs, to its second
+stage under the north edge, and leaves on the north edge. The lanes own M1 to
+M6 and reach the south edge, so the 257 pins of ``pt_in`` and ``ck_pt`` must
+fit the channel's 11.664 um mouth. The 256 pins of ``pt_out`` use the same span
+on the north edge.
+
+.. list-table:: Pin places in the 11.664 um mouth, two-track spacing
+   :header-rows: 1
+
+   * - Layer
+     - Track pitch (um)
+     - Tracks
+     - Pin places
+   * - M3
+     - 0.036
+     - 324
+     - 162
+   * - M5
+     - 0.048
+     - 243
+     - 121
+   * - M7
+     - 0.064
+     - 182
+     - 91
+   * - Total
+     -
+     -
+     - 374
+
+The 257 pins take 69% of the places. No supply strap reaches the mouth. The
+channel's rows are fed by a strap pair that stops short of the south edge, and
+the rows below its end hold no cells.
+
+The lane exchange and the frame broadcast run east-west on M6 just north of the
+lanes and over the SRAMs, which block M1 to M4 only. Their vertical stubs use
+M5 and M7, so they cross the pass-through on other layers.
+
+Layers
+------
+
+.. list-table:: Routing layers
+   :header-rows: 1
+
+   * - Level
+     - Signal and clock
+     - Supply
+   * - ``tumaco_lane``
+     - M1 to M6
+     - M1/M2 rails, M5 and M6 straps, M6 pins
+   * - ``tumaco_lin``
+     - M1 to M7, only M7 over the lanes
+     - M1/M2 rails, M5 and M6 straps in the band and margins, M7 straps
+       across the whole die
+
+The top's M7 straps cross the lanes and drop onto the lanes' M6 supply pins.
+M5 straps in the band cross the SRAMs' horizontal M4 supply pins.
+
+IR drop
+-------
+
+Static IR drop is limited to 3% per rail. The drops of the two levels add, so
+the limit is shared: at most 1.0% inside the lane, from its M6 pins to its
+cells, and at most 2.0% in the top, from the top's supply pins to the lane pins
+and to the top's own cells and SRAMs. The top carries the larger share because
+it carries the current of all four lanes and of the SRAMs over longer straps.
+The SRAM currents use the assumed figures of 4 mW per capture SRAM, 3 mW per
+reference SRAM and 2 mW for the profile SRAM (30 mW in all), so the top's drop
+is an estimate.
+
+
+DFT
+===
+
+Every flop is a scan flop except the first stages of the synchronizers. Clock
+gates use the kit's ICG with its test enable on ``scan_enable``. Flops are
+swapped for scan flops after the floorplan and chains are stitched by location
+after the first global placement, by the project's own database scripts. In
+the RTL, ``scan_out`` is tied low.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - Level
+     - Shift clock
+     - Chains
+     - Length
+   * - ``[12l+11:12l]``, lane ``l``
+     - ``tumaco_lane``
+     - ck_adc (ck_d2 bypassed)
+     - 12 per lane
+     - lane scan flops / 12, at most 1,000
+   * - ``[53:48]``
+     - top
+     - ck_adc (ck_d2, ck_d4 bypassed)
+     - 6
+     - top ck_adc-family scan flops / 6, at most 1,000
+   * - ``[54]``
+     - top
+     - hclk
+     - 1
+     - hclk scan flops, at most 1,000
+   * - ``[55]``
+     - top
+     - ck_pt
+     - 1
+     - 512 (both pass-through stages)
+
+A chain never mixes shift clocks. The chain lengths are computed from the first
+synthesis and held by an assertion in the scan stitching script. The limit of
+1,000 flops per chain allows at most 12,000 scan flops per lane and 6,000 in the
+top's ck_adc family. In the ``shift`` mode, ``scan_mode`` is 1 and every
+divider is bypassed. A shift simulation runs through every chain on the final
+netlist.
+
+
+Vt and utilization targets
+==========================
+
+.. list-table:: Vt and utilization
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Where
+   * - SLVT cells
+     - at most 32% of cells, at each level and for the whole block
+     - final netlist
+   * - Lane utilization at the floorplan
+     - 58% or just below (57.6% at the planning size, from rounding ``L`` up)
+     - scan netlist over the lane area
+   * - Top utilization
+     - whatever the outline leaves, about 11% of the free band area at the
+       planning size
+     - placed top
+
+The leakage budget sets the SLVT limit. Synthesis may use RVT, LVT and SLVT.
+The SLVT share and the utilization are computed from the first synthesis and
+held by the project's own target check. Cell area grows during placement and
+repair, so the placed utilization is recorded in the run table at every run.
