@@ -1,0 +1,932 @@
+================================
+tumaco-lin ports and registers
+================================
+
+``tumaco_lin`` takes one converter's samples on its west edge, four per ck_adc
+cycle, corrects them in four lanes and returns them on its east edge. Software
+loads coefficient profiles and training references, reads captures and starts
+the training over an AHB-Lite port on the north edge. The down-converter's bus
+crosses the block on a separate pass-through.
+
+This page gives what you can observe at the ports of ``tumaco_lin`` and of its
+lane partition ``tumaco_lane``, and what each register and command does, fully
+enough to build a testbench from. The arithmetic inside a lane is in the lane
+datapath description and the Newton step in the estimator description.
+
+In this description a frame is the four samples of one ck_adc cycle. Edges are
+ck_adc rising edges unless a clock is named, and "cycle ``t``" is the ck_adc
+cycle that follows edge ``t``.
+
+
+Top ports
+=========
+
+.. list-table:: Ports of ``tumaco_lin``
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``ck_adc``
+     - in
+     - 1
+     -
+     - west
+     - converter clock, 1062.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - reset of the ck_adc family, active low, synchronized inside
+   * - ``adc_data``
+     - in
+     - 48
+     - ck_adc
+     - west
+     - raw frame. Lane ``l``'s sample is ``[12l+11:12l]``, 12-bit two's
+       complement
+   * - ``adc_valid``
+     - in
+     - 1
+     - ck_adc
+     - west
+     - the frame on ``adc_data`` is valid
+   * - ``out_data``
+     - out
+     - 64
+     - ck_adc
+     - east
+     - corrected frame. Lane ``l``'s sample is ``[16l+15:16l]``, 16-bit two's
+       complement with LSB = raw LSB / 16
+   * - ``out_valid``
+     - out
+     - 1
+     - ck_adc
+     - east
+     - ``out_data`` carries a frame
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - north
+     - AHB clock, 250 MHz, asynchronous to ck_adc
+   * - ``hresetn``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - AHB reset, active low, synchronized inside
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+       ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - hclk
+     - north
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - hclk
+     - north
+     - AHB-Lite slave outputs, each driven by a register
+   * - ``ck_pt``
+     - in
+     - 1
+     -
+     - south
+     - pass-through clock, 1062.5 MHz, asynchronous
+   * - ``pt_in``
+     - in
+     - 256
+     - ck_pt
+     - south
+     - pass-through input
+   * - ``pt_out``
+     - out
+     - 256
+     - ck_pt
+     - north
+     - ``pt_in`` delayed by two ck_pt edges
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - north
+     - 1 selects ck_adc for every divided clock and holds test controls
+   * - ``scan_enable``
+     - in
+     - 1
+     - shift clocks
+     - north
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 56
+     -
+     - north
+     - chains ``[12l+11:12l]`` are lane ``l``'s, ``[53:48]`` the top's ck_adc
+       family, ``[54]`` hclk and ``[55]`` ck_pt. ``scan_out`` is tied low in
+       the RTL, and the chains are stitched after synthesis
+
+Port budgets count from the mean clock arrival at the block's port registers,
+which the constraints model as a virtual clock carrying the balanced insertion
+of the neighbouring channels. The 470 ps output budget on ``out_*`` is therefore
+measured from that mean arrival at the east output registers and not from the
+``ck_adc`` pin.
+
+The pass-through has no reset and no relation to any other port. ``pt_out`` is
+``pt_in`` as sampled two ck_pt edges earlier, and it is unknown for the first
+two edges after power-up.
+
+
+Clocks and resets
+=================
+
+Divider count and phases
+------------------------
+
+The top keeps a 2-bit divider count ``c`` on ck_adc. It advances by one on every
+edge, through every reset. ck_d2 is high while ``c`` is even and ck_d4 is high
+while ``c`` is 2 or 3, so ck_d2 and ck_d4 both rise at the edge at which ``c``
+becomes 2, and every ck_d4 rising edge is also a ck_d2 and a ck_adc rising edge.
+
+The edge at which ``c`` becomes 2 is called the capture edge. A register on
+ck_adc that takes ck_d4 data is enabled only in the cycle before it (``c`` = 1),
+so it samples the data at the same instant as a ck_d4 register would. Every
+ck_d4 output of the top into a lane (``ref_*``, ``coef_*``, ``dly_*``) is held
+for a whole ck_d4 period and is taken by the lanes at the capture edge that ends
+that period. A delay load or a coefficient apply takes effect at that capture
+edge, in the same cycle in all lanes and in the top.
+
+When the synchronized ``rst_n`` is first seen low, the count is forced to 0 and
+held there for four cycles, then runs on. A hold at 0 can only lengthen a period
+of ck_d2 or ck_d4. The soft reset and ``hresetn`` never touch the count.
+
+In the ``shift`` mode (``scan_mode`` = 1) every divided clock is ck_adc through
+the clock mux of its divider.
+
+Reset sequence
+--------------
+
+``rst_n`` is synchronized to ck_adc by two flops. The reset sequencer asserts
+the family reset of ck_adc, ck_d2 and ck_d4 while the synchronized ``rst_n`` is
+low or the synchronized soft reset is set. After both have ended it counts eight
+more cycles and then releases the family reset so that the first edge that sees
+it released is a capture edge. That edge is called the release edge. Every
+register of the ck_adc family, in the top and in the lanes, leaves reset at the
+release edge, and the dividers are in phase across the lanes from then on.
+
+The release edge is the first capture edge at least 11 edges after the first
+edge that samples ``rst_n`` high. With the two-flop synchronizer the count can
+be one edge more, so a testbench should find the release edge from
+``out_valid`` (see below) rather than from the pin.
+
+The input register takes its first frame at the release edge. If ``adc_valid``
+is high from the release edge on, ``out_valid`` first rises in cycle 20 after
+it, and that frame is the one taken at the release edge. No frame presented at
+or after the release edge is lost.
+
+Domains and their resets
+------------------------
+
+.. list-table:: What each reset does on its own
+   :header-rows: 1
+
+   * - Reset
+     - ck_adc, ck_d2 and ck_d4 logic
+     - AHB port
+     - Divider count
+   * - ``rst_n`` low, ``hresetn`` high
+     - reset as above. ``out_valid`` is low. Capture, training, profile load
+       and the estimator stop, every register returns to its reset value, the
+       delay returns to ``F`` = 0 and drift 0, and the counters clear. The
+       SRAM contents are kept
+     - READY clears about two hclk cycles after the family reset begins. Every
+       access to an SRAM or a ck_d4 register, one in flight included, ends with
+       ERROR and starts no request while READY is clear
+     - held at 0 for four cycles, then runs
+   * - soft reset (write 1 to SOFT_RESET)
+     - as for ``rst_n``
+     - READY clears at the end of the write's data phase and sets again about
+       two hclk cycles after the release edge
+     - untouched
+   * - ``hresetn`` low, ``rst_n`` high
+     - runs on. A capture, training, profile load or delay load in progress
+       completes. The ck_d4 end of the AHB handshake is cleared
+     - every hclk register returns to its reset value. ``ahb_hreadyout`` is
+       high and ``ahb_hresp`` is OKAY while ``hresetn`` is low
+     - untouched
+   * - pass-through
+     - has no reset
+     -
+     -
+
+READY (bit 0 of HSTATUS) is set only while the ck_adc family is out of reset
+and no soft reset is pending. No port accepts a transfer while the logic behind
+it is in reset: while READY is clear, every access to an SRAM or a ck_d4
+register ends with ERROR and has no effect, and only the hclk registers answer.
+The lanes and the top's port registers leave reset at the same edge, so the
+sample path never takes a frame that the logic behind it ignores.
+
+A transfer that is on the bus when ``hresetn`` is asserted is abandoned. If it
+was a write to an SRAM or a ck_d4 register, it either takes effect in full or
+not at all. An SRAM word is never partly written. The first access after
+``hresetn`` rises is accepted in the first cycle and served with wait states
+until both ends of the handshake are clear, which adds 10 hclk cycles to its
+usual wait.
+
+``rst_n`` must be held low for at least two ck_adc cycles, and ``hresetn`` for
+at least two hclk cycles.
+
+
+Sample path
+===========
+
+The top registers ``adc_data`` and ``adc_valid`` at the west edge and sends the
+whole frame to all four lanes. Each lane returns its corrected sample, and the
+top registers the four of them with ``out_valid`` at the east edge. A frame taken
+by the input register at edge ``t`` leaves the output register after edge
+``t + 20`` when the delay is zero.
+
+With drift 0 the output is valid in every cycle, so the block delivers 4,000
+samples per 1,000 ck_adc cycles.
+
+Reference-grid frames
+---------------------
+
+Output frames are numbered on the reference grid by ``m``. At zero delay, frame
+``m`` is the input frame taken ``m`` edges after the release edge, so the frame
+taken at the release edge has ``m`` = 0. The top keeps ``m`` as a 16-bit count
+that follows the rules below. Its low 10 bits index the training reference.
+
+Each lane keeps the frame accumulator ``F`` in [0, 4) and the drift. The top
+keeps an identical copy, which it uses to time windows and loads. In each cycle
+``F_cand = F + 4*drift`` is formed for the next frame, and exactly one of these
+applies:
+
+.. list-table:: Accumulator rules
+   :header-rows: 1
+
+   * - Condition
+     - Frame produced
+     - New ``F``
+     - Status
+   * - 0 <= ``F_cand`` < 4
+     - ``m+1``
+     - ``F_cand``
+     -
+   * - ``F_cand`` >= 4 (skip)
+     - ``m+2``. Frame ``m+1`` is never output
+     - ``F_cand - 4 + 4*drift``
+     - ``stat_skip``, SKIPS counter
+   * - ``F_cand`` < 0 (hold)
+     - none in this cycle, ``out_valid`` low. The next cycle produces ``m+1``
+       with ``F = F_cand + 4`` and no further step
+     - ``F_cand + 4``
+     - ``stat_hold``, HOLDS counter
+
+The frame that the accumulator produces at edge ``t`` leaves the output register
+after edge ``t + 11``. ``F`` and drift are signed fixed-point values with an
+LSB of 2^-32 sample (``F`` in 36 bits, drift in 24 bits).
+
+A delay load applies to the frame that the accumulator produces at the capture
+edge that ends the load's ck_d4 period (the load frame). ``dly_drift`` replaces
+the drift before the step. An absolute load (``dly_abs`` = 1) sets ``F`` of the
+load frame to ``dly_value`` and counts nothing. A correction (``dly_abs`` = 0)
+forms ``F_cand = F + 4*drift_new + dly_value`` for the load frame, and the skip
+and hold rules above apply to it. When a load meets the cycle after a hold, the
+pending frame is produced with ``F = dly_value`` for an absolute load, or with
+``F + dly_value`` and no drift step, then wrapped by the same rules, for a
+correction. The top never places a correction there.
+
+Status counters
+---------------
+
+For each lane the top counts the lane's ``stat_skip``, ``stat_hold`` and
+``stat_sat`` pulses in 16-bit counters that stop at 65,535. All lanes skip and
+hold in the same cycles, so the SKIPS and HOLDS counters of the four lanes are
+equal. SATS counts cycles in which that lane's corrected sample was saturated.
+The counters clear at reset and with the COUNTER_CLEAR command.
+
+
+Lane ports
+==========
+
+All lane ports are on the lane's north edge. Every lane port is driven by a
+register on one side and taken by a register on the other, with only buffers in
+between at the top. The top ties ``lane_index`` to 0, 1, 2 and 3 for
+``u_lane0`` to ``u_lane3``, west to east.
+
+.. list-table:: Ports of ``tumaco_lane``
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``ck_adc``
+     - in
+     - 1
+     -
+     - lane clock. The lane builds its own ck_d2
+   * - ``rst_n``
+     - in
+     - 1
+     - ck_adc
+     - synchronous reset, active low, from a top register. It rises in the
+       cycle before the release edge
+   * - ``div_phase``
+     - in
+     - 2
+     - ck_adc
+     - equal to the top's count ``c`` in every cycle. A lane divider register
+       that takes ``div_phase[0]`` at each edge rises with the top's ck_d2,
+       and a lane register enabled while ``div_phase`` = 1 samples at the
+       capture edge
+   * - ``lane_index``
+     - in
+     - 2
+     - static
+     - tied at the top
+   * - ``scan_mode``, ``scan_enable``
+     - in
+     - 1 each
+     -
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12
+     -
+     - lane chains, ``scan_out`` tied low in the RTL
+   * - ``frame_data``, ``frame_valid``
+     - in
+     - 48, 1
+     - ck_adc
+     - the input register's frame, all four phases
+   * - ``hist_out``
+     - out
+     - 16
+     - ck_adc
+     - this lane's linearized sample
+   * - ``hist_in``
+     - in
+     - 48
+     - ck_adc
+     - ``[16k+15:16k]`` is ``hist_out`` of lane ``(lane_index+1+k) mod 4``,
+       ``k`` = 0 to 2
+   * - ``cor_data``, ``cor_valid``
+     - out
+     - 16, 1
+     - ck_adc
+     - corrected sample. The top uses ``cor_valid`` of ``u_lane0`` as
+       ``out_valid``
+   * - ``ref_data``
+     - in
+     - 64
+     - ck_d4 data
+     - four 16-bit reference samples, sample 0 at ``[15:0]``
+   * - ``ref_valid``
+     - in
+     - 1
+     - ck_d4 data
+     - the word belongs to a training window
+   * - ``coef_data``, ``coef_addr``, ``coef_wr``
+     - in
+     - 64, 4, 1
+     - ck_d4 data
+     - one 64-bit profile slice and its index, written into the shadow bank
+   * - ``coef_apply``
+     - in
+     - 1
+     - ck_d4 data
+     - copy the shadow bank to the active bank
+   * - ``dly_value``, ``dly_drift``, ``dly_abs``, ``dly_load``
+     - in
+     - 36, 24, 1, 1
+     - ck_d4 data
+     - delay load (see the accumulator rules)
+   * - ``est_valid``
+     - out
+     - 1
+     - ck_d2
+     - the ``est_*`` terms are valid in this ck_d2 cycle
+   * - ``est_eg_sum``, ``est_eg_last``
+     - out
+     - 29, 28
+     - ck_d2
+     - sum of the two ``e*g`` terms of the ck_d2 cycle, and the later one
+   * - ``est_q_sum``, ``est_q_last``
+     - out
+     - 29, 28
+     - ck_d2
+     - the same for ``q = g*g + e*h``
+   * - ``stat_skip``, ``stat_hold``, ``stat_sat``
+     - out
+     - 1 each
+     - ck_adc
+     - one-cycle pulses
+
+The ck_d4 data ports change only at ck_d4 rising edges. A lane takes them at the
+capture edge that ends the period, into ck_adc registers enabled while
+``div_phase`` = 1. The top holds ``coef_wr``, ``coef_apply`` and ``dly_load``
+high for exactly one ck_d4 period per event, so each event is taken once.
+
+A ``ref_data`` word taken at capture edge ``t`` carries the references of the
+four frames that the accumulator produces at edges ``t`` to ``t + 3``, sample
+``s`` for edge ``t + s``. The lane carries each reference down its pipeline
+with its frame. Training windows contain no skip or hold, so these are four
+consecutive frames.
+
+A coefficient apply taken at capture edge ``t`` switches the postdistorter for
+input frames taken by the top's input register at edge ``t`` and later, and the
+Farrow coefficients for frames that the accumulator produces at edge ``t + 9``
+and later. Frames before these use the previous profile in every stage.
+
+
+AHB-Lite port
+=============
+
+The port is a 32-bit AHB-Lite slave on hclk. A transfer starts when
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY
+transfers get a zero-wait OKAY. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so
+INCR and WRAP bursts work beat by beat, each beat being a transfer of its own.
+Byte order is little-endian throughout, including inside the wide SRAM words.
+
+Transfers to the hclk registers complete with no wait state. Transfers to an
+SRAM or a ck_d4 register pass through a request and acknowledge handshake into
+ck_d4 and take wait states, typically 8 to 12 hclk cycles. ERROR is the usual
+two-cycle response: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both
+high.
+
+.. list-table:: Transfers that end with ERROR and have no effect
+   :header-rows: 1
+
+   * - Case
+     - Decided
+   * - address in no region of the memory map
+     - in the address phase
+   * - ``ahb_hsize`` above 2 (wider than 32 bits), a halfword at an odd
+       address, or a word at an address that is not a multiple of 4
+     - in the address phase
+   * - a byte or halfword access to any register
+     - in the address phase
+   * - an SRAM or ck_d4 register access while READY is clear, or when READY
+       clears while the access waits
+     - in the data phase
+   * - an SRAM access while the datapath owns that SRAM (see Commands)
+     - in ck_d4, when the request is taken
+   * - a CMD write that is refused (see Commands)
+     - in ck_d4, when the request is taken
+
+A write to a read-only register has no effect and gets OKAY. Reads of write-only
+bits return 0.
+
+SRAM accesses
+-------------
+
+The SRAMs have no write mask, so every AHB write into an SRAM is a read of the
+whole word, a merge of the written bytes selected by ``ahb_hsize`` and
+``ahb_haddr[1:0]``, and a write of the whole word, all in one request. Bytes of
+the word that the transfer does not address keep their value. Reads return the
+addressed 32 bits of the word.
+
+Memory map
+==========
+
+.. list-table:: Memory map
+   :header-rows: 1
+
+   * - Address
+     - Region
+     - Word size
+     - Clock behind it
+   * - 0x0000 + 0x1000*l to 0x0FFF + 0x1000*l
+     - capture SRAM of lane ``l``, 256 words
+     - 16 bytes
+     - ck_d4
+   * - 0x4000 + 0x800*l to 0x47FF + 0x800*l
+     - reference SRAM of lane ``l``, 256 words
+     - 8 bytes
+     - ck_d4
+   * - 0x6000 to 0x67FF
+     - profile SRAM, 64 words
+     - 32 bytes
+     - ck_d4
+   * - 0x7000 to 0x700B
+     - hclk registers
+     - 4 bytes
+     - hclk
+   * - 0x7100 to 0x714B, 0x7180 to 0x71BB
+     - ck_d4 registers. The fourth word of each lane's counter group
+       (0x718C + 0x10*l) is not mapped
+     - 4 bytes
+     - ck_d4
+
+Word ``w`` of an SRAM region starts at the region's base plus ``w`` times the
+word size, and its byte ``b`` holds bits ``[8b+7:8b]`` of the word.
+
+Registers
+=========
+
+Every register holds its reset value after a reset of the domain named in the
+table. Unused bits read 0. Signed fields are sign-extended to 32 bits on read.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Domain
+     - Fields
+   * - 0x7000
+     - ID
+     - RO
+     - 0x7475_0100
+     - hclk
+     - block identifier and version
+   * - 0x7004
+     - SOFT_RESET
+     - RW
+     - 0
+     - ``hresetn``
+     - bit 0: write 1 to start a soft reset of the ck_adc family. Reads 1
+       until the family has entered reset. Writing 0 has no effect
+   * - 0x7008
+     - HSTATUS
+     - RO
+     - 0
+     - ``hresetn``
+     - bit 0 READY: the datapath accepts accesses
+   * - 0x7100
+     - CMD
+     - WO
+     -
+     - family
+     - bit 0 CAPTURE, bit 1 TRAIN, bit 2 PROFILE_LOAD, bit 3 DELAY_LOAD,
+       bit 4 COUNTER_CLEAR, bit 5 ABORT
+   * - 0x7104
+     - STATUS
+     - RO, W1C
+     - 0
+     - family
+     - live: bit 0 CAPTURE_BUSY, 1 TRAIN_BUSY, 2 PROFILE_BUSY, 3 WAITING
+       (a capture or training waits for its start frame), 4 SOLVING.
+       Sticky, cleared by writing 1: bit 8 CAPTURE_DONE, 9 TRAIN_DONE,
+       10 PROFILE_DONE, 11 DELAY_DONE, 16 DRIFT_REFUSED, 17 SINGULAR,
+       18 CLAMPED, 19 CORRECTED
+   * - 0x7108
+     - PROFILE
+     - RW
+     - 0
+     - family
+     - ``[3:0]`` profile number for PROFILE_LOAD, 0 to 11
+   * - 0x710C
+     - DRIFT
+     - RW
+     - 0
+     - family
+     - ``[23:0]`` drift for DELAY_LOAD, signed, LSB 2^-32
+   * - 0x7110
+     - DELAY_F_LO
+     - RW
+     - 0
+     - family
+     - ``F[31:0]`` for DELAY_LOAD
+   * - 0x7114
+     - DELAY_F_HI
+     - RW
+     - 0
+     - family
+     - ``[1:0]`` = ``F[33:32]`` for DELAY_LOAD, so that ``F`` < 4
+   * - 0x7118
+     - REF_PHASE
+     - RW
+     - 0
+     - family
+     - ``[9:0]`` reference address of frame ``m`` = 0
+   * - 0x711C
+     - TRAIN_M0
+     - RO
+     - 0
+     - family
+     - ``[15:0]`` ``m`` of the first frame of the last training window
+   * - 0x7120
+     - LOAD_FRAMES
+     - RO
+     - 0
+     - family
+     - ``[15:0]`` ``N`` of the last correction, frames from the window's first
+       frame to the load frame
+   * - 0x7124
+     - EST_EPS_LO
+     - RO
+     - 0
+     - family
+     - ``d_eps[31:0]`` of the last Newton step, LSB 2^-32 sample
+   * - 0x7128
+     - EST_EPS_HI
+     - RO
+     - 0
+     - family
+     - ``d_eps[39:32]``, signed
+   * - 0x712C
+     - EST_DRIFT
+     - RO
+     - 0
+     - family
+     - ``d_drift``, 24 bits signed, LSB 2^-32
+   * - 0x7130
+     - CAPTURE_M0
+     - RO
+     - 0
+     - family
+     - ``[15:0]`` ``m`` of the first corrected frame of the last capture
+   * - 0x7134
+     - FRAME
+     - RO
+     - 0xFFF6
+     - family
+     - ``[15:0]`` the top's ``m`` when the register is read
+   * - 0x7138
+     - F_NOW_LO
+     - RO
+     - 0
+     - family
+     - the top's ``F[31:0]`` when read
+   * - 0x713C
+     - F_NOW_HI
+     - RO
+     - 0
+     - family
+     - the top's ``F[35:32]``, signed
+   * - 0x7140
+     - DRIFT_NOW
+     - RO
+     - 0
+     - family
+     - the drift in force, 24 bits signed
+   * - 0x7144
+     - LOAD_M
+     - RO
+     - 0
+     - family
+     - ``[15:0]`` ``m`` of the load frame of the last delay load of any kind
+   * - 0x7148
+     - APPLY_M
+     - RO
+     - 0
+     - family
+     - ``[15:0]`` ``m`` of the frame that the accumulator produced at the
+       capture edge of the last coefficient apply
+   * - 0x7180 + 0x10*l
+     - SKIPS_l
+     - RO
+     - 0
+     - family
+     - ``[15:0]`` skips counted in lane ``l``
+   * - 0x7184 + 0x10*l
+     - HOLDS_l
+     - RO
+     - 0
+     - family
+     - ``[15:0]`` holds counted in lane ``l``
+   * - 0x7188 + 0x10*l
+     - SATS_l
+     - RO
+     - 0
+     - family
+     - ``[15:0]`` saturated outputs counted in lane ``l``
+
+"family" means the ck_adc-family reset, from ``rst_n`` or the soft reset. The
+reset value of FRAME is the count before the release edge. FRAME, F_NOW and
+DRIFT_NOW are sampled in the ck_d4 cycle that serves the read, so they are a
+snapshot of a moving value.
+
+Memories
+========
+
+Capture SRAMs
+-------------
+
+Each capture SRAM holds 1,024 cycles of one lane as 256 words of four entries.
+Entry ``j`` of word ``w`` is bits ``[32j+31:32j]``. Its low half is the raw
+sample that the input register took in that cycle, sign-extended to 16 bits, and
+its high half is the corrected sample that the output register held in the same
+cycle. Entry ``j`` of word ``w`` belongs to cycle ``4w + j`` of the capture. Its
+corrected sample is reference frame ``CAPTURE_M0 + 4w + j``, and at zero delay
+its raw sample is 20 frames later than that.
+
+Reference SRAMs
+---------------
+
+Each reference SRAM holds 1,024 reference samples of one lane, 16-bit two's
+complement with the LSB of the corrected samples. Address ``i`` is bits
+``[16(i mod 4)+15 : 16(i mod 4)]`` of word ``floor(i/4)``. The reference for
+frame ``m`` of lane ``l`` is address ``(m + REF_PHASE) mod 1024`` of lane
+``l``'s reference SRAM. The training signal is periodic with 1,024 frames, so
+this holds for every window.
+
+Profile SRAM
+------------
+
+The profile SRAM holds 12 profiles of five 256-bit words. Profile ``p`` occupies
+words ``5p`` to ``5p+4``. Words 60 to 63 are not used. Each field below is a
+16-bit two's complement number at ``[16k+15:16k]`` unless stated.
+
+.. list-table:: Profile words
+   :header-rows: 1
+
+   * - Word
+     - Fields
+   * - 0
+     - ``k`` = 0 to 4: linear taps ``a0`` to ``a4``. ``k`` = 5 to 12: modulus
+       taps ``m(i,j)`` at ``k = 5 + 2i + j`` (branch ``i`` = 0 to 3, tap
+       ``j`` = 0 to 1). ``k`` = 13 to 15: ReLU taps ``r(0,0)``, ``r(0,1)``,
+       ``r(1,0)``
+   * - 1
+     - ``k`` = 0 to 4: ReLU taps ``r(1,1)``, ``r(2,0)``, ``r(2,1)``,
+       ``r(3,0)``, ``r(3,1)``. ``k`` = 5 to 8: modulus biases ``bm0`` to
+       ``bm3``. ``k`` = 9 to 12: ReLU biases ``br0`` to ``br3`` (12-bit values
+       sign-extended to 16). ``k`` = 13 to 15: zero
+   * - 2 and 3
+     - Farrow coefficients ``c(k,t)`` for subfilter ``k`` = 0 to 3 and tap
+       ``t`` = 0 to 5 at field ``6k + t``. Word 2 holds fields 0 to 15, word 3
+       fields 16 to 23 at its ``k`` = 0 to 7, the rest zero. Taps at or above
+       ``FARROW_TAPS`` are ignored
+   * - 4
+     - ``[33:0]``: initial ``F``, unsigned, LSB 2^-32 (bits ``[35:34]`` are
+       ignored). ``[87:64]``: initial drift, signed, LSB 2^-32. Bit 255: load
+       this delay at the apply. Other bits are ignored. Word 4 is never sent
+       to the lanes
+
+Coefficients are signed with an LSB of 2^-14. Words 0 to 3 reach the lanes as
+16 slices of 64 bits. Slice ``s`` is bits ``[64(s mod 4)+63 : 64(s mod 4)]`` of
+word ``floor(s/4)``, sent with ``coef_addr`` = ``s``.
+
+Commands
+========
+
+You start a command by writing CMD. The write is served in ck_d4, and the
+command starts in the ck_d4 cycle that serves it. CAPTURE, TRAIN, PROFILE_LOAD
+and DELAY_LOAD run one at a time. The CMD write gets ERROR and has no effect if
+it sets more than one of bits 0, 1, 2, 3 and 5, if it starts a command while
+CAPTURE_BUSY, TRAIN_BUSY or PROFILE_BUSY is set or a delay load is still in
+progress, or if it sets PROFILE_LOAD while PROFILE is above 11. COUNTER_CLEAR
+may be written alone or with one other bit. A refused write clears no counter
+either.
+
+While a command runs the datapath owns its SRAMs: the capture SRAMs during
+CAPTURE, the reference SRAMs during TRAIN, and the profile SRAM during
+PROFILE_LOAD, each from the CMD write until the command's busy bit clears. An
+AHB access to an owned SRAM gets ERROR and changes nothing. The other SRAMs stay
+open to the bus.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - Command
+     - What it does
+     - Ends with
+   * - CAPTURE
+     - waits for a start frame, then writes 256 words into each capture SRAM
+     - CAPTURE_DONE, or DRIFT_REFUSED with no write
+   * - TRAIN
+     - waits for a start frame, runs a training window of 1,024 frames,
+       starts the Newton step and loads the correction
+     - TRAIN_DONE, with CORRECTED, SINGULAR or DRIFT_REFUSED
+   * - PROFILE_LOAD
+     - sends profile PROFILE to the lanes and applies it
+     - PROFILE_DONE
+   * - DELAY_LOAD
+     - absolute load of ``F`` = DELAY_F and drift = DRIFT
+     - DELAY_DONE
+   * - COUNTER_CLEAR
+     - clears every SKIPS, HOLDS and SATS counter at the next capture edge
+     - at once
+   * - ABORT
+     - stops a running CAPTURE, TRAIN or PROFILE_LOAD and clears its busy bit
+       without a done bit. Written words and slices stay as they are, and no
+       apply or load follows
+     - at once
+
+Start frame
+-----------
+
+CAPTURE and TRAIN use fixed memory addresses, so their window must contain no
+skip or hold. If ``|drift|`` is 2^-10 or more (976 ppm) when the command starts,
+the command ends at once with DRIFT_REFUSED. Otherwise the top samples its own
+copy of the accumulator at each ck_d4 rising edge and predicts the frame ``m0``
+that the accumulator will produce 29 edges after the sampled state, allowing for
+one skip or hold on the way. The window starts at ``m0`` if none of its frames
+would skip or hold, and WAITING is set until then. A window can begin only at a
+frame produced at a capture edge, so a start frame is sure to come within one
+wrap period while ``|drift|`` is below 1/1,027 (973.7 ppm). Above that the wait
+can be longer, and ABORT ends it.
+
+A training command also waits, without setting WAITING, while the estimator is
+still busy with an earlier step.
+
+Capture
+-------
+
+The capture keeps frames ``m0`` to ``m0 + 1023``, and CAPTURE_M0 = ``m0``. Its
+first word holds the cycle in which frame ``m0`` is in the output register. The
+256 words of all four SRAMs are written one word per ck_d4 period. CAPTURE_DONE
+sets one ck_d4 period after the last write.
+
+Training
+--------
+
+The window's first frame ``m0`` is written to TRAIN_M0. The top then sends 256
+reference words to every lane with ``ref_valid`` high. The lanes take the first
+one at the capture edge at which the accumulator produces ``m0``. The lanes
+form the error terms for frames ``m0`` to ``m0 + 1023`` and the estimator sums
+them, with time index ``n = 4*(m - m0) + l`` for lane ``l``. The estimator's
+sums are cleared when the window is taken, before its first frame.
+
+Sixteen ck_d4 periods after the lanes take the last reference word, the Newton
+step starts (SOLVING). Its results appear in EST_EPS and EST_DRIFT. If the
+Hessian's determinant is not positive, SINGULAR and TRAIN_DONE set and nothing
+is loaded. Otherwise the top loads the correction
+
+``dly_value = d_eps + 4*N*d_drift``, ``drift_new = drift + d_drift``
+
+where ``N`` = LOAD_FRAMES = ``m_L - m0`` and ``m_L`` is the load frame. The
+correction is limited to less than 3.5 samples in magnitude, and CLAMPED sets if
+it was limited. The top samples its copy of the accumulator at a ck_d4 rising
+edge and loads the correction into the frame produced 17 edges after the sampled
+state, if its copy of ``F`` cannot reach 0 or 4 within 24 frames of the sample.
+Otherwise it tries again one ck_d4 period later. ``N`` is therefore exact.
+LOAD_M = ``m_L``, and CORRECTED and TRAIN_DONE set one ck_d4 period after the
+capture edge of the load.
+
+A new TRAIN command repeats the whole sequence. The closed loop is run by
+issuing TRAIN again after each TRAIN_DONE.
+
+Profile load
+------------
+
+The top reads profile PROFILE and sends slices 0 to 15 in slice order, one per
+ck_d4 period. In the period after slice 15 it sends ``coef_apply``. If bit 255
+of word 4 is set, it sends an absolute delay load with word 4's ``F`` and drift
+in the same period, so the new delay and the new coefficients take effect at the
+same capture edge. APPLY_M records the frame produced at that edge (and LOAD_M
+the load frame). PROFILE_DONE sets one ck_d4 period after that edge.
+
+Delay load
+----------
+
+The DELAY_LOAD command sends an absolute load of DELAY_F and DRIFT in the ck_d4
+period after the CMD write, taken at the capture edge that ends that period.
+LOAD_M records the load frame, and DELAY_DONE sets one ck_d4 period after the
+capture edge.
+
+Requests that meet
+==================
+
+.. list-table:: Ordering
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AHB access to a capture SRAM and a running CAPTURE
+     - the access gets ERROR and changes nothing
+   * - AHB access to a reference SRAM and a running TRAIN
+     - the access gets ERROR and changes nothing
+   * - AHB access to the profile SRAM and a running PROFILE_LOAD
+     - the access gets ERROR and changes nothing
+   * - CMD write and an AHB SRAM access
+     - both go through the one handshake, so they are served in bus order
+   * - register write (PROFILE, DRIFT, DELAY_F, REF_PHASE) while a command
+     - the running command keeps the values it latched at its start (REF_PHASE
+       when its window is taken). The next command uses the new value
+   * - soft reset write and a transfer on the bus
+     - the soft reset write completes with OKAY. Any later access to an SRAM
+       or a ck_d4 register gets ERROR until READY sets again
+   * - ``rst_n`` or soft reset and an SRAM access in flight
+     - the access ends with ERROR. A write either completed before the reset
+       or has no effect
+   * - ``hresetn`` and an access in flight
+     - the access is abandoned. A write takes effect in full or not at all
+   * - delay load and a skip or hold in the same cycle
+     - cannot happen for a correction, which is placed at least 7 frames before
+       any wrap. An absolute load replaces ``F`` whatever the step would have
+       done
+   * - coefficient apply and frames in flight
+     - each frame uses one profile per stage, switched as given for
+       ``coef_apply``. The apply and any delay load of the same profile take
+       effect at the same capture edge
+   * - COUNTER_CLEAR and a status pulse in the same cycle
+     - the clear wins, so the pulse is not counted
+   * - ABORT and a training window
+     - ``ref_valid`` drops at the next ck_d4 period and the estimator's step is
+       not started. A solve that is running completes, but its result is not
+       loaded

@@ -1,0 +1,260 @@
+// AHB-Lite slave
+
+module ahb_slave (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hresp,
+  input  logic        family_reset_n,
+  output logic        soft_reset_request,
+  output logic        handshake_clear,
+  output logic        request,
+  output logic [15:0] request_address,
+  output logic        request_write,
+  output logic [1:0]  request_size,
+  output logic [31:0] request_data,
+  input  logic        acknowledge,
+  input  logic [31:0] response_data,
+  input  logic        response_error
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h7475_0100;
+
+  // The request stays low this long after it falls, so that the ck_d4 end
+  // sees every low phase. After hresetn the wait is longer, to cover the
+  // ck_d4 end clearing its acknowledge through both synchronizers.
+  localparam logic [3:0] QUIET_AFTER_REQUEST = 4'd4;
+  localparam logic [3:0] QUIET_AFTER_RESET = 4'd10;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ERROR_FIRST,
+    ERROR_SECOND,
+    WAIT_START,
+    WAIT_ACK
+  } state_t;
+
+  state_t      state;
+  logic        reset_n;
+  logic        family_ready;
+  logic        ack_sync;
+  logic        ready;
+  logic [2:0]  clear_hold;
+  logic [3:0]  quiet;
+
+  logic        accept;
+  logic        region_capture;
+  logic        region_reference;
+  logic        region_profile;
+  logic        region_hclk;
+  logic        region_register;
+  logic        is_register;
+  logic        mapped;
+  logic        size_error;
+  logic        address_error;
+  logic [31:0] hclk_read_value;
+
+  logic [15:0] address_q;
+  logic        write_q;
+  logic        hclk_write_pending;
+  logic        soft_reset_write;
+
+  reset_sync u_reset_sync (
+    .clk        (hclk),
+    .rst_async_n(hresetn),
+    .rst_sync_n (reset_n)
+  );
+
+  sync_2ff u_family_sync (
+    .clk(hclk),
+    .d  (family_reset_n),
+    .q  (family_ready)
+  );
+
+  sync_2ff u_ack_sync (
+    .clk(hclk),
+    .d  (acknowledge),
+    .q  (ack_sync)
+  );
+
+  // decode in the address phase
+  assign accept = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign region_capture = ahb_haddr[15:14] == 2'b00;
+  assign region_reference = ahb_haddr[15:13] == 3'b010;
+  assign region_profile = ahb_haddr[15:11] == 5'b01100;
+  assign region_hclk = ahb_haddr[15:4] == 12'h700 && ahb_haddr[3:2] != 2'b11;
+  assign region_register = ahb_haddr[15:8] == 8'h71
+                        && ((ahb_haddr[7:6] == 2'b00)
+                         || (ahb_haddr[7:2] == 6'h10)
+                         || (ahb_haddr[7:2] == 6'h11)
+                         || (ahb_haddr[7:2] == 6'h12)
+                         || (ahb_haddr[7:6] == 2'b10 && ahb_haddr[3:2] != 2'b11));
+  assign is_register = region_hclk || region_register;
+  assign mapped = region_capture || region_reference || region_profile || is_register;
+
+  assign size_error = ahb_hsize[2]
+                   || ahb_hsize[1:0] == 2'b11
+                   || (ahb_hsize[1:0] == 2'b01 && ahb_haddr[0])
+                   || (ahb_hsize[1:0] == 2'b10 && ahb_haddr[1:0] != 2'b00)
+                   || (is_register && ahb_hsize[1:0] != 2'b10);
+
+  assign address_error = !mapped || size_error;
+
+  // read the hclk registers, with a soft reset written in this cycle seen at once
+  always_comb begin
+    case (ahb_haddr[3:2])
+      2'b00: hclk_read_value = ID_VALUE;
+      2'b01: hclk_read_value = {31'd0, soft_reset_request || soft_reset_write};
+      default: hclk_read_value = {31'd0, ready && !soft_reset_write};
+    endcase
+  end
+
+  assign soft_reset_write = hclk_write_pending && address_q[3:2] == 2'b01 && ahb_hwdata[0];
+
+  // hold the ck_d4 end of the handshake clear past the reset
+  always_ff @(posedge hclk) begin
+    if (!reset_n) begin
+      clear_hold <= 3'd4;
+      handshake_clear <= 1'b1;
+    end else begin
+      if (clear_hold != 3'd0) begin
+        clear_hold <= clear_hold - 3'd1;
+      end
+      handshake_clear <= clear_hold != 3'd0;
+    end
+  end
+
+  // keep the soft reset until the family is seen in reset
+  always_ff @(posedge hclk) begin
+    if (!reset_n) begin
+      soft_reset_request <= 1'b0;
+    end else if (soft_reset_write) begin
+      soft_reset_request <= 1'b1;
+    end else if (!family_ready) begin
+      soft_reset_request <= 1'b0;
+    end
+  end
+
+  // clear the datapath-ready flag with the soft reset write itself
+  always_ff @(posedge hclk) begin
+    if (!reset_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= family_ready && !soft_reset_request && !soft_reset_write;
+    end
+  end
+
+  // serve transfers
+  always_ff @(posedge hclk) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+      request <= 1'b0;
+      quiet <= QUIET_AFTER_RESET;
+      hclk_write_pending <= 1'b0;
+    end else begin
+      hclk_write_pending <= 1'b0;
+
+      if (quiet != 4'd0) begin
+        quiet <= quiet - 4'd1;
+      end
+
+      case (state)
+        IDLE, ERROR_SECOND: begin
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp <= 1'b0;
+          state <= IDLE;
+          if (accept) begin
+            if (address_error) begin
+              ahb_hreadyout <= 1'b0;
+              ahb_hresp <= 1'b1;
+              state <= ERROR_FIRST;
+            end else if (region_hclk) begin
+              hclk_write_pending <= ahb_hwrite;
+            end else begin
+              ahb_hreadyout <= 1'b0;
+              state <= WAIT_START;
+            end
+          end
+        end
+
+        ERROR_FIRST: begin
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp <= 1'b1;
+          state <= ERROR_SECOND;
+        end
+
+        WAIT_START: begin
+          if (!ready) begin
+            ahb_hresp <= 1'b1;
+            state <= ERROR_FIRST;
+          end else if (quiet == 4'd0 && !ack_sync) begin
+            request <= 1'b1;
+            state <= WAIT_ACK;
+          end
+        end
+
+        WAIT_ACK: begin
+          if (!ready || ack_sync) begin
+            request <= 1'b0;
+            quiet <= QUIET_AFTER_REQUEST;
+          end
+          if (!ready || (ack_sync && response_error)) begin
+            ahb_hresp <= 1'b1;
+            state <= ERROR_FIRST;
+          end else if (ack_sync) begin
+            ahb_hreadyout <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // hold the transfer for the handshake
+  always_ff @(posedge hclk) begin
+    if ((state == IDLE || state == ERROR_SECOND) && accept) begin
+      address_q <= ahb_haddr;
+      write_q <= ahb_hwrite;
+      request_size <= ahb_hsize[1:0];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (state == WAIT_START && ready && quiet == 4'd0 && !ack_sync) begin
+      request_data <= ahb_hwdata;
+    end
+  end
+
+  assign request_address = address_q;
+  assign request_write = write_q;
+
+  // return read data
+  always_ff @(posedge hclk) begin
+    if ((state == IDLE || state == ERROR_SECOND) && accept && region_hclk) begin
+      ahb_hrdata <= hclk_read_value;
+    end else if (state == WAIT_ACK && ack_sync) begin
+      ahb_hrdata <= response_data;
+    end
+  end
+
+  request_only_while_waiting: assert property (@(posedge hclk) disable iff (reset_n !== 1'b1)
+    !request || state == WAIT_ACK);
+
+  ready_unless_waiting_or_error: assert property (@(posedge hclk) disable iff (reset_n !== 1'b1)
+    ahb_hreadyout == (state == IDLE || state == ERROR_SECOND));
+
+endmodule

@@ -1,0 +1,119 @@
+// Clocks and resets
+
+module clock_reset (
+  input  logic       ck_adc,
+  input  logic       rst_n,
+  input  logic       scan_mode,
+  input  logic       soft_reset_request,
+  output logic       ck_d2,
+  output logic       ck_d4,
+  output logic [1:0] div_phase,
+  output logic [1:0] divider_count,
+  output logic       capture_phase,
+  output logic       family_reset_n,
+  output logic [3:0] lane_reset_n
+);
+
+  logic       rst_sync_n;
+  logic       soft_reset_sync;
+  logic [3:0] reset_age;
+  logic       count_run;
+  logic [1:0] count;
+  logic [1:0] count_next;
+  logic       reset_request;
+  logic [3:0] settle;
+  logic       settled;
+  logic       release_now;
+
+  reset_sync u_rst_sync (
+    .clk        (ck_adc),
+    .rst_async_n(rst_n),
+    .rst_sync_n (rst_sync_n)
+  );
+
+  sync_2ff u_soft_sync (
+    .clk(ck_adc),
+    .d  (soft_reset_request),
+    .q  (soft_reset_sync)
+  );
+
+  // track how long rst_n has been seen low
+  always_ff @(posedge ck_adc) begin
+    reset_age <= {reset_age[2:0], !rst_sync_n};
+  end
+
+  assign count_run = rst_sync_n || reset_age[3];
+
+  // The clear sits in the else branch so that a four-state simulation that
+  // starts with every flop unknown takes it and resolves the count.
+  always_comb begin
+    if (count_run) begin
+      count_next = count + 2'd1;
+    end else begin
+      count_next = 2'd0;
+    end
+  end
+
+  always_ff @(posedge ck_adc) begin
+    count <= count_next;
+  end
+
+  // divide: ck_d4 is high for counts 2 and 3, ck_d2 for even counts
+  clock_divider u_ck_d4 (
+    .clk_in    (ck_adc),
+    .scan_mode (scan_mode),
+    .next_level(count_next[1]),
+    .clk_out   (ck_d4)
+  );
+
+  clock_divider u_ck_d2 (
+    .clk_in    (ck_adc),
+    .scan_mode (scan_mode),
+    .next_level(!count_next[0]),
+    .clk_out   (ck_d2)
+  );
+
+  // send a copy of the count to the lanes
+  always_ff @(posedge ck_adc) begin
+    div_phase <= count_next;
+  end
+
+  assign divider_count = count;
+
+  // flag the last cycle of each ck_d4 period
+  always_ff @(posedge ck_adc) begin
+    capture_phase <= count_next == 2'd1;
+  end
+
+  // hold the family reset eight cycles past the request
+  assign reset_request = !rst_sync_n || soft_reset_sync;
+  assign settled = settle == 4'd8;
+
+  always_ff @(posedge ck_adc) begin
+    if (reset_request) begin
+      settle <= 4'd0;
+    end else if (!settled) begin
+      settle <= settle + 4'd1;
+    end
+  end
+
+  // release in the cycle that ends with a ck_d4 rising edge
+  assign release_now = settled && count_next == 2'd1;
+
+  always_ff @(posedge ck_adc) begin
+    if (reset_request) begin
+      family_reset_n <= 1'b0;
+      lane_reset_n <= '0;
+    end else if (release_now) begin
+      family_reset_n <= 1'b1;
+      lane_reset_n <= '1;
+    end
+  end
+
+  capture_phase_in_last_cycle: assert property (@(posedge ck_adc) disable iff (family_reset_n !== 1'b1)
+    !capture_phase || count == 2'd1);
+
+  lanes_leave_reset_with_top: assert property (@(posedge ck_adc) disable iff (rst_sync_n !== 1'b1)
+    lane_reset_n == {4{family_reset_n}});
+
+endmodule
