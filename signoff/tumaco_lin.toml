@@ -1,0 +1,23 @@
+include = "signoff/tumaco_lin.limits.toml"
+design = "designs/tumaco_lin.json"
+
+[files]
+synth = "build/top/synth/tumaco_lin.v"
+def = "build/top/final/final.def"
+gds = "build/top/final/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "tumaco_lane"
+lef = "build/lane/abstract/tumaco_lane.lef"
+gds = "build/lane/final/final.gds"
+lib = { slow = "build/lane/abstract/tumaco_lane_slow.lib", fast = "build/lane/abstract/tumaco_lane_fast.lib" }
