@@ -405,14 +405,18 @@ processed, and it can appear in the window of a valid neighbour.
 FARROW_TAPS
 ===========
 
-``FARROW_TAPS`` sets the taps per Farrow subfilter. It is 3, and the RTL
+``FARROW_TAPS`` sets the taps per Farrow subfilter. It is 4, and the RTL
 accepts 3 to 6. The first synthesis at 941 ps (SS, mixed Vt) gave 37,738 cells
-at 3 taps, 42,169 at 4, 43,769 at 5 and 47,939 at 6, so 3 is the value nearest
-the planned 26,000 cells. Most of the lane is the two-cycle products of the postdistorter and the subfilters (33 at
-3 taps) and about 6,000 pipeline and coefficient registers, which is why even 3
-taps stays well above the plan. At 3 taps the interpolation error on a test
-signal with tones up to 0.44 pi is about 15.6 LSB rms of the corrected sample,
-against 5.8 LSB at 4 taps. It changes the window length, the centre tap ``c``, the number of
+at 3 taps, 42,169 at 4, 43,769 at 5 and 47,939 at 6. Three taps would be the
+value nearest the planned 26,000 cells, but it cuts function: the three-tap
+subfilters are about 0.09 sample off at mu = 0.5, the corrected output lies up
+to about 900 LSB off the ideal grid, and the closed-loop training run ends 0.88
+sample off after two rounds, where 4 taps reach 0.005 sample (the limit is 0.01).
+Four taps, the planned value, is therefore kept. The lane stays far above the
+plan at any setting because of its 37 two-cycle products (21 in the
+postdistorter and 16 in the subfilters) and about 6,400 pipeline and coefficient
+registers.
+It changes the window length, the centre tap ``c``, the number of
 subfilter products (``4 * FARROW_TAPS``) and the Farrow fields that the lane
 stores. ``model/coefficients.py`` designs the subfilters for any of these
 values.

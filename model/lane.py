@@ -6,7 +6,7 @@ rules, and the valid, status and estimator pipelines.  The datapath is
 computed frame by frame from the state that each pipeline stage sees.
 """
 
-FARROW_TAPS = 3
+FARROW_TAPS = 4
 LANES = 4
 
 # pipeline positions, in ck_adc cycles after the frame is at frame_data

@@ -1,7 +1,7 @@
 // Lane partition
 
 module tumaco_lane #(
-  parameter int FARROW_TAPS = 3
+  parameter int FARROW_TAPS = 4
 ) (
   input  logic        ck_adc,
   input  logic        rst_n,

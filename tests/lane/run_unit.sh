@@ -3,7 +3,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-taps=${FARROW_TAPS:-3}
+taps=${FARROW_TAPS:-4}
 work=${LANE_WORK:-$root/build/lane/unit_t$taps}
 wrappers=${LANE_WRAPPERS:-$root/rtl/common}
 mkdir -p "$work"
