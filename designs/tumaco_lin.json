@@ -81,7 +81,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=linearizer",
+      "+test=wrap_up",
+      "+test=wrap_down",
+      "+test=train_start",
+      "+test=closed_loop",
+      "+test=live_profile",
+      "+test=ahb",
+      "+test=resets",
+      "+test=dividers"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,287 @@
+============
+Verification
+============
+
+The top testbench ``tumaco_lin_tb`` checks ``tumaco_lin`` at its ports only.
+Every expected value comes from the port and register description, from the
+bit-accurate lane and estimator models in ``model/``, or from cases that
+``tests/gen_cases.py`` writes from those models. The bench never looks inside
+the design, overrides no parameter, uses no DPI and writes no file.
+
+Bench
+=====
+
+The bench is three files: ``tb/ahb_port.sv`` (the AHB-Lite signals),
+``tb/tumaco_tb_pkg.sv`` (register map, AHB master, case reader) and
+``tb/tumaco_lin_tb.sv`` (clocks, the design, the tests). You select one test
+with ``+test=NAME``. The sign-off command adds ``+period_ns`` of the first
+clock last, and the bench takes it as the ck_adc period, so ck_adc must be the
+first clock of the design description. hclk runs at 4 ns and ck_pt at
+0.941176 ns, asynchronous to ck_adc.
+
+.. list-table:: Bench parts
+   :header-rows: 1
+
+   * - Part
+     - What it does
+   * - AHB master
+     - pipelined AHB-Lite master: singles, INCR, INCR4/8/16 and WRAP4/8/16
+       bursts, IDLE gaps, transfers to another slave (``ahb_hsel`` low) that
+       take their own wait states and drive ``ahb_hready`` low, and
+       cancellation of a burst on the first cycle of an ERROR
+   * - AHB response monitor
+     - on every hclk edge: no wait state or ERROR without a transfer in its
+       data phase, ERROR in exactly two cycles, ``ahb_hreadyout`` high and
+       OKAY from the fourth edge of ``hresetn`` low
+   * - sample source
+     - places a stimulus on absolute input edges, once or repeated every
+       1,024 frames, with ``adc_valid`` high from power-up
+   * - output trace
+     - records ``out_valid`` and ``out_data`` at every ck_adc edge. Tests
+       compare the trace afterwards, so a frame whose number is read from a
+       register later is still checked
+   * - release edge
+     - taken from the first rise of ``out_valid``, 20 edges after the release
+       edge, as the port and register description advises
+   * - frame numbers
+     - the 16-bit ``m`` registers (LOAD_M, APPLY_M, TRAIN_M0, CAPTURE_M0) are
+       extended to the frame nearest the one now produced
+   * - pass-through
+     - random ``pt_in`` on every ck_pt edge and ``pt_out`` compared with the
+       value two edges earlier, in every run
+   * - watchdog
+     - a limit of simulated time per test; passing it prints BENCH FAIL
+
+You run every entry of the design description with
+``signoff run signoff/tumaco_lin.toml --only bench``. Two more plusargs help
+when a run fails: ``+keep_going`` carries on past a failed step, so that later
+steps still report, and ``+shown_mismatches=N`` prints up to ``N`` mismatches
+of each comparison instead of four.
+
+A frame ``m`` is the input frame taken ``m`` edges after the release edge when
+there has been no skip or hold, and its output is visible after edge
+``release + m + 20``. Each skip adds one to ``m`` against the input edge and
+each hold takes one away. The tests use this mapping to place a stimulus
+relative to a load frame and to read an output.
+
+Cases
+=====
+
+``python3 tests/gen_cases.py`` writes every file in ``tests/cases/`` in about
+35 s. Each file begins with a line that names the generator. Parameter files
+(``*.txt``) hold one ``key value`` pair per line with the value in hex. The
+other files are ``$readmemh`` tables: input frames (48 bits), output frames
+(64 bits), expected cycles (valid bit and 64 bits), profiles (five 256-bit
+words), the reference words and estimator tables.
+
+The inputs are multitones with tones on bins of the 4,096-sample period,
+sampled by the converter model of ``model/coefficients.py`` (an echo of the
+previous sample, second- and third-order terms and a memory product) at
+``t = (k + offset) / (1 - drift)``. The general multitone has nine tones up to
+0.2 cycles per sample. Training uses twelve tones up to 0.05 cycles per sample,
+because the estimator description shows that a Newton step from drift 0 does
+not converge with faster tones. The profiles are the least-squares
+postdistorter and Farrow designs of the same module.
+
+Where the design chooses a frame at run time (a delay load, a training window,
+a coefficient apply), the generator makes the case independent of it:
+
+* a stimulus starts a fixed 320 frames after the load frame that LOAD_M
+  reports, and the model run places it the same distance after its own load
+  frame
+* the Newton results are tabulated for every window start that the design can
+  choose, and the bench picks the row from TRAIN_M0
+* the frames around a coefficient apply are tabulated for every apply position
+  in the 1,024-frame period, and the bench picks the row from APPLY_M
+
+The generator also checks the model itself. Every valid output must lie on the
+ideal reference grid, within 1,500 output LSB of 16 times the ideal sample
+(4,000 in the full-scale case, whose peaks the converter clips), and the same
+comparison one sample off must exceed twice that limit, so a lost or repeated
+sample cannot pass. Consecutive valid frames must be one reference frame apart,
+or two across a skip.
+
+Runs
+====
+
+The design description runs the bench once for each entry below. Times are
+wall-clock seconds for one run on the current RTL, after the bench is built.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 46 10 8 22
+
+   * - Plusargs
+     - What it checks
+     - Review case
+     - Time (s)
+     - Status
+   * - ``+test=workload``
+     - profile with a delay of 1.375 applied, 5,000 frames of the periodic
+       multitone at drift 0, every frame bit-exact. Prints
+       ``FIGURE samples_per_kcycle`` over 4,000 cycles (at least 4,000). All
+       counters stay zero. Activity for power
+     -
+     - 0.3
+     - pass (4,000)
+   * - ``+test=linearizer``
+     - a full-scale multitone through profile 11 between two random
+       profiles in slots 10 and 0, all three read back with bursts, every
+       cycle of 2,096 bit-exact, the SATS counters of each lane equal to the
+       model's (0, 4, 2, 2)
+     -
+     - 0.5
+     - pass
+   * - ``+test=wrap_up``
+     - 20 segments at +300 ppm, each started by an absolute delay load and
+       crossing one wrap; segment 0 is the review's case (F = 3.9, skip at
+       frame 84). Every cycle bit-exact, so every lane next to each wrap, and
+       SKIPS and HOLDS of all four lanes after each segment
+     - R1, R4
+     - 0.9
+     - pass
+   * - ``+test=wrap_down``
+     - the same at -300 ppm with holds (F = 0.1, hold at frame 84), the held
+       cycle's ``out_valid`` low checked
+     - R1, R4
+     - 0.8
+     - pass
+   * - ``+test=train_start``
+     - reference SRAMs written, a profile whose delay puts a wrap 520 frames
+       into the stimulus, TRAIN at frame 120: WAITING seen, the window starts
+       after the skip at a capture-edge frame, ``REF_PHASE`` nonzero, EST_EPS
+       and EST_DRIFT bit-exact, LOAD_FRAMES = LOAD_M - TRAIN_M0, DRIFT_NOW,
+       CORRECTED, one skip per lane, outputs bit-exact up to the correction
+     - R2, R8
+     - 2.7
+     - pass
+   * - ``+test=closed_loop``
+     - converter 0.3 sample late with 300 ppm, lanes at drift 0: round 1
+       results bit-exact against the model's Newton step, then two rounds of
+       train and load. The timing error at each load frame is computed from
+       the registers and must fall, and be below 0.01 sample after the second
+     - R3, R8
+     - 3.6
+     - fail: 2.21, 0.69, 0.88 sample (the model gives 1.80, 0.56, 0.44)
+   * - ``+test=live_profile``
+     - profile A streaming, profile B loaded and applied while the samples
+       flow: frames before the apply match A, the 16 frames around it match
+       the model's table for the apply position, later frames match B
+     -
+     - 0.3
+     - pass
+   * - ``+test=ahb``
+     - hclk registers with no wait state, ck_d4 registers with 1 to 16, field
+       widths, sign extension, read-only writes, every address-phase ERROR of
+       the description, all nine memory windows (first, second and last word),
+       a middle byte and a halfword merged into capture, reference and profile
+       words and read back with their neighbours, WRAP8 bursts from mid-word,
+       beats for another slave in between, ownership ERRORs during profile
+       load, training and capture with the write having no effect, refused
+       commands, ABORT, W1C, DRIFT_REFUSED at 2^-10, ERROR while ``rst_n``
+       holds the datapath in reset
+     - R6, R9
+     - 0.1
+     - fail: hclk registers and address-phase errors (see below)
+   * - ``+test=resets``
+     - ``rst_n`` during a read in flight (ERROR within 6 hclk) and held during
+       a read (ERROR within two cycles), ``out_valid`` low in reset, every frame
+       after the release valid, registers cleared, SRAM kept; ``rst_n`` in the
+       middle of a profile load; ``hresetn`` between request and acknowledge,
+       a write abandoned in full or not at all, an access in the first cycle
+       after it, a profile load completing through it, the datapath running
+       on; soft reset followed by a read in the next cycle, dividers in phase
+     - R5, R6
+     - 0.3
+     - fail: hclk registers, first access after ``hresetn``
+   * - ``+test=dividers``
+     - after power-up, ``rst_n`` and a soft reset: the release edge 11 to 15
+       edges after ``rst_n`` rises, APPLY_M and CAPTURE_M0 on capture-edge
+       frames, capture words (raw sample 20 frames after the corrected one)
+       and the 20-cycle latency bit-exact
+     - R5
+     - 0.5
+     - fail: soft reset (SOFT_RESET and HSTATUS)
+
+Together the runs take about 10 s, and about 12 s once the failing runs go to
+their end.
+
+The multicycle paths into the lanes are held by assertions in the RTL that the
+capture enable fires only in its divider phase. The bench reaches no internal
+signal, so it does not check them itself. Every run loads coefficients and
+delays over the ck_d4 ports, and the training runs send reference words, so
+every run exercises those assertions.
+
+Misses on the current RTL
+=========================
+
+``closed_loop`` fails in the design and in the model alike. With
+``FARROW_TAPS`` = 3 the three-tap Farrow filter has a delay error of about
+0.09 sample at ``mu`` = 0.5, so a Newton step from an offset of 0.1 sample
+returns 0.078 at ``mu`` = 0 and 0.004 at ``mu`` = 0.5. The loop then settles
+far from the true delay. The same closed loop in the lane model with four taps
+gives 1.80, 0.20 and 0.005 sample, which meets the limit. Round 1 is bit-exact
+against the model, so the estimator and the lanes agree with their models.
+
+``ahb`` finds that the hclk registers (ID, SOFT_RESET, HSTATUS) take seven or
+eight wait states and read 0, and that no address-phase ERROR is given
+(unmapped addresses, misaligned or oversized transfers, byte or halfword
+register accesses). The rest of the run passes with ``+keep_going``.
+
+``resets`` also finds that the first SRAM read after ``hresetn`` rises completes
+with no wait state and reads 0, which is the failing case of review R6. The
+abandoned write itself is kept in full or not at all. The soft-reset part
+cannot run while SOFT_RESET has no effect.
+
+``dividers`` passes after power-up and after ``rst_n`` and stops at the soft
+reset for the same reason.
+
+Checks seen to fail
+===================
+
+Every kind of check was run once on a bad input and gave BENCH FAIL, and the
+input was then restored.
+
+.. list-table:: Checks on a bad input
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Run and message
+   * - periodic frames
+     - one bit of ``workload_period.hex``
+     - workload, frame mismatch every 1,024 frames
+   * - expected cycles
+     - one bit of ``linearizer_out.hex``, of ``wrap_down_out.hex``, and the
+       valid bit of a held cycle
+     - linearizer and wrap_down, cycle mismatch
+   * - counters
+     - ``sats_1`` and ``skips_3`` changed by one
+     - linearizer, wrap_up
+   * - Newton results
+     - one bit of a row of ``train_start_est.hex`` and ``closed_loop_est.hex``
+     - train_start, closed_loop
+   * - apply transition and profile B
+     - one bit of ``live_transition.hex`` and ``live_b_period.hex``
+     - live_profile
+   * - pass-through, throughput, capture words, partial-write merge
+     - a copy of the bench with the compared stage, the window length, the
+       raw-sample offset or the merged byte changed
+     - workload, dividers, ahb
+   * - response rules, watchdog
+     - the design's own outputs during reset and a hung poll
+     - ahb, resets
+   * - generator
+     - a bound of 400 LSB on the ideal grid and a case with fewer than two
+       saturating lanes
+     - the generator stopped with an error
+
+Not covered
+===========
+
+The runs do not yet cover a correction that crosses 0 or 4 (review R12), a run
+at 100 ppm with a skip between the window and the load (R14), or ``rst_n``
+asserted at each of the four divider counts (R15). The skip of R14 is covered at
+300 ppm in ``wrap_up``. Round 2 of ``closed_loop`` is judged by its timing
+error only, because its window and load frames depend on round 1. Output frames
+after a correction load are not compared, for the same reason.

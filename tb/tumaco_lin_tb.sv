@@ -1,0 +1,1829 @@
+// tumaco-lin top testbench
+
+`timescale 1ns/1ps
+
+module tumaco_lin_tb;
+  import tumaco_tb_pkg::*;
+
+  localparam int TRACE_SIZE = 1 << 18;
+  localparam int STIMULUS_SIZE = 8192;
+  localparam int EXPECTED_SIZE = 8192;
+
+  // clocks
+  real adc_period = 0.941176;
+  real hclk_period = 4.0;
+  real pt_period = 0.941176;
+  logic ck_adc = 1'b0;
+  logic hclk = 1'b0;
+  logic ck_pt = 1'b0;
+
+  initial begin
+    real half;
+    void'($value$plusargs("period_ns=%f", adc_period));
+    half = $rtoi(adc_period * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(half) ck_adc = 1'b1;
+      #(adc_period - half) ck_adc = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    real half;
+    half = $rtoi(pt_period * 500.0 + 0.5) / 1000.0;
+    #0.2;
+    forever begin
+      #(half) ck_pt = 1'b1;
+      #(pt_period - half) ck_pt = 1'b0;
+    end
+  end
+
+  // design under test
+  logic         rst_n = 1'b0;
+  logic         hresetn = 1'b0;
+  logic [47:0]  adc_data = '0;
+  logic         adc_valid = 1'b0;
+  logic [63:0]  out_data;
+  logic         out_valid;
+  logic [255:0] pt_in = '0;
+  logic [255:0] pt_out;
+  logic [55:0]  scan_out;
+
+  ahb_port ahb (hclk);
+
+  tumaco_lin dut (
+    .ck_adc        (ck_adc),
+    .rst_n         (rst_n),
+    .adc_data      (adc_data),
+    .adc_valid     (adc_valid),
+    .out_data      (out_data),
+    .out_valid     (out_valid),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb.hsel),
+    .ahb_haddr     (ahb.haddr),
+    .ahb_htrans    (ahb.htrans),
+    .ahb_hwrite    (ahb.hwrite),
+    .ahb_hsize     (ahb.hsize),
+    .ahb_hburst    (ahb.hburst),
+    .ahb_hprot     (ahb.hprot),
+    .ahb_hwdata    (ahb.hwdata),
+    .ahb_hready    (ahb.hready),
+    .ahb_hreadyout (ahb.hreadyout),
+    .ahb_hrdata    (ahb.hrdata),
+    .ahb_hresp     (ahb.hresp),
+    .ck_pt         (ck_pt),
+    .pt_in         (pt_in),
+    .pt_out        (pt_out),
+    .scan_mode     (1'b0),
+    .scan_enable   (1'b0),
+    .scan_in       (56'd0),
+    .scan_out      (scan_out)
+  );
+
+  // other slave and the ready mux
+  int other_waits_left = 0;
+  logic other_data_phase = 1'b0;
+
+  assign ahb.hready = other_data_phase ? (other_waits_left == 0) : ahb.hreadyout;
+
+  always @(posedge hclk) begin
+    if (other_data_phase && other_waits_left > 0)
+      other_waits_left <= other_waits_left - 1;
+    else if (ahb.hready) begin
+      other_data_phase <= !ahb.hsel && ahb.htrans[1];
+      other_waits_left <= 1 + ($urandom % 3);
+    end
+  end
+
+  // AHB response rules
+  logic previous_error_first = 1'b0;
+  logic data_phase_active = 1'b0;
+  int unsigned slave_wait_states = 0;
+  int unsigned error_responses_seen = 0;
+
+  int hresetn_low_edges = 0;
+
+  // Judge the outputs in reset only from the fourth edge on, because hresetn
+  // reaches the port registers through a synchronizer.
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      previous_error_first <= 1'b0;
+      data_phase_active <= 1'b0;
+      hresetn_low_edges <= hresetn_low_edges + 1;
+      if (hresetn_low_edges >= 3 && (ahb.hreadyout !== 1'b1 || ahb.hresp !== 1'b0))
+        bench_error("hreadyout must be high and hresp OKAY while hresetn is low");
+    end else begin
+      hresetn_low_edges <= 0;
+      if (!data_phase_active && !other_data_phase && (!ahb.hreadyout || ahb.hresp))
+        bench_error("slave stalled or answered ERROR with no transfer in its data phase");
+      if (ahb.hresp && !ahb.hreadyout && previous_error_first)
+        bench_error("ERROR first cycle lasted more than one cycle");
+      if (previous_error_first && !(ahb.hresp && ahb.hreadyout))
+        bench_error("ERROR response without its second cycle");
+      if (data_phase_active && !ahb.hreadyout && !ahb.hresp)
+        slave_wait_states <= slave_wait_states + 1;
+      if (data_phase_active && ahb.hresp && !ahb.hreadyout)
+        error_responses_seen <= error_responses_seen + 1;
+      previous_error_first <= data_phase_active && ahb.hresp && !ahb.hreadyout;
+      if (ahb.hready)
+        data_phase_active <= ahb.hsel && ahb.htrans[1];
+    end
+  end
+
+  // pass-through, two ck_pt stages
+  logic [255:0] pt_history [0:1];
+  int unsigned pt_cycles = 0;
+  int unsigned pt_checked = 0;
+
+  always @(posedge ck_pt) begin
+    if (pt_cycles >= 3) begin
+      if (pt_out !== pt_history[1])
+        bench_error($sformatf("pass-through out 0x%064h, expected 0x%064h", pt_out, pt_history[1]));
+      pt_checked <= pt_checked + 1;
+    end
+    pt_history[0] <= pt_in;
+    pt_history[1] <= pt_history[0];
+    pt_cycles <= pt_cycles + 1;
+    for (int w = 0; w < 8; w++)
+      pt_in[32*w +: 32] <= $urandom;
+  end
+
+  // ck_adc edge count: an always block at a posedge reads that edge's index
+  longint edge_count = 0;
+
+  always @(posedge ck_adc)
+    edge_count <= edge_count + 1;
+
+  // sample source, placed on absolute input edges
+  logic [47:0] stimulus [0:STIMULUS_SIZE-1];
+  longint stream_edge = 0;
+  int stream_offset = 0;
+  int stream_count = 0;
+  int stream_period = 0;
+  bit stream_on = 1'b0;
+  bit valid_on = 1'b1;
+
+  always @(posedge ck_adc) begin
+    longint index;
+    index = edge_count + 1 - stream_edge;
+    adc_valid <= valid_on;
+    if (stream_on && index >= 0 && (stream_period != 0 || index < stream_count)) begin
+      if (stream_period != 0)
+        adc_data <= stimulus[stream_offset + int'(index % stream_period)];
+      else
+        adc_data <= stimulus[stream_offset + int'(index)];
+    end else
+      adc_data <= '0;
+  end
+
+  // output trace: trace[e] holds the port values after edge e - 1
+  logic [64:0] trace [0:TRACE_SIZE-1];
+  bit previous_valid = 1'b0;
+  bit release_armed = 1'b0;
+  bit release_seen = 1'b0;
+  longint release_edge = 0;
+
+  always @(posedge ck_adc) begin
+    if (edge_count < TRACE_SIZE)
+      trace[edge_count] <= {out_valid === 1'b1, out_data};
+    if (out_valid === 1'b1 && !previous_valid && release_armed) begin
+      release_edge <= edge_count - 21;
+      release_seen <= 1'b1;
+      release_armed <= 1'b0;
+    end
+    previous_valid <= (out_valid === 1'b1);
+  end
+
+  // case data
+  logic [63:0]  period_a [0:1023];
+  logic [63:0]  period_b [0:1023];
+  logic [63:0]  transition [0:4095];
+  logic [71:0]  estimates [0:255];
+  logic [63:0]  reference [0:1023];
+  logic [255:0] profile [0:15];
+  logic [64:0]  expected_cycles [0:EXPECTED_SIZE-1];
+
+  // bench master
+  AhbMaster master;
+  string test_name = "";
+  string case_file = "";
+  int shown_mismatches = 4;
+  real watchdog_us = 100.0;
+  bit finished = 1'b0;
+
+  initial begin
+    ahb.hsel   = 1'b0;
+    ahb.htrans = HTRANS_IDLE;
+    ahb.haddr  = '0;
+    ahb.hwrite = 1'b0;
+    ahb.hsize  = HSIZE_WORD;
+    ahb.hburst = HBURST_SINGLE;
+    ahb.hprot  = 4'b0011;
+    ahb.hwdata = '0;
+    master = new(ahb);
+  end
+
+  // watchdog
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_us * 1000.0)
+        fail_now($sformatf("watchdog: still running after %.1f us", watchdog_us));
+    end
+  end
+
+  // Block after $finish, because the simulator ends the time step first and
+  // another process could still print a verdict.
+  task automatic finish_run();
+    if (finished)
+      wait (1'b0);
+    finished = 1'b1;
+    if (error_count == 0) begin
+      progress($sformatf("%s done: %0d AHB beats, %0d slave wait states, %0d pass-through cycles checked",
+                         test_name, master.beats_total, slave_wait_states, pt_checked));
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d mismatches, first: %s", test_name, error_count, first_error);
+    end
+    $finish;
+    wait (1'b0);
+  endtask
+
+  task automatic fail_now(string reason);
+    bench_error(reason);
+    finish_run();
+  endtask
+
+  // stop early once a run has clearly failed
+  bit keep_going = 1'b0;
+
+  task automatic stop_on_errors();
+    if (error_count > 0 && !keep_going)
+      finish_run();
+  endtask
+
+  // time helpers
+  task automatic wait_edges(int count);
+    repeat (count) @(posedge ck_adc);
+  endtask
+
+  task automatic wait_until_edge(longint target);
+    while (edge_count < target)
+      @(posedge ck_adc);
+  endtask
+
+  task automatic wait_hclk(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // register access
+  task automatic reg_write(logic [15:0] address, logic [31:0] value);
+    master.write_ok(address, value);
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] value);
+    bit [31:0] data;
+    master.read_ok(address, data);
+    value = data;
+  endtask
+
+  task automatic command(int bit_index);
+    reg_write(REG_CMD, 32'(1) << bit_index);
+  endtask
+
+  // poll STATUS for a sticky bit, then clear it
+  task automatic wait_status(int bit_index, real limit_us, output logic [31:0] status);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[bit_index])
+        break;
+      if ($realtime > deadline)
+        fail_now($sformatf("STATUS bit %0d not set after %.1f us (STATUS 0x%08h)", bit_index, limit_us, status));
+      wait_hclk(8);
+    end
+    reg_write(REG_STATUS, 32'(1) << bit_index);
+  endtask
+
+  // frame number from a 16-bit m register, taken nearest the frame now produced
+  function automatic int frame_of(logic [15:0] value);
+    longint now;
+    longint difference;
+    now = edge_count - release_edge - 9;
+    difference = (longint'(value) - now) % 65536;
+    if (difference < 0)
+      difference += 65536;
+    if (difference >= 32768)
+      difference -= 65536;
+    return int'(now + difference);
+  endfunction
+
+  // wait for the release edge, found from the first out_valid
+  task automatic wait_release(longint rise_edge);
+    real deadline;
+    deadline = $realtime + 200.0;
+    while (!release_seen) begin
+      @(posedge ck_adc);
+      if ($realtime > deadline)
+        fail_now("out_valid never rose after the reset");
+    end
+    @(posedge ck_adc);
+    progress($sformatf("release edge %0d, %0d edges after rst_n was first sampled high",
+                       release_edge, release_edge - rise_edge));
+    if (rise_edge >= 0 && (release_edge - rise_edge < 11 || release_edge - rise_edge > 15))
+      bench_error($sformatf("release edge %0d edges after rst_n rose, expected 11 to 15",
+                            release_edge - rise_edge));
+  endtask
+
+  // power-on reset with zero frames valid from the start
+  task automatic power_on_reset();
+    longint rise_edge;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    valid_on = 1'b1;
+    repeat (40) @(posedge ck_adc);
+    @(posedge hclk);
+    #0.5 hresetn = 1'b1;
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    @(posedge ck_adc);
+    #0.2 rst_n = 1'b1;
+    rise_edge = edge_count;
+    wait_release(rise_edge);
+  endtask
+
+  // hold rst_n low for some edges and wait for the new release edge
+  task automatic pulse_rst_n(int low_edges);
+    longint rise_edge;
+    @(posedge ck_adc);
+    #0.2 rst_n = 1'b0;
+    wait_edges(low_edges);
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    #0.2 rst_n = 1'b1;
+    rise_edge = edge_count;
+    wait_release(rise_edge);
+  endtask
+
+  // case files; a path goes through a variable because the simulator
+  // mishandles a function call as a constructor argument
+  function automatic string case_path(string name);
+    return {"tests/cases/", name};
+  endfunction
+
+  task automatic read_profile(string name, int first_word);
+    logic [255:0] words [0:4];
+    $readmemh(case_path(name), words);
+    for (int w = 0; w < 5; w++)
+      profile[first_word + w] = words[w];
+  endtask
+
+  // write a 256-bit profile word as one INCR8 burst
+  task automatic write_profile_word(int word_index, logic [255:0] value);
+    bit [31:0] beats[$];
+    bit resp;
+    for (int b = 0; b < 8; b++)
+      beats.push_back(value[32*b +: 32]);
+    master.burst_write(PROFILE_BASE + 16'(32 * word_index), HBURST_INCR8, beats, resp);
+    if (resp != OKAY)
+      bench_error($sformatf("profile word %0d write got ERROR", word_index));
+  endtask
+
+  task automatic read_profile_word(int word_index, output logic [255:0] value);
+    bit [31:0] beats[$];
+    bit resp;
+    master.burst_read(PROFILE_BASE + 16'(32 * word_index), HBURST_INCR8, 8, beats, resp);
+    if (resp != OKAY)
+      bench_error($sformatf("profile word %0d read got ERROR", word_index));
+    for (int b = 0; b < 8; b++)
+      value[32*b +: 32] = beats[b];
+  endtask
+
+  task automatic store_profile(int slot, int first_word);
+    for (int w = 0; w < 5; w++)
+      write_profile_word(5 * slot + w, profile[first_word + w]);
+  endtask
+
+  task automatic check_profile_slot(int slot, int first_word);
+    logic [255:0] value;
+    for (int w = 0; w < 5; w++) begin
+      read_profile_word(5 * slot + w, value);
+      if (value !== profile[first_word + w])
+        bench_error($sformatf("profile slot %0d word %0d reads 0x%064h, expected 0x%064h",
+                              slot, w, value, profile[first_word + w]));
+    end
+  endtask
+
+  // apply a stored profile, return APPLY_M and LOAD_M
+  task automatic apply_profile(int slot, output int apply_m, output int load_m);
+    logic [31:0] value;
+    logic [31:0] status;
+    reg_write(REG_PROFILE, slot);
+    command(CMD_PROFILE_LOAD);
+    wait_status(ST_PROFILE_DONE, 20.0, status);
+    reg_read(REG_APPLY_M, value);
+    apply_m = frame_of(value[15:0]);
+    reg_read(REG_LOAD_M, value);
+    load_m = frame_of(value[15:0]);
+    progress($sformatf("profile %0d applied at frame %0d, LOAD_M reads %0d", slot, apply_m, value[15:0]));
+  endtask
+
+  // absolute delay load, return LOAD_M
+  task automatic load_delay(longint value, longint drift, output int load_m);
+    logic [31:0] data;
+    logic [31:0] status;
+    reg_write(REG_DRIFT, 32'(drift));
+    reg_write(REG_DELAY_F_LO, value[31:0]);
+    reg_write(REG_DELAY_F_HI, {30'd0, value[33:32]});
+    command(CMD_DELAY_LOAD);
+    wait_status(ST_DELAY_DONE, 10.0, status);
+    reg_read(REG_LOAD_M, data);
+    load_m = frame_of(data[15:0]);
+  endtask
+
+  // reference SRAMs from the case file, INCR16 bursts of 32-bit beats
+  task automatic load_reference();
+    bit [31:0] beats[$];
+    bit resp;
+    $readmemh(case_path("reference.hex"), reference);
+    for (int l = 0; l < 4; l++)
+      for (int w = 0; w < 256; w += 8) begin
+        beats = {};
+        for (int k = 0; k < 8; k++) begin
+          beats.push_back(reference[256*l + w + k][31:0]);
+          beats.push_back(reference[256*l + w + k][63:32]);
+        end
+        master.burst_write(REFERENCE_BASE + 16'(l) * REFERENCE_STEP + 16'(8 * w), HBURST_INCR16, beats, resp);
+        if (resp != OKAY)
+          bench_error($sformatf("reference lane %0d word %0d write got ERROR", l, w));
+      end
+    progress("reference SRAMs written");
+  endtask
+
+  // counters of every lane
+  task automatic read_counters(output int skips [4], output int holds [4], output int sats [4]);
+    logic [31:0] value;
+    for (int l = 0; l < 4; l++) begin
+      reg_read(REG_SKIPS + 16'(l) * LANE_REG_STEP, value);
+      skips[l] = int'(value[15:0]);
+      reg_read(REG_HOLDS + 16'(l) * LANE_REG_STEP, value);
+      holds[l] = int'(value[15:0]);
+      reg_read(REG_SATS + 16'(l) * LANE_REG_STEP, value);
+      sats[l] = int'(value[15:0]);
+    end
+  endtask
+
+  // stream helpers
+  task automatic stream_periodic(string name, longint first_edge);
+    $readmemh(case_path(name), stimulus, 0, 1023);
+    stream_offset = 0;
+    stream_period = 1024;
+    stream_edge = first_edge;
+    stream_on = 1'b1;
+  endtask
+
+  task automatic stream_once(int offset, int count, longint first_edge);
+    if (first_edge <= edge_count + 1)
+      bench_error($sformatf("stimulus placed at edge %0d, already past", first_edge));
+    stream_offset = offset;
+    stream_count = count;
+    stream_period = 0;
+    stream_edge = first_edge;
+    stream_on = 1'b1;
+  endtask
+
+  // first input edge at or after a target that is a multiple of four frames from the release
+  function automatic longint aligned_edge(longint target);
+    longint k;
+    k = target - release_edge;
+    k = (k + 3) / 4 * 4;
+    return release_edge + k;
+  endfunction
+
+  // compare traced cycles with expected_cycles[offset + j] for the output after edge first + j
+  function automatic int check_cycles(string what, longint first_edge, int offset, int count);
+    int mismatches = 0;
+    int last = 0;
+    for (int j = 0; j < count; j++) begin
+      logic [64:0] seen;
+      logic [64:0] want;
+      seen = trace[first_edge + j + 1];
+      want = expected_cycles[offset + j];
+      if (seen[64] !== want[64] || (want[64] && seen[63:0] !== want[63:0])) begin
+        mismatches++;
+        last = j;
+        if (mismatches <= shown_mismatches)
+          bench_error($sformatf("%s cycle %0d: out_valid %0b data 0x%016h, expected %0b 0x%016h",
+                                what, j, seen[64], seen[63:0], want[64], want[63:0]));
+      end
+    end
+    if (mismatches > shown_mismatches)
+      bench_error($sformatf("%s: %0d cycles differ in all, the last at %0d", what, mismatches, last));
+    return count - mismatches;
+  endfunction
+
+  // compare frames first_m .. last_m - 1 of a periodic stream (drift 0, no slip since the release)
+  function automatic int check_periodic(string what, int first_m, int last_m, longint base_m, bit use_b);
+    int mismatches = 0;
+    for (int m = first_m; m < last_m; m++) begin
+      logic [64:0] seen;
+      logic [63:0] want;
+      int index;
+      seen = trace[release_edge + m + 21];
+      index = int'((longint'(m) - base_m) % 1024);
+      if (index < 0)
+        index += 1024;
+      want = use_b ? period_b[index] : period_a[index];
+      if (seen[64] !== 1'b1 || seen[63:0] !== want) begin
+        mismatches++;
+        if (mismatches <= shown_mismatches)
+          bench_error($sformatf("%s frame %0d: out_valid %0b data 0x%016h, expected 0x%016h",
+                                what, m, seen[64], seen[63:0], want));
+      end
+    end
+    if (mismatches > shown_mismatches)
+      bench_error($sformatf("%s: %0d frames differ in all", what, mismatches));
+    return last_m - first_m - mismatches;
+  endfunction
+
+  function automatic longint signed_field(logic [63:0] value, int bits);
+    longint result;
+    result = longint'(value) & ((longint'(1) << bits) - 1);
+    if (result >> (bits - 1))
+      result -= longint'(1) << bits;
+    return result;
+  endfunction
+
+  // read the estimator result registers
+  task automatic read_estimate(output longint eps, output longint drift);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(REG_EST_EPS_LO, low);
+    reg_read(REG_EST_EPS_HI, high);
+    eps = signed_field({high[23:0], low}, 40);
+    reg_read(REG_EST_DRIFT, low);
+    drift = signed_field({32'd0, low}, 24);
+    if (high[31:8] !== {24{high[7]}})
+      bench_error($sformatf("EST_EPS_HI 0x%08h is not sign-extended", high));
+    if (low[31:24] !== {8{low[23]}})
+      bench_error($sformatf("EST_DRIFT 0x%08h is not sign-extended", low));
+  endtask
+
+  // single transfer with its wait states
+  task automatic transfer(logic [15:0] address, bit write, logic [2:0] size, logic [31:0] value,
+                          output logic [31:0] data, output bit resp, output int waits);
+    AhbBeat beat;
+    AhbBeat beats[$];
+    beat = new(address, write, size);
+    beat.wdata = lane_data(address, size, value);
+    beats.push_back(beat);
+    master.run(beats);
+    data = lane_value(address, size, beat.rdata);
+    resp = beat.resp;
+    waits = beat.waits;
+  endtask
+
+  task automatic expect_error(logic [15:0] address, bit write, logic [2:0] size, string what);
+    logic [31:0] data;
+    bit resp;
+    int waits;
+    transfer(address, write, size, 32'h5A5A_A5A5, data, resp, waits);
+    if (resp != ERROR)
+      bench_error($sformatf("%s at 0x%04h got OKAY, expected ERROR", what, address));
+  endtask
+
+  // write words of a wide SRAM word as 32-bit beats
+  task automatic write_words(logic [15:0] address, int count, logic [31:0] seed);
+    bit [31:0] beats[$];
+    bit resp;
+    for (int b = 0; b < count; b++)
+      beats.push_back(seed ^ (32'h0101_0101 * b));
+    master.burst_write(address, count == 4 ? HBURST_INCR4 : count == 8 ? HBURST_INCR8 : HBURST_INCR,
+                       beats, resp);
+    if (resp != OKAY)
+      bench_error($sformatf("write of %0d words at 0x%04h got ERROR", count, address));
+  endtask
+
+  task automatic expect_words(logic [15:0] address, int count, logic [31:0] seed, string what);
+    for (int b = 0; b < count; b++)
+      master.read_expect(address + 16'(4 * b), seed ^ (32'h0101_0101 * b), 32'hffff_ffff, what);
+  endtask
+
+  // ----------------------------------------------------------------- workload
+
+  task automatic test_workload();
+    CaseFile parameters;
+    int apply_m;
+    int load_m;
+    longint first_edge;
+    longint base_m;
+    int frames;
+    int window;
+    int slot;
+    int checked;
+    int valid_frames;
+    int figure;
+    int skips [4];
+    int holds [4];
+    int sats [4];
+
+    watchdog_us = 40.0;
+    case_file = case_path("workload.txt");
+    parameters = new(case_file);
+    frames = int'(parameters.get("frames"));
+    window = int'(parameters.get("kcycles_window"));
+    slot = int'(parameters.get("profile_slot"));
+    read_profile("workload_profile.hex", 0);
+    $readmemh(case_path("workload_period.hex"), period_a);
+    stop_on_errors();
+
+    power_on_reset();
+    store_profile(slot, 0);
+    apply_profile(slot, apply_m, load_m);
+    if (load_m !== apply_m)
+      bench_error($sformatf("LOAD_M %0d differs from APPLY_M %0d for a profile with a delay", load_m, apply_m));
+    if (apply_m % 4 != 3)
+      bench_error($sformatf("APPLY_M %0d is not a frame of a capture edge (3 mod 4)", apply_m));
+
+    // stream the periodic multitone and check every frame
+    first_edge = aligned_edge(edge_count + 8);
+    base_m = first_edge - release_edge;
+    stream_periodic("workload_in.hex", first_edge);
+    progress($sformatf("streaming %0d frames from frame %0d", frames, base_m));
+    wait_until_edge(first_edge + frames + 24);
+    checked = check_periodic("workload", int'(base_m) + 16, int'(base_m) + frames, base_m, 1'b0);
+    progress($sformatf("%0d frames bit-exact", checked));
+
+    // throughput over a steady window
+    valid_frames = 0;
+    for (longint e = release_edge + base_m + 16 + 21; e < release_edge + base_m + 16 + 21 + window; e++)
+      valid_frames += int'(trace[e][64]);
+    figure = 4 * valid_frames * 1000 / window;
+    $display("FIGURE samples_per_kcycle %0d", figure);
+    if (figure < 4000)
+      bench_error($sformatf("throughput %0d samples per 1,000 cycles, expected 4,000", figure));
+
+    read_counters(skips, holds, sats);
+    for (int l = 0; l < 4; l++)
+      if (skips[l] != 0 || holds[l] != 0 || sats[l] != 0)
+        bench_error($sformatf("lane %0d counters %0d %0d %0d, expected none", l, skips[l], holds[l], sats[l]));
+  endtask
+
+  // --------------------------------------------------------------- linearizer
+
+  task automatic test_linearizer();
+    CaseFile parameters;
+    logic [255:0] decoys [0:9];
+    int apply_m;
+    int load_m;
+    longint first_edge;
+    int slot;
+    int cycles;
+    int checked;
+    int skips [4];
+    int holds [4];
+    int sats [4];
+
+    watchdog_us = 60.0;
+    case_file = case_path("linearizer.txt");
+    parameters = new(case_file);
+    slot = int'(parameters.get("profile_slot"));
+    cycles = int'(parameters.get("cycles"));
+    read_profile("linearizer_profile.hex", 0);
+    $readmemh(case_path("linearizer_decoys.hex"), decoys);
+    for (int w = 0; w < 10; w++)
+      profile[5 + w] = decoys[w];
+    $readmemh(case_path("linearizer_in.hex"), stimulus, 0, 2047);
+    $readmemh(case_path("linearizer_out.hex"), expected_cycles, 0, cycles - 1);
+    stop_on_errors();
+
+    power_on_reset();
+
+    // neighbours of the last slot hold other profiles
+    store_profile(int'(parameters.get("decoy_slot_a")), 5);
+    store_profile(int'(parameters.get("decoy_slot_b")), 10);
+    store_profile(slot, 0);
+    check_profile_slot(slot, 0);
+    check_profile_slot(int'(parameters.get("decoy_slot_a")), 5);
+    check_profile_slot(int'(parameters.get("decoy_slot_b")), 10);
+    apply_profile(slot, apply_m, load_m);
+    if (load_m !== apply_m)
+      bench_error($sformatf("LOAD_M %0d differs from APPLY_M %0d", load_m, apply_m));
+
+    // clear the counters before the stimulus, then run it once
+    command(CMD_COUNTER_CLEAR);
+    first_edge = aligned_edge(edge_count + 16);
+    stream_once(0, 2048, first_edge);
+    progress($sformatf("full-scale multitone from edge %0d", first_edge));
+    wait_until_edge(first_edge + cycles + 8);
+    checked = check_cycles("linearizer", first_edge, 0, cycles);
+    progress($sformatf("%0d cycles bit-exact", checked));
+
+    read_counters(skips, holds, sats);
+    for (int l = 0; l < 4; l++) begin
+      if (sats[l] != int'(parameters.get($sformatf("sats_%0d", l))))
+        bench_error($sformatf("SATS_%0d is %0d, expected %0d", l, sats[l],
+                              int'(parameters.get($sformatf("sats_%0d", l)))));
+      if (skips[l] != 0 || holds[l] != 0)
+        bench_error($sformatf("lane %0d counted %0d skips and %0d holds at drift 0", l, skips[l], holds[l]));
+    end
+    progress($sformatf("saturations per lane %0d %0d %0d %0d", sats[0], sats[1], sats[2], sats[3]));
+  endtask
+
+  // -------------------------------------------------------------------- wraps
+
+  task automatic test_wrap(string name);
+    CaseFile parameters;
+    int apply_m;
+    int load_m;
+    longint first_edge;
+    longint drift;
+    longint load;
+    int segments;
+    int lead;
+    int net_slips;
+    int length;
+    int cycles;
+    int checked;
+    int total_checked;
+    int skips [4];
+    int holds [4];
+    int sats [4];
+    int skips_before [4];
+    int holds_before [4];
+
+    watchdog_us = 60.0;
+    case_file = case_path({name, ".txt"});
+    parameters = new(case_file);
+    segments = int'(parameters.get("segments"));
+    lead = int'(parameters.get("lead"));
+    drift = signed_field(parameters.get("drift"), 64);
+    read_profile({name, "_profile.hex"}, 0);
+    $readmemh(case_path({name, "_in.hex"}), stimulus);
+    $readmemh(case_path({name, "_out.hex"}), expected_cycles);
+    stop_on_errors();
+
+    power_on_reset();
+    store_profile(0, 0);
+    apply_profile(0, apply_m, load_m);
+    net_slips = 0;
+    total_checked = 0;
+    read_counters(skips_before, holds_before, sats);
+
+    for (int s = 0; s < segments; s++) begin
+      load = signed_field(parameters.get($sformatf("load_%0d", s)), 64);
+      length = int'(parameters.get($sformatf("length_%0d", s)));
+      cycles = int'(parameters.get($sformatf("cycles_%0d", s)));
+
+      // absolute load, then the segment LEAD frames after the load frame
+      load_delay(load, drift, load_m);
+      if ((load_m - net_slips) % 4 != 3)
+        bench_error($sformatf("segment %0d: LOAD_M %0d is not a frame of a capture edge", s, load_m));
+      first_edge = release_edge + load_m - net_slips + lead;
+      if (edge_count + 2 >= first_edge)
+        fail_now($sformatf("segment %0d: LOAD_M read too late to place the stimulus", s));
+      stream_once(int'(parameters.get($sformatf("stimulus_%0d", s))), length, first_edge);
+      wait_until_edge(first_edge + cycles + 4);
+      checked = check_cycles($sformatf("%s segment %0d", name, s), first_edge,
+                             int'(parameters.get($sformatf("expected_%0d", s))), cycles);
+      total_checked += checked;
+
+      // slips of this segment in every lane
+      read_counters(skips, holds, sats);
+      for (int l = 0; l < 4; l++) begin
+        if (skips[l] - skips_before[l] != int'(parameters.get($sformatf("skips_%0d", s))) ||
+            holds[l] - holds_before[l] != int'(parameters.get($sformatf("holds_%0d", s))))
+          bench_error($sformatf("segment %0d lane %0d: %0d skips and %0d holds, expected %0d and %0d", s, l,
+                                skips[l] - skips_before[l], holds[l] - holds_before[l],
+                                int'(parameters.get($sformatf("skips_%0d", s))),
+                                int'(parameters.get($sformatf("holds_%0d", s)))));
+        skips_before[l] = skips[l];
+        holds_before[l] = holds[l];
+      end
+      net_slips += int'(parameters.get($sformatf("skips_%0d", s))) - int'(parameters.get($sformatf("holds_%0d", s)));
+      progress($sformatf("segment %0d: load at frame %0d, %0d cycles bit-exact, skips %0d holds %0d",
+                         s, load_m, checked, skips[0], holds[0]));
+      stop_on_errors();
+    end
+    progress($sformatf("%0d wraps, %0d cycles bit-exact", segments, total_checked));
+  endtask
+
+  // ----------------------------------------------------------------- training
+
+  // run TRAIN and wait for TRAIN_DONE; report whether WAITING was seen
+  task automatic train(real limit_us, output logic [31:0] status, output bit waited);
+    real deadline;
+    command(CMD_TRAIN);
+    waited = 1'b0;
+    deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[ST_WAITING])
+        waited = 1'b1;
+      if (status[ST_TRAIN_DONE])
+        break;
+      if ($realtime > deadline)
+        fail_now($sformatf("TRAIN_DONE not set after %.1f us (STATUS 0x%08h)", limit_us, status));
+      wait_hclk(16);
+    end
+    reg_write(REG_STATUS, 32'h000F_0F00);
+  endtask
+
+  // result of one training round
+  task automatic read_round(output int train_m0, output int load_m, output int load_frames,
+                            output longint eps, output longint drift, output longint drift_now);
+    logic [31:0] value;
+    reg_read(REG_TRAIN_M0, value);
+    train_m0 = frame_of(value[15:0]);
+    reg_read(REG_LOAD_M, value);
+    load_m = frame_of(value[15:0]);
+    reg_read(REG_LOAD_FRAMES, value);
+    load_frames = int'(value[15:0]);
+    read_estimate(eps, drift);
+    reg_read(REG_DRIFT_NOW, value);
+    drift_now = signed_field({32'd0, value}, 24);
+    if (value[31:24] !== {8{value[23]}})
+      bench_error($sformatf("DRIFT_NOW 0x%08h is not sign-extended", value));
+  endtask
+
+  // compare a round with the table row of its window start
+  function automatic void check_estimate(string what, int row, longint eps, longint drift);
+    logic [71:0] expected_row;
+    expected_row = estimates[row];
+    if (expected_row === 72'd0)
+      bench_error($sformatf("%s: no legal window starts at table row %0d", what, row));
+    else if (signed_field({24'd0, expected_row[39:0]}, 40) != eps ||
+             signed_field({40'd0, expected_row[63:40]}, 24) != drift)
+      bench_error($sformatf("%s: d_eps %0d d_drift %0d, expected %0d %0d", what, eps, drift,
+                            signed_field({24'd0, expected_row[39:0]}, 40),
+                            signed_field({40'd0, expected_row[63:40]}, 24)));
+  endfunction
+
+  function automatic longint saturate_drift(longint value);
+    if (value > 64'sd8388607)
+      return 64'sd8388607;
+    if (value < -64'sd8388608)
+      return -64'sd8388608;
+    return value;
+  endfunction
+
+  function automatic longint clamp_value(longint value);
+    if (value > VALUE_LIMIT)
+      return VALUE_LIMIT;
+    if (value < -VALUE_LIMIT)
+      return -VALUE_LIMIT;
+    return value;
+  endfunction
+
+  task automatic test_train_start();
+    CaseFile parameters;
+    int apply_m;
+    int load_m;
+    logic [31:0] status;
+    longint first_edge;
+    longint drift;
+    longint eps_step;
+    longint drift_step;
+    longint drift_now;
+    int lead;
+    int m_s;
+    int i0;
+    int wrap_index;
+    int train_m0;
+    int correction_m;
+    int load_frames;
+    int cycles;
+    int limit;
+    int checked;
+    bit waited;
+    int skips [4];
+    int holds [4];
+    int sats [4];
+
+    watchdog_us = 160.0;
+    case_file = case_path("train_start.txt");
+    parameters = new(case_file);
+    lead = int'(parameters.get("lead"));
+    drift = signed_field(parameters.get("drift"), 64);
+    wrap_index = int'(parameters.get("wrap_index"));
+    cycles = int'(parameters.get("cycles"));
+    read_profile("train_start_profile.hex", 0);
+    $readmemh(case_path("train_start_in.hex"), stimulus);
+    $readmemh(case_path("train_start_out.hex"), expected_cycles);
+    $readmemh(case_path("train_start_est.hex"), estimates);
+    stop_on_errors();
+
+    power_on_reset();
+    load_reference();
+    store_profile(5, 0);
+    apply_profile(5, apply_m, load_m);
+
+    // stimulus LEAD frames after the load frame, reference index 0 there
+    m_s = load_m + lead;
+    first_edge = release_edge + m_s;
+    if (edge_count + 2 >= first_edge)
+      fail_now("LOAD_M read too late to place the stimulus");
+    stream_once(0, cycles, first_edge);
+    reg_write(REG_REF_PHASE, 32'((-m_s) & 1023));
+
+    // ask for training while a wrap lies inside the next 1,024 frames
+    wait_until_edge(first_edge + int'(parameters.get("command_index")));
+    progress($sformatf("TRAIN at frame %0d of the stimulus, wrap expected at %0d",
+                       edge_count - first_edge, wrap_index));
+    train(40.0, status, waited);
+    read_round(train_m0, correction_m, load_frames, eps_step, drift_step, drift_now);
+    i0 = (train_m0 - m_s);
+    progress($sformatf("window starts at stimulus frame %0d, d_eps %0d, d_drift %0d, load at frame %0d",
+                       i0, eps_step, drift_step, correction_m));
+
+    if (!waited)
+      bench_error("WAITING never seen while a wrap lay inside the window");
+    if (i0 <= wrap_index || i0 > wrap_index + 8)
+      bench_error($sformatf("window starts at %0d, expected just after the wrap at %0d", i0, wrap_index));
+    if ((train_m0 - 1) % 4 != 3)
+      bench_error($sformatf("TRAIN_M0 %0d is not a frame of a capture edge after one skip", train_m0));
+    if (i0 - int'(parameters.get("table_first")) < 0 ||
+        i0 - int'(parameters.get("table_first")) >= int'(parameters.get("table_rows")))
+      bench_error($sformatf("window start %0d outside the table", i0));
+    else
+      check_estimate("train_start", i0 - int'(parameters.get("table_first")), eps_step, drift_step);
+    if (load_frames != int'(16'(correction_m - train_m0)))
+      bench_error($sformatf("LOAD_FRAMES %0d, expected LOAD_M - TRAIN_M0 = %0d", load_frames,
+                            int'(16'(correction_m - train_m0))));
+    if (drift_now != saturate_drift(drift + drift_step))
+      bench_error($sformatf("DRIFT_NOW %0d, expected %0d", drift_now, saturate_drift(drift + drift_step)));
+    if (!status[ST_CORRECTED] || status[ST_SINGULAR] || status[ST_DRIFT_REFUSED])
+      bench_error($sformatf("STATUS 0x%08h after training, expected CORRECTED alone", status));
+
+    read_counters(skips, holds, sats);
+    for (int l = 0; l < 4; l++)
+      if (skips[l] != 1 || holds[l] != 0)
+        bench_error($sformatf("lane %0d: %0d skips and %0d holds, expected the one skip", l, skips[l], holds[l]));
+
+    // outputs up to the correction's load frame (one skip before it)
+    limit = correction_m - 1 - m_s + 18;
+    checked = check_cycles("train_start", first_edge, 0, limit < cycles ? limit : cycles);
+    progress($sformatf("%0d cycles bit-exact up to the correction", checked));
+  endtask
+
+  task automatic test_closed_loop();
+    CaseFile parameters;
+    int apply_m;
+    int load_m;
+    logic [31:0] status;
+    longint first_edge;
+    longint eps_step;
+    longint drift_step;
+    longint drift_now;
+    longint drift_1;
+    longint drift_2;
+    int m_s;
+    int i0;
+    int train_m0;
+    int load_1;
+    int load_2;
+    int load_frames;
+    int cycles;
+    int limit;
+    int checked;
+    bit waited;
+    real true_offset;
+    real true_drift;
+    real tau_1;
+    real tau_2;
+    real error_0;
+    real error_1;
+    real error_2;
+    real window_error;
+
+    watchdog_us = 160.0;
+    case_file = case_path("closed_loop.txt");
+    parameters = new(case_file);
+    cycles = int'(parameters.get("cycles"));
+    true_offset = real'(signed_field(parameters.get("true_offset"), 64)) / real'(ONE);
+    true_drift = real'(signed_field(parameters.get("true_drift"), 64)) / real'(ONE);
+    read_profile("closed_loop_profile.hex", 0);
+    $readmemh(case_path("closed_loop_in.hex"), stimulus);
+    $readmemh(case_path("closed_loop_out.hex"), expected_cycles, 0, cycles - 1);
+    $readmemh(case_path("closed_loop_est.hex"), estimates);
+    stop_on_errors();
+
+    power_on_reset();
+    load_reference();
+    store_profile(4, 0);
+    apply_profile(4, apply_m, load_m);
+
+    // the converter is 0.3 sample late with 300 ppm; the lanes start at drift 0
+    first_edge = aligned_edge(edge_count + 24);
+    m_s = int'(first_edge - release_edge);
+    stream_once(0, 3800, first_edge);
+    reg_write(REG_REF_PHASE, 32'((-m_s) & 1023));
+    wait_until_edge(first_edge + int'(parameters.get("command_index")));
+
+    // round 1, compared bit for bit with the model's Newton step
+    train(40.0, status, waited);
+    read_round(train_m0, load_1, load_frames, eps_step, drift_step, drift_now);
+    i0 = (train_m0 - m_s);
+    if (i0 - int'(parameters.get("table_first")) < 0 ||
+        i0 - int'(parameters.get("table_first")) >= int'(parameters.get("table_rows")))
+      bench_error($sformatf("round 1 window start %0d outside the table", i0));
+    else
+      check_estimate("round 1", i0 - int'(parameters.get("table_first")), eps_step, drift_step);
+    if (load_frames != int'(16'(load_1 - train_m0)))
+      bench_error($sformatf("round 1 LOAD_FRAMES %0d, expected %0d", load_frames, int'(16'(load_1 - train_m0))));
+    drift_1 = saturate_drift(drift_step);
+    if (drift_now != drift_1)
+      bench_error($sformatf("round 1 DRIFT_NOW %0d, expected %0d", drift_now, drift_1));
+    if (!status[ST_CORRECTED])
+      bench_error($sformatf("round 1 STATUS 0x%08h without CORRECTED", status));
+
+    // delay of lane 0 after the load frame, continuous over wraps
+    tau_1 = real'(4 * drift_1 + clamp_value(eps_step + 4 * longint'(load_frames) * drift_step)) / real'(ONE);
+    error_0 = true_offset + true_drift * 4.0 * real'(load_1 - m_s);
+    error_1 = error_0 - tau_1;
+    progress($sformatf("round 1: window at %0d, d_eps %.5f, d_drift %.2f ppm, timing error %.4f -> %.4f sample",
+                       i0, real'(eps_step) / real'(ONE), real'(drift_step) / real'(ONE) * 1.0e6, error_0, error_1));
+    stop_on_errors();
+
+    // round 2 from the corrected delay
+    train(40.0, status, waited);
+    read_round(train_m0, load_2, load_frames, eps_step, drift_step, drift_now);
+    drift_2 = saturate_drift(drift_1 + drift_step);
+    if (load_frames != int'(16'(load_2 - train_m0)))
+      bench_error($sformatf("round 2 LOAD_FRAMES %0d, expected %0d", load_frames, int'(16'(load_2 - train_m0))));
+    if (drift_now != drift_2)
+      bench_error($sformatf("round 2 DRIFT_NOW %0d, expected %0d", drift_now, drift_2));
+    tau_2 = tau_1 + real'(4 * drift_1) / real'(ONE) * real'(load_2 - 1 - load_1)
+            + real'(4 * drift_2 + clamp_value(eps_step + 4 * longint'(load_frames) * drift_step)) / real'(ONE);
+    error_2 = true_offset + true_drift * 4.0 * real'(load_2 - m_s) - tau_2;
+    window_error = error_2 + 4.0 * 1024.0 * (true_drift - real'(drift_2) / real'(ONE));
+    progress($sformatf("round 2: window at %0d, timing error %.5f sample at the load, %.5f 1,024 frames later",
+                       (train_m0 - m_s), error_2, window_error));
+    progress($sformatf("the model gives %.4f and %.5f sample after the two loads",
+                       real'(signed_field(parameters.get("model_error_1"), 64)) / real'(ONE),
+                       real'(signed_field(parameters.get("model_error_2"), 64)) / real'(ONE)));
+
+    if (!(error_1 < error_0 && error_1 > -error_0))
+      bench_error($sformatf("timing error did not fall in round 1: %.4f -> %.4f", error_0, error_1));
+    if (!(error_2 < 0.01 && error_2 > -0.01))
+      bench_error($sformatf("timing error %.5f sample after the second load, limit 0.01", error_2));
+
+    // outputs up to the first load frame
+    limit = load_1 - m_s + 18;
+    checked = check_cycles("closed_loop", first_edge, 0, limit < cycles ? limit : cycles);
+    progress($sformatf("%0d cycles bit-exact up to the first load", checked));
+  endtask
+
+  // ------------------------------------------------------------- live profile
+
+  task automatic test_live_profile();
+    CaseFile parameters;
+    int apply_m;
+    int load_m;
+    longint first_edge;
+    longint base_m;
+    int position;
+    int frames_before;
+    int frames;
+    int stream_frames;
+    int checked;
+    int mismatches;
+
+    watchdog_us = 40.0;
+    case_file = case_path("live.txt");
+    parameters = new(case_file);
+    frames_before = int'(parameters.get("transition_before"));
+    frames = int'(parameters.get("transition_frames"));
+    stream_frames = int'(parameters.get("frames"));
+    read_profile("live_profile_a.hex", 0);
+    read_profile("live_profile_b.hex", 5);
+    $readmemh(case_path("live_period.hex"), period_a);
+    $readmemh(case_path("live_b_period.hex"), period_b);
+    $readmemh(case_path("live_transition.hex"), transition);
+    stop_on_errors();
+
+    power_on_reset();
+    store_profile(int'(parameters.get("slot_a")), 0);
+    store_profile(int'(parameters.get("slot_b")), 5);
+    apply_profile(int'(parameters.get("slot_a")), apply_m, load_m);
+
+    first_edge = aligned_edge(edge_count + 8);
+    base_m = first_edge - release_edge;
+    stream_periodic("live_in.hex", first_edge);
+    wait_until_edge(first_edge + 1200);
+
+    // second profile while the samples flow
+    apply_profile(int'(parameters.get("slot_b")), apply_m, load_m);
+    position = int'((apply_m - base_m) % 1024);
+    if (position < 0)
+      position += 1024;
+    progress($sformatf("profile B applied at stimulus position %0d", position));
+    if (position % 4 != 3)
+      fail_now($sformatf("APPLY_M %0d is not a frame of a capture edge", apply_m));
+    wait_until_edge(release_edge + apply_m + 21 + stream_frames - 1200);
+
+    checked = check_periodic("profile A", int'(base_m) + 16, int'(apply_m) - frames_before, base_m, 1'b0);
+    mismatches = 0;
+    for (int k = 0; k < frames; k++) begin
+      logic [64:0] seen;
+      logic [63:0] want;
+      seen = trace[release_edge + apply_m - frames_before + k + 21];
+      want = transition[(position / 4) * frames + k];
+      if (seen[64] !== 1'b1 || seen[63:0] !== want) begin
+        mismatches++;
+        bench_error($sformatf("transition frame %0d: %0b 0x%016h, expected 0x%016h", k - frames_before,
+                              seen[64], seen[63:0], want));
+      end
+    end
+    checked += frames - mismatches;
+    checked += check_periodic("profile B", int'(apply_m) - frames_before + frames,
+                              int'(apply_m) + stream_frames - 1200, base_m, 1'b1);
+    progress($sformatf("%0d frames bit-exact across the apply", checked));
+  endtask
+
+  // ---------------------------------------------------------------------- AHB
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] old_value;
+    int load_m;
+    bit resp;
+    int waits;
+    bit [31:0] values[$];
+    bit [31:0] readback[$];
+    AhbBeat beats[$];
+    logic [15:0] regions [9];
+    int words_in [9];
+    int beats_in [9];
+
+    watchdog_us = 80.0;
+    power_on_reset();
+
+    // hclk registers answer without wait states
+    transfer(REG_ID, 1'b0, HSIZE_WORD, 0, data, resp, waits);
+    if (resp != OKAY || data !== ID_VALUE || waits != 0)
+      bench_error($sformatf("ID read 0x%08h resp %0d with %0d wait states", data, resp, waits));
+    transfer(REG_HSTATUS, 1'b0, HSIZE_WORD, 0, data, resp, waits);
+    if (resp != OKAY || data !== 32'h1 || waits != 0)
+      bench_error($sformatf("HSTATUS read 0x%08h with %0d wait states, expected READY alone", data, waits));
+    master.read_expect(REG_SOFT_RESET, 32'h0, 32'hffff_ffff, "SOFT_RESET");
+    master.write_ok(REG_ID, 32'hffff_ffff);
+    master.read_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
+
+    // ck_d4 registers: fields, sign extension and wait states
+    transfer(REG_PROFILE, 1'b1, HSIZE_WORD, 32'hffff_ffff, data, resp, waits);
+    if (resp != OKAY || waits < 1 || waits > 16)
+      bench_error($sformatf("PROFILE write resp %0d with %0d wait states", resp, waits));
+    progress($sformatf("ck_d4 register write took %0d wait states", waits));
+    master.read_expect(REG_PROFILE, 32'h0000_000f, 32'hffff_ffff, "PROFILE");
+    master.write_ok(REG_DRIFT, 32'h1280_0000);
+    master.read_expect(REG_DRIFT, 32'hff80_0000, 32'hffff_ffff, "DRIFT");
+    master.write_ok(REG_DRIFT, 32'h0012_3456);
+    master.read_expect(REG_DRIFT, 32'h0012_3456, 32'hffff_ffff, "DRIFT");
+    master.write_ok(REG_DELAY_F_LO, 32'hdead_beef);
+    master.read_expect(REG_DELAY_F_LO, 32'hdead_beef, 32'hffff_ffff, "DELAY_F_LO");
+    master.write_ok(REG_DELAY_F_HI, 32'hffff_ffff);
+    master.read_expect(REG_DELAY_F_HI, 32'h0000_0003, 32'hffff_ffff, "DELAY_F_HI");
+    master.write_ok(REG_REF_PHASE, 32'hffff_ffff);
+    master.read_expect(REG_REF_PHASE, 32'h0000_03ff, 32'hffff_ffff, "REF_PHASE");
+    master.write_ok(REG_TRAIN_M0, 32'hffff_ffff);
+    master.read_expect(REG_TRAIN_M0, 32'h0, 32'hffff_ffff, "TRAIN_M0 after a write");
+    master.read_expect(REG_CMD, 32'h0, 32'hffff_ffff, "CMD");
+    master.write_ok(REG_PROFILE, 0);
+    master.write_ok(REG_DRIFT, 0);
+    master.write_ok(REG_DELAY_F_LO, 0);
+    master.write_ok(REG_DELAY_F_HI, 0);
+    master.write_ok(REG_REF_PHASE, 0);
+
+    // transfers refused in the address phase
+    expect_error(16'h6800, 1'b0, HSIZE_WORD, "read of an unmapped address");
+    expect_error(16'h700C, 1'b1, HSIZE_WORD, "write of an unmapped register");
+    expect_error(16'h714C, 1'b0, HSIZE_WORD, "read above the ck_d4 registers");
+    expect_error(16'h71BC, 1'b0, HSIZE_WORD, "read above the counters");
+    expect_error(16'hfffc, 1'b0, HSIZE_WORD, "read of the top address");
+    expect_error(16'h4001, 1'b0, HSIZE_HALF, "halfword at an odd address");
+    expect_error(16'h4002, 1'b1, HSIZE_WORD, "word at an unaligned address");
+    expect_error(16'h4000, 1'b0, 3'd3, "doubleword");
+    expect_error(REG_ID, 1'b0, HSIZE_BYTE, "byte read of a register");
+    expect_error(REG_PROFILE, 1'b1, HSIZE_HALF, "halfword write of a register");
+    master.read_expect(REG_PROFILE, 32'h0, 32'hffff_ffff, "PROFILE after a refused halfword write");
+    progress("register fields and address-phase errors checked");
+    stop_on_errors();
+
+    // every memory window: first, second and last word
+    for (int l = 0; l < 4; l++) begin
+      regions[l] = CAPTURE_BASE + 16'(l) * CAPTURE_STEP;
+      words_in[l] = 256;
+      beats_in[l] = 4;
+      regions[4 + l] = REFERENCE_BASE + 16'(l) * REFERENCE_STEP;
+      words_in[4 + l] = 256;
+      beats_in[4 + l] = 2;
+    end
+    regions[8] = PROFILE_BASE;
+    words_in[8] = 64;
+    beats_in[8] = 8;
+    foreach (regions[r]) begin
+      write_words(regions[r], beats_in[r], 32'h1000_0000 * r + 32'h11);
+      write_words(regions[r] + 16'(4 * beats_in[r]), beats_in[r], 32'h1000_0000 * r + 32'h22);
+      write_words(regions[r] + 16'(4 * beats_in[r] * (words_in[r] - 1)), beats_in[r], 32'h1000_0000 * r + 32'h33);
+    end
+    foreach (regions[r]) begin
+      expect_words(regions[r], beats_in[r], 32'h1000_0000 * r + 32'h11, $sformatf("region %0d word 0", r));
+      expect_words(regions[r] + 16'(4 * beats_in[r]), beats_in[r], 32'h1000_0000 * r + 32'h22,
+                   $sformatf("region %0d word 1", r));
+      expect_words(regions[r] + 16'(4 * beats_in[r] * (words_in[r] - 1)), beats_in[r],
+                   32'h1000_0000 * r + 32'h33, $sformatf("region %0d last word", r));
+    end
+    progress("all nine memory windows written and read back");
+    stop_on_errors();
+
+    // partial writes: a middle byte and a halfword, read back with the neighbours
+    foreach (regions[r]) begin
+      logic [15:0] word;
+      logic [15:0] byte_address;
+      logic [15:0] half_address;
+      if (r != 2 && r != 5 && r != 8)
+        continue;
+      word = regions[r] + 16'(4 * beats_in[r] * 7);
+      write_words(word - 16'(4 * beats_in[r]), beats_in[r], 32'h0bad_0006);
+      write_words(word, beats_in[r], 32'h0bad_0007);
+      write_words(word + 16'(4 * beats_in[r]), beats_in[r], 32'h0bad_0008);
+      byte_address = word + 16'(2 * beats_in[r] - 2) + 16'd1;
+      half_address = word + 16'(2 * beats_in[r] + 2);
+      master.write_ok(byte_address, 32'h0000_00a5, HSIZE_BYTE);
+      master.write_ok(half_address, 32'h0000_beef, HSIZE_HALF);
+      for (int b = 0; b < beats_in[r]; b++) begin
+        logic [31:0] want;
+        logic [15:0] address;
+        address = word + 16'(4 * b);
+        want = 32'h0bad_0007 ^ (32'h0101_0101 * b);
+        if (address == (byte_address & 16'hfffc))
+          want = (want & ~lane_mask(byte_address, HSIZE_BYTE)) | lane_data(byte_address, HSIZE_BYTE, 32'ha5);
+        if (address == (half_address & 16'hfffc))
+          want = (want & ~lane_mask(half_address, HSIZE_HALF)) | lane_data(half_address, HSIZE_HALF, 32'hbeef);
+        master.read_expect(address, want, 32'hffff_ffff, $sformatf("partial write region %0d beat %0d", r, b));
+      end
+      master.read_ok(byte_address, data, HSIZE_BYTE);
+      if (data !== 32'ha5)
+        bench_error($sformatf("byte read at 0x%04h gives 0x%02h, expected 0xa5", byte_address, data));
+      expect_words(word - 16'(4 * beats_in[r]), beats_in[r], 32'h0bad_0006, "word before the partial writes");
+      expect_words(word + 16'(4 * beats_in[r]), beats_in[r], 32'h0bad_0008, "word after the partial writes");
+    end
+    progress("byte and halfword writes merged into capture, reference and profile words");
+
+    // WRAP8 bursts that start in the middle of a word
+    foreach (regions[r]) begin
+      logic [15:0] start;
+      logic [15:0] block;
+      if (r != 0 && r != 7 && r != 8)
+        continue;
+      block = regions[r] + 16'h0040;
+      write_words(block - 16'h0020, 8, 32'h7777_0000);
+      write_words(block + 16'h0020, 8, 32'h8888_0000);
+      start = block + 16'h0018;
+      values = {};
+      for (int b = 0; b < 8; b++)
+        values.push_back(32'h9900_0000 + 32'(r << 8) + b);
+      master.burst_write(start, HBURST_WRAP8, values, resp);
+      if (resp != OKAY)
+        bench_error($sformatf("WRAP8 write in region %0d got ERROR", r));
+      master.burst_read(block + 16'h000c, HBURST_WRAP8, 8, readback, resp);
+      for (int b = 0; b < 8; b++) begin
+        int written;
+        written = (int'(AhbMaster::burst_address(block + 16'h000c, HSIZE_WORD, HBURST_WRAP8, b)) - int'(start)) / 4;
+        written = (written + 8) % 8;
+        if (readback[b] !== values[written])
+          bench_error($sformatf("WRAP8 region %0d beat %0d reads 0x%08h, expected 0x%08h", r, b,
+                                readback[b], values[written]));
+      end
+      expect_words(block - 16'h0020, 8, 32'h7777_0000, "word before the WRAP8 block");
+      expect_words(block + 16'h0020, 8, 32'h8888_0000, "word after the WRAP8 block");
+    end
+    progress("WRAP8 bursts from mid-word checked with their neighbours");
+
+    // beats for another slave between ours are ignored
+    beats = {};
+    for (int b = 0; b < 8; b++) begin
+      AhbBeat beat;
+      beat = new(REFERENCE_BASE + 16'h0100 + 16'(4 * b), 1'b1, HSIZE_WORD);
+      beat.wdata = 32'hc0de_0000 + b;
+      beat.other = b[0];
+      beat.sequence_id = 20 + b;
+      beat.idle_before = b % 3;
+      beats.push_back(beat);
+    end
+    master.run(beats);
+    for (int b = 0; b < 8; b++)
+      if (!b[0])
+        master.read_expect(REFERENCE_BASE + 16'h0100 + 16'(4 * b), 32'hc0de_0000 + b, 32'hffff_ffff,
+                           "beat between other slaves' beats");
+    progress("transfers to another slave with its own wait states ignored");
+    stop_on_errors();
+
+    // a profile load owns the profile SRAM for 17 ck_d4 periods, so one
+    // transfer right after the CMD write falls inside it
+    write_words(PROFILE_BASE + 16'(32 * 30), 8, 32'h3030_0000);
+    master.write_ok(REG_PROFILE, 2);
+    for (int pass = 0; pass < 2; pass++) begin
+      AhbBeat beat;
+      beats = {};
+      beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+      beat.wdata = 32'(1) << CMD_PROFILE_LOAD;
+      beat.sequence_id = 30;
+      beats.push_back(beat);
+      beat = new(PROFILE_BASE + 16'(32 * 30), pass == 0, HSIZE_WORD);
+      beat.wdata = 32'hffff_ffff;
+      beat.sequence_id = 31;
+      beats.push_back(beat);
+      master.run(beats);
+      if (beats[0].resp != OKAY || beats[1].resp != ERROR)
+        bench_error($sformatf("profile SRAM %s during its load: responses %0d %0d, expected OKAY ERROR",
+                              pass == 0 ? "write" : "read", beats[0].resp, beats[1].resp));
+      wait_status(ST_PROFILE_DONE, 10.0, status);
+    end
+    expect_words(PROFILE_BASE + 16'(32 * 30), 8, 32'h3030_0000, "profile word written during its load");
+
+    // training owns the reference SRAMs, and ABORT ends it without a done bit
+    write_words(REFERENCE_BASE + 16'h0020, 2, 32'h4040_0000);
+    beats = {};
+    begin
+      AhbBeat beat;
+      beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+      beat.wdata = 32'(1) << CMD_TRAIN;
+      beat.sequence_id = 40;
+      beats.push_back(beat);
+      beat = new(REFERENCE_BASE + 16'h0020, 1'b1, HSIZE_WORD);
+      beat.wdata = 32'hffff_ffff;
+      beat.sequence_id = 41;
+      beats.push_back(beat);
+      beat = new(REFERENCE_BASE + 16'h0024, 1'b0, HSIZE_WORD);
+      beat.sequence_id = 42;
+      beats.push_back(beat);
+      beat = new(CAPTURE_BASE, 1'b0, HSIZE_WORD);
+      beat.sequence_id = 43;
+      beats.push_back(beat);
+      beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+      beat.wdata = 32'(1) << CMD_CAPTURE;
+      beat.sequence_id = 44;
+      beats.push_back(beat);
+      beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+      beat.wdata = 32'(1) << CMD_COUNTER_CLEAR;
+      beat.sequence_id = 45;
+      beats.push_back(beat);
+    end
+    master.run(beats);
+    if (beats[0].resp != OKAY || beats[1].resp != ERROR || beats[2].resp != ERROR || beats[3].resp != OKAY ||
+        beats[4].resp != ERROR || beats[5].resp != OKAY)
+      bench_error($sformatf("training ownership: responses %0d %0d %0d %0d %0d %0d, expected 0 1 1 0 1 0",
+                            beats[0].resp, beats[1].resp, beats[2].resp, beats[3].resp, beats[4].resp,
+                            beats[5].resp));
+    master.read_ok(REG_STATUS, status);
+    if (!status[ST_TRAIN_BUSY])
+      bench_error($sformatf("STATUS 0x%08h without TRAIN_BUSY during training", status));
+    command(CMD_ABORT);
+    master.read_ok(REG_STATUS, status);
+    if (status[ST_TRAIN_BUSY] || status[ST_TRAIN_DONE] || status[ST_CORRECTED])
+      bench_error($sformatf("STATUS 0x%08h after ABORT", status));
+    expect_words(REFERENCE_BASE + 16'h0020, 2, 32'h4040_0000, "reference word written during training");
+
+    // a capture owns the capture SRAMs
+    beats = {};
+    begin
+      AhbBeat beat;
+      beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+      beat.wdata = 32'(1) << CMD_CAPTURE;
+      beat.sequence_id = 50;
+      beats.push_back(beat);
+      beat = new(CAPTURE_BASE + CAPTURE_STEP, 1'b0, HSIZE_WORD);
+      beat.sequence_id = 51;
+      beats.push_back(beat);
+      beat = new(PROFILE_BASE, 1'b0, HSIZE_WORD);
+      beat.sequence_id = 52;
+      beats.push_back(beat);
+    end
+    master.run(beats);
+    if (beats[0].resp != OKAY || beats[1].resp != ERROR || beats[2].resp != OKAY)
+      bench_error($sformatf("capture ownership: responses %0d %0d %0d, expected OKAY ERROR OKAY",
+                            beats[0].resp, beats[1].resp, beats[2].resp));
+    wait_status(ST_CAPTURE_DONE, 10.0, status);
+    master.read_ok(CAPTURE_BASE + CAPTURE_STEP, data);
+    progress("ownership errors during profile load, training and capture checked");
+
+    // refused commands and the sticky bits
+    expect_error(REG_CMD, 1'b1, HSIZE_WORD, "CMD with two commands");
+    begin
+      transfer(REG_CMD, 1'b1, HSIZE_WORD, (32'(1) << CMD_CAPTURE) | (32'(1) << CMD_TRAIN), data, resp, waits);
+      if (resp != ERROR)
+        bench_error("CMD with CAPTURE and TRAIN accepted");
+    end
+    master.write_ok(REG_PROFILE, 12);
+    transfer(REG_CMD, 1'b1, HSIZE_WORD, 32'(1) << CMD_PROFILE_LOAD, data, resp, waits);
+    if (resp != ERROR)
+      bench_error("PROFILE_LOAD of profile 12 accepted");
+    master.write_ok(REG_PROFILE, 0);
+    load_delay(ONE, 0, load_m);
+    master.read_ok(REG_STATUS, status);
+    if (status[ST_DELAY_DONE])
+      bench_error("DELAY_DONE not cleared by writing 1");
+    master.write_ok(REG_STATUS, 32'h0);
+
+    // drift of 2^-10 is refused for capture and training
+    load_delay(ONE, 64'sd4194304, load_m);
+    master.read_ok(REG_TRAIN_M0, old_value);
+    command(CMD_TRAIN);
+    wait_status(ST_DRIFT_REFUSED, 10.0, status);
+    master.read_expect(REG_TRAIN_M0, old_value, 32'hffff_ffff, "TRAIN_M0 after a refused training");
+    command(CMD_CAPTURE);
+    wait_status(ST_DRIFT_REFUSED, 10.0, status);
+    load_delay(0, 0, load_m);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    progress("refused commands, DRIFT_REFUSED and W1C checked");
+    stop_on_errors();
+
+    // nothing behind the port answers while rst_n holds the datapath in reset
+    @(posedge ck_adc);
+    #0.2 rst_n = 1'b0;
+    wait_edges(8);
+    transfer(REFERENCE_BASE, 1'b0, HSIZE_WORD, 0, data, resp, waits);
+    if (resp != ERROR || waits > 2)
+      bench_error($sformatf("SRAM read in reset: resp %0d after %0d cycles, expected ERROR within two",
+                            resp, waits));
+    transfer(REG_FRAME, 1'b0, HSIZE_WORD, 0, data, resp, waits);
+    if (resp != ERROR || waits > 2)
+      bench_error("ck_d4 register read in reset not refused within two cycles");
+    master.read_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID in reset");
+    master.read_expect(REG_HSTATUS, 32'h0, 32'hffff_ffff, "HSTATUS in reset");
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    #0.2 rst_n = 1'b1;
+    wait_release(edge_count);
+    wait_ready("after rst_n");
+    master.read_expect(REFERENCE_BASE + 16'h0100, 32'hc0de_0000, 32'hffff_ffff, "reference word after the reset");
+    progress("accesses during rst_n refused, memory kept");
+  endtask
+
+  // ------------------------------------------------------------------- resets
+
+  // out_valid must stay low from some edge up to the output of the release edge's frame
+  function automatic void check_quiet(string what, longint from_edge);
+    for (longint e = from_edge; e < release_edge + 21; e++)
+      if (trace[e][64] !== 1'b0) begin
+        bench_error($sformatf("%s: out_valid high at edge %0d inside the reset", what, e));
+        break;
+      end
+  endfunction
+
+  // out_valid high without a gap from the first frame after the release, with cleared coefficients
+  function automatic void check_first_frames(string what, int count);
+    for (longint e = release_edge + 21; e < release_edge + 21 + count; e++)
+      if (trace[e] !== {1'b1, 64'd0}) begin
+        bench_error($sformatf("%s: frame %0d after the release reads %0b 0x%016h, expected valid zero",
+                              what, e - release_edge - 21, trace[e][64], trace[e][63:0]));
+        break;
+      end
+  endfunction
+
+  task automatic wait_ready(string what);
+    logic [31:0] data;
+    real deadline;
+    deadline = $realtime + 2000.0;
+    forever begin
+      master.read_ok(REG_HSTATUS, data);
+      if (data[0])
+        break;
+      if ($realtime > deadline) begin
+        bench_error($sformatf("%s: READY not set 2 us after the release", what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_ready_then_access(string what);
+    logic [31:0] data;
+    bit resp;
+    int waits;
+    wait_ready(what);
+    transfer(REG_PROFILE, 1'b0, HSIZE_WORD, 0, data, resp, waits);
+    if (resp != OKAY || data !== 32'h0)
+      bench_error($sformatf("%s: first access after READY gives resp %0d data 0x%08h", what, resp, data));
+  endtask
+
+  // periodic stream on absolute edges: its base frame after a new release
+  function automatic longint stream_base();
+    return stream_edge - release_edge;
+  endfunction
+
+  task automatic check_reset_registers(string what);
+    int skips [4];
+    int holds [4];
+    int sats [4];
+    master.read_expect(REG_STATUS, 32'h0, 32'hffff_ffff, {what, " STATUS"});
+    master.read_expect(REG_F_NOW_LO, 32'h0, 32'hffff_ffff, {what, " F_NOW_LO"});
+    master.read_expect(REG_F_NOW_HI, 32'h0, 32'hffff_ffff, {what, " F_NOW_HI"});
+    master.read_expect(REG_DRIFT_NOW, 32'h0, 32'hffff_ffff, {what, " DRIFT_NOW"});
+    master.read_expect(REG_APPLY_M, 32'h0, 32'hffff_ffff, {what, " APPLY_M"});
+    master.read_expect(REG_LOAD_M, 32'h0, 32'hffff_ffff, {what, " LOAD_M"});
+    read_counters(skips, holds, sats);
+    for (int l = 0; l < 4; l++)
+      if (skips[l] != 0 || holds[l] != 0 || sats[l] != 0)
+        bench_error($sformatf("%s: lane %0d counters not cleared", what, l));
+  endtask
+
+  task automatic test_resets();
+    int apply_m;
+    int load_m;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit resp;
+    int waits;
+    longint first_edge;
+    longint fall_edge;
+    longint old_release;
+    longint check_from;
+    realtime fall_time;
+    real delay_cycles;
+    AhbBeat beats[$];
+    AhbBeat beat;
+    logic [31:0] old_low;
+
+    watchdog_us = 80.0;
+    read_profile("workload_profile.hex", 0);
+    $readmemh(case_path("workload_period.hex"), period_a);
+    stop_on_errors();
+
+    power_on_reset();
+    store_profile(3, 0);
+    apply_profile(3, apply_m, load_m);
+    first_edge = aligned_edge(edge_count + 8);
+    stream_periodic("workload_in.hex", first_edge);
+    wait_until_edge(first_edge + 200);
+
+    // rst_n while a read waits for its acknowledge
+    beats = {};
+    beat = new(REG_FRAME, 1'b0, HSIZE_WORD);
+    beats.push_back(beat);
+    fork
+      master.run(beats);
+      begin
+        wait_hclk(3);
+        #0.7 rst_n = 1'b0;
+        fall_time = $realtime;
+        fall_edge = edge_count;
+      end
+    join
+    delay_cycles = (beat.done_time - hclk_period - fall_time) / hclk_period;
+    progress($sformatf("rst_n fell during a read: ERROR %.2f hclk cycles later", delay_cycles));
+    if (beat.resp != ERROR)
+      bench_error("read in flight when rst_n fell ended with OKAY");
+    else if (delay_cycles > 6.0)
+      bench_error($sformatf("ERROR came %.2f hclk cycles after rst_n fell, limit 6", delay_cycles));
+    void'(check_periodic("before rst_n", int'(stream_base()) + 16, int'(fall_edge - release_edge) - 24,
+                         stream_base(), 1'b0));
+
+    // with rst_n held, a read ends at once with ERROR
+    transfer(REFERENCE_BASE, 1'b0, HSIZE_WORD, 0, data, resp, waits);
+    if (resp != ERROR || waits > 2)
+      bench_error($sformatf("SRAM read with rst_n low: resp %0d after %0d cycles, expected ERROR within two",
+                            resp, waits));
+    master.read_expect(REG_HSTATUS, 32'h0, 32'hffff_ffff, "HSTATUS with rst_n low");
+    master.read_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID with rst_n low");
+    wait_edges(24);
+    old_release = release_edge;
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    #0.2 rst_n = 1'b1;
+    wait_release(edge_count);
+    wait_ready_then_access("after rst_n");
+    wait_until_edge(release_edge + 21 + 64);
+    check_quiet("rst_n", fall_edge + 6);
+    check_first_frames("rst_n", 64);
+    check_reset_registers("after rst_n");
+    check_profile_slot(3, 0);
+    progress("rst_n alone: read refused, outputs quiet, first frames kept, registers cleared, SRAM kept");
+    stop_on_errors();
+
+    // rst_n in the middle of a profile load
+    reg_write(REG_PROFILE, 3);
+    command(CMD_PROFILE_LOAD);
+    wait_hclk(3);
+    pulse_rst_n(16);
+    wait_ready_then_access("after rst_n in a profile load");
+    wait_until_edge(release_edge + 21 + 64);
+    check_first_frames("rst_n in a profile load", 64);
+    master.read_expect(REG_STATUS, 32'h0, 32'hffff_ffff, "STATUS after a reset in a profile load");
+    apply_profile(3, apply_m, load_m);
+    check_from = apply_m + 24;
+    wait_until_edge(release_edge + check_from + 21 + 300);
+    void'(check_periodic("after the interrupted load", int'(check_from), int'(check_from) + 300,
+                         stream_base(), 1'b0));
+    progress("reset in a profile load: no apply, a new load works");
+    stop_on_errors();
+
+    // hresetn between request and acknowledge, then an access in the first cycle
+    write_words(REFERENCE_BASE + 2 * REFERENCE_STEP + 16'h0048, 2, 32'h0dd0_0000);
+    old_low = 32'h0dd0_0000;
+    beats = {};
+    beat = new(REFERENCE_BASE + 2 * REFERENCE_STEP + 16'h0048, 1'b1, HSIZE_WORD);
+    beat.wdata = 32'hfeed_f00d;
+    beats.push_back(beat);
+    fork
+      master.run(beats);
+      begin
+        wait_hclk(4);
+        #0.5 hresetn = 1'b0;
+        master.abandon = 1'b1;
+      end
+    join
+    wait_hclk(3);
+    #0.5 hresetn = 1'b1;
+    master.abandon = 1'b0;
+    transfer(REFERENCE_BASE + 2 * REFERENCE_STEP + 16'h0048, 1'b0, HSIZE_WORD, 0, data, resp, waits);
+    progress($sformatf("first access after hresetn: resp %0d after %0d wait states, data 0x%08h", resp, waits, data));
+    if (resp != OKAY || waits < 1 || waits > 28)
+      bench_error($sformatf("first access after hresetn: resp %0d after %0d wait states, expected OKAY after 1 to 28",
+                            resp, waits));
+    if (data !== old_low && data !== 32'hfeed_f00d)
+      bench_error($sformatf("first access after hresetn read 0x%08h", data));
+    master.read_ok(REFERENCE_BASE + 2 * REFERENCE_STEP + 16'h0048, data);
+    if (data !== old_low && data !== 32'hfeed_f00d)
+      bench_error($sformatf("write abandoned by hresetn left 0x%08h", data));
+    master.read_expect(REFERENCE_BASE + 2 * REFERENCE_STEP + 16'h004c, 32'h0dd0_0000 ^ 32'h0101_0101,
+                       32'hffff_ffff, "other half of the word written before hresetn");
+    master.read_expect(REG_SOFT_RESET, 32'h0, 32'hffff_ffff, "SOFT_RESET after hresetn");
+    master.read_expect(REG_HSTATUS, 32'h1, 32'hffff_ffff, "HSTATUS after hresetn");
+
+    // a profile load in progress completes through hresetn
+    reg_write(REG_PROFILE, 3);
+    command(CMD_PROFILE_LOAD);
+    wait_hclk(2);
+    #0.5 hresetn = 1'b0;
+    wait_hclk(3);
+    #0.5 hresetn = 1'b1;
+    wait_status(ST_PROFILE_DONE, 10.0, status);
+    wait_edges(300);
+    void'(check_periodic("through hresetn", int'(check_from), int'(edge_count - release_edge) - 24,
+                         stream_base(), 1'b0));
+    progress("hresetn alone: datapath ran on, the load completed, the first access was served");
+    stop_on_errors();
+
+    // soft reset, then a read in the next cycle
+    old_release = release_edge;
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    beats = {};
+    beat = new(REG_SOFT_RESET, 1'b1, HSIZE_WORD);
+    beat.wdata = 32'h1;
+    beats.push_back(beat);
+    beat = new(REG_FRAME, 1'b0, HSIZE_WORD);
+    beats.push_back(beat);
+    beat = new(REG_HSTATUS, 1'b0, HSIZE_WORD);
+    beats.push_back(beat);
+    fall_edge = edge_count;
+    master.run(beats);
+    if (beats[0].resp != OKAY || beats[1].resp != ERROR || beats[2].resp != OKAY || beats[2].rdata[0] !== 1'b0)
+      bench_error($sformatf("soft reset write %0d, next read %0d, HSTATUS %0d 0x%08h; expected OKAY, ERROR, READY low",
+                            beats[0].resp, beats[1].resp, beats[2].resp, beats[2].rdata));
+    wait_release(-1);
+    wait_ready_then_access("after the soft reset");
+    if ((release_edge - old_release) % 4 != 0)
+      bench_error($sformatf("release edges %0d and %0d are not a whole ck_d4 period apart after a soft reset",
+                            old_release, release_edge));
+    master.read_expect(REG_SOFT_RESET, 32'h0, 32'hffff_ffff, "SOFT_RESET after the reset");
+    wait_until_edge(release_edge + 21 + 64);
+    check_quiet("soft reset", fall_edge + 40);
+    check_first_frames("soft reset", 64);
+    check_reset_registers("after the soft reset");
+    check_profile_slot(3, 0);
+    apply_profile(3, apply_m, load_m);
+    check_from = apply_m + 24;
+    wait_until_edge(release_edge + check_from + 21 + 300);
+    void'(check_periodic("after the soft reset", int'(check_from), int'(check_from) + 300,
+                         stream_base(), 1'b0));
+    progress("soft reset: next read refused, dividers in phase, registers cleared, SRAM kept");
+  endtask
+
+  // ----------------------------------------------------------------- dividers
+
+  // capture and check a few words of every lane against the periodic stream
+  task automatic check_capture(string what);
+    logic [31:0] value;
+    logic [31:0] status;
+    int capture_m0;
+    int words [4] = '{0, 1, 130, 255};
+    longint base;
+    command(CMD_CAPTURE);
+    wait_status(ST_CAPTURE_DONE, 10.0, status);
+    reg_read(REG_CAPTURE_M0, value);
+    capture_m0 = frame_of(value[15:0]);
+    if (capture_m0 % 4 != 3)
+      bench_error($sformatf("%s: CAPTURE_M0 %0d is not a frame of a capture edge", what, capture_m0));
+    base = stream_base();
+    for (int l = 0; l < 4; l++)
+      foreach (words[i])
+        for (int j = 0; j < 4; j++) begin
+          int m;
+          int index;
+          logic [15:0] raw;
+          logic [15:0] corrected;
+          reg_read(CAPTURE_BASE + 16'(l) * CAPTURE_STEP + 16'(16 * words[i] + 4 * j), value);
+          m = capture_m0 + 4 * words[i] + j;
+          index = int'((longint'(m) - base) % 1024);
+          if (index < 0)
+            index += 1024;
+          corrected = period_a[index][16*l +: 16];
+          index = (index + 20) % 1024;
+          raw = {{4{stimulus[index][12*l + 11]}}, stimulus[index][12*l +: 12]};
+          if (value !== {corrected, raw})
+            bench_error($sformatf("%s: lane %0d word %0d entry %0d reads 0x%08h, expected 0x%04h%04h",
+                                  what, l, words[i], j, value, corrected, raw));
+        end
+    progress($sformatf("%s: capture from frame %0d checked", what, capture_m0));
+  endtask
+
+  task automatic test_dividers();
+    int apply_m;
+    int load_m;
+    longint first_edge;
+    longint old_release;
+    AhbBeat beats[$];
+    AhbBeat beat;
+
+    watchdog_us = 80.0;
+    read_profile("workload_profile.hex", 0);
+    $readmemh(case_path("workload_period.hex"), period_a);
+    stop_on_errors();
+
+    // after power-on
+    power_on_reset();
+    store_profile(3, 0);
+    apply_profile(3, apply_m, load_m);
+    if (apply_m % 4 != 3)
+      bench_error($sformatf("APPLY_M %0d after power-on is not a frame of a capture edge", apply_m));
+    first_edge = aligned_edge(edge_count + 8);
+    stream_periodic("workload_in.hex", first_edge);
+    wait_until_edge(first_edge + 64);
+    check_capture("after power-on");
+    void'(check_periodic("after power-on", int'(stream_base()) + 16, int'(edge_count - release_edge) - 24,
+                         stream_base(), 1'b0));
+
+    // after rst_n the count restarts and the release is again a capture edge
+    pulse_rst_n(13);
+    wait_ready_then_access("after rst_n");
+    apply_profile(3, apply_m, load_m);
+    if (apply_m % 4 != 3)
+      bench_error($sformatf("APPLY_M %0d after rst_n is not a frame of a capture edge", apply_m));
+    wait_edges(64);
+    check_capture("after rst_n");
+    void'(check_periodic("after rst_n", int'(apply_m) + 24, int'(edge_count - release_edge) - 24,
+                         stream_base(), 1'b0));
+
+    // after a soft reset the count is untouched
+    old_release = release_edge;
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    reg_write(REG_SOFT_RESET, 1);
+    wait_release(-1);
+    wait_ready_then_access("after the soft reset");
+    if ((release_edge - old_release) % 4 != 0)
+      bench_error("soft reset moved the divider phase");
+    apply_profile(3, apply_m, load_m);
+    if (apply_m % 4 != 3)
+      bench_error($sformatf("APPLY_M %0d after a soft reset is not a frame of a capture edge", apply_m));
+    wait_edges(64);
+    check_capture("after a soft reset");
+    void'(check_periodic("after a soft reset", int'(apply_m) + 24, int'(edge_count - release_edge) - 24,
+                         stream_base(), 1'b0));
+  endtask
+
+  // test selection
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("shown_mismatches=%d", shown_mismatches));
+    keep_going = $test$plusargs("keep_going");
+    if (!$value$plusargs("test=%s", test_name))
+      fail_now("no +test given");
+    progress($sformatf("test %s, ck_adc %.6f ns, hclk %.3f ns, ck_pt %.6f ns",
+                       test_name, adc_period, hclk_period, pt_period));
+    case (test_name)
+      "workload":     test_workload();
+      "linearizer":   test_linearizer();
+      "wrap_up":      test_wrap("wrap_up");
+      "wrap_down":    test_wrap("wrap_down");
+      "train_start":  test_train_start();
+      "closed_loop":  test_closed_loop();
+      "live_profile": test_live_profile();
+      "ahb":          test_ahb();
+      "resets":       test_resets();
+      "dividers":     test_dividers();
+      default: fail_now($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+endmodule
