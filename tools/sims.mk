@@ -1,0 +1,95 @@
+# Divider phase and four-state simulations
+
+SIMULATOR ?= poppy
+SIM_THREADS ?= 2
+SIM_RUN = $(SIMULATOR) sim --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+SIMS := build/sims
+SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog
+SIM_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+	models/fakeram7_64x256.sv
+SIM_RTL_CELLS = $(addprefix $(SIM_KIT)/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v \
+	asap7sc7p5t_SEQ_RVT_TT_220101.v)
+SIM_SRAMS = $(SIMS)/kit/fakeram_256x128.v $(SIMS)/kit/fakeram_256x64.v
+
+NETLIST ?= build/top/synth/tumaco_lin.v
+LANE_NETLIST ?= build/lane/synth/tumaco_lane.v
+
+# Kit SRAM models
+# The kit's models OR a write into the stored word. Simulate with copies that replace the word, as the SRAM does.
+$(SIMS)/kit/fakeram_%.v: $(SIM_KIT)/fakeram_%.v
+	@mkdir -p $(@D)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
+
+# Cell models for every threshold
+# The kit ships models for RVT only. The LVT and SLVT cells of a netlist take copies under their own names.
+$(SIMS)/cells/cells.f:
+	@mkdir -p $(@D)
+	for model in $(SIM_KIT)/stdcell/asap7sc7p5t_*_RVT_*.v; do \
+		name=$$(basename $$model); \
+		cp $$model $(@D)/$$name; \
+		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(@D)/$$(echo $$name | sed 's/_RVT_/_LVT_/'); \
+		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(@D)/$$(echo $$name | sed 's/_RVT_/_SLVT_/'); \
+	done
+	ls $(@D)/*.v > $@
+	test $$(wc -l < $@) -eq 15
+
+# Run one bench: $(call sim_bench,folder,top,sources,options,pass line)
+sim_bench = mkdir -p $(SIMS)/$(1) \
+	&& printf '%s\n' $(3) > $(SIMS)/$(1)/files.f \
+	&& set -o pipefail \
+	&& $(SIM_RUN) -f $(SIMS)/$(1)/files.f --top $(2) $(4) 2>&1 | tee $(SIMS)/$(1)/run.log \
+	&& grep -qx '$(5)' $(SIMS)/$(1)/run.log
+
+# Run a bench that must fail: $(call sim_must_fail,folder,top,file list,options,fail line)
+sim_must_fail = mkdir -p $(SIMS)/$(1) \
+	&& { $(SIM_RUN) -f $(3) --top $(2) $(4) > $(SIMS)/$(1)/run.log 2>&1 || true; } \
+	&& grep -qx '$(5)' $(SIMS)/$(1)/run.log \
+	&& grep -m 3 '^ERROR' $(SIMS)/$(1)/run.log \
+	&& echo "$(1): failed as it must"
+
+# Patch one RTL file into a private copy and run it, which must fail:
+# $(call sim_mutant,name,bench folder,top,file,sed script,fail line)
+sim_mutant = mkdir -p $(SIMS)/mutants/$(1) \
+	&& sed -e $(5) $(4) > $(SIMS)/mutants/$(1)/$(notdir $(4)) \
+	&& ! cmp -s $(4) $(SIMS)/mutants/$(1)/$(notdir $(4)) \
+	&& sed 's|^$(4)$$|$(SIMS)/mutants/$(1)/$(notdir $(4))|' $(SIMS)/$(2)/files.f > $(SIMS)/mutants/$(1)/files.f \
+	&& grep -q '^$(SIMS)/mutants/$(1)/' $(SIMS)/mutants/$(1)/files.f \
+	&& $(call sim_must_fail,mutants/$(1),$(3),$(SIMS)/mutants/$(1)/files.f,,$(6))
+
+.PHONY: sim-dividers sim-dividers-mutants sim-xprop sim-xprop-mutants sim-xprop-netlist
+
+# Divider phase after rst_n, soft reset and hresetn
+sim-dividers: $(SIM_SRAMS)
+	@echo "dividers: simulating the divider phase"
+	$(call sim_bench,dividers,dividers_tb,$(SIM_RTL_CELLS) $(SIM_SRAMS) $(SIM_RTL) tests/dividers/dividers_tb.sv,,DIVIDERS PASS)
+
+# Divider bench on a wrong expectation and on broken copies of the RTL
+sim-dividers-mutants: sim-dividers
+	@echo "dividers: runs that must fail"
+	$(call sim_must_fail,dividers_wrong_phase,dividers_tb,$(SIMS)/dividers/files.f,+wrong_phase,DIVIDERS FAIL)
+	$(call sim_mutant,clear_to_two,dividers,dividers_tb,rtl/top/clock_reset.sv,"s/count_next = 2'd0;/count_next = 2'd2;/",DIVIDERS FAIL)
+	$(call sim_mutant,release_late,dividers,dividers_tb,rtl/top/clock_reset.sv,"s/settled \&\& count_next == 2'd1/settled \&\& count_next == 2'd2/",DIVIDERS FAIL)
+	$(call sim_mutant,soft_reset_clears_count,dividers,dividers_tb,rtl/top/clock_reset.sv,"s/assign count_run = rst_sync_n/assign count_run = !reset_request/",DIVIDERS FAIL)
+	$(call sim_mutant,hold_three_cycles,dividers,dividers_tb,rtl/top/clock_reset.sv,"s/|| reset_age\[3\];/|| reset_age[2];/",DIVIDERS FAIL)
+	$(call sim_mutant,lane_divider_bit,dividers,dividers_tb,rtl/lane/tumaco_lane.sv,"s/next_level(div_phase\[0\])/next_level(div_phase[1])/",DIVIDERS FAIL)
+
+# Four-state reset on the RTL
+sim-xprop: $(SIM_SRAMS)
+	@echo "xprop: four-state reset on the RTL"
+	$(call sim_bench,xprop,xprop_tb,$(SIM_RTL_CELLS) $(SIM_SRAMS) $(SIM_RTL) tests/xprop/xprop_tb.sv,$(XPROP_ARGS),SIMX PASS)
+
+# Four-state bench on a signal without reset and on a broken copy of the RTL
+sim-xprop-mutants: sim-xprop
+	@echo "xprop: runs that must fail"
+	$(call sim_must_fail,xprop_read_data,xprop_tb,$(SIMS)/xprop/files.f,+check_read_data,SIMX FAIL)
+	$(call sim_mutant,delay_without_reset,xprop,xprop_tb,rtl/lane/lane_delay_accumulator.sv,"s/frame_delay <= '0;/frame_delay <= frame_delay;/",SIMX FAIL)
+
+# Four-state reset on a netlist, with the lane netlist for the black box of the top's
+sim-xprop-netlist: $(SIM_SRAMS) $(SIMS)/cells/cells.f
+	@echo "xprop: four-state reset on $(NETLIST) $(LANE_NETLIST)"
+	@for netlist in $(NETLIST) $(LANE_NETLIST); do \
+		test -f $$netlist || { echo "xprop: netlist $$netlist not found"; exit 1; }; done
+	$(call sim_bench,xprop_netlist,xprop_tb,$$(cat $(SIMS)/cells/cells.f) $(SIM_SRAMS) models/fakeram7_64x256.sv \
+		$(LANE_NETLIST) $(NETLIST) tests/xprop/xprop_tb.sv,-nospecify +define+NETLIST $(XPROP_ARGS),SIMX PASS)
