@@ -175,7 +175,8 @@ Reset sequence
 
 ``rst_n`` is synchronized to ck_adc by two flops. The reset sequencer asserts
 the family reset of ck_adc, ck_d2 and ck_d4 while the synchronized ``rst_n`` is
-low or the synchronized soft reset is set. After both have ended it counts eight
+low or the synchronized soft reset is set, so it begins at the third ck_adc
+edge that samples ``rst_n`` low. After both have ended it counts eight
 more cycles and then releases the family reset so that the first edge that sees
 it released is a capture edge. That edge is called the release edge. Every
 register of the ck_adc family, in the top and in the lanes, leaves reset at the
@@ -206,20 +207,23 @@ Domains and their resets
        and the estimator stop, every register returns to its reset value, the
        delay returns to ``F`` = 0 and drift 0, and the counters clear. The
        SRAM contents are kept
-     - READY clears about two hclk cycles after the family reset begins. Every
+     - READY clears at the third hclk edge that samples the family reset,
+       which is the third or fourth hclk edge after ``rst_n`` falls. Every
        access to an SRAM or a ck_d4 register, one in flight included, ends with
        ERROR and starts no request while READY is clear
      - held at 0 for four cycles, then runs
    * - soft reset (write 1 to SOFT_RESET)
      - as for ``rst_n``
-     - READY clears at the end of the write's data phase and sets again about
-       two hclk cycles after the release edge
+     - READY clears at the end of the write's data phase and sets again at the
+       third hclk edge that samples the family reset released, which is the
+       second to fourth hclk edge after the release edge
      - untouched
    * - ``hresetn`` low, ``rst_n`` high
      - runs on. A capture, training, profile load or delay load in progress
        completes. The ck_d4 end of the AHB handshake is cleared
-     - every hclk register returns to its reset value. ``ahb_hreadyout`` is
-       high and ``ahb_hresp`` is OKAY while ``hresetn`` is low
+     - every hclk register returns to its reset value. From the third hclk
+       edge that samples ``hresetn`` low until it rises, ``ahb_hreadyout`` is
+       high and ``ahb_hresp`` is OKAY
      - untouched
    * - pass-through
      - has no reset
@@ -227,18 +231,27 @@ Domains and their resets
      -
 
 READY (bit 0 of HSTATUS) is set only while the ck_adc family is out of reset
-and no soft reset is pending. No port accepts a transfer while the logic behind
-it is in reset: while READY is clear, every access to an SRAM or a ck_d4
-register ends with ERROR and has no effect, and only the hclk registers answer.
+and no soft reset is pending. ``hresetn`` does not change it. No port accepts a
+transfer while the logic behind it is in reset: while READY is clear, every
+access to an SRAM or a ck_d4 register ends with ERROR and has no effect, and
+only the hclk registers answer.
 The lanes and the top's port registers leave reset at the same edge, so the
 sample path never takes a frame that the logic behind it ignores.
 
 A transfer that is on the bus when ``hresetn`` is asserted is abandoned. If it
 was a write to an SRAM or a ck_d4 register, it either takes effect in full or
-not at all. An SRAM word is never partly written. The first access after
-``hresetn`` rises is accepted in the first cycle and served with wait states
-until both ends of the handshake are clear, which adds 10 hclk cycles to its
-usual wait.
+not at all. An SRAM word is never partly written.
+
+``hresetn`` reaches the port through a two-flop synchronizer, so the port stays
+in reset for two hclk edges after ``hresetn`` rises. It still takes a transfer
+whose address phase is at either of these edges, because a master drives IDLE
+while ``hresetn`` is low and such a transfer can only be the first one after
+the reset. The first access after ``hresetn`` is therefore accepted at the
+first hclk edge that samples ``hresetn`` high, or at any later edge. An access
+to an hclk register is served at once. An access to an SRAM or a ck_d4 register
+raises its request no earlier than the 13th hclk edge that samples ``hresetn``
+high, when both ends of the handshake are clear, and waits up to 11 hclk cycles
+longer than usual.
 
 ``rst_n`` must be held low for at least two ck_adc cycles, and ``hresetn`` for
 at least two hclk cycles.
@@ -563,8 +576,9 @@ table. Unused bits read 0. Signed fields are sign-extended to 32 bits on read.
      - HSTATUS
      - RO
      - 0
-     - ``hresetn``
-     - bit 0 READY: the datapath accepts accesses
+     - family
+     - bit 0 READY: the datapath accepts accesses. ``hresetn`` does not
+       change it
    * - 0x7100
      - CMD
      - WO
@@ -623,8 +637,8 @@ table. Unused bits read 0. Signed fields are sign-extended to 32 bits on read.
      - RO
      - 0
      - family
-     - ``[15:0]`` ``N`` of the last correction, frames from the window's first
-       frame to the load frame
+     - ``[15:0]`` ``m_L - m0`` of the last correction, frames from the
+       window's first frame to the load frame
    * - 0x7124
      - EST_EPS_LO
      - RO
@@ -781,7 +795,9 @@ it sets more than one of bits 0, 1, 2, 3 and 5, if it starts a command while
 CAPTURE_BUSY, TRAIN_BUSY or PROFILE_BUSY is set or a delay load is still in
 progress, or if it sets PROFILE_LOAD while PROFILE is above 11. COUNTER_CLEAR
 may be written alone or with one other bit. A refused write clears no counter
-either.
+either, but an accepted one always does, also when the command written with it
+ends with DRIFT_REFUSED. DELAY_LOAD is never refused for its drift. It loads any
+value of DRIFT, and only CAPTURE and TRAIN check the drift (see Start frame).
 
 While a command runs the datapath owns its SRAMs: the capture SRAMs during
 CAPTURE, the reference SRAMs during TRAIN, and the profile SRAM during
@@ -822,14 +838,16 @@ Start frame
 
 CAPTURE and TRAIN use fixed memory addresses, so their window must contain no
 skip or hold. If ``|drift|`` is 2^-10 or more (976 ppm) when the command starts,
-the command ends at once with DRIFT_REFUSED. Otherwise the top samples its own
-copy of the accumulator at each ck_d4 rising edge and predicts the frame ``m0``
-that the accumulator will produce 29 edges after the sampled state, allowing for
-one skip or hold on the way. The window starts at ``m0`` if none of its frames
-would skip or hold, and WAITING is set until then. A window can begin only at a
-frame produced at a capture edge, so a start frame is sure to come within one
-wrap period while ``|drift|`` is below 1/1,027 (973.7 ppm). Above that the wait
-can be longer, and ABORT ends it.
+the command ends at once with DRIFT_REFUSED. Otherwise, at every ck_d4 rising
+edge ``S``, the top samples its own copy of the accumulator, which then holds
+the frame produced at edge ``S - 1``. From the sample it predicts the frame
+``m0`` that the accumulator will produce at edge ``S + 28``, the seventh capture
+edge after ``S``, allowing for one skip or hold on the way. With no skip or hold
+``m0`` is the sampled frame plus 29. The window starts at ``m0`` if none of its
+frames would skip or hold, and WAITING is set until then. A window can begin
+only at a frame produced at a capture edge, so a start frame is sure to come
+within one wrap period while ``|drift|`` is below 1/1,027 (973.7 ppm). Above
+that the wait can be longer, and ABORT ends it.
 
 A training command also waits, without setting WAITING, while the estimator is
 still busy with an earlier step.
@@ -857,16 +875,25 @@ step starts (SOLVING). Its results appear in EST_EPS and EST_DRIFT. If the
 Hessian's determinant is not positive, SINGULAR and TRAIN_DONE set and nothing
 is loaded. Otherwise the top loads the correction
 
-``dly_value = d_eps + 4*N*d_drift``, ``drift_new = drift + d_drift``
+``dly_value = d_eps + 4*(m_L - 1 - m0)*d_drift``, ``drift_new = drift + d_drift``
 
-where ``N`` = LOAD_FRAMES = ``m_L - m0`` and ``m_L`` is the load frame. The
-correction is limited to less than 3.5 samples in magnitude, and CLAMPED sets if
-it was limited. The top samples its copy of the accumulator at a ck_d4 rising
-edge and loads the correction into the frame produced 17 edges after the sampled
-state, if its copy of ``F`` cannot reach 0 or 4 within 24 frames of the sample.
-Otherwise it tries again one ck_d4 period later. ``N`` is therefore exact.
-LOAD_M = ``m_L``, and CORRECTED and TRAIN_DONE set one ck_d4 period after the
-capture edge of the load.
+where ``m_L`` is the load frame. The lanes add ``4*drift_new`` and ``dly_value``
+in the step that produces ``m_L`` from frame ``m_L - 1``, so every frame ``m``
+from ``m_L`` on gets the delay ``F_old(m) + d_eps + 4*(m - m0)*d_drift``, which
+continues the Newton solution. ``F_old(m)`` is the delay, counted without
+wraps, that frame ``m`` would have had without the load. LOAD_M = ``m_L`` and
+LOAD_FRAMES = ``m_L - m0``, so ``d_drift`` is multiplied by four times
+LOAD_FRAMES minus one. The correction is limited to less than 3.5 samples in
+magnitude, and CLAMPED sets if it was limited.
+
+The load frame is chosen as follows. At a ck_d4 rising edge ``S`` the top
+samples its copy of the accumulator, which then holds the frame produced at edge
+``S - 1``. If that frame is not held and both its ``F`` and ``F + 96*drift`` lie
+in [0, 4), so that ``F`` cannot reach 0 or 4 within 24 frames, the load frame is
+the frame produced at edge ``S + 16``, which is the sampled frame plus 17.
+Otherwise the top tries again at the next ck_d4 rising edge. ``m_L`` is
+therefore known exactly before the correction is formed. CORRECTED and
+TRAIN_DONE set one ck_d4 period after the capture edge of the load.
 
 A new TRAIN command repeats the whole sequence. The closed loop is run by
 issuing TRAIN again after each TRAIN_DONE.

@@ -525,7 +525,7 @@ def closed_loop(signal, reference):
     start_1 = lowest + 48
     period_1 = (first + start_1 + PERIOD_FRAMES + 140) // 4
     load_1 = load_frame(period_1) - first
-    result_1 = newton(lanes, ordered, start_1, reference, load_1 - start_1, 0)
+    result_1 = newton(lanes, ordered, start_1, reference, load_1 - 1 - start_1, 0)
     f_1 = 4 * result_1.load_drift + result_1.load_value
     error_0 = true_delay(load_1)
     error_1 = true_delay(load_1) - f_1 / ONE
@@ -536,7 +536,7 @@ def closed_loop(signal, reference):
     start_2 = load_1 + 48
     period_2 = (first + start_2 + PERIOD_FRAMES + 140) // 4
     load_2 = load_frame(period_2) - first
-    result_2 = newton(lanes, ordered, start_2, reference, load_2 - start_2, result_1.load_drift)
+    result_2 = newton(lanes, ordered, start_2, reference, load_2 - 1 - start_2, result_1.load_drift)
     f_before = f_1 + 4 * result_1.load_drift * (load_2 - load_1 - 1)
     f_2 = f_before + 4 * result_2.load_drift + result_2.load_value
     error_2 = true_delay(load_2) - f_2 / ONE

@@ -51,15 +51,10 @@ module ahb_slave (
   logic [3:0]  quiet;
 
   logic        accept;
-  logic        region_capture;
-  logic        region_reference;
-  logic        region_profile;
-  logic        region_hclk;
-  logic        region_register;
-  logic        is_register;
-  logic        mapped;
-  logic        size_error;
-  logic        address_error;
+  logic        take;
+  logic        take_error;
+  logic        take_hclk;
+  logic        early_transfer;
   logic [31:0] hclk_read_value;
 
   logic [15:0] address_q;
@@ -85,28 +80,47 @@ module ahb_slave (
     .q  (ack_sync)
   );
 
-  // decode in the address phase
+  // decode the address phase
+  function automatic logic hclk_register(logic [15:2] address);
+    return address[15:4] == 12'h700 && address[3:2] != 2'b11;
+  endfunction
+
+  function automatic logic datapath_register(logic [15:2] address);
+    logic lower;
+    logic upper;
+    logic counter;
+    lower = address[7:6] == 2'b00;
+    upper = address[7:4] == 4'h4 && address[3:2] != 2'b11;
+    counter = address[7:6] == 2'b10 && address[3:2] != 2'b11;
+    return address[15:8] == 8'h71 && (lower || upper || counter);
+  endfunction
+
+  function automatic logic address_fault(logic [15:0] address, logic [2:0] size);
+    logic memory;
+    logic register;
+    logic bad_size;
+    memory = address[15:14] == 2'b00 || address[15:13] == 3'b010 || address[15:11] == 5'b01100;
+    register = hclk_register(address[15:2]) || datapath_register(address[15:2]);
+    bad_size = size[2]
+            || size[1:0] == 2'b11
+            || (size[1:0] == 2'b01 && address[0])
+            || (size[1:0] == 2'b10 && address[1:0] != 2'b00)
+            || (register && size[1:0] != 2'b10);
+    return !(memory || register) || bad_size;
+  endfunction
+
+  // Take a transfer in IDLE, in the last cycle of an ERROR, and in the reset
+  // cycles that follow the rise of hresetn. A master drives IDLE while hresetn
+  // is low, so a transfer seen during the port's reset is the first one after
+  // it, and it is served rather than lost behind the reset synchronizer.
+  //
+  // The simulator evaluates a continuous assignment whose only inputs are
+  // written through a virtual interface just once, at time zero. Every decode
+  // term therefore includes ahb_hready, which the testbench drives directly.
   assign accept = ahb_hsel && ahb_hready && ahb_htrans[1];
-  assign region_capture = ahb_haddr[15:14] == 2'b00;
-  assign region_reference = ahb_haddr[15:13] == 3'b010;
-  assign region_profile = ahb_haddr[15:11] == 5'b01100;
-  assign region_hclk = ahb_haddr[15:4] == 12'h700 && ahb_haddr[3:2] != 2'b11;
-  assign region_register = ahb_haddr[15:8] == 8'h71
-                        && ((ahb_haddr[7:6] == 2'b00)
-                         || (ahb_haddr[7:2] == 6'h10)
-                         || (ahb_haddr[7:2] == 6'h11)
-                         || (ahb_haddr[7:2] == 6'h12)
-                         || (ahb_haddr[7:6] == 2'b10 && ahb_haddr[3:2] != 2'b11));
-  assign is_register = region_hclk || region_register;
-  assign mapped = region_capture || region_reference || region_profile || is_register;
-
-  assign size_error = ahb_hsize[2]
-                   || ahb_hsize[1:0] == 2'b11
-                   || (ahb_hsize[1:0] == 2'b01 && ahb_haddr[0])
-                   || (ahb_hsize[1:0] == 2'b10 && ahb_haddr[1:0] != 2'b00)
-                   || (is_register && ahb_hsize[1:0] != 2'b10);
-
-  assign address_error = !mapped || size_error;
+  assign take = accept && (!reset_n || state == IDLE || state == ERROR_SECOND);
+  assign take_error = take && address_fault(ahb_haddr, ahb_hsize);
+  assign take_hclk = take && !address_fault(ahb_haddr, ahb_hsize) && hclk_register(ahb_haddr[15:2]);
 
   // read the hclk registers, with a soft reset written in this cycle seen at once
   always_comb begin
@@ -132,61 +146,54 @@ module ahb_slave (
     end
   end
 
-  // keep the soft reset until the family is seen in reset
+  // Keep the soft reset until the family is seen in reset. The write wins
+  // over hresetn, because it may come from a transfer taken in the last
+  // cycle of the port's reset.
   always_ff @(posedge hclk) begin
-    if (!reset_n) begin
-      soft_reset_request <= 1'b0;
-    end else if (soft_reset_write) begin
+    if (soft_reset_write) begin
       soft_reset_request <= 1'b1;
-    end else if (!family_ready) begin
+    end else if (!reset_n || !family_ready) begin
       soft_reset_request <= 1'b0;
     end
   end
 
-  // clear the datapath-ready flag with the soft reset write itself
+  // Clear the datapath-ready flag with the soft reset write itself. The flag
+  // has no hresetn reset, so that it is valid in the first cycle after hresetn.
   always_ff @(posedge hclk) begin
-    if (!reset_n) begin
-      ready <= 1'b0;
-    end else begin
-      ready <= family_ready && !soft_reset_request && !soft_reset_write;
-    end
+    ready <= family_ready && !soft_reset_request && !soft_reset_write;
+  end
+
+  // Let a transfer taken in the reset's last cycles run on. Any other state
+  // is abandoned when the reset begins.
+  always_ff @(posedge hclk) begin
+    early_transfer <= !reset_n && take;
   end
 
   // serve transfers
   always_ff @(posedge hclk) begin
+    hclk_write_pending <= take_hclk && ahb_hwrite;
+
     if (!reset_n) begin
-      state <= IDLE;
+      quiet <= QUIET_AFTER_RESET;
+    end else if (quiet != 4'd0) begin
+      quiet <= quiet - 4'd1;
+    end
+
+    if ((!reset_n && !early_transfer) || state == IDLE || state == ERROR_SECOND) begin
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       request <= 1'b0;
-      quiet <= QUIET_AFTER_RESET;
-      hclk_write_pending <= 1'b0;
-    end else begin
-      hclk_write_pending <= 1'b0;
-
-      if (quiet != 4'd0) begin
-        quiet <= quiet - 4'd1;
+      state <= IDLE;
+      if (take_error) begin
+        ahb_hreadyout <= 1'b0;
+        ahb_hresp <= 1'b1;
+        state <= ERROR_FIRST;
+      end else if (take && !take_hclk) begin
+        ahb_hreadyout <= 1'b0;
+        state <= WAIT_START;
       end
-
+    end else begin
       case (state)
-        IDLE, ERROR_SECOND: begin
-          ahb_hreadyout <= 1'b1;
-          ahb_hresp <= 1'b0;
-          state <= IDLE;
-          if (accept) begin
-            if (address_error) begin
-              ahb_hreadyout <= 1'b0;
-              ahb_hresp <= 1'b1;
-              state <= ERROR_FIRST;
-            end else if (region_hclk) begin
-              hclk_write_pending <= ahb_hwrite;
-            end else begin
-              ahb_hreadyout <= 1'b0;
-              state <= WAIT_START;
-            end
-          end
-        end
-
         ERROR_FIRST: begin
           ahb_hreadyout <= 1'b1;
           ahb_hresp <= 1'b1;
@@ -226,7 +233,7 @@ module ahb_slave (
 
   // hold the transfer for the handshake
   always_ff @(posedge hclk) begin
-    if ((state == IDLE || state == ERROR_SECOND) && accept) begin
+    if (take) begin
       address_q <= ahb_haddr;
       write_q <= ahb_hwrite;
       request_size <= ahb_hsize[1:0];
@@ -244,7 +251,7 @@ module ahb_slave (
 
   // return read data
   always_ff @(posedge hclk) begin
-    if ((state == IDLE || state == ERROR_SECOND) && accept && region_hclk) begin
+    if (take_hclk) begin
       ahb_hrdata <= hclk_read_value;
     end else if (state == WAIT_ACK && ack_sync) begin
       ahb_hrdata <= response_data;

@@ -5,6 +5,7 @@ module training_control (
   input  logic               reset_n,
   input  logic               start,
   input  logic               abort,
+  input  logic               too_fast,
   input  logic [15:0]        sample_index,
   input  logic               sample_valid,
   input  logic signed [35:0] sample_delay,
@@ -21,6 +22,7 @@ module training_control (
   output logic               acc_clear,
   output logic               solve_start,
   output logic [15:0]        load_frames,
+  output logic [15:0]        correction_frames,
   output logic               correction_load,
   output logic               busy,
   output logic               waiting,
@@ -56,13 +58,9 @@ module training_control (
 
   state_t             state;
   logic [3:0]         settle;
-  logic               too_fast;
   logic signed [35:0] drift_wide;
   logic signed [35:0] load_reach;
   logic               load_clear;
-
-  // refuse a drift of 2^-10 or more
-  assign too_fast = sample_drift[23] != sample_drift[22];
 
   // check that no skip or hold comes before the load frame
   assign drift_wide = 36'(sample_drift);
@@ -178,11 +176,16 @@ module training_control (
     end
   end
 
+  // The lanes add 4*drift_new and the correction in the step that produces
+  // the load frame m_L, so the correction carries d_drift over the frames up
+  // to m_L - 1 only. Counting to m_L would add one more 4*d_drift.
   always_ff @(posedge ck_d4) begin
     if (!reset_n) begin
       load_frames <= '0;
+      correction_frames <= '0;
     end else if (state == LOAD_CHECK && load_clear) begin
       load_frames <= sample_index + LOAD_AHEAD - train_m0;
+      correction_frames <= sample_index + LOAD_AHEAD - 16'd1 - train_m0;
     end
   end
 

@@ -126,6 +126,7 @@ module tumaco_lin (
   logic               sample_valid;
   logic signed [35:0] sample_delay;
   logic signed [23:0] sample_drift;
+  logic               too_fast;
   logic               window_take;
   logic [15:0]        window_m0;
   logic               capture_busy;
@@ -139,6 +140,7 @@ module tumaco_lin (
   logic               acc_clear;
   logic               solve_start;
   logic [15:0]        load_frames;
+  logic [15:0]        correction_frames;
   logic               correction_load;
   logic               train_busy;
   logic               train_waiting;
@@ -496,6 +498,9 @@ module tumaco_lin (
     .window_m0    (window_m0)
   );
 
+  // refuse a window while |drift| is 2^-10 or more
+  assign too_fast = sample_drift >= 24'sh40_0000 || sample_drift <= -24'sh40_0000;
+
   capture_control u_capture_control (
     .ck_adc            (ck_adc),
     .ck_d4             (ck_d4),
@@ -503,7 +508,7 @@ module tumaco_lin (
     .test_enable       (scan_enable),
     .start             (start_capture),
     .abort             (abort),
-    .too_fast          (sample_drift[23] != sample_drift[22]),
+    .too_fast          (too_fast),
     .window_take       (window_take),
     .window_m0         (window_m0),
     .frame_data        (frame_data),
@@ -579,6 +584,7 @@ module tumaco_lin (
     .reset_n        (family_reset_n),
     .start          (start_train),
     .abort          (abort),
+    .too_fast       (too_fast),
     .sample_index   (sample_index),
     .sample_valid   (sample_valid),
     .sample_delay   (sample_delay),
@@ -595,6 +601,7 @@ module tumaco_lin (
     .acc_clear      (acc_clear),
     .solve_start    (solve_start),
     .load_frames    (load_frames),
+    .correction_frames(correction_frames),
     .correction_load(correction_load),
     .busy           (train_busy),
     .waiting        (train_waiting),
@@ -619,7 +626,7 @@ module tumaco_lin (
     .lane_est_q_last (lane_est_q_last),
     .acc_clear       (acc_clear),
     .solve_start     (solve_start),
-    .load_frames     (load_frames),
+    .load_frames     (correction_frames),
     .drift_now       (drift_now),
     .solve_busy      (solve_busy),
     .solve_done      (solve_done),
