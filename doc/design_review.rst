@@ -174,9 +174,10 @@ passing yet". The names are those of the test plan.
        three ck_adc cycles, which static timing never checks, so an SRAM write
        at the reset edge could corrupt a profile.
      - high
-     - The count runs through resets. On ``rst_n`` entry it is held at 0 for
-       four cycles, which can only lengthen a period. The soft reset never
-       touches it. The reset release is aligned to the count.
+     - The count runs through soft resets. While the synchronized ``rst_n`` is
+       low, and for four cycles after it rises, the count is held at 0, which
+       can only lengthen a period and leaves it known in a four-state
+       simulation. The reset release is aligned to the count.
      - divider-phase simulation with ``rst_n`` asserted at each of the four
        count values, asserting that no ck_d2 or ck_d4 period is short, with an
        SRAM write at the reset edge and the profile read back (test not passing

@@ -151,9 +151,10 @@ Divider count and phases
 ------------------------
 
 The top keeps a 2-bit divider count ``c`` on ck_adc. It advances by one on every
-edge, through every reset. ck_d2 is high while ``c`` is even and ck_d4 is high
-while ``c`` is 2 or 3, so ck_d2 and ck_d4 both rise at the edge at which ``c``
-becomes 2, and every ck_d4 rising edge is also a ck_d2 and a ck_adc rising edge.
+edge outside the ``rst_n`` hold below, and runs through the soft reset. ck_d2 is
+high while ``c`` is even and ck_d4 is high while ``c`` is 2 or 3, so ck_d2 and
+ck_d4 both rise at the edge at which ``c`` becomes 2, and every ck_d4 rising
+edge is also a ck_d2 and a ck_adc rising edge.
 
 The edge at which ``c`` becomes 2 is called the capture edge. A register on
 ck_adc that takes ck_d4 data is enabled only in the cycle before it (``c`` = 1),
@@ -163,9 +164,10 @@ for a whole ck_d4 period and is taken by the lanes at the capture edge that ends
 that period. A delay load or a coefficient apply takes effect at that capture
 edge, in the same cycle in all lanes and in the top.
 
-When the synchronized ``rst_n`` is first seen low, the count is forced to 0 and
-held there for four cycles, then runs on. A hold at 0 can only lengthen a period
-of ck_d2 or ck_d4. The soft reset and ``hresetn`` never touch the count.
+The count is held at 0 while the synchronized ``rst_n`` is low and for four
+cycles after it rises, then runs on. ck_d2 and ck_d4 stop during the hold. A
+hold at 0 can only lengthen a period of ck_d2 or ck_d4, even for a one-cycle
+pulse on ``rst_n``. The soft reset and ``hresetn`` never touch the count.
 
 In the ``shift`` mode (``scan_mode`` = 1) every divided clock is ck_adc through
 the clock mux of its divider.
@@ -174,18 +176,21 @@ Reset sequence
 --------------
 
 ``rst_n`` is synchronized to ck_adc by two flops. The reset sequencer asserts
-the family reset of ck_adc, ck_d2 and ck_d4 while the synchronized ``rst_n`` is
-low or the synchronized soft reset is set, so it begins at the third ck_adc
-edge that samples ``rst_n`` low. After both have ended it counts eight
-more cycles and then releases the family reset so that the first edge that sees
-it released is a capture edge. That edge is called the release edge. Every
-register of the ck_adc family, in the top and in the lanes, leaves reset at the
-release edge, and the dividers are in phase across the lanes from then on.
+the family reset of ck_adc, ck_d2 and ck_d4 while the count is held or the
+synchronized soft reset is set, so it begins at the third ck_adc edge that
+samples ``rst_n`` low. After both have ended it counts eight more cycles and
+then releases the family reset so that the first edge that sees it released is
+a capture edge. That edge is called the release edge. The dividers run for at
+least eight cycles under the family reset before it, so every ck_d2 and ck_d4
+register sees at least two of its clock edges in reset. Every register of the
+ck_adc family, in the top and in the lanes, leaves reset at the release edge,
+and the dividers are in phase across the lanes from then on.
 
-The release edge is the first capture edge at least 11 edges after the first
-edge that samples ``rst_n`` high. With the two-flop synchronizer the count can
-be one edge more, so a testbench should find the release edge from
-``out_valid`` (see below) rather than from the pin.
+After ``rst_n`` the count restarts at a fixed edge, so the release edge is the
+15th edge after the first edge that samples ``rst_n`` high. A rise of ``rst_n``
+close to an edge can take one edge more through the synchronizer, so a
+testbench should find the release edge from ``out_valid`` (see below) rather
+than from the pin.
 
 The input register takes its first frame at the release edge. If ``adc_valid``
 is high from the release edge on, ``out_valid`` first rises in cycle 20 after
@@ -210,8 +215,10 @@ Domains and their resets
      - READY clears at the third hclk edge that samples the family reset,
        which is the third or fourth hclk edge after ``rst_n`` falls. Every
        access to an SRAM or a ck_d4 register, one in flight included, ends with
-       ERROR and starts no request while READY is clear
-     - held at 0 for four cycles, then runs
+       ERROR and starts no request while READY is clear. READY sets again
+       as after a soft reset
+     - held at 0 while the synchronized ``rst_n`` is low and for four cycles
+       after, then runs
    * - soft reset (write 1 to SOFT_RESET)
      - as for ``rst_n``
      - READY clears at the end of the write's data phase and sets again at the

@@ -425,20 +425,30 @@ divider wrapper, selected by ``scan_mode``.
 Dividers
 --------
 
-The top's divider count ``c`` (2 bits) advances on every ck_adc edge and runs
-through every reset. ck_d2 is high while ``c`` is even, and ck_d4 is high while
-``c`` is 2 or 3, so both rise as ``c`` enters 2 and every ck_d4 rising edge is a
-ck_d2 and a ck_adc rising edge. Each divided clock is a register followed by a
-clock buffer inside a ``clock_divider`` wrapper, and the generated clock is
-defined on that buffer's output.
+The top's divider count ``c`` (2 bits) advances on every ck_adc edge outside
+the ``rst_n`` hold described below, and runs through the soft reset. ck_d2 is
+high while ``c`` is even, and ck_d4 is high while ``c`` is 2 or 3, so both rise
+as ``c`` enters 2 and every ck_d4 rising edge is a ck_d2 and a ck_adc rising
+edge. Each divided clock is a register followed by a clock buffer inside a
+``clock_divider`` wrapper, and the generated clock is defined on that buffer's
+output.
 
-The rising edges fall on a count other than 0 on purpose. When ``rst_n`` is
-first seen low (the first cycle in which the synchronized ``rst_n`` is low),
-the count is forced to 0 and held there for four ck_adc cycles, so that it is
-known after power-up. Holding the count at 0 can then only lengthen a period of
-ck_d2 or ck_d4, never shorten it. A ck_d4 high phase can shrink to one ck_adc
-cycle (941 ps), which is still longer than ck_adc's own high phase. The AHB
-soft reset never touches the count.
+The count has no reset. It is held at 0 while the synchronized ``rst_n`` is
+low and for four ck_adc cycles after it rises. The reset sequencer keeps the
+last four samples of the synchronized ``rst_n`` in a shift register, and the
+hold is asserted while the synchronized ``rst_n`` or any of these samples is
+low. The hold depends only on the synchronizer. When every flop powers up
+unknown and ``rst_n`` is low from the start, the hold is known after the second
+ck_adc edge and the count is a known 0 after the third. The AHB soft reset
+never touches the count.
+
+The rising edges fall on a count other than 0 on purpose, so that holding the
+count at 0 can only lengthen a period of ck_d2 or ck_d4. Forcing the count from
+2 to 0 and holding it for ``h`` edges gives a ck_d4 period of ``h`` + 2 ck_adc
+cycles. Even a one-cycle pulse on the synchronized ``rst_n`` holds the count
+for five edges, so every period around a hold is longer than nominal. A ck_d4
+high phase can shrink to one ck_adc cycle (941 ps), which is still longer than
+ck_adc's own high phase.
 
 Each lane receives the count as ``div_phase[1:0]`` on ck_adc, through a fixed
 number of top registers. The lane's ck_d2 divider compensates that delay, so its
@@ -509,18 +519,22 @@ asynchronous reset. The pass-through has no reset and holds data only.
 Reset sequencer
 ---------------
 
-The sequencer runs on ck_adc. It starts a family reset when it sees the
-synchronized ``rst_n`` low or the synchronized soft reset. It keeps the family
-reset asserted while the request lasts and over at least two ck_d4 rising edges
-(at least eight ck_adc cycles), and it deasserts it in the ck_adc cycle that
-ends with a ck_d4 rising edge. The first active edge of ck_adc, ck_d2 and ck_d4
-after any reset is therefore the same edge, and every divider is in phase.
+The sequencer runs on ck_adc. Its reset request is the count hold or the
+synchronized soft reset, and the family reset is asserted while the request
+lasts. A settle counter starts when the request ends. After eight ck_adc cycles
+the family reset is deasserted in the next ck_adc cycle that ends with a ck_d4
+rising edge. The first active edge of ck_adc, ck_d2 and ck_d4 after any reset
+is therefore the same edge, and every divider is in phase.
 
-The dividers run during the reset, because a stopped divided clock would leave
-its domain unreset. The lanes get their ``rst_n`` through as many register
-stages as the top's port registers, so that no port takes a frame before the
-logic behind it leaves reset, and a frame in the first cycle after a reset is
-not lost.
+The divided clocks stop while the count is held, so the ck_d2 and ck_d4
+registers keep their state until the hold ends. Because the request includes
+the hold, the dividers then run for at least eight ck_adc cycles, with two
+ck_d4 rising edges, under the family reset, and every register of the family
+is reset before the release.
+
+The lanes get their ``rst_n`` through as many register stages as the top's port
+registers, so that no port takes a frame before the logic behind it leaves
+reset, and a frame in the first cycle after a reset is not lost.
 
 Reset of one domain alone
 -------------------------
@@ -538,7 +552,8 @@ Reset of one domain alone
      - the datapath-ready flag clears through its synchronizer. Every access
        to an SRAM or a ck_d4 register, including one in flight, ends with ERROR
        and starts no request
-     - forced to 0 for four cycles, then runs
+     - held at 0 while the synchronized ``rst_n`` is low and for four cycles
+       after, then runs
    * - soft reset written over AHB
      - as for ``rst_n``
      - the datapath-ready flag clears in the same hclk cycle as the write, and

@@ -162,7 +162,7 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        the registers and must fall, and be below 0.01 sample after the second
      - R3, R8
      - 3.6
-     - fail: 2.21, 0.69, 0.88 sample (the model gives 1.80, 0.56, 0.44)
+     - pass (model: 1.80, 0.20, 0.005 sample)
    * - ``+test=live_profile``
      - profile A streaming, profile B loaded and applied while the samples
        flow: frames before the apply match A, the 16 frames around it match
@@ -182,7 +182,7 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        holds the datapath in reset
      - R6, R9
      - 0.1
-     - fail: hclk registers and address-phase errors (see below)
+     - pass
    * - ``+test=resets``
      - ``rst_n`` during a read in flight (ERROR within 6 hclk) and held during
        a read (ERROR within two cycles), ``out_valid`` low in reset, every frame
@@ -193,7 +193,7 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        on; soft reset followed by a read in the next cycle, dividers in phase
      - R5, R6
      - 0.3
-     - fail: hclk registers, first access after ``hresetn``
+     - pass
    * - ``+test=dividers``
      - after power-up, ``rst_n`` and a soft reset: the release edge 11 to 15
        edges after ``rst_n`` rises, APPLY_M and CAPTURE_M0 on capture-edge
@@ -201,10 +201,11 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        and the 20-cycle latency bit-exact
      - R5
      - 0.5
-     - fail: soft reset (SOFT_RESET and HSTATUS)
+     - pass (the release now falls on edge 15, the end of the window)
 
-Together the runs take about 10 s, and about 12 s once the failing runs go to
-their end.
+Together the runs take about 12 s after the build. Every run passes on the
+current RTL (``signoff run signoff/tumaco_lin.toml --only bench``, 15 of 15
+items).
 
 The multicycle paths into the lanes are held by assertions in the RTL that the
 capture enable fires only in its divider phase. The bench reaches no internal
@@ -212,29 +213,18 @@ signal, so it does not check them itself. Every run loads coefficients and
 delays over the ck_d4 ports, and the training runs send reference words, so
 every run exercises those assertions.
 
-Misses on the current RTL
-=========================
+Earlier misses
+==============
 
-``closed_loop`` fails in the design and in the model alike. With
-``FARROW_TAPS`` = 3 the three-tap Farrow filter has a delay error of about
-0.09 sample at ``mu`` = 0.5, so a Newton step from an offset of 0.1 sample
-returns 0.078 at ``mu`` = 0 and 0.004 at ``mu`` = 0.5. The loop then settles
-far from the true delay. The same closed loop in the lane model with four taps
-gives 1.80, 0.20 and 0.005 sample, which meets the limit. Round 1 is bit-exact
-against the model, so the estimator and the lanes agree with their models.
+``closed_loop`` failed while ``FARROW_TAPS`` was 3. The three-tap Farrow filter
+has a delay error of about 0.09 sample at ``mu`` = 0.5, and the loop settled
+0.88 sample from the true delay. With four taps the design and the model meet
+the limit.
 
-``ahb`` finds that the hclk registers (ID, SOFT_RESET, HSTATUS) take seven or
-eight wait states and read 0, and that no address-phase ERROR is given
-(unmapped addresses, misaligned or oversized transfers, byte or halfword
-register accesses). The rest of the run passes with ``+keep_going``.
-
-``resets`` also finds that the first SRAM read after ``hresetn`` rises completes
-with no wait state and reads 0, which is the failing case of review R6. The
-abandoned write itself is kept in full or not at all. The soft-reset part
-cannot run while SOFT_RESET has no effect.
-
-``dividers`` passes after power-up and after ``rst_n`` and stops at the soft
-reset for the same reason.
+``ahb``, ``resets`` and ``dividers`` failed on the hclk registers (seven or
+eight wait states, reads of 0, no address-phase ERROR) and on the first SRAM
+read after ``hresetn`` rises, which completed with no wait state (the failing
+case of review R6). Both were fixed in the port's RTL, and the runs pass.
 
 Checks seen to fail
 ===================

@@ -16,8 +16,8 @@ module clock_reset (
 
   logic       rst_sync_n;
   logic       soft_reset_sync;
-  logic [3:0] reset_age;
-  logic       count_run;
+  logic [3:0] reset_history;
+  logic       count_hold;
   logic [1:0] count;
   logic [1:0] count_next;
   logic       reset_request;
@@ -37,20 +37,21 @@ module clock_reset (
     .q  (soft_reset_sync)
   );
 
-  // track how long rst_n has been seen low
+  // keep the last four samples of the synchronized rst_n
   always_ff @(posedge ck_adc) begin
-    reset_age <= {reset_age[2:0], !rst_sync_n};
+    reset_history <= {reset_history[2:0], rst_sync_n};
   end
 
-  assign count_run = rst_sync_n || reset_age[3];
+  // The count has no reset. Hold it at 0 while the synchronized rst_n is low
+  // and for four cycles after, so that the hold is known as soon as the
+  // synchronizer is and even a one-cycle glitch can only lengthen a period.
+  assign count_hold = !rst_sync_n || reset_history != 4'b1111;
 
-  // The clear sits in the else branch so that a four-state simulation that
-  // starts with every flop unknown takes it and resolves the count.
   always_comb begin
-    if (count_run) begin
-      count_next = count + 2'd1;
-    end else begin
+    if (count_hold) begin
       count_next = 2'd0;
+    end else begin
+      count_next = count + 2'd1;
     end
   end
 
@@ -86,7 +87,7 @@ module clock_reset (
   end
 
   // hold the family reset eight cycles past the request
-  assign reset_request = !rst_sync_n || soft_reset_sync;
+  assign reset_request = count_hold || soft_reset_sync;
   assign settled = settle == 4'd8;
 
   always_ff @(posedge ck_adc) begin

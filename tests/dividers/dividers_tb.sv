@@ -51,7 +51,7 @@ module dividers_tb;
   logic         request_now;
   logic         request_last;
   logic         sync_now;
-  logic         sync_last;
+  logic [5:0]   sync_history;
   logic         release_seen;
 
   // checking state
@@ -70,9 +70,12 @@ module dividers_tb;
   int           family_low_edges = 0;
   int           releases = 0;
   int           expected_releases = 0;
-  logic [3:0]   long_phases_seen = '0;
-  logic [3:0]   short_phases_seen = '0;
-  bit           sweep_long = 1'b1;
+  int           running_in_reset = 0;
+  int           d4_rises_in_reset = 0;
+  string        pulse_names [3] = '{"long", "minimum", "glitch"};
+  int           pulse_lengths [3] = '{32, 2, 1};
+  logic [3:0]   phases_seen [3] = '{default: '0};
+  int           pulse_kind = 0;
   bit           family_release_pending = 1'b0;
 
   tumaco_lin u_dut (
@@ -157,8 +160,8 @@ module dividers_tb;
   end
 
   // Model the count from the rst_n pin alone. It advances on every edge, and
-  // for four edges after the synchronized pin is first seen low it is forced
-  // to 0 for as long as the pin stays low.
+  // it is 0 after every edge that follows a cycle in which the synchronized
+  // pin was low or had been low in one of the four cycles before.
   task automatic model_step();
     pin_history = {pin_history[3:0], pin_second};
     pin_second = pin_first;
@@ -167,14 +170,10 @@ module dividers_tb;
       return;
     end
     if (pin_history[0] === 1'b0 && pin_history[1] === 1'b1) begin
-      $display("[%0d] count cleared from %0d (%s reset)", edge_index, model_count, sweep_long ? "long" : "short");
-      if (sweep_long) begin
-        long_phases_seen[model_count] = 1'b1;
-      end else begin
-        short_phases_seen[model_count] = 1'b1;
-      end
+      $display("[%0d] count cleared from %0d (%s pulse)", edge_index, model_count, pulse_names[pulse_kind]);
+      phases_seen[pulse_kind][model_count] = 1'b1;
     end
-    if (pin_history[0] === 1'b0 && pin_history[4] === 1'b1) begin
+    if (pin_history !== 5'b11111) begin
       model_count = 2'd0;
     end else begin
       model_count = model_count + 2'd1;
@@ -187,7 +186,6 @@ module dividers_tb;
     count_last = count_now;
     family_last = family_now;
     request_last = request_now;
-    sync_last = sync_now;
 
     d2_now = {u_dut.u_lane3.ck_d2, u_dut.u_lane2.ck_d2, u_dut.u_lane1.ck_d2, u_dut.u_lane0.ck_d2, u_dut.ck_d2};
     d4_now = u_dut.ck_d4;
@@ -197,6 +195,7 @@ module dividers_tb;
     lanes_now = u_dut.lane_reset_n;
     request_now = u_dut.u_clock_reset.reset_request;
     sync_now = u_dut.u_clock_reset.rst_sync_n;
+    sync_history = {sync_history[4:0], sync_now};
 
     d2_rise = d2_now & ~d2_last;
     d4_rise = d4_now && !d4_last;
@@ -217,8 +216,13 @@ module dividers_tb;
     if (model_locked && count_now !== model_count) begin
       fail($sformatf("count %0d, expected %0d", count_now, model_count));
     end
-    if (count_now != count_last + 2'd1 && sync_last !== 1'b0) begin
-      fail("the count stopped while the synchronized rst_n was high");
+
+    // check the hold against the synchronized rst_n of the five cycles before
+    if (sync_history[5:1] !== 5'b11111 && count_now != 2'd0) begin
+      fail($sformatf("count %0d during the rst_n hold (synchronized rst_n %b)", count_now, sync_history[5:1]));
+    end
+    if (sync_history[5:1] === 5'b11111 && count_now != count_last + 2'd1) begin
+      fail("the count stopped outside the rst_n hold");
     end
 
     // check the phase of every copy
@@ -265,8 +269,8 @@ module dividers_tb;
     // follow the reset sequence
     if (!request_now && request_last) begin
       request_end_edge = edge_index;
-      if (pin_high_edge >= 0 && request_end_edge != pin_high_edge + 1) begin
-        fail($sformatf("reset request ended at edge %0d, expected %0d", request_end_edge, pin_high_edge + 1));
+      if (pin_high_edge >= 0 && request_end_edge != pin_high_edge + 5) begin
+        fail($sformatf("reset request ended at edge %0d, expected %0d", request_end_edge, pin_high_edge + 5));
       end
     end
     if (!family_now) begin
@@ -278,17 +282,36 @@ module dividers_tb;
       if (family_low_edges < 9) begin
         fail($sformatf("family reset held only %0d edges", family_low_edges));
       end
+      if (running_in_reset < 8 || d4_rises_in_reset < 2) begin
+        fail($sformatf("dividers ran %0d cycles with %0d ck_d4 edges under the family reset, expected 8 and 2",
+                       running_in_reset, d4_rises_in_reset));
+      end
       family_low_edges = 0;
     end
 
+    // count the running cycles and ck_d4 edges under the family reset since the last hold
+    if (family_now || count_now != count_last + 2'd1) begin
+      running_in_reset = 0;
+      d4_rises_in_reset = 0;
+    end else begin
+      running_in_reset++;
+      if (d4_rise) begin
+        d4_rises_in_reset++;
+      end
+    end
+
     // The first edge that sees the release must be the first capture edge at
-    // least ten edges after the one that ended the reset request.
+    // least ten edges after the one that ended the reset request. After rst_n
+    // the count restarts at a fixed edge, so the release edge is also fixed.
     if (family_now && family_last && releases > 0 && family_release_pending) begin
       family_release_pending = 1'b0;
       if (!d4_rise) begin
         fail("the release edge is not a capture edge");
       end else if (edge_index < request_end_edge + 10 || edge_index >= request_end_edge + 14) begin
         fail($sformatf("release edge %0d, expected the first capture edge from edge %0d", edge_index, request_end_edge + 10));
+      end else if (pin_high_edge >= 0 && edge_index != pin_high_edge + 15) begin
+        fail($sformatf("release edge %0d, expected edge %0d, 15 after rst_n was first sampled high",
+                       edge_index, pin_high_edge + 15));
       end else begin
         $display("[%0d] release edge is a capture edge, %0d edges after the reset request ended", edge_index, edge_index - request_end_edge);
       end
@@ -433,14 +456,13 @@ module dividers_tb;
       fail("hresetn reset the ck_adc family");
     end
 
-    // drop rst_n in every count phase, long and at the two-cycle minimum
+    // drop rst_n in every count phase: long, at the two-cycle minimum, and a one-cycle glitch
     for (int phase = 0; phase < 4; phase++) begin
-      sweep_long = 1'b1;
-      $display("[%0d] rst_n low for 32 cycles from count %0d", edge_index, phase);
-      pin_reset(phase, 32);
-      sweep_long = 1'b0;
-      $display("[%0d] rst_n low for 2 cycles from count %0d", edge_index, phase);
-      pin_reset(phase, 2);
+      foreach (pulse_names[kind]) begin
+        pulse_kind = kind;
+        $display("[%0d] rst_n low for %0d cycles from count %0d", edge_index, pulse_lengths[kind], phase);
+        pin_reset(phase, pulse_lengths[kind]);
+      end
     end
 
     // soft reset after the last pin reset
@@ -453,8 +475,10 @@ module dividers_tb;
     wait_ready();
 
     // report
-    if (long_phases_seen != 4'b1111 || short_phases_seen != 4'b1111) begin
-      fail($sformatf("count phases cleared: long %b, short %b, expected all four", long_phases_seen, short_phases_seen));
+    foreach (phases_seen[kind]) begin
+      if (phases_seen[kind] != 4'b1111) begin
+        fail($sformatf("count values cleared by a %s pulse: %b, expected all four", pulse_names[kind], phases_seen[kind]));
+      end
     end
     if (releases != expected_releases) begin
       fail($sformatf("%0d releases, expected %0d", releases, expected_releases));

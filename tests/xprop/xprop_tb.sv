@@ -13,11 +13,14 @@ module xprop_tb;
   localparam int RUN_CYCLES = 400;
   localparam int TIMEOUT_CYCLES = 1000;
 
-  // The family reset reaches every ck_adc, ck_d2 and ck_d4 register within
-  // about ten edges (two synchronizer stages, the sequencer, one ck_d4
-  // period), and the hclk registers within three hclk edges.
+  // The family reset reaches the ck_adc registers within a few edges and the
+  // hclk registers within three hclk edges. The divided clocks stop while the
+  // count is held at 0, so the ck_d2 and ck_d4 registers are reset only after
+  // rst_n rises, and their outputs are checked from the release edge, 15 edges
+  // after the first edge that samples rst_n high.
   localparam int ADC_CHECK_FROM = 12;
   localparam int HCLK_CHECK_FROM = 4;
+  localparam int RELEASE_AFTER_PIN = 15;
 
   localparam logic [15:0] ID = 16'h7000;
   localparam logic [15:0] HSTATUS = 16'h7008;
@@ -49,6 +52,7 @@ module xprop_tb;
   int           hclk_edges = 0;
   int           errors = 0;
   int           adc_check_from = ADC_CHECK_FROM;
+  int           divided_check_from = TIMEOUT_CYCLES;
   int           adc_checks = 0;
   int           hclk_checks = 0;
   bit           done = 1'b0;
@@ -141,9 +145,11 @@ module xprop_tb;
   // ck_adc family controls, sampled between the edges
   always @(posedge ck_adc) begin
     bit enforce;
+    bit enforce_divided;
     adc_edges++;
     #ADC_STROBE;
     enforce = adc_edges >= adc_check_from && !done;
+    enforce_divided = adc_edges >= divided_check_from && !done;
     if (enforce) begin
       adc_checks++;
     end
@@ -152,17 +158,17 @@ module xprop_tb;
     check_known("ck_adc", "top ck_d4", top_ck_d4, adc_edges, enforce);
     check_known("ck_adc", "lane ck_d2", lane_ck_d2, adc_edges, enforce);
     check_known("ck_adc", "lane cor_valid", lane_cor_valid, adc_edges, enforce);
-    check_known("ck_adc", "lane est_valid", lane_est_valid, adc_edges, enforce);
+    check_known("ck_adc", "lane est_valid", lane_est_valid, adc_edges, enforce_divided);
     check_known("ck_adc", "lane stat_skip", lane_stat_skip, adc_edges, enforce);
     check_known("ck_adc", "lane stat_hold", lane_stat_hold, adc_edges, enforce);
     check_known("ck_adc", "lane stat_sat", lane_stat_sat, adc_edges, enforce);
     check_known("ck_adc", "lane rst_n", lane_rst_n, adc_edges, enforce);
     check_known("ck_adc", "lane div_phase", u_dut.u_lane0.div_phase, adc_edges, enforce);
     check_known("ck_adc", "lane frame_valid", u_dut.u_lane0.frame_valid, adc_edges, enforce);
-    check_known("ck_adc", "lane ref_valid", u_dut.u_lane0.ref_valid, adc_edges, enforce);
-    check_known("ck_adc", "lane coef_wr", u_dut.u_lane0.coef_wr, adc_edges, enforce);
-    check_known("ck_adc", "lane coef_apply", u_dut.u_lane0.coef_apply, adc_edges, enforce);
-    check_known("ck_adc", "lane dly_load", u_dut.u_lane0.dly_load, adc_edges, enforce);
+    check_known("ck_adc", "lane ref_valid", u_dut.u_lane0.ref_valid, adc_edges, enforce_divided);
+    check_known("ck_adc", "lane coef_wr", u_dut.u_lane0.coef_wr, adc_edges, enforce_divided);
+    check_known("ck_adc", "lane coef_apply", u_dut.u_lane0.coef_apply, adc_edges, enforce_divided);
+    check_known("ck_adc", "lane dly_load", u_dut.u_lane0.dly_load, adc_edges, enforce_divided);
   end
 
   // AHB outputs, sampled between the hclk edges
@@ -275,8 +281,7 @@ module xprop_tb;
       $display("checking ahb_hrdata as well, which has no reset and must fail");
     end
 
-    // Optionally start with rst_n high, so that a netlist sees a falling
-    // rst_n and clears its divider count.
+    // optionally start with rst_n high and let it fall
     if (!$value$plusargs("pin_high_cycles=%d", pin_high_cycles)) begin
       pin_high_cycles = 0;
     end
@@ -313,7 +318,8 @@ module xprop_tb;
     rst_n = 1'b1;
     hresetn = 1'b1;
     adc_valid = 1'b1;
-    $display("[%0d] resets released", adc_edges);
+    divided_check_from = adc_edges + 1 + RELEASE_AFTER_PIN;
+    $display("[%0d] resets released, ck_d2 and ck_d4 outputs checked from edge %0d", adc_edges, divided_check_from);
 
     // read the ID, wait for READY, read a ck_d4 register
     repeat (4) @(posedge hclk);
