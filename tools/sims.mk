@@ -71,8 +71,10 @@ sim-dividers-mutants: sim-dividers
 	$(call sim_must_fail,dividers_wrong_phase,dividers_tb,$(SIMS)/dividers/files.f,+wrong_phase,DIVIDERS FAIL)
 	$(call sim_mutant,clear_to_two,dividers,dividers_tb,rtl/top/clock_reset.sv,"s/count_next = 2'd0;/count_next = 2'd2;/",DIVIDERS FAIL)
 	$(call sim_mutant,release_late,dividers,dividers_tb,rtl/top/clock_reset.sv,"s/settled \&\& count_next == 2'd1/settled \&\& count_next == 2'd2/",DIVIDERS FAIL)
-	$(call sim_mutant,soft_reset_clears_count,dividers,dividers_tb,rtl/top/clock_reset.sv,"s/assign count_run = rst_sync_n/assign count_run = !reset_request/",DIVIDERS FAIL)
-	$(call sim_mutant,hold_three_cycles,dividers,dividers_tb,rtl/top/clock_reset.sv,"s/|| reset_age\[3\];/|| reset_age[2];/",DIVIDERS FAIL)
+	$(call sim_mutant,soft_reset_clears_count,dividers,dividers_tb,rtl/top/clock_reset.sv,"s/assign count_hold = !rst_sync_n/assign count_hold = soft_reset_sync || !rst_sync_n/",DIVIDERS FAIL)
+	$(call sim_mutant,hold_three_cycles,dividers,dividers_tb,rtl/top/clock_reset.sv,"s/reset_history != 4'b1111;/reset_history[2:0] != 3'b111;/",DIVIDERS FAIL)
+	$(call sim_mutant,hold_without_history,dividers,dividers_tb,rtl/top/clock_reset.sv,"s/assign count_hold = !rst_sync_n || reset_history != 4'b1111;/assign count_hold = !rst_sync_n;/",DIVIDERS FAIL)
+	$(call sim_mutant,request_without_hold,dividers,dividers_tb,rtl/top/clock_reset.sv,"s/assign reset_request = count_hold ||/assign reset_request = !rst_sync_n ||/",DIVIDERS FAIL)
 	$(call sim_mutant,lane_divider_bit,dividers,dividers_tb,rtl/lane/tumaco_lane.sv,"s/next_level(div_phase\[0\])/next_level(div_phase[1])/",DIVIDERS FAIL)
 
 # Four-state reset on the RTL
@@ -80,11 +82,12 @@ sim-xprop: $(SIM_SRAMS)
 	@echo "xprop: four-state reset on the RTL"
 	$(call sim_bench,xprop,xprop_tb,$(SIM_RTL_CELLS) $(SIM_SRAMS) $(SIM_RTL) tests/xprop/xprop_tb.sv,$(XPROP_ARGS),SIMX PASS)
 
-# Four-state bench on a signal without reset and on a broken copy of the RTL
+# Four-state bench on a signal without reset and on broken copies of the RTL
 sim-xprop-mutants: sim-xprop
 	@echo "xprop: runs that must fail"
 	$(call sim_must_fail,xprop_read_data,xprop_tb,$(SIMS)/xprop/files.f,+check_read_data,SIMX FAIL)
 	$(call sim_mutant,delay_without_reset,xprop,xprop_tb,rtl/lane/lane_delay_accumulator.sv,"s/frame_delay <= '0;/frame_delay <= frame_delay;/",SIMX FAIL)
+	$(call sim_mutant,release_without_divider_edges,xprop,xprop_tb,rtl/top/clock_reset.sv,"s/assign reset_request = count_hold ||/assign reset_request = !rst_sync_n ||/;s/assign settled = settle == 4'd8;/assign settled = 1'b1;/",SIMX FAIL)
 
 # Four-state reset on a netlist, with the lane netlist for the black box of the top's
 sim-xprop-netlist: $(SIM_SRAMS) $(SIMS)/cells/cells.f
