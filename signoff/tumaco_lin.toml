@@ -21,3 +21,7 @@ name = "tumaco_lane"
 lef = "build/lane/abstract/tumaco_lane.lef"
 gds = "build/lane/final/final.gds"
 lib = { slow = "build/lane/abstract/tumaco_lane_slow.lib", fast = "build/lane/abstract/tumaco_lane_fast.lib" }
+
+[[mutants.keep]]
+module = "clock_divider"
+reason = "the divided edge must fall in the same time step as its ck_adc edge, as the balanced tree makes it in silicon; the register is written for that, and a mutant inside would test the simulator's event order rather than the design"
