@@ -1,0 +1,244 @@
+# tumaco-lin build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+LANE := $(BUILD)/lane
+TOP := $(BUILD)/top
+CI := $(BUILD)/ci
+
+.DEFAULT_GOAL := place
+
+# Sources
+COMMON_RTL = $(sort $(filter-out rtl/common/fakeram%,$(wildcard rtl/common/*.sv)))
+LANE_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL = $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# Content stamps
+# Each stamp is rewritten only when the content behind it changes, so a fresh checkout with new file
+# dates rebuilds nothing, and an edit rebuilds from the first stage that reads the file.
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/tools.sum: FORCE
+	@mkdir -p $(@D)
+	@{ $(TOOL_VERSIONS); } 2>&1 | grep -v '^generated-by' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/%.list: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(LIST) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/lane_sources.list: LIST = $(LANE_RTL)
+$(STAMPS)/top_sources.list: LIST = $(TOP_RTL)
+
+sums = $(patsubst %,$(STAMPS)/%.sum,$(1))
+
+# A layout step: $(call layout_step,level,result folder,script,input)
+layout_step = mkdir -p $(2) && LEVEL=$(1) RESULT_DIR=$(2) SDC_FILE=constraints/$(1)_func.sdc $(4) \
+	$(call layout,$(3),$(2)/$(notdir $(basename $(3))).log)
+
+LANE_FLOW := flow/load.tcl constraints/tumaco_lane_func.sdc flow/tumaco_lane_settings.tcl
+
+# Lane synthesis
+$(LANE)/synth/tumaco_lane.v: $(STAMPS)/lane_sources.list $(call sums,$(LANE_RTL) constraints/tumaco_lane_func.sdc tools/synth.tcl tools/tools.mk) $(STAMPS)/tools.sum
+	@echo "lane: synthesis"
+	mkdir -p $(@D)
+	cp $(STAMPS)/lane_sources.list $(@D)/sources.txt
+	$(call synthesize,tumaco_lane,$(@D),constraints/tumaco_lane_func.sdc,$(@D)/sources.txt,)
+	cat $(@D)/threshold_mix.txt
+
+# Lane floor plan, pins and taps
+$(LANE)/floorplan/floorplan.odb: $(LANE)/synth/tumaco_lane.v $(call sums,$(LANE_FLOW) flow/lane_floorplan.tcl flow/lane_pins.tcl)
+	@echo "lane: floor plan"
+	$(call layout_step,tumaco_lane,$(@D),flow/lane_floorplan.tcl,INPUT_NETLIST=$<)
+
+# Lane power grid
+$(LANE)/pdn/pdn.odb: $(LANE)/floorplan/floorplan.odb $(call sums,$(LANE_FLOW) flow/lane_pdn.tcl)
+	@echo "lane: power grid"
+	$(call layout_step,tumaco_lane,$(@D),flow/lane_pdn.tcl,INPUT_DB=$<)
+
+# Lane scan flop swap
+$(LANE)/scan_swap/scan_swap.odb: $(LANE)/pdn/pdn.odb $(call sums,$(LANE_FLOW) flow/scan_swap.tcl)
+	@echo "lane: scan swap"
+	$(call layout_step,tumaco_lane,$(@D),flow/scan_swap.tcl,INPUT_DB=$<)
+
+# Lane global placement
+$(LANE)/global_place/global_place.odb: $(LANE)/scan_swap/scan_swap.odb $(call sums,$(LANE_FLOW) flow/global_place.tcl)
+	@echo "lane: global placement"
+	$(call layout_step,tumaco_lane,$(@D),flow/global_place.tcl,INPUT_DB=$<)
+
+# Lane scan stitch
+$(LANE)/scan_stitch/scan_stitch.odb: $(LANE)/global_place/global_place.odb $(call sums,$(LANE_FLOW) flow/scan_stitch.tcl)
+	@echo "lane: scan stitch"
+	$(call layout_step,tumaco_lane,$(@D),flow/scan_stitch.tcl,INPUT_DB=$<)
+
+# Lane detailed placement
+$(LANE)/place/placed.odb: $(LANE)/scan_stitch/scan_stitch.odb $(call sums,$(LANE_FLOW) flow/detail_place.tcl flow/report_placed.tcl)
+	@echo "lane: detailed placement"
+	$(call layout_step,tumaco_lane,$(@D),flow/detail_place.tcl,INPUT_DB=$<)
+	cat $(@D)/reports/summary.txt
+
+$(LANE)/place/placed.def: $(LANE)/place/placed.odb
+
+# Lane abstract and timing views for the top, a session for each corner
+$(LANE)/abstract/tumaco_lane_slow.lib: $(LANE)/place/placed.odb $(call sums,$(LANE_FLOW) flow/lane_abstract.tcl)
+	@echo "lane: abstract and slow timing view"
+	$(call layout_step,tumaco_lane,$(@D),flow/lane_abstract.tcl,INPUT_DB=$< CORNER=slow)
+
+$(LANE)/abstract/tumaco_lane.lef: $(LANE)/abstract/tumaco_lane_slow.lib
+
+$(LANE)/abstract/tumaco_lane_%.lib: $(LANE)/place/placed.odb $(call sums,$(LANE_FLOW) flow/lane_abstract.tcl)
+	@echo "lane: $* timing view"
+	$(call layout_step,tumaco_lane,$(LANE)/abstract/$*,flow/lane_abstract.tcl,INPUT_DB=$< CORNER=$*)
+	mv $(LANE)/abstract/$*/tumaco_lane_$*.lib $@
+
+# Lane equivalence of a netlist against the RTL: $(call lane_equivalence,netlist,folder)
+lane_equivalence = $(call equivalence_job,tumaco_lane,$(1),$(2),$(STAMPS)/lane_sources.list,$(LANE)/synth/stages,,scan_out,ck_adc,scan_enable)
+
+EQUIVALENCE_TOOLS := tools/equivalence.sh tools/equivalence.job.in tools/drop_ports.py
+
+$(LANE)/scan_stitch/equivalent: $(LANE)/scan_stitch/scan_stitch.odb $(STAMPS)/lane_sources.list $(call sums,$(LANE_RTL) $(EQUIVALENCE_TOOLS))
+	@echo "lane: equivalence of the stitched netlist"
+	$(call lane_equivalence,$(LANE)/scan_stitch/tumaco_lane.v,$(LANE)/scan_stitch/equivalence)
+	touch $@
+
+$(LANE)/place/equivalent: $(LANE)/place/placed.odb $(STAMPS)/lane_sources.list $(call sums,$(LANE_RTL) $(EQUIVALENCE_TOOLS))
+	@echo "lane: equivalence of the placed netlist"
+	$(call lane_equivalence,$(LANE)/place/tumaco_lane.v,$(LANE)/place/equivalence)
+	touch $@
+
+# Floor plan and scan check of a layout: $(call check_floorplan,level,def,report,variables)
+check_floorplan = mkdir -p $(dir $(3)) && LEVEL=$(1) DEF_FILE=$(2) $(4) \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(3)
+
+$(LANE)/scan_stitch/floorplan_check.txt: $(LANE)/scan_stitch/scan_stitch.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lane.tcl flow/tumaco_lane_settings.tcl)
+	@echo "lane: floor plan check"
+	$(call check_floorplan,tumaco_lane,$(LANE)/scan_stitch/scan_stitch.def,$@)
+
+$(LANE)/place/floorplan_check.txt: $(LANE)/place/placed.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lane.tcl flow/tumaco_lane_settings.tcl)
+	@echo "lane: floor plan check"
+	$(call check_floorplan,tumaco_lane,$(LANE)/place/placed.def,$@)
+
+# Floor plan check on a spoiled copy of the stitched lane
+# The copy has scan_enable moved to the south edge and one scan input cut, so the check must fail on both.
+$(CI)/spoiled_lane.def: $(LANE)/scan_stitch/scan_stitch.odb
+	mkdir -p $(@D)
+	sed -e '/^    - scan_enable + NET/,/PLACED/ s/PLACED ( \([0-9-]*\) [0-9-]* )/PLACED ( \1 0 )/' \
+		-e '0,/ ( [^()]* SI )/s///' $(LANE)/scan_stitch/scan_stitch.def > $@
+
+.PHONY: check-floorplan-spoiled
+check-floorplan-spoiled: $(CI)/spoiled_lane.def
+	@echo "lane: floor plan check on a spoiled layout, which must fail"
+	if $(call check_floorplan,tumaco_lane,$<,$(CI)/spoiled_check.txt); then \
+		echo "the floor plan check passed a spoiled layout"; exit 1; fi
+	grep -q "^FAIL pins_north" $(CI)/spoiled_check.txt
+	grep -q "^FAIL scan_chain_count" $(CI)/spoiled_check.txt
+	@echo "the floor plan check failed the spoiled layout, as it must"
+
+# Pictures
+$(BUILD)/%.png: $(BUILD)/%.def flow/save_image.tcl
+	LEVEL=$(if $(findstring /top/,$@),tumaco_lin,tumaco_lane) DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		LANE_LEF=$(LANE)/abstract/tumaco_lane.lef IMAGE_RESOLUTION=$(if $(findstring /top/,$@),0.25,0.1) \
+		openroad -no_init -no_splash -exit flow/save_image.tcl > $(@:.png=.image.log) 2>&1
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-scan-swap lane-global-place lane-scan-stitch lane-place lane-abstract lane-image lane-check lane-equivalence
+lane-synth: $(LANE)/synth/tumaco_lane.v
+lane-floorplan: $(LANE)/floorplan/floorplan.odb
+lane-pdn: $(LANE)/pdn/pdn.odb
+lane-scan-swap: $(LANE)/scan_swap/scan_swap.odb
+lane-global-place: $(LANE)/global_place/global_place.odb
+lane-scan-stitch: $(LANE)/scan_stitch/scan_stitch.odb
+lane-place: $(LANE)/place/placed.odb
+lane-abstract: $(foreach corner,slow typical fast,$(LANE)/abstract/tumaco_lane_$(corner).lib)
+lane-image: $(LANE)/place/placed.png
+lane-check: $(LANE)/place/floorplan_check.txt
+lane-equivalence: $(LANE)/place/equivalent
+
+# Top synthesis, with the lane as a black box
+$(TOP)/synth/tumaco_lin.v: $(STAMPS)/top_sources.list $(call sums,$(TOP_RTL) constraints/tumaco_lin_func.sdc tools/synth.tcl tools/tools.mk) $(STAMPS)/tools.sum
+	@echo "top: synthesis"
+	mkdir -p $(@D)
+	cp $(STAMPS)/top_sources.list $(@D)/sources.txt
+	$(call synthesize,tumaco_lin,$(@D),constraints/tumaco_lin_func.sdc,$(@D)/sources.txt,tumaco_lane)
+	cat $(@D)/threshold_mix.txt
+
+TOP_FLOW := flow/load.tcl constraints/tumaco_lin_func.sdc flow/tumaco_lin_settings.tcl
+TOP_BLOCK := LANE_LEF=$(LANE)/abstract/tumaco_lane.lef LANE_LIB=$(LANE)/abstract/tumaco_lane_slow.lib
+
+# Top floor plan, memories, lanes, pins and taps
+$(TOP)/floorplan/floorplan.odb: $(TOP)/synth/tumaco_lin.v $(LANE)/abstract/tumaco_lane_slow.lib $(call sums,$(TOP_FLOW) flow/top_floorplan.tcl flow/top_pins.tcl)
+	@echo "top: floor plan"
+	$(call layout_step,tumaco_lin,$(@D),flow/top_floorplan.tcl,$(TOP_BLOCK) INPUT_NETLIST=$<)
+
+# Top power grid
+$(TOP)/pdn/pdn.odb: $(TOP)/floorplan/floorplan.odb $(call sums,$(TOP_FLOW) flow/top_pdn.tcl)
+	@echo "top: power grid"
+	$(call layout_step,tumaco_lin,$(@D),flow/top_pdn.tcl,$(TOP_BLOCK) INPUT_DB=$<)
+
+# Top scan flop swap
+$(TOP)/scan_swap/scan_swap.odb: $(TOP)/pdn/pdn.odb $(call sums,$(TOP_FLOW) flow/scan_swap.tcl)
+	@echo "top: scan swap"
+	$(call layout_step,tumaco_lin,$(@D),flow/scan_swap.tcl,$(TOP_BLOCK) INPUT_DB=$<)
+
+# Top global placement
+$(TOP)/global_place/global_place.odb: $(TOP)/scan_swap/scan_swap.odb $(call sums,$(TOP_FLOW) flow/global_place.tcl)
+	@echo "top: global placement"
+	$(call layout_step,tumaco_lin,$(@D),flow/global_place.tcl,$(TOP_BLOCK) INPUT_DB=$<)
+
+# Top scan stitch
+$(TOP)/scan_stitch/scan_stitch.odb: $(TOP)/global_place/global_place.odb $(call sums,$(TOP_FLOW) flow/scan_stitch.tcl)
+	@echo "top: scan stitch"
+	$(call layout_step,tumaco_lin,$(@D),flow/scan_stitch.tcl,$(TOP_BLOCK) INPUT_DB=$<)
+
+# Top detailed placement
+$(TOP)/place/placed.odb: $(TOP)/scan_stitch/scan_stitch.odb $(call sums,$(TOP_FLOW) flow/detail_place.tcl flow/report_placed.tcl)
+	@echo "top: detailed placement"
+	$(call layout_step,tumaco_lin,$(@D),flow/detail_place.tcl,$(TOP_BLOCK) INPUT_DB=$<)
+	cat $(@D)/reports/summary.txt
+
+$(TOP)/place/placed.def: $(TOP)/place/placed.odb
+
+$(TOP)/place/floorplan_check.txt: $(TOP)/place/placed.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lin.tcl flow/tumaco_lin_settings.tcl)
+	@echo "top: floor plan check"
+	$(call check_floorplan,tumaco_lin,$(TOP)/place/placed.def,$@,LANE_LEF=$(LANE)/abstract/tumaco_lane.lef)
+
+.PHONY: top-synth top-floorplan top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-image top-check
+top-synth: $(TOP)/synth/tumaco_lin.v
+top-floorplan: $(TOP)/floorplan/floorplan.odb
+top-pdn: $(TOP)/pdn/pdn.odb
+top-scan-swap: $(TOP)/scan_swap/scan_swap.odb
+top-global-place: $(TOP)/global_place/global_place.odb
+top-scan-stitch: $(TOP)/scan_stitch/scan_stitch.odb
+top-place: $(TOP)/place/placed.odb
+top-image: $(TOP)/place/placed.png
+top-check: $(TOP)/place/floorplan_check.txt
+
+# Continuous integration: the lane through global placement and scan stitch, its equivalence and its floor plan
+.PHONY: ci-flow
+ci-flow: $(LANE)/scan_stitch/equivalent $(LANE)/scan_stitch/floorplan_check.txt
+	@mkdir -p $(CI)
+	@cp $(LANE)/scan_stitch/scan_stitch.def $(CI)/tumaco_lane.def
+	@echo "ci-flow: lane synthesized, placed, stitched, proved equal to the RTL and checked against its floor plan"
+
+# Both levels placed
+.PHONY: place
+place: lane-place top-place
+
+.PHONY: clean-lane clean-top
+clean-lane:
+	rm -rf $(LANE)
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,289 @@
+# Top floor plan targets
+
+set routing_top_layer M7
+set target_aspect 2.2
+set max_channel 12.0
+set mouth_layers {M3 M5 M7}
+set memory_keepout 2.0
+set pin_edges {
+    west  {adc_* ck_adc rst_n}
+    east  {out_*}
+    north {ahb_* hclk hresetn scan_* pt_out*}
+    south {pt_in* ck_pt}
+}
+# The kit's memories have their pins on the west edge; this is the edge they face once turned.
+set pin_edge_by_orient {R0 west MY east R180 east MX west R90 south MXR90 south R270 north MYR90 north}
+
+proc box_um {box} {
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 - 0.001 && $bx0 < $ax1 - 0.001 && $ay0 < $by1 - 0.001 && $by0 < $ay1 - 0.001}
+}
+
+proc flops_from_ports {pattern direction} {
+    set found {}
+    foreach bterm [$::block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set frontier [list [$bterm getNet]]
+        while {[llength $frontier]} {
+            set net [lindex $frontier 0]
+            set frontier [lrange $frontier 1 end]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set wanted [expr {$direction eq "load" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+                if {!$wanted} continue
+                if {[regexp {^(DFF|SDF)} $master]} {
+                    lappend found $inst
+                } elseif {[regexp {^(BUF|INV)} $master]} {
+                    lappend frontier [[$inst findITerm [expr {$direction eq "load" ? "Y" : "A"}]] getNet]
+                }
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+proc level_checks {} {
+    uplevel #0 {
+        set lanes {}
+        foreach index {0 1 2 3} { lappend lanes [$block findInst u_lane$index] }
+        set lane_boxes [lmap lane $lanes { box_um [$lane getBBox] }]
+        set memories [lmap inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ni $memory_macros} continue
+            set inst
+        }]
+
+        check outline_aspect {
+            set ratio [expr {$die_width / $die_height}]
+            list [expr {abs($ratio - $target_aspect) <= 0.01}] [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height $ratio]
+        }
+
+        check lanes_in_row {
+            set wrong {}
+            foreach lane $lanes box $lane_boxes {
+                if {$lane eq "NULL"} { lappend wrong missing; continue }
+                if {[[$lane getMaster] getName] ne "tumaco_lane" || [$lane getOrient] ne "R0"} { lappend wrong [$lane getName] }
+                if {abs([lindex $box 1] - [um [$die yMin]]) > 0.01} { lappend wrong "[$lane getName] off the south edge" }
+            }
+            list [expr {[llength $wrong] == 0}] "four lanes in R0 on the south edge of the die, west to east; wrong: $wrong"
+        }
+
+        check lane_channels {
+            set channels {}
+            for {set index 1} {$index < 4} {incr index} {
+                lappend channels [format %.2f [expr {[lindex $lane_boxes $index 0] - [lindex $lane_boxes [expr {$index - 1}] 2]}]]
+            }
+            set widest [tcl::mathfunc::max {*}$channels]
+            list [expr {$widest <= $max_channel && [tcl::mathfunc::min {*}$channels] > 0}] "channels $channels um, at most $max_channel"
+        }
+
+        check lane_row_centered {
+            set west [expr {[lindex $lane_boxes 0 0] - [um [$die xMin]]}]
+            set east [expr {[um [$die xMax]] - [lindex $lane_boxes 3 2]}]
+            list [expr {abs($west - $east) <= 0.11}] [format "margins %.2f and %.2f um" $west $east]
+        }
+
+        check memory_columns {
+            set wrong {}
+            foreach index {0 1 2 3} {
+                lassign [lindex $lane_boxes $index] x0 y0 x1 y1
+                set found 0
+                foreach inst $memories {
+                    if {![regexp {g_lane\\?\[([0-3])} [$inst getName] -> owner] || $owner != $index} continue
+                    incr found
+                    lassign [box_um [$inst getBBox]] mx0 my0 mx1 my1
+                    if {$mx0 < $x0 || $mx1 > $x1 || $my0 < $y1} { lappend wrong [$inst getName] }
+                }
+                if {$found != 2} { lappend wrong "u_lane$index has $found memories" }
+            }
+            list [expr {[llength $wrong] == 0}] "each lane's capture and reference SRAM above it in its column; wrong: $wrong"
+        }
+
+        check memories_fit_band {
+            set outside {}
+            foreach inst $memories {
+                lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+                if {$y1 > [um [$core yMax]] + 0.001 || $x0 < [um [$core xMin]] || $x1 > [um [$core xMax]]} { lappend outside [$inst getName] }
+            }
+            list [expr {[llength $outside] == 0 && [llength $memories] == 9}] "[llength $memories] memories, [llength $outside] outside the core"
+        }
+
+        check memory_pin_edges {
+            set facing {}
+            foreach inst $memories {
+                set orient [$inst getOrient]
+                if {![dict exists $pin_edge_by_orient $orient]} { lappend facing "[$inst getName] in $orient"; continue }
+                lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+                set depth 8.0
+                switch [dict get $pin_edge_by_orient $orient] {
+                    west  { set front [list [expr {$x0 - $depth}] $y0 $x0 $y1] }
+                    east  { set front [list $x1 $y0 [expr {$x1 + $depth}] $y1] }
+                    south { set front [list $x0 [expr {$y0 - $depth}] $x1 $y0] }
+                    north { set front [list $x0 $y1 $x1 [expr {$y1 + $depth}]] }
+                }
+                foreach other $memories {
+                    if {$other ne $inst && [overlaps $front [box_um [$other getBBox]]]} {
+                        lappend facing "[$inst getName] faces [$other getName]"
+                    }
+                }
+            }
+            list [expr {[llength $facing] == 0}] "pin edges with another SRAM within 8 um in front: [llength $facing] $facing"
+        }
+
+        check profile_under_north_edge {
+            set profile [lindex [lmap inst $memories { if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue; set inst }] 0]
+            lassign [box_um [$profile getBBox]] x0 y0 x1 y1
+            set middle [expr {($x0 + $x1) / 2}]
+            set inside [expr {$middle > [lindex $lane_boxes 1 0] && $middle < [lindex $lane_boxes 2 2]}]
+            set north [expr {[um [$core yMax]] - $y1 <= 6.0}]
+            list [expr {$inside && $north}] [format "profile SRAM centered at x %.1f, %.1f um under the core's north edge" $middle [expr {[um [$core yMax]] - $y1}]]
+        }
+
+        check corridor_free {
+            set corridor [list [lindex $lane_boxes 1 2] [um [$die yMin]] [lindex $lane_boxes 2 0] [um [$core yMax]]]
+            set inside {}
+            foreach inst $memories {
+                if {[overlaps $corridor [box_um [$inst getBBox]]]} { lappend inside [$inst getName] }
+            }
+            list [expr {[llength $inside] == 0}] [format "corridor x %.2f to %.2f um holds %d memories" [lindex $corridor 0] [lindex $corridor 2] [llength $inside]]
+        }
+
+        check memory_keepouts {
+            set close {}
+            set halos [lmap inst $memories {
+                lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+                list [expr {$x0 - $memory_keepout}] [expr {$y0 - $memory_keepout}] [expr {$x1 + $memory_keepout}] [expr {$y1 + $memory_keepout}]
+            }]
+            foreach inst [$block getInsts] {
+                set master [$inst getMaster]
+                if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+                set box [box_um [$inst getBBox]]
+                foreach halo $halos {
+                    if {[overlaps $box $halo]} { lappend close [$inst getName]; break }
+                }
+            }
+            list [expr {[llength $close] == 0}] "[llength $close] cells within $memory_keepout um of a memory [lrange $close 0 2]"
+        }
+
+        check pin_edges {
+            set wrong {}
+            dict for {edge patterns} $pin_edges {
+                foreach bterm [signal_bterms] {
+                    foreach pattern $patterns {
+                        if {[string match $pattern [$bterm getName]] && [pin_side $bterm] ne $edge} {
+                            lappend wrong "[$bterm getName]:[pin_side $bterm]"
+                        }
+                    }
+                }
+            }
+            list [expr {[llength $wrong] == 0}] "[llength [signal_bterms]] signal pins, [llength $wrong] off their edge [lrange $wrong 0 3]"
+        }
+
+        check pass_through_mouth {
+            set mouth_west [lindex $lane_boxes 1 2]
+            set mouth_east [lindex $lane_boxes 2 0]
+            set wrong {}
+            set count 0
+            foreach bterm [signal_bterms] {
+                if {![string match {pt_in*} [$bterm getName]] && [$bterm getName] ne "ck_pt"} continue
+                incr count
+                set x [pin_center_x $bterm]
+                if {$x < $mouth_west || $x > $mouth_east || [lindex [pin_layers $bterm] 0] ni $mouth_layers} { lappend wrong [$bterm getName] }
+            }
+            list [expr {$count == 257 && [llength $wrong] == 0}] [format "%d pins in the mouth %.2f to %.2f um on %s, %d outside" $count $mouth_west $mouth_east $mouth_layers [llength $wrong]]
+        }
+
+        check mouth_pin_spacing {
+            set close {}
+            foreach layer $mouth_layers {
+                set pitch [um [[[ord::get_db_tech] findLayer $layer] getPitchX]]
+                set places {}
+                foreach bterm [signal_bterms] {
+                    if {[pin_side $bterm] eq "south" && [pin_layers $bterm] eq $layer} { lappend places [pin_center_x $bterm] }
+                }
+                set places [lsort -real $places]
+                for {set i 1} {$i < [llength $places]} {incr i} {
+                    if {[lindex $places $i] - [lindex $places [expr {$i - 1}]] < 2 * $pitch - 0.001} { lappend close "$layer:[lindex $places $i]" }
+                }
+            }
+            list [expr {[llength $close] == 0}] "[llength $close] mouth pins closer than two tracks"
+        }
+
+        check pass_through_stages {
+            set channel [list [lindex $lane_boxes 1 2] [lindex $lane_boxes 1 1] [lindex $lane_boxes 2 0] [lindex $lane_boxes 1 3]]
+            set first [flops_from_ports {pt_in\[*} load]
+            set second [flops_from_ports {pt_out\[*} driver]
+            set astray 0
+            foreach inst $first {
+                if {![overlaps [box_um [$inst getBBox]] $channel]} { incr astray }
+            }
+            set low 0
+            set north_half [expr {([lindex $lane_boxes 0 3] + [um [$core yMax]]) / 2}]
+            foreach inst $second {
+                lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+                if {$y0 < $north_half - 0.001} { incr low }
+            }
+            list [expr {[llength $first] == 256 && [llength $second] == 256 && $astray == 0 && $low == 0}] \
+                "[llength $first] first-stage flops, $astray outside the channel; [llength $second] second-stage flops, $low outside the north half above the lanes"
+        }
+
+        check port_registers {
+            set west_edge [lindex $lane_boxes 0 0]
+            set east_edge [lindex $lane_boxes 3 2]
+            set inputs [flops_from_ports {adc_*} load]
+            set outputs [flops_from_ports {out_*} driver]
+            set astray 0
+            foreach inst $inputs {
+                if {[lindex [box_um [$inst getBBox]] 2] > $west_edge + 0.001} { incr astray }
+            }
+            foreach inst $outputs {
+                if {[lindex [box_um [$inst getBBox]] 0] < $east_edge - 0.001} { incr astray }
+            }
+            list [expr {[llength $inputs] >= 48 && [llength $outputs] >= 64 && $astray == 0}] \
+                "[llength $inputs] input registers west of the lanes, [llength $outputs] output registers east of them, $astray elsewhere"
+        }
+
+        check lane_scan_chains {
+            set broken {}
+            foreach lane $lanes index {0 1 2 3} {
+                for {set chain 0} {$chain < $lane_scan_chains} {incr chain} {
+                    set top_chain [expr {12 * $index + $chain}]
+                    set lane_net [[$lane findITerm "scan_in\[$chain\]"] getNet]
+                    set reaches 0
+                    set frontier [list [[$block findBTerm "scan_in\[$top_chain\]"] getNet]]
+                    while {[llength $frontier] && !$reaches} {
+                        set net [lindex $frontier 0]
+                        set frontier [lrange $frontier 1 end]
+                        if {$net eq $lane_net} { set reaches 1; break }
+                        foreach iterm [$net getITerms] {
+                            set load [$iterm getInst]
+                            if {[$iterm isInputSignal] && [regexp {^BUF} [[$load getMaster] getName]]} { lappend frontier [[$load findITerm Y] getNet] }
+                        }
+                    }
+                    if {!$reaches} { lappend broken "in $top_chain"; continue }
+                    set out_net [[$block findBTerm "scan_out\[$top_chain\]"] getNet]
+                    set driven 0
+                    set frontier [list $out_net]
+                    while {[llength $frontier] && !$driven} {
+                        set net [lindex $frontier 0]
+                        set frontier [lrange $frontier 1 end]
+                        foreach iterm [$net getITerms] {
+                            if {![$iterm isOutputSignal]} continue
+                            set driver [$iterm getInst]
+                            if {$driver eq $lane && [[$iterm getMTerm] getName] eq "scan_out\[$chain\]"} { set driven 1 }
+                            if {[regexp {^BUF} [[$driver getMaster] getName]]} { lappend frontier [[$driver findITerm A] getNet] }
+                        }
+                    }
+                    if {!$driven} { lappend broken "out $top_chain" }
+                }
+            }
+            list [expr {[llength $broken] == 0}] "48 lane chains between the top's scan ports; broken: [lrange $broken 0 5]"
+        }
+    }
+}
