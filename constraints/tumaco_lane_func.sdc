@@ -54,7 +54,7 @@ set_input_delay {*}$ck_adc_outside -min 0 [get_ports lane_index*]
 # Ports with ck_d4 data
 # The top launches them on ck_d4, whose edges fall on ck_adc edges, so they are timed from ck_adc.
 # The top's side takes 60% of the ck_d4 period.
-set load_inputs [get_ports {ref_data* ref_valid coef_data* coef_addr* coef_wr coef_apply dly_value* dly_drift* dly_abs dly_load}]
+set load_inputs [get_ports {ref_data* ref_valid coef_data* coef_addr* coef_wr coef_apply}]
 set_input_delay {*}$ck_adc_outside -max 2258.824 $load_inputs
 set_input_delay {*}$ck_adc_outside -min 0 $load_inputs
 
@@ -64,6 +64,19 @@ set_input_delay {*}$ck_adc_outside -min 0 $load_inputs
 set_multicycle_path 4 -setup -from $load_inputs
 # The hold check goes back to the launching edge, as the lane ignores the data at the three edges before.
 set_multicycle_path 3 -hold -from $load_inputs
+
+# Delay load ports
+# The accumulator precomputes the load's steps one edge before the capture edge, so the delay load is
+# taken three ck_adc edges after its ck_d4 launch. The top's side takes 40% of those three cycles.
+set delay_inputs [get_ports {dly_value* dly_drift* dly_abs dly_load}]
+set_input_delay {*}$ck_adc_outside -max 1129.412 $delay_inputs
+set_input_delay {*}$ck_adc_outside -min 0 $delay_inputs
+
+# The testbench assertion delay_load_in_phase checks that the step registers take a load only in the
+# cycle before that edge, when div_phase is 0, and the load registers at the capture edge after it.
+set_multicycle_path 3 -setup -from $delay_inputs
+# The hold check goes back to the launching edge, as the lane ignores the data at the two edges before.
+set_multicycle_path 2 -hold -from $delay_inputs
 
 # Ports on ck_d2
 # Estimator terms leave on the lane's ck_d2 registers for the top's ck_d2 registers.

@@ -125,10 +125,19 @@ set_false_path -hold -from [get_clocks {ck_adc ck_d2 ck_d4}] -to [get_clocks hcl
 
 # Lane ports with ck_d4 data
 set lane_load_pins [get_pins {u_lane*/ref_data* u_lane*/ref_valid u_lane*/coef_data* u_lane*/coef_addr* u_lane*/coef_wr
-    u_lane*/coef_apply u_lane*/dly_value* u_lane*/dly_drift* u_lane*/dly_abs u_lane*/dly_load}]
+    u_lane*/coef_apply}]
 # Each ck_d4 value stands for four ck_adc cycles, and a lane takes it only at the capture edge that
 # div_phase marks, the last ck_adc edge of the ck_d4 period. The testbench assertion ck_d4_capture_in_phase
 # checks that the lanes' capture enable is high only in the cycle before that edge.
 set_multicycle_path 4 -setup -from [get_clocks ck_d4] -to $lane_load_pins
 # The hold check goes back to the launching edge, as the lanes ignore the data at the three edges before.
 set_multicycle_path 3 -hold -from [get_clocks ck_d4] -to $lane_load_pins
+
+# Lane delay load pins
+set lane_delay_pins [get_pins {u_lane*/dly_value* u_lane*/dly_drift* u_lane*/dly_abs u_lane*/dly_load}]
+# A lane precomputes the load's steps one edge before the capture edge, three ck_adc edges after the
+# ck_d4 launch. The testbench assertion delay_load_in_phase checks that this happens only when div_phase
+# is 0.
+set_multicycle_path 3 -setup -from [get_clocks ck_d4] -to $lane_delay_pins
+# The hold check goes back to the launching edge, as the lanes ignore the data at the two edges before.
+set_multicycle_path 2 -hold -from [get_clocks ck_d4] -to $lane_delay_pins

@@ -20,3 +20,56 @@ model = ["models/fakeram7_64x256.sv"]
 [[mutants.keep]]
 module = "clock_divider"
 reason = "the divided edge must fall in the same time step as its ck_adc edge, as the balanced tree makes it in silicon; the register is written for that, and a mutant inside would test the simulator's event order rather than the design"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tumaco_lane_func.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/tumaco_lane_shift.sdc"]
+
+[[timing.port]]
+name = "lane_index*"
+modes = ["func"]
+input_ns = [0.0, 0.094118]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ref_*"
+modes = ["func"]
+input_ns = [0.0, 2.258824]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "coef_*"
+modes = ["func"]
+input_ns = [0.0, 2.258824]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "dly_*"
+modes = ["func"]
+input_ns = [0.0, 1.129412]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "est_*"
+modes = ["func"]
+output_ns = [0.0, 1.129412]
+load_ff = 2.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.564706]
+output_ns = [0.0, 0.564706]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
