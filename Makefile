@@ -242,3 +242,7 @@ clean-lane:
 	rm -rf $(LANE)
 clean-top:
 	rm -rf $(TOP)
+
+# Simulations and continuous integration
+include tools/sims.mk
+include ci.mk
