@@ -94,10 +94,19 @@ passing yet". The names are those of the test plan.
        The planned M4 exchange over the SRAMs was impossible, because they
        block M1 to M4.
      - high
-     - Height first: ``H = L + 84 um`` plus halos, width ``2.2 H``, lane row
-       centered. The exchange runs on M6 over the SRAMs.
-     - assertion in the floorplan script from the first synthesis, the early
-       sign-off run and the macros check on the placed top
+     - The fix stands, extended after the first full synthesis. The height is
+       the larger of the stacked height ``L + 93.08 um`` and the row-fit height
+       ``(4L + 58.16 um) / 2.2``, and the width is ``2.2 H``. Height first
+       alone fails once ``L`` exceeds 81.45 um. At the lane of 106.11 um it
+       gave a width of about 438 um, short of the 460.44 um lane row, so the
+       row-fit height of 219.36 um governs (482.922 by 219.51 um). The exchange
+       runs above the lanes and over the SRAMs, which block M1 to M4 only.
+     - assertions in the top's floorplan script (2.2:1 within 0.002, channels
+       at most 12 um, port-register margins) and the floorplan check
+       ``scripts/check_floorplan.tcl`` with its lane and top targets (square
+       lane core, 58% setting, outline, lane row, SRAM columns, halos, pin
+       edges). Both pass on the placement run of the flow at the first full
+       synthesis. Sign-off's macro check has not run yet
    * - R8
      - The plan built a Gauss-Newton step where a Newton step is required.
        Without the second derivative and the ``e*h`` sums the step differs
@@ -121,10 +130,15 @@ passing yet". The names are those of the test plan.
        M5 alone (117 places at two-track spacing), and pins left free on the
        south edge land under the lanes.
      - medium
-     - Pins are confined to the mouth on M3, M5 and M7 at two-track spacing,
-       374 places.
-     - floorplan check that every ``pt_in`` pin lies in the mouth, and global
-       route with no overflow in that channel
+     - The fix stands. Pins are confined to the 12.00 um mouth on M3, M5 and
+       M7 at two-track spacing, which give 387 places. The placement run
+       put 110 on M3, 81 on M5 and 66 on M7.
+     - the floorplan check (every ``pt_in`` and ``ck_pt`` pin in the mouth on
+       M3, M5 or M7, two-track spacing, both stages in their fences) passes.
+       The global route with no overflow in the channel is not met yet. The
+       placement-stage estimate of the top leaves 126 gcell edges over
+       capacity, 0.4% of the die, most where the bus leaves the channel and
+       crosses the traffic above the lanes
    * - R11
      - The insertion targets cannot hold at FF (cells 0.5 to 0.6 times as
        slow, one RC set), and the plan had made them slow-corner figures with

@@ -64,52 +64,78 @@ for any figure in these notes that is marked as an estimate.
 Placement and abstract
 ======================
 
-The block is a 2.2:1 rectangle, with the lanes in a row along its south edge
-and an SRAM band above them. Its height and width are derived in the
-specification, section Floorplan, and follow from the lane's cell area. They
-are computed from the first synthesis and held by an assertion in the floorplan
-script (167.94 um by 369.468 um at the planning size).
+The block is a 2.2:1 rectangle of 482.922 um by 219.51 um, with the lanes in a
+row along its south edge and the SRAMs in columns above them. The specification,
+section Floorplan, derives the outline from the lane's cell area with the
+figures of the first full synthesis. The floorplan script computes it with the
+same formulas and stops if it is not 2.2:1. The outline is not fixed until RTL
+freeze. The lane channels are 11.826 um, the widest that keeps every lane on
+the top's site grid and tracks, which makes the outline 482.328 um by 219.24 um.
+Spans below that come from the first placement run, at 12.00 um channels, move
+by less than 0.4 um.
 
 .. list-table:: Pin sides
    :header-rows: 1
 
    * - Edge
      - Pins
+     - Span (um)
    * - West
-     - ``ck_adc``, ``rst_n``, ``adc_data[47:0]``, ``adc_valid``
+     - ``ck_adc`` (M6, at y = 108.11), ``rst_n``, ``adc_data[47:0]``,
+       ``adc_valid``
+     - y 0 to 218.43
    * - East
      - ``out_data[63:0]``, ``out_valid``
+     - y 0 to 218.43
    * - North
-     - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_*``, and ``pt_out[255:0]`` in
-       the pass-through span
+     - ``ahb_*``, ``hclk``, ``hresetn``
+     - x 129.342 to 224.452
+   * - North
+     - ``pt_out[255:0]``
+     - x 225.452 to 257.452
+   * - North
+     - ``scan_*``
+     - x 258.452 to 353.562
    * - South
-     - ``pt_in[255:0]`` and ``ck_pt``, in the pass-through span only
+     - ``pt_in[255:0]`` and ``ck_pt``, nothing else
+     - x 235.452 to 247.452
 
-The top routes on M1 to M7 and its supply pins are on M7. You can route over
-the block on M8 and M9.
+Pins on the west and east edges are on M4 and M6, those on the north and south
+edges on M3, M5 and M7, all at two-track spacing. The top routes on M2 to M7
+and its supply pins are its M7 straps, 0.544 um wide at a pitch of 10.8 um. You
+can route over the block on M8 and M9.
 
 The lane abstract
 -----------------
 
-The lane is hardened once. Its abstract is square, obstructs M1 to M6 over its
-whole area, and has all signal pins on M5 along its north edge and its supply
-as M6 stripes across its width. The top places it four times, all in R0, with
-x origins on a 0.432 um grid so that every instance's pins fall on the top's
-M3 and M5 tracks. The four instances differ only by the value tied to
-``lane_index``. You never place a lane yourself, but a chip-level flat timing
-run reads the lane's netlist and SPEF once for each of ``u_lane0`` to
-``u_lane3``.
+The lane is hardened once. Its abstract is a square of 106.11 um, obstructs M1
+to M6 over its whole area, has its 477 signal pins on M3 and M5 along its north
+edge, and has its supply as M6 straps across its width. The top places it four
+times, all in R0, with its south edge on the block's south edge and 12.00 um
+channels between instances (x origins 11.232, 129.342, 247.452 and
+365.562 um). Only ``u_lane0`` falls on the top's site grid and M3 and M5
+tracks. The other three are off them by a fraction of a track, and this is open
+until the first detailed route shows whether their pins can be reached. The four
+instances differ only by the value tied to ``lane_index``. You never place a
+lane yourself, but a chip-level flat timing run reads the lane's netlist and
+SPEF once for each of ``u_lane0`` to ``u_lane3``.
 
 Pass-through channel
 --------------------
 
 The down-converter's 256-bit bus crosses the block from south to north in the
-11.664 um channel between ``u_lane1`` and ``u_lane2`` (x from 178.848 to
-190.512 um at the planning size). Its 257 south pins (``pt_in`` and ``ck_pt``)
-lie in that span on M3, M5 and M7 at two-track spacing, and the 256 ``pt_out``
-pins lie in the same span on the north edge. Bring the bus to the south edge
-within this span. The pass-through adds two ck_pt cycles and has no reset, so
-``pt_out`` is unknown until two ck_pt edges after power-up.
+12.00 um channel between ``u_lane1`` and ``u_lane2`` (x from 235.452 to
+247.452 um) and the corridor above it. Its 257 south pins (``pt_in`` and
+``ck_pt``) lie in that span on M3, M5 and M7 at two-track spacing, and the 256
+``pt_out`` pins lie within 16 um of the same centre line on the north edge.
+Bring the bus to the south edge within this span. The pass-through adds two
+ck_pt cycles and has no reset, so ``pt_out`` is unknown until two ck_pt edges
+after power-up.
+
+The global route at the end of placement still overflows where the bus leaves
+the channel and crosses the traffic above the lanes, with 126 gcell edges over
+capacity and 0.4% of the block's area above 100%. The block has not been routed
+in detail yet.
 
 
 Port timing
@@ -207,30 +233,30 @@ Tie ``scan_mode`` to 0 and ``scan_enable`` to 0 in functional use. In
 ``shift``, ``scan_mode`` is 1, every divided clock is replaced by ck_adc, and
 you shift on ck_adc, hclk and ck_pt.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, from the placement run of the flow at the first full synthesis
    :header-rows: 1
 
    * - ``scan_in`` / ``scan_out``
      - Shift clock
      - Chains
-     - Length
+     - Length (flops)
    * - ``[47:0]``, 12 for each lane ``l`` at ``[12l+11:12l]``
      - ck_adc
      - 48
-     - at most 1,000
+     - 537 (526 for the last chain of each lane)
    * - ``[53:48]``
      - ck_adc
      - 6
-     - at most 1,000
+     - 601 (596 for ``[53]``)
    * - ``[54]``
      - hclk
      - 1
-     - at most 1,000
+     - 104
    * - ``[55]``
      - ck_pt
      - 1
      - 512
 
-The lengths of all chains but the pass-through's are computed from the first
-synthesis and held by an assertion in the scan stitching script. No chain
-mixes shift clocks. The first stages of the synchronizers are not scanned.
+No chain is longer than 1,000 flops, and none mixes shift clocks. The lengths
+follow from the flop counts and change when the RTL does. The first stages of
+the synchronizers are not scanned.

@@ -21,21 +21,32 @@ The kit is ASAP7. Timing is closed at SS (0.63 V, 100 C) and at FF.
    * - Level
      - Module
      - Instances
-     - Own cells (planning)
+     - Own cells, planned
+     - Own cells, first full synthesis
+     - Own cells, placed
    * - Lane partition, hardened once and placed four times
      - ``tumaco_lane``
      - ``u_lane0`` to ``u_lane3``, west to east
      - 26,000
+     - 39,126 (5,771 um2)
+     - 41,091
    * - Top
      - ``tumaco_lin``
      - one
      - 14,000
+     - 19,551 (2,830 um2)
+     - 26,508
+
+The placed figures come from the placement run of the flow at the first full
+synthesis. With four lanes, the block holds 176,055 cells after synthesis and
+190,872 after placement, against about 118,000 planned.
 
 The lane's size is set by ``FARROW_TAPS``, the taps per Farrow subfilter. It is
-4 by default, may be set from 3 to 6 in the lane RTL after the first synthesis,
-and is never overridden per instance. Each lane has a static input
-``lane_index[1:0]``, tied at the top, so the four instances share one netlist
-and one layout.
+4, the RTL accepts 3 to 6, and it is never overridden per instance. The first
+full synthesis kept 4, and the lane datapath description, section FARROW_TAPS,
+gives the reason and the cell count at each setting. Each lane has a static
+input ``lane_index[1:0]``, tied at the top, so the four instances share one
+netlist and one layout.
 
 You will find the ports and registers, with the behaviour that you can observe
 at them, in the port and register description. The bit-exact lane arithmetic is
@@ -370,8 +381,9 @@ initial delay and drift for an absolute load.
 
 The kit's SRAM views are typical-only. Every timing figure on a path into or
 out of an SRAM rests on them, carries a 10% derate, and is an estimate. The kit
-ships no model for fakeram7_64x256, so the project provides one. All SRAM pins
-are on the west edge on M4.
+ships no model for fakeram7_64x256, so the project provides one. In the kit's
+orientation every SRAM has its pins on the west edge, on M4. The floorplan
+mirrors some of them, as described in section Floorplan.
 
 
 Clocks
@@ -703,11 +715,17 @@ What remains inside the block after the budget and the setup uncertainty:
 Floorplan
 =========
 
-The floorplan is derived from the lane's area, the capture SRAM's height and
-the 2.2:1 outline, in that order. A row-first outline (height = row width /
-2.2) is too short for any realistic lane. Every figure marked "planning" below
-uses the planning cell count. The floorplan script computes the real figures
-from the first synthesis with the same formulas and holds them by assertions.
+The floorplan follows from the lane's cell area, the capture SRAM's height and
+the 2.2:1 outline. The floorplan scripts compute every size in this section from
+the synthesized netlists with the formulas given here. The top's script stops
+with an error if the lane is not square, the outline is not 2.2:1, a channel is
+wider than 12 um or the west margin is narrower than the port-register
+margin. The figures are those of the first full synthesis
+(``FARROW_TAPS`` = 4). Figures marked as placed come from the placement run of
+the flow at the first full synthesis.
+
+The outline is not fixed until RTL freeze. It can then be fixed from the lane
+side of 106.11 um and the top's outline of 482.922 um by 219.51 um.
 
 Grids
 -----
@@ -716,198 +734,379 @@ Grids
    :header-rows: 1
 
    * - Grid
-     - Pitch (um)
+     - Size (um)
    * - Row height
      - 0.27
    * - Site
      - 0.054
+   * - Core margin on every side, both levels
+     - 1.08 (4 rows)
    * - M3 / M5 / M7 vertical tracks
      - 0.036 / 0.048 / 0.064
    * - Lane grid (common multiple of site, M3 and M5 tracks)
      - 0.432
-   * - Lane side grid (common multiple of the lane grid and the row)
-     - 2.16
-
-The four lanes are placed in R0, with x positions that are multiples of
-0.432 um, so that the pins of all four instances of the one abstract fall on
-the top's M3 and M5 tracks and their cells on the top's site grid.
 
 Lane side
 ---------
 
-``L = sqrt(A / 0.58)``, rounded up to a multiple of 2.16 um, where ``A`` is the
-lane's standard-cell area after scan insertion. At the planning figure of
-26,000 cells and 0.134 um2 per cell, ``A = 3,484 um2``, ``sqrt(A / 0.58) =
-77.50 um`` and ``L = 77.76 um`` (288 rows), at 57.6% utilization. The lane's
-``A`` and ``L`` are computed from the first synthesis and held by an assertion
-in the floorplan script.
+The lane core is square and sized for 58% utilization. Its area ``A`` is the
+synthesized cell area plus the growth of the scan swap, in which every flop is
+replaced by its scan twin. The core side is rounded up to whole rows, and the
+lane side ``L`` adds the core margin on both sides:
 
-Lane row
---------
+``C = ceil(sqrt(A / 0.58) / 0.27) x 0.27``
 
-The channel between lanes is 11.664 um, the largest multiple of 0.432 um that
-stays within the 12 um limit. The row is ``4L + 3 x 11.664 um``, which is
-346.03 um at the planning ``L``.
+``L = C + 2 x 1.08``
 
-Height and width
-----------------
+.. list-table:: Lane side, from the first full synthesis
+   :header-rows: 1
 
-The lanes sit on the south edge. Above them, and separated by a 4.05 um gap
-(two 2 um halos, rounded up to 15 rows), lies the SRAM band, whose height is the
-capture SRAM's 84 um. A 2 um halo separates the band from the north edge.
+   * - Figure
+     - Value
+   * - Cells after synthesis
+     - 39,126, of which 6,433 flops
+   * - Synthesized cell area
+     - 5,770.68 um2
+   * - Growth of the scan swap
+     - 468.97 um2
+   * - ``A``
+     - 6,239.64 um2
+   * - ``sqrt(A / 0.58)``
+     - 103.72 um
+   * - Core side ``C``
+     - 103.95 um (385 rows)
+   * - Lane side ``L``
+     - 106.11 um
+   * - Utilization of the core at the floorplan
+     - 57.7%
+   * - Utilization of the core, placed, taps and repair buffers included
+     - 59.7%
 
-``H = L + 4.05 + 84 + 2``, rounded up to whole rows, and ``W = 2.2 H``.
+The planning estimate was 26,000 cells and a lane side of 77.76 um. The lane
+datapath description, section FARROW_TAPS, explains the difference.
 
-Since 2.2 rows is exactly 11 sites, ``W`` always falls on the site grid.
+Outline
+-------
 
-.. list-table:: Outline (planning values)
+The lanes stand in a row on the south edge of the die, with channels of exactly
+12.00 um between them. The row is
+
+``R = 4L + 3 x 12.00``
+
+Two heights bound the outline. The stacked height holds a lane, the capture
+SRAM above it and the core margin under the north edge. A clearance of 4.00 um
+lies between the lanes and the SRAMs, and another between the SRAMs and the
+core's north edge. Each is a 2.00 um halo and 2.00 um of free rows. The lanes
+sit on the die's south edge, so only the north core margin counts.
+
+``H_stack = L + 4.00 + 84.00 + 4.00 + 1.08``
+
+The row-fit height is the one at which 2.2 times the height holds the lane row,
+a 10.00 um margin for the port registers at each end, and the core margins:
+
+``H_row = (R + 2 x (10.00 + 1.08)) / 2.2``
+
+The outline takes the larger of the two, with the core rounded up to whole
+rows, and its width is 2.2 times its height:
+
+``H = 2 x 1.08 + ceil((max(H_stack, H_row) - 2 x 1.08) / 0.27) x 0.27``
+
+``W = 2.2 H``
+
+Since 2.2 rows is exactly 11 sites and ``2.2 x 2.16 um`` is 88 sites, ``W``
+always falls on the site grid.
+
+.. list-table:: Outline, from the first full synthesis
    :header-rows: 1
 
    * - Figure
      - Formula
-     - Planning value (um)
+     - Value (um)
    * - Lane side ``L``
-     - ``sqrt(A / 0.58)`` on the 2.16 um grid
-     - 77.76
+     - see above
+     - 106.11
+   * - Lane row ``R``
+     - ``4L + 3 x 12.00``
+     - 460.44
+   * - Stacked height ``H_stack``
+     - ``L + 93.08``
+     - 199.19
+   * - Row-fit height ``H_row``
+     - ``(R + 22.16) / 2.2``
+     - 219.364
+   * - Core height
+     - whole rows
+     - 217.35 (805 rows)
    * - Height ``H``
-     - ``L + 4.05 + 84 + 2``, whole rows
-     - 167.94 (622 rows)
+     - ``core height + 2.16``
+     - 219.51
    * - Width ``W``
      - ``2.2 H``
-     - 369.468
-   * - Lane row
-     - ``4L + 3 x 11.664``
-     - 346.032
-   * - West margin
-     - ``(W - row) / 2``, down to the 0.432 um grid
-     - 11.664
-   * - East margin
-     - ``W - row - west margin``
-     - 11.772
-   * - North clearance above the band
-     - ``H - L - 4.05 - 84``
-     - 2.13
+     - 482.922
+   * - West margin, to ``u_lane0``
+     - ``(W - R) / 2`` on the site grid
+     - 11.232
+   * - East margin, from ``u_lane3``
+     - ``W - R - west margin``
+     - 11.250
    * - Lane x origins
-     - west margin + ``i (L + 11.664)``
-     - 11.664, 101.088, 190.512, 279.936
+     - ``11.232 + i (L + 12.00)``
+     - 11.232, 129.342, 247.452, 365.562
+   * - Rows free above the capture SRAMs
+     - ``H - 1.08 - (L + 4.00 + 84.00)``
+     - 24.32
 
-``H``, ``W`` and the margins are computed from the first synthesis and held by
-an assertion in the floorplan script. The west margin holds the input registers
-next to the ``adc_*`` pins, and the east margin the output registers next to the
-``out_*`` pins. Beside the lane row each margin is about 910 um2, against about
-24 um2 for the 65 output scan flops (SDFHx1, 0.36 um2), which leaves ample room
-for the port buffers.
+Before the first synthesis, the outline was derived from the stacked height
+alone, with ``W = 2.2 H``. That rule holds only while ``H_stack`` is the larger
+height, which is for ``L`` up to 81.45 um (from
+``L + 93.08 = (4L + 58.16) / 2.2``).
+Once the lane is 106 um, the height-first rule gives a height of 199.19 um and
+a width of about 438 um, 22 um short of the lane row itself. The outline
+therefore takes the larger of the two heights. The design review's failing case,
+in which a row-first outline is too short for a lane under a capture SRAM, still
+holds for the planned lane of 77.76 um, for which ``H_row`` is 167.82 um
+against an ``H_stack`` of 170.84 um.
 
-SRAM band
----------
+Because the row governs, the outline is 20.32 um taller than the stack needs.
+This height lies under the north edge and holds the profile SRAM.
 
-Each lane's capture and reference SRAMs form a group above that lane. The
-group's west SRAM is mirrored (pins east) and its east SRAM is unmirrored (pins
-west), with a 10 um logic strip between them that both pin edges face. The
-reference SRAM sits at the south end of the band, next to its lane's pins. A
-group is 43.44 um wide, or 47.44 um with its 2 um halos. No SRAM pin edge faces
-another SRAM. Every SRAM keeps the kit's orientation or its mirror, so its M4
-pins stay on a vertical edge.
+Lane row and margins
+--------------------
 
-The groups of ``u_lane0`` and ``u_lane1`` are pushed west and those of
-``u_lane2`` and ``u_lane3`` east, to open the band's center. The profile SRAM
-(mirrored, pins east) sits west of the pass-through corridor, and its logic
-strip lies along the corridor. The estimator, the profile loader and the AHB
-port fill the band east of the corridor, with the AHB port under the north
-edge.
+The four lanes are placed in R0, west to east, with their south edges on the
+die's south edge rather than on the core's, so that no top wire runs east-west
+under them. The row is centred, and its west end is on the site grid, which
+leaves 11.232 um in the west and 11.250 um in the east. The sample input
+registers (48) are fenced in the west margin next to the ``adc_*`` pins, and
+the output registers (65, ``out_valid`` included) in the east margin next to the
+``out_*`` pins. Each fence runs from the core's edge to the lane row over the
+core's full height, about 10.2 um by 217.35 um.
 
-.. list-table:: SRAM band at the planning size (x in um, SRAM bodies)
+The lane pitch must be a multiple of the lane grid (0.432 um), or the copies
+east of ``u_lane0`` fall off the top's site grid and their pins off the top's
+M3 and M5 tracks. A 12.00 um channel gives a pitch of 118.11 um, which is not
+(``u_lane1`` to ``u_lane3`` were off by 0.012, 0.024 and 0.036 um in the first
+placement run). The floorplan script therefore takes the widest pitch on the
+lane grid within the 12 um limit, ``floor((L + 12) / 0.432) x 0.432 =
+117.936 um`` (273 x 0.432 um), which makes the channel 11.826 um, and it puts
+the row's west end on the lane grid. With that channel the same formulas give an
+outline of 482.328 um by 219.24 um. The floorplan check holds every lane origin
+to the lane grid.
+
+SRAM columns
+------------
+
+Each lane's capture and reference SRAMs stand in the lane's own column, directly
+above it, from y = ``L + 4.00`` = 110.11 um. The capture SRAM is at the west
+side of the column and mirrored (MY), so that its pins face east. The reference
+SRAM is at the east side in R0, with its pins facing west. Both pin edges face
+the 68.67 um of logic between them. Every SRAM has a 2.00 um halo, a placement
+blockage that also cuts the tap-cell rows, and the halos of a column end exactly
+at the column's edges. Every SRAM keeps the kit's orientation or its mirror, so
+its M4 signal pins stay on a vertical edge and its M4 supply pins cross the
+top's M5 straps.
+
+The profile SRAM is placed 2.00 um under the core's north edge, centred in
+``u_lane1``'s column. It is mirrored, so that its pins face east onto the logic
+above ``u_lane1``'s reference SRAM. The AHB pins are on the north edge above it.
+The estimator, the profile loader and the rest of the top's logic are placed
+without fences.
+
+.. list-table:: SRAM positions (um, SRAM bodies)
    :header-rows: 1
 
    * - Element
      - Orientation
      - x from
      - x to
-   * - ``u_lane0`` capture / strip / reference
-     - MY / logic / R0
-     - 13.66
-     - 57.10
-   * - ``u_lane1`` capture / strip / reference
-     - MY / logic / R0
-     - 91.42
-     - 134.86
-   * - profile SRAM
+     - y from
+     - y to
+   * - ``u_lane0`` capture
      - MY
-     - 138.86
-     - 172.11
+     - 13.232
+     - 29.952
+     - 110.11
+     - 194.11
+   * - ``u_lane0`` reference
+     - R0
+     - 98.622
+     - 115.342
+     - 110.11
+     - 152.11
+   * - ``u_lane1`` capture
+     - MY
+     - 131.342
+     - 148.062
+     - 110.11
+     - 194.11
+   * - profile
+     - MY
+     - 165.780
+     - 199.030
+     - 169.63
+     - 216.43
+   * - ``u_lane1`` reference
+     - R0
+     - 216.732
+     - 233.452
+     - 110.11
+     - 152.11
    * - pass-through corridor (no SRAM)
      -
-     - 178.85
-     - 190.51
-   * - estimator, profile loader, AHB port
-     -
-     - 190.51
-     - 232.50
-   * - ``u_lane2`` reference / strip / capture
-     - MY / logic / R0
-     - 234.50
-     - 277.94
-   * - ``u_lane3`` reference / strip / capture
-     - MY / logic / R0
-     - 312.26
-     - 355.70
+     - 233.452
+     - 249.452
+     - 106.11
+     - 218.43
+   * - ``u_lane2`` capture
+     - MY
+     - 249.452
+     - 266.172
+     - 110.11
+     - 194.11
+   * - ``u_lane2`` reference
+     - R0
+     - 334.842
+     - 351.562
+     - 110.11
+     - 152.11
+   * - ``u_lane3`` capture
+     - MY
+     - 367.562
+     - 384.282
+     - 110.11
+     - 194.11
+   * - ``u_lane3`` reference
+     - R0
+     - 452.952
+     - 469.672
+     - 110.11
+     - 152.11
 
-The groups of ``u_lane1`` and ``u_lane2`` reach about 10 um over the channel
-next to them, which costs nothing, because the capture and reference buses are
-short either way. The band's free area, about 18,000 um2 after halos, holds
-the top's 14,000 planned cells (about 1,900 um2) at a low density. The fakeram pins need
-about five hold buffers each, and the 10 um strips leave room for them.
+Outside the lanes and the SRAM halos, about 46,900 um2 of the core is left for
+the top's own logic. Placed, that logic takes 3,797 um2.
 
-Lane pins and the lane grid
----------------------------
+Lane pins
+---------
 
-All lane signal pins are on the north edge, on M5 at two-track spacing, which
-gives ``L / 0.096`` places (810 at the planning size) for 477 signal pins. The
-``ck_adc`` pin is at the middle of the north edge. The lane's supply is
-horizontal M6 stripes across its whole width, brought out as pins.
+All 477 lane signal pins are on the north edge at two-track spacing. The
+``ck_adc`` pin is on M5 at the middle of the edge (x = 53.055 um). The other
+pins are placed in eight groups, west to east: ``frame``, ``hist``, ``cor``,
+``control``, ``load``, ``est``, ``stat`` and ``scan``. Each group gets a share
+of the edge between 1.00 um and ``L - 1.00`` um in proportion to its pin count.
+In the abstract of the placement run, 361 pins are on M3, and 116 are on M5
+(the ``est`` group and ``ck_adc``). The lane's supply pins are its M6 straps,
+0.288 um wide at a pitch of 5.4 um, across its whole width. The abstract
+obstructs M1 to M6 over the whole lane.
+
+Top pins
+--------
+
+.. list-table:: Top pin spans (um)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span
+     - Layers
+   * - West
+     - ``adc_data[47:0]``, ``adc_valid``, ``rst_n``
+     - y 0 to 218.43
+     - M4, M6
+   * - West
+     - ``ck_adc``
+     - y 108.11, level with the gap between the lanes and the SRAMs
+     - M6
+   * - East
+     - ``out_data[63:0]``, ``out_valid``
+     - y 0 to 218.43
+     - M4, M6
+   * - North
+     - ``ahb_*``, ``hclk``, ``hresetn``
+     - x 129.342 to 224.452, over ``u_lane1``'s column
+     - M3, M5, M7
+   * - North
+     - ``pt_out[255:0]``
+     - x 225.452 to 257.452, the corridor's centre +/- 16
+     - M3, M5, M7
+   * - North
+     - ``scan_*``
+     - x 258.452 to 353.562, over ``u_lane2``'s column
+     - M3, M5, M7
+   * - South
+     - ``pt_in[255:0]``, ``ck_pt``
+     - x 235.452 to 247.452, the channel's mouth
+     - M3, M5, M7
+
+The top has 842 signal pins, all at two-track spacing, and its supply pins are
+its M7 straps.
 
 Pass-through channel
 --------------------
 
-The pass-through enters on the south edge in the channel between ``u_lane1``
-and ``u_lane2``, where its first register stage is placed. It continues north
-through the corridor above that channel, kept free of SRAMs, to its second
-stage under the north edge, and leaves on the north edge. The lanes own M1 to
-M6 and reach the south edge, so the 257 pins of ``pt_in`` and ``ck_pt`` must
-fit the channel's 11.664 um mouth. The 256 pins of ``pt_out`` use the same span
-on the north edge.
+The pass-through enters on the south edge in the mouth of the channel between
+``u_lane1`` and ``u_lane2``. Its first register stage is fenced in the channel
+in eight bands of ``L / 8`` = 13.264 um, stacked from south to north, and bit
+``b`` is placed in band ``floor(b / 32)``. The bands spread the stage's pins
+over the channel's height, so that no part of the channel is crowded with them.
+The second stage is fenced in the north half of the corridor above the channel,
+x 233.452 to 249.452 um and y 162.27 to 218.43 um, where 162.27 um is halfway
+between the top of the lanes and the core's north edge. ``pt_out`` leaves on
+the north edge above it.
 
-.. list-table:: Pin places in the 11.664 um mouth, two-track spacing
+The lanes own M1 to M6 and reach the south edge, so the 257 pins of ``pt_in``
+and ``ck_pt`` must fit the channel's 12.00 um mouth. They use M3, M5 and M7 at
+two-track spacing.
+
+.. list-table:: Pin places in the 12.00 um mouth
    :header-rows: 1
 
    * - Layer
      - Track pitch (um)
      - Tracks
-     - Pin places
+     - Places at two-track spacing
+     - Pins, placed
    * - M3
      - 0.036
-     - 324
-     - 162
+     - 333
+     - 167
+     - 110 (``ck_pt`` among them)
    * - M5
      - 0.048
-     - 243
-     - 121
+     - 251
+     - 126
+     - 81
    * - M7
      - 0.064
-     - 182
-     - 91
+     - 188
+     - 94
+     - 66
    * - Total
      -
      -
-     - 374
+     - 387
+     - 257
 
-The 257 pins take 69% of the places. No supply strap reaches the mouth. The
-channel's rows are fed by a strap pair that stops short of the south edge, and
-the rows below its end hold no cells.
+The pins take 66% of the places. Two pairs of the top's M5 straps and one pair
+of its M7 straps cross the channel. They end at the core's edge, about 1.1 um
+above the die's south edge, and the pin placer leaves out the places next to
+them.
 
-The lane exchange and the frame broadcast run east-west on M6 just north of the
-lanes and over the SRAMs, which block M1 to M4 only. Their vertical stubs use
-M5 and M7, so they cross the pass-through on other layers.
+The lane exchange and the frame broadcast run east-west above the lanes and
+over the SRAMs, which block M1 to M4 only. They cross the pass-through at the
+north end of the channel.
+
+Routing congestion
+------------------
+
+The placement run ends with a global route, kept as a congestion estimate and
+not saved, with 25% of every layer held back. On the top it leaves 126 gcell
+edges one track over that adjusted capacity, 86 of them on M6, and 0.4% of the
+die above 100%. The congestion report lists 119 places, 93 of them at x 230 to
+255 um and y 106 to 130 um, where the pass-through leaves the channel and meets
+the east-west traffic above the lanes. The tightest gcell, at 109%, lies in the
+corridor at x 239 to 242 um and y 150 to 153 um. None lies in the channel
+between the lanes, but the requirement of a global route without overflow along
+the pass-through is not met yet.
 
 Layers
 ------
@@ -916,18 +1115,21 @@ Layers
    :header-rows: 1
 
    * - Level
-     - Signal and clock
+     - Signal
+     - Clock
      - Supply
    * - ``tumaco_lane``
-     - M1 to M6
-     - M1/M2 rails, M5 and M6 straps, M6 pins
+     - M2 to M6
+     - M4 to M6
+     - M1/M2 rails, M5 and M6 straps at a pitch of 5.4 um, M6 pins
    * - ``tumaco_lin``
-     - M1 to M7, only M7 over the lanes
-     - M1/M2 rails, M5 and M6 straps in the band and margins, M7 straps
-       across the whole die
+     - M2 to M7, only M7 over the lanes
+     - M4 to M7
+     - M1/M2 rails, M5 and M6 straps outside the lanes, M7 straps 0.544 um
+       wide at a pitch of 10.8 um across the whole die, M7 pins
 
 The top's M7 straps cross the lanes and drop onto the lanes' M6 supply pins.
-M5 straps in the band cross the SRAMs' horizontal M4 supply pins.
+The top's M5 straps cross the SRAMs' M4 supply pins and connect to them.
 
 IR drop
 -------
@@ -945,70 +1147,96 @@ is an estimate.
 DFT
 ===
 
-Every flop is a scan flop except the first stages of the synchronizers. Clock
-gates use the kit's ICG with its test enable on ``scan_enable``. Flops are
-swapped for scan flops after the floorplan and chains are stitched by location
-after the first global placement, by the project's own database scripts. In
-the RTL, ``scan_out`` is tied low.
+Every flop is a scan flop except the first stages of the synchronizers, of
+which the top has seven and the lane none. Clock gates use the kit's ICG with
+its test enable on ``scan_enable``. In the RTL, ``scan_out`` is tied low. The
+project's own database scripts swap the flops for scan flops after the power
+grid, and stitch the chains by location after global placement. The scan flops
+of one shift clock are cut by x position into strips of equal count, one for
+each chain, and each strip is ordered along a snake of two-row bands. Every
+``scan_out`` is driven by a buffer of its own. At the top, chain ``c`` of lane
+``l`` runs from ``scan_in[12l+c]`` through the lane's ``scan_in[c]`` and
+``scan_out[c]`` to ``scan_out[12l+c]``.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, from the placement run of the flow at the first full synthesis
    :header-rows: 1
 
    * - ``scan_in`` / ``scan_out`` bits
      - Level
      - Shift clock
      - Chains
+     - Scan flops
      - Length
    * - ``[12l+11:12l]``, lane ``l``
      - ``tumaco_lane``
      - ck_adc (ck_d2 bypassed)
      - 12 per lane
-     - lane scan flops / 12, at most 1,000
+     - 6,433 per lane
+     - 11 of 537, one of 526
    * - ``[53:48]``
      - top
      - ck_adc (ck_d2, ck_d4 bypassed)
      - 6
-     - top ck_adc-family scan flops / 6, at most 1,000
+     - 3,601
+     - 5 of 601, one of 596
    * - ``[54]``
      - top
      - hclk
      - 1
-     - hclk scan flops, at most 1,000
+     - 104
+     - 104
    * - ``[55]``
      - top
      - ck_pt
      - 1
+     - 512
      - 512 (both pass-through stages)
 
-A chain never mixes shift clocks. The chain lengths are computed from the first
-synthesis and held by an assertion in the scan stitching script. The limit of
-1,000 flops per chain allows at most 12,000 scan flops per lane and 6,000 in the
-top's ck_adc family. In the ``shift`` mode, ``scan_mode`` is 1 and every
-divider is bypassed. A shift simulation runs through every chain on the final
-netlist.
+A chain never mixes shift clocks, and no chain may be longer than 1,000 flops.
+The scan stitching script stops with an error if a shift clock needs longer
+chains. The floorplan check follows every chain from its ``scan_in`` to its
+``scan_out`` and checks its count, length and clock, that every scan flop is on
+a chain, and that ``scan_enable`` reaches every scan flop without inversion.
+In the ``shift`` mode, ``scan_mode`` is 1 and every divider is bypassed. A shift
+simulation through every chain on the final netlist is required and has not run
+yet.
 
 
 Vt and utilization targets
 ==========================
+
+The leakage budget sets the SLVT limit, which applies to the final netlist.
+Synthesis may use RVT, LVT and SLVT. Repair during placement changes the
+threshold of many cells, so the share is measured again after each stage.
 
 .. list-table:: Vt and utilization
    :header-rows: 1
 
    * - Figure
      - Target
-     - Where
-   * - SLVT cells
-     - at most 32% of cells, at each level and for the whole block
-     - final netlist
-   * - Lane utilization at the floorplan
-     - 58% or just below (57.6% at the planning size, from rounding ``L`` up)
-     - scan netlist over the lane area
+     - First full synthesis
+     - Placed
+   * - SLVT cells, lane
+     - at most 32%
+     - 12.1% (4,743 of 39,126)
+     - 11.6% (4,769 of 41,091)
+   * - SLVT cells, top's own
+     - at most 32%
+     - 1.7% (342 of 19,551)
+     - 14.7% (3,903 of 26,508)
+   * - SLVT cells, whole block
+     - at most 32%
+     - 11.0%
+     - 12.0%
+   * - Lane utilization
+     - 58% at the floorplan
+     - 57.7%, with the scan swap
+     - 59.7%
    * - Top utilization
-     - whatever the outline leaves, about 11% of the free band area at the
-       planning size
-     - placed top
+     - whatever the outline leaves
+     -
+     - about 8% of the 46,900 um2 left free
 
-The leakage budget sets the SLVT limit. Synthesis may use RVT, LVT and SLVT.
-The SLVT share and the utilization are computed from the first synthesis and
-held by the project's own target check. Cell area grows during placement and
-repair, so the placed utilization is recorded in the run table at every run.
+The floorplan check holds the lane's utilization setting at 58% and its placed
+utilization between 55% and 64%. No project check holds the SLVT share yet. The
+placement report counts it at every run.

@@ -48,6 +48,13 @@ set profile_height [um [[$profile getMaster] getHeight]]
 # where the bus port, the estimator and the profile SRAM sit.
 set row_height 0.27
 set site_width 0.054
+
+# Keep the lanes on the site grid and the M3 and M5 tracks
+# Lane origins a multiple of 0.432 um apart keep every copy's cells on the site grid and its pins on the
+# top's tracks, so the channel is the widest that keeps the lane pitch on that grid within the limit.
+set lane_grid 0.432
+set lane_pitch [expr {floor(($lane_side + $lane_channel) / $lane_grid + 1e-6) * $lane_grid}]
+set lane_channel [expr {$lane_pitch - $lane_side}]
 set row_width [expr {4 * $lane_side + 3 * $lane_channel}]
 set stack_height [expr {$lane_side + $lane_clearance + $capture_height + $north_clearance + $core_margin}]
 set row_fit_height [expr {($row_width + 2 * ($port_margin + $core_margin)) / $aspect_ratio}]
@@ -55,7 +62,7 @@ set core_height [expr {max($stack_height, $row_fit_height) - 2 * $core_margin}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set die_width [expr {[snap [expr {$aspect_ratio * $die_height}] $site_width]}]
-set lane_start [snap [expr {($die_width - $row_width) / 2}] $site_width]
+set lane_start [snap [expr {($die_width - $row_width) / 2}] $lane_grid]
 puts [format "top: lane %.3f um, stacked height %.3f um, row-fit height %.3f um, die %.3f x %.3f um, lane row %.3f um from x %.3f" \
     $lane_side $stack_height $row_fit_height $die_width $die_height $row_width $lane_start]
 

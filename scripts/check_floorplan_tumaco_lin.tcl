@@ -83,6 +83,15 @@ proc level_checks {} {
             list [expr {$widest <= $max_channel && [tcl::mathfunc::min {*}$channels] > 0}] "channels $channels um, at most $max_channel"
         }
 
+        check lanes_on_grid {
+            set off {}
+            foreach lane $lanes box $lane_boxes {
+                set steps [expr {[lindex $box 0] / 0.432}]
+                if {abs($steps - round($steps)) > 0.001} { lappend off [$lane getName] }
+            }
+            list [expr {[llength $off] == 0}] "lane origins on the 0.432 um grid of the site and the M3 and M5 tracks; off: $off"
+        }
+
         check lane_row_centered {
             set west [expr {[lindex $lane_boxes 0 0] - [um [$die xMin]]}]
             set east [expr {[um [$die xMax]] - [lindex $lane_boxes 3 2]}]
