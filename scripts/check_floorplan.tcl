@@ -167,6 +167,21 @@ check supply_pins {
     list [expr {$found > 0 && [llength $wrong] == 0}] "$found supply pins, on $supply_pin_layer but for [llength $wrong] [lrange $wrong 0 3]"
 }
 
+# Every supply pin of every instance is on a supply net
+check supplies_connected {
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    list [expr {[llength $open] == 0}] "[llength $open] supply pins of instances off a supply net [lrange $open 0 3]"
+}
+
 # Every instance is placed
 check placed {
     set loose 0
