@@ -19,3 +19,6 @@ layout = $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/nu
 # Equivalence of a netlist with the RTL:
 # $(call equivalence_job,top,netlist,folder,source list,stages,black boxes,scan outputs,clocks,held inputs)
 equivalence_job = THREADS=$(THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) "$(6)" "$(7)" "$(8)" "$(9)"
+
+# Flat timing script: $(call flat_timing,script,log) with the script's variables already exported
+flat_timing = $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
