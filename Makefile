@@ -46,6 +46,10 @@ $(STAMPS)/top_sources.list: LIST = $(TOP_RTL)
 
 sums = $(patsubst %,$(STAMPS)/%.sum,$(1))
 
+# A layout stream from DEF: $(call stream,def,gds,block LEFs,block layouts,copy pins 0 or 1)
+stream = klayout -zz -r flow/stream_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd block_lefs="$(3)" \
+	-rd block_gds="$(4)" -rd copy_pins=$(5) > $(basename $(2)).stream.log 2>&1 || { tail -20 $(basename $(2)).stream.log; exit 1; }
+
 # A layout step: $(call layout_step,level,result folder,script,input)
 layout_step = mkdir -p $(2) && LEVEL=$(1) RESULT_DIR=$(2) SDC_FILE=constraints/$(1)_func.sdc $(4) \
 	$(call layout,$(3),$(2)/$(notdir $(basename $(3))).log)
@@ -93,16 +97,57 @@ $(LANE)/place/placed.odb: $(LANE)/scan_stitch/scan_stitch.odb $(call sums,$(LANE
 
 $(LANE)/place/placed.def: $(LANE)/place/placed.odb
 
-# Lane abstract and timing views for the top, a session for each corner
-$(LANE)/abstract/tumaco_lane_slow.lib: $(LANE)/place/placed.odb $(call sums,$(LANE_FLOW) flow/lane_abstract.tcl)
+ROUTE_FLOW := flow/report_stage.tcl
+TWO_CORNERS := CORNERS="slow fast"
+
+# Lane clock tree, with its late branch and the ck_d2 offset
+$(LANE)/clock_tree/clock_tree.odb: $(LANE)/place/placed.odb $(call sums,$(LANE_FLOW) flow/lane_clock.tcl flow/clock_balance.tcl)
+	@echo "lane: clock tree"
+	$(call layout_step,tumaco_lane,$(@D),flow/lane_clock.tcl,INPUT_DB=$<)
+	cat $(@D)/clock_insertion.txt
+
+# Lane timing repair behind the tree, at both corners
+$(LANE)/clock/clock.odb: $(LANE)/clock_tree/clock_tree.odb $(call sums,$(LANE_FLOW) flow/clock_repair.tcl $(ROUTE_FLOW))
+	@echo "lane: timing repair behind the clock tree"
+	$(call layout_step,tumaco_lane,$(@D),flow/clock_repair.tcl,INPUT_DB=$< $(TWO_CORNERS))
+	cat $(@D)/reports/summary.txt
+
+# Lane global route
+$(LANE)/global_route/global_route.odb: $(LANE)/clock/clock.odb $(call sums,$(LANE_FLOW) flow/global_route.tcl $(ROUTE_FLOW))
+	@echo "lane: global route"
+	$(call layout_step,tumaco_lane,$(@D),flow/global_route.tcl,INPUT_DB=$< $(TWO_CORNERS))
+	cat $(@D)/reports/summary.txt
+
+# Lane detailed route
+$(LANE)/detail_route/detail_route.odb: $(LANE)/global_route/global_route.odb $(call sums,$(LANE_FLOW) flow/detail_route.tcl)
+	@echo "lane: detailed route"
+	$(call layout_step,tumaco_lane,$(@D),flow/detail_route.tcl,INPUT_DB=$<)
+
+# Lane fill, final database, netlist and parasitics
+$(LANE)/final/final.odb: $(LANE)/detail_route/detail_route.odb $(call sums,$(LANE_FLOW) flow/final.tcl $(ROUTE_FLOW))
+	@echo "lane: fill and final database"
+	$(call layout_step,tumaco_lane,$(@D),flow/final.tcl,INPUT_DB=$< $(TWO_CORNERS))
+	cat $(@D)/reports/summary.txt
+
+$(LANE)/final/final.def $(LANE)/final/tumaco_lane.v $(LANE)/final/tumaco_lane.spef: $(LANE)/final/final.odb
+
+# Lane layout, with its pin shapes drawn on the metal too, so that the top's wires join them
+$(LANE)/final/final.gds: $(LANE)/final/final.def flow/stream_gds.py
+	@echo "lane: layout stream"
+	$(call stream,$<,$@,,,1)
+
+# Lane abstract and timing views for the top, from the routed lane, a session for each corner
+LANE_VIEW_INPUTS := $(LANE)/final/final.odb $(LANE)/final/tumaco_lane.spef $(call sums,$(LANE_FLOW) flow/lane_abstract.tcl)
+
+$(LANE)/abstract/tumaco_lane_slow.lib: $(LANE_VIEW_INPUTS)
 	@echo "lane: abstract and slow timing view"
-	$(call layout_step,tumaco_lane,$(@D),flow/lane_abstract.tcl,INPUT_DB=$< CORNER=slow)
+	$(call layout_step,tumaco_lane,$(@D),flow/lane_abstract.tcl,INPUT_DB=$< SPEF_FILE=$(LANE)/final/tumaco_lane.spef CORNER=slow)
 
-$(LANE)/abstract/tumaco_lane.lef: $(LANE)/abstract/tumaco_lane_slow.lib
+$(LANE)/abstract/tumaco_lane.lef $(LANE)/abstract/tumaco_lane_insertion.txt: $(LANE)/abstract/tumaco_lane_slow.lib
 
-$(LANE)/abstract/tumaco_lane_%.lib: $(LANE)/place/placed.odb $(call sums,$(LANE_FLOW) flow/lane_abstract.tcl)
+$(LANE)/abstract/tumaco_lane_%.lib: $(LANE_VIEW_INPUTS)
 	@echo "lane: $* timing view"
-	$(call layout_step,tumaco_lane,$(LANE)/abstract/$*,flow/lane_abstract.tcl,INPUT_DB=$< CORNER=$*)
+	$(call layout_step,tumaco_lane,$(LANE)/abstract/$*,flow/lane_abstract.tcl,INPUT_DB=$< SPEF_FILE=$(LANE)/final/tumaco_lane.spef CORNER=$*)
 	mv $(LANE)/abstract/$*/tumaco_lane_$*.lib $@
 
 # Lane equivalence of a netlist against the RTL: $(call lane_equivalence,netlist,folder)
@@ -155,6 +200,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/save_image.tcl
 		openroad -no_init -no_splash -exit flow/save_image.tcl > $(@:.png=.image.log) 2>&1
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan-swap lane-global-place lane-scan-stitch lane-place lane-abstract lane-image lane-check lane-equivalence
+.PHONY: lane-clock-tree lane-clock lane-global-route lane-detail-route lane-final
 lane-synth: $(LANE)/synth/tumaco_lane.v
 lane-floorplan: $(LANE)/floorplan/floorplan.odb
 lane-pdn: $(LANE)/pdn/pdn.odb
@@ -166,6 +212,11 @@ lane-abstract: $(foreach corner,slow typical fast,$(LANE)/abstract/tumaco_lane_$
 lane-image: $(LANE)/place/placed.png
 lane-check: $(LANE)/place/floorplan_check.txt
 lane-equivalence: $(LANE)/place/equivalent
+lane-clock-tree: $(LANE)/clock_tree/clock_tree.odb
+lane-clock: $(LANE)/clock/clock.odb
+lane-global-route: $(LANE)/global_route/global_route.odb
+lane-detail-route: $(LANE)/detail_route/detail_route.odb
+lane-final: $(LANE)/final/final.odb $(LANE)/final/final.gds $(LANE)/final/final.png lane-abstract
 
 # Top synthesis, with the lane as a black box
 $(TOP)/synth/tumaco_lin.v: $(STAMPS)/top_sources.list $(call sums,$(TOP_RTL) constraints/tumaco_lin_func.sdc tools/synth.tcl tools/tools.mk) $(STAMPS)/tools.sum
@@ -176,7 +227,8 @@ $(TOP)/synth/tumaco_lin.v: $(STAMPS)/top_sources.list $(call sums,$(TOP_RTL) con
 	cat $(@D)/threshold_mix.txt
 
 TOP_FLOW := flow/load.tcl constraints/tumaco_lin_func.sdc flow/tumaco_lin_settings.tcl
-TOP_BLOCK := LANE_LEF=$(LANE)/abstract/tumaco_lane.lef LANE_LIB=$(LANE)/abstract/tumaco_lane_slow.lib
+TOP_BLOCK := LANE_LEF=$(LANE)/abstract/tumaco_lane.lef LANE_VIEWS=$(LANE)/abstract
+LANE_VIEWS := $(foreach corner,slow typical fast,$(LANE)/abstract/tumaco_lane_$(corner).lib)
 
 # Top floor plan, memories, lanes, pins and taps
 $(TOP)/floorplan/floorplan.odb: $(TOP)/synth/tumaco_lin.v $(LANE)/abstract/tumaco_lane_slow.lib $(call sums,$(TOP_FLOW) flow/top_floorplan.tcl flow/top_pins.tcl)
@@ -211,11 +263,48 @@ $(TOP)/place/placed.odb: $(TOP)/scan_stitch/scan_stitch.odb $(call sums,$(TOP_FL
 
 $(TOP)/place/placed.def: $(TOP)/place/placed.odb
 
+# Top clock tree: the trunk to the lanes, the registers, the dividers and the memories
+$(TOP)/clock_tree/clock_tree.odb: $(TOP)/place/placed.odb $(LANE_VIEWS) $(LANE)/abstract/tumaco_lane_insertion.txt $(call sums,$(TOP_FLOW) flow/top_clock.tcl flow/clock_balance.tcl)
+	@echo "top: clock tree"
+	$(call layout_step,tumaco_lin,$(@D),flow/top_clock.tcl,$(TOP_BLOCK) INPUT_DB=$< LANE_INSERTION=$(LANE)/abstract/tumaco_lane_insertion.txt)
+	cat $(@D)/clock_insertion.txt
+
+# Top timing repair behind the tree, at both corners
+$(TOP)/clock/clock.odb: $(TOP)/clock_tree/clock_tree.odb $(call sums,$(TOP_FLOW) flow/clock_repair.tcl $(ROUTE_FLOW))
+	@echo "top: timing repair behind the clock tree"
+	$(call layout_step,tumaco_lin,$(@D),flow/clock_repair.tcl,$(TOP_BLOCK) INPUT_DB=$< $(TWO_CORNERS))
+	cat $(@D)/reports/summary.txt
+
+# Top global route
+$(TOP)/global_route/global_route.odb: $(TOP)/clock/clock.odb $(call sums,$(TOP_FLOW) flow/global_route.tcl $(ROUTE_FLOW))
+	@echo "top: global route"
+	$(call layout_step,tumaco_lin,$(@D),flow/global_route.tcl,$(TOP_BLOCK) INPUT_DB=$< $(TWO_CORNERS))
+	cat $(@D)/reports/summary.txt
+
+# Top detailed route
+$(TOP)/detail_route/detail_route.odb: $(TOP)/global_route/global_route.odb $(call sums,$(TOP_FLOW) flow/detail_route.tcl)
+	@echo "top: detailed route"
+	$(call layout_step,tumaco_lin,$(@D),flow/detail_route.tcl,$(TOP_BLOCK) INPUT_DB=$<)
+
+# Top fill, final database, netlist and parasitics
+$(TOP)/final/final.odb: $(TOP)/detail_route/detail_route.odb $(call sums,$(TOP_FLOW) flow/final.tcl $(ROUTE_FLOW))
+	@echo "top: fill and final database"
+	$(call layout_step,tumaco_lin,$(@D),flow/final.tcl,$(TOP_BLOCK) INPUT_DB=$< $(TWO_CORNERS))
+	cat $(@D)/reports/summary.txt
+
+$(TOP)/final/final.def $(TOP)/final/tumaco_lin.v $(TOP)/final/tumaco_lin.spef: $(TOP)/final/final.odb
+
+# Top layout, merged with the lane's and the cells', the memories left empty as the kit has no layout of them
+$(TOP)/final/final.gds: $(TOP)/final/final.def $(LANE)/final/final.gds $(LANE)/abstract/tumaco_lane.lef flow/stream_gds.py
+	@echo "top: layout stream"
+	$(call stream,$<,$@,$(LANE)/abstract/tumaco_lane.lef,$(LANE)/final/final.gds,0)
+
 $(TOP)/place/floorplan_check.txt: $(TOP)/place/placed.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lin.tcl flow/tumaco_lin_settings.tcl)
 	@echo "top: floor plan check"
 	$(call check_floorplan,tumaco_lin,$(TOP)/place/placed.def,$@,LANE_LEF=$(LANE)/abstract/tumaco_lane.lef)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-image top-check
+.PHONY: top-clock-tree top-clock top-global-route top-detail-route top-final final
 top-synth: $(TOP)/synth/tumaco_lin.v
 top-floorplan: $(TOP)/floorplan/floorplan.odb
 top-pdn: $(TOP)/pdn/pdn.odb
@@ -225,6 +314,39 @@ top-scan-stitch: $(TOP)/scan_stitch/scan_stitch.odb
 top-place: $(TOP)/place/placed.odb
 top-image: $(TOP)/place/placed.png
 top-check: $(TOP)/place/floorplan_check.txt
+top-clock-tree: $(TOP)/clock_tree/clock_tree.odb
+top-clock: $(TOP)/clock/clock.odb
+top-global-route: $(TOP)/global_route/global_route.odb
+top-detail-route: $(TOP)/detail_route/detail_route.odb
+top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds $(TOP)/final/final.png
+
+# Both levels routed, with their layouts and the lane's views
+final: lane-final top-final
+
+# Clock arrival at every register of both levels from the ck_adc port, flat, at each corner
+# A miss at either corner fails the target, after both corners have been measured.
+clock_targets = TOP_NETLIST=$(TOP)/final/tumaco_lin.v TOP_SPEF=$(TOP)/final/tumaco_lin.spef \
+	LANE_NETLIST=$(LANE)/final/tumaco_lane.v LANE_SPEF=$(LANE)/final/tumaco_lane.spef $(1) \
+	$(call flat_timing,scripts/clock_targets.tcl,$(2))
+
+.PHONY: clock-targets check-clock-targets-spoiled
+clock-targets: $(TOP)/final/final.odb $(LANE)/final/final.odb
+	@echo "clock targets at the slow and fast corners"
+	mkdir -p $(BUILD)/clock_targets
+	status=0; for corner in slow fast; do \
+		$(call clock_targets,CORNER=$$corner REPORT_FILE=$(BUILD)/clock_targets/$$corner.txt,$(BUILD)/clock_targets/$$corner.log) || status=1; \
+		cat $(BUILD)/clock_targets/$$corner.txt; done; exit $$status
+
+# The check must fail when the lane's parasitics are missing, as a check that cannot run
+check-clock-targets-spoiled: $(LANE)/final/final.odb
+	@echo "clock targets without the lane's parasitics, which must fail"
+	mkdir -p $(CI)
+	if TOP_NETLIST=$(TOP)/final/tumaco_lin.v TOP_SPEF=$(TOP)/final/tumaco_lin.spef LANE_NETLIST=$(LANE)/final/tumaco_lane.v \
+		LANE_SPEF=$(CI)/missing.spef CORNER=slow REPORT_FILE=$(CI)/clock_targets_spoiled.txt \
+		$(call flat_timing,scripts/clock_targets.tcl,$(CI)/clock_targets_spoiled.log); then \
+		echo "the clock target check passed without parasitics"; exit 1; fi
+	grep -q "^FAIL inputs" $(CI)/clock_targets_spoiled.log
+	@echo "the clock target check failed without parasitics, as it must"
 
 # Continuous integration: the lane through global placement and scan stitch, its equivalence and its floor plan
 .PHONY: ci-flow

@@ -4,7 +4,9 @@
 set die [$block getDieArea]
 set die_width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
 set die_height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
-place_pin -pin_name $clock_port -layer M5 -location [list [expr {$die_width / 2}] [expr {$die_height - 0.12}]] \
+# Put it on an M5 track, since the router reaches M5 only on its grid
+set clock_x [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name $clock_port -layer M5 -location [list $clock_x [expr {$die_height - 0.12}]] \
     -pin_size {0.024 0.24}
 
 # Share the rest of the edge among the groups by pin count

@@ -7,21 +7,29 @@ set lib_dir $platform_dir/lib/NLDM
 file mkdir $result_dir
 source [file dirname [info script]]/${level}_settings.tcl
 
-# Read one corner in all three thresholds, the slow one unless asked
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {RVT LVT SLVT} {
-    foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_$date.lib.gz
+# Read the corners asked for in all three thresholds, the slow one alone unless asked
+# With two corners the slow one comes first and stays the default for reports.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : ([info exists ::env(CORNER)] ? $::env(CORNER) : "slow")}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+    foreach vt {RVT LVT SLVT} {
+        foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_$date.lib.gz
+        }
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+    foreach macro $memory_macros {
+        read_liberty {*}$corner_option $lib_dir/$macro.lib
+    }
+    if {[dict exists $block_libs $corner]} {
+        read_liberty {*}$corner_option [dict get $block_libs $corner]
+    }
 }
-foreach macro $memory_macros {
-    read_liberty $lib_dir/$macro.lib
-}
-foreach block_lib $block_libs {
-    read_liberty $block_lib
-}
+set corner [lindex $corners 0]
 
 # Read the design: the netlist at the first stage, the database after it
 if {[info exists ::env(INPUT_DB)]} {

@@ -30,6 +30,31 @@ set clock_port ck_adc
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 
+# Clock tree
+# The ck_adc registers that exchange data with a divided clock sit a late branch behind the lane's
+# insertion, and the ck_d2 tree sits behind it by less than the 119 ps between the insertion targets,
+# so that every crossing pair stays within the skew limit.
+set tree_max_skew 30
+set divider_registers {u_ck_d2.level*}
+set clock_root_cell BUFx12f_ASAP7_75t_R
+set clock_buffer_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_delay_cell BUFx4_ASAP7_75t_R
+set late_branch_cell BUFx8_ASAP7_75t_R
+set late_branch_offset 30
+set ck_d2_offset 95
+set divider_hold 60
+
+# Timing repair
+# Hold inside the lane reads a few ps worse in flat timing than alone, so the lane keeps that in hand.
+set setup_margin 10
+set hold_margin 10
+
+# Global route
+set routing_adjustment 0.25
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+
 # Power grid
 set supply_pin_layer M6
 

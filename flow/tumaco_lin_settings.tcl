@@ -2,7 +2,12 @@
 
 # Libraries
 set memory_macros {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
-set block_libs [expr {[info exists ::env(LANE_LIB)] ? [list $::env(LANE_LIB)] : {}}]
+set block_libs {}
+if {[info exists ::env(LANE_VIEWS)]} {
+    foreach view_corner {slow typical fast} {
+        dict set block_libs $view_corner $::env(LANE_VIEWS)/tumaco_lane_$view_corner.lib
+    }
+}
 set block_lefs [expr {[info exists ::env(LANE_LEF)] ? [list $::env(LANE_LEF)] : {}}]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* SDFL* ICG*}
 
@@ -27,6 +32,30 @@ set clock_port ck_adc
 # Routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+
+# Clock tree
+# Every lane register and the top's own land at the insertion target from the ck_adc port. The trunk
+# gives each lane's clock pin the target less the lane's own insertion, and the divided clocks follow
+# the lanes' ck_d2.
+set insertion_target 595
+set tree_max_skew 30
+set divider_registers {*u_ck_d?.level*}
+set clock_root_cell BUFx12f_ASAP7_75t_R
+set clock_buffer_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_delay_cell BUFx4_ASAP7_75t_R
+set late_branch_cell BUFx8_ASAP7_75t_R
+set late_branch_offset 30
+set divider_hold 60
+
+# Timing repair
+set setup_margin 10
+set hold_margin 5
+
+# Global route
+set routing_adjustment 0.25
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 
 # Power grid
 set supply_pin_layer M7

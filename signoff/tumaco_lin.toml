@@ -52,3 +52,9 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after global placement"
