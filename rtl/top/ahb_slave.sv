@@ -51,6 +51,8 @@ module ahb_slave (
   logic [3:0]  quiet;
 
   logic        accept;
+  logic [15:0] phase_address;
+  logic [2:0]  phase_size;
   logic        take;
   logic        take_error;
   logic        take_hclk;
@@ -114,17 +116,21 @@ module ahb_slave (
   // is low, so a transfer seen during the port's reset is the first one after
   // it, and it is served rather than lost behind the reset synchronizer.
   //
-  // The simulator evaluates a continuous assignment whose only inputs are
-  // written through a virtual interface just once, at time zero. Every decode
-  // term therefore includes ahb_hready, which the testbench drives directly.
+  // The simulator evaluates logic whose only inputs are written through a
+  // virtual interface just once, at time zero. The address and size are
+  // therefore gated with ahb_hready, which the testbench drives directly, so
+  // that every decode term keeps it after synthesis splits the decode into gates.
+  assign phase_address = ahb_hready ? ahb_haddr : 16'd0;
+  assign phase_size = ahb_hready ? ahb_hsize : 3'd0;
+
   assign accept = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign take = accept && (!reset_n || state == IDLE || state == ERROR_SECOND);
-  assign take_error = take && address_fault(ahb_haddr, ahb_hsize);
-  assign take_hclk = take && !address_fault(ahb_haddr, ahb_hsize) && hclk_register(ahb_haddr[15:2]);
+  assign take_error = take && address_fault(phase_address, phase_size);
+  assign take_hclk = take && !address_fault(phase_address, phase_size) && hclk_register(phase_address[15:2]);
 
   // read the hclk registers, with a soft reset written in this cycle seen at once
   always_comb begin
-    case (ahb_haddr[3:2])
+    case (phase_address[3:2])
       2'b00: hclk_read_value = ID_VALUE;
       2'b01: hclk_read_value = {31'd0, soft_reset_request || soft_reset_write};
       default: hclk_read_value = {31'd0, ready && !soft_reset_write};

@@ -154,12 +154,17 @@ module register_bank (
 
   assign read_slot = read_word[32*slot +: 32];
 
-  // merge the written bytes into the word
+  // Merge the written bytes into the word at constant positions. Synthesis
+  // reads a part-select on the left at a variable offset as a masked shift,
+  // whose netlist selects far outside the 8-bit source and reads as zero in
+  // the simulator.
   always_comb begin
     bus_write_word = read_word;
-    for (int b = 0; b < 4; b++) begin
-      if (byte_enable[b]) begin
-        bus_write_word[32*slot + 8*b +: 8] = request_data[8*b +: 8];
+    for (int w = 0; w < 8; w++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (slot == 3'(w) && byte_enable[b]) begin
+          bus_write_word[32*w + 8*b +: 8] = request_data[8*b +: 8];
+        end
       end
     end
   end
