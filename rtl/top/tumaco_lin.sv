@@ -349,6 +349,15 @@ module tumaco_lin (
   lanes_output_together: assert property (@(posedge ck_adc) disable iff (family_reset_n !== 1'b1)
     cor_valid == 4'b0000 || cor_valid == 4'b1111);
 
+  // The ck_d4-data ports into the lanes are timed as four-cycle paths and the delay load ports as
+  // three-cycle paths. These hold the lanes' capture enable (div_phase 1) to the cycle before a ck_d4
+  // rising edge, and their load step (div_phase 0) to the third edge after it.
+  ck_d4_capture_in_phase: assert property (@(posedge ck_adc) disable iff (family_reset_n !== 1'b1 || scan_mode)
+    $past(div_phase) == 2'd1 |-> ck_d4 == 1'b1 && $past(ck_d4) == 1'b0);
+
+  delay_load_in_phase: assert property (@(posedge ck_adc) disable iff (family_reset_n !== 1'b1 || scan_mode)
+    div_phase == 2'd0 |-> (ck_d4 == 1'b0) && $past(ck_d4, 1) && $past(ck_d4, 2) && ($past(ck_d4, 3) == 1'b0));
+
   ahb_slave u_ahb_slave (
     .hclk              (hclk),
     .hresetn           (hresetn),
