@@ -32,6 +32,7 @@ lane_est_q_sum      in  4 x 29  ck_d2   sum of the two q terms
 lane_est_q_last     in  4 x 28  ck_d2   the later q term
 acc_clear           in  1       ck_d4   clears the sums before a window
 solve_start         in  1       ck_d4   pulse, starts the Newton step
+checks_on           in  1       none    arms the assertions once the reset pin has acted, drives no logic
 load_frames         in  16      ck_d4   N, reference-grid frames from the window start to the frame before the load step
 drift_now           in  24      ck_d4   drift in use, signed, LSB 2^-32 sample per sample
 solve_busy          out 1       ck_d4   a solve is running

@@ -2,6 +2,7 @@
 
 module ahb_slave (
   input  logic        hclk,
+  input  logic        checks_on,
   input  logic        hresetn,
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
@@ -264,10 +265,10 @@ module ahb_slave (
     end
   end
 
-  request_only_while_waiting: assert property (@(posedge hclk) disable iff (reset_n !== 1'b1)
+  request_only_while_waiting: assert property (@(posedge hclk) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
     !request || state == WAIT_ACK);
 
-  ready_unless_waiting_or_error: assert property (@(posedge hclk) disable iff (reset_n !== 1'b1)
+  ready_unless_waiting_or_error: assert property (@(posedge hclk) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
     ahb_hreadyout == (state == IDLE || state == ERROR_SECOND));
 
 endmodule

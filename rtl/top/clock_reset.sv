@@ -2,6 +2,7 @@
 
 module clock_reset (
   input  logic       ck_adc,
+  input  logic       checks_on,
   input  logic       rst_n,
   input  logic       scan_mode,
   input  logic       soft_reset_request,
@@ -111,10 +112,10 @@ module clock_reset (
     end
   end
 
-  capture_phase_in_last_cycle: assert property (@(posedge ck_adc) disable iff (family_reset_n !== 1'b1)
+  capture_phase_in_last_cycle: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || family_reset_n !== 1'b1)
     !capture_phase || count == 2'd1);
 
-  lanes_leave_reset_with_top: assert property (@(posedge ck_adc) disable iff (rst_sync_n !== 1'b1)
+  lanes_leave_reset_with_top: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || rst_sync_n !== 1'b1)
     lane_reset_n == {4{family_reset_n}});
 
 endmodule

@@ -2,6 +2,7 @@
 
 module delay_control (
   input  logic               ck_d4,
+  input  logic               checks_on,
   input  logic               reset_n,
   input  logic               command_load,
   input  logic [33:0]        delay_setting,
@@ -66,7 +67,7 @@ module delay_control (
 
   assign busy = command_step != 2'd0;
 
-  one_load_at_a_time: assert property (@(posedge ck_d4) disable iff (reset_n !== 1'b1)
+  one_load_at_a_time: assert property (@(posedge ck_d4) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
     !(correction_load && profile_load) && !(correction_load && command_load) && !(profile_load && command_load));
 
 endmodule

@@ -2,6 +2,7 @@
 
 module delay_tracker (
   input  logic               ck_adc,
+  input  logic               checks_on,
   input  logic               reset_n,
   input  logic [1:0]         divider_count,
   input  logic               capture_phase,
@@ -137,7 +138,7 @@ module delay_tracker (
     end
   end
 
-  load_at_capture_edge: assert property (@(posedge ck_adc) disable iff (reset_n !== 1'b1)
+  load_at_capture_edge: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
     !load_now || capture_phase);
 
 endmodule

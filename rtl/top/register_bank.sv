@@ -2,6 +2,7 @@
 
 module register_bank (
   input  logic               ck_d4,
+  input  logic               checks_on,
   input  logic               family_reset_n,
   input  logic               handshake_clear,
   input  logic               request,
@@ -347,7 +348,7 @@ module register_bank (
     end
   end
 
-  never_an_owned_memory: assert property (@(posedge ck_d4) disable iff (family_reset_n !== 1'b1)
+  never_an_owned_memory: assert property (@(posedge ck_d4) disable iff (checks_on !== 1'b1 || family_reset_n !== 1'b1)
     !(bus_capture_select != 4'd0 && capture_busy)
     && !(bus_reference_select != 4'd0 && train_busy)
     && !(bus_profile_select && profile_busy));

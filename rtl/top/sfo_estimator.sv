@@ -3,6 +3,7 @@
 module sfo_estimator (
   input  logic                ck_d2,
   input  logic                ck_d4,
+  input  logic                checks_on,
   input  logic                rst_d2_n,
   input  logic                rst_d4_n,
   input  logic [3:0]          lane_est_valid,
@@ -74,15 +75,15 @@ module sfo_estimator (
 
 `ifndef SYNTHESIS
   // the four lanes run one pipeline, so their est_valid must agree
-  lanes_in_step: assert property (@(posedge ck_d2) disable iff (rst_d2_n !== 1'b1)
+  lanes_in_step: assert property (@(posedge ck_d2) disable iff (checks_on !== 1'b1 || rst_d2_n !== 1'b1)
     (lane_est_valid == 4'b0000) || (lane_est_valid == 4'b1111));
 
   // the solve reads the sums across ck_d2 to ck_d4, which is only exact while no term is added
-  sums_held_while_solving: assert property (@(posedge ck_d2) disable iff (rst_d2_n !== 1'b1)
+  sums_held_while_solving: assert property (@(posedge ck_d2) disable iff (checks_on !== 1'b1 || rst_d2_n !== 1'b1)
     solve_busy |-> !acc_step);
 
   // a clear in the start or snapshot period would empty the sums before they are read
-  no_clear_at_snapshot: assert property (@(posedge ck_d4) disable iff (rst_d4_n !== 1'b1)
+  no_clear_at_snapshot: assert property (@(posedge ck_d4) disable iff (checks_on !== 1'b1 || rst_d4_n !== 1'b1)
     acc_clear |-> !(solve_start && !solve_busy) && !$past(solve_start && !solve_busy));
 `endif
 

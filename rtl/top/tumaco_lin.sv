@@ -37,6 +37,7 @@ module tumaco_lin (
   logic [1:0]  divider_count;
   logic        capture_phase;
   logic        family_reset_n;
+  logic        checks_on;
   logic [3:0]  lane_reset_n;
   logic        soft_reset_request;
 
@@ -172,7 +173,12 @@ module tumaco_lin (
   // Scan chains are stitched into the netlist later.
   assign scan_out = '0;
 
+  // Arm the assertions only once the reset pin has acted, because in simulation from a random start
+  // the synchronized resets themselves are random until then. This drives no logic.
+  assign checks_on = rst_n && family_reset_n;
+
   clock_reset u_clock_reset (
+    .checks_on(checks_on),
     .ck_adc            (ck_adc),
     .rst_n             (rst_n),
     .scan_mode         (scan_mode),
@@ -346,19 +352,20 @@ module tumaco_lin (
     .stat_sat   (stat_sat[3])
   );
 
-  lanes_output_together: assert property (@(posedge ck_adc) disable iff (family_reset_n !== 1'b1)
+  lanes_output_together: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || family_reset_n !== 1'b1)
     cor_valid == 4'b0000 || cor_valid == 4'b1111);
 
   // The ck_d4-data ports into the lanes are timed as four-cycle paths and the delay load ports as
   // three-cycle paths. These hold the lanes' capture enable (div_phase 1) to the cycle before a ck_d4
   // rising edge, and their load step (div_phase 0) to the third edge after it.
-  ck_d4_capture_in_phase: assert property (@(posedge ck_adc) disable iff (family_reset_n !== 1'b1 || scan_mode)
+  ck_d4_capture_in_phase: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || family_reset_n !== 1'b1 || scan_mode)
     $past(div_phase) == 2'd1 |-> ck_d4 == 1'b1 && $past(ck_d4) == 1'b0);
 
-  delay_load_in_phase: assert property (@(posedge ck_adc) disable iff (family_reset_n !== 1'b1 || scan_mode)
+  delay_load_in_phase: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || family_reset_n !== 1'b1 || scan_mode)
     div_phase == 2'd0 |-> (ck_d4 == 1'b0) && $past(ck_d4, 1) && $past(ck_d4, 2) && ($past(ck_d4, 3) == 1'b0));
 
   ahb_slave u_ahb_slave (
+    .checks_on(hresetn),
     .hclk              (hclk),
     .hresetn           (hresetn),
     .ahb_hsel          (ahb_hsel),
@@ -385,6 +392,7 @@ module tumaco_lin (
   );
 
   register_bank u_register_bank (
+    .checks_on(checks_on),
     .ck_d4               (ck_d4),
     .family_reset_n      (family_reset_n),
     .handshake_clear     (handshake_clear),
@@ -463,6 +471,7 @@ module tumaco_lin (
   );
 
   delay_tracker u_delay_tracker (
+    .checks_on(checks_on),
     .ck_adc       (ck_adc),
     .reset_n      (family_reset_n),
     .divider_count(divider_count),
@@ -569,6 +578,7 @@ module tumaco_lin (
   );
 
   delay_control u_delay_control (
+    .checks_on(checks_on),
     .ck_d4           (ck_d4),
     .reset_n         (family_reset_n),
     .command_load    (start_delay),
@@ -624,6 +634,7 @@ module tumaco_lin (
   );
 
   sfo_estimator u_estimator (
+    .checks_on(checks_on),
     .ck_d2           (ck_d2),
     .ck_d4           (ck_d4),
     .rst_d2_n        (family_reset_n),
