@@ -112,8 +112,14 @@ $(LANE)/clock/clock.odb: $(LANE)/clock_tree/clock_tree.odb $(call sums,$(LANE_FL
 	$(call layout_step,tumaco_lane,$(@D),flow/clock_repair.tcl,INPUT_DB=$< $(TWO_CORNERS))
 	cat $(@D)/reports/summary.txt
 
+# Lane hold repair in shift mode
+$(LANE)/shift_hold/shift_hold.odb: $(LANE)/clock/clock.odb $(call sums,$(LANE_FLOW) constraints/tumaco_lane_shift.sdc flow/shift_hold.tcl $(ROUTE_FLOW))
+	@echo "lane: hold repair in shift mode"
+	$(call layout_step,tumaco_lane,$(@D),flow/shift_hold.tcl,INPUT_DB=$< SDC_FILE=constraints/tumaco_lane_shift.sdc $(TWO_CORNERS))
+	cat $(@D)/reports/summary.txt
+
 # Lane global route
-$(LANE)/global_route/global_route.odb: $(LANE)/clock/clock.odb $(call sums,$(LANE_FLOW) flow/global_route.tcl $(ROUTE_FLOW))
+$(LANE)/global_route/global_route.odb: $(LANE)/shift_hold/shift_hold.odb $(call sums,$(LANE_FLOW) flow/global_route.tcl $(ROUTE_FLOW))
 	@echo "lane: global route"
 	$(call layout_step,tumaco_lane,$(@D),flow/global_route.tcl,INPUT_DB=$< $(TWO_CORNERS))
 	cat $(@D)/reports/summary.txt

@@ -79,3 +79,7 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after global placement"
+
+[[timing.offset]]
+name = ["u_ck_d2.level*"]
+reason = "the ck_d2 divider register takes div_phase from its port but is clocked early on purpose: its clock-to-output starts the divided clock, and the early edge keeps the ck_d2 registers within 100 ps of the ck_adc registers they exchange data with"
