@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slack is at SS in ps, from the flow's own reports unless the stage
+says sign-off. Overflow counts global-route edges over capacity (at placement,
+the placer's estimate). Area is the die in um2. The record of each run gives
+the paths, the cause and what followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 9 9 9 10 8 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - S1
+     - lane
+     - synthesis, FARROW_TAPS 3 to 6
+     - -40 to 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 37,738 to 47,939 cells
+   * - P1
+     - lane
+     - detailed placement
+     - +15.8
+     - 0
+     - +7.8
+     - 0
+     - n/a
+     - 11,259
+   * - P1
+     - top
+     - detailed placement
+     - +171.2
+     - 0
+     - -0.0
+     - 126
+     - n/a
+     - 106,006
+   * - M1
+     - both
+     - mutants on the RTL as synthesis reads it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - L1
+     - lane
+     - routed, GDS, whole sign-off
+     - +13.4 (sign-off)
+     - 0
+     - -7.3 (shift, FF)
+     - 0
+     - 0
+     - 11,259
+   * - T1
+     - top
+     - global route on the routed lane's views
+     - -64.2
+     - -1,168.6
+     - +17.2
+     - 3,187
+     - n/a
+     - 106,006
+
+Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
+``l1_lane_signoff.rst``, ``t1_top_route.rst``.
