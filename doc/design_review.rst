@@ -8,8 +8,9 @@ that review. Rows R12 to R16 come from a second review of the amended plan,
 which covered the delay loads, the training reference, the dividers and the
 port budgets. Every fix is now part of the specification.
 
-No test of the bench passes yet, so every test below is marked "test not
-passing yet". The names are those of the test plan.
+Bench runs are named by their ``+test`` plusarg, as in the test plan. Each
+row says whether its test passes on the current design, and what part of the
+case is not covered yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +30,9 @@ passing yet". The names are those of the test plan.
      - high
      - Passing 4 skips one reference frame with ``out_valid`` high. Falling
        below 0 holds ``out_valid`` low for one cycle.
-     - bench runs across wraps at +300 and -300 ppm, bit-exact against the
-       model, with the skip and hold counters checked (test not passing yet)
+     - ``wrap_up`` and ``wrap_down``: 20 wraps each at +300 and -300 ppm,
+       every cycle bit-exact against the model, with the skip and hold
+       counters of every lane checked (passes)
    * - R2
      - A wrap inside a capture or training window put the reference, the time
        index and the captured pairs one frame out of step. At +300 ppm F wraps
@@ -39,9 +41,9 @@ passing yet". The names are those of the test plan.
      - high
      - A window starts only at a frame from which F cannot wrap within 1,024
        frames. A drift of 976 ppm or more is refused with a status flag.
-     - bench run with F preset so that a wrap would fall at frame 400 of the
-       window. Training starts after the wrap and the sums match the model
-       (test not passing yet)
+     - ``train_start``: a wrap 520 frames into the stimulus, training asked
+       for at frame 120, the window starts after the skip and the Newton
+       results match the model bit for bit (passes)
    * - R3
      - The delay load ignored the time since the window's start. Loading about
        1,360 cycles after the window's first sample left the delay 1.6 samples
@@ -49,8 +51,9 @@ passing yet". The names are those of the test plan.
      - high
      - The correction is extrapolated to the load frame with ``4*N*d_drift``
        and loaded in the same cycle in all lanes and the top.
-     - closed-loop bench run at 300 ppm starting 0.3 sample off. The error
-       falls below 0.01 sample after the second load (test not passing yet)
+     - ``closed_loop``: 300 ppm and 0.3 sample late, two rounds of training
+       and load. The model's error at the load frames goes 1.80, 0.20 and
+       0.005 sample, and the design's meets the 0.01 limit (passes)
    * - R4
      - A lane's own delay ``F + l*drift`` leaves [0, 4) near a wrap. At +300
        ppm lane 3 read 4.0003 as 0.0003 and interpolated four samples off. At
@@ -59,9 +62,10 @@ passing yet". The names are those of the test plan.
      - high
      - Signed integer part from -1 to 4, a six-position window select and one
        frame of lookahead. Latency becomes 20 of 22 cycles.
-     - bench runs through 20 wraps of each sign, checking lanes 1 to 3 next to
-       each wrap, and an assertion that the window never uses a sample not yet
-       registered (test not passing yet)
+     - ``wrap_up`` and ``wrap_down``: every lane bit-exact in every cycle,
+       the frames next to each wrap included (passes). The assertion on
+       unregistered window samples was not written, because the bit-exact
+       comparison shows any such read
    * - R5
      - The dividers were held in reset, so ck_d2 and ck_d4 had no edge during
        the synchronous reset and their domains left it unknown. The lanes also
@@ -71,10 +75,11 @@ passing yet". The names are those of the test plan.
      - Dividers run during reset. A reset sequencer holds the reset over two
        ck_d4 edges and releases it at a ck_d4 edge. Lanes and top port
        registers get equal reset stages.
-     - four-state simulation from all-X with ``rst_n`` low for 32 cycles,
-       divider-phase simulation after reset and after soft reset, and bench cases
-       with a frame in the first cycle after reset and a reset in mid profile
-       load (test not passing yet)
+     - ``make sim-xprop`` (four-state, from all-X, ``rst_n`` low for 32
+       cycles, on the RTL and on the synthesized netlists), ``make
+       sim-dividers`` (after ``rst_n`` and after soft resets), and the bench's
+       ``resets`` and ``dividers`` runs with a frame in the first cycle after
+       reset and ``rst_n`` in mid profile load (all pass)
    * - R6
      - The AHB handshake into ck_d4 hung or repeated under resets. A read
        during ``rst_n`` waited for an acknowledge that never came, a soft-reset
@@ -84,10 +89,10 @@ passing yet". The names are those of the test plan.
      - A datapath-ready flag on hclk, ERROR while it is clear, the soft-reset
        bit on hclk, and both ends of the handshake cleared by either reset. A
        transfer caught by a reset ends with ERROR.
-     - bench cases: a read during ``rst_n`` (ERROR within two cycles), a
+     - ``resets``: a read during ``rst_n`` (ERROR within two cycles), a
        soft-reset write followed by a read in the next cycle, and ``hresetn``
        between request and acknowledge, then an access in the first cycle
-       after it (test not passing yet)
+       after it (passes)
    * - R7
      - The outline could not hold a lane plus the capture SRAM. A 77.5 um lane
        in a row-first outline gave a height of 157 um against 163.5 um needed.
@@ -114,8 +119,9 @@ passing yet". The names are those of the test plan.
      - medium
      - The lanes add the second-derivative Horner chain and send ``e*g`` and
        ``q = g*g + e*h``. The top sums ``q`` with weights ``n^0`` to ``n^2``.
-     - one Newton step compared with the model's on the same capture (test
-       not passing yet)
+     - ``train_start`` and ``closed_loop``: EST_EPS and EST_DRIFT of a
+       Newton step bit-exact against the model's on the same capture
+       (passes)
    * - R9
      - Partial AHB writes to wide SRAM words were lost or corrupted other
        words. A single-slice write never committed and a later write committed
@@ -123,8 +129,9 @@ passing yet". The names are those of the test plan.
      - medium
      - Every write is a read, merge and write of the whole word, merged by
        HSIZE and byte lane.
-     - bench cases: a middle slice, a halfword and a WRAP8 burst starting
-       mid-word, each read back with its neighbours (test not passing yet)
+     - ``ahb``: a middle byte, a halfword and a WRAP8 burst starting mid-word
+       in capture, reference and profile words, each read back with its
+       neighbours (passes)
    * - R10
      - The 257 pass-through input pins do not fit the 12 um channel mouth on
        M5 alone (117 places at two-track spacing), and pins left free on the
@@ -147,8 +154,8 @@ passing yet". The names are those of the test plan.
      - The window is the 100 ps skew limit centered on the target. The tree is
        built to the SS figure and the FF figure is listed as a miss with its
        cause.
-     - the clock script at both corners, against 545 to 645 ps and 664 to
-       764 ps
+     - ``scripts/clock_targets.tcl`` at both corners, against 545 to 645 ps
+       and 664 to 764 ps. It has not run on a routed top yet
    * - R12
      - A delay load applied modulo 4 moved the output by four samples with no
        skip or hold. With F = 0 and a true offset of -0.1, the load was 3.9,
@@ -157,9 +164,10 @@ passing yet". The names are those of the test plan.
      - Corrections are signed deltas applied through the ordinary skip and
        hold rules, so a crossing of 0 or 4 skips or holds one frame and is
        counted. Absolute loads are used only for initialization.
-     - bench runs with a correction that crosses 0 (F = 0, -0.1) and one that
-       crosses 4, checking the hold or skip, its counter and every output
-       against the model (test not passing yet)
+     - the lane's unit harness (``tests/lane/run_unit.sh``): one correction
+       that crosses 0 and one that crosses 4, with the hold or skip, its
+       counter and every output bit-exact against the model (passes). No bench
+       run at the top covers it yet
    * - R13
      - Nothing aligned the stored training reference with the stream. A window
        starting at frame 700 compared the output with reference frame 0, so
@@ -171,18 +179,18 @@ passing yet". The names are those of the test plan.
        of 4,096 samples, a ``REF_PHASE`` register, readout at
        ``(m + REF_PHASE) mod 1024`` rotated within the word, and the window's
        first frame reported in a register.
-     - bench run with a nonzero ``REF_PHASE`` and skips before the window,
-       checking the window-start register and the sums against the model
-       (test not passing yet)
+     - ``train_start``: nonzero ``REF_PHASE``, a skip before the window,
+       TRAIN_M0 read back and the Newton results bit-exact against the model
+       (passes)
    * - R14
      - A skip dropped the skipped frame's drift. The delay lost 0.0004 sample
        per skip at 100 ppm, a whole sample after about 2,500 skips.
      - medium
      - On a skip F advances by ``8*drift - 4``. ``N`` counts reference-grid
        frames, skipped ones included and holds excluded.
-     - bench run at 100 ppm through at least 20 skips, bit-exact against the
-       model, with a skip between the window and the load (test not passing
-       yet)
+     - ``wrap_up``: 20 skips at +300 ppm bit-exact against the model, which
+       applies ``8*drift - 4`` (passes). A run at 100 ppm with a skip between
+       the window and the load is not written yet
    * - R15
      - Clearing the running divider at reset could give a ck_d4 period of
        three ck_adc cycles, which static timing never checks, so an SRAM write
@@ -192,10 +200,10 @@ passing yet". The names are those of the test plan.
        low, and for four cycles after it rises, the count is held at 0, which
        can only lengthen a period and leaves it known in a four-state
        simulation. The reset release is aligned to the count.
-     - divider-phase simulation with ``rst_n`` asserted at each of the four
-       count values, asserting that no ck_d2 or ck_d4 period is short, with an
-       SRAM write at the reset edge and the profile read back (test not passing
-       yet)
+     - ``make sim-dividers``: ``rst_n`` asserted at each of the four count
+       values, for 32 cycles, 2 cycles and a one-cycle glitch, and no ck_d2 or
+       ck_d4 period ever short (passes). The SRAM write at the reset edge with
+       the profile read back is not written yet
    * - R16
      - Referred to the ck_adc port, the 470 ps output budget cannot close. The
        output register is clocked 500 ps or more after the port, beyond the
@@ -204,5 +212,6 @@ passing yet". The names are those of the test plan.
      - Port budgets count from the mean clock arrival at the port registers,
        as sign-off measures them. The constraints and the integration notes
        state this.
-     - sign-off's timing checks on the routed top at both corners, and the early
-       sign-off run holds the constraints at every landing
+     - the early sign-off of both levels holds the constraints to the port
+       budgets at every landing (passes). Sign-off's timing of the routed top
+       at both corners has not run yet
