@@ -68,7 +68,7 @@ Cases
 =====
 
 ``python3 tests/gen_cases.py`` writes every file in ``tests/cases/`` in about
-35 s. Each file begins with a line that names the generator. Parameter files
+40 s. Each file begins with a line that names the generator. Parameter files
 (``*.txt``) hold one ``key value`` pair per line with the value in hex. The
 other files are ``$readmemh`` tables: input frames (48 bits), output frames
 (64 bits), expected cycles (valid bit and 64 bits), profiles (five 256-bit
@@ -94,9 +94,21 @@ a coefficient apply), the generator makes the case independent of it:
 * the frames around a coefficient apply are tabulated for every apply position
   in the 1,024-frame period, and the bench picks the row from APPLY_M
 
+Two cases are built to reach the design's storage and arithmetic rather than
+to linearize. The inverted profile of ``linearizer`` has every bit of words 0
+to 3 of the designed profile inverted and the same word 4. With the designed
+profile it shows every stored coefficient bit at 0 and at 1, and every
+postdistorter product with both signs. Its two negations (postdistorter and
+Farrow filter) keep the output close to the input. The pair reference of
+``train_start`` replaces lane 3's reference so that the error of each frame is
+``+1000 sign(g)`` LSB in the earlier frame of an estimator pair and
+``-1000 sign(g)`` in the later one. The pair sums then stay small while the later
+term alone is far from half the sum, so a fault in the later-term path changes
+the Newton step.
+
 The generator also checks the model itself. Every valid output must lie on the
 ideal reference grid, within 1,500 output LSB of 16 times the ideal sample
-(4,000 in the full-scale case, whose peaks the converter clips), and the same
+(6,000 in the full-scale case, whose peaks the converter clips), and the same
 comparison one sample off must exceed twice that limit, so a lost or repeated
 sample cannot pass. Consecutive valid frames must be one reference frame apart,
 or two across a skip.
@@ -122,38 +134,45 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        ``FIGURE samples_per_kcycle`` over 4,000 cycles (at least 4,000). All
        counters stay zero. Activity for power
      -
-     - 0.3
+     - 0.2
      - pass (4,000)
    * - ``+test=linearizer``
      - a full-scale multitone through profile 11 between two random
        profiles in slots 10 and 0, all three read back with bursts, every
        cycle of 2,096 bit-exact, the SATS counters of each lane equal to the
-       model's (0, 4, 2, 2)
+       model's (2, 6, 2, 4). The same stimulus with ``adc_valid`` low:
+       ``out_valid`` low and every counter zero. Then the inverted profile
+       from slot 7: every cycle bit-exact, SATS equal to the model's
      -
      - 0.5
      - pass
    * - ``+test=wrap_up``
-     - 20 segments at +300 ppm, each started by an absolute delay load and
-       crossing one wrap; segment 0 is the review's case (F = 3.9, skip at
-       frame 84). Every cycle bit-exact, so every lane next to each wrap, and
-       SKIPS and HOLDS of all four lanes after each segment
+     - 20 segments at +300.1 ppm, each started by an absolute delay load and
+       crossing one wrap. Segment 0 is the review's case (F = 3.9, skip at
+       frame 84). Every cycle bit-exact, so every lane next to each wrap,
+       SKIPS and HOLDS of all four lanes after each segment, and F_NOW_LO
+       equal to ``load + 4*drift*(m - LOAD_M)`` for a frame ``m`` between two
+       reads of FRAME
      - R1, R4
-     - 0.9
+     - 0.6
      - pass
    * - ``+test=wrap_down``
      - the same at -300 ppm with holds (F = 0.1, hold at frame 84), the held
-       cycle's ``out_valid`` low checked
+       cycle's ``out_valid`` low checked, F_NOW_LO after each segment
      - R1, R4
-     - 0.8
+     - 0.7
      - pass
    * - ``+test=train_start``
      - reference SRAMs written, a profile whose delay puts a wrap 520 frames
        into the stimulus, TRAIN at frame 120: WAITING seen, the window starts
        after the skip at a capture-edge frame, ``REF_PHASE`` nonzero, EST_EPS
        and EST_DRIFT bit-exact, LOAD_FRAMES = LOAD_M - TRAIN_M0, DRIFT_NOW,
-       CORRECTED, one skip per lane, outputs bit-exact up to the correction
+       CORRECTED, one skip per lane, outputs bit-exact up to the correction.
+       Then ``rst_n``, lane 3's pair reference, a periodic stimulus at drift
+       0 and TRAIN: EST_EPS and EST_DRIFT bit-exact against the model's row
+       for the window start
      - R2, R8
-     - 2.7
+     - 2.8
      - pass
    * - ``+test=closed_loop``
      - converter 0.3 sample late with 300 ppm, lanes at drift 0: round 1
@@ -161,14 +180,14 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        train and load. The timing error at each load frame is computed from
        the registers and must fall, and be below 0.01 sample after the second
      - R3, R8
-     - 3.6
+     - 2.4
      - pass (model: 1.80, 0.20, 0.005 sample)
    * - ``+test=live_profile``
      - profile A streaming, profile B loaded and applied while the samples
        flow: frames before the apply match A, the 16 frames around it match
        the model's table for the apply position, later frames match B
      -
-     - 0.3
+     - 0.2
      - pass
    * - ``+test=ahb``
      - hclk registers with no wait state, ck_d4 registers with 1 to 16, field
@@ -178,10 +197,10 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        words and read back with their neighbours, WRAP8 bursts from mid-word,
        beats for another slave in between, ownership ERRORs during profile
        load, training and capture with the write having no effect, refused
-       commands, ABORT, W1C, DRIFT_REFUSED at 2^-10, ERROR while ``rst_n``
-       holds the datapath in reset
+       commands, ABORT, W1C, DRIFT_REFUSED for TRAIN and CAPTURE at +2^-10
+       and -2^-10, ERROR while ``rst_n`` holds the datapath in reset
      - R6, R9
-     - 0.1
+     - 0.6
      - pass
    * - ``+test=resets``
      - ``rst_n`` during a read in flight (ERROR within 6 hclk) and held during
@@ -192,7 +211,7 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        after it, a profile load completing through it, the datapath running
        on; soft reset followed by a read in the next cycle, dividers in phase
      - R5, R6
-     - 0.3
+     - 0.2
      - pass
    * - ``+test=dividers``
      - after power-up, ``rst_n`` and a soft reset: the release edge 11 to 15
@@ -200,10 +219,10 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        frames, capture words (raw sample 20 frames after the corrected one)
        and the 20-cycle latency bit-exact
      - R5
-     - 0.5
+     - 0.4
      - pass (the release now falls on edge 15, the end of the window)
 
-Together the runs take about 12 s after the build. Every run passes on the
+Together the runs take about 9 s after the build. Every run passes on the
 current RTL (``signoff run signoff/tumaco_lin.toml --only bench``, 15 of 15
 items).
 
@@ -261,10 +280,153 @@ input was then restored.
    * - response rules, watchdog
      - the design's own outputs during reset and a hung poll
      - ahb, resets
+   * - inverted profile, cycle by cycle
+     - the mutants of a lane's shadow coefficient bit (slice 8 field 1 bit 8
+       stuck at 1) and of a ReLU product bit (bit 25 stuck at 0)
+     - linearizer, ``inverted profile cycle 0`` and ``cycle 22`` mismatches
+   * - counters with ``adc_valid`` low
+     - the mutant that raises ``stat_sat`` without ``cor_valid``
+     - linearizer, ``lane 0 counted 0 skips, 0 holds and 2 saturations with
+       adc_valid low``
+   * - F_NOW_LO against the load and drift
+     - the mutant of bit 12 of the top copy's skip step
+     - wrap_up, ``F_NOW_LO 0xe39df366 fits no frame from 4187 to 4283``
+   * - DRIFT_REFUSED at -2^-10
+     - the mutant that drops the negative limit
+     - ahb, ``STATUS bit 16 not set after 10.0 us``
+   * - Newton results with the pair reference
+     - the mutant that takes lane 3's later e*g term in the wrong cycle
+     - train_start, ``pair check: d_eps 620484209 d_drift 917, expected
+       617754704 2171``
    * - generator
-     - a bound of 400 LSB on the ideal grid and a case with fewer than two
-       saturating lanes
+     - a bound of 400 LSB on the ideal grid, and a full-scale multitone of
+       1,200 LSB, in which no lane saturates
      - the generator stopped with an error
+
+Mutants
+=======
+
+The sign-off mutant check draws its mutants in ``tumaco_lane`` (in ``u_lane0``
+of this bench) and in ``tumaco_lin``. Every survivor was answered with a test
+where the ports can show it. The table gives the survivors of the earlier runs.
+
+.. list-table:: Survivors and their answer
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Place and change
+     - Answer
+     - Now
+   * - ``lane_coefficient_bank.sv:114``, shadow bit 8 of slice 8 field 1
+       (``c(0,1)``) stuck at 1
+     - the designed profiles all have that bit set. The inverted profile
+       clears it, and ``linearizer`` compares every cycle
+     - caught
+   * - ``tumaco_lane.sv:247``, ``stat_sat`` without ``cor_valid``
+     - the full-scale stimulus with ``adc_valid`` low, SATS read back as zero
+     - caught
+   * - ``lane_postdistorter.sv:130``, bit 25 of a ReLU product stuck at 0
+     - the tap is positive in every designed profile, so its product never
+       reaches bit 25. The inverted profile makes it negative
+     - caught
+   * - ``delay_tracker.sv:68``, bit 12 of the top copy's skip step stuck
+       at 0
+     - the top's ``F`` is visible only in F_NOW. ``wrap_up`` now reads it after
+       each skip, at a drift whose bit 9 is set (300.1 ppm)
+     - caught
+   * - ``tumaco_lin.sv:520``, the -2^-10 drift limit stuck at 0
+     - DRIFT_REFUSED for TRAIN and CAPTURE at -2^-10
+     - caught
+   * - ``lane_error_terms.sv:143``, lane 3's later e*g term taken in the
+       other ck_adc phase
+     - the mutant hands the earlier term instead. With the usual reference
+       the difference vanishes in the solver's shifts, so the pair reference
+       pulls the two terms apart
+     - caught
+   * - ``lane_window.sv:45``, bit 1 of ``lane_index + r`` inverted
+     - not observable. The 3-bit sum is only compared with 4, which depends on
+       bit 2 alone, and the inversion does not reach bit 2
+     - survives
+   * - ``tumaco_lane.sv:141``, the staging copy taken in cycles 1 to 3 of the
+       apply period instead of cycle 0
+     - not observable from the top. The shadow bank changes only at a
+       ``coef_wr`` capture edge, and the next slice can come at the earliest
+       with the next PROFILE_LOAD, several ck_d4 periods after the Farrow
+       switch in cycle 9
+     - survives
+   * - ``clock_gate.sv:10``, enable of the lane's Farrow staging gate
+       inverted
+     - not observable from the top, for the same reason. The staging copy
+       follows the shadow bank in every cycle but the apply cycle and holds
+       the same value when the Farrow switch takes it
+     - survives
+   * - ``tumaco_lane.sv:138``, shadow write enable inverted
+     - not observable from the top. The top holds ``coef_addr`` and
+       ``coef_data`` for the whole ck_d4 period and keeps them after the last
+       slice, so every extra write repeats the value of that slice. After an
+       ABORT no apply follows, and a new load writes all 16 slices before its
+       apply
+     - survives
+   * - ``lane_error_terms.sv:67``, ``valid_before`` stuck at 1
+     - not observable from the top. Reference words cover four frames from a
+       capture edge, a pair is two of them, and a window has no hold, so the
+       earlier term of a pair is valid whenever the later one is
+     - survives
+   * - ``tumaco_lane.sv:232``, ``stat_hold`` without its reset
+     - not observable. ``stat_hold`` differs only in the first reset cycle,
+       and the status counters leave and enter reset in the same cycle as the
+       lanes, so they are cleared in that cycle and for eight more
+     - survives
+   * - ``lane_error_terms.sv:127``, lane 1's low q clamp moved to
+       ``-2^27 + 512``
+     - not observable. ``g*g`` is not negative and ``|e*h|`` is below
+       ``2^16 * 2^20``, so ``q`` before the clamp is above ``-2^26`` and the
+       low clamp is never reached
+     - survives
+   * - ``delay_control.sv:32``, the profile load condition inverted for
+       ``dly_abs``
+     - not observable from the top. ``dly_abs`` then differs only in periods
+       without ``dly_load``, or in a profile apply in the period after a
+       correction, which the command rules exclude. Lanes and the top copy
+       read ``dly_abs`` only with ``dly_load``
+     - survives
+   * - ``ahb_slave.sv:128``, a transfer taken in every state
+     - observable only if ``ahb_hready`` is high while the port holds
+       ``ahb_hreadyout`` low in its own data phase, which AHB-Lite forbids.
+       The bench drives a legal bus, so it cannot catch it
+     - survives
+
+The proofs that the command tries gave no answer within their time for the
+survivors marked "survives", so they stay survivors in its count. The reasons
+above were worked out from the RTL and the port rules and are not proved.
+
+.. list-table:: Mutants caught, before and after these tests
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+   * - ``tumaco_lane``
+     - all
+     - 26 of 30
+     - 27 of 30
+   * - ``tumaco_lane``
+     - control
+     - 17 of 20
+     - 18 of 20
+   * - ``tumaco_lin``
+     - all
+     - 26 of 30
+     - 28 of 30
+   * - ``tumaco_lin``
+     - control
+     - 16 of 20
+     - 18 of 20
+
+The counts come from ``signoff run signoff/tumaco_lane.toml --only mutants -j 4``
+and ``signoff run signoff/tumaco_lin.toml --only mutants -j 4`` on the current
+RTL, with the same draw as before.
 
 Not covered
 ===========

@@ -205,7 +205,7 @@ module tumaco_lin_tb;
   logic [63:0]  transition [0:4095];
   logic [71:0]  estimates [0:255];
   logic [63:0]  reference [0:1023];
-  logic [255:0] profile [0:15];
+  logic [255:0] profile [0:19];
   logic [64:0]  expected_cycles [0:EXPECTED_SIZE-1];
 
   // bench master
@@ -448,11 +448,11 @@ module tumaco_lin_tb;
   endtask
 
   // reference SRAMs from the case file, INCR16 bursts of 32-bit beats
-  task automatic load_reference();
+  task automatic load_reference(string name = "reference.hex", int first_lane = 0);
     bit [31:0] beats[$];
     bit resp;
-    $readmemh(case_path("reference.hex"), reference);
-    for (int l = 0; l < 4; l++)
+    $readmemh(case_path(name), reference);
+    for (int l = first_lane; l < 4; l++)
       for (int w = 0; w < 256; w += 8) begin
         beats = {};
         for (int k = 0; k < 8; k++) begin
@@ -734,9 +734,72 @@ module tumaco_lin_tb;
         bench_error($sformatf("lane %0d counted %0d skips and %0d holds at drift 0", l, skips[l], holds[l]));
     end
     progress($sformatf("saturations per lane %0d %0d %0d %0d", sats[0], sats[1], sats[2], sats[3]));
+    stop_on_errors();
+
+    // repeat the stimulus with adc_valid low
+    command(CMD_COUNTER_CLEAR);
+    valid_on = 1'b0;
+    first_edge = aligned_edge(edge_count + 16);
+    stream_once(0, 2048, first_edge);
+    wait_until_edge(first_edge + 2048 + 24);
+    valid_on = 1'b1;
+    for (longint e = first_edge + 8; e < first_edge + 2048 + 24; e++)
+      if (trace[e][64] !== 1'b0) begin
+        bench_error($sformatf("out_valid high at edge %0d with adc_valid low", e));
+        break;
+      end
+    read_counters(skips, holds, sats);
+    for (int l = 0; l < 4; l++)
+      if (skips[l] != 0 || holds[l] != 0 || sats[l] != 0)
+        bench_error($sformatf("lane %0d counted %0d skips, %0d holds and %0d saturations with adc_valid low",
+                              l, skips[l], holds[l], sats[l]));
+    progress("full-scale frames with adc_valid low: no output, nothing counted");
+    stop_on_errors();
+
+    // every coefficient bit inverted, same stimulus
+    read_profile("linearizer_inverted.hex", 15);
+    $readmemh(case_path("linearizer_inverted_out.hex"), expected_cycles, 0, cycles - 1);
+    slot = int'(parameters.get("inverted_slot"));
+    store_profile(slot, 15);
+    apply_profile(slot, apply_m, load_m);
+    command(CMD_COUNTER_CLEAR);
+    first_edge = aligned_edge(edge_count + 16);
+    stream_once(0, 2048, first_edge);
+    progress($sformatf("inverted profile from slot %0d, multitone from edge %0d", slot, first_edge));
+    wait_until_edge(first_edge + cycles + 8);
+    checked = check_cycles("inverted profile", first_edge, 0, cycles);
+    progress($sformatf("%0d cycles bit-exact", checked));
+    read_counters(skips, holds, sats);
+    for (int l = 0; l < 4; l++)
+      if (sats[l] != int'(parameters.get($sformatf("inverted_sats_%0d", l))) || skips[l] != 0 || holds[l] != 0)
+        bench_error($sformatf("inverted profile: lane %0d counted %0d skips, %0d holds and %0d saturations, expected 0, 0 and %0d",
+                              l, skips[l], holds[l], sats[l], int'(parameters.get($sformatf("inverted_sats_%0d", l)))));
   endtask
 
   // -------------------------------------------------------------------- wraps
+
+  // F_NOW_LO must equal the low 32 bits of load + 4 * drift * (m - load_m) for
+  // a frame m between two reads of FRAME. Skips and holds change F by 4, which
+  // the low 32 bits do not see.
+  task automatic check_delay_now(string what, longint load, longint drift, int load_m);
+    logic [31:0] value;
+    logic [31:0] low;
+    int first_m;
+    int last_m;
+    bit found;
+    reg_read(REG_FRAME, value);
+    first_m = frame_of(value[15:0]);
+    reg_read(REG_F_NOW_LO, low);
+    reg_read(REG_FRAME, value);
+    last_m = frame_of(value[15:0]);
+    found = 1'b0;
+    for (int m = first_m - 1; m <= last_m + 1; m++)
+      if (32'(load + 4 * drift * longint'(m - load_m)) == low)
+        found = 1'b1;
+    if (!found)
+      bench_error($sformatf("%s: F_NOW_LO 0x%08h fits no frame from %0d to %0d after the load at %0d",
+                            what, low, first_m, last_m, load_m));
+  endtask
 
   task automatic test_wrap(string name);
     CaseFile parameters;
@@ -806,6 +869,7 @@ module tumaco_lin_tb;
         skips_before[l] = skips[l];
         holds_before[l] = holds[l];
       end
+      check_delay_now($sformatf("%s segment %0d", name, s), load, drift, load_m);
       net_slips += int'(parameters.get($sformatf("skips_%0d", s))) - int'(parameters.get($sformatf("holds_%0d", s)));
       progress($sformatf("segment %0d: load at frame %0d, %0d cycles bit-exact, skips %0d holds %0d",
                          s, load_m, checked, skips[0], holds[0]));
@@ -906,7 +970,7 @@ module tumaco_lin_tb;
     int holds [4];
     int sats [4];
 
-    watchdog_us = 160.0;
+    watchdog_us = 200.0;
     case_file = case_path("train_start.txt");
     parameters = new(case_file);
     lead = int'(parameters.get("lead"));
@@ -970,6 +1034,9 @@ module tumaco_lin_tb;
     limit = correction_m - 1 - m_s + 18;
     checked = check_cycles("train_start", first_edge, 0, limit < cycles ? limit : cycles);
     progress($sformatf("%0d cycles bit-exact up to the correction", checked));
+    stop_on_errors();
+
+    check_pair_terms();
   endtask
 
   task automatic test_closed_loop();
@@ -1078,6 +1145,62 @@ module tumaco_lin_tb;
     limit = load_1 - m_s + 18;
     checked = check_cycles("closed_loop", first_edge, 0, limit < cycles ? limit : cycles);
     progress($sformatf("%0d cycles bit-exact up to the first load", checked));
+  endtask
+
+  // After a reset, lane 3's reference alone is rewritten so that the two
+  // terms of each pair differ widely, and a window over a periodic stimulus
+  // is compared with the table row of its start.
+  task automatic check_pair_terms();
+    CaseFile parameters;
+    int apply_m;
+    int load_m;
+    logic [31:0] status;
+    longint first_edge;
+    longint eps_step;
+    longint drift_step;
+    longint drift_now;
+    int slot;
+    int m_s;
+    int position;
+    int row;
+    int train_m0;
+    int load_frames;
+    bit waited;
+
+    case_file = case_path("train_pairs.txt");
+    parameters = new(case_file);
+    slot = int'(parameters.get("profile_slot"));
+    read_profile("train_pairs_profile.hex", 0);
+    $readmemh(case_path("train_pairs_est.hex"), estimates);
+    stop_on_errors();
+
+    pulse_rst_n(8);
+    wait_ready("before the pair check");
+    load_reference("train_pairs_reference.hex", 3);
+    store_profile(slot, 0);
+    apply_profile(slot, apply_m, load_m);
+
+    // periodic stimulus, reference address 0 at its first frame
+    first_edge = aligned_edge(edge_count + 8);
+    m_s = int'(first_edge - release_edge);
+    stream_periodic("train_pairs_in.hex", first_edge);
+    reg_write(REG_REF_PHASE, 32'((-m_s) & 1023));
+    wait_until_edge(first_edge + int'(parameters.get("command_index")));
+
+    train(20.0, status, waited);
+    read_round(train_m0, load_m, load_frames, eps_step, drift_step, drift_now);
+    position = train_m0 - m_s;
+    progress($sformatf("pair check: window at stimulus frame %0d, d_eps %0d, d_drift %0d",
+                       position, eps_step, drift_step));
+    if (position % 4 != 3)
+      bench_error($sformatf("pair check: TRAIN_M0 %0d is not a frame of a capture edge", train_m0));
+    row = (position - int'(parameters.get("table_first"))) / 4;
+    if (position < int'(parameters.get("table_first")) || row >= int'(parameters.get("table_rows")))
+      bench_error($sformatf("pair check: window start %0d outside the table", position));
+    else
+      check_estimate("pair check", row, eps_step, drift_step);
+    if (status[ST_SINGULAR] || status[ST_DRIFT_REFUSED])
+      bench_error($sformatf("pair check: STATUS 0x%08h after training", status));
   endtask
 
   // ------------------------------------------------------------- live profile
@@ -1437,6 +1560,14 @@ module tumaco_lin_tb;
     // drift of 2^-10 is refused for capture and training
     load_delay(ONE, 64'sd4194304, load_m);
     master.read_ok(REG_TRAIN_M0, old_value);
+    command(CMD_TRAIN);
+    wait_status(ST_DRIFT_REFUSED, 10.0, status);
+    master.read_expect(REG_TRAIN_M0, old_value, 32'hffff_ffff, "TRAIN_M0 after a refused training");
+    command(CMD_CAPTURE);
+    wait_status(ST_DRIFT_REFUSED, 10.0, status);
+
+    // and at -2^-10
+    load_delay(ONE, -64'sd4194304, load_m);
     command(CMD_TRAIN);
     wait_status(ST_DRIFT_REFUSED, 10.0, status);
     master.read_expect(REG_TRAIN_M0, old_value, 32'hffff_ffff, "TRAIN_M0 after a refused training");

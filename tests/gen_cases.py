@@ -342,13 +342,36 @@ def linearizer(signal_full):
     # the converter clips the peaks, so the bound is wider here
     check_ideal("linearizer", outputs, signal_full, grid, first, 8, limit=6000)
     log("linearizer: saturated samples per lane %s" % saturated)
-    if sum(1 for count in saturated if count) < 2:
-        raise RuntimeError("linearizer: at least two lanes must saturate")
+    if min(saturated) == 0:
+        raise RuntimeError("linearizer: every lane must saturate")
     write_lines("linearizer_in.hex", frame_lines(stimulus))
     write_lines("linearizer_out.hex", hex_lines(rows, 17))
     params = {"profile_slot": 11, "decoy_slot_a": 10, "decoy_slot_b": 0, "cycles": count}
     for lane_index in range(4):
         params["sats_%d" % lane_index] = saturated[lane_index]
+
+    # Invert every bit of words 0 to 3, so that together with the designed
+    # profile each stored coefficient bit is seen at 0 and at 1. The two
+    # negations of the postdistorter and the Farrow filter keep the output
+    # near the input. Word 4 is kept, so the delay stays the same.
+    inverted = [w ^ ((1 << 256) - 1) for w in words[:4]] + [words[4]]
+    scene = Scenario(first + count + 32)
+    scene.profile(inverted)
+    scene.place(first, stimulus)
+    outputs, _ = scene.run()
+    inverted_rows = expected_cycles(outputs, first, count)
+    inverted_saturated = [0] * 4
+    for j in range(count):
+        for lane_index in range(4):
+            inverted_saturated[lane_index] += outputs[first + j - 1]["stat_sat"][lane_index]
+    log("linearizer: saturated samples per lane with the inverted profile %s" % inverted_saturated)
+    if inverted_rows == rows:
+        raise RuntimeError("linearizer: the inverted profile gives the same output")
+    write_lines("linearizer_inverted.hex", profile_lines(inverted))
+    write_lines("linearizer_inverted_out.hex", hex_lines(inverted_rows, 17))
+    params["inverted_slot"] = 7
+    for lane_index in range(4):
+        params["inverted_sats_%d" % lane_index] = inverted_saturated[lane_index]
     write_lines("linearizer.txt", key_lines(params))
 
 
@@ -558,6 +581,56 @@ def closed_loop(signal, reference):
         "error_limit_2": fixed(0.01)}))
 
 
+def train_pairs(signal, reference):
+    """Lane 3's reference pulls the two terms of every estimator pair apart."""
+    postdistorter, farrow = designs()
+    words = coefficients.profile_words(postdistorter, farrow)
+    write_lines("train_pairs_profile.hex", profile_lines(words))
+    raw = sampled(signal, PERIOD_FRAMES, 0.2, 0.0, periodic=True)
+    first = FIRST_FRAME + 4 * APPLY_PERIOD + 40
+    scene = Scenario(first + 3 * PERIOD_FRAMES + 64)
+    scene.profile(words)
+    for repeat in range(3):
+        scene.place(first + repeat * PERIOD_FRAMES, raw)
+    _, lanes = scene.run()
+
+    # The earlier frame of a pair (odd address) gets the error +E sign(g) and
+    # the later one -E sign(g). The pair sums stay small, and the later term
+    # alone differs from the earlier one by about 2 E |g|.
+    spread = 1000
+    pulled = np.array(reference, dtype=np.int64)
+    steady = first + PERIOD_FRAMES
+    for address in range(PERIOD_FRAMES):
+        corrected, _, g, _ = lanes._result(steady + address, 3)
+        sign = 1 if g >= 0 else -1
+        error = spread * sign if address % 2 else -spread * sign
+        pulled[4 * address + 3] = min(32767, max(-32768, corrected - error))
+    sram = []
+    for lane_index in range(4):
+        phase = pulled[lane_index::4]
+        for w in range(PERIOD_FRAMES // 4):
+            word = 0
+            for s in range(4):
+                word |= (int(phase[4 * w + s]) & 0xFFFF) << (16 * s)
+            sram.append(word)
+
+    # one row per window start at a capture-edge frame (3 mod 4)
+    grid = [(steady + k, k) for k in range(2 * PERIOD_FRAMES)]
+    first_position = 3 + 4 * 40
+    rows = []
+    for position in range(first_position, first_position + 4 * 64, 4):
+        result = newton(lanes, grid, position, pulled, 0, 0)
+        if result.flag_singular:
+            raise RuntimeError("train_pairs: singular Hessian for a window at %d" % position)
+        rows.append(table_row(result))
+    log("train_pairs: %d window starts from %d" % (len(rows), first_position))
+    write_lines("train_pairs_in.hex", frame_lines(raw))
+    write_lines("train_pairs_reference.hex", hex_lines(sram, 16))
+    write_lines("train_pairs_est.hex", hex_lines(rows, 18))
+    write_lines("train_pairs.txt", key_lines({
+        "profile_slot": 6, "command_index": 200, "table_first": first_position, "table_rows": len(rows)}))
+
+
 def live_profile(signal):
     """Profile B applied while the periodic stimulus of profile A streams."""
     postdistorter, farrow = designs()
@@ -630,10 +703,12 @@ def main():
         "reference": lambda: write_lines("reference.hex", hex_lines(words, 16)),
         "workload": lambda: workload(signal),
         "linearizer": lambda: linearizer(signal_full),
-        "wrap_up": lambda: wrap_case("wrap_up", signal, 300, 20, 31),
+        # 300.1 ppm rather than 300, so that the drift has more bits set (3 to 20)
+        "wrap_up": lambda: wrap_case("wrap_up", signal, 300.1, 20, 31),
         "wrap_down": lambda: wrap_case("wrap_down", signal, -300, 20, 32),
         "train_start": lambda: train_start(training, reference),
         "closed_loop": lambda: closed_loop(training, reference),
+        "train_pairs": lambda: train_pairs(training, reference),
         "live_profile": lambda: live_profile(signal),
     }
     for name, job in jobs.items():
