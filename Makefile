@@ -282,9 +282,9 @@ $(TOP)/clock/clock.odb: $(TOP)/clock_tree/clock_tree.odb $(call sums,$(TOP_FLOW)
 	cat $(@D)/reports/summary.txt
 
 # Top global route
-$(TOP)/global_route/global_route.odb: $(TOP)/clock/clock.odb $(call sums,$(TOP_FLOW) flow/global_route.tcl $(ROUTE_FLOW))
+$(TOP)/global_route/global_route.odb: $(TOP)/clock/clock.odb $(call sums,$(TOP_FLOW) flow/top_global_route.tcl $(ROUTE_FLOW))
 	@echo "top: global route"
-	$(call layout_step,tumaco_lin,$(@D),flow/global_route.tcl,$(TOP_BLOCK) INPUT_DB=$< $(TWO_CORNERS))
+	$(call layout_step,tumaco_lin,$(@D),flow/top_global_route.tcl,$(TOP_BLOCK) INPUT_DB=$< $(TWO_CORNERS))
 	cat $(@D)/reports/summary.txt
 
 # Top detailed route
@@ -353,6 +353,17 @@ check-clock-targets-spoiled: $(LANE)/final/final.odb
 		echo "the clock target check passed without parasitics"; exit 1; fi
 	grep -q "^FAIL inputs" $(CI)/clock_targets_spoiled.log
 	@echo "the clock target check failed without parasitics, as it must"
+
+# The check must fail when the ck_adc window is moved 100 ps early, off every measured register
+.PHONY: check-clock-targets-window
+check-clock-targets-window: $(TOP)/final/final.odb $(LANE)/final/final.odb
+	@echo "clock targets against a ck_adc window 100 ps early, which must fail"
+	mkdir -p $(CI)
+	if $(call clock_targets,CORNER=slow CK_ADC_WINDOW="445 545" REPORT_FILE=$(CI)/clock_targets_window.txt,$(CI)/clock_targets_window.log); then \
+		echo "the clock target check passed a window that no register meets"; exit 1; fi
+	grep -q "^FAIL insertion_slow_ck_adc_top" $(CI)/clock_targets_window.txt
+	grep -q "^FAIL insertion_slow_ck_adc_u_lane0" $(CI)/clock_targets_window.txt
+	@echo "the clock target check failed the early window, as it must"
 
 # Continuous integration: the lane through global placement and scan stitch, its equivalence and its floor plan
 .PHONY: ci-flow

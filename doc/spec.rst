@@ -719,8 +719,8 @@ The floorplan follows from the lane's cell area, the capture SRAM's height and
 the 2.2:1 outline. The floorplan scripts compute every size in this section from
 the synthesized netlists with the formulas given here. The top's script stops
 with an error if the lane is not square, the outline is not 2.2:1, a channel is
-wider than 12 um or the west margin is narrower than the port-register
-margin. The figures are those of the first full synthesis
+wider than 12 um, the west margin is narrower than the port-register
+margin or the strip between the lanes and the SRAMs is lower than 4.00 um. The figures are those of the first full synthesis
 (``FARROW_TAPS`` = 4). Figures marked as placed come from the placement run of
 the flow at the first full synthesis.
 
@@ -794,10 +794,11 @@ The lanes stand in a row on the south edge of the die, with channels of exactly
 ``R = 4L + 3 x 12.00``
 
 Two heights bound the outline. The stacked height holds a lane, the capture
-SRAM above it and the core margin under the north edge. A clearance of 4.00 um
-lies between the lanes and the SRAMs, and another between the SRAMs and the
-core's north edge. Each is a 2.00 um halo and 2.00 um of free rows. The lanes
-sit on the die's south edge, so only the north core margin counts.
+SRAM above it and the core margin under the north edge. A clearance of at least
+4.00 um lies between the lanes and the SRAMs, and one of 4.00 um between the
+SRAMs and the core's north edge. Each is a 2.00 um halo and 2.00 um of free
+rows. The lanes sit on the die's south edge, so only the north core margin
+counts.
 
 ``H_stack = L + 4.00 + 84.00 + 4.00 + 1.08``
 
@@ -852,9 +853,12 @@ always falls on the site grid.
    * - Lane x origins
      - ``11.232 + i (L + 12.00)``
      - 11.232, 129.342, 247.452, 365.562
-   * - Rows free above the capture SRAMs
-     - ``H - 1.08 - (L + 4.00 + 84.00)``
-     - 24.32
+   * - SRAM band bottom ``y_band``
+     - see SRAM columns
+     - 130.416
+   * - Strip between the lanes and the SRAMs
+     - ``y_band - L``
+     - 24.306
 
 Before the first synthesis, the outline was derived from the stacked height
 alone, with ``W = 2.2 H``. That rule holds only while ``H_stack`` is the larger
@@ -868,7 +872,8 @@ holds for the planned lane of 77.76 um, for which ``H_row`` is 167.82 um
 against an ``H_stack`` of 170.84 um.
 
 Because the row governs, the outline is 20.32 um taller than the stack needs.
-This height lies under the north edge and holds the profile SRAM.
+This height goes into the strip between the lanes and the SRAMs, where the
+lane buses run.
 
 Lane row and margins
 --------------------
@@ -896,23 +901,45 @@ to the lane grid.
 SRAM columns
 ------------
 
-Each lane's capture and reference SRAMs stand in the lane's own column, directly
-above it, from y = ``L + 4.00`` = 110.11 um. The capture SRAM is at the west
-side of the column and mirrored (MY), so that its pins face east. The reference
-SRAM is at the east side in R0, with its pins facing west. Both pin edges face
-the 68.67 um of logic between them. Every SRAM has a 2.00 um halo, a placement
-blockage that also cuts the tap-cell rows, and the halos of a column end exactly
-at the column's edges. Every SRAM keeps the kit's orientation or its mirror, so
-its M4 signal pins stay on a vertical edge and its M4 supply pins cross the
-top's M5 straps.
+Each lane's capture and reference SRAMs stand in the lane's own column, above
+it. The band of SRAMs hangs from the north clearance, and its bottom edge is
+put on the M4 track pitch, so that the SRAMs' M4 pins lie on tracks, which the
+router needs to reach them:
+
+``y_band = floor((H - 1.08 - 4.00 - 84.00) / 0.048) x 0.048``
+
+The height that the outline has to spare becomes a strip of ``y_band - L``
+above the lanes. In the built outline (219.24 um high) the band starts at
+130.128 um and the strip is 24.018 um. Every lane pin is on a lane's north edge,
+on M3 or M5, the lanes block M1 to M6 and the SRAMs block M1 to M4, so the
+lane buses run east and west in this strip or over the SRAMs on M6. With a
+strip of 4.00 um, global routing left 3,187 gcell edges congested in the middle
+of the die.
+
+The capture SRAM is at the west side of the column and mirrored (MY), so that
+its pins face east. The reference SRAM is at the east side in R0, with its pins
+facing west. In ``u_lane2``'s column the two swap sides, the reference SRAM
+mirrored and the capture SRAM in R0, so that the short reference SRAMs flank the
+corridor on both sides. With the tall capture SRAM against the corridor, the
+wires across the corridor's walls and into its north end overflowed in global
+routing. Both pin edges face the 68.67 um of logic between them. Every SRAM
+has a 2.00 um halo, a placement blockage that also cuts the tap-cell rows, and
+the halos of a column end exactly at the column's edges. Every SRAM keeps the
+kit's orientation or its mirror, so its M4 signal pins stay on a vertical edge
+and its M4 supply pins cross the top's M5 straps.
 
 The profile SRAM is placed 2.00 um under the core's north edge, centred in
 ``u_lane1``'s column. It is mirrored, so that its pins face east onto the logic
 above ``u_lane1``'s reference SRAM. The AHB pins are on the north edge above it.
 The estimator, the profile loader and the rest of the top's logic are placed
-without fences.
+without fences, at a target density of 0.45. Soft placement blockages cover
+the strip from the west halo of ``u_lane1``'s reference SRAM to the east halo
+of ``u_lane2``'s capture SRAM, where the lane buses cross the pass-through, and
+the corridor's south half. They keep the estimator's logic out of both places,
+whose wires would otherwise cross the flanking SRAMs on M6 alone, and still let
+repair put buffers there.
 
-.. list-table:: SRAM positions (um, SRAM bodies)
+.. list-table:: SRAM positions in the built outline (um, SRAM bodies)
    :header-rows: 1
 
    * - Element
@@ -925,62 +952,62 @@ without fences.
      - MY
      - 13.232
      - 29.952
-     - 110.11
-     - 194.11
+     - 130.128
+     - 214.128
    * - ``u_lane0`` reference
      - R0
      - 98.622
      - 115.342
-     - 110.11
-     - 152.11
+     - 130.128
+     - 172.128
    * - ``u_lane1`` capture
      - MY
-     - 131.342
-     - 148.062
-     - 110.11
-     - 194.11
+     - 131.168
+     - 147.888
+     - 130.128
+     - 214.128
    * - profile
      - MY
-     - 165.780
-     - 199.030
-     - 169.63
-     - 216.43
+     - 165.618
+     - 198.868
+     - 169.344
+     - 216.144
    * - ``u_lane1`` reference
      - R0
-     - 216.732
-     - 233.452
-     - 110.11
-     - 152.11
+     - 216.558
+     - 233.278
+     - 130.128
+     - 172.128
    * - pass-through corridor (no SRAM)
      -
-     - 233.452
-     - 249.452
+     - 233.278
+     - 249.104
      - 106.11
-     - 218.43
-   * - ``u_lane2`` capture
-     - MY
-     - 249.452
-     - 266.172
-     - 110.11
-     - 194.11
+     - 218.16
    * - ``u_lane2`` reference
+     - MY
+     - 249.104
+     - 265.824
+     - 130.128
+     - 172.128
+   * - ``u_lane2`` capture
      - R0
-     - 334.842
-     - 351.562
-     - 110.11
-     - 152.11
+     - 334.494
+     - 351.214
+     - 130.128
+     - 214.128
    * - ``u_lane3`` capture
      - MY
-     - 367.562
-     - 384.282
-     - 110.11
-     - 194.11
+     - 367.040
+     - 383.760
+     - 130.128
+     - 214.128
    * - ``u_lane3`` reference
      - R0
-     - 452.952
-     - 469.672
-     - 110.11
-     - 152.11
+     - 452.430
+     - 469.150
+     - 130.128
+     - 172.128
 
 Outside the lanes and the SRAM halos, about 46,900 um2 of the core is left for
 the top's own logic. Placed, that logic takes 3,797 um2.
@@ -1014,7 +1041,7 @@ Top pins
      - M4, M6
    * - West
      - ``ck_adc``
-     - y 108.11, level with the gap between the lanes and the SRAMs
+     - y 108.112, in the strip above the lanes, on an M6 track
      - M6
    * - East
      - ``out_data[63:0]``, ``out_valid``
@@ -1048,10 +1075,45 @@ The pass-through enters on the south edge in the mouth of the channel between
 in eight bands of ``L / 8`` = 13.264 um, stacked from south to north, and bit
 ``b`` is placed in band ``floor(b / 32)``. The bands spread the stage's pins
 over the channel's height, so that no part of the channel is crowded with them.
+The bands cover the channel's west 7.02 um (x 235.278 to 242.298 um in the
+built outline), and the 4.806 um column east of them is left free. The
+detailed placer keeps every other cell out of a fence, so with the whole
+channel fenced, the port buffers and the stage's output inverters were
+legalized above the lanes, and each bit ran the length of the channel three
+times. In the free column they stand next to their flops, with the ck_pt leaf
+buffers.
+
 The second stage is fenced in the north half of the corridor above the channel,
-x 233.452 to 249.452 um and y 162.27 to 218.43 um, where 162.27 um is halfway
-between the top of the lanes and the core's north edge. ``pt_out`` leaves on
-the north edge above it.
+x 233.278 to 249.104 um and y 162.135 to 218.16 um in the built outline, where
+162.135 um is halfway between the top of the lanes and the core's north edge.
+``pt_out`` leaves on the north edge above it.
+
+Any height of the channel is crossed once by each bit, by its input wire below
+its flop or by its output wire above it, so every cross-section of the channel
+carries 256 of the stage's 512 wires. The channel's vertical tracks are counted
+on the power grid's layout.
+
+.. list-table:: Vertical tracks across the 11.826 um channel
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - Free of supply straps
+   * - M3
+     - 328
+     - 328
+   * - M5
+     - 246
+     - 232
+   * - M7
+     - 184
+     - 164
+   * - Total
+     - 758
+     - 724
+
+Global routing holds back 25% of every layer, which leaves 543 tracks, so the
+256 wires of a cross-section take 47% of them, and even all 512 would fit.
 
 The lanes own M1 to M6 and reach the south edge, so the 257 pins of ``pt_in``
 and ``ck_pt`` must fit the channel's 12.00 um mouth. They use M3, M5 and M7 at
@@ -1098,15 +1160,32 @@ north end of the channel.
 Routing congestion
 ------------------
 
-The placement run ends with a global route, kept as a congestion estimate and
-not saved, with 25% of every layer held back. On the top it leaves 126 gcell
-edges one track over that adjusted capacity, 86 of them on M6, and 0.4% of the
-die above 100%. The congestion report lists 119 places, 93 of them at x 230 to
-255 um and y 106 to 130 um, where the pass-through leaves the channel and meets
-the east-west traffic above the lanes. The tightest gcell, at 109%, lies in the
-corridor at x 239 to 242 um and y 150 to 153 um. None lies in the channel
-between the lanes, but the requirement of a global route without overflow along
-the pass-through is not met yet.
+Global routing holds back a quarter of M2 to M4, which carry the cells' and the
+SRAMs' pins, and 15% of M5 to M7. Over an SRAM, M6 is the only free horizontal
+layer, and with a quarter of it held back the wires that enter the SRAMs' pin
+edges counted as overflow there.
+
+.. list-table:: Top global routing, gcell edges over the adjusted capacity
+   :header-rows: 1
+
+   * - Stage
+     - Edges
+     - Tracks
+   * - Placement estimate
+     - 24
+     - 24
+   * - Global route, after repair
+     - 35
+     - 37
+
+Every edge that is left is one or two tracks over the adjusted capacity, and
+the router reports free tracks on all of them. None lies in the channel. Nine
+lie in the strip within 9 um of the lanes' north edges, where the lane pins
+escape, six at the north edge beside the corridor, 13 at the pin edge and
+corner of the profile SRAM and seven on the edges of the short reference SRAMs
+that flank the corridor. The number moves by about 20 from one clock tree to the
+next. The detailed routing stage refuses a global route with any such edge, so
+the requirement of a global route without overflow is not met yet.
 
 Layers
 ------

@@ -44,8 +44,8 @@ set profile_height [um [[$profile getMaster] getHeight]]
 # Derive the outline from its height
 # The die must be tall enough for a lane on its south edge under a capture SRAM, with their
 # clearances, and 2.2 times the height must hold the lane row with room for the port registers at
-# both ends. The larger of the two heights stands, and the spare height goes under the north edge,
-# where the bus port, the estimator and the profile SRAM sit.
+# both ends. The larger of the two heights stands, and the spare height goes into the strip between
+# the lanes and the SRAMs, where the lane buses run.
 set row_height 0.27
 set site_width 0.054
 
@@ -84,6 +84,15 @@ proc place_fixed {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
+# Place a memory with its M4 pins on the M4 tracks and fix it
+# The router finds no access to pins off the tracks. The position is snapped down first, so that
+# the placer's own snapping does not push a memory into the north clearance.
+proc place_memory {inst x y orient} {
+    set y [expr {floor($y / $::m4_pitch + 1e-6) * $::m4_pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+}
+
 # Place the lanes in a row on the south edge of the die, west to east
 # They sit on the die's edge, not the core's, so that no wire runs east under them.
 set lane_bottom 0.0
@@ -95,10 +104,27 @@ for {set index 0} {$index < 4} {incr index} {
 
 # Place each lane's memories in its column, pin edges toward the column's middle
 # The kit's memories have their pins on the west edge, so the capture SRAM at the west side is mirrored.
-set band_bottom [expr {$lane_bottom + $lane_side + $lane_clearance}]
+# The band hangs from the north clearance, so that every lane pin escapes into the strip below it:
+# the SRAMs block M1 to M4 and the lanes M1 to M6.
+set core_top [expr {$die_height - $core_margin}]
+set m4_pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+set band_bottom [expr {floor(($core_top - $north_clearance - $capture_height) / $m4_pitch + 1e-6) * $m4_pitch}]
+set strip_height [expr {$band_bottom - $lane_bottom - $lane_side}]
+if {$strip_height < $lane_clearance - 1e-6} { error "the strip under the SRAMs is $strip_height um, under $lane_clearance um" }
+puts [format "top: SRAM band from y %.3f um, strip of %.3f um above the lanes" $band_bottom $strip_height]
+# The short reference SRAM flanks the corridor on both sides, so in u_lane2's column the two swap
+# sides. With the tall capture SRAM against it, wires across the corridor's walls and into its north
+# end overflowed.
 dict for {index x} $columns {
-    place_fixed [dict get $captures $index] [expr {$x + $memory_halo}] $band_bottom MY
-    place_fixed [dict get $references $index] [expr {$x + $lane_side - $memory_halo - $reference_width}] $band_bottom R0
+    set west [list [dict get $captures $index] MY]
+    set east [list [dict get $references $index] R0]
+    if {$index == 2} {
+        set west [list [dict get $references $index] MY]
+        set east [list [dict get $captures $index] R0]
+    }
+    place_memory [lindex $west 0] [expr {$x + $memory_halo}] $band_bottom [lindex $west 1]
+    set east_width [um [[[lindex $east 0] getMaster] getWidth]]
+    place_memory [lindex $east 0] [expr {$x + $lane_side - $memory_halo - $east_width}] $band_bottom [lindex $east 1]
 }
 
 # Place the profile SRAM against the north edge of the core, in the middle of u_lane1's column
@@ -108,7 +134,7 @@ set column [dict get $columns 1]
 set middle [expr {$column + $lane_side / 2}]
 set profile_x [snap [expr {$middle - $profile_width / 2}] $site_width]
 set profile_y [expr {$die_height - $core_margin - $memory_halo - $profile_height}]
-place_fixed $profile $profile_x $profile_y MY
+place_memory $profile $profile_x $profile_y MY
 
 # Keep cells off the memories' halos
 foreach inst [concat [dict values $captures] [dict values $references] [list $profile]] {
@@ -118,20 +144,40 @@ foreach inst [concat [dict values $captures] [dict values $references] [list $pr
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# Keep the top's logic out of the channel's mouth and the corridor's south half
+# The lane buses cross the pass-through in the strip under the SRAMs that flank the corridor, and
+# logic placed there or in the corridor wires across those SRAMs on M6 alone. The estimator packed
+# both places until global routing overflowed. The blockages are soft, so that buffers may still go in.
+set west_box [[dict get $references 1] getBBox]
+set east_box [[dict get $references 2] getBBox]
+set halo [dbu $memory_halo]
+set lane_top [dbu [expr {$lane_bottom + $lane_side}]]
+set corridor_middle_y [dbu [expr {($lane_bottom + $lane_side + $die_height - $core_margin) / 2}]]
+set mouth [odb::dbBlockage_create $block [expr {[$west_box xMin] - $halo}] $lane_top \
+    [expr {[$east_box xMax] + $halo}] [dbu $band_bottom]]
+$mouth setSoft
+set corridor_south [odb::dbBlockage_create $block [expr {[$west_box xMax] + $halo}] [dbu $band_bottom] \
+    [expr {[$east_box xMin] - $halo}] $corridor_middle_y]
+$corridor_south setSoft
+
 # Fence the pass-through stages
 # The first stage fills the channel between u_lane1 and u_lane2 in even bands, the second the north
 # half of the corridor above it, which the memory columns leave free. Every row of the channel carries
 # one wire per bit whatever the order, so the first stage is spread out to keep its pins sparse: left
 # free, it gathered at the channel's north end, and fenced next to its pins, it gathered there, and
 # both overflowed the channel in global routing.
+# The bands leave a column on the channel's east side free. The detailed placer keeps every other
+# cell out of a fence, so with the whole channel fenced the port buffers and the stage's output
+# inverters were pushed above the lanes, and each bit ran up and down the channel three times.
 set channel_west [expr {[dict get $columns 1] + $lane_side}]
 set channel_east [dict get $columns 2]
+set band_east [snap [expr {$channel_west + $first_stage_width}] $site_width]
 set band_height [expr {$lane_side / $first_stage_bands}]
 set first_groups {}
 for {set band 0} {$band < $first_stage_bands} {incr band} {
     set region [odb::dbRegion_create $block pass_through_south_$band]
     set bottom [expr {$lane_bottom + $band * $band_height}]
-    odb::dbBox_create $region [dbu $channel_west] [dbu $bottom] [dbu $channel_east] [dbu [expr {$bottom + $band_height}]]
+    odb::dbBox_create $region [dbu $channel_west] [dbu $bottom] [dbu $band_east] [dbu [expr {$bottom + $band_height}]]
     lappend first_groups [odb::dbGroup_create $region pass_through_south_$band]
 }
 set corridor_west [expr {$channel_west - $memory_halo}]
@@ -188,7 +234,6 @@ foreach inst $second_stage { $second_group addInst $inst }
 puts "pass-through: [llength $first_stage] flops in the channel, [llength $second_stage] at the north edge"
 
 # Fence the sample input registers in the west margin and the output registers in the east margin
-set core_top [expr {$die_height - $core_margin}]
 set lane_end [expr {$lane_start + $row_width}]
 set input_region [odb::dbRegion_create $block sample_input]
 odb::dbBox_create $input_region [dbu $core_margin] [dbu $core_margin] [dbu $lane_start] [dbu $core_top]
@@ -212,6 +257,8 @@ puts $sizes [format "die_width_um %.3f" $die_width]
 puts $sizes [format "die_height_um %.3f" $die_height]
 puts $sizes [format "lane_row_um %.3f" $row_width]
 puts $sizes [format "lane_start_um %.3f" $lane_start]
+puts $sizes [format "band_bottom_um %.3f" $band_bottom]
+puts $sizes [format "strip_height_um %.3f" $strip_height]
 close $sizes
 
 # Insert taps and end caps, with rows cut round the macros

@@ -1,7 +1,13 @@
 # Top pins
 
-# Put ck_adc on the west edge, level with the gap between the lanes and the memories
+# Put ck_adc on the west edge, in the strip above the lanes, on an M6 track
+# The router leaves a pin off the tracks with a violation.
 set trunk_y [expr {$lane_bottom + $lane_side + $lane_clearance / 2}]
+set track_y ""
+foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY] {
+    if {$track_y eq "" || abs([um $y] - $trunk_y) < abs($track_y - $trunk_y)} { set track_y [um $y] }
+}
+set trunk_y $track_y
 place_pin -pin_name $clock_port -layer M6 -location [list 0.12 $trunk_y] -pin_size {0.24 0.032}
 
 # Confine the pass-through input and its clock to the mouth of the channel between u_lane1 and u_lane2

@@ -19,6 +19,7 @@ set lane_clearance 4.0
 set north_clearance 4.0
 set port_margin 10.0
 set first_stage_bands 8
+set first_stage_width 7.0
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -43,8 +44,14 @@ set divider_registers {*u_ck_d?.level*}
 set clock_root_cell BUFx12f_ASAP7_75t_R
 set clock_buffer_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_delay_cell BUFx4_ASAP7_75t_R
+set trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set late_branch_cell BUFx8_ASAP7_75t_R
 set late_branch_offset 30
+set lane_divided_inputs rst_n
+# The top's own trees come out faster once routed and extracted than the placement estimate shows, by
+# about 45, 40 and 25 ps on the routed top, while the trunk to the lanes matched it. Their targets are
+# raised by most of that.
+set routed_gain {ck_adc 35 ck_d2 35 ck_d4 15}
 set divider_hold 60
 
 # Timing repair
@@ -52,7 +59,7 @@ set setup_margin 10
 set hold_margin 5
 
 # Global route
-set routing_adjustment 0.25
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
@@ -70,4 +77,6 @@ set scan_enable_port scan_enable
 set synchronizer_first_stages {*first_stage*}
 
 # Placement
-set place_density 0.60
+# The top's logic fills about a tenth of its free rows, and at a density of 0.60 the estimator packed
+# the strip above the channel, where the lane buses and the pass-through cross.
+set place_density 0.35

@@ -15,9 +15,9 @@ foreach name {TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF CORNER REPORT_FILE} {
 set corner $::env(CORNER)
 set corner_tag [dict get {slow SS fast FF} $corner]
 
-# Windows, as the specification gives them
-set ck_adc_window {545 645}
-set divided_window {664 764}
+# Windows, as the specification gives them, unless a test asks for others
+set ck_adc_window [expr {[info exists ::env(CK_ADC_WINDOW)] ? $::env(CK_ADC_WINDOW) : {545 645}}]
+set divided_window [expr {[info exists ::env(DIVIDED_WINDOW)] ? $::env(DIVIDED_WINDOW) : {664 764}}]
 set skew_limit 100
 set divider_registers {*u_ck_d?.level*}
 
