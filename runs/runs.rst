@@ -74,6 +74,25 @@ the paths, the cause and what followed.
      - 3,187
      - n/a
      - 106,006
+   * - L2
+     - lane
+     - whole sign-off: SIGNOFF PASS
+     - +10.5 (sign-off)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 11,259
+   * - T2
+     - top
+     - routed, GDS
+     - -28.8
+     - -176.3
+     - +5.6 (FF)
+     - 0 (35 over the held-back capacity)
+     - 0
+     - 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
-``l1_lane_signoff.rst``, ``t1_top_route.rst``.
+``l1_lane_signoff.rst``, ``t1_top_route.rst``,
+``l2_lane_signoff_pass.rst``, ``t2_top_route.rst``.
