@@ -7,6 +7,8 @@ the top's assertions armed by the reset pins) and signed off whole with
 ``signoff run signoff/tumaco_lane.toml -j 6 --record`` (40 minutes). The run
 wrote ``runs/signoff.csv`` (commit 685b41f).
 
+.. image:: images/l2_lane_routed.png
+
 .. code-block:: text
 
    PASS  slack        30 of 30 items passed
