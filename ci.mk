@@ -9,12 +9,12 @@ CI_OUT := build/ci/signoff
 ci: ci-function ci-flow ci-early ci-sims
 	@echo "ci: every check passed"
 
-# Check the bench, its mutants and the design descriptions of both levels
+# Check the bench, its mutants, its coverage and the design descriptions of both levels
 ci-function:
-	@echo "ci: lock, design, bench and mutants of the lane"
-	signoff run signoff/tumaco_lane.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/lane
-	@echo "ci: lock, design, bench and mutants of the top"
-	signoff run signoff/tumaco_lin.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
+	@echo "ci: lock, design, bench, mutants and coverage of the lane"
+	signoff run signoff/tumaco_lane.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/lane
+	@echo "ci: lock, design, bench, mutants and coverage of the top"
+	signoff run signoff/tumaco_lin.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/top
 
 # Hold each level's constraints and taps to its limits before routing
 ci-early: $(LANE)/scan_stitch/scan_stitch.odb $(TOP)/synth/tumaco_lin.v lane-abstract
