@@ -305,12 +305,24 @@ $(TOP)/final/final.gds: $(TOP)/final/final.def $(LANE)/final/final.gds $(LANE)/a
 	@echo "top: layout stream"
 	$(call stream,$<,$@,$(LANE)/abstract/tumaco_lane.lef,$(LANE)/final/final.gds,0)
 
+# Top setup ECO on the routed database, timed on its extracted parasitics, then routed and filled again
+$(TOP)/eco/final.odb: $(TOP)/final/final.odb $(TOP)/final/tumaco_lin.spef $(call sums,$(TOP_FLOW) flow/top_eco.tcl $(ROUTE_FLOW))
+	@echo "top: setup ECO on the routed database"
+	$(call layout_step,tumaco_lin,$(@D),flow/top_eco.tcl,$(TOP_BLOCK) INPUT_DB=$< SPEF_FILE=$(word 2,$^) $(TWO_CORNERS))
+	cat $(@D)/reports/summary.txt
+
+$(TOP)/eco/final.def $(TOP)/eco/tumaco_lin.v $(TOP)/eco/tumaco_lin.spef $(TOP)/eco/reports/summary.txt: $(TOP)/eco/final.odb
+
+$(TOP)/eco/final.gds: $(TOP)/eco/final.def $(LANE)/final/final.gds $(LANE)/abstract/tumaco_lane.lef flow/stream_gds.py
+	@echo "top: layout stream after the ECO"
+	$(call stream,$<,$@,$(LANE)/abstract/tumaco_lane.lef,$(LANE)/final/final.gds,0)
+
 $(TOP)/place/floorplan_check.txt: $(TOP)/place/placed.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lin.tcl flow/tumaco_lin_settings.tcl)
 	@echo "top: floor plan check"
 	$(call check_floorplan,tumaco_lin,$(TOP)/place/placed.def,$@,LANE_LEF=$(LANE)/abstract/tumaco_lane.lef)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-image top-check
-.PHONY: top-clock-tree top-clock top-global-route top-detail-route top-final final
+.PHONY: top-clock-tree top-clock top-global-route top-detail-route top-final top-eco final
 top-synth: $(TOP)/synth/tumaco_lin.v
 top-floorplan: $(TOP)/floorplan/floorplan.odb
 top-pdn: $(TOP)/pdn/pdn.odb
@@ -325,6 +337,7 @@ top-clock: $(TOP)/clock/clock.odb
 top-global-route: $(TOP)/global_route/global_route.odb
 top-detail-route: $(TOP)/detail_route/detail_route.odb
 top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds $(TOP)/final/final.png
+top-eco: $(TOP)/eco/final.odb $(TOP)/eco/final.gds $(TOP)/eco/final.png
 
 # Both levels routed, with their layouts and the lane's views
 final: lane-final top-final

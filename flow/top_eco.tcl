@@ -1,0 +1,200 @@
+# Top setup ECO on the routed database
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/load.tcl
+
+# Time on the routed top's extracted parasitics
+foreach spef_corner $corners {
+    read_spef -corner $spef_corner $::env(SPEF_FILE)
+}
+
+# Find the worst slack of a check at one corner
+proc worst_slack {delay scene} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -slack_max 1e6] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { error "no $delay paths at the $scene corner" }
+    return $worst
+}
+
+# Find the worst slack through a cell's outputs, empty where none is timed
+proc slack_through {inst delay scene} {
+    set worst ""
+    foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == output"] {
+        foreach path [find_timing_paths -through $pin -path_delay $delay -scenes $scene] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+
+# Record the logic cells, their masters and placement status
+set block [ord::get_db_block]
+set masters {}
+set status {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $fill_cells $master] >= 0} { continue }
+    dict set masters [$inst getName] $master
+    dict set status [$inst getName] [$inst getPlacementStatus]
+}
+puts "eco: [dict size $masters] logic cells"
+
+# Note the slacks before the edits
+set hold_before {}
+foreach scene $corners {
+    dict set hold_before $scene [worst_slack min $scene]
+    puts [format "eco: before, %s setup %.1f ps, hold %.1f ps" $scene [worst_slack max $scene] [dict get $hold_before $scene]]
+}
+
+# Open the incremental route round
+remove_fillers
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Repair setup with sizes and buffers, leaving cells where they stand
+# Gate cloning is left out because a copy would need a new placement among routed neighbours.
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_cell_moves -skip_placing_again
+
+# Sort the cells that the repair changed
+set resized {}
+set removed {}
+dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend removed $name
+    } elseif {[[$inst getMaster] getName] ne $master} {
+        lappend resized $name
+    }
+}
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} { lappend added [$inst getName] }
+}
+puts "eco: [llength $resized] resized, [llength $added] added, [llength $removed] removed"
+
+# Check hold at both corners through every changed cell, and take back a size that spends the margin
+set reverted {}
+foreach name [concat $resized $added] {
+    foreach scene $corners {
+        set slack [slack_through $name min $scene]
+        puts "eco: $name [[[$block findInst $name] getMaster] getName] $scene hold [expr {$slack eq "" ? "untimed" : [format %.1f $slack]}]"
+        if {$slack ne "" && $slack < $hold_margin} {
+            if {[lsearch -exact $added $name] >= 0} {
+                error "added cell $name leaves $scene hold at $slack ps"
+            }
+            replace_cell $name [dict get $masters $name]
+            lappend reverted $name
+            puts "eco: $name back to [dict get $masters $name]"
+            break
+        }
+    }
+}
+set kept {}
+foreach name $resized {
+    if {[lsearch -exact $reverted $name] < 0} { lappend kept $name }
+}
+set resized $kept
+
+# Refuse a repair that spends the hold margin anywhere
+# A corner whose worst hold was already under the margin before the edits must not get worse.
+foreach scene $corners {
+    set hold_after [worst_slack min $scene]
+    set floor [expr {min([dict get $hold_before $scene], $hold_margin)}]
+    puts [format "eco: after repair, %s setup %.1f ps, hold %.1f ps" $scene [worst_slack max $scene] $hold_after]
+    if {$hold_after < $floor} {
+        error [format "the repair leaves %s hold at %.1f ps, under %.1f" $scene $hold_after $floor]
+    }
+}
+
+# Legalize only the new and resized cells
+set changed [concat $resized $added]
+dict for {name original} $status {
+    if {[lsearch -exact $changed $name] < 0} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus LOCKED }
+    }
+}
+detailed_placement
+dict for {name original} $status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus $original }
+}
+
+# Take the wires off every net of a changed cell
+set rewired 0
+foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+}
+puts "eco: wires taken off $rewired nets"
+
+# Route the changed nets again
+global_route -end_incremental
+file mkdir $result_dir/reports
+detailed_route -output_drc $result_dir/reports/route_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
+
+# Fill the rows and join the fill to the supplies
+filler_placement $fill_cells
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+# Count what the router's checker still finds
+detailed_route -check_only -output_drc $result_dir/reports/drc.rpt
+set markers 0
+set report [open $result_dir/reports/drc.rpt]
+while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr markers }
+}
+close $report
+
+# Save ahead of extraction, which drops the router's patches
+save_stage final
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $result_dir/$level.v
+
+# Extract and time at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $result_dir/$level.spef
+foreach spef_corner $corners {
+    read_spef -corner $spef_corner $result_dir/$level.spef
+}
+source [file dirname [info script]]/report_stage.tcl
+set summary [open $result_dir/reports/summary.txt a]
+puts $summary "router_markers $markers"
+puts $summary "eco_resized_cells [llength $resized]"
+puts $summary "eco_added_cells [llength $added]"
+puts $summary "eco_removed_cells [llength $removed]"
+puts $summary "eco_reverted_cells [llength $reverted]"
+close $summary
+
+# List the changed cells
+set changes [open $result_dir/reports/eco_cells.txt w]
+foreach name $resized {
+    puts $changes "resized $name [dict get $masters $name] [[[$block findInst $name] getMaster] getName]"
+}
+foreach name $added {
+    puts $changes "added $name [[[$block findInst $name] getMaster] getName]"
+}
+foreach name $removed {
+    puts $changes "removed $name [dict get $masters $name]"
+}
+foreach name $reverted {
+    puts $changes "reverted $name [dict get $masters $name]"
+}
+close $changes
