@@ -41,7 +41,7 @@ check-threshold-mix-spoiled: $(TOP)/final/final.odb
 
 # Rebuild every level to GDS and sign each off, lane first, then the project's own checks
 .PHONY: signoff
-signoff: lane-final top-final
+signoff: lane-final top-final top-eco
 	@echo "signoff: the lane"
 	signoff run signoff/tumaco_lane.toml -j $(CI_JOBS)
 	@echo "signoff: the top"

@@ -3,8 +3,8 @@ design = "designs/tumaco_lin.json"
 
 [files]
 synth = "build/top/synth/tumaco_lin.v"
-def = "build/top/final/final.def"
-gds = "build/top/final/final.gds"
+def = "build/top/eco/final.def"
+gds = "build/top/eco/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -58,3 +58,36 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after global placement"
+
+# clock-domain crossings between hclk and the ck_adc family
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.handshake_clear", "u_ahb_slave.request", "u_ahb_slave.soft_reset_request", "u_clock_reset.family_reset_n", "u_register_bank.acknowledge"]
+reason = "the request and acknowledge of the bus handshake, the soft-reset request, the handshake clear and the datapath-ready source each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_rst_sync.u_sync.first_stage"]
+reason = "the ck_adc family's reset pin enters through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_slave.u_reset_sync.u_sync.first_stage"]
+reason = "the bus reset pin enters through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_size", "u_ahb_slave.address_q", "u_ahb_slave.request_data", "u_ahb_slave.write_q"]
+reason = "the request's address, size, data and direction are held from the request until its acknowledge, and the ck_d4 side reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bank.response_error", "u_register_bank.response_data"]
+reason = "the response is held from the acknowledge until the next request, and the hclk side reads it only after its synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*"]
+reason = "the AHB-Lite slave gives every beat its own address phase, so burst type and protection carry nothing that it needs"
