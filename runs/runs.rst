@@ -92,7 +92,25 @@ the paths, the cause and what followed.
      - 0 (35 over the held-back capacity)
      - 0
      - 105,746
+   * - T3
+     - top
+     - whole sign-off, first run
+     - -20.9 (sign-off)
+     - -85.5
+     - -453.6 (shift, SS)
+     - 0
+     - not finished
+     - 105,746
+   * - E1
+     - top
+     - scripted ECO on T2
+     - +11.4
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0 markers
+     - 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
-``l2_lane_signoff_pass.rst``, ``t2_top_route.rst``.
+``l2_lane_signoff_pass.rst``, ``t2_top_route.rst``, ``t3_top_signoff.rst``.
