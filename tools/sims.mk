@@ -96,3 +96,37 @@ sim-xprop-netlist: $(SIM_SRAMS) $(SIMS)/cells/cells.f
 		test -f $$netlist || { echo "xprop: netlist $$netlist not found"; exit 1; }; done
 	$(call sim_bench,xprop_netlist,xprop_tb,$$(cat $(SIMS)/cells/cells.f) $(SIM_SRAMS) models/fakeram7_64x256.sv \
 		$(LANE_NETLIST) $(NETLIST) tests/xprop/xprop_tb.sv,-nospecify +define+NETLIST $(XPROP_ARGS),SIMX PASS)
+
+# Lane scan shift
+SCAN_NETLIST ?= build/lane/final/tumaco_lane.v
+SCAN_CHAINS ?= build/lane/scan_stitch/chains.txt
+SCAN_WRONG_CHAIN ?= 5
+
+# Run the scan bench, lengths from the chain list: $(call sim_scan,folder,awk options)
+sim_scan = for input in $(SCAN_NETLIST) $(SCAN_CHAINS); do \
+		test -f $$input || { echo "scan: $$input not found"; exit 1; }; done \
+	&& mkdir -p $(SIMS)/$(1) \
+	&& rm -f $(SIMS)/$(1)/status $(SIMS)/$(1)/run.log \
+	&& awk -v chains=12 $(2) -f tests/scan/chain_lengths.awk $(SCAN_CHAINS) > $(SIMS)/$(1)/lengths.txt \
+	&& printf '%s\n' $$(cat $(SIMS)/cells/cells.f) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(SIMS)/$(1)/files.f \
+	&& { $(SIM_RUN) -f $(SIMS)/$(1)/files.f --top scan_shift_tb -nospecify $$(cat $(SIMS)/$(1)/lengths.txt) 2>&1 \
+		&& echo 0 > $(SIMS)/$(1)/status || echo $$? > $(SIMS)/$(1)/status; } | tee $(SIMS)/$(1)/run.log
+
+.PHONY: sim-scan sim-scan-broken
+
+# Shift through every lane chain
+sim-scan: $(SIMS)/cells/cells.f
+	@echo "scan: shifting through $(SCAN_NETLIST) with the lengths of $(SCAN_CHAINS)"
+	$(call sim_scan,scan,)
+	test "$$(cat $(SIMS)/scan/status)" = 0
+	test "$$(tail -n 1 $(SIMS)/scan/run.log)" = "SCAN PASS"
+
+# One chain listed a flop too long, which must fail on that chain
+sim-scan-broken: $(SIMS)/cells/cells.f
+	@echo "scan: chain $(SCAN_WRONG_CHAIN) given one flop more, which must fail"
+	$(call sim_scan,scan_broken,-v wrong_chain=$(SCAN_WRONG_CHAIN))
+	test "$$(cat $(SIMS)/scan_broken/status)" != 0
+	test "$$(tail -n 1 $(SIMS)/scan_broken/run.log)" = "SCAN FAIL"
+	grep -q '^ERROR.*chain $(SCAN_WRONG_CHAIN):' $(SIMS)/scan_broken/run.log
+	grep -qx '11 of 12 chains passed, 1 errors' $(SIMS)/scan_broken/run.log
+	@echo "scan_broken: failed as it must"
