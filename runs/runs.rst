@@ -99,7 +99,7 @@ the paths, the cause and what followed.
      - -85.5
      - -453.6 (shift, SS)
      - 0
-     - not finished
+     - 0
      - 105,746
    * - E1
      - top

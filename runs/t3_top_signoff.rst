@@ -40,5 +40,28 @@ pins alone only once, so ID reads return 0. The first needs the crossings from
 ck_adc into the divided clocks to hold their data across the divided edge,
 which is an RTL change; the second a change of the bench.
 
-The remaining checks (routing, drc, levels, record) had not finished when this
-record was written.
+Routing (0 router violations), DRC (0 violations on 216 of 1,078 windows) and
+levels (the lane's run L2) also passed, again failing only on pending rows. The
+run ended ``SIGNOFF FAIL`` with 10 checks passed outright. The top's own static
+IR drop was 0.88% against its 2.0% share, so lane and top together drop 1.21%
+of the 3% budget. Its lines and branches were 96.7% and 94.4% covered, and its
+mutants 93% and 90% caught.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - setup slack, func (ps)
+     - -20.9
+     - +280.5
+   * - hold slack, func (ps)
+     - +17.4
+     - +6.8
+   * - hold slack, shift (ps)
+     - -453.6
+     -
+   * - power on the bench workload, lanes and SRAMs included
+     - 130.6 mW
+     -
