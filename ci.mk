@@ -23,8 +23,8 @@ ci-early: $(LANE)/scan_stitch/scan_stitch.odb $(TOP)/synth/tumaco_lin.v lane-abs
 	@echo "ci: early sign-off of the top on its synthesized netlist"
 	signoff run signoff/tumaco_lin.toml --early $(TOP)/synth/tumaco_lin.v -j $(CI_JOBS) --out $(CI_OUT)/top_early
 
-# Run the divider-phase and four-state simulations
-ci-sims: sim-dividers sim-xprop
+# Run the divider-phase, four-state and scan shift simulations
+ci-sims: $(LANE)/final/final.odb sim-dividers sim-xprop sim-scan
 
 # Threshold mix of the final netlists, the lane counted once for each copy
 .PHONY: check-threshold-mix check-threshold-mix-spoiled
@@ -47,5 +47,5 @@ signoff: lane-final top-final top-eco
 	@echo "signoff: the top"
 	signoff run signoff/tumaco_lin.toml -j $(CI_JOBS)
 	@echo "signoff: the project's own checks"
-	$(MAKE) clock-targets check-threshold-mix sim-dividers sim-xprop sim-xprop-netlist \
+	$(MAKE) clock-targets check-threshold-mix sim-dividers sim-xprop sim-scan sim-xprop-netlist \
 		NETLIST=$(TOP)/final/tumaco_lin.v LANE_NETLIST=$(LANE)/final/tumaco_lane.v
