@@ -9,6 +9,7 @@ module capture_control (
   input  logic               abort,
   input  logic               too_fast,
   input  logic               window_take,
+  input  logic               crossing_load,
   input  logic [15:0]        window_m0,
   input  logic [47:0]        frame_data,
   input  logic [63:0]        out_data,
@@ -31,6 +32,7 @@ module capture_control (
 
   logic [8:0]  step;
   logic        slot_clock;
+  logic        word_clock;
 
   // wait for a window, then write 256 words
   always_ff @(posedge ck_d4) begin
@@ -86,7 +88,9 @@ module capture_control (
     end
   end
 
-  // shift four cycles of port data per lane, oldest in entry 0
+  // Shift three cycles of port data per lane, oldest in entry 1. At the edge
+  // that ends count 0 the four newest cycles go into a word register, which no
+  // divided edge meets changing; the memory takes it at the next edge, on ck_d4.
   clock_gate u_slot_gate (
     .clk        (ck_adc),
     .enable     (busy),
@@ -94,19 +98,36 @@ module capture_control (
     .gated_clk  (slot_clock)
   );
 
+  clock_gate u_word_gate (
+    .clk        (ck_adc),
+    .enable     (busy && crossing_load),
+    .test_enable(test_enable),
+    .gated_clk  (word_clock)
+  );
+
   for (genvar l = 0; l < 4; l++) begin : g_lane
 
-    logic [27:0] slot [4];
+    logic [27:0] slot [1:3];
+    logic [27:0] word [4];
+    logic [27:0] port_data;
+
+    assign port_data = {out_data[16*l +: 16], frame_data[12*l +: 12]};
 
     always_ff @(posedge slot_clock) begin
-      slot[0] <= slot[1];
       slot[1] <= slot[2];
       slot[2] <= slot[3];
-      slot[3] <= {out_data[16*l +: 16], frame_data[12*l +: 12]};
+      slot[3] <= port_data;
+    end
+
+    always_ff @(posedge word_clock) begin
+      word[0] <= slot[1];
+      word[1] <= slot[2];
+      word[2] <= slot[3];
+      word[3] <= port_data;
     end
 
     for (genvar j = 0; j < 4; j++) begin : g_entry
-      assign capture_write_data[128*l + 32*j +: 32] = {slot[j][27:12], {4{slot[j][11]}}, slot[j][11:0]};
+      assign capture_write_data[128*l + 32*j +: 32] = {word[j][27:12], {4{word[j][11]}}, word[j][11:0]};
     end
 
   end

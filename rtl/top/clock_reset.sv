@@ -11,7 +11,9 @@ module clock_reset (
   output logic [1:0] div_phase,
   output logic [1:0] divider_count,
   output logic       capture_phase,
+  output logic       crossing_load,
   output logic       family_reset_n,
+  output logic       divided_reset_n,
   output logic [3:0] lane_reset_n
 );
 
@@ -25,6 +27,8 @@ module clock_reset (
   logic [3:0] settle;
   logic       settled;
   logic       release_now;
+  logic       divided_rise;
+  logic       assert_pending;
 
   reset_sync u_rst_sync (
     .clk        (ck_adc),
@@ -82,6 +86,15 @@ module clock_reset (
 
   assign divider_count = count;
 
+  // Registers that hand data from ck_adc to ck_d2 or ck_d4 change only at the
+  // edge that ends count 0, which no divided clock rises on, and hold through
+  // the next edge, where ck_d4 takes them. Their data then cannot depend on
+  // whether the divided edge comes before or after the ck_adc registers change.
+  assign crossing_load = count_next == 2'd1;
+
+  // ck_d2 rises where count[0] falls, ck_d4 where count[1] rises
+  assign divided_rise = (count[0] && !count_next[0]) || (!count[1] && count_next[1]);
+
   // flag the last cycle of each ck_d4 period
   always_ff @(posedge ck_adc) begin
     capture_phase <= count_next == 2'd1;
@@ -112,8 +125,29 @@ module clock_reset (
     end
   end
 
+  // The ck_d2 and ck_d4 registers take the family reset from a copy that is
+  // asserted only at an edge that no divided clock rises on, one cycle late
+  // where the request meets such an edge. A divided register first sees the
+  // reset at the same edge as it would see the family reset, and does so
+  // whatever the order of events at the edge itself. Both are released at the
+  // same edge, which ends count 0.
+  always_ff @(posedge ck_adc) begin
+    assert_pending <= (reset_request || assert_pending) && divided_rise;
+  end
+
+  always_ff @(posedge ck_adc) begin
+    if ((reset_request || assert_pending) && !divided_rise) begin
+      divided_reset_n <= 1'b0;
+    end else if (release_now) begin
+      divided_reset_n <= 1'b1;
+    end
+  end
+
   capture_phase_in_last_cycle: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || family_reset_n !== 1'b1)
     !capture_phase || count == 2'd1);
+
+  divided_reset_follows_family: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || rst_sync_n !== 1'b1)
+    divided_rise |-> divided_reset_n == family_reset_n);
 
   lanes_leave_reset_with_top: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || rst_sync_n !== 1'b1)
     lane_reset_n == {4{family_reset_n}});

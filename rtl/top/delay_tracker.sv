@@ -6,6 +6,7 @@ module delay_tracker (
   input  logic               reset_n,
   input  logic [1:0]         divider_count,
   input  logic               capture_phase,
+  input  logic               crossing_load,
   input  logic signed [35:0] dly_value,
   input  logic signed [23:0] dly_drift,
   input  logic               dly_abs,
@@ -43,6 +44,19 @@ module delay_tracker (
   logic               crosses_zero;
   logic [15:0]        index_next;
 
+  // the tracker's own state; the outputs are copies for ck_d4
+  logic [15:0]        index_q;
+  logic               pending_q;
+  logic signed [35:0] delay_q;
+  logic signed [23:0] drift_q;
+  logic [15:0]        load_m_q;
+  logic [15:0]        apply_m_q;
+  logic               pending_next;
+  logic signed [35:0] delay_next;
+  logic signed [23:0] drift_next;
+  logic [15:0]        load_m_next;
+  logic [15:0]        apply_m_next;
+
   // Take a load over the two cycles before the capture edge, as the lanes do.
   // The ck_d4 load is stable from two edges before the first of them.
   assign load_next = dly_load && divider_count == 2'd3;
@@ -60,7 +74,7 @@ module delay_tracker (
   end
 
   // precompute the steps one cycle ahead
-  assign drift_source = new_drift ? 36'(dly_drift) : 36'(drift);
+  assign drift_source = new_drift ? 36'(dly_drift) : 36'(drift_q);
   assign value_source = (load_soon && !dly_abs) ? dly_value : '0;
 
   always_ff @(posedge ck_adc) begin
@@ -70,75 +84,96 @@ module delay_tracker (
   end
 
   // add no drift step to a correction that meets a held frame
-  assign add_normal = frame_pending ? step_value : step_normal;
-  assign add_skip = frame_pending ? step_normal - FOUR : step_skip;
-  assign sum_normal = frame_delay + add_normal;
-  assign sum_skip = frame_delay + add_skip;
+  assign add_normal = pending_q ? step_value : step_normal;
+  assign add_skip = pending_q ? step_normal - FOUR : step_skip;
+  assign sum_normal = delay_q + add_normal;
+  assign sum_skip = delay_q + add_skip;
   assign crosses_four = !sum_normal[35] && sum_normal[34];
   assign crosses_zero = sum_normal[35];
 
   // step, skip or hold the frame index
   always_comb begin
-    if (frame_pending && !(load_now && !dly_abs)) begin
-      index_next = frame_index;
+    if (pending_q && !(load_now && !dly_abs)) begin
+      index_next = index_q;
     end else if (load_now && dly_abs) begin
-      index_next = frame_index + 16'd1;
+      index_next = index_q + 16'd1;
     end else if (crosses_four) begin
-      index_next = frame_pending ? frame_index + 16'd1 : frame_index + 16'd2;
+      index_next = pending_q ? index_q + 16'd1 : index_q + 16'd2;
     end else begin
-      index_next = frame_pending ? frame_index : frame_index + 16'd1;
+      index_next = pending_q ? index_q : index_q + 16'd1;
     end
   end
 
+  // next frame delay and pending flag
+  always_comb begin
+    if (load_now && dly_abs) begin
+      delay_next = dly_value;
+      pending_next = 1'b0;
+    end else if (pending_q && !load_now) begin
+      delay_next = delay_q;
+      pending_next = 1'b0;
+    end else if (crosses_four) begin
+      delay_next = sum_skip;
+      pending_next = 1'b0;
+    end else if (crosses_zero) begin
+      delay_next = sum_normal + FOUR;
+      pending_next = 1'b1;
+    end else begin
+      delay_next = sum_normal;
+      pending_next = 1'b0;
+    end
+  end
+
+  // take the drift at a load, and record the frames of the last load and apply
+  assign drift_next = load_now ? dly_drift : drift_q;
+  assign load_m_next = load_now ? index_next : load_m_q;
+  assign apply_m_next = (capture_phase && coef_apply) ? index_next : apply_m_q;
+
+  always_ff @(posedge ck_adc) begin
+    if (!reset_n) begin
+      index_q <= INDEX_AT_RESET;
+      delay_q <= '0;
+      pending_q <= 1'b0;
+      drift_q <= '0;
+      load_m_q <= '0;
+      apply_m_q <= '0;
+    end else begin
+      index_q <= index_next;
+      delay_q <= delay_next;
+      pending_q <= pending_next;
+      drift_q <= drift_next;
+      load_m_q <= load_m_next;
+      apply_m_q <= apply_m_next;
+    end
+  end
+
+  // The ck_d4 side reads copies that change only at the edge that ends count 0,
+  // each taking the value that the state takes at that edge, and so equal to
+  // the state through the next edge, where ck_d4 rises.
   always_ff @(posedge ck_adc) begin
     if (!reset_n) begin
       frame_index <= INDEX_AT_RESET;
       frame_delay <= '0;
       frame_pending <= 1'b0;
-    end else begin
-      frame_index <= index_next;
-      if (load_now && dly_abs) begin
-        frame_delay <= dly_value;
-        frame_pending <= 1'b0;
-      end else if (frame_pending && !load_now) begin
-        frame_pending <= 1'b0;
-      end else if (crosses_four) begin
-        frame_delay <= sum_skip;
-        frame_pending <= 1'b0;
-      end else if (crosses_zero) begin
-        frame_delay <= sum_normal + FOUR;
-        frame_pending <= 1'b1;
-      end else begin
-        frame_delay <= sum_normal;
-        frame_pending <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge ck_adc) begin
-    if (!reset_n) begin
       drift <= '0;
-    end else if (load_now) begin
-      drift <= dly_drift;
-    end
-  end
-
-  // record the frames of the last load and apply
-  always_ff @(posedge ck_adc) begin
-    if (!reset_n) begin
       load_m <= '0;
       apply_m <= '0;
-    end else begin
-      if (load_now) begin
-        load_m <= index_next;
-      end
-      if (capture_phase && coef_apply) begin
-        apply_m <= index_next;
-      end
+    end else if (crossing_load) begin
+      frame_index <= index_next;
+      frame_delay <= delay_next;
+      frame_pending <= pending_next;
+      drift <= drift_next;
+      load_m <= load_m_next;
+      apply_m <= apply_m_next;
     end
   end
 
   load_at_capture_edge: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
     !load_now || capture_phase);
+
+  // at each ck_d4 edge the copies equal the state
+  copies_equal_state_at_ck_d4_edge: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
+    capture_phase |-> frame_index == index_q && frame_delay == delay_q && frame_pending == pending_q
+                      && drift == drift_q && load_m == load_m_q && apply_m == apply_m_q);
 
 endmodule

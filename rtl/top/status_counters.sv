@@ -4,6 +4,7 @@ module status_counters (
   input  logic             ck_adc,
   input  logic             reset_n,
   input  logic             capture_phase,
+  input  logic             crossing_load,
   input  logic             counter_clear,
   input  logic [3:0]       stat_skip,
   input  logic [3:0]       stat_hold,
@@ -25,17 +26,42 @@ module status_counters (
     for (genvar k = 0; k < 3; k++) begin : g_counter
 
       logic [15:0] count;
+      logic [15:0] count_next;
+      logic [15:0] count_copy;
 
       // count up to 65535 and stop
-      always_ff @(posedge ck_adc) begin
-        if (!reset_n || clear_now) begin
-          count <= '0;
+      always_comb begin
+        if (clear_now) begin
+          count_next = '0;
         end else if (events[k] && count != 16'hFFFF) begin
-          count <= count + 16'd1;
+          count_next = count + 16'd1;
+        end else begin
+          count_next = count;
         end
       end
 
-      assign counters[16*(3*l + k) +: 16] = count;
+      always_ff @(posedge ck_adc) begin
+        if (!reset_n) begin
+          count <= '0;
+        end else begin
+          count <= count_next;
+        end
+      end
+
+      // The bus reads, on ck_d4, a copy that changes only at the edge that
+      // ends count 0 and so equals the count through the next edge.
+      always_ff @(posedge ck_adc) begin
+        if (!reset_n) begin
+          count_copy <= '0;
+        end else if (crossing_load) begin
+          count_copy <= count_next;
+        end
+      end
+
+      copy_equals_count_at_ck_d4_edge: assert property (@(posedge ck_adc) disable iff (reset_n !== 1'b1)
+        capture_phase |-> count_copy == count);
+
+      assign counters[16*(3*l + k) +: 16] = count_copy;
 
     end
 

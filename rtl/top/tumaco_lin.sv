@@ -36,7 +36,9 @@ module tumaco_lin (
   logic [1:0]  div_phase;
   logic [1:0]  divider_count;
   logic        capture_phase;
+  logic        crossing_load;
   logic        family_reset_n;
+  logic        divided_reset_n;
   logic        checks_on;
   logic [3:0]  lane_reset_n;
   logic        soft_reset_request;
@@ -188,7 +190,9 @@ module tumaco_lin (
     .div_phase         (div_phase),
     .divider_count     (divider_count),
     .capture_phase     (capture_phase),
+    .crossing_load     (crossing_load),
     .family_reset_n    (family_reset_n),
+    .divided_reset_n   (divided_reset_n),
     .lane_reset_n      (lane_reset_n)
   );
 
@@ -394,7 +398,7 @@ module tumaco_lin (
   register_bank u_register_bank (
     .checks_on(checks_on),
     .ck_d4               (ck_d4),
-    .family_reset_n      (family_reset_n),
+    .family_reset_n      (divided_reset_n),
     .handshake_clear     (handshake_clear),
     .request             (request),
     .request_address     (request_address),
@@ -476,6 +480,7 @@ module tumaco_lin (
     .reset_n      (family_reset_n),
     .divider_count(divider_count),
     .capture_phase(capture_phase),
+    .crossing_load(crossing_load),
     .dly_value    (dly_value),
     .dly_drift    (dly_drift),
     .dly_abs      (dly_abs),
@@ -493,6 +498,7 @@ module tumaco_lin (
     .ck_adc       (ck_adc),
     .reset_n      (family_reset_n),
     .capture_phase(capture_phase),
+    .crossing_load(crossing_load),
     .counter_clear(counter_clear),
     .stat_skip    (stat_skip),
     .stat_hold    (stat_hold),
@@ -502,7 +508,7 @@ module tumaco_lin (
 
   window_control u_window_control (
     .ck_d4        (ck_d4),
-    .reset_n      (family_reset_n),
+    .reset_n      (divided_reset_n),
     .evaluate     (train_evaluate || capture_waiting),
     .frame_index  (frame_index),
     .frame_pending(frame_pending),
@@ -522,13 +528,14 @@ module tumaco_lin (
   capture_control u_capture_control (
     .ck_adc            (ck_adc),
     .ck_d4             (ck_d4),
-    .reset_n           (family_reset_n),
+    .reset_n           (divided_reset_n),
     .test_enable       (scan_enable),
     .start             (start_capture),
     .abort             (abort),
     .too_fast          (too_fast),
     .window_take       (window_take),
     .window_m0         (window_m0),
+    .crossing_load     (crossing_load),
     .frame_data        (frame_data),
     .out_data          (out_data),
     .capture_write     (capture_write),
@@ -543,7 +550,7 @@ module tumaco_lin (
 
   reference_readout u_reference_readout (
     .ck_d4              (ck_d4),
-    .reset_n            (family_reset_n),
+    .reset_n            (divided_reset_n),
     .test_enable        (scan_enable),
     .start              (readout_start),
     .window_start       (window_m0[9:0]),
@@ -559,7 +566,7 @@ module tumaco_lin (
 
   profile_loader u_profile_loader (
     .ck_d4            (ck_d4),
-    .reset_n          (family_reset_n),
+    .reset_n          (divided_reset_n),
     .start            (start_profile),
     .abort            (abort),
     .profile_number   (profile_number),
@@ -580,7 +587,7 @@ module tumaco_lin (
   delay_control u_delay_control (
     .checks_on(checks_on),
     .ck_d4           (ck_d4),
-    .reset_n         (family_reset_n),
+    .reset_n         (divided_reset_n),
     .command_load    (start_delay),
     .delay_setting   (delay_setting),
     .drift_setting   (drift_setting),
@@ -600,7 +607,7 @@ module tumaco_lin (
 
   training_control u_training_control (
     .ck_d4          (ck_d4),
-    .reset_n        (family_reset_n),
+    .reset_n        (divided_reset_n),
     .start          (start_train),
     .abort          (abort),
     .too_fast       (too_fast),
@@ -637,8 +644,8 @@ module tumaco_lin (
     .checks_on(checks_on),
     .ck_d2           (ck_d2),
     .ck_d4           (ck_d4),
-    .rst_d2_n        (family_reset_n),
-    .rst_d4_n        (family_reset_n),
+    .rst_d2_n        (divided_reset_n),
+    .rst_d4_n        (divided_reset_n),
     .lane_est_valid  (lane_est_valid),
     .lane_est_eg_sum (lane_est_eg_sum),
     .lane_est_eg_last(lane_est_eg_last),
