@@ -130,3 +130,41 @@ sim-scan-broken: $(SIMS)/cells/cells.f
 	grep -q '^ERROR.*chain $(SCAN_WRONG_CHAIN):' $(SIMS)/scan_broken/run.log
 	grep -qx '11 of 12 chains passed, 1 errors' $(SIMS)/scan_broken/run.log
 	@echo "scan_broken: failed as it must"
+
+# Top scan shift, with the lane netlist in each lane instance
+SCAN_TOP_NETLIST ?= build/top/eco/tumaco_lin.v
+SCAN_TOP_CHAINS ?= build/top/scan_stitch/chains.txt
+SCAN_TOP_LANE_NETLIST ?= build/lane/final/tumaco_lane.v
+SCAN_TOP_LANE_CHAINS ?= build/lane/scan_stitch/chains.txt
+SCAN_TOP_WRONG_CHAIN ?= 53
+
+# Run the top scan bench, lengths from both chain lists: $(call sim_scan_top,folder,awk options)
+sim_scan_top = for input in $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_TOP_LANE_NETLIST) $(SCAN_TOP_LANE_CHAINS); do \
+		test -f $$input || { echo "scan: $$input not found"; exit 1; }; done \
+	&& mkdir -p $(SIMS)/$(1) \
+	&& rm -f $(SIMS)/$(1)/status $(SIMS)/$(1)/run.log \
+	&& awk -v chains=56 -v lane_chains=12 -v lane_count=4 $(2) -f tests/scan/top_chain_lengths.awk \
+		$(SCAN_TOP_LANE_CHAINS) $(SCAN_TOP_CHAINS) > $(SIMS)/$(1)/lengths.txt \
+	&& printf '%s\n' $$(cat $(SIMS)/cells/cells.f) $(SIM_SRAMS) models/fakeram7_64x256.sv $(SCAN_TOP_LANE_NETLIST) \
+		$(SCAN_TOP_NETLIST) tests/scan/scan_shift_top_tb.sv > $(SIMS)/$(1)/files.f \
+	&& { $(SIM_RUN) -f $(SIMS)/$(1)/files.f --top scan_shift_top_tb -nospecify $$(cat $(SIMS)/$(1)/lengths.txt) 2>&1 \
+		&& echo 0 > $(SIMS)/$(1)/status || echo $$? > $(SIMS)/$(1)/status; } | tee $(SIMS)/$(1)/run.log
+
+.PHONY: sim-scan-top sim-scan-top-broken
+
+# Shift through every top chain, the lane chains included
+sim-scan-top: $(SIM_SRAMS) $(SIMS)/cells/cells.f
+	@echo "scan: shifting through $(SCAN_TOP_NETLIST) and $(SCAN_TOP_LANE_NETLIST) with the lengths of $(SCAN_TOP_CHAINS) and $(SCAN_TOP_LANE_CHAINS)"
+	$(call sim_scan_top,scan_top,)
+	test "$$(cat $(SIMS)/scan_top/status)" = 0
+	test "$$(tail -n 1 $(SIMS)/scan_top/run.log)" = "SCAN PASS"
+
+# One top chain listed a flop too long, which must fail on that chain
+sim-scan-top-broken: $(SIM_SRAMS) $(SIMS)/cells/cells.f
+	@echo "scan: top chain $(SCAN_TOP_WRONG_CHAIN) given one flop more, which must fail"
+	$(call sim_scan_top,scan_top_broken,-v wrong_chain=$(SCAN_TOP_WRONG_CHAIN))
+	test "$$(cat $(SIMS)/scan_top_broken/status)" != 0
+	test "$$(tail -n 1 $(SIMS)/scan_top_broken/run.log)" = "SCAN FAIL"
+	grep -q '^ERROR.*chain $(SCAN_TOP_WRONG_CHAIN):' $(SIMS)/scan_top_broken/run.log
+	grep -qx '55 of 56 chains passed, 1 errors' $(SIMS)/scan_top_broken/run.log
+	@echo "scan_top_broken: failed as it must"
