@@ -126,6 +126,10 @@ module capture_control (
       word[3] <= port_data;
     end
 
+    // the words are written only on word_clock
+    words_change_only_at_crossing_load: assert property (@(posedge word_clock) disable iff (reset_n !== 1'b1 || test_enable)
+      crossing_load);
+
     for (genvar j = 0; j < 4; j++) begin : g_entry
       assign capture_write_data[128*l + 32*j +: 32] = {word[j][27:12], {4{word[j][11]}}, word[j][11:0]};
     end

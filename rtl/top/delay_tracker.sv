@@ -149,27 +149,34 @@ module delay_tracker (
 
   // The ck_d4 side reads copies that change only at the edge that ends count 0,
   // each taking the value that the state takes at that edge, and so equal to
-  // the state through the next edge, where ck_d4 rises.
+  // the state through the next edge, where ck_d4 rises. A reset too acts on
+  // them only at that edge, since the family reset can start at any edge.
   always_ff @(posedge ck_adc) begin
-    if (!reset_n) begin
-      frame_index <= INDEX_AT_RESET;
-      frame_delay <= '0;
-      frame_pending <= 1'b0;
-      drift <= '0;
-      load_m <= '0;
-      apply_m <= '0;
-    end else if (crossing_load) begin
-      frame_index <= index_next;
-      frame_delay <= delay_next;
-      frame_pending <= pending_next;
-      drift <= drift_next;
-      load_m <= load_m_next;
-      apply_m <= apply_m_next;
+    if (crossing_load) begin
+      if (!reset_n) begin
+        frame_index <= INDEX_AT_RESET;
+        frame_delay <= '0;
+        frame_pending <= 1'b0;
+        drift <= '0;
+        load_m <= '0;
+        apply_m <= '0;
+      end else begin
+        frame_index <= index_next;
+        frame_delay <= delay_next;
+        frame_pending <= pending_next;
+        drift <= drift_next;
+        load_m <= load_m_next;
+        apply_m <= apply_m_next;
+      end
     end
   end
 
   load_at_capture_edge: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
     !load_now || capture_phase);
+
+  copies_change_only_at_crossing_load: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
+    ($changed(frame_index) || $changed(frame_delay) || $changed(frame_pending) || $changed(drift)
+     || $changed(load_m) || $changed(apply_m)) |-> $past(crossing_load));
 
   // at each ck_d4 edge the copies equal the state
   copies_equal_state_at_ck_d4_edge: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)

@@ -49,12 +49,11 @@ module status_counters (
       end
 
       // The bus reads, on ck_d4, a copy that changes only at the edge that
-      // ends count 0 and so equals the count through the next edge.
+      // ends count 0 and so equals the count through the next edge. A reset
+      // too acts on it only at that edge.
       always_ff @(posedge ck_adc) begin
-        if (!reset_n) begin
-          count_copy <= '0;
-        end else if (crossing_load) begin
-          count_copy <= count_next;
+        if (crossing_load) begin
+          count_copy <= reset_n ? count_next : '0;
         end
       end
 
@@ -66,5 +65,8 @@ module status_counters (
     end
 
   end
+
+  copies_change_only_at_crossing_load: assert property (@(posedge ck_adc) disable iff (reset_n !== 1'b1)
+    $changed(counters) |-> $past(crossing_load));
 
 endmodule
