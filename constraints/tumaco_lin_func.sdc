@@ -141,3 +141,13 @@ set lane_delay_pins [get_pins {u_lane*/dly_value* u_lane*/dly_drift* u_lane*/dly
 set_multicycle_path 3 -setup -from [get_clocks ck_d4] -to $lane_delay_pins
 # The hold check goes back to the launching edge, as the lanes ignore the data at the two edges before.
 set_multicycle_path 2 -hold -from [get_clocks ck_d4] -to $lane_delay_pins
+
+# Crossing copies from ck_adc into ck_d4
+set crossing_copies [get_cells {u_delay_tracker.frame_index* u_delay_tracker.frame_delay* u_delay_tracker.frame_pending*
+    u_delay_tracker.drift\[* u_delay_tracker.load_m\[* u_delay_tracker.apply_m\[*
+    u_status_counters.g_lane*.count_copy* u_capture_control.g_lane*.word*}]
+# The copies change only at the edge that ends count 0, one ck_adc cycle before a ck_d4 edge, and next
+# three ck_adc edges after it. The RTL assertions copies_change_only_at_crossing_load (delay tracker
+# and status counters) and words_change_only_at_crossing_load (capture control) check this in every
+# bench run. Setup keeps its one cycle, and hold is checked against that next change.
+set_multicycle_path 3 -hold -start -from $crossing_copies -to [get_clocks ck_d4]
