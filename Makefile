@@ -281,8 +281,16 @@ $(TOP)/clock/clock.odb: $(TOP)/clock_tree/clock_tree.odb $(call sums,$(TOP_FLOW)
 	$(call layout_step,tumaco_lin,$(@D),flow/clock_repair.tcl,$(TOP_BLOCK) INPUT_DB=$< $(TWO_CORNERS))
 	cat $(@D)/reports/summary.txt
 
+# Top hold repair in shift mode
+# The shift constraints time scan_enable from the mean arrival of each clock's port registers, the earliest
+# of which (ck_pt) lies about 450 ps ahead of the ck_adc registers.
+$(TOP)/shift_hold/shift_hold.odb: $(TOP)/clock/clock.odb $(call sums,$(TOP_FLOW) constraints/tumaco_lin_shift.sdc flow/shift_hold.tcl $(ROUTE_FLOW))
+	@echo "top: hold repair in shift mode"
+	$(call layout_step,tumaco_lin,$(@D),flow/shift_hold.tcl,$(TOP_BLOCK) INPUT_DB=$< SDC_FILE=constraints/tumaco_lin_shift.sdc $(TWO_CORNERS))
+	cat $(@D)/reports/summary.txt
+
 # Top global route
-$(TOP)/global_route/global_route.odb: $(TOP)/clock/clock.odb $(call sums,$(TOP_FLOW) flow/top_global_route.tcl $(ROUTE_FLOW))
+$(TOP)/global_route/global_route.odb: $(TOP)/shift_hold/shift_hold.odb $(call sums,$(TOP_FLOW) flow/top_global_route.tcl $(ROUTE_FLOW))
 	@echo "top: global route"
 	$(call layout_step,tumaco_lin,$(@D),flow/top_global_route.tcl,$(TOP_BLOCK) INPUT_DB=$< $(TWO_CORNERS))
 	cat $(@D)/reports/summary.txt
@@ -322,7 +330,7 @@ $(TOP)/place/floorplan_check.txt: $(TOP)/place/placed.odb $(call sums,scripts/ch
 	$(call check_floorplan,tumaco_lin,$(TOP)/place/placed.def,$@,LANE_LEF=$(LANE)/abstract/tumaco_lane.lef)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-image top-check
-.PHONY: top-clock-tree top-clock top-global-route top-detail-route top-final top-eco final
+.PHONY: top-clock-tree top-clock top-shift-hold top-global-route top-detail-route top-final top-eco final
 top-synth: $(TOP)/synth/tumaco_lin.v
 top-floorplan: $(TOP)/floorplan/floorplan.odb
 top-pdn: $(TOP)/pdn/pdn.odb
@@ -334,6 +342,7 @@ top-image: $(TOP)/place/placed.png
 top-check: $(TOP)/place/floorplan_check.txt
 top-clock-tree: $(TOP)/clock_tree/clock_tree.odb
 top-clock: $(TOP)/clock/clock.odb
+top-shift-hold: $(TOP)/shift_hold/shift_hold.odb
 top-global-route: $(TOP)/global_route/global_route.odb
 top-detail-route: $(TOP)/detail_route/detail_route.odb
 top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds $(TOP)/final/final.png
