@@ -472,8 +472,8 @@ Timing among ck_adc, ck_d2 and ck_d4
 ------------------------------------
 
 All paths among ck_adc, ck_d2 and ck_d4 are timed as synchronous. There is no
-false path or clock group among them. The only exception is the multicycle
-path into the lanes:
+false path or clock group among them. The only exceptions are the multicycle
+paths below.
 
 .. list-table:: Multicycle paths
    :header-rows: 1
@@ -488,10 +488,29 @@ path into the lanes:
      - the capture enable fires only in the last ck_adc cycle of each ck_d4
        period, derived from ``div_phase``. A testbench assertion checks that it
        fires nowhere else
+   * - the top's crossing copies on ck_adc (delay tracker outputs, status
+       counter copies, capture words)
+     - top ck_d4 registers and SRAM pins
+     - 1 / 3 ck_adc cycles (hold from the launching clock)
+     - the copies change only at the edge that ends ``c`` = 0, one ck_adc cycle
+       before a ck_d4 edge, and next three edges after it. RTL assertions
+       check this in every bench run
 
 The estimator terms leave the lanes on ck_d2 registers and are captured by the
-top's ck_d2 registers. Capture control takes ck_adc data into ck_d4 registers as
-an ordinary synchronous path of one ck_adc period.
+top's ck_d2 registers.
+
+Every ck_adc register that the top's ck_d4 registers read is a copy that
+changes only at the edge ending ``c`` = 0, which no divided clock rises on. The
+copy takes the value that its source takes at that edge, so at the next edge,
+where ck_d4 rises, copy and source are equal. The delay tracker's outputs, the
+status counters and the capture words are such copies, and a reset reaches them
+only at that edge. The divided registers take the family reset from a copy
+that is asserted only at an edge that no divided clock rises on, one cycle late
+where the request meets such an edge, and released with the family reset. A
+divided register therefore never sees a ck_adc register change at its own edge.
+Without this, a simulation of the netlist without delays, in which the divider
+register updates with the ck_adc registers, gives the ck_d4 registers values one
+ck_adc cycle newer than the balanced tree does.
 
 Asynchronous crossings
 ----------------------
