@@ -407,3 +407,4 @@ clean-top:
 # Simulations and continuous integration
 include tools/sims.mk
 include ci.mk
+include checks.mk

@@ -1,0 +1,60 @@
+# Checks across the levels
+
+SIGNED_TOP ?= $(BUILD)/signoff/tumaco_lin
+SIGNED_LANE ?= $(BUILD)/signoff/tumaco_lane
+FLAT ?= $(BUILD)/flat_timing
+FLAT_SESSIONS := func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF
+
+# Flat timing of one mode and corner from sign-off's extracted views:
+# $(call flat_session,mode,corner,corner tag,report,log,variables)
+flat_session = MODE=$(1) CORNER=$(2) REPORT_FILE=$(4) \
+	TOP_NETLIST=$(SIGNED_TOP)/layout/final.v TOP_SPEF=$(SIGNED_TOP)/parasitics/$(3).spef \
+	LANE_NETLIST=$(SIGNED_LANE)/layout/final.v LANE_SPEF=$(SIGNED_LANE)/parasitics/$(3).spef $(6) \
+	$(call flat_timing,scripts/flat_timing.tcl,$(5))
+
+.PHONY: flat-timing check-flat-timing-spoiled
+
+# Every session runs, and any miss fails the target once all four are written.
+flat-timing: THREADS = 4
+flat-timing:
+	@echo "flat timing of the top and its four lanes, in both modes at the slow and fast corners"
+	mkdir -p $(FLAT)
+	status=0; for session in $(FLAT_SESSIONS); do \
+		IFS=: read -r mode corner tag <<< "$$session"; \
+		echo "flat timing: $$mode mode at the $$corner corner"; \
+		rm -f $(FLAT)/$${mode}_$$corner.rpt; \
+		$(call flat_session,$$mode,$$corner,$$tag,$(FLAT)/$${mode}_$$corner.rpt,$(FLAT)/$${mode}_$$corner.log) || status=1; \
+		if [ -s $(FLAT)/$${mode}_$$corner.rpt ]; then grep -E '^(PASS|FAIL) ' $(FLAT)/$${mode}_$$corner.rpt; \
+		else echo "FAIL session_$${mode}_$$corner: no report, see $(FLAT)/$${mode}_$$corner.log"; tail -5 $(FLAT)/$${mode}_$$corner.log; fi; \
+	done > $(FLAT)/summary.txt; \
+	cat $(FLAT)/summary.txt; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL ' $(FLAT)/summary.txt; then echo "flat timing: FAIL"; exit 1; fi
+	@echo "flat timing: every session passed"
+
+# Flat timing on spoiled inputs, which must fail
+# With ten times the lane's extracted capacitance, setup must miss at the slow corner. A missing lane
+# SPEF must stop the session. Without the case analysis on scan_mode, ck_adc also reaches the divided
+# registers through the bypass, so the clock check must fail.
+check-flat-timing-spoiled: THREADS = 4
+check-flat-timing-spoiled:
+	@echo "flat timing on a lane SPEF with ten times its capacitance, which must fail"
+	mkdir -p $(FLAT)/spoiled
+	awk '/^\*(D_NET|RES|CONN|END)/ { capacitance = 0 } \
+		/^\*D_NET/ { $$3 = $$3 * 10 } \
+		capacitance && NF >= 3 { $$NF = $$NF * 10 } \
+		/^\*CAP/ { capacitance = 1 } \
+		{ print }' $(SIGNED_LANE)/parasitics/SS.spef > $(FLAT)/spoiled/heavy_lane.spef
+	if $(call flat_session,func,slow,SS,$(FLAT)/spoiled/heavy.rpt,$(FLAT)/spoiled/heavy.log,LANE_SPEF=$(FLAT)/spoiled/heavy_lane.spef); then \
+		echo "flat timing passed a lane with ten times its capacitance"; exit 1; fi
+	grep -E '^FAIL setup_func_slow ' $(FLAT)/spoiled/heavy.rpt
+	@echo "flat timing without the lane's SPEF, which must fail"
+	if $(call flat_session,func,slow,SS,$(FLAT)/spoiled/missing.rpt,$(FLAT)/spoiled/missing.log,LANE_SPEF=$(FLAT)/spoiled/missing.spef); then \
+		echo "flat timing passed without the lane's SPEF"; exit 1; fi
+	grep -E '^FAIL inputs: .*missing.spef' $(FLAT)/spoiled/missing.log
+	@echo "flat timing without the case analysis on scan_mode, which must fail"
+	sed '/^set_case_analysis 0 \[get_ports scan_mode\]$$/d' constraints/tumaco_lin_func.sdc > $(FLAT)/spoiled/bypassed.sdc
+	! cmp -s constraints/tumaco_lin_func.sdc $(FLAT)/spoiled/bypassed.sdc
+	if $(call flat_session,func,slow,SS,$(FLAT)/spoiled/bypassed.rpt,$(FLAT)/spoiled/bypassed.log,SDC_FILE=$(FLAT)/spoiled/bypassed.sdc); then \
+		echo "flat timing passed with ck_adc on the divided registers"; exit 1; fi
+	grep -E '^FAIL clocked_func_slow ' $(FLAT)/spoiled/bypassed.rpt
+	@echo "flat timing failed all three spoiled inputs, as it must"
