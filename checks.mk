@@ -58,3 +58,38 @@ check-flat-timing-spoiled:
 		echo "flat timing passed with ck_adc on the divided registers"; exit 1; fi
 	grep -E '^FAIL clocked_func_slow ' $(FLAT)/spoiled/bypassed.rpt
 	@echo "flat timing failed all three spoiled inputs, as it must"
+
+# Sum of the levels' static IR drop
+IR_SUM ?= $(BUILD)/ir_sum
+.PHONY: ir-sum check-ir-sum-spoiled
+ir-sum:
+	@echo "static IR drop of the lane and the top, summed"
+	mkdir -p $(IR_SUM)
+	python3 scripts/ir_sum.py --lane $(SIGNED_LANE)/report.json --top $(SIGNED_TOP)/report.json | tee $(IR_SUM)/summary.txt
+
+# The sum must fail over budget, and on a report without the figure or its unit, or with none at all
+IR_CASES := $(IR_SUM)/spoiled
+ir_sum_case = status=0; python3 scripts/ir_sum.py --lane tests/cases/ir_sum_lane.json --top $(1) > $(IR_CASES)/$(2).txt || status=$$?; \
+	cat $(IR_CASES)/$(2).txt; \
+	if [ $$status -eq 0 ]; then echo "the IR sum passed the case $(2)"; exit 1; fi; \
+	grep -q '^FAIL ir_sum: $(3)' $(IR_CASES)/$(2).txt
+
+check-ir-sum-spoiled:
+	@echo "IR sum of the test reports, which must pass"
+	mkdir -p $(IR_CASES)
+	python3 scripts/ir_sum.py --lane tests/cases/ir_sum_lane.json --top tests/cases/ir_sum_top.json
+	@echo "IR sum with the top 1.1 points higher, over budget, which must fail"
+	sed 's/"ir_drop_pct": 1.5,/"ir_drop_pct": 2.6,/; s/"ir_drop_mv": 10.5$$/"ir_drop_mv": 18.2/' tests/cases/ir_sum_top.json > $(IR_CASES)/over.json
+	$(call ir_sum_case,$(IR_CASES)/over.json,over,3.100 %)
+	@echo "IR sum without the top's percentage, which must fail"
+	sed '/"ir_drop_pct"/d' tests/cases/ir_sum_top.json > $(IR_CASES)/no_figure.json
+	$(call ir_sum_case,$(IR_CASES)/no_figure.json,no_figure,.* has no figure ir_drop_pct)
+	@echo "IR sum with the top's figure named without its unit, which must fail"
+	sed 's/"ir_drop_pct"/"ir_drop"/' tests/cases/ir_sum_top.json > $(IR_CASES)/no_unit.json
+	$(call ir_sum_case,$(IR_CASES)/no_unit.json,no_unit,.* has no figure ir_drop_pct)
+	@echo "IR sum with the top's millivolt figure given in volts, which must fail"
+	sed 's/"ir_drop_mv": 10.5$$/"ir_drop_mv": 0.0105/' tests/cases/ir_sum_top.json > $(IR_CASES)/volts.json
+	$(call ir_sum_case,$(IR_CASES)/volts.json,volts,.* imply a 0.001 V supply)
+	@echo "IR sum without the top's report, which must fail"
+	$(call ir_sum_case,$(IR_CASES)/missing.json,missing,.* cannot be read)
+	@echo "the IR sum failed every spoiled case, as it must"
