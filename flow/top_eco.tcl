@@ -58,9 +58,56 @@ dict for {layer adjustment} $routing_adjustments {
 }
 global_route -start_incremental
 
+# Bring the early port registers up to the ck_adc registers' mean arrival
+# Port budgets count from the port registers' mean arrival, and routing left the input and output
+# registers 35 to 50 ps ahead of the rest of the tree. Each leaf net's early port registers get one
+# delay buffer for every 30 ps that they lie ahead, at most two.
+source [file dirname [info script]]/clock_balance.tcl
+proc late_arrival {pin} { get_property $pin arrival_max_rise }
+set port_cells {}
+foreach port [get_ports {adc_* out_*}] {
+    if {[get_property $port direction] eq "input"} {
+        set found [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+        set found [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    foreach cell $found { dict set port_cells [get_full_name $cell] 1 }
+}
+set register_pins [clock_pins [clock_registers ck_adc {ck_d2 ck_d4}]]
+set register_sum 0.0
+foreach pin $register_pins { set register_sum [expr {$register_sum + [late_arrival $pin]}] }
+set register_mean [expr {$register_sum / [llength $register_pins]}]
+set early_groups [dict create]
+foreach pin $register_pins {
+    if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
+    if {[late_arrival $pin] < $register_mean - 15.0} {
+        dict lappend early_groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set port_buffers 0
+set index 0
+dict for {net pins} $early_groups {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [late_arrival $pin]}] }
+    set gap [expr {$register_mean - $sum / [llength $pins]}]
+    set count [expr {min(2, max(1, round($gap / 30.0)))}]
+    set loads [lmap pin $pins { get_full_name $pin }]
+    for {set level 0} {$level < $count} {incr level} {
+        set buffer [insert_buffer -buffer_cell $clock_delay_cell -load_pins $loads \
+            -buffer_name port_clock_${index}_$level -net_name port_clock_${index}_$level]
+        set loads [list [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]]
+        incr port_buffers
+    }
+    incr index
+}
+puts [format "eco: registers at %.1f ps, %d port register groups early, %d delay buffers" $register_mean [dict size $early_groups] $port_buffers]
+
 # Repair setup with sizes and buffers, leaving cells where they stand
 # Gate cloning is left out because a copy would need a new placement among routed neighbours.
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_cell_moves -skip_placing_again
+
+# Repair hold that the later port registers took
+repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning -skip_cell_moves -skip_placing_again
 
 # Sort the cells that the repair changed
 set resized {}
@@ -175,8 +222,18 @@ foreach spef_corner $corners {
     read_spef -corner $spef_corner $result_dir/$level.spef
 }
 source [file dirname [info script]]/report_stage.tcl
+set port_arrivals {}
+foreach pin $register_pins {
+    if {[dict exists $port_cells [get_full_name [$pin instance]]]} { lappend port_arrivals [late_arrival $pin] }
+}
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+set port_spread 0.0
+foreach arrival $port_arrivals { set port_spread [expr {max($port_spread, abs($arrival - $port_mean))}] }
 set summary [open $result_dir/reports/summary.txt a]
 puts $summary "router_markers $markers"
+puts $summary [format "port_registers_mean_ps %.1f" $port_mean]
+puts $summary [format "port_registers_largest_offset_ps %.1f" $port_spread]
+puts $summary "port_clock_buffers $port_buffers"
 puts $summary "eco_resized_cells [llength $resized]"
 puts $summary "eco_added_cells [llength $added]"
 puts $summary "eco_removed_cells [llength $removed]"
