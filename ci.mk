@@ -28,14 +28,14 @@ ci-sims: $(LANE)/final/final.odb sim-dividers sim-xprop sim-scan
 
 # Threshold mix of the final netlists, the lane counted once for each copy
 .PHONY: check-threshold-mix check-threshold-mix-spoiled
-check-threshold-mix: $(LANE)/final/final.odb $(TOP)/final/final.odb
+check-threshold-mix: $(LANE)/final/final.odb $(TOP)/eco/final.odb
 	@echo "threshold mix of the final netlists"
-	python3 scripts/check_threshold_mix.py "$(LANE)/final/tumaco_lane.v*4" $(TOP)/final/tumaco_lin.v
+	python3 scripts/check_threshold_mix.py "$(LANE)/final/tumaco_lane.v*4" $(TOP)/eco/tumaco_lin.v
 
 # The check must fail on a netlist whose every cell is SLVT
-check-threshold-mix-spoiled: $(TOP)/final/final.odb
+check-threshold-mix-spoiled: $(TOP)/eco/final.odb
 	mkdir -p $(CI)
-	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /g; s/_ASAP7_75t_L /_ASAP7_75t_SL /g' $(TOP)/final/tumaco_lin.v > $(CI)/all_slvt.v
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /g; s/_ASAP7_75t_L /_ASAP7_75t_SL /g' $(TOP)/eco/tumaco_lin.v > $(CI)/all_slvt.v
 	if python3 scripts/check_threshold_mix.py $(CI)/all_slvt.v; then echo "the threshold check passed an all-SLVT netlist"; exit 1; fi
 	@echo "the threshold check failed an all-SLVT netlist, as it must"
 
@@ -48,4 +48,4 @@ signoff: lane-final top-final top-eco
 	signoff run signoff/tumaco_lin.toml -j $(CI_JOBS)
 	@echo "signoff: the project's own checks"
 	$(MAKE) clock-targets check-threshold-mix sim-dividers sim-xprop sim-scan sim-scan-top sim-scan-top-broken sim-xprop-netlist flat-timing ir-sum \
-		NETLIST=$(TOP)/final/tumaco_lin.v LANE_NETLIST=$(LANE)/final/tumaco_lane.v
+		NETLIST=$(TOP)/eco/tumaco_lin.v LANE_NETLIST=$(LANE)/final/tumaco_lane.v

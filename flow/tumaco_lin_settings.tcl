@@ -49,9 +49,9 @@ set late_branch_cell BUFx8_ASAP7_75t_R
 set late_branch_offset 30
 set lane_divided_inputs rst_n
 # The top's own trees come out faster once routed and extracted than the placement estimate shows, by
-# about 45, 40 and 25 ps on the routed top, while the trunk to the lanes matched it. Their targets are
-# raised by most of that.
-set routed_gain {ck_adc 35 ck_d2 35 ck_d4 15}
+# about 25, 15 and 30 ps on ck_adc, ck_d2 and ck_d4 of the routed top with the crossing copies, while the
+# trunk to the lanes matched it. Their targets are raised by that.
+set routed_gain {ck_adc 25 ck_d2 15 ck_d4 30}
 set divider_hold 60
 
 # Timing repair

@@ -129,6 +129,8 @@ foreach {clock exclude window} [list ck_adc {ck_d2 ck_d4} $ck_adc_window ck_d2 {
 }
 
 # Measure every crossing pair between ck_adc and a divided clock, in both directions
+# A path into a scan input joins two flops of one chain only in shift mode, where every clock of the
+# family is ck_adc, so it is no crossing.
 set worst_pair 0.0
 set worst_name ""
 set pairs 0
@@ -139,6 +141,7 @@ foreach {from to} {ck_adc ck_d2 ck_d2 ck_adc ck_adc ck_d4 ck_d4 ck_adc} {
         set end [get_property [get_property $path endpoint] full_name]
         set start_cell [file dirname $start]
         set end_cell [file dirname $end]
+        if {[file tail $end] eq "SI"} continue
         if {![dict exists $arrivals $start_cell] || ![dict exists $arrivals $end_cell]} continue
         incr pairs
         set gap [expr {abs([dict get $arrivals $start_cell] - [dict get $arrivals $end_cell])}]
