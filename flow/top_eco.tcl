@@ -92,9 +92,9 @@ dict for {net pins} $early_groups {
     set gap [expr {$register_mean - $sum / [llength $pins]}]
     set count [expr {min(2, max(1, round($gap / 30.0)))}]
     set loads [lmap pin $pins { get_full_name $pin }]
-    for {set level 0} {$level < $count} {incr level} {
+    for {set step 0} {$step < $count} {incr step} {
         set buffer [insert_buffer -buffer_cell $clock_delay_cell -load_pins $loads \
-            -buffer_name port_clock_${index}_$level -net_name port_clock_${index}_$level]
+            -buffer_name port_clock_${index}_$step -net_name port_clock_${index}_$step]
         set loads [list [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]]
         incr port_buffers
     }
