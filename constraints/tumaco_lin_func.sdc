@@ -131,7 +131,7 @@ set lane_load_pins [get_pins {u_lane*/ref_data* u_lane*/ref_valid u_lane*/coef_d
 # checks that the lanes' capture enable is high only in the cycle before that edge.
 set_multicycle_path 4 -setup -from [get_clocks ck_d4] -to $lane_load_pins
 # The hold check goes back to the launching edge, as the lanes ignore the data at the three edges before.
-set_multicycle_path 3 -hold -from [get_clocks ck_d4] -to $lane_load_pins
+set_multicycle_path 3 -hold -end -from [get_clocks ck_d4] -to $lane_load_pins
 
 # Lane delay load pins
 set lane_delay_pins [get_pins {u_lane*/dly_value* u_lane*/dly_drift* u_lane*/dly_abs u_lane*/dly_load}]
@@ -140,7 +140,7 @@ set lane_delay_pins [get_pins {u_lane*/dly_value* u_lane*/dly_drift* u_lane*/dly
 # is 0.
 set_multicycle_path 3 -setup -from [get_clocks ck_d4] -to $lane_delay_pins
 # The hold check goes back to the launching edge, as the lanes ignore the data at the two edges before.
-set_multicycle_path 2 -hold -from [get_clocks ck_d4] -to $lane_delay_pins
+set_multicycle_path 2 -hold -end -from [get_clocks ck_d4] -to $lane_delay_pins
 
 # Crossing copies from ck_adc into ck_d4
 set crossing_copies [get_cells {u_delay_tracker.frame_index* u_delay_tracker.frame_delay* u_delay_tracker.frame_pending*
