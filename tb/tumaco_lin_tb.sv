@@ -53,7 +53,34 @@ module tumaco_lin_tb;
   logic [255:0] pt_out;
   logic [55:0]  scan_out;
 
-  ahb_port ahb (hclk);
+  // AHB-Lite master
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  ahb_port ahb (
+    .hclk   (hclk),
+    .hsel   (ahb_hsel),
+    .haddr  (ahb_haddr),
+    .htrans (ahb_htrans),
+    .hwrite (ahb_hwrite),
+    .hsize  (ahb_hsize),
+    .hburst (ahb_hburst),
+    .hprot  (ahb_hprot),
+    .hwdata (ahb_hwdata),
+    .hready (ahb_hready),
+    .hrdata (ahb_hrdata),
+    .hresp  (ahb_hresp)
+  );
 
   tumaco_lin dut (
     .ck_adc        (ck_adc),
@@ -64,18 +91,18 @@ module tumaco_lin_tb;
     .out_valid     (out_valid),
     .hclk          (hclk),
     .hresetn       (hresetn),
-    .ahb_hsel      (ahb.hsel),
-    .ahb_haddr     (ahb.haddr),
-    .ahb_htrans    (ahb.htrans),
-    .ahb_hwrite    (ahb.hwrite),
-    .ahb_hsize     (ahb.hsize),
-    .ahb_hburst    (ahb.hburst),
-    .ahb_hprot     (ahb.hprot),
-    .ahb_hwdata    (ahb.hwdata),
-    .ahb_hready    (ahb.hready),
-    .ahb_hreadyout (ahb.hreadyout),
-    .ahb_hrdata    (ahb.hrdata),
-    .ahb_hresp     (ahb.hresp),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
     .ck_pt         (ck_pt),
     .pt_in         (pt_in),
     .pt_out        (pt_out),
@@ -89,13 +116,13 @@ module tumaco_lin_tb;
   int other_waits_left = 0;
   logic other_data_phase = 1'b0;
 
-  assign ahb.hready = other_data_phase ? (other_waits_left == 0) : ahb.hreadyout;
+  assign ahb_hready = other_data_phase ? (other_waits_left == 0) : ahb_hreadyout;
 
   always @(posedge hclk) begin
     if (other_data_phase && other_waits_left > 0)
       other_waits_left <= other_waits_left - 1;
-    else if (ahb.hready) begin
-      other_data_phase <= !ahb.hsel && ahb.htrans[1];
+    else if (ahb_hready) begin
+      other_data_phase <= !ahb_hsel && ahb_htrans[1];
       other_waits_left <= 1 + ($urandom % 3);
     end
   end
@@ -115,23 +142,23 @@ module tumaco_lin_tb;
       previous_error_first <= 1'b0;
       data_phase_active <= 1'b0;
       hresetn_low_edges <= hresetn_low_edges + 1;
-      if (hresetn_low_edges >= 3 && (ahb.hreadyout !== 1'b1 || ahb.hresp !== 1'b0))
+      if (hresetn_low_edges >= 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         bench_error("hreadyout must be high and hresp OKAY while hresetn is low");
     end else begin
       hresetn_low_edges <= 0;
-      if (!data_phase_active && !other_data_phase && (!ahb.hreadyout || ahb.hresp))
+      if (!data_phase_active && !other_data_phase && (!ahb_hreadyout || ahb_hresp))
         bench_error("slave stalled or answered ERROR with no transfer in its data phase");
-      if (ahb.hresp && !ahb.hreadyout && previous_error_first)
+      if (ahb_hresp && !ahb_hreadyout && previous_error_first)
         bench_error("ERROR first cycle lasted more than one cycle");
-      if (previous_error_first && !(ahb.hresp && ahb.hreadyout))
+      if (previous_error_first && !(ahb_hresp && ahb_hreadyout))
         bench_error("ERROR response without its second cycle");
-      if (data_phase_active && !ahb.hreadyout && !ahb.hresp)
+      if (data_phase_active && !ahb_hreadyout && !ahb_hresp)
         slave_wait_states <= slave_wait_states + 1;
-      if (data_phase_active && ahb.hresp && !ahb.hreadyout)
+      if (data_phase_active && ahb_hresp && !ahb_hreadyout)
         error_responses_seen <= error_responses_seen + 1;
-      previous_error_first <= data_phase_active && ahb.hresp && !ahb.hreadyout;
-      if (ahb.hready)
-        data_phase_active <= ahb.hsel && ahb.htrans[1];
+      previous_error_first <= data_phase_active && ahb_hresp && !ahb_hreadyout;
+      if (ahb_hready)
+        data_phase_active <= ahb_hsel && ahb_htrans[1];
     end
   end
 
@@ -216,17 +243,8 @@ module tumaco_lin_tb;
   real watchdog_us = 100.0;
   bit finished = 1'b0;
 
-  initial begin
-    ahb.hsel   = 1'b0;
-    ahb.htrans = HTRANS_IDLE;
-    ahb.haddr  = '0;
-    ahb.hwrite = 1'b0;
-    ahb.hsize  = HSIZE_WORD;
-    ahb.hburst = HBURST_SINGLE;
-    ahb.hprot  = 4'b0011;
-    ahb.hwdata = '0;
-    master = new(ahb);
-  end
+  initial
+    master = new(ahb.requests, ahb.replies);
 
   // watchdog
   initial begin
@@ -245,7 +263,7 @@ module tumaco_lin_tb;
     finished = 1'b1;
     if (error_count == 0) begin
       progress($sformatf("%s done: %0d AHB beats, %0d slave wait states, %0d pass-through cycles checked",
-                         test_name, master.beats_total, slave_wait_states, pt_checked));
+                         test_name, ahb.beats_total, slave_wait_states, pt_checked));
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s: %0d mismatches, first: %s", test_name, error_count, first_error);
@@ -1769,12 +1787,12 @@ module tumaco_lin_tb;
       begin
         wait_hclk(4);
         #0.5 hresetn = 1'b0;
-        master.abandon = 1'b1;
+        ahb.abandon = 1'b1;
       end
     join
     wait_hclk(3);
     #0.5 hresetn = 1'b1;
-    master.abandon = 1'b0;
+    ahb.abandon = 1'b0;
     transfer(REFERENCE_BASE + 2 * REFERENCE_STEP + 16'h0048, 1'b0, HSIZE_WORD, 0, data, resp, waits);
     progress($sformatf("first access after hresetn: resp %0d after %0d wait states, data 0x%08h", resp, waits, data));
     if (resp != OKAY || waits < 1 || waits > 28)

@@ -155,126 +155,28 @@ package tumaco_tb_pkg;
     return lane_data(addr, size, 32'hffff_ffff);
   endfunction
 
-  // pipelined AHB-Lite master
-  class AhbMaster;
-    virtual ahb_port bus;
-    int unsigned beats_total;
-    int unsigned wait_states;
-    int unsigned error_responses;
-    int unsigned other_waits;
-    int max_waits = 4000;
-    bit abandon = 1'b0;
+  // beats handed to the bench port, and handed back when the last one ends
+  class AhbRequest;
+    AhbBeat beats[$];
+  endclass
 
-    function new(virtual ahb_port bus);
-      this.bus = bus;
+  // AHB-Lite transfers
+  class AhbMaster;
+    mailbox #(AhbRequest) requests;
+    mailbox #(AhbRequest) replies;
+
+    function new(mailbox #(AhbRequest) requests, mailbox #(AhbRequest) replies);
+      this.requests = requests;
+      this.replies = replies;
     endfunction
 
-    task automatic idle_bus();
-      bus.hsel   <= 1'b0;
-      bus.htrans <= HTRANS_IDLE;
-      bus.haddr  <= '0;
-      bus.hwrite <= 1'b0;
-      bus.hsize  <= HSIZE_WORD;
-      bus.hburst <= HBURST_SINGLE;
-      bus.hprot  <= 4'b0011;
-      bus.hwdata <= '0;
-    endtask
-
-    // Run the beats in order with address and data phases overlapped. On the
-    // first cycle of an ERROR the rest of that burst is cancelled.
+    // run the beats on the bench port and wait for the last
     task automatic run(AhbBeat beats[$]);
-      int next = 0;
-      int idle_left;
-      int stall = 0;
-      AhbBeat address_beat = null;
-      AhbBeat data_beat = null;
-      bit ready;
-
-      idle_left = (beats.size() > 0) ? beats[0].idle_before : 0;
-
-      @(posedge bus.hclk);
-      forever begin
-        // pick the beat for the next address phase
-        if (address_beat == null && next < beats.size()) begin
-          if (beats[next].cancelled) begin
-            next++;
-            if (next < beats.size())
-              idle_left = beats[next].idle_before;
-            continue;
-          end
-          if (idle_left > 0)
-            idle_left--;
-          else begin
-            address_beat = beats[next];
-            next++;
-            if (next < beats.size())
-              idle_left = beats[next].idle_before;
-          end
-        end
-
-        // drive address and data phases
-        if (address_beat != null) begin
-          bus.hsel   <= !address_beat.other;
-          bus.haddr  <= address_beat.addr;
-          bus.htrans <= address_beat.trans;
-          bus.hwrite <= address_beat.write;
-          bus.hsize  <= address_beat.size;
-          bus.hburst <= address_beat.burst;
-        end else begin
-          bus.hsel   <= 1'b0;
-          bus.htrans <= HTRANS_IDLE;
-          bus.hwrite <= 1'b0;
-        end
-        if (data_beat != null && data_beat.write)
-          bus.hwdata <= data_beat.wdata;
-        if (address_beat == null && data_beat == null && next >= beats.size())
-          break;
-
-        // sample at the edge
-        @(posedge bus.hclk);
-        if (abandon) begin
-          bus.hsel   <= 1'b0;
-          bus.htrans <= HTRANS_IDLE;
-          return;
-        end
-        ready = bus.hready;
-        if (data_beat != null && !ready) begin
-          data_beat.waits++;
-          wait_states++;
-          stall++;
-          if (stall > max_waits) begin
-            bench_error($sformatf("AHB data phase at 0x%04h stalled for %0d cycles", data_beat.addr, stall));
-            data_beat.done = 1;
-            data_beat.resp = ERROR;
-            break;
-          end
-          if (bus.hresp && !data_beat.other && address_beat != null &&
-              address_beat.sequence_id == data_beat.sequence_id &&
-              address_beat.trans == HTRANS_SEQ) begin
-            address_beat.cancelled = 1;
-            address_beat = null;
-            for (int k = next; k < beats.size(); k++)
-              if (beats[k].sequence_id == data_beat.sequence_id)
-                beats[k].cancelled = 1;
-          end
-        end
-        if (ready) begin
-          stall = 0;
-          if (data_beat != null) begin
-            data_beat.rdata = bus.hrdata;
-            data_beat.resp = data_beat.other ? OKAY : bus.hresp;
-            data_beat.done = 1;
-            data_beat.done_time = $realtime;
-            beats_total++;
-            if (data_beat.resp == ERROR)
-              error_responses++;
-          end
-          data_beat = address_beat;
-          address_beat = null;
-        end
-      end
-      bus.hsel   <= 1'b0;
-      bus.htrans <= HTRANS_IDLE;
+      AhbRequest request;
+      request = new();
+      request.beats = beats;
+      requests.put(request);
+      replies.get(request);
     endtask
 
     // single transfers
