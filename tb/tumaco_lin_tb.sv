@@ -1471,6 +1471,12 @@ module tumaco_lin_tb;
     // a profile load owns the profile SRAM for 17 ck_d4 periods, so one
     // transfer right after the CMD write falls inside it
     write_words(PROFILE_BASE + 16'(32 * 30), 8, 32'h3030_0000);
+
+    // Clear profile 2 before it is loaded. Its word 4 would otherwise keep
+    // the SRAM's power-up bits, and a set bit 255 loads a drift that makes
+    // the training below refused.
+    for (int w = 10; w < 15; w++)
+      write_profile_word(w, '0);
     master.write_ok(REG_PROFILE, 2);
     for (int pass = 0; pass < 2; pass++) begin
       AhbBeat beat;
