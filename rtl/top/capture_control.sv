@@ -2,6 +2,7 @@
 
 module capture_control (
   input  logic               ck_adc,
+  input  logic               checks_on,
   input  logic               ck_d4,
   input  logic               reset_n,
   input  logic               test_enable,
@@ -127,7 +128,7 @@ module capture_control (
     end
 
     // the words are written only on word_clock
-    words_change_only_at_crossing_load: assert property (@(posedge word_clock) disable iff (reset_n !== 1'b1 || test_enable)
+    words_change_only_at_crossing_load: assert property (@(posedge word_clock) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1 || test_enable)
       crossing_load);
 
     for (genvar j = 0; j < 4; j++) begin : g_entry

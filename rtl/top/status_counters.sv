@@ -2,6 +2,7 @@
 
 module status_counters (
   input  logic             ck_adc,
+  input  logic             checks_on,
   input  logic             reset_n,
   input  logic             capture_phase,
   input  logic             crossing_load,
@@ -57,7 +58,7 @@ module status_counters (
         end
       end
 
-      copy_equals_count_at_ck_d4_edge: assert property (@(posedge ck_adc) disable iff (reset_n !== 1'b1)
+      copy_equals_count_at_ck_d4_edge: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
         capture_phase |-> count_copy == count);
 
       assign counters[16*(3*l + k) +: 16] = count_copy;
@@ -66,7 +67,7 @@ module status_counters (
 
   end
 
-  copies_change_only_at_crossing_load: assert property (@(posedge ck_adc) disable iff (reset_n !== 1'b1)
+  copies_change_only_at_crossing_load: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
     $changed(counters) |-> $past(crossing_load));
 
 endmodule

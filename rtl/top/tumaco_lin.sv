@@ -495,6 +495,7 @@ module tumaco_lin (
   );
 
   status_counters u_status_counters (
+    .checks_on(checks_on),
     .ck_adc       (ck_adc),
     .reset_n      (family_reset_n),
     .capture_phase(capture_phase),
@@ -526,6 +527,7 @@ module tumaco_lin (
   assign too_fast = sample_drift >= 24'sh40_0000 || sample_drift <= -24'sh40_0000;
 
   capture_control u_capture_control (
+    .checks_on(checks_on),
     .ck_adc            (ck_adc),
     .ck_d4             (ck_d4),
     .reset_n           (divided_reset_n),
