@@ -47,5 +47,5 @@ signoff: lane-final top-final top-eco
 	@echo "signoff: the top"
 	signoff run signoff/tumaco_lin.toml -j $(CI_JOBS)
 	@echo "signoff: the project's own checks"
-	$(MAKE) clock-targets check-threshold-mix sim-dividers sim-xprop sim-scan sim-scan-top sim-scan-top-broken sim-xprop-netlist flat-timing ir-sum \
+	$(MAKE) -k clock-targets check-threshold-mix sim-dividers sim-xprop sim-scan sim-scan-top sim-scan-top-broken sim-xprop-netlist flat-timing ir-sum \
 		NETLIST=$(TOP)/eco/tumaco_lin.v LANE_NETLIST=$(LANE)/final/tumaco_lane.v

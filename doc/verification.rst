@@ -11,13 +11,19 @@ the design, overrides no parameter, uses no DPI and writes no file.
 Bench
 =====
 
-The bench is three files: ``tb/ahb_port.sv`` (the AHB-Lite signals),
-``tb/tumaco_tb_pkg.sv`` (register map, AHB master, case reader) and
+The bench is three files: ``tb/ahb_port.sv`` (the module that drives the
+AHB-Lite pins), ``tb/tumaco_tb_pkg.sv`` (register map, AHB master, case reader) and
 ``tb/tumaco_lin_tb.sv`` (clocks, the design, the tests). You select one test
 with ``+test=NAME``. The sign-off command adds ``+period_ns`` of the first
 clock last, and the bench takes it as the ck_adc period, so ck_adc must be the
 first clock of the design description. hclk runs at 4 ns and ck_pt at
 0.941176 ns, asynchronous to ck_adc.
+
+The AHB master hands each list of beats to the pin module through a mailbox,
+and the pin module drives the pins from its own variables 0.1 ns after the hclk
+edge. The simulator does not re-evaluate a netlist's gates when class code
+writes pins through a virtual interface, and a write made at the edge itself
+reaches the logic clocked by that edge, so both are avoided.
 
 .. list-table:: Bench parts
    :header-rows: 1
