@@ -89,5 +89,5 @@ reason = "the response is held from the acknowledge until the next request, and 
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst*", "ahb_hprot*"]
-reason = "the AHB-Lite slave gives every beat its own address phase, so burst type and protection carry nothing that it needs"
+names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave gives every beat its own address phase, so burst type and protection carry nothing that it needs, and it takes a transfer on htrans[1] alone, answering BUSY as IDLE and SEQ as NONSEQ"
