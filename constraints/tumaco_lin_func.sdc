@@ -144,10 +144,11 @@ set_multicycle_path 2 -hold -end -from [get_clocks ck_d4] -to $lane_delay_pins
 
 # Crossing copies from ck_adc into ck_d4
 set crossing_copies [get_cells {u_delay_tracker.frame_index* u_delay_tracker.frame_delay* u_delay_tracker.frame_pending*
-    u_delay_tracker.drift\[* u_delay_tracker.load_m\[* u_delay_tracker.apply_m\[*
-    u_status_counters.g_lane*.count_copy* u_capture_control.g_lane*.word*}]
-# The copies change only at the edge that ends count 0, one ck_adc cycle before a ck_d4 edge, and next
-# three ck_adc edges after it. The RTL assertions copies_change_only_at_crossing_load (delay tracker
-# and status counters) and words_change_only_at_crossing_load (capture control) check this in every
-# bench run. Setup keeps its one cycle, and hold is checked against that next change.
+    u_delay_tracker.drift* u_delay_tracker.load_m* u_delay_tracker.apply_m* u_status_counters.g_lane*.count_copy*}]
+# The delay tracker's outputs and the status counter copies change only at the edge that ends count 0,
+# one ck_adc cycle before a ck_d4 edge, and next three ck_adc edges after it. The RTL assertion
+# copies_change_only_at_crossing_load of each module checks this in every bench run. Setup keeps its
+# one cycle, and hold is checked against that next change. The patterns also take the tracker's own
+# drift, load and apply registers (the _q names), which reach no ck_d4 register. The capture words are
+# left out: the same paths into the memories are timed for hold in shift mode, so they are repaired.
 set_multicycle_path 3 -hold -start -from $crossing_copies -to [get_clocks ck_d4]

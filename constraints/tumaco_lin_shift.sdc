@@ -3,10 +3,14 @@
 source /opt/signoff/sdc.tcl
 
 # Shift clocks
-create_clock -name ck_adc -period 10000 [get_ports ck_adc]
-create_clock -name hclk -period 10000 [get_ports hclk]
-create_clock -name ck_pt -period 10000 [get_ports ck_pt]
-set_clock_uncertainty -setup 300 [all_clocks]
+# The layout's last hold repair in shift mode reads these constraints with the functional period, so
+# that the buffers it adds keep the functional one-cycle budgets of the same paths. Sign-off and the
+# other steps read the tester's 10 ns.
+set shift_period [expr {[info exists ::shift_period] ? $::shift_period : 10000}]
+create_clock -name ck_adc -period $shift_period [get_ports ck_adc]
+create_clock -name hclk -period $shift_period [get_ports hclk]
+create_clock -name ck_pt -period $shift_period [get_ports ck_pt]
+set_clock_uncertainty -setup [expr {0.03 * $shift_period}] [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Derates
@@ -41,25 +45,25 @@ for {set chain 0} {$chain < 54} {incr chain} {
     lappend ck_adc_inputs [get_ports "scan_in\[$chain\]"]
     lappend ck_adc_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$ck_adc_outside -max 6000 $ck_adc_inputs
+set_input_delay {*}$ck_adc_outside -max [expr {0.6 * $shift_period}] $ck_adc_inputs
 set_input_delay {*}$ck_adc_outside -min 0 $ck_adc_inputs
-set_output_delay {*}$ck_adc_outside -max 6000 $ck_adc_outputs
+set_output_delay {*}$ck_adc_outside -max [expr {0.6 * $shift_period}] $ck_adc_outputs
 set_output_delay {*}$ck_adc_outside -min 0 $ck_adc_outputs
 set hclk_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready scan_in[54]}]
 set hclk_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[54]}]
-set_input_delay {*}$hclk_outside -max 6000 $hclk_inputs
+set_input_delay {*}$hclk_outside -max [expr {0.6 * $shift_period}] $hclk_inputs
 set_input_delay {*}$hclk_outside -min 0 $hclk_inputs
 # Scan enable reaches the hclk chain too.
-set_input_delay {*}$hclk_outside -max 6000 -add_delay [get_ports scan_enable]
+set_input_delay {*}$hclk_outside -max [expr {0.6 * $shift_period}] -add_delay [get_ports scan_enable]
 set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_enable]
-set_output_delay {*}$hclk_outside -max 6000 $hclk_outputs
+set_output_delay {*}$hclk_outside -max [expr {0.6 * $shift_period}] $hclk_outputs
 set_output_delay {*}$hclk_outside -min 0 $hclk_outputs
-set_input_delay {*}$ck_pt_outside -max 6000 [get_ports {pt_in* scan_in[55]}]
+set_input_delay {*}$ck_pt_outside -max [expr {0.6 * $shift_period}] [get_ports {pt_in* scan_in[55]}]
 set_input_delay {*}$ck_pt_outside -min 0 [get_ports {pt_in* scan_in[55]}]
 # Scan enable reaches the ck_pt chain too.
-set_input_delay {*}$ck_pt_outside -max 6000 -add_delay [get_ports scan_enable]
+set_input_delay {*}$ck_pt_outside -max [expr {0.6 * $shift_period}] -add_delay [get_ports scan_enable]
 set_input_delay {*}$ck_pt_outside -min 0 -add_delay [get_ports scan_enable]
-set_output_delay {*}$ck_pt_outside -max 6000 [get_ports {pt_out* scan_out[55]}]
+set_output_delay {*}$ck_pt_outside -max [expr {0.6 * $shift_period}] [get_ports {pt_out* scan_out[55]}]
 set_output_delay {*}$ck_pt_outside -min 0 [get_ports {pt_out* scan_out[55]}]
 
 # Asynchronous resets
@@ -67,21 +71,21 @@ set_output_delay {*}$ck_pt_outside -min 0 [get_ports {pt_out* scan_out[55]}]
 set_input_delay 0 -clock ck_adc [get_ports rst_n]
 set_input_delay 0 -clock hclk [get_ports hresetn]
 # rst_n enters through a reset synchronizer on ck_adc, so only its delay to the first stage is bounded.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10000
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $shift_period
 # The synchronizer's first stage takes rst_n at any time, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 # hresetn enters through a reset synchronizer on hclk, so only its delay to the first stage is bounded.
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] 10000
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] $shift_period
 # The synchronizer's first stage takes hresetn at any time, so it has no hold requirement.
 set_false_path -hold -from [get_ports hresetn]
 
 # hclk against ck_adc
 # The shift clocks come from the tester unrelated to each other, and every functional crossing goes
 # through a synchronizer or a held handshake, so its delay is bounded to one shift period.
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks ck_adc] 10000
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks ck_adc] $shift_period
 # The receiving synchronizer or handshake takes the data in any cycle, so there is no hold requirement.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks ck_adc]
 # The same bound holds from ck_adc back to hclk.
-set_max_delay -ignore_clock_latency -from [get_clocks ck_adc] -to [get_clocks hclk] 10000
+set_max_delay -ignore_clock_latency -from [get_clocks ck_adc] -to [get_clocks hclk] $shift_period
 # The receiving synchronizer or handshake takes the data in any cycle, so there is no hold requirement.
 set_false_path -hold -from [get_clocks ck_adc] -to [get_clocks hclk]
