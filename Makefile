@@ -313,13 +313,35 @@ $(TOP)/final/final.gds: $(TOP)/final/final.def $(LANE)/final/final.gds $(LANE)/a
 	@echo "top: layout stream"
 	$(call stream,$<,$@,$(LANE)/abstract/tumaco_lane.lef,$(LANE)/final/final.gds,0)
 
-# Top setup ECO on the routed database, timed on its extracted parasitics, then routed and filled again
-$(TOP)/eco/final.odb: $(TOP)/final/final.odb $(TOP)/final/tumaco_lin.spef $(call sums,$(TOP_FLOW) flow/top_eco.tcl $(ROUTE_FLOW))
-	@echo "top: setup ECO on the routed database"
+# Top ECO on the routed database in functional mode: port clocks, setup and hold, timed on the extracted
+# parasitics, then routed and filled again
+$(TOP)/eco_func/final.odb: $(TOP)/final/final.odb $(TOP)/final/tumaco_lin.spef $(call sums,$(TOP_FLOW) flow/top_eco.tcl $(ROUTE_FLOW))
+	@echo "top: functional ECO on the routed database"
 	$(call layout_step,tumaco_lin,$(@D),flow/top_eco.tcl,$(TOP_BLOCK) INPUT_DB=$< SPEF_FILE=$(word 2,$^) $(TWO_CORNERS))
 	cat $(@D)/reports/summary.txt
 
+$(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt: $(TOP)/eco_func/final.odb
+
+# Top hold ECO in shift mode on the functional ECO's database
+# The later port registers and the routed wires leave shift-mode hold misses that the shift-mode stage
+# before routing could not see. The divider bypass clocks the divided registers earlier in shift mode,
+# so the same paths are one-cycle paths in functional mode: the stage times shift mode at the functional
+# period, and the repair adds no delay that the functional setup cannot take.
+$(TOP)/eco/final.odb: $(TOP)/eco_func/final.odb $(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt $(call sums,$(TOP_FLOW) constraints/tumaco_lin_shift.sdc flow/top_eco.tcl $(ROUTE_FLOW))
+	@echo "top: shift-mode hold ECO on the routed database"
+	$(call layout_step,tumaco_lin,$(@D),flow/top_eco.tcl,$(TOP_BLOCK) INPUT_DB=$< SPEF_FILE=$(word 2,$^) \
+		SDC_FILE=constraints/tumaco_lin_shift.sdc SHIFT_PERIOD=941.176 ECO_MODE=shift \
+		TIGHT_ENDPOINTS=$(TOP)/eco_func/tight_endpoints.txt $(TWO_CORNERS))
+	cat $(@D)/reports/summary.txt
+
 $(TOP)/eco/final.def $(TOP)/eco/tumaco_lin.v $(TOP)/eco/tumaco_lin.spef $(TOP)/eco/reports/summary.txt: $(TOP)/eco/final.odb
+
+# Functional timing of the final top, which must still be met after the shift-mode ECO
+$(TOP)/eco/functional/reports/summary.txt: $(TOP)/eco/final.odb $(TOP)/eco/tumaco_lin.spef $(call sums,$(TOP_FLOW) flow/top_check.tcl $(ROUTE_FLOW))
+	@echo "top: functional timing after the ECOs"
+	$(call layout_step,tumaco_lin,$(TOP)/eco/functional,flow/top_check.tcl,$(TOP_BLOCK) INPUT_DB=$< SPEF_FILE=$(word 2,$^) $(TWO_CORNERS))
+	cat $@
+	if grep -E '^(slow|fast)_(setup|hold)_worst_slack_ps -' $@; then echo "functional timing missed after the ECOs"; exit 1; fi
 
 $(TOP)/eco/final.gds: $(TOP)/eco/final.def $(LANE)/final/final.gds $(LANE)/abstract/tumaco_lane.lef flow/stream_gds.py
 	@echo "top: layout stream after the ECO"
@@ -346,7 +368,7 @@ top-shift-hold: $(TOP)/shift_hold/shift_hold.odb
 top-global-route: $(TOP)/global_route/global_route.odb
 top-detail-route: $(TOP)/detail_route/detail_route.odb
 top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds $(TOP)/final/final.png
-top-eco: $(TOP)/eco/final.odb $(TOP)/eco/final.gds $(TOP)/eco/final.png
+top-eco: $(TOP)/eco/final.odb $(TOP)/eco/final.gds $(TOP)/eco/final.png $(TOP)/eco/functional/reports/summary.txt
 
 # Both levels routed, with their layouts and the lane's views
 final: lane-final top-final

@@ -1,7 +1,9 @@
-# Top setup ECO on the routed database
+# Top ECO on the routed database
 
 set ::clock_tree_built 1
+if {[info exists ::env(SHIFT_PERIOD)]} { set ::shift_period $::env(SHIFT_PERIOD) }
 source [file dirname [info script]]/load.tcl
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 
 # Time on the routed top's extracted parasitics
 foreach spef_corner $corners {
@@ -58,56 +60,97 @@ dict for {layer adjustment} $routing_adjustments {
 }
 global_route -start_incremental
 
-# Bring the early port registers up to the ck_adc registers' mean arrival
-# Port budgets count from the port registers' mean arrival, and routing left the input and output
-# registers 35 to 50 ps ahead of the rest of the tree. Each leaf net's early port registers get one
-# delay buffer for every 30 ps that they lie ahead, at most two.
-source [file dirname [info script]]/clock_balance.tcl
-proc late_arrival {pin} { get_property $pin arrival_max_rise }
-set port_cells {}
-foreach port [get_ports {adc_* out_*}] {
-    if {[get_property $port direction] eq "input"} {
-        set found [get_fanout -from $port -endpoints_only -only_cells]
-    } else {
-        set found [get_fanin -to $port -startpoints_only -only_cells]
+# Balance the port clocks and repair setup in functional mode only
+# In shift mode the stage repairs hold alone, on the functional ECO's database.
+if {$eco_mode eq "func"} {
+    # Bring the early port registers up to the ck_adc registers' mean arrival
+    # Port budgets count from the port registers' mean arrival, and routing left the input and output
+    # registers 35 to 50 ps ahead of the rest of the tree. Each leaf net's early port registers get one
+    # delay buffer for every 30 ps that they lie ahead, at most two.
+    source [file dirname [info script]]/clock_balance.tcl
+    proc late_arrival {pin} { get_property $pin arrival_max_rise }
+    set port_cells {}
+    foreach port [get_ports {adc_* out_*}] {
+        if {[get_property $port direction] eq "input"} {
+            set found [get_fanout -from $port -endpoints_only -only_cells]
+        } else {
+            set found [get_fanin -to $port -startpoints_only -only_cells]
+        }
+        foreach cell $found { dict set port_cells [get_full_name $cell] 1 }
     }
-    foreach cell $found { dict set port_cells [get_full_name $cell] 1 }
-}
-set register_pins [clock_pins [clock_registers ck_adc {ck_d2 ck_d4}]]
-set register_sum 0.0
-foreach pin $register_pins { set register_sum [expr {$register_sum + [late_arrival $pin]}] }
-set register_mean [expr {$register_sum / [llength $register_pins]}]
-set early_groups [dict create]
-foreach pin $register_pins {
-    if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
-    if {[late_arrival $pin] < $register_mean - 15.0} {
-        dict lappend early_groups [get_full_name [get_nets -of_objects $pin]] $pin
+    set register_pins [clock_pins [clock_registers ck_adc {ck_d2 ck_d4}]]
+    set register_sum 0.0
+    foreach pin $register_pins { set register_sum [expr {$register_sum + [late_arrival $pin]}] }
+    set register_mean [expr {$register_sum / [llength $register_pins]}]
+    set early_groups [dict create]
+    foreach pin $register_pins {
+        if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
+        if {[late_arrival $pin] < $register_mean - 15.0} {
+            dict lappend early_groups [get_full_name [get_nets -of_objects $pin]] $pin
+        }
     }
-}
-set port_buffers 0
-set index 0
-dict for {net pins} $early_groups {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [late_arrival $pin]}] }
-    set gap [expr {$register_mean - $sum / [llength $pins]}]
-    set count [expr {min(2, max(1, round($gap / 30.0)))}]
-    set loads [lmap pin $pins { get_full_name $pin }]
-    for {set step 0} {$step < $count} {incr step} {
-        set buffer [insert_buffer -buffer_cell $clock_delay_cell -load_pins $loads \
-            -buffer_name port_clock_${index}_$step -net_name port_clock_${index}_$step]
-        set loads [list [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]]
-        incr port_buffers
+    set port_buffers 0
+    set index 0
+    dict for {net pins} $early_groups {
+        set sum 0.0
+        foreach pin $pins { set sum [expr {$sum + [late_arrival $pin]}] }
+        set gap [expr {$register_mean - $sum / [llength $pins]}]
+        set count [expr {min(2, max(1, round($gap / 30.0)))}]
+        set loads [lmap pin $pins { get_full_name $pin }]
+        for {set step 0} {$step < $count} {incr step} {
+            set buffer [insert_buffer -buffer_cell $clock_delay_cell -load_pins $loads \
+                -buffer_name port_clock_${index}_$step -net_name port_clock_${index}_$step]
+            set loads [list [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]]
+            incr port_buffers
+        }
+        incr index
     }
-    incr index
-}
-puts [format "eco: registers at %.1f ps, %d port register groups early, %d delay buffers" $register_mean [dict size $early_groups] $port_buffers]
+    puts [format "eco: registers at %.1f ps, %d port register groups early, %d delay buffers" $register_mean [dict size $early_groups] $port_buffers]
 
-# Repair setup with sizes and buffers, leaving cells where they stand
-# Gate cloning is left out because a copy would need a new placement among routed neighbours.
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_cell_moves -skip_placing_again
+    # Repair setup with sizes and buffers, leaving cells where they stand
+    # Gate cloning is left out because a copy would need a new placement among routed neighbours.
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_cell_moves -skip_placing_again
+}
 
-# Repair hold that the later port registers took
-repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning -skip_cell_moves -skip_placing_again
+# Keep the shift-mode repair off the paths from divided registers into ck_adc registers
+# In shift mode the divider bypass clocks the divided registers about 70 ps earlier than their
+# functional tree, so these paths miss hold there, while in functional mode the same paths are
+# one-cycle paths. Those with under 60 ps of functional setup slack, which the functional stage lists,
+# stay as they are, and their shift-mode misses stay listed.
+if {$eco_mode eq "shift"} {
+    source [file dirname [info script]]/clock_balance.tcl
+    set divided_cells {}
+    foreach mux [get_cells {*u_ck_d2?u_mux?u_gate *u_ck_d4?u_mux?u_gate}] {
+        set mux_net [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]
+        foreach pin [clock_sinks_below [get_full_name $mux_net]] { lappend divided_cells [$pin instance] }
+    }
+    set divided_names [dict create]
+    foreach cell $divided_cells { dict set divided_names [get_full_name $cell] 1 }
+    set divided_outputs [get_pins -of_objects $divided_cells -filter "direction == output"]
+    set endpoints {}
+    foreach pin [get_fanout -from $divided_outputs -endpoints_only] {
+        if {[get_property $pin is_port]} continue
+        set cell [$pin instance]
+        if {[get_property $cell is_macro] || [dict exists $divided_names [get_full_name $cell]]} continue
+        lappend endpoints $pin
+    }
+    set channel [open $::env(TIGHT_ENDPOINTS)]
+    set tight [dict create]
+    foreach name [split [string trim [read $channel]] "\n"] { dict set tight $name 1 }
+    close $channel
+    set endpoints [lmap pin $endpoints { expr {[dict exists $tight [get_full_name $pin]] ? $pin : [continue]} }]
+    set protected 0
+    foreach pin [get_fanin -to $endpoints -flat] {
+        foreach net [get_nets -quiet -of_objects $pin] {
+            set_dont_touch $net
+            incr protected
+        }
+    }
+    puts "eco: [llength $divided_cells] divided registers reach [llength $endpoints] ck_adc register inputs, $protected nets kept as they are"
+}
+
+# Repair hold, in functional mode what the later port registers took
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_gate_cloning -skip_cell_moves -skip_placing_again
 
 # Sort the cells that the repair changed
 set resized {}
@@ -222,23 +265,35 @@ foreach spef_corner $corners {
     read_spef -corner $spef_corner $result_dir/$level.spef
 }
 source [file dirname [info script]]/report_stage.tcl
-set port_arrivals {}
-foreach pin $register_pins {
-    if {[dict exists $port_cells [get_full_name [$pin instance]]]} { lappend port_arrivals [late_arrival $pin] }
-}
-set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
-set port_spread 0.0
-foreach arrival $port_arrivals { set port_spread [expr {max($port_spread, abs($arrival - $port_mean))}] }
 set summary [open $result_dir/reports/summary.txt a]
 puts $summary "router_markers $markers"
-puts $summary [format "port_registers_mean_ps %.1f" $port_mean]
-puts $summary [format "port_registers_largest_offset_ps %.1f" $port_spread]
-puts $summary "port_clock_buffers $port_buffers"
+if {$eco_mode eq "func"} {
+    set port_arrivals {}
+    foreach pin $register_pins {
+        if {[dict exists $port_cells [get_full_name [$pin instance]]]} { lappend port_arrivals [late_arrival $pin] }
+    }
+    set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+    set port_spread 0.0
+    foreach arrival $port_arrivals { set port_spread [expr {max($port_spread, abs($arrival - $port_mean))}] }
+    puts $summary [format "port_registers_mean_ps %.1f" $port_mean]
+    puts $summary [format "port_registers_largest_offset_ps %.1f" $port_spread]
+    puts $summary "port_clock_buffers $port_buffers"
+}
 puts $summary "eco_resized_cells [llength $resized]"
 puts $summary "eco_added_cells [llength $added]"
 puts $summary "eco_removed_cells [llength $removed]"
 puts $summary "eco_reverted_cells [llength $reverted]"
 close $summary
+
+# List the register inputs with under 60 ps of setup slack, for the shift-mode stage
+if {$eco_mode eq "func"} {
+    set listing [open $result_dir/tight_endpoints.txt w]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -slack_max 60] {
+        puts $listing [get_full_name [get_property $path endpoint]]
+    }
+    close $listing
+}
 
 # List the changed cells
 set changes [open $result_dir/reports/eco_cells.txt w]
