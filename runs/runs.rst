@@ -111,6 +111,44 @@ the paths, the cause and what followed.
      - 0 markers
      - 105,746
 
+   * - L3
+     - lane
+     - rebuilt, whole sign-off: SIGNOFF PASS
+     - +10.5 (sign-off)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 11,259
+   * - T4
+     - top
+     - whole sign-off on the crossing copies
+     - +31.0 (sign-off)
+     - 0
+     - -98.0 (func, SS)
+     - 0
+     - 0
+     - 105,746
+   * - E2
+     - top
+     - functional and shift-mode ECOs on T4's fixes
+     - +11.3
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 markers
+     - 105,746
+   * - T5
+     - top
+     - whole sign-off: SIGNOFF PASS
+     - +19.4 (sign-off)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 105,746
+
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
-``l2_lane_signoff_pass.rst``, ``t2_top_route.rst``, ``t3_top_signoff.rst``.
+``l2_lane_signoff_pass.rst``, ``t2_top_route.rst``, ``t3_top_signoff.rst``,
+``l3_lane_rebuilt.rst``, ``t4_top_signoff.rst``, ``t5_top_signoff.rst`` (with E2).
