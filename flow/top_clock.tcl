@@ -188,14 +188,20 @@ foreach clock {ck_d2 ck_d4} {
     pad_divider_loads [get_cells -filter "ref_name =~ SDF*" *u_$clock.level*] $divider_hold BUFx2_ASAP7_75t_R
 }
 
-# Delay each divider's clock until its registers meet the lanes' ck_d2
+# Delay each divider's clock until its registers come to the lanes' ck_d2, less the divided offset
 dict for {clock iterm} $divider_iterms {
     set divider_clock [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
     set divided_pins [clock_pins [flop_registers $clock]]
-    set clock_target [expr {$divided_target + [dict get $routed_gain $clock]}]
+    set clock_target [expr {$divided_target + $divided_offset + [dict get $routed_gain $clock]}]
     set divider_buffers [delay_pin $divider_clock $divided_pins $clock_target $clock_delay_cell ${clock}_delay]
     if {[llength $divider_buffers]} {
         trim_buffers [lrange $divider_buffers end end] $divided_pins $clock_target $trim_cells
+    } else {
+        # Where the clock needs less than half a delay buffer, size the divided clock's root buffer
+        # instead, whose sizes move its registers by a few ps each
+        set root_buffer [get_cells *u_$clock?u_buffer]
+        trim_buffers [list $root_buffer] $divided_pins $clock_target \
+            [lsort -unique [concat $trim_cells [get_property $root_buffer ref_name]]]
     }
 }
 
@@ -213,7 +219,8 @@ foreach pin $memory_pins {
 
 # Keep the balancing buffers through timing repair
 set balancing {}
-foreach pattern {trunk_delay* lane_trunk* lane_delay_* late_branch* ck_d2_delay* ck_d4_delay* divider_pad* memory_delay*} {
+foreach pattern {trunk_delay* lane_trunk* lane_delay_* late_branch* ck_d2_delay* ck_d4_delay* divider_pad* memory_delay*
+        *u_ck_d2?u_buffer *u_ck_d4?u_buffer} {
     lappend balancing {*}[get_cells -quiet $pattern]
 }
 set_dont_touch $balancing

@@ -49,9 +49,15 @@ set late_branch_cell BUFx8_ASAP7_75t_R
 set late_branch_offset 30
 set lane_divided_inputs rst_n
 # The top's own trees come out faster once routed and extracted than the placement estimate shows, by
-# about 25, 15 and 30 ps on ck_adc, ck_d2 and ck_d4 of the routed top with the crossing copies, while the
-# trunk to the lanes matched it. Their targets are raised by that.
-set routed_gain {ck_adc 25 ck_d2 15 ck_d4 30}
+# about 25 ps on ck_adc and 28 ps on ck_d2 and ck_d4 in run T5, while the trunk to the lanes matched it.
+# Their targets are raised by that.
+set routed_gain {ck_adc 25 ck_d2 28 ck_d4 28}
+# The top's divided registers sit this far under the lanes' ck_d2, toward the ck_adc registers that they
+# exchange data with (R11). In run T5 ck_d4 stood at 696 ps and its pairs with the earliest lane's
+# coefficient registers reached 102.9 ps. At 10 ps under, ck_d4 came 2 ps above the 664 ps floor of its
+# window, with pairs of 77 ps. At 5 ps under, with ck_d4 trimmed by its root buffer, it stood at 674 to
+# 692 ps and the worst pair at 85.8 ps, routed and extracted.
+set divided_offset -5
 set divider_hold 60
 
 # Timing repair
