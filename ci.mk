@@ -40,12 +40,14 @@ check-threshold-mix-spoiled: $(TOP)/eco/final.odb
 	@echo "the threshold check failed an all-SLVT netlist, as it must"
 
 # Rebuild every level to GDS and sign each off, lane first, then the project's own checks
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: lane-final top-final top-eco
 	@echo "signoff: the lane"
-	signoff run signoff/tumaco_lane.toml -j $(CI_JOBS)
+	signoff run signoff/tumaco_lane.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: the top"
-	signoff run signoff/tumaco_lin.toml -j $(CI_JOBS)
+	signoff run signoff/tumaco_lin.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: the project's own checks"
 	$(MAKE) -k clock-targets check-threshold-mix sim-dividers sim-xprop sim-scan sim-scan-top sim-scan-top-broken sim-xprop-netlist flat-timing ir-sum \
 		NETLIST=$(TOP)/eco/tumaco_lin.v LANE_NETLIST=$(LANE)/final/tumaco_lane.v
