@@ -107,6 +107,54 @@ if {$eco_mode eq "func"} {
     }
     puts [format "eco: registers at %.1f ps, %d port register groups early, %d delay buffers" $register_mean [dict size $early_groups] $port_buffers]
 
+    # Take out the hold buffers next to the output ports, which the later port registers no longer need
+    # Global route's hold repair put them in while the port registers were still early. In run T6 two of
+    # them cost out_data 68 ps of its output budget, and flat timing, whose clock mean counts the lanes'
+    # registers, missed setup there by 2.4 ps. The hold repair below puts back what a corner still needs.
+    # Each output port's chain of single-load buffers is followed back, and the hold buffers in it go.
+    # The pins on either side of each one that goes are noted, to take the wires off their nets after.
+    set port_holds {}
+    set ends {}
+    foreach port [get_ports out_*] {
+        set net [get_nets -of_objects $port]
+        set load [get_full_name $port]
+        while {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+            set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $drivers] != 1} break
+            set cell [$drivers instance]
+            if {![string match BUF* [get_property $cell ref_name]]} break
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+            set net [get_nets -of_objects $input]
+            if {[string match hold* [get_full_name $cell]]} {
+                lappend port_holds [get_full_name $cell]
+                lappend ends $load
+                lappend ends {*}[lmap pin [get_pins -quiet -of_objects $net -filter "direction == output"] { get_full_name $pin }]
+            }
+            set load [get_full_name $input]
+        }
+    }
+    set port_holds [lsort -unique $port_holds]
+    set ends [lsort -unique $ends]
+    if {[llength $port_holds]} {
+        remove_buffers {*}$port_holds
+    }
+    set left [llength [lmap name $port_holds { expr {[$block findInst $name] eq "NULL" ? [continue] : $name} }]]
+    puts "eco: [llength $port_holds] hold buffers on the output ports' chains, $left left in place"
+    if {$left} { error "$left hold buffers on the output ports' chains could not be taken out" }
+    # Take the wires off the nets that now join the pins on either side
+    set unwired [dict create]
+    foreach name $ends {
+        set objects [get_ports -quiet $name]
+        if {![llength $objects]} { set objects [get_pins -quiet $name] }
+        if {![llength $objects]} continue
+        set net [$block findNet [get_full_name [get_nets -of_objects $objects]]]
+        if {[dict exists $unwired [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        dict set unwired [$net getName] 1
+    }
+    puts "eco: wires taken off [dict size $unwired] nets around them"
+
     # Repair setup with sizes and buffers, leaving cells where they stand
     # Gate cloning is left out because a copy would need a new placement among routed neighbours.
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_cell_moves -skip_placing_again
