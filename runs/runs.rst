@@ -147,8 +147,27 @@ the paths, the cause and what followed.
      - 0
      - 0
      - 105,746
+   * - T6
+     - both
+     - make signoff on a clean clone: both SIGNOFF PASS, flat timing missed
+     - +17.4 (top sign-off), -2.4 (flat)
+     - -6.2 (flat)
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 105,746
+   * - T7
+     - both
+     - make signoff on a clean clone: both SIGNOFF PASS, every own check met but the FF insertion
+     - +17.4 (top sign-off), +17.3 (flat)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
 ``l2_lane_signoff_pass.rst``, ``t2_top_route.rst``, ``t3_top_signoff.rst``,
-``l3_lane_rebuilt.rst``, ``t4_top_signoff.rst``, ``t5_top_signoff.rst`` (with E2).
+``l3_lane_rebuilt.rst``, ``t4_top_signoff.rst``, ``t5_top_signoff.rst`` (with E2),
+``t6_make_signoff.rst``, ``t7_make_signoff.rst``.
