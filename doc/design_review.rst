@@ -155,7 +155,9 @@ case is not covered yet.
        built to the SS figure and the FF figure is listed as a miss with its
        cause.
      - ``scripts/clock_targets.tcl`` at both corners, against 545 to 645 ps
-       and 664 to 764 ps. It has not run on a routed top yet
+       and 664 to 764 ps, on the routed top and lanes. In run T6 every SS
+       window and skew limit was met (worst crossing pair 85.8 ps); the FF
+       insertion is the listed miss
    * - R12
      - A delay load applied modulo 4 moved the output by four samples with no
        skip or hold. With F = 0 and a true offset of -0.1, the load was 3.9,

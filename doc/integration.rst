@@ -114,8 +114,9 @@ edge, and has its supply as M6 straps across its width. The top places it four
 times, all in R0, with its south edge on the block's south edge and 12.00 um
 channels between instances (x origins 11.232, 129.342, 247.452 and
 365.562 um). Only ``u_lane0`` falls on the top's site grid and M3 and M5
-tracks. The other three are off them by a fraction of a track, and this is open
-until the first detailed route shows whether their pins can be reached. The four
+tracks. The other three are off them by a fraction of a track; the top's
+detailed route reaches every pin of all four, with 0 violations at sign-off
+(run T7). The four
 instances differ only by the value tied to ``lane_index``. You never place a
 lane yourself, but a chip-level flat timing run reads the lane's netlist and
 SPEF once for each of ``u_lane0`` to ``u_lane3``.
@@ -132,10 +133,9 @@ Bring the bus to the south edge within this span. The pass-through adds two
 ck_pt cycles and has no reset, so ``pt_out`` is unknown until two ck_pt edges
 after power-up.
 
-The global route at the end of placement still overflows where the bus leaves
-the channel and crosses the traffic above the lanes, with 126 gcell edges over
-capacity and 0.4% of the block's area above 100%. The block has not been routed
-in detail yet.
+The block is routed (run T7): the global route leaves no edge over its real
+tracks (one edge over the capacity held back for the detailed router, which
+cleared it), and the detailed route and sign-off's DRC end with 0 violations.
 
 
 Port timing
@@ -163,10 +163,10 @@ tree is built to these figures at SS.
 
 At FF the insertion is not met and is listed as a miss. ASAP7's cells are 0.5
 to 0.6 times as slow at FF as at SS, and the kit has one RC set, so no
-standard-cell tree gives 595 ps and 714 ps at both corners. At FF the
-insertion is roughly 300 to 360 ps on ck_adc. The exact FF figures come from
-the routed and extracted block, and are recorded in the run table once the
-first routed run has been measured. The skew limits (100 ps within a domain
+standard-cell tree gives 595 ps and 714 ps at both corners. Measured on the
+routed and extracted block (run T7), the FF insertion is 297 to 351 ps on
+ck_adc and 347 to 374 ps on the divided clocks; at SS it is 553 to 627 ps and
+674 to 692 ps. The skew limits (100 ps within a domain
 and at crossings) hold at both corners, so a neighbouring channel built the
 same way scales alike.
 

@@ -633,6 +633,14 @@ that launch into or capture from a divided clock are therefore placed on a late
 branch (600 ps or later), and the divided-clock registers at crossings on an
 early one (700 ps or earlier).
 
+At the top, many divided registers exchange data with ck_adc registers of the
+top or of a lane (the ck_d4 registers that drive the lanes' load ports alone
+are about 390 of 1,560), so each divided tree is built whole as the early side.
+Both divided trees are built to 5 ps under the lanes' own ck_d2 insertion,
+which puts them at about 675 to 690 ps, under the 700 ps bound and above the
+664 ps floor of their window. The ck_adc registers of the top that cross to a
+divided clock sit on a late branch 30 ps after the others.
+
 The lane's own insertion from its ck_adc pin, ``P_lane``, is built once and is
 the same in all four instances. The top's trunk is built to
 ``595 ps - P_lane`` at every lane's ck_adc pin. The lane's ck_d2 tree is built
