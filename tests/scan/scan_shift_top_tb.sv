@@ -73,6 +73,31 @@ module scan_shift_top_tb;
     .scan_out      (scan_out)
   );
 
+  // Chip select and write enable of every SRAM, as the netlist names the macros
+  wire [8:0] sram_select = {
+    u_dut.\u_memory_bank.u_profile.u_macro .ce_in,
+    u_dut.\u_memory_bank.g_lane[3].u_reference.u_macro .ce_in,
+    u_dut.\u_memory_bank.g_lane[2].u_reference.u_macro .ce_in,
+    u_dut.\u_memory_bank.g_lane[1].u_reference.u_macro .ce_in,
+    u_dut.\u_memory_bank.g_lane[0].u_reference.u_macro .ce_in,
+    u_dut.\u_memory_bank.g_lane[3].u_capture.u_macro .ce_in,
+    u_dut.\u_memory_bank.g_lane[2].u_capture.u_macro .ce_in,
+    u_dut.\u_memory_bank.g_lane[1].u_capture.u_macro .ce_in,
+    u_dut.\u_memory_bank.g_lane[0].u_capture.u_macro .ce_in
+  };
+  wire [8:0] sram_write = {
+    u_dut.\u_memory_bank.u_profile.u_macro .we_in,
+    u_dut.\u_memory_bank.g_lane[3].u_reference.u_macro .we_in,
+    u_dut.\u_memory_bank.g_lane[2].u_reference.u_macro .we_in,
+    u_dut.\u_memory_bank.g_lane[1].u_reference.u_macro .we_in,
+    u_dut.\u_memory_bank.g_lane[0].u_reference.u_macro .we_in,
+    u_dut.\u_memory_bank.g_lane[3].u_capture.u_macro .we_in,
+    u_dut.\u_memory_bank.g_lane[2].u_capture.u_macro .we_in,
+    u_dut.\u_memory_bank.g_lane[1].u_capture.u_macro .we_in,
+    u_dut.\u_memory_bank.g_lane[0].u_capture.u_macro .we_in
+  };
+  int        sram_cycles = 0;
+
   task automatic fail(input string message);
     errors++;
     $error("%s", message);
@@ -138,6 +163,15 @@ module scan_shift_top_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       scan_in = stimulus[cycle];
       #HALF_PERIOD;
+
+      // Check that no SRAM is selected or written at the coming shift edge
+      if (sram_select !== '0 || sram_write !== '0) begin
+        sram_cycles++;
+        if (sram_cycles <= 3) begin
+          fail($sformatf("SRAM access during shift at cycle %0d: select %b, write %b (profile, reference 3 to 0, capture 3 to 0)",
+                         cycle, sram_select, sram_write));
+        end
+      end
       ck_adc = 1'b1;
       hclk = 1'b1;
       ck_pt = 1'b1;
@@ -178,6 +212,12 @@ module scan_shift_top_tb;
       end
     end
 
+    if (sram_cycles == 0) begin
+      $display("SRAMs: none selected or written in %0d shift cycles", cycles);
+    end else begin
+      $display("SRAMs: accessed in %0d of %0d shift cycles", sram_cycles, cycles);
+      errors += sram_cycles - (sram_cycles < 3 ? sram_cycles : 3);
+    end
     $display("%0d of %0d chains passed, %0d errors", chains_passed, CHAINS, errors);
     if (errors == 0 && chains_passed == CHAINS) begin
       $display("SCAN PASS");
