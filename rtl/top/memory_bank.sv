@@ -2,6 +2,7 @@
 
 module memory_bank (
   input  logic             ck_d4,
+  input  logic             scan_enable,
   input  logic [3:0]       bus_capture_select,
   input  logic [3:0]       bus_reference_select,
   input  logic             bus_profile_select,
@@ -38,6 +39,7 @@ module memory_bank (
 
     sram_256x128 u_capture (
       .clk         (ck_d4),
+      .scan_enable (scan_enable),
       .chip_enable (capture_enable),
       .write_enable(capture_we),
       .address     (capture_word),
@@ -52,6 +54,7 @@ module memory_bank (
 
     sram_256x64 u_reference (
       .clk         (ck_d4),
+      .scan_enable (scan_enable),
       .chip_enable (reference_enable),
       .write_enable(reference_we),
       .address     (reference_word),
@@ -70,6 +73,7 @@ module memory_bank (
   // give the profile SRAM to the bus or the profile loader
   sram_64x256 u_profile (
     .clk         (ck_d4),
+    .scan_enable (scan_enable),
     .chip_enable (bus_profile_select || profile_read),
     .write_enable(bus_profile_select && bus_write),
     .address     (bus_profile_select ? bus_address[5:0] : profile_address),

@@ -456,6 +456,7 @@ module tumaco_lin (
 
   memory_bank u_memory_bank (
     .ck_d4               (ck_d4),
+    .scan_enable         (scan_enable),
     .bus_capture_select  (bus_capture_select),
     .bus_reference_select(bus_reference_select),
     .bus_profile_select  (bus_profile_select),
