@@ -161,3 +161,42 @@ proc pad_divider_loads {divider hold_target cell} {
         incr index
     }
 }
+
+# Bring a divider's scan bypass to the arrival of its divided input
+# The bypass leg of the clock mux skips the divider register and its output buffer, so in shift mode
+# the divided registers would be clocked about 70 ps earlier than in functional mode. The leg is moved
+# onto the divider's own clock net and delayed by buffers, which scale with the corner as the
+# register's clock-to-output does.
+proc match_bypass {clock divider cell trim_cells} {
+    set block [ord::get_db_block]
+    set gate [get_cells *u_$clock?u_mux?u_gate]
+    set divided_input [get_pins -of_objects $gate -filter "name == A1"]
+    set bypass_input [get_pins -of_objects $gate -filter "name == B1"]
+    set divider_clock [get_pins -of_objects $divider -filter "is_clock"]
+    set bypass_iterm [$block findITerm [get_full_name $bypass_input]]
+    $bypass_iterm disconnect
+    $bypass_iterm connect [$block findNet [get_full_name [get_nets -of_objects $divider_clock]]]
+    estimate_parasitics -placement
+    set target [pin_arrival $divided_input]
+    set added [delay_pin [get_full_name $bypass_input] [list $bypass_input] $target $cell ${clock}_bypass_delay]
+    if {[llength $added]} {
+        set best ""
+        set best_gap 0
+        set last [get_full_name [lindex $added end]]
+        foreach candidate $trim_cells {
+            replace_cell $last $candidate
+            estimate_parasitics -placement
+            set gap [expr {abs([pin_arrival $bypass_input] - $target)}]
+            if {$best eq "" || $gap < $best_gap} {
+                set best $candidate
+                set best_gap $gap
+            }
+        }
+        replace_cell $last $best
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "%s bypass: %d buffers, bypass input %.1f ps, divided input %.1f ps" $clock [llength $added] \
+        [pin_arrival $bypass_input] $target]
+    return $added
+}
