@@ -21,25 +21,35 @@ The kit is ASAP7. Timing is closed at SS (0.63 V, 100 C) and at FF.
    * - Level
      - Module
      - Instances
-     - Own cells, planned
-     - Own cells, first full synthesis
-     - Own cells, placed
+     - Own cells, first estimate
+     - Own cells, planned (synthesis, run T7)
+     - Own cells, routed (run T7)
    * - Lane partition, hardened once and placed four times
      - ``tumaco_lane``
      - ``u_lane0`` to ``u_lane3``, west to east
      - 26,000
-     - 39,126 (5,771 um2)
-     - 41,091
+     - 39,095 (5,770 um2)
+     - 44,990
    * - Top
      - ``tumaco_lin``
      - one
      - 14,000
-     - 19,551 (2,830 um2)
-     - 26,508
+     - 20,618 (3,054 um2)
+     - 42,528
+   * - Block, with four lanes
+     -
+     -
+     - 118,000
+     - 176,998
+     - 222,488
 
-The placed figures come from the placement run of the flow at the first full
-synthesis. With four lanes, the block holds 176,055 cells after synthesis and
-190,872 after placement, against about 118,000 planned.
+The first estimate was missed at every legal ``FARROW_TAPS`` (run S1), so the
+planned size is the measured one: about 39,100 cells per lane and 20,600 of the
+top's own, 177,000 for the block after synthesis and 222,500 routed. The
+planned figures are the flow's synthesis of commit bb32e9d in run T7, and the
+routed ones are that run's final netlists, with the clock trees and the scan and
+repair buffers but without tap and fill cells. The floor plan was sized from the
+first full synthesis, whose lane had 39,126 cells, 31 more than these.
 
 The lane's size is set by ``FARROW_TAPS``, the taps per Farrow subfilter. It is
 4, the RTL accepts 3 to 6, and it is never overridden per instance. The first
@@ -53,6 +63,141 @@ at them, in the port and register description. The bit-exact lane arithmetic is
 in the lane datapath description, and the Newton step in the estimator
 description.
 
+
+Size
+====
+
+``python3 scripts/cell_breakdown.py`` counts the cells of each level by unit
+and writes ``build/cell_breakdown.txt``. The tables below are its count of
+``build/lane/synth/tumaco_lane.v`` and ``build/top/synth/tumaco_lin.v``, the
+synthesis of commit bb32e9d in run T7. Synthesis flattens each level, and only
+the registers, clock gates and a few wrapper cells keep their RTL names. Every
+other logic cell is charged to the unit whose registers, memory pins or lane
+pins its output reaches through logic alone. A cell that reaches more than one
+part is charged to the unit whose registers drive it, such as a register's
+output inverter, and the 13 lane cells and 5 top cells that are left are
+counted as shared.
+
+.. list-table:: Lane cells by part (synthesis, run T7)
+   :header-rows: 1
+
+   * - Part
+     - Contents
+     - Logic
+     - Registers
+     - Cells
+     - Share
+   * - Products
+     - 21 postdistorter and 16 Farrow subfilter products, two cycles each
+     - 17,636
+     - 1,708
+     - 19,344
+     - 49.5%
+   * - Sums
+     - postdistorter features and adder tree, subfilter sums
+     - 4,517
+     - 798
+     - 5,315
+     - 13.6%
+   * - Horner chains
+     - sample, slope and curvature, with their four products
+     - 3,670
+     - 540
+     - 4,210
+     - 10.8%
+   * - Error terms
+     - ``e``, the products ``e*g``, ``g*g`` and ``e*h``, the ck_d2 sums
+     - 3,154
+     - 704
+     - 3,858
+     - 9.9%
+   * - Coefficient registers
+     - shadow, active and staging banks with their clock gates
+     - 987
+     - 1,632
+     - 2,619
+     - 6.7%
+   * - Pipelines
+     - intake, exchange history and window, reference samples
+     - 810
+     - 699
+     - 1,509
+     - 3.9%
+   * - Control
+     - delay accumulator, valid and phase pipes, ck_d2 divider
+     - 1,738
+     - 352
+     - 2,090
+     - 5.3%
+   * - Port buffers and shared
+     -
+     - 150
+     - 0
+     - 150
+     - 0.4%
+   * - Total
+     -
+     - 32,662
+     - 6,433
+     - 39,095
+     -
+
+.. list-table:: Top cells by part, lanes and SRAMs apart (synthesis, run T7)
+   :header-rows: 1
+
+   * - Part
+     - Contents
+     - Logic
+     - Registers
+     - Cells
+     - Share
+   * - Estimator
+     - cascaded accumulators, Newton solver and divider
+     - 6,994
+     - 1,530
+     - 8,524
+     - 41.3%
+   * - Control and registers
+     - delay, window and training control, status counters, AHB port and
+       registers, clocks and resets
+     - 5,017
+     - 1,269
+     - 6,286
+     - 30.5%
+   * - Capture, reference and profile
+     - capture control, reference readout, profile loader
+     - 1,580
+     - 1,438
+     - 3,018
+     - 14.6%
+   * - SRAM and lane inputs
+     - bus and datapath selects in front of the SRAMs, lane input buffers
+     - 1,412
+     - 0
+     - 1,412
+     - 6.8%
+   * - Sample and pass-through registers
+     - west input and east output registers, both pass-through stages
+     - 434
+     - 626
+     - 1,060
+     - 5.1%
+   * - Port buffers and shared
+     -
+     - 318
+     - 0
+     - 318
+     - 1.5%
+   * - Total
+     -
+     - 15,755
+     - 4,863
+     - 20,618
+     -
+
+Half the lane is its 37 two-cycle products, and most of its 6,433 registers
+are the pipeline of those products and the coefficient banks that feed them, so
+no legal ``FARROW_TAPS`` brings the lane near the first estimate.
 
 Data flow
 =========
