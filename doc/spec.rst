@@ -579,6 +579,17 @@ ck_adc, hclk and ck_pt run at 100 MHz (10 ns, 300 ps setup and 8 ps hold
 uncertainty), and every divided clock is ck_adc through the clock mux in its
 divider wrapper, selected by ``scan_mode``.
 
+The mux's bypass input is taken from the divider register's own clock net,
+behind a chain of clock buffers that the clock tree stage sizes to the arrival
+of the divided input. Without it the bypass would skip the register's
+clock-to-output delay, its output buffer and the pads on its loads, and shift
+mode would clock the divided registers earlier than functional mode does. In
+run T7, before this chain, the gap was 103.5 ps in the lane and 123.0 ps
+(ck_d4) and 135.8 ps (ck_d2) at the top at SS, and 46.6, 48.7 and 52.4 ps at
+FF (``scripts/bypass_offset.tcl`` on the routed databases). Hold repair in
+shift mode then added delay to paths from divided registers into ck_adc
+registers, which are one-cycle paths in functional mode.
+
 Dividers
 --------
 
@@ -1448,9 +1459,19 @@ The scan stitching script stops with an error if a shift clock needs longer
 chains. The floorplan check follows every chain from its ``scan_in`` to its
 ``scan_out`` and checks its count, length and clock, that every scan flop is on
 a chain, and that ``scan_enable`` reaches every scan flop without inversion.
-In the ``shift`` mode, ``scan_mode`` is 1 and every divider is bypassed. A shift
-simulation through every chain on the final netlist is required and has not run
-yet.
+In the ``shift`` mode, ``scan_mode`` is 1 and every divider is bypassed. The
+shift simulations (``make sim-scan`` and ``make sim-scan-top``) shift a random
+pattern through every chain of the final netlists and check each chain's length
+and polarity.
+
+The SRAMs are deselected while ``scan_enable`` is high. Each SRAM wrapper gates
+the macro's chip select and write enable with ``scan_enable``, so a shift never
+writes a memory or reads one, and the nine macros draw no access current during
+shift. ``scan_enable`` is used rather than ``scan_mode`` so that the memories
+stay reachable in capture cycles. A capture can then write a memory from the
+chains and read it into the flops behind it, and the logic around the SRAMs
+keeps the coverage that it has in functional operation. The top's shift
+simulation fails if any SRAM is selected or written at a shift edge.
 
 
 Vt and utilization targets
