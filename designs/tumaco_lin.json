@@ -90,7 +90,8 @@
       "+test=live_profile",
       "+test=ahb",
       "+test=resets",
-      "+test=dividers"
+      "+test=dividers",
+      "+test=corrections"
     ],
     "timescale": "1ns/1ps"
   },

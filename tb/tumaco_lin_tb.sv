@@ -7,7 +7,7 @@ module tumaco_lin_tb;
 
   localparam int TRACE_SIZE = 1 << 18;
   localparam int STIMULUS_SIZE = 8192;
-  localparam int EXPECTED_SIZE = 8192;
+  localparam int EXPECTED_SIZE = 16384;
 
   // clocks
   real adc_period = 0.941176;
@@ -279,6 +279,13 @@ module tumaco_lin_tb;
 
   // stop early once a run has clearly failed
   bit keep_going = 1'b0;
+
+  // +wrong=NAME gives the named check a wrong expectation, to see it fail
+  string wrong_check = "";
+
+  function automatic int wrong(string name);
+    return int'(wrong_check == name);
+  endfunction
 
   task automatic stop_on_errors();
     if (error_count > 0 && !keep_going)
@@ -1957,10 +1964,185 @@ module tumaco_lin_tb;
                          stream_base(), 1'b0));
   endtask
 
+  // -------------------------------------------------------------- corrections
+
+  // TRAIN, and once the window is taken, optionally a new REF_PHASE that the
+  // running window must not use
+  task automatic train_with_phase(real limit_us, bit rewrite_phase, logic [9:0] late_phase,
+                                  output logic [31:0] status, output bit rewritten);
+    real deadline;
+    command(CMD_TRAIN);
+    rewritten = 1'b0;
+    deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[ST_TRAIN_DONE])
+        break;
+      if (rewrite_phase && !rewritten && status[ST_TRAIN_BUSY] && !status[ST_WAITING]) begin
+        reg_write(REG_REF_PHASE, {22'd0, late_phase});
+        rewritten = 1'b1;
+      end
+      if ($realtime > deadline)
+        fail_now($sformatf("TRAIN_DONE not set after %.1f us (STATUS 0x%08h)", limit_us, status));
+      wait_hclk(16);
+    end
+    reg_write(REG_STATUS, 32'h000F_0F00);
+  endtask
+
+  // One round: a profile with its delay, a stimulus LEAD frames after the
+  // apply, TRAIN, and the correction's wrap, counters and outputs against
+  // the pair of window start and load frame that the round's table holds.
+  task automatic correction_round(CaseFile parameters, int r);
+    string key;
+    string pair_key;
+    string what;
+    int apply_m;
+    int load_m;
+    int lead;
+    int m_s;
+    int i0;
+    int pair;
+    int train_m0;
+    int correction_m;
+    int load_frames;
+    int expected_m;
+    int length;
+    int prefix_rows;
+    int tail_rows;
+    int checked;
+    int skips [4];
+    int holds [4];
+    int sats [4];
+    longint first_edge;
+    longint eps_step;
+    longint drift_step;
+    longint drift_now;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [9:0] phase;
+    bit rewritten;
+
+    key = $sformatf("r%0d_", r);
+    what = $sformatf("corrections round %0d", r);
+    lead = int'(parameters.get("lead"));
+    length = int'(parameters.get({key, "length"}));
+    prefix_rows = int'(parameters.get({key, "prefix_rows"}));
+    tail_rows = int'(parameters.get({key, "tail_rows"}));
+
+    apply_profile(int'(parameters.get({key, "slot"})), apply_m, load_m);
+    command(CMD_COUNTER_CLEAR);
+
+    // stimulus LEAD frames after the apply frame, reference address 0 there
+    m_s = apply_m + lead;
+    first_edge = release_edge + m_s;
+    if (edge_count + 2 >= first_edge)
+      fail_now($sformatf("%s: APPLY_M read too late to place the stimulus", what));
+    stream_once(int'(parameters.get({key, "stimulus"})), length, first_edge);
+    phase = 10'((-m_s) & 1023);
+    reg_write(REG_REF_PHASE, {22'd0, phase});
+    wait_until_edge(first_edge + int'(parameters.get("command_index")));
+
+    // in round 1 a REF_PHASE written after the window is taken must not count
+    train_with_phase(40.0, r == 1, phase ^ 10'h155, status, rewritten);
+    if (r == 1 && !rewritten)
+      bench_error($sformatf("%s: no STATUS read fell between the window's start and TRAIN_DONE", what));
+    read_round(train_m0, correction_m, load_frames, eps_step, drift_step, drift_now);
+    i0 = train_m0 - m_s;
+    progress($sformatf("%s: window at stimulus frame %0d, LOAD_FRAMES %0d, LOAD_M %0d, d_eps %0d, d_drift %0d",
+                       what, i0, load_frames, correction_m - m_s, eps_step, drift_step));
+
+    // the pair of window start and load frame that the table holds
+    pair = -1;
+    for (int k = 0; k < int'(parameters.get({key, "pairs"})); k++)
+      if (int'(parameters.get($sformatf("%sp%0d_window", key, k))) == i0 &&
+          int'(parameters.get($sformatf("%sp%0d_frames", key, k))) == load_frames + 2 * wrong("pair"))
+        pair = k;
+    if (pair < 0)
+      fail_now($sformatf("%s: the table has no window at %0d with a load %0d frames later", what, i0, load_frames));
+    pair_key = $sformatf("%sp%0d_", key, pair);
+
+    // estimate, drift and status
+    if (eps_step != signed_field(parameters.get({pair_key, "eps"}), 64) + wrong("estimate") ||
+        drift_step != signed_field(parameters.get({pair_key, "drift"}), 64))
+      bench_error($sformatf("%s: d_eps %0d d_drift %0d, expected %0d %0d", what, eps_step, drift_step,
+                            signed_field(parameters.get({pair_key, "eps"}), 64),
+                            signed_field(parameters.get({pair_key, "drift"}), 64)));
+    if (drift_now != signed_field(parameters.get({pair_key, "load_drift"}), 64) + wrong("drift_now"))
+      bench_error($sformatf("%s: DRIFT_NOW %0d, expected %0d", what, drift_now,
+                            signed_field(parameters.get({pair_key, "load_drift"}), 64)));
+    if (!status[ST_CORRECTED] || status[ST_CLAMPED] == !wrong("status") || status[ST_SINGULAR] ||
+        status[ST_DRIFT_REFUSED])
+      bench_error($sformatf("%s: STATUS 0x%08h after training, expected CORRECTED alone", what, status));
+
+    // LOAD_M is the frame produced at the load edge, one more when the correction skips
+    expected_m = train_m0 + load_frames + ((r == 1) ? 1 : 0) + wrong("load_m");
+    if (correction_m != expected_m)
+      bench_error($sformatf("%s: LOAD_M %0d, expected %0d (TRAIN_M0 %0d, LOAD_FRAMES %0d)", what,
+                            correction_m, expected_m, train_m0, load_frames));
+
+    // every output of the stimulus, before and after the load
+    wait_until_edge(first_edge + prefix_rows + tail_rows + 4);
+    checked = check_cycles({what, " before the load"}, first_edge,
+                           int'(parameters.get({key, "prefix"})), prefix_rows);
+    if (wrong("outputs"))
+      pair_key = $sformatf("%sp%0d_", key, (pair + 1) % int'(parameters.get({key, "pairs"})));
+    checked += check_cycles({what, " from the load"}, first_edge + prefix_rows,
+                            int'(parameters.get({pair_key, "tail"})), tail_rows);
+    pair_key = $sformatf("%sp%0d_", key, pair);
+    progress($sformatf("%s: %0d cycles bit-exact", what, checked));
+
+    // the correction's wrap in the counters of every lane
+    read_counters(skips, holds, sats);
+    for (int l = 0; l < 4; l++)
+      if (skips[l] != int'(parameters.get({pair_key, "skips"})) ||
+          holds[l] != int'(parameters.get({pair_key, "holds"})) + wrong("counters") ||
+          sats[l] != int'(parameters.get($sformatf("%ssats_%0d", pair_key, l))))
+        bench_error($sformatf("%s: lane %0d counted %0d skips, %0d holds, %0d saturations, expected %0d %0d %0d",
+                              what, l, skips[l], holds[l], sats[l],
+                              int'(parameters.get({pair_key, "skips"})), int'(parameters.get({pair_key, "holds"})),
+                              int'(parameters.get($sformatf("%ssats_%0d", pair_key, l)))));
+    progress($sformatf("%s: counters read %0d skips and %0d holds in every lane", what, skips[0], holds[0]));
+    check_delay_now(what, signed_field(parameters.get({pair_key, "produced"}), 64) + 16 * wrong("delay_now"),
+                    signed_field(parameters.get({pair_key, "load_drift"}), 64), correction_m);
+    stop_on_errors();
+  endtask
+
+  task automatic test_corrections();
+    CaseFile parameters;
+    logic [255:0] words [0:14];
+    int rounds;
+
+    watchdog_us = 160.0;
+    case_file = case_path("corrections.txt");
+    parameters = new(case_file);
+    rounds = int'(parameters.get("rounds"));
+    $readmemh(case_path("corrections_profile.hex"), words);
+    for (int w = 0; w < 5 * rounds; w++)
+      profile[w] = words[w];
+    $readmemh(case_path("corrections_in.hex"), stimulus);
+    $readmemh(case_path("corrections_out.hex"), expected_cycles);
+    stop_on_errors();
+
+    power_on_reset();
+    load_reference();
+    for (int r = 0; r < rounds; r++)
+      store_profile(int'(parameters.get($sformatf("r%0d_slot", r))), 5 * r);
+
+    // crossing 0, crossing 4, and 100 ppm with a skip before the load
+    for (int r = 0; r < rounds; r++) begin
+      if (r > 0) begin
+        pulse_rst_n(8);
+        wait_ready($sformatf("before corrections round %0d", r));
+      end
+      correction_round(parameters, r);
+    end
+  endtask
+
   // test selection
   initial begin
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("shown_mismatches=%d", shown_mismatches));
+    void'($value$plusargs("wrong=%s", wrong_check));
     keep_going = $test$plusargs("keep_going");
     if (!$value$plusargs("test=%s", test_name))
       fail_now("no +test given");
@@ -1977,6 +2159,7 @@ module tumaco_lin_tb;
       "ahb":          test_ahb();
       "resets":       test_resets();
       "dividers":     test_dividers();
+      "corrections":  test_corrections();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
