@@ -65,13 +65,8 @@ delay_pin $divider_clock $ck_d2_pins [expr {$insertion + $ck_d2_offset}] $clock_
 # Pad the divider's own data loads
 pad_divider_loads [get_cells $divider_registers] $divider_hold BUFx2_ASAP7_75t_R
 
-# Bring the divider's scan bypass to ck_d2, so that shift mode clocks the ck_d2 registers as
-# functional mode does
-set trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-match_bypass ck_d2 [get_cells $divider_registers] $clock_delay_cell $trim_cells
-
 # Keep the balancing buffers through timing repair
-set_dont_touch [get_cells {late_gate* late_branch* ck_d2_delay* divider_pad* ck_d2_bypass_delay*}]
+set_dont_touch [get_cells {late_gate* late_branch* ck_d2_delay* divider_pad*}]
 detailed_placement
 check_placement
 
@@ -87,9 +82,6 @@ puts $record [format "lane_ck_d2_ps %.1f" [mean_arrival $ck_d2_pins]]
 puts $record [format "lane_ck_d2_span_ps %.1f %.1f" {*}[arrival_span $ck_d2_pins]]
 puts $record "late_branch_buffers [llength [get_cells {late_gate* late_branch*}]]"
 puts $record "ck_d2_delay_buffers [llength [get_cells ck_d2_delay*]]"
-set gate [get_cells u_ck_d2?u_mux?u_gate]
-puts $record [format "lane_ck_d2_mux_inputs_ps %.1f %.1f" [pin_arrival [get_pins -of_objects $gate -filter "name == A1"]] \
-    [pin_arrival [get_pins -of_objects $gate -filter "name == B1"]]]
 close $record
 puts "lane clock insertion:\n[string trim [read [set channel [open $result_dir/clock_insertion.txt]]]][close $channel]"
 

@@ -205,12 +205,6 @@ dict for {clock iterm} $divider_iterms {
     }
 }
 
-# Bring each divider's scan bypass to its divided clock, so that shift mode clocks the divided
-# registers as functional mode does
-foreach clock {ck_d2 ck_d4} {
-    match_bypass $clock [get_cells -filter "ref_name =~ SDF*" *u_$clock.level*] $clock_delay_cell $trim_cells
-}
-
 # Delay each memory's clock to the ck_d4 registers
 # The tree builder gives the memories a tree of their own, ahead of the registers.
 set ck_d4_pins [clock_pins [flop_registers ck_d4]]
@@ -226,7 +220,6 @@ foreach pin $memory_pins {
 # Keep the balancing buffers through timing repair
 set balancing {}
 foreach pattern {trunk_delay* lane_trunk* lane_delay_* late_branch* ck_d2_delay* ck_d4_delay* divider_pad* memory_delay*
-        ck_d2_bypass_delay* ck_d4_bypass_delay*
         *u_ck_d2?u_buffer *u_ck_d4?u_buffer} {
     lappend balancing {*}[get_cells -quiet $pattern]
 }
@@ -246,9 +239,6 @@ foreach pin $lane_pins {
 }
 foreach clock {ck_d2 ck_d4} {
     set pins [clock_pins [flop_registers $clock]]
-    set gate [get_cells *u_$clock?u_mux?u_gate]
-    puts $record [format "top_%s_mux_inputs_ps %.1f %.1f" $clock \
-        [pin_arrival [get_pins -of_objects $gate -filter "name == A1"]] [pin_arrival [get_pins -of_objects $gate -filter "name == B1"]]]
     puts $record [format "top_%s_ps %.1f" $clock [mean_arrival $pins]]
     puts $record [format "top_%s_span_ps %.1f %.1f" $clock {*}[arrival_span $pins]]
 }
