@@ -579,16 +579,50 @@ ck_adc, hclk and ck_pt run at 100 MHz (10 ns, 300 ps setup and 8 ps hold
 uncertainty), and every divided clock is ck_adc through the clock mux in its
 divider wrapper, selected by ``scan_mode``.
 
-The mux's bypass input is taken from the divider register's own clock net,
-behind a chain of clock buffers that the clock tree stage sizes to the arrival
-of the divided input. Without it the bypass would skip the register's
-clock-to-output delay, its output buffer and the pads on its loads, and shift
-mode would clock the divided registers earlier than functional mode does. In
-run T7, before this chain, the gap was 103.5 ps in the lane and 123.0 ps
-(ck_d4) and 135.8 ps (ck_d2) at the top at SS, and 46.6, 48.7 and 52.4 ps at
-FF (``scripts/bypass_offset.tcl`` on the routed databases). Hold repair in
-shift mode then added delay to paths from divided registers into ck_adc
-registers, which are one-cycle paths in functional mode.
+The bypass skips the divider register's clock-to-output delay, its output
+buffer and the pads on its loads, so shift mode clocks the divided registers
+earlier than functional mode does. In run T7 the gap was 103.5 ps in the lane
+and 123.0 ps (ck_d4) and 135.8 ps (ck_d2) at the top at SS, and 46.6, 48.7 and
+52.4 ps at FF (``scripts/bypass_offset.tcl`` on the routed databases). In shift
+mode the divided registers then sit 32 to 40 ps ahead of the top's ck_adc
+registers at SS.
+
+The gap is left in place, because closing it costs more than it saves. Two
+full rebuilds delayed the bypass leg with clock buffers behind the divider's
+own clock pin. The table gives the shift-mode hold repair of each.
+
+.. list-table:: Shift-mode hold repair against the bypass delay (full rebuilds at 8 threads)
+   :header-rows: 1
+
+   * - Bypass
+     - Top, before routing
+     - Top, shift ECO
+     - Lane
+     - Top functional setup at SS after the shift ECO
+   * - Not delayed (run T7)
+     - 1,121 endpoints, 607 buffers
+     - 9 endpoints, 167 buffers
+     - 1 endpoint, 51 buffers
+     - +13.5 ps (+13.6 ps before it)
+   * - Divided registers at the late branch's arrival
+     - 2,249 endpoints, 1,075 buffers
+     - 15 endpoints, 617 buffers
+     - 19 endpoints, 211 buffers
+     - +2.6 ps (+16.1 ps before it), FF hold +1.4 ps
+   * - Matched to the divided input
+     - 2,719 endpoints, 1,985 buffers
+     - 106 endpoints, 1,601 buffers
+     - 1 endpoint, 51 buffers
+     - stopped, an added buffer left FF hold at +4.4 ps
+
+Shift mode clocks the whole ck_adc family from ck_adc, and each ck_adc chain
+holds ck_adc and divided registers side by side. Delay given to the bypass
+moves the divided registers later against the ck_adc registers next to them on
+the chains and across the crossings, and the hold repair grew with it. The
+shift ECO's buffers also cost functional setup. The
+shift-mode repair of run T7 costs 0.1 ps of functional setup. The functional
+ECO keeps the 26 ck_adc register inputs with under 60 ps of functional setup
+slack that divided registers reach out of the shift-mode repair.
 
 Dividers
 --------
