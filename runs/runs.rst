@@ -165,9 +165,18 @@ the paths, the cause and what followed.
      - 0
      - 0
      - 105,746
+   * - B1
+     - both
+     - bypass delayed two ways, lane clock tree to top ECO
+     - +2.6 (late branch), stopped (matched)
+     - 0
+     - +1.4 (FF, late branch)
+     - 0
+     - n/a
+     - 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
 ``l2_lane_signoff_pass.rst``, ``t2_top_route.rst``, ``t3_top_signoff.rst``,
 ``l3_lane_rebuilt.rst``, ``t4_top_signoff.rst``, ``t5_top_signoff.rst`` (with E2),
-``t6_make_signoff.rst``, ``t7_make_signoff.rst``.
+``t6_make_signoff.rst``, ``t7_make_signoff.rst``, ``b1_divider_bypass.rst``.
