@@ -2,184 +2,465 @@
 Integration notes
 =================
 
-You place one ``tumaco_lin`` after each of the receiver's four converters. Each
-block contains four instances of the hardened lane ``tumaco_lane`` and nine
-SRAMs, and is delivered as one hard macro. These notes give what you need to
-place, connect, time and test it. The design itself is described in the
-specification, and the ports and registers in the port and register
+You place one ``tumaco_lin`` after each of the receiver's four converters. The
+block is one hard macro. It contains four instances of the hardened lane
+``tumaco_lane``, nine SRAMs, five clocks and two modes (``func`` and scan
+``shift``). These notes give what you need to place, connect, power, time and
+test it from the hand-off alone. The design is described in the specification,
+and the behaviour at the ports and registers in the port and register
 description.
 
+Unless a table says otherwise, every figure below comes from run T7 on commit
+bb32e9d, in which both levels ended in SIGNOFF PASS. The figures stand in a few
+tables so that they can be brought up to date after each run.
 
-Hand-off views
-==============
+Two changes have landed since run T7 and are not in its figures. The SRAM
+wrappers block chip select and write enable while ``scan_enable`` is high, so
+the memories are never written or read during scan shift (capture cycles can
+still reach them). The dividers' scan bypass is delayed to the arrival of the
+divided clocks, so that shift mode clocks the divided registers as functional
+mode does. The figures will be updated after the next run, and the sections
+Scan and Open items and known weaknesses say what changes.
 
-``make`` builds every view from a clean checkout. Nothing below is committed.
 
-.. list-table:: Views
+Outline and orientation
+=======================
+
+The block is a 2.2:1 rectangle. In its own orientation (R0) the converter's
+samples enter on the west edge, the corrected samples leave on the east edge,
+the AHB-Lite port and the scan pins are on the north edge, and the
+down-converter's pass-through bus enters on the south edge and leaves on the
+north edge. The four lanes stand in a row on the south edge, ``u_lane0`` in the
+west. The SRAMs stand in a band above them, each lane's capture and reference
+SRAM in that lane's column and the profile SRAM under the north edge. The
+pass-through crosses the lane row in the channel between ``u_lane1`` and
+``u_lane2`` and continues north through a corridor free of SRAMs.
+
+.. list-table:: Outline (run T7)
    :header-rows: 1
 
-   * - View
-     - Level
-     - Corners
-     - Notes
-   * - GDS
-     - ``tumaco_lin``
-     -
-     - merged with the four lanes. The SRAMs stay empty cells, because the
-       kit has no layout for them
-   * - LEF
-     - ``tumaco_lin``, ``tumaco_lane``
-     -
-     - top abstract for the chip, and the lane abstract as used inside the top
-   * - Liberty
-     - ``tumaco_lin``, ``tumaco_lane``
-     - SS (0.63 V, 100 C), FF (0.77 V, 25 C)
-     - timing models written from the routed, extracted layout, one corner per
-       file
-   * - Verilog netlist
-     - ``tumaco_lin``, ``tumaco_lane``
-     -
-     - final netlists with scan. The top instantiates ``tumaco_lane`` four
-       times
-   * - SPEF
-     - ``tumaco_lin``, ``tumaco_lane``
-     - one RC set
-     - ASAP7 has one RC set, so one extraction per level serves both corners.
-       Read the lane's SPEF once for each instance path
-   * - SDC
-     - ``tumaco_lin``, ``tumaco_lane``
-     - ``func``, ``shift``
-     - one file per mode and level
-   * - Divider-phase simulation
-     - ``tumaco_lin``
-     -
-     - shows every divider in phase after ``rst_n`` and after the AHB soft
-       reset
+   * - Figure
+     - Value
+   * - Die
+     - 482.328 um by 219.24 um (105,746 um2)
+   * - Core
+     - 1.08 um inside the die on every side
+   * - Lanes
+     - 106.11 um square, x origins 11.232, 129.168, 247.104 and 365.040 um,
+       y 0, all in R0
+   * - Channels between lanes
+     - 11.826 um
+   * - Pass-through channel
+     - x 235.278 to 247.104 um, between ``u_lane1`` and ``u_lane2``
+   * - SRAM band
+     - y 130.128 to 216.144 um (SRAM bodies)
 
-Timing figures on paths into or out of the SRAMs rest on the kit's
-typical-only SRAM views with a 10% derate, and are estimates. The same holds
-for any figure in these notes that is marked as an estimate.
+The lane pitch of 117.936 um keeps every lane on the top's site grid and M3
+and M5 tracks. The specification, section Floorplan, derives these sizes.
 
 
-Placement and abstract
-======================
+Pins
+====
 
-The block is a 2.2:1 rectangle of 482.922 um by 219.51 um, with the lanes in a
-row along its south edge and the SRAMs in columns above them. The specification,
-section Floorplan, derives the outline from the lane's cell area with the
-figures of the first full synthesis. The floorplan script computes it with the
-same formulas and stops if it is not 2.2:1. The outline is not fixed until RTL
-freeze. The lane channels are 11.826 um, the widest that keeps every lane on
-the top's site grid and tracks, which makes the outline 482.328 um by 219.24 um.
-Spans below that come from the first placement run, at 12.00 um channels, move
-by less than 0.4 um.
+Every signal pin lies on the die edge at two-track spacing of its layer. Pins
+on the west and east edges are on M4 and M6, and those on the north and south
+edges on M3, M5 and M7.
 
-.. list-table:: Pin sides
+.. list-table:: Signal pins (run T7, um)
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Span (um)
+     - Count
+     - Layers (pins)
+     - Span
    * - West
-     - ``ck_adc`` (M6, at y = 108.11), ``rst_n``, ``adc_data[47:0]``,
-       ``adc_valid``
-     - y 0 to 218.43
+     - ``adc_data[47:0]``, ``adc_valid``
+     - 49
+     - M4 (28), M6 (21)
+     - y 106.192 to 206.748
+   * - West
+     - ``ck_adc``
+     - 1
+     - M6
+     - y 108.112
+   * - West
+     - ``rst_n``
+     - 1
+     - M4
+     - y 115.932
    * - East
      - ``out_data[63:0]``, ``out_valid``
-     - y 0 to 218.43
+     - 65
+     - M4 (36), M6 (29)
+     - y 132.432 to 217.168
    * - North
-     - ``ahb_*``, ``hclk``, ``hresetn``
-     - x 129.342 to 224.452
+     - ``ahb_*``
+     - 97
+     - M3 (46), M5 (31), M7 (20)
+     - x 129.180 to 224.037
+   * - North
+     - ``hclk``, ``hresetn``
+     - 2
+     - M7
+     - x 204.496 and 205.904
    * - North
      - ``pt_out[255:0]``
-     - x 225.452 to 257.452
+     - 256
+     - M3 (131), M5 (78), M7 (47)
+     - x 233.808 to 249.808
    * - North
-     - ``scan_*``
-     - x 258.452 to 353.562
+     - ``scan_mode``, ``scan_enable``, ``scan_in[55:0]``, ``scan_out[55:0]``
+     - 114
+     - M3 (60), M5 (33), M7 (21)
+     - x 258.204 to 353.205
    * - South
-     - ``pt_in[255:0]`` and ``ck_pt``, nothing else
-     - x 235.452 to 247.452
+     - ``pt_in[255:0]``
+     - 256
+     - M3 (109), M5 (82), M7 (65)
+     - x 235.341 to 244.092
+   * - South
+     - ``ck_pt``
+     - 1
+     - M3
+     - x 244.125
 
-Pins on the west and east edges are on M4 and M6, those on the north and south
-edges on M3, M5 and M7, all at two-track spacing. The top routes on M2 to M7
-and its supply pins are its M7 straps, 0.544 um wide at a pitch of 10.8 um. You
-can route over the block on M8 and M9.
+.. list-table:: Pin pitch on one layer
+   :header-rows: 1
 
-The lane abstract
------------------
+   * - Layer
+     - Track pitch (um)
+     - Pin pitch (um)
+   * - M3
+     - 0.036
+     - 0.072
+   * - M4, M5
+     - 0.048
+     - 0.096
+   * - M6, M7
+     - 0.064
+     - 0.128
 
-The lane is hardened once. Its abstract is a square of 106.11 um, obstructs M1
-to M6 over its whole area, has its 477 signal pins on M3 and M5 along its north
-edge, and has its supply as M6 straps across its width. The top places it four
-times, all in R0, with its south edge on the block's south edge and 12.00 um
-channels between instances (x origins 11.232, 129.342, 247.452 and
-365.562 um). Only ``u_lane0`` falls on the top's site grid and M3 and M5
-tracks. The other three are off them by a fraction of a track; the top's
-detailed route reaches every pin of all four, with 0 violations at sign-off
-(run T7). The four
-instances differ only by the value tied to ``lane_index``. You never place a
-lane yourself, but a chip-level flat timing run reads the lane's netlist and
-SPEF once for each of ``u_lane0`` to ``u_lane3``.
+Bring the pass-through bus to the south edge within the channel's mouth. No
+other pin is on the south edge, because the lanes reach it. ``pt_out`` is
+``pt_in`` delayed by two ck_pt edges. It has no reset and is unknown for two
+ck_pt edges after power-up.
 
-Pass-through channel
---------------------
 
-The down-converter's 256-bit bus crosses the block from south to north in the
-12.00 um channel between ``u_lane1`` and ``u_lane2`` (x from 235.452 to
-247.452 um) and the corridor above it. Its 257 south pins (``pt_in`` and
-``ck_pt``) lie in that span on M3, M5 and M7 at two-track spacing, and the 256
-``pt_out`` pins lie within 16 um of the same centre line on the north edge.
-Bring the bus to the south edge within this span. The pass-through adds two
-ck_pt cycles and has no reset, so ``pt_out`` is unknown until two ck_pt edges
-after power-up.
+Power
+=====
 
-The block is routed (run T7): the global route leaves no edge over its real
-tracks (one edge over the capacity held back for the detailed router, which
-cleared it), and the detailed route and sign-off's DRC end with 0 violations.
+The block's supply pins are its M7 straps, which run north and south over the
+whole core. Connect your grid to them from M8.
+
+.. list-table:: Supply pins (run T7)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - x of the first and last strap (um)
+     - y (um)
+   * - VDD
+     - 45 on M7
+     - 0.544
+     - 10.8
+     - 3.752 to 478.952
+     - 1.071 to 218.169
+   * - VSS
+     - 45 on M7
+     - 0.544
+     - 10.8
+     - 3.080 to 478.280
+     - 1.071 to 218.169
+
+Inside, the top's M7 straps cross the lanes and drop onto the lanes' M6 straps
+(20 pairs, 0.288 um wide at a pitch of 5.4 um), and its M5 straps take the
+SRAMs' M4 supply pins.
+
+Static IR drop is limited to 3% per rail, shared between the levels because
+their drops add. The drop in your grid above the block's M7 pins is not part of
+this budget. The analysis is static, with ideal supplies at the level's pins, in
+percent of 0.7 V.
+
+.. list-table:: Static IR drop (run T7)
+   :header-rows: 1
+
+   * - Level
+     - Share of the limit
+     - Worst drop, VDD / VSS
+   * - ``tumaco_lane``, from its M6 pins
+     - 1.0%
+     - 0.323% (2.26 mV) / 0.325% (2.28 mV)
+   * - ``tumaco_lin``, from its M7 pins to the lane pins, cells and SRAMs
+     - 2.0%
+     - 0.875% (6.13 mV) / 0.877% (6.14 mV)
+   * - Sum
+     - 3%
+     - 1.202% (8.41 mV)
+
+The SRAM currents in the top's analysis are the specification's assumed 4 mW
+per capture SRAM, 3 mW per reference SRAM and 2 mW for the profile SRAM, so the
+top's drop is an estimate. On the testbench's sustained workload at TT the block
+draws 131.2 mW, of which 82.0 mW are the four lanes.
+
+
+Routing layers and keep-outs
+============================
+
+The block routes signals on M2 to M7 and keeps M1 for the cell rails. Over the
+lanes the top uses M7 alone, since the lanes own M1 to M6. Treat M1 to M7 as
+blocked over the whole outline. You can route over the block on M8 and M9, on
+which it has no wire.
+
+.. list-table:: Top wiring by layer (run T7)
+   :header-rows: 1
+
+   * - Layer
+     - Wire (um)
+   * - M2
+     - 114,989
+   * - M3
+     - 102,818
+   * - M4
+     - 179,694
+   * - M5
+     - 74,059
+   * - M6
+     - 190,979
+   * - M7
+     - 50,002
+   * - M1, M8, M9
+     - 0
+
+The detailed route and sign-off's DRC end with 0 violations, and the SRAMs are
+empty cells in the GDS because the kit has no layout for them.
+
+
+Clocks
+======
+
+.. list-table:: Clock ports
+   :header-rows: 1
+
+   * - Port
+     - Edge, layer
+     - Frequency
+     - Clocks
+   * - ``ck_adc``
+     - west, M6
+     - 1062.5 MHz
+     - the sample path, and ck_d2 and ck_d4 through the dividers
+   * - ``hclk``
+     - north, M7
+     - 250 MHz
+     - the AHB-Lite port, asynchronous to the others
+   * - ``ck_pt``
+     - south, M3
+     - 1062.5 MHz
+     - the pass-through, asynchronous to the others
+
+ck_d2 (531.25 MHz) and ck_d4 (265.625 MHz) are built inside from ck_adc and are
+synchronous to it. In shift mode every divided clock is ck_adc, and the three
+ports run at 100 MHz.
+
+The receiver balances its four channels against each other, so the insertion
+from the ``ck_adc`` port is a target: 595 ps to every lane flop on ck_adc and
+714 ps to every lane flop on ck_d2 or ck_d4, each within a window of 100 ps
+centred on it (545 to 645 ps and 664 to 764 ps). The top's own registers are
+held to the same windows. The tree is built to these figures at SS. A
+neighbouring channel built the same way scales alike at the other corners,
+because the skew limits hold at every corner.
+
+.. list-table:: Insertion from the clock port and skew over every register (run T7, ps)
+   :header-rows: 1
+
+   * - Clock, registers
+     - SS
+     - TT
+     - FF
+   * - ck_adc, lane flops
+     - 561.2 to 627.1
+     - 394.8 to 451.1
+     - 297.0 to 350.8
+   * - ck_adc, the top's own flops
+     - 553.5 to 619.7
+     - 395.8 to 444.6
+     - 305.5 to 344.5
+   * - ck_adc, skew
+     - 73.6
+     - 56.3
+     - 53.9
+   * - ck_d2, lane flops
+     - 675.4 to 689.2
+     - 468.2 to 488.5
+     - 347.1 to 374.1
+   * - ck_d2, the top's own flops
+     - 684.0 to 690.7
+     - 479.7 to 485.7
+     - 362.8 to 369.3
+   * - ck_d2, skew
+     - 15.3
+     - 20.3
+     - 27.0
+   * - ck_d4 (top only)
+     - 673.8 to 691.5
+     - 476.4 to 487.7
+     - 362.0 to 371.9
+   * - ck_d4, skew
+     - 17.7
+     - 11.3
+     - 9.9
+   * - worst pair of crossing flops, ck_adc and a divided clock
+     - 85.8
+     - 63.1
+     - 52.7
+   * - hclk
+     - 94.2 to 97.0
+     - 64.8 to 67.5
+     - 49.2 to 51.7
+   * - hclk, skew
+     - 2.8
+     - 2.6
+     - 2.5
+   * - ck_pt
+     - 186.8 to 192.4
+     - 136.0 to 141.6
+     - 106.8 to 112.8
+   * - ck_pt, skew
+     - 5.6
+     - 5.6
+     - 5.9
+
+The SS and FF figures of the ck_adc family are those of ``make clock-targets``
+in run T7. The TT figures and those of hclk and ck_pt were measured on the same
+routed netlists and parasitics with the same method (the mean of the early and
+late arrival at each register's clock pin, SRAMs and divider registers left
+out). Sign-off's own extraction puts the ck_pt registers about 10 ps later, as
+the table of mean arrivals in section Port timing shows. Every window and skew
+limit is met at SS. At FF and at TT the insertion lies below every window,
+because ASAP7's cells are about twice as fast at FF and the kit has one RC set,
+so no standard-cell tree gives 595 ps and 714 ps at every corner. The FF
+insertion is a listed miss, and the specification sets no target at TT.
 
 
 Port timing
 ===========
 
-Every port budget counts from the mean clock arrival at the block's port
-registers, not from the clock port. In the constraints, each budget refers to
-a virtual clock that carries the neighbouring channels' balanced insertion, so
-the register outside sees the clock at the same time as the block's own port
-registers. Time your side of each interface the same way. Referred to the
-``ck_adc`` port instead, the 470 ps output budget cannot close, because the
-output registers are clocked 500 ps or more after the port.
+Every port budget counts from the mean clock arrival at the block's own port
+registers, not from the clock port. In the constraints, each budget refers to a
+virtual clock whose latency is that mean, so the register outside sees the
+clock at the same time as the block's port registers. Time your side of each
+interface the same way. Referred to the ``ck_adc`` port, the 470 ps output
+budget cannot close, because the output registers are clocked about 600 ps
+after the port at SS.
 
-The budgets (425 ps in and 470 ps out on ck_adc, 2.2 ns in and out on hclk,
-375 ps in and out on ck_pt, each with a minimum of 0) are listed with their
-internal shares in the specification, section Ports and budgets.
+.. list-table:: Port budgets
+   :header-rows: 1
 
-Clock insertion
----------------
+   * - Ports
+     - Clock
+     - Input delay, max / min (ps)
+     - Output delay, max / min (ps)
+   * - ``adc_*``
+     - ck_adc
+     - 425 / 0
+     -
+   * - ``out_*``
+     - ck_adc
+     -
+     - 470 / 0
+   * - ``ahb_*``
+     - hclk
+     - 2200 / 0
+     - 2200 / 0
+   * - ``pt_in``, ``pt_out``
+     - ck_pt
+     - 375 / 0
+     - 375 / 0
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - the chain's shift clock
+     - 94.118 / 0
+     - 94.118 / 0
+   * - every port in ``shift``
+     - its shift clock
+     - 6000 / 0
+     - 6000 / 0
 
-The insertion from the ``ck_adc`` port is 595 ps to every lane flop on ck_adc
-and 714 ps to every lane flop on ck_d2 or ck_d4, each within a window of
-+/-50 ps, so that the block balances against the neighbouring channels. The
-tree is built to these figures at SS.
+``rst_n`` and ``hresetn`` have no budget. Each is timed from the clock of its
+reset synchronizer with a maximum delay of one period (941.176 ps and 4 ns).
+The specification, section Ports and budgets, gives what each budget leaves
+inside the block.
 
-At FF the insertion is not met and is listed as a miss. ASAP7's cells are 0.5
-to 0.6 times as slow at FF as at SS, and the kit has one RC set, so no
-standard-cell tree gives 595 ps and 714 ps at both corners. Measured on the
-routed and extracted block (run T7), the FF insertion is 297 to 351 ps on
-ck_adc and 347 to 374 ps on the divided clocks; at SS it is 553 to 627 ps and
-674 to 692 ps. The skew limits (100 ps within a domain
-and at crossings) hold at both corners, so a neighbouring channel built the
-same way scales alike.
+.. list-table:: Mean clock arrival at the port registers, the budgets' reference (run T7, ps)
+   :header-rows: 1
 
-hclk and ck_pt have no insertion target. Their port budgets count from the
-mean arrival at their own port registers in the same way.
+   * - Clock
+     - Port registers
+     - SS
+     - TT
+     - FF
+     - Spread at SS, limit
+   * - ck_adc
+     - 119
+     - 602.6
+     - 433.0
+     - 335.8
+     - 37.0, 47.1
+   * - hclk
+     - 91
+     - 95.9
+     - 66.5
+     - 51.0
+     - 1.7, 200
+   * - ck_pt
+     - 512
+     - 200.1
+     - 148.2
+     - 118.5
+     - 2.9, 47.1
+
+These are sign-off's figures, which also hold every port register within 5% of
+the period of its mean at every corner. The written constraints of the hand-off
+carry them as the virtual clocks' latencies, one file for each corner.
+
+.. list-table:: Sign-off slack of the top (run T7, ps)
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - setup, ``func``
+     - +17.4
+     - +231.8
+     - +299.4
+   * - setup, ``shift``
+     - +1227.4
+     - +1994.2
+     - +2430.6
+   * - hold, ``func`` and ``shift``
+     - +21.5
+     - +11.9
+     - +7.2
+
+Flat timing of the top with its four lanes, in both modes at SS and FF, meets
+setup and hold as well (``make flat-timing``, run T7).
 
 
-Resets at the ports
-===================
+Resets and the divider phase
+============================
 
-``rst_n`` and ``hresetn`` are active low, asynchronous at the pins, and
-synchronized inside. ``ck_adc`` and ``hclk`` must run while a reset is
-asserted, because every flop inside has a synchronous reset.
+``rst_n`` resets the ck_adc family (ck_adc, ck_d2 and ck_d4) and ``hresetn``
+the AHB port. Both are active low, asynchronous at the pins and synchronized
+inside. Every flop inside has a synchronous reset, so ``ck_adc`` and ``hclk``
+must run while a reset is asserted. Hold ``rst_n`` low for at least two ck_adc
+cycles and ``hresetn`` for at least two hclk cycles. The pass-through has no
+reset.
+
+Software can also write the soft-reset bit over AHB. It resets the ck_adc
+family as ``rst_n`` does, but leaves the divider count running.
 
 .. list-table:: Port behaviour in reset
    :header-rows: 1
@@ -202,61 +483,204 @@ asserted, because every flop inside has a synchronous reset.
      - the port is in reset and accepts no transfer
      - unaffected
 
-After ``rst_n`` rises, the internal reset ends only after the synchronizer, at
-least eight cycles of reset in all, and the alignment to the next ck_d4
-boundary. The first frame accepted therefore comes a few ck_adc cycles after
-the rise, and the number depends on the divider count. The port and register
-description gives the exact cycle. The first corrected frame leaves 20 ck_adc
-cycles after the input register captures the first accepted frame. Skips and
-holds of the output stream are counted in status registers, and the
-reference-grid frame at which a training window started is reported in a
-register.
+The dividers keep running under reset. A reset sequencer holds the family reset
+for at least eight ck_adc cycles and releases it at an edge on which ck_d2 and
+ck_d4 also rise, so every divider in the top and in the four lanes is in phase
+from the first edge after any reset. After ``rst_n`` this release edge is the
+15th ck_adc edge after the first edge that samples the pin high, and a rise
+close to an edge can take one edge more through the synchronizer. The input
+register takes its first frame at the release edge, and that frame leaves on
+``out_data`` 20 cycles later. The port and register description gives every
+cycle.
 
-
-IR drop
-=======
-
-The static drop limit of 3% per rail is shared between the levels: at most
-1.0% inside each lane, from its M6 supply pins, and at most 2.0% in the top,
-from the top's M7 supply pins. The drop in your grid above the block's M7 pins
-is not part of this budget. The SRAM currents are the assumed 4 mW per capture
-SRAM, 3 mW per reference SRAM and 2 mW for the profile SRAM, so the top's drop
-is an estimate. The block's power comes from the sustained workload of the
-testbench on the final netlist and is recorded in the run table.
+``make sim-dividers`` runs ``tests/dividers/dividers_tb.sv`` on the RTL. It goes
+through power-up, four soft resets at drifting hclk phases, ``hresetn`` alone,
+and ``rst_n`` pulses of 32, 2 and 1 cycles dropped at each count value. It
+checks at every ck_adc edge that the five copies of ck_d2 and the top's ck_d4
+rise together, that no divided period is shortened, and that the release edge
+is a capture edge. Its log ends with ``DIVIDERS PASS``. In run T7 it passed
+with 1,292 edges, 18 releases and no error. It does not run on the netlist.
 
 
 Scan
 ====
 
-The block has two modes: ``func``, and ``shift`` for scan shift at 100 MHz.
-Tie ``scan_mode`` to 0 and ``scan_enable`` to 0 in functional use. In
-``shift``, ``scan_mode`` is 1, every divided clock is replaced by ck_adc, and
-you shift on ck_adc, hclk and ck_pt.
+Tie ``scan_mode`` and ``scan_enable`` to 0 in functional use. In ``shift``,
+``scan_mode`` is 1, every divided clock is replaced by ck_adc through the clock
+mux of its divider, and you shift at 100 MHz on ck_adc, hclk and ck_pt with
+``scan_enable`` high. ``scan_enable`` is also the test enable of every clock
+gate. A chain never mixes shift clocks, and no chain is longer than 1,000
+flops. The first stages of the synchronizers (seven at the top) are not
+scanned.
 
-.. list-table:: Scan chains, from the placement run of the flow at the first full synthesis
+.. list-table:: Scan chains (run T7)
    :header-rows: 1
 
    * - ``scan_in`` / ``scan_out``
+     - Level
      - Shift clock
      - Chains
      - Length (flops)
-   * - ``[47:0]``, 12 for each lane ``l`` at ``[12l+11:12l]``
-     - ck_adc
-     - 48
-     - 537 (526 for the last chain of each lane)
+   * - ``[12l+11:12l]`` for lane ``l``
+     - ``tumaco_lane``
+     - ck_adc (ck_d2 bypassed)
+     - 12 per lane, 48 in all
+     - 537, and 526 for ``[12l+11]``
    * - ``[53:48]``
-     - ck_adc
+     - ``tumaco_lin``
+     - ck_adc (ck_d2 and ck_d4 bypassed)
      - 6
-     - 601 (596 for ``[53]``)
+     - 707, and 705 for ``[53]``
    * - ``[54]``
+     - ``tumaco_lin``
      - hclk
      - 1
      - 104
    * - ``[55]``
+     - ``tumaco_lin``
      - ck_pt
      - 1
-     - 512
+     - 512, both pass-through stages
 
-No chain is longer than 1,000 flops, and none mixes shift clocks. The lengths
-follow from the flop counts and change when the RTL does. The first stages of
-the synchronizers are not scanned.
+The chain files of the layout (``build/lane/scan_stitch/chains.txt`` and
+``build/top/scan_stitch/chains.txt``) list every chain's flops in shift order.
+``make sim-scan`` and ``make sim-scan-top`` shift a pattern through every chain
+of the final netlists and check each chain's length and polarity.
+
+In the netlist of run T7 the SRAMs are selected and written while the chains
+shift, because their enables come from flops on the chains. The top's shift
+simulation, which now fails when an SRAM is selected or written at a shift edge,
+fails on that netlist (1,439 of 1,542 shift cycles). The RTL since then gates
+each SRAM's chip select and write enable with ``scan_enable``, so the memories
+keep their contents through a shift and draw no access current, while capture
+cycles can still write and read them. Expect the next run's netlist to differ
+from run T7's by these gates.
+
+
+Memories
+========
+
+The nine SRAMs are the kit's fakeram_256x128 (four), fakeram_256x64 (four) and
+fakeram7_64x256 (one). The kit's views of them are typical-only, so the
+constraints derate their cell delays by 10% either way, against 5% for the
+standard cells and the wires, at every corner. Every figure on a path into or
+out of an SRAM rests on these views and is an estimate. The top's worst setup
+path in run T7 is such a path (a capture word register into the capture SRAM of
+``u_lane0``, +17.4 ps at SS). The kit ships no model of fakeram7_64x256, so
+simulation uses the project's model (``models/fakeram7_64x256.sv``).
+
+
+Open items and known weaknesses
+===============================
+
+The block is signed off at both levels in run T7. What is still open stands in
+``signoff/pending``, each item with its figure.
+
+.. list-table:: Listed misses and known weaknesses (run T7)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause and state
+   * - Insertion at FF (``clock-targets``, listed)
+     - 297.0 to 350.8 ps on ck_adc and 347.1 to 374.1 ps on the divided
+       clocks, against 545 to 645 and 664 to 764 ps
+     - ASAP7's cells are about twice as fast at FF and the kit has one RC set.
+       The tree is built to SS. ``make signoff`` ends with an error on it
+   * - Insertion at TT
+     - 394.8 to 451.1 ps and 468.2 to 488.5 ps
+     - the same cause. The specification sets no target at TT
+   * - SRAMs written during shift (``shift-memory-writes``, listed)
+     - selected or written in 1,439 of 1,542 shift cycles
+     - their enables come from flops on the chains. The RTL after run T7
+       gates them with ``scan_enable``, and the item closes when a run shows it
+   * - Divided registers early in shift mode
+     - the bypass clocked them 103.5 ps (lane) and 123.0 to 135.8 ps (top)
+       earlier than functional mode at SS
+     - hold and setup of the paths from divided registers into ck_adc
+       registers are traded between the modes. The layout after run T7
+       delays the bypass to the divided clock's arrival
+   * - The top's divided trees near their floor
+     - 673.8 ps at the earliest, about 10 ps above 664 ps at SS
+     - they are built 5 ps under the lanes' ck_d2, so that crossings with
+       the lanes stay within 100 ps
+   * - Typical-only SRAM views
+     - 10% derate on the SRAMs' delays
+     - every figure on an SRAM path, and the top's IR drop and power, are
+       estimates
+
+The locked cell ceilings (52,000 per lane and 28,000 for the top) were listed
+as an open item until after run T7. They are ceilings and not planning figures,
+so the item was dropped. The specification, section Size, gives the planned
+size.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds every view below in ``build/handoff/``, from the routed
+databases that ``make lane-final`` and ``make top-eco`` build, and writes a
+manifest with the SHA-256 of every file. The abstract views of the top (its LEF
+and Liberty, and the constraints written by the timing tool) are also committed
+in ``views/``. GDS, netlists and parasitics are never committed.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - View
+     - Level
+     - Corners, modes
+     - From
+   * - GDS
+     - ``tumaco_lin``, merged with the lanes and the cells
+     -
+     - ``make top-eco``
+   * - GDS
+     - ``tumaco_lane``
+     -
+     - ``make lane-final``
+   * - LEF abstract
+     - ``tumaco_lin`` (in ``views/``), ``tumaco_lane``
+     -
+     - ``make handoff``, ``make lane-abstract``
+   * - Liberty
+     - ``tumaco_lin`` (in ``views/``)
+     - SS, TT, FF, ``func``
+     - ``make handoff``
+   * - Liberty
+     - ``tumaco_lane``
+     - SS, TT, FF, ``func``
+     - ``make lane-abstract``
+   * - Verilog netlist, with scan
+     - ``tumaco_lin``, ``tumaco_lane``
+     -
+     - ``make top-eco``, ``make lane-final``
+   * - SPEF
+     - ``tumaco_lin``, ``tumaco_lane``
+     - one RC set
+     - ``make top-eco``, ``make lane-final``
+   * - SDC, written by the timing tool (in ``views/``)
+     - ``tumaco_lin``
+     - ``func`` and ``shift`` at SS, TT and FF
+     - ``make handoff``
+   * - SDC, source
+     - ``tumaco_lin``, ``tumaco_lane``
+     - ``func``, ``shift``
+     - ``constraints/``
+   * - Divider-phase testbench, command and log
+     - ``tumaco_lin``
+     -
+     - ``make sim-dividers``
+   * - Manifest, SHA-256
+     - every file above
+     -
+     - ``make handoff``
+
+The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The
+Liberty views are timing models of the routed, extracted layout, one file per
+corner. ASAP7 has one RC set, so one extraction per level serves every corner.
+The source constraints call a helper of the sign-off tool for the port budgets'
+virtual clocks, so use the written ones, whose latencies are resolved at each
+corner. The top's netlist instantiates ``tumaco_lane`` four times. For flat
+timing across the levels, read the lane's netlist once and its SPEF once for
+each of ``u_lane0`` to ``u_lane3``.
