@@ -14,13 +14,12 @@ Unless a table says otherwise, every figure below comes from run T7 on commit
 bb32e9d, in which both levels ended in SIGNOFF PASS. The figures stand in a few
 tables so that they can be brought up to date after each run.
 
-Two changes have landed since run T7 and are not in its figures. The SRAM
-wrappers block chip select and write enable while ``scan_enable`` is high, so
-the memories are never written or read during scan shift (capture cycles can
-still reach them). The dividers' scan bypass is delayed to the arrival of the
-divided clocks, so that shift mode clocks the divided registers as functional
-mode does. The figures will be updated after the next run, and the sections
-Scan and Open items and known weaknesses say what changes.
+The design changes slightly after run T7. The SRAM wrappers now block chip
+select and write enable while ``scan_enable`` is high, so the memories are never
+written or read during scan shift, while capture cycles can still reach them.
+This change is in the RTL but not in the figures below, which will be updated
+after the next run. The sections Scan and Open items and known weaknesses say
+what it changes.
 
 
 Outline and orientation
@@ -586,7 +585,9 @@ The block is signed off at both levels in run T7. What is still open stands in
      - 297.0 to 350.8 ps on ck_adc and 347.1 to 374.1 ps on the divided
        clocks, against 545 to 645 and 664 to 764 ps
      - ASAP7's cells are about twice as fast at FF and the kit has one RC set.
-       The tree is built to SS. ``make signoff`` ends with an error on it
+       The tree is built to SS. Three other lane trees were tried (run F1,
+       placement estimates only), and none meets the FF windows.
+       ``make signoff`` ends with an error on it
    * - Insertion at TT
      - 394.8 to 451.1 ps and 468.2 to 488.5 ps
      - the same cause. The specification sets no target at TT
@@ -598,8 +599,9 @@ The block is signed off at both levels in run T7. What is still open stands in
      - the bypass clocked them 103.5 ps (lane) and 123.0 to 135.8 ps (top)
        earlier than functional mode at SS
      - hold and setup of the paths from divided registers into ck_adc
-       registers are traded between the modes. The layout after run T7
-       delays the bypass to the divided clock's arrival
+       registers are traded between the modes. Two delayed bypasses were
+       tried (run B1), and each made the shift-mode hold repair larger, so
+       the bypass stays as run T7 built it
    * - The top's divided trees near their floor
      - 673.8 ps at the earliest, about 10 ps above 664 ps at SS
      - they are built 5 ps under the lanes' ck_d2, so that crossings with
