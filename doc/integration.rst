@@ -549,7 +549,8 @@ of the final netlists and check each chain's length and polarity.
 In the netlist of run T7 the SRAMs are selected and written while the chains
 shift, because their enables come from flops on the chains. The top's shift
 simulation, which now fails when an SRAM is selected or written at a shift edge,
-fails on that netlist (1,439 of 1,542 shift cycles). The RTL since then gates
+fails on that netlist, with the selects and write enables active or unknown in
+1,439 of 1,542 shift cycles. The RTL since then gates
 each SRAM's chip select and write enable with ``scan_enable``, so the memories
 keep their contents through a shift and draw no access current, while capture
 cycles can still write and read them. Expect the next run's netlist to differ
@@ -592,7 +593,8 @@ The block is signed off at both levels in run T7. What is still open stands in
      - 394.8 to 451.1 ps and 468.2 to 488.5 ps
      - the same cause. The specification sets no target at TT
    * - SRAMs written during shift (``shift-memory-writes``, listed)
-     - selected or written in 1,439 of 1,542 shift cycles
+     - selects and write enables active or unknown in 1,439 of 1,542 shift
+       cycles
      - their enables come from flops on the chains. The RTL after run T7
        gates them with ``scan_enable``, and the item closes when a run shows it
    * - Divided registers early in shift mode
