@@ -1401,8 +1401,10 @@ lie in the strip within 9 um of the lanes' north edges, where the lane pins
 escape, six at the north edge beside the corridor, 13 at the pin edge and
 corner of the profile SRAM and seven on the edges of the short reference SRAMs
 that flank the corridor. The number moves by about 20 from one clock tree to the
-next. The detailed routing stage refuses a global route with any such edge, so
-the requirement of a global route without overflow is not met yet.
+next. No edge is over the layers' real track count, and that is the overflow
+that the detailed routing stage judges and refuses. In run T7 the global route
+left 30 edges over the adjusted capacity by 32 tracks and none over the real
+capacity, and detailed routing ended with no violation.
 
 Layers
 ------
