@@ -91,7 +91,8 @@
       "+test=ahb",
       "+test=resets",
       "+test=dividers",
-      "+test=corrections"
+      "+test=corrections",
+      "+test=ordering"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2138,6 +2138,983 @@ module tumaco_lin_tb;
     end
   endtask
 
+  // ----------------------------------------------------------------- ordering
+
+  // hclk edges, and the time of the last capture edge
+  longint hclk_count = 0;
+  realtime capture_time = 0.0;
+
+  always @(posedge hclk)
+    hclk_count <= hclk_count + 1;
+
+  always @(posedge ck_adc)
+    if ((edge_count - release_edge) % 4 == 0)
+      capture_time <= $realtime;
+
+  // constant input on every lane from an edge on
+  task automatic stream_constant(logic [47:0] frame, longint first_edge);
+    stimulus[STIMULUS_SIZE - 1] = frame;
+    stream_offset = STIMULUS_SIZE - 1;
+    stream_period = 1;
+    stream_edge = first_edge;
+    stream_on = 1'b1;
+  endtask
+
+  // Words 0 to 3 of a profile whose corrected samples saturate on a
+  // full-scale constant input: a0 = 1, c(0,0) = c(0,1) = 1.5.
+  function automatic void saturating_profile(int first_word, logic [255:0] word4);
+    profile[first_word] = 256'd16384;
+    profile[first_word + 1] = '0;
+    profile[first_word + 2] = {224'd0, 16'd24576, 16'd24576};
+    profile[first_word + 3] = '0;
+    profile[first_word + 4] = word4;
+  endfunction
+
+  function automatic logic [255:0] delay_word(longint value, longint drift);
+    return {1'b1, 167'd0, 24'(drift), 30'd0, 34'(value)};
+  endfunction
+
+  task automatic wait_ready_quietly();
+    logic [31:0] data;
+    do
+      master.read_ok(REG_HSTATUS, data);
+    while (!data[0]);
+  endtask
+
+  task automatic read_register(logic [15:0] address, output int value);
+    logic [31:0] data;
+    reg_read(address, data);
+    value = int'(data);
+  endtask
+
+  // R15: a profile write in flight when rst_n falls, swept over every ck_adc
+  // cycle of the access with the shortest and a longer pulse. The word is
+  // either written in full or left as it was, an OKAY means written, and no
+  // other byte of the profile changes.
+  task automatic write_meets_reset();
+    localparam int WORD = 5 * 11 + 2;
+    localparam int TRIALS = 48;
+    logic [255:0] contents;
+    logic [255:0] value;
+    int kept [2];
+    int written_error [2];
+    int written_okay [2];
+    int last_kept [2];
+    int first_written [2];
+
+    for (int b = 0; b < 8; b++)
+      contents[32*b +: 32] = 32'h5eed_0000 + 32'(b);
+    write_profile_word(WORD - 1, ~contents);
+    write_profile_word(WORD, contents);
+    write_profile_word(WORD + 1, contents ^ {8{32'h0f0f_0f0f}});
+
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      kept[pulse] = 0;
+      written_error[pulse] = 0;
+      written_okay[pulse] = 0;
+      last_kept[pulse] = -1;
+      first_written[pulse] = -1;
+      for (int t = 0; t < TRIALS; t++) begin
+        AhbBeat beat;
+        AhbBeat beats[$];
+        logic [31:0] data;
+        logic [31:0] old_value;
+        longint rise_edge;
+        int slot;
+        bit written;
+
+        // the write's address phase is at the third hclk edge after the fork
+        slot = t % 8;
+        old_value = contents[32*slot +: 32];
+        beat = new(PROFILE_BASE + 16'(32 * WORD + 4 * slot), 1'b1, HSIZE_WORD);
+        beat.wdata = 32'ha000_0000 + 32'(pulse << 8) + 32'(t);
+        beats.push_back(beat);
+        @(posedge hclk);
+        #0.3;
+        fork
+          master.run(beats);
+          begin
+            #(8.0 + 0.941176 * t);
+            rst_n = 1'b0;
+            wait_edges(pulse == 0 ? 2 : 9);
+            #0.2;
+            release_armed = 1'b1;
+            release_seen = 1'b0;
+            rst_n = 1'b1;
+            rise_edge = edge_count;
+          end
+        join
+        wait_release(rise_edge);
+        wait_ready_quietly();
+
+        // the written slot, and the next one or the whole word
+        master.read_ok(PROFILE_BASE + 16'(32 * WORD + 4 * slot), data);
+        written = data === (beat.wdata ^ 32'(wrong("r15")));
+        if (!written && data !== old_value)
+          bench_error($sformatf("R15 trial %0d/%0d: slot %0d reads 0x%08h, neither 0x%08h nor 0x%08h",
+                                pulse, t, slot, data, old_value, beat.wdata));
+        if (beat.resp == OKAY && !written)
+          bench_error($sformatf("R15 trial %0d/%0d: write ended OKAY but the slot kept 0x%08h", pulse, t, data));
+        if (written)
+          contents[32*slot +: 32] = beat.wdata;
+        if (t % 8 == 7) begin
+          read_profile_word(WORD, value);
+          if (value !== contents)
+            bench_error($sformatf("R15 trial %0d/%0d: word reads 0x%064h, expected 0x%064h", pulse, t, value, contents));
+        end else begin
+          master.read_ok(PROFILE_BASE + 16'(32 * WORD + 4 * ((slot + 1) % 8)), data);
+          if (data !== contents[32*((slot + 1) % 8) +: 32])
+            bench_error($sformatf("R15 trial %0d/%0d: slot %0d changed to 0x%08h", pulse, t, (slot + 1) % 8, data));
+        end
+
+        if (!written) begin
+          kept[pulse]++;
+          last_kept[pulse] = t;
+        end else begin
+          if (first_written[pulse] < 0)
+            first_written[pulse] = t;
+          if (beat.resp == OKAY)
+            written_okay[pulse]++;
+          else
+            written_error[pulse]++;
+        end
+        stop_on_errors();
+      end
+      progress($sformatf("R15, rst_n low for %0d edges: %0d writes kept the word with ERROR, %0d written with ERROR, %0d written with OKAY; first written at step %0d, last kept at step %0d",
+                         pulse == 0 ? 2 : 9, kept[pulse], written_error[pulse], written_okay[pulse],
+                         first_written[pulse], last_kept[pulse]));
+      if (kept[pulse] == 0 || written_error[pulse] + written_okay[pulse] == 0)
+        bench_error("R15: the sweep did not cross the write's ck_d4 cycle");
+    end
+
+    // the whole profile around the word
+    for (int w = -1; w <= 1; w++) begin
+      logic [255:0] want;
+      read_profile_word(WORD + w, value);
+      want = 256'd0;
+      if (w == 0)
+        want = contents;
+      else begin
+        for (int b = 0; b < 8; b++)
+          want[32*b +: 32] = 32'h5eed_0000 + 32'(b);
+        want = (w < 0) ? ~want : want ^ {8{32'h0f0f_0f0f}};
+      end
+      if (value !== want)
+        bench_error($sformatf("R15: profile word %0d reads 0x%064h, expected 0x%064h", WORD + w, value, want));
+    end
+  endtask
+
+  // a soft reset, then an SRAM write in the next address phase
+  task automatic write_after_soft_reset();
+    AhbBeat beat;
+    AhbBeat beats[$];
+    logic [15:0] address;
+    address = PROFILE_BASE + 16'(32 * 58 + 12);
+    master.write_ok(address, 32'h1234_5678);
+    beat = new(REG_SOFT_RESET, 1'b1, HSIZE_WORD);
+    beat.wdata = 32'h1;
+    beats.push_back(beat);
+    beat = new(address, 1'b1, HSIZE_WORD);
+    beat.wdata = 32'hdead_beef;
+    beats.push_back(beat);
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    master.run(beats);
+    if (beats[0].resp != OKAY || beats[1].resp != !wrong("soft_reset_write"))
+      bench_error($sformatf("soft reset then SRAM write: responses %0d %0d, expected OKAY ERROR",
+                            beats[0].resp, beats[1].resp));
+    wait_release(-1);
+    wait_ready("after the soft reset");
+    master.read_expect(address, 32'h1234_5678, 32'hffff_ffff, "SRAM word written after the soft reset write");
+    progress("SRAM write in the transfer after a soft reset: ERROR, word kept");
+  endtask
+
+  // out_valid must stay high from the release's first frame on
+  function automatic void check_one_release(string what, int frames);
+    for (longint e = release_edge + 21 - wrong("one_release"); e < release_edge + 21 + frames; e++)
+      if (trace[e][64] !== 1'b1) begin
+        bench_error($sformatf("%s: out_valid low at edge %0d, %0d edges after the release", what, e, e - release_edge));
+        break;
+      end
+  endfunction
+
+  // soft resets that meet rst_n or another soft reset, and both resets at once
+  task automatic resets_meet();
+    AhbBeat beat;
+    AhbBeat beats[$];
+    logic [31:0] data;
+    longint rise_edge;
+
+    // SOFT_RESET written while rst_n holds the family in reset
+    @(posedge ck_adc);
+    #0.2 rst_n = 1'b0;
+    wait_edges(8);
+    master.write_ok(REG_SOFT_RESET, 32'h1);
+    master.read_expect(REG_SOFT_RESET, 32'h0, 32'hffff_ffff, "SOFT_RESET written in rst_n");
+    master.read_expect(REG_HSTATUS, 32'h0, 32'hffff_ffff, "HSTATUS in rst_n");
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    #0.2 rst_n = 1'b1;
+    rise_edge = edge_count;
+    wait_release(rise_edge);
+    wait_ready("after a soft reset written in rst_n");
+    wait_until_edge(release_edge + 21 + 200);
+    check_one_release("soft reset written in rst_n", 200);
+
+    // two SOFT_RESET writes back to back
+    beats = {};
+    for (int k = 0; k < 2; k++) begin
+      beat = new(REG_SOFT_RESET, 1'b1, HSIZE_WORD);
+      beat.wdata = 32'h1;
+      beats.push_back(beat);
+    end
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    master.run(beats);
+    if (beats[0].resp != OKAY || beats[1].resp != OKAY)
+      bench_error("two soft reset writes: not both OKAY");
+    wait_release(-1);
+    wait_ready("after two soft resets");
+    wait_until_edge(release_edge + 21 + 200);
+    check_one_release("two soft resets", 200);
+
+    // rst_n and hresetn together
+    @(posedge ck_adc);
+    #0.2 rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_edges(12);
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    #0.2 rst_n = 1'b1;
+    rise_edge = edge_count;
+    hresetn = 1'b1;
+    wait_release(rise_edge);
+    wait_ready("after rst_n and hresetn together");
+    master.read_expect(REG_SOFT_RESET, 32'h0, 32'hffff_ffff, "SOFT_RESET after both resets");
+    master.read_expect(PROFILE_BASE + 16'(32 * 58 + 12), 32'h1234_5678, 32'hffff_ffff, "SRAM word after both resets");
+    progress("SOFT_RESET in rst_n, two soft resets and both resets at once: one release each, SRAM kept");
+  endtask
+
+  // Saturated samples of a lane in the port trace from an edge up to another.
+  // A pulse counted by the status counters at edge k shows at the port one
+  // edge later, in trace[k + 1].
+  function automatic int saturated_frames(int lane_index, longint from_edge, longint to_edge);
+    int count = 0;
+    for (longint e = from_edge; e < to_edge; e++)
+      if (trace[e][64] === 1'b1 && trace[e][16*lane_index +: 16] === 16'h7fff)
+        count++;
+    return count;
+  endfunction
+
+  // COUNTER_CLEAR while every cycle carries a stat_sat pulse in every lane.
+  // The clear takes effect at a capture edge E and wins over the pulse of the
+  // cycle that ends at E, so each counter then holds the pulses from edge E+1
+  // on. The capture edges fall every four edges from the release edge, and
+  // one pulse more would put every count on another value modulo 4.
+  task automatic clear_meets_pulse();
+    longint clear_from;
+    longint clear_to;
+    longint stop_edge;
+    int skips [4];
+    int holds [4];
+    int sats [4];
+    bit found;
+
+    stream_constant({4{12'h7ff}}, edge_count + 4);
+    wait_edges(64);
+    clear_from = edge_count;
+    command(CMD_COUNTER_CLEAR);
+    clear_to = edge_count;
+    wait_edges(48);
+    valid_on = 1'b0;
+    stop_edge = edge_count;
+    wait_edges(48);
+    read_counters(skips, holds, sats);
+    for (int l = 0; l < 4; l++) begin
+      found = 1'b0;
+      for (longint e = clear_from; e <= clear_to + 8; e++)
+        if ((e - release_edge) % 4 == 0 &&
+            sats[l] == saturated_frames(l, e + 2 - wrong("clear_pulse"), stop_edge + 48))
+          found = 1'b1;
+      if (!found || sats[l] < 40)
+        bench_error($sformatf("COUNTER_CLEAR with a pulse in every cycle: SATS_%0d is %0d, which no capture edge from %0d to %0d gives",
+                              l, sats[l], clear_from, clear_to + 8));
+    end
+    valid_on = 1'b1;
+    progress($sformatf("COUNTER_CLEAR against a pulse in the same cycle: the clear wins, SATS_0 %0d", sats[0]));
+  endtask
+
+  // COUNTER_CLEAR written with a refused command, with one that ends with
+  // DRIFT_REFUSED, and with DELAY_LOAD
+  task automatic clear_with_commands();
+    logic [31:0] data;
+    bit resp;
+    int waits;
+    int skips [4];
+    int holds [4];
+    int sats [4];
+    int load_m;
+    logic [31:0] status;
+
+    // some saturations to clear
+    wait_edges(40);
+    valid_on = 1'b0;
+    wait_edges(40);
+    read_counters(skips, holds, sats);
+    if (sats[0] == 0)
+      bench_error("no saturations counted before the COUNTER_CLEAR checks");
+
+    transfer(REG_CMD, 1'b1, HSIZE_WORD,
+             (32'(1) << CMD_CAPTURE) | (32'(1) << CMD_TRAIN) | (32'(1) << CMD_COUNTER_CLEAR), data, resp, waits);
+    if (resp != ERROR)
+      bench_error("CMD with CAPTURE, TRAIN and COUNTER_CLEAR accepted");
+    wait_hclk(8);
+    master.read_expect(REG_SATS, 32'(sats[0]) + 32'(wrong("refused_clear")), 32'hffff_ffff,
+                       "SATS_0 after a refused COUNTER_CLEAR");
+
+    load_delay(0, 64'sd4194304, load_m);
+    reg_write(REG_CMD, (32'(1) << CMD_CAPTURE) | (32'(1) << CMD_COUNTER_CLEAR));
+    wait_status(ST_DRIFT_REFUSED, 10.0, status);
+    master.read_expect(REG_SATS, 32'h0, 32'hffff_ffff, "SATS_0 after COUNTER_CLEAR with a refused CAPTURE");
+    load_delay(0, 0, load_m);
+
+    valid_on = 1'b1;
+    wait_edges(64);
+    valid_on = 1'b0;
+    wait_edges(40);
+    reg_write(REG_CMD, (32'(1) << CMD_DELAY_LOAD) | (32'(1) << CMD_COUNTER_CLEAR));
+    wait_status(ST_DELAY_DONE, 10.0, status);
+    master.read_expect(REG_SATS + 2 * LANE_REG_STEP, 32'h0, 32'hffff_ffff, "SATS_2 after COUNTER_CLEAR with DELAY_LOAD");
+    valid_on = 1'b1;
+    progress("COUNTER_CLEAR: kept by a refused write, done with DRIFT_REFUSED and with DELAY_LOAD");
+  endtask
+
+  // ABORT of a capture: words written stay, the rest keep their contents,
+  // no done bit, and the SRAMs are open at once
+  task automatic abort_capture();
+    logic [31:0] status;
+    logic [31:0] data;
+    bit resp;
+    int waits;
+    write_words(CAPTURE_BASE + 16'(16 * 255), 4, 32'hcafe_0000);
+    write_words(CAPTURE_BASE + 2 * CAPTURE_STEP + 16'(16 * 200), 4, 32'hcafe_1000);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    command(CMD_CAPTURE);
+    transfer(CAPTURE_BASE + 16'(16 * 255), 1'b1, HSIZE_WORD, 32'h0bad_0bad, data, resp, waits);
+    if (resp != ERROR)
+      bench_error("capture SRAM write during CAPTURE got OKAY");
+    wait_hclk(40);
+    command(CMD_ABORT);
+    transfer(CAPTURE_BASE + 16'(16 * 1), 1'b0, HSIZE_WORD, 0, data, resp, waits);
+    if (resp != OKAY)
+      bench_error("capture SRAM read right after ABORT got ERROR");
+    master.read_ok(REG_STATUS, status);
+    if (status[ST_CAPTURE_BUSY] || status[ST_WAITING])
+      bench_error($sformatf("STATUS 0x%08h right after ABORT of a capture", status));
+    wait_hclk(300);
+    master.read_ok(REG_STATUS, status);
+    if (status[ST_CAPTURE_DONE] == !wrong("abort_capture") || status[ST_CAPTURE_BUSY])
+      bench_error($sformatf("STATUS 0x%08h after an aborted capture", status));
+    for (int l = 0; l < 4; l++)
+      master.read_expect(CAPTURE_BASE + 16'(l) * CAPTURE_STEP, 32'h7fff_07ff, 32'hffff_ffff,
+                         $sformatf("first capture word of lane %0d before the ABORT", l));
+    expect_words(CAPTURE_BASE + 16'(16 * 255), 4, 32'hcafe_0000, "capture word 255 after the ABORT");
+    expect_words(CAPTURE_BASE + 2 * CAPTURE_STEP + 16'(16 * 200), 4, 32'hcafe_1000, "capture word 200 after the ABORT");
+    progress("ABORT of a capture: written words kept, later words untouched, no CAPTURE_DONE");
+  endtask
+
+  // commands written while another runs
+  task automatic commands_meet();
+    logic [31:0] status;
+    logic [31:0] data;
+    bit resp;
+    int waits;
+    int load_m;
+    int apply_m;
+
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    load_delay(ONE, 0, load_m);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    read_register(REG_LOAD_M, load_m);
+
+    // DELAY_LOAD, TRAIN or CAPTURE in the transfer after a PROFILE_LOAD write
+    reg_write(REG_PROFILE, 0);
+    for (int c = 0; c < 3; c++) begin
+      command(CMD_PROFILE_LOAD);
+      transfer(REG_CMD, 1'b1, HSIZE_WORD, 32'(1) << (c == 0 ? CMD_DELAY_LOAD : c == 1 ? CMD_TRAIN : CMD_CAPTURE),
+               data, resp, waits);
+      if (resp != !wrong("refused_command"))
+        bench_error($sformatf("command %0d during PROFILE_LOAD accepted", c == 0 ? CMD_DELAY_LOAD : c == 1 ? CMD_TRAIN : CMD_CAPTURE));
+      wait_status(ST_PROFILE_DONE, 10.0, status);
+      if (status[ST_DELAY_DONE] || status[ST_TRAIN_BUSY] || status[ST_CAPTURE_BUSY])
+        bench_error($sformatf("STATUS 0x%08h: a command refused during PROFILE_LOAD ran", status));
+    end
+    master.read_expect(REG_LOAD_M, 32'(load_m), 32'hffff_ffff, "LOAD_M after a refused DELAY_LOAD");
+
+    // PROFILE_LOAD and DELAY_LOAD during a capture, which runs for 264 ck_d4 periods
+    command(CMD_CAPTURE);
+    transfer(REG_CMD, 1'b1, HSIZE_WORD, 32'(1) << CMD_PROFILE_LOAD, data, resp, waits);
+    if (resp != ERROR)
+      bench_error("PROFILE_LOAD during CAPTURE accepted");
+    transfer(REG_CMD, 1'b1, HSIZE_WORD, 32'(1) << CMD_DELAY_LOAD, data, resp, waits);
+    if (resp != ERROR)
+      bench_error("DELAY_LOAD during CAPTURE accepted");
+    wait_status(ST_CAPTURE_DONE, 10.0, status);
+    if (status[ST_PROFILE_DONE] || status[ST_DELAY_DONE] || status[ST_PROFILE_BUSY])
+      bench_error($sformatf("STATUS 0x%08h: a command refused during CAPTURE ran", status));
+
+    // the profile SRAM during a capture and the capture SRAMs during a profile load
+    command(CMD_CAPTURE);
+    transfer(PROFILE_BASE + 16'(32 * 58 + 12), 1'b0, HSIZE_WORD, 0, data, resp, waits);
+    if (resp != OKAY)
+      bench_error("profile SRAM read during CAPTURE got ERROR");
+    transfer(REFERENCE_BASE + 16'h0010, 1'b1, HSIZE_WORD, 32'h7e7e_0001, data, resp, waits);
+    if (resp != OKAY)
+      bench_error("reference SRAM write during CAPTURE got ERROR");
+    wait_status(ST_CAPTURE_DONE, 10.0, status);
+    master.read_expect(REFERENCE_BASE + 16'h0010, 32'h7e7e_0001, 32'hffff_ffff, "reference word written during CAPTURE");
+    progress("commands during PROFILE_LOAD and CAPTURE refused, the other SRAMs open");
+  endtask
+
+  // PROFILE written during a profile load, and ABORT of a profile load
+  task automatic profile_meets();
+    logic [31:0] status;
+    logic [31:0] value;
+    AhbBeat beat;
+    AhbBeat beats[$];
+    int apply_before;
+    int drift_before;
+
+    reg_write(REG_PROFILE, 1);
+    command(CMD_PROFILE_LOAD);
+    reg_write(REG_PROFILE, 2);
+    wait_status(ST_PROFILE_DONE, 10.0, status);
+    master.read_expect(REG_DRIFT_NOW, 32'd1000 + 32'(wrong("latched_profile")), 32'hffff_ffff,
+                       "DRIFT_NOW after PROFILE changed during the load");
+    master.read_expect(REG_PROFILE, 32'd2, 32'hffff_ffff, "PROFILE written during the load");
+    command(CMD_PROFILE_LOAD);
+    wait_status(ST_PROFILE_DONE, 10.0, status);
+    master.read_expect(REG_DRIFT_NOW, 32'd2000, 32'hffff_ffff, "DRIFT_NOW after the next load");
+
+    // ABORT right after the PROFILE_LOAD write
+    read_register(REG_APPLY_M, apply_before);
+    read_register(REG_DRIFT_NOW, drift_before);
+    reg_write(REG_PROFILE, 1);
+    beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+    beat.wdata = 32'(1) << CMD_PROFILE_LOAD;
+    beats.push_back(beat);
+    beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+    beat.wdata = 32'(1) << CMD_ABORT;
+    beats.push_back(beat);
+    beat = new(PROFILE_BASE + 16'(32 * 58 + 12), 1'b0, HSIZE_WORD);
+    beats.push_back(beat);
+    master.run(beats);
+    if (beats[0].resp != OKAY || beats[1].resp != OKAY || beats[2].resp != OKAY)
+      bench_error($sformatf("PROFILE_LOAD, ABORT, profile read: responses %0d %0d %0d, expected OKAY",
+                            beats[0].resp, beats[1].resp, beats[2].resp));
+    wait_hclk(100);
+    master.read_ok(REG_STATUS, status);
+    if (status[ST_PROFILE_DONE] || status[ST_PROFILE_BUSY])
+      bench_error($sformatf("STATUS 0x%08h after an aborted profile load", status));
+    master.read_expect(REG_APPLY_M, 32'(apply_before), 32'hffff_ffff, "APPLY_M after an aborted profile load");
+    master.read_expect(REG_DRIFT_NOW, 32'(drift_before), 32'hffff_ffff, "DRIFT_NOW after an aborted profile load");
+    progress("PROFILE during a load: the load keeps its profile; ABORT: no apply, no load, SRAM open");
+  endtask
+
+  // DRIFT and DELAY_F written right after a DELAY_LOAD
+  task automatic delay_settings_meet();
+    logic [31:0] status;
+    int load_m;
+    reg_write(REG_DRIFT, 32'd3000);
+    reg_write(REG_DELAY_F_LO, 32'h4000_0000);
+    reg_write(REG_DELAY_F_HI, 32'h0);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    command(CMD_DELAY_LOAD);
+    reg_write(REG_DRIFT, 32'd4000);
+    reg_write(REG_DELAY_F_LO, 32'h8000_0000);
+    wait_status(ST_DELAY_DONE, 10.0, status);
+    master.read_expect(REG_DRIFT_NOW, wrong("latched_delay") ? 32'd4000 : 32'd3000, 32'hffff_ffff,
+                       "DRIFT_NOW after DRIFT written behind DELAY_LOAD");
+    read_register(REG_LOAD_M, load_m);
+    check_delay_now("DELAY_LOAD with DELAY_F written behind it", 64'h4000_0000, 3000, frame_of(16'(load_m)));
+    command(CMD_DELAY_LOAD);
+    wait_status(ST_DELAY_DONE, 10.0, status);
+    master.read_expect(REG_DRIFT_NOW, 32'd4000, 32'hffff_ffff, "DRIFT_NOW after the next DELAY_LOAD");
+    read_register(REG_LOAD_M, load_m);
+    check_delay_now("the next DELAY_LOAD", 64'h8000_0000, 4000, frame_of(16'(load_m)));
+    progress("DRIFT and DELAY_F written behind a DELAY_LOAD: the load keeps its values, the next takes the new");
+  endtask
+
+  // Wait for an hclk edge 0.3 ns wide at a given time after a capture edge, so
+  // that writes issued a fixed number of hclk cycles after it are served a
+  // fixed number of ck_d4 periods after it.
+  task automatic wait_hclk_phase(real after = 1.0);
+    forever begin
+      @(posedge hclk);
+      if ($realtime - capture_time >= after && $realtime - capture_time < after + 0.3)
+        break;
+    end
+  endtask
+
+  task automatic set_delay(longint value, longint drift);
+    reg_write(REG_DRIFT, 32'(drift));
+    reg_write(REG_DELAY_F_LO, value[31:0]);
+    reg_write(REG_DELAY_F_HI, {30'd0, value[33:32]});
+  endtask
+
+  // An absolute load placed on the frame of a skip (kind 0), of a hold
+  // (kind 1), or on the held frame in the cycle after a hold (kind 2). A
+  // first load sets F so that the wrap falls exactly where a second load,
+  // written a fixed time later, lands; a first pair measures that distance.
+  task automatic load_meets_wrap(int kind);
+    localparam int SPACING = 100;
+    string what;
+    longint drift;
+    longint step;
+    longint first_value;
+    longint second_value;
+    longint second_drift;
+    longint issue;
+    int distance;
+    int span;
+    int first_m;
+    int second_m;
+    int cycles;
+    int skips [4];
+    int holds [4];
+    int sats [4];
+    int skips_after [4];
+    int holds_after [4];
+    logic [31:0] status;
+    logic [31:0] value;
+    bit placed;
+
+    what = kind == 0 ? "load on a skip" : kind == 1 ? "load on a hold" : "load on the frame held by a hold";
+    drift = (kind == 0) ? 64'sd2097152 : -64'sd2097152;
+    step = 4 * 2097152;
+    second_value = 2 * ONE;
+    second_drift = 0;
+    distance = 0;
+    placed = 1'b0;
+    for (int attempt = 0; attempt < 6 && !placed; attempt++) begin
+      // F of the first load: far from a wrap while measuring, else the wrap SPAN frames on
+      span = (kind == 2) ? distance - 1 : distance;
+      if (distance == 0)
+        first_value = 2 * ONE;
+      else if (kind == 0)
+        first_value = 4 * ONE - step * span + step / 2;
+      else
+        first_value = step * span - step / 2;
+      set_delay(first_value, drift);
+      reg_write(REG_STATUS, 32'hffff_ffff);
+      read_counters(skips, holds, sats);
+      wait_hclk_phase();
+      issue = hclk_count;
+      command(CMD_DELAY_LOAD);
+      set_delay(second_value, second_drift);
+      reg_write(REG_STATUS, 32'hffff_ffff);
+      reg_read(REG_LOAD_M, value);
+      first_m = frame_of(value[15:0]);
+      while (hclk_count < issue + SPACING)
+        @(posedge hclk);
+      command(CMD_DELAY_LOAD);
+      wait_status(ST_DELAY_DONE, 10.0, status);
+      reg_read(REG_LOAD_M, value);
+      second_m = frame_of(value[15:0]);
+      read_counters(skips_after, holds_after, sats);
+
+      // ck_adc cycles between the two load frames
+      cycles = second_m - first_m - (skips_after[0] - skips[0]) + (holds_after[0] - holds[0]);
+      if (distance == 0 || cycles != distance) begin
+        if (distance != 0)
+          progress($sformatf("%s: the second load came %0d cycles after the first, not %0d; again",
+                             what, cycles, distance));
+        distance = cycles;
+        continue;
+      end
+      placed = 1'b1;
+      progress($sformatf("%s: loads at frames %0d and %0d, %0d skips and %0d holds between", what,
+                         first_m, second_m, skips_after[0] - skips[0], holds_after[0] - holds[0]));
+      if (second_m != first_m + span)
+        bench_error($sformatf("%s: LOAD_M %0d, expected %0d", what, second_m, first_m + span));
+      for (int l = 0; l < 4; l++)
+        if (skips_after[l] - skips[l] != 0 ||
+            holds_after[l] - holds[l] != ((kind == 2) ? 1 : 0) + wrong("load_wrap"))
+          bench_error($sformatf("%s: lane %0d counted %0d skips and %0d holds", what, l,
+                                skips_after[l] - skips[l], holds_after[l] - holds[l]));
+      check_delay_now(what, second_value, second_drift, second_m);
+    end
+    if (!placed)
+      bench_error($sformatf("%s: the second load never fell on the wrap", what));
+  endtask
+
+  // A write of 1 to PROFILE_DONE served in the ck_d4 cycle in which the bit
+  // sets. PROFILE_BUSY clears in that cycle, so the first DELAY_LOAD that is
+  // accepted when written a fixed time after a PROFILE_LOAD is served there,
+  // and a STATUS write issued at the same time meets the set. One issued a
+  // cycle later clears the bit. A broken copy in which the clear wins fails
+  // here, which shows that the two meet.
+  task automatic status_write_meets_done();
+    logic [31:0] status;
+    logic [31:0] data;
+    bit resp;
+    int waits;
+    int offset;
+    longint issue;
+
+    reg_write(REG_PROFILE, 0);
+    set_delay(0, 0);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    offset = -1;
+    for (int q = 14; q < 40 && offset < 0; q++) begin
+      wait_hclk_phase();
+      issue = hclk_count;
+      command(CMD_PROFILE_LOAD);
+      if (hclk_count > issue + q)
+        continue;
+      while (hclk_count < issue + q)
+        @(posedge hclk);
+      transfer(REG_CMD, 1'b1, HSIZE_WORD, 32'(1) << CMD_DELAY_LOAD, data, resp, waits);
+      wait_status(ST_PROFILE_DONE, 10.0, status);
+      if (resp == OKAY) begin
+        wait_status(ST_DELAY_DONE, 10.0, status);
+        offset = q;
+      end
+    end
+    if (offset < 0) begin
+      bench_error("STATUS write against PROFILE_DONE: no DELAY_LOAD accepted behind a PROFILE_LOAD");
+      return;
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      wait_hclk_phase();
+      issue = hclk_count;
+      command(CMD_PROFILE_LOAD);
+      while (hclk_count < issue + offset + k)
+        @(posedge hclk);
+      reg_write(REG_STATUS, 32'(1) << ST_PROFILE_DONE);
+      wait_hclk(40);
+      reg_read(REG_STATUS, status);
+      if (status[ST_PROFILE_DONE] != (k == 0 && !wrong("status_write")))
+        bench_error($sformatf("STATUS write of PROFILE_DONE %0d cycles after the cycle of the set: the bit reads %0d",
+                              k, status[ST_PROFILE_DONE]));
+      reg_write(REG_STATUS, 32'hffff_ffff);
+    end
+    progress($sformatf("STATUS write against PROFILE_DONE: the set wins in its own cycle (%0d hclk after PROFILE_LOAD)",
+                       offset));
+  endtask
+
+  // hresetn while a DELAY_LOAD write waits for its acknowledge: the command
+  // either runs once in full or not at all
+  task automatic cmd_meets_hresetn();
+    int ran = 0;
+    int dropped = 0;
+    for (int k = 0; k < 8; k++) begin
+      AhbBeat beat;
+      AhbBeat beats[$];
+      logic [31:0] status;
+      int drift_before;
+      int load_before;
+      int drift_after;
+      int load_after;
+
+      set_delay(ONE, 5000 + k);
+      reg_write(REG_STATUS, 32'hffff_ffff);
+      read_register(REG_DRIFT_NOW, drift_before);
+      read_register(REG_LOAD_M, load_before);
+      beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+      beat.wdata = 32'(1) << CMD_DELAY_LOAD;
+      beats.push_back(beat);
+      fork
+        master.run(beats);
+        begin
+          wait_hclk(2 + k);
+          #0.5 hresetn = 1'b0;
+          ahb.abandon = 1'b1;
+        end
+      join
+      wait_hclk(3);
+      #0.5 hresetn = 1'b1;
+      ahb.abandon = 1'b0;
+      wait_hclk(40);
+      reg_read(REG_STATUS, status);
+      read_register(REG_DRIFT_NOW, drift_after);
+      read_register(REG_LOAD_M, load_after);
+      if (status[ST_DELAY_DONE]) begin
+        ran++;
+        if (drift_after != 5000 + k + wrong("hresetn_command") || load_after == load_before)
+          bench_error($sformatf("hresetn in a DELAY_LOAD write, step %0d: DELAY_DONE, but DRIFT_NOW %0d LOAD_M %0d",
+                                k, drift_after, load_after));
+      end else begin
+        dropped++;
+        if (drift_after != drift_before || load_after != load_before)
+          bench_error($sformatf("hresetn in a DELAY_LOAD write, step %0d: no DELAY_DONE, but DRIFT_NOW %0d LOAD_M %0d",
+                                k, drift_after, load_after));
+      end
+    end
+    progress($sformatf("hresetn in a DELAY_LOAD write: %0d ran in full, %0d had no effect", ran, dropped));
+  endtask
+
+  // resets that meet running commands
+  task automatic resets_meet_commands();
+    logic [31:0] status;
+    logic [31:0] data;
+    bit resp;
+    int waits;
+    AhbBeat beat;
+    AhbBeat beats[$];
+
+    // soft reset in a capture
+    command(CMD_CAPTURE);
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    reg_write(REG_SOFT_RESET, 1);
+    wait_release(-1);
+    wait_ready("after a soft reset in a capture");
+    master.read_expect(REG_STATUS, 32'(wrong("reset_commands")), 32'hffff_ffff, "STATUS after a soft reset in a capture");
+    master.read_expect(REG_CAPTURE_M0, 32'h0, 32'hffff_ffff, "CAPTURE_M0 after a soft reset in a capture");
+    master.write_ok(CAPTURE_BASE + 16'h0040, 32'h5a5a_0001);
+    master.read_expect(CAPTURE_BASE + 16'h0040, 32'h5a5a_0001, 32'hffff_ffff, "capture SRAM after a soft reset in a capture");
+
+    // rst_n in a training window
+    command(CMD_TRAIN);
+    wait_hclk(20);
+    pulse_rst_n(6);
+    wait_ready("after rst_n in a training");
+    master.read_expect(REG_STATUS, 32'h0, 32'hffff_ffff, "STATUS after rst_n in a training");
+    master.read_expect(REG_TRAIN_M0, 32'h0, 32'hffff_ffff, "TRAIN_M0 after rst_n in a training");
+    master.write_ok(REFERENCE_BASE + 16'h0008, 32'h5a5a_0002);
+    master.read_expect(REFERENCE_BASE + 16'h0008, 32'h5a5a_0002, 32'hffff_ffff, "reference SRAM after rst_n in a training");
+
+    // soft reset right behind a DELAY_LOAD
+    set_delay(ONE, 6000);
+    beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+    beat.wdata = 32'(1) << CMD_DELAY_LOAD;
+    beats.push_back(beat);
+    beat = new(REG_SOFT_RESET, 1'b1, HSIZE_WORD);
+    beat.wdata = 32'h1;
+    beats.push_back(beat);
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    master.run(beats);
+    wait_release(-1);
+    wait_ready("after a soft reset behind a DELAY_LOAD");
+    check_reset_registers("soft reset behind a DELAY_LOAD");
+
+    // hresetn in a capture
+    command(CMD_CAPTURE);
+    wait_hclk(10);
+    #0.5 hresetn = 1'b0;
+    wait_hclk(3);
+    #0.5 hresetn = 1'b1;
+    wait_status(ST_CAPTURE_DONE, 10.0, status);
+    progress("soft reset in a capture, rst_n in a training, soft reset behind a DELAY_LOAD: all stopped and cleared; hresetn in a capture: it completed");
+  endtask
+
+  // poll STATUS until all bits of a mask are as wanted
+  task automatic wait_status_bits(logic [31:0] mask, logic [31:0] want, real limit_us, string what,
+                                  output logic [31:0] status);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if ((status & mask) == want)
+        break;
+      if ($realtime > deadline)
+        fail_now($sformatf("%s: STATUS 0x%08h after %.1f us", what, status, limit_us));
+    end
+  endtask
+
+  // Training against other commands, the SRAMs and ABORT. Once the window is
+  // taken, ABORT during the Newton step lets the step complete without a
+  // load, and a TRAIN written then waits for the estimator without setting
+  // WAITING.
+  task automatic training_meets();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] eps_low;
+    logic [31:0] eps_high;
+    logic [31:0] drift_step;
+    bit resp;
+    int waits;
+    int apply_m;
+    int load_m;
+    int m_s;
+    int old_m0;
+    int new_m0;
+    int drift_before;
+    int load_before;
+    bit waiting_seen;
+    bit solving_seen;
+    longint first_edge;
+    AhbBeat beat;
+    AhbBeat beats[$];
+
+    read_profile("train_pairs_profile.hex", 15);
+    store_profile(3, 15);
+    apply_profile(3, apply_m, load_m);
+    load_reference();
+    first_edge = aligned_edge(edge_count + 8);
+    m_s = int'(first_edge - release_edge);
+    stream_periodic("train_pairs_in.hex", first_edge);
+    reg_write(REG_REF_PHASE, 32'((-m_s) & 1023));
+    wait_until_edge(first_edge + 200);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+
+    // during the window
+    command(CMD_TRAIN);
+    wait_status_bits((32'(1) << ST_TRAIN_BUSY) | (32'(1) << ST_WAITING), 32'(1) << ST_TRAIN_BUSY, 2.0,
+                     "training window", status);
+    beats = {};
+    beat = new(REFERENCE_BASE + 16'h0020, 1'b1, HSIZE_WORD);
+    beat.wdata = 32'hbad0_0001;
+    beats.push_back(beat);
+    for (int c = 0; c < 4; c++) begin
+      beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+      beat.wdata = 32'(1) << (c == 0 ? CMD_PROFILE_LOAD : c == 1 ? CMD_DELAY_LOAD : c == 2 ? CMD_CAPTURE : CMD_TRAIN);
+      beat.sequence_id = 1 + c;
+      beats.push_back(beat);
+    end
+    beat = new(CAPTURE_BASE + CAPTURE_STEP, 1'b0, HSIZE_WORD);
+    beat.sequence_id = 5;
+    beats.push_back(beat);
+    beat = new(PROFILE_BASE + 16'(32 * 58 + 12), 1'b0, HSIZE_WORD);
+    beat.sequence_id = 6;
+    beats.push_back(beat);
+    master.run(beats);
+    if (beats[0].resp != !wrong("training_refusals") || beats[1].resp != ERROR || beats[2].resp != ERROR ||
+        beats[3].resp != ERROR || beats[4].resp != ERROR || beats[5].resp != OKAY || beats[6].resp != OKAY)
+      bench_error($sformatf("during a training window: responses %0d %0d %0d %0d %0d %0d %0d, expected 1 1 1 1 1 0 0",
+                            beats[0].resp, beats[1].resp, beats[2].resp, beats[3].resp, beats[4].resp,
+                            beats[5].resp, beats[6].resp));
+    reg_read(REG_TRAIN_M0, value);
+    old_m0 = frame_of(value[15:0]);
+    read_register(REG_DRIFT_NOW, drift_before);
+    read_register(REG_LOAD_M, load_before);
+
+    // during the Newton step: the reference SRAMs stay owned, then ABORT and TRAIN
+    wait_status_bits(32'(1) << ST_SOLVING, 32'(1) << ST_SOLVING, 3.0, "Newton step", status);
+    transfer(REFERENCE_BASE + 16'h0020, 1'b0, HSIZE_WORD, 0, value, resp, waits);
+    if (resp != ERROR)
+      bench_error("reference SRAM read during the Newton step got OKAY");
+    beats = {};
+    beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+    beat.wdata = 32'(1) << CMD_ABORT;
+    beats.push_back(beat);
+    beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+    beat.wdata = 32'(1) << CMD_TRAIN;
+    beat.sequence_id = 1;
+    beats.push_back(beat);
+    master.run(beats);
+    if (beats[0].resp != OKAY || beats[1].resp != OKAY)
+      bench_error($sformatf("ABORT and TRAIN in the Newton step: responses %0d %0d", beats[0].resp, beats[1].resp));
+
+    // the estimator finishes the aborted step; the new training waits for it
+    waiting_seen = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      reg_read(REG_STATUS, status);
+      if (!status[ST_TRAIN_BUSY] || status[ST_TRAIN_DONE] || status[ST_CORRECTED])
+        bench_error($sformatf("STATUS 0x%08h while TRAIN waits for the estimator", status));
+      if (status[ST_WAITING] && !waiting_seen) begin
+        waiting_seen = 1'b1;
+        bench_error($sformatf("STATUS 0x%08h: WAITING set while TRAIN waits for the estimator", status));
+      end
+    end
+    wait_hclk(60);
+    master.read_expect(REG_DRIFT_NOW, 32'(drift_before + wrong("aborted_step")), 32'hffff_ffff,
+                       "DRIFT_NOW after the aborted Newton step");
+    master.read_expect(REG_LOAD_M, 32'(load_before), 32'hffff_ffff, "LOAD_M after the aborted Newton step");
+    reg_read(REG_EST_EPS_LO, eps_low);
+    reg_read(REG_EST_DRIFT, drift_step);
+    if (eps_low == 32'h0 && drift_step == 32'h0)
+      bench_error("EST_EPS and EST_DRIFT still zero: the aborted Newton step did not complete");
+    // hresetn does not stop the training
+    #0.5 hresetn = 1'b0;
+    wait_hclk(3);
+    #0.5 hresetn = 1'b1;
+    wait_status(ST_TRAIN_DONE, 20.0, status);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    if (!status[ST_CORRECTED] || status[ST_SINGULAR])
+      bench_error($sformatf("STATUS 0x%08h after the training that waited for the estimator", status));
+    reg_read(REG_TRAIN_M0, value);
+    new_m0 = frame_of(value[15:0]);
+    progress($sformatf("ABORT in the Newton step of the window at %0d; the next window starts at %0d", old_m0, new_m0));
+    if (new_m0 < old_m0 + 1020 + 64 + 4 * 95 + 29 - 4 + 64 * wrong("estimator_wait"))
+      bench_error($sformatf("the window after an aborted step starts at %0d, before the step could end", new_m0));
+
+    // ABORT in a window: no step and no load
+    command(CMD_TRAIN);
+    wait_status_bits((32'(1) << ST_TRAIN_BUSY) | (32'(1) << ST_WAITING), 32'(1) << ST_TRAIN_BUSY, 2.0,
+                     "second training window", status);
+    read_register(REG_DRIFT_NOW, drift_before);
+    read_register(REG_LOAD_M, load_before);
+    reg_read(REG_EST_EPS_LO, eps_low);
+    reg_read(REG_EST_EPS_HI, eps_high);
+    reg_read(REG_EST_DRIFT, drift_step);
+    command(CMD_ABORT);
+    transfer(REFERENCE_BASE + 16'h0020, 1'b1, HSIZE_WORD, 32'h600d_0001, value, resp, waits);
+    if (resp != OKAY)
+      bench_error("reference SRAM write right after ABORT of a window got ERROR");
+    solving_seen = 1'b0;
+    repeat (40) begin
+      reg_read(REG_STATUS, status);
+      solving_seen |= status[ST_SOLVING];
+      wait_hclk(8);
+    end
+    if (solving_seen || status[ST_TRAIN_DONE] || status[ST_TRAIN_BUSY])
+      bench_error($sformatf("after ABORT in a window: STATUS 0x%08h, SOLVING seen %0d", status, solving_seen));
+    master.read_expect(REG_EST_EPS_LO, eps_low ^ 32'(wrong("aborted_window")), 32'hffff_ffff,
+                       "EST_EPS_LO after ABORT in a window");
+    master.read_expect(REG_EST_EPS_HI, eps_high, 32'hffff_ffff, "EST_EPS_HI after ABORT in a window");
+    master.read_expect(REG_EST_DRIFT, drift_step, 32'hffff_ffff, "EST_DRIFT after ABORT in a window");
+    master.read_expect(REG_DRIFT_NOW, 32'(drift_before), 32'hffff_ffff, "DRIFT_NOW after ABORT in a window");
+    master.read_expect(REG_LOAD_M, 32'(load_before), 32'hffff_ffff, "LOAD_M after ABORT in a window");
+    // rst_n in a Newton step abandons it and clears its results
+    command(CMD_TRAIN);
+    wait_status_bits(32'(1) << ST_SOLVING, 32'(1) << ST_SOLVING, 3.0, "third Newton step", status);
+    pulse_rst_n(4);
+    wait_ready("after rst_n in a Newton step");
+    check_reset_registers("rst_n in a Newton step");
+    for (int r = 0; r < 3; r++)
+      master.read_expect(r == 0 ? REG_EST_EPS_LO : r == 1 ? REG_EST_EPS_HI : REG_EST_DRIFT, 32'h0, 32'hffff_ffff,
+                         "estimate after rst_n in a Newton step");
+    progress("training: commands and its SRAMs refused in the window and the step; ABORT in the step and in the window; hresetn in a training; rst_n in a step");
+  endtask
+
+  task automatic test_ordering();
+    int apply_m;
+    int load_m;
+
+    watchdog_us = 300.0;
+    keep_going = 1'b1;
+    saturating_profile(0, '0);
+    saturating_profile(5, delay_word(ONE, 1000));
+    saturating_profile(10, delay_word(2 * ONE, 2000));
+
+    power_on_reset();
+    write_meets_reset();
+    write_after_soft_reset();
+    resets_meet();
+    for (int slot = 0; slot < 3; slot++)
+      store_profile(slot, 5 * slot);
+
+    // saturating outputs in every lane
+    apply_profile(0, apply_m, load_m);
+    clear_meets_pulse();
+    clear_with_commands();
+    abort_capture();
+    commands_meet();
+    profile_meets();
+    delay_settings_meet();
+    for (int kind = 0; kind < 3; kind++)
+      load_meets_wrap(kind);
+    load_delay(0, 0, load_m);
+    status_write_meets_done();
+    cmd_meets_hresetn();
+    resets_meet_commands();
+    training_meets();
+  endtask
+
   // test selection
   initial begin
     $timeformat(-9, 1, " ns", 12);
@@ -2160,6 +3137,7 @@ module tumaco_lin_tb;
       "resets":       test_resets();
       "dividers":     test_dividers();
       "corrections":  test_corrections();
+      "ordering":     test_ordering();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
