@@ -888,9 +888,10 @@ where ``m_L`` is the load frame. The lanes add ``4*drift_new`` and ``dly_value``
 in the step that produces ``m_L`` from frame ``m_L - 1``, so every frame ``m``
 from ``m_L`` on gets the delay ``F_old(m) + d_eps + 4*(m - m0)*d_drift``, which
 continues the Newton solution. ``F_old(m)`` is the delay, counted without
-wraps, that frame ``m`` would have had without the load. LOAD_M = ``m_L`` and
-LOAD_FRAMES = ``m_L - m0``, so ``d_drift`` is multiplied by four times
-LOAD_FRAMES minus one. The correction is limited to less than 3.5 samples in
+wraps, that frame ``m`` would have had without the load. LOAD_FRAMES =
+``m_L - m0``, so ``d_drift`` is multiplied by four times LOAD_FRAMES minus one.
+LOAD_M = ``m_L``, except when the correction itself skips: the frame produced
+at the load's capture edge is then ``m_L + 1``, and LOAD_M reads that frame. The correction is limited to less than 3.5 samples in
 magnitude, and CLAMPED sets if it was limited.
 
 The load frame is chosen as follows. At a ck_d4 rising edge ``S`` the top
@@ -926,41 +927,247 @@ capture edge.
 Requests that meet
 ==================
 
-.. list-table:: Ordering
-   :header-rows: 1
+Two requests meet when they reach one SRAM, register, command or the delay
+accumulator in the same period, or when a reset arrives while a request is in
+flight. The table gives the outcome of every such pair, or the reason why the
+pair cannot meet, with the bench run (its ``+test`` name) that checks it. An
+access here is an AHB transfer to an SRAM or a ck_d4 register. A command runs
+from the ck_d4 cycle that serves its CMD write until its busy bit clears, and
+owns its SRAMs for that whole time, waiting, the Newton step and the load
+included.
 
-   * - Requests
+.. list-table:: Requests that meet
+   :header-rows: 1
+   :widths: 12 18 20 38 12
+
+   * - Resource
+     - Request
+     - Meets
      - Outcome
-   * - AHB access to a capture SRAM and a running CAPTURE
-     - the access gets ERROR and changes nothing
-   * - AHB access to a reference SRAM and a running TRAIN
-     - the access gets ERROR and changes nothing
-   * - AHB access to the profile SRAM and a running PROFILE_LOAD
-     - the access gets ERROR and changes nothing
-   * - CMD write and an AHB SRAM access
-     - both go through the one handshake, so they are served in bus order
-   * - register write (PROFILE, DRIFT, DELAY_F, REF_PHASE) while a command
-     - the running command keeps the values it latched at its start (REF_PHASE
-       when its window is taken). The next command uses the new value
-   * - soft reset write and a transfer on the bus
-     - the soft reset write completes with OKAY. Any later access to an SRAM
-       or a ck_d4 register gets ERROR until READY sets again
-   * - ``rst_n`` or soft reset and an SRAM access in flight
-     - the access ends with ERROR. A write either completed before the reset
-       or has no effect
-   * - ``hresetn`` and an access in flight
-     - the access is abandoned. A write takes effect in full or not at all
-   * - delay load and a skip or hold in the same cycle
-     - cannot happen for a correction, which is placed at least 7 frames before
-       any wrap. An absolute load replaces ``F`` whatever the step would have
-       done
-   * - coefficient apply and frames in flight
-     - each frame uses one profile per stage, switched as given for
-       ``coef_apply``. The apply and any delay load of the same profile take
-       effect at the same capture edge
-   * - COUNTER_CLEAR and a status pulse in the same cycle
+     - Checked by
+   * - capture SRAMs
+     - access
+     - a running CAPTURE
+     - ERROR, and nothing changes
+     - ``ahb``, ``ordering``
+   * - capture SRAMs
+     - access
+     - a running TRAIN or PROFILE_LOAD
+     - served as usual
+     - ``ahb``, ``ordering``
+   * - capture SRAMs
+     - access right after an ABORT of a capture
+     - the words that the capture wrote
+     - served. The words written before the ABORT keep the captured frames, and
+       the others keep their old contents
+     - ``ordering``
+   * - reference SRAMs
+     - access
+     - a running TRAIN
+     - ERROR, and nothing changes
+     - ``ahb``, ``ordering``
+   * - reference SRAMs
+     - access
+     - a running CAPTURE or PROFILE_LOAD, or the cycle after an ABORT of a
+       training
+     - served as usual
+     - ``ordering``
+   * - profile SRAM
+     - access
+     - a running PROFILE_LOAD
+     - ERROR, and nothing changes
+     - ``ahb``
+   * - profile SRAM
+     - access
+     - a running CAPTURE or TRAIN, or the cycle after an ABORT of a profile
+       load
+     - served as usual
+     - ``ahb``, ``ordering``
+   * - SRAM word
+     - write whose acknowledge has not reached the port
+     - ``rst_n``
+     - ERROR. The word holds either every written byte or its old contents,
+       never a mix, and no other byte of the SRAM changes. A write that ended
+       with OKAY always took effect. Write the word again once READY sets
+     - ``ordering`` (``rst_n`` at every ck_adc cycle of a profile write),
+       ``resets``
+   * - SRAM word
+     - write whose acknowledge has not reached the port
+     - ``hresetn``
+     - the transfer is abandoned, and the word holds either every written byte
+       or its old contents
+     - ``resets``
+   * - SRAMs and ck_d4 registers
+     - access whose acknowledge has not reached the port
+     - a SOFT_RESET write
+     - cannot meet. The port takes the SOFT_RESET write only after the
+       transfer before it has ended
+     - none needed
+   * - SRAMs and ck_d4 registers
+     - access in the transfer after a SOFT_RESET write
+     - the soft reset
+     - ERROR, and nothing changes
+     - ``resets``, ``ordering``
+   * - SRAMs and ck_d4 registers
+     - access
+     - READY clear
+     - ERROR within two wait states, and nothing changes. The hclk registers
+       answer as usual
+     - ``ahb``, ``resets``
+   * - handshake
+     - CMD write, register access or SRAM access
+     - another of these
+     - served one at a time, in bus order
+     - ``ahb``
+   * - PROFILE
+     - write
+     - a running PROFILE_LOAD
+     - the load keeps the profile number that it took at its start. The next
+       PROFILE_LOAD uses the new one
+     - ``ordering``
+   * - DRIFT, DELAY_F
+     - write
+     - DELAY_LOAD
+     - cannot meet. The load takes both values in the ck_d4 period after its
+       CMD write, before the bus can serve another write, and the next
+       DELAY_LOAD uses the new values
+     - ``ordering``
+   * - REF_PHASE
+     - write
+     - a running TRAIN
+     - the window uses the value written last before it was taken. A later
+       write waits for the next window
+     - ``corrections``
+   * - CMD
+     - CAPTURE, TRAIN, PROFILE_LOAD or DELAY_LOAD
+     - a running CAPTURE, TRAIN or PROFILE_LOAD
+     - ERROR, no effect, and no counter is cleared
+     - ``ahb``, ``ordering``
+   * - CMD
+     - any command
+     - a DELAY_LOAD in progress
+     - cannot meet. A DELAY_LOAD ends three ck_d4 periods after its CMD write,
+       before the bus can serve another write
+     - none needed
+   * - CMD
+     - COUNTER_CLEAR with one other command
+     - that command's own checks
+     - an accepted write clears the counters, also when its command ends with
+       DRIFT_REFUSED. A refused write clears nothing
+     - ``ordering``
+   * - CMD
+     - ABORT
+     - a running CAPTURE
+     - the capture stops with CAPTURE_BUSY clear and no CAPTURE_DONE
+     - ``ordering``
+   * - CMD
+     - ABORT
+     - a training window
+     - ``ref_valid`` drops at the next ck_d4 period, no Newton step starts,
+       nothing is loaded, and EST_EPS and EST_DRIFT keep their values
+     - ``ahb``, ``ordering``
+   * - CMD
+     - ABORT
+     - a Newton step
+     - the step completes and its result appears in EST_EPS and EST_DRIFT, but
+       nothing is loaded and no done bit sets
+     - ``ordering``
+   * - CMD
+     - ABORT
+     - a running PROFILE_LOAD
+     - the load stops before its apply. APPLY_M, LOAD_M and the delay are
+       unchanged, and no PROFILE_DONE sets
+     - ``ordering``
+   * - estimator
+     - TRAIN
+     - a Newton step still running after an ABORT
+     - TRAIN_BUSY sets at once, and the window waits for the step to end
+       without setting WAITING
+     - ``ordering``
+   * - status counters
+     - COUNTER_CLEAR
+     - a ``stat_skip``, ``stat_hold`` or ``stat_sat`` pulse in the cycle that
+       ends at the clear's capture edge
      - the clear wins, so the pulse is not counted
-   * - ABORT and a training window
-     - ``ref_valid`` drops at the next ck_d4 period and the estimator's step is
-       not started. A solve that is running completes, but its result is not
-       loaded
+     - ``ordering``
+   * - STATUS
+     - write of 1 to a sticky bit
+     - that bit setting in the ck_d4 cycle that serves the write
+     - the bit stays set. A write clears only what was set before its cycle
+     - ``ordering``
+   * - delay accumulator
+     - correction of a training
+     - a skip or hold of the drift alone
+     - cannot meet. The load frame lies at least 7 frames before the next
+       wrap. A skip between the window and the load frame counts in
+       LOAD_FRAMES and in the correction
+     - ``corrections``
+   * - delay accumulator
+     - correction of a training
+     - its own crossing of 0 or 4
+     - the load frame is held or skipped and counted like any other wrap.
+       LOAD_M is the frame produced at the load's capture edge, which is
+       ``m_L + 1`` when the correction skips
+     - ``corrections``
+   * - delay accumulator
+     - absolute load (DELAY_LOAD or a profile's delay)
+     - a skip or hold due at the load frame
+     - ``F`` takes the loaded value, and nothing is counted
+     - ``ordering``
+   * - delay accumulator
+     - absolute load
+     - the held frame, in the cycle after a hold
+     - the hold stays counted, and the held frame is produced with the loaded
+       ``F``. LOAD_M is that frame
+     - ``ordering``
+   * - delay accumulator
+     - DELAY_LOAD or PROFILE_LOAD
+     - a training's correction
+     - cannot meet. Only one of these commands runs at a time, and TRAIN stays
+       busy until its load is taken
+     - ``ordering``
+   * - coefficient banks
+     - coefficient apply
+     - frames in flight
+     - each frame uses one profile per stage, switched as given for
+       ``coef_apply``
+     - ``live_profile``
+   * - coefficient banks, delay accumulator
+     - coefficient apply
+     - the absolute load of the same profile
+     - both take effect at the same capture edge, and LOAD_M equals APPLY_M
+     - ``workload``, ``linearizer``
+   * - ck_adc family
+     - ``rst_n`` or a soft reset
+     - a running command or Newton step
+     - everything stops and clears as for any reset, the estimate included. No
+       apply or load follows, and the SRAMs keep their contents and are open
+       once READY sets
+     - ``resets``, ``ordering``
+   * - ck_adc family
+     - ``hresetn``
+     - a running command
+     - the command completes
+     - ``resets``, ``ordering``
+   * - CMD
+     - write whose acknowledge has not reached the port
+     - ``hresetn``
+     - the command runs once in full or not at all
+     - ``ordering``
+   * - SOFT_RESET
+     - write of 1
+     - ``rst_n`` holding the family in reset
+     - OKAY. SOFT_RESET reads 0, and the family is released once, as after
+       ``rst_n`` alone
+     - ``ordering``
+   * - SOFT_RESET
+     - write of 1
+     - a soft reset still pending
+     - OKAY, and the family is reset and released once
+     - ``ordering``
+   * - both ports
+     - ``rst_n``
+     - ``hresetn`` at the same time
+     - each side resets as on its own, and the first access after READY sets
+       is served
+     - ``ordering``
