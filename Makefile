@@ -430,3 +430,4 @@ clean-top:
 include tools/sims.mk
 include ci.mk
 include checks.mk
+include handoff.mk
