@@ -116,7 +116,7 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/hando
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --run "$(RUN)" --tools $(HANDOFF_WORK)/tools.txt \
 		--expect $(HANDOFF_FILES) --input $(HANDOFF_INPUTS) --output $@
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-check check-handoff-spoiled
 
 handoff: $(HANDOFF)/manifest.txt
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"
@@ -126,3 +126,67 @@ handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	mkdir -p views
 	cp $^ views/
 	@echo "handoff: $(words $^) views copied into views/"
+
+# Layout check of the abstracts and layouts: $(call handoff_layout,top LEF,report)
+handoff_layout = mkdir -p $(dir $(2)) && $(HANDOFF_PYTHON) scripts/check_handoff_layout.py --top-lef $(1) \
+	--top-gds $(HANDOFF)/gds/tumaco_lin.gds --lane-lef $(HANDOFF)/lef/tumaco_lane.lef \
+	--lane-gds $(HANDOFF)/gds/tumaco_lane.gds 2>&1 | tee $(2)
+
+# Timing session of one view, mode and corner: $(call handoff_timing,view,mode,corner,constraints,folder)
+handoff_timing = mkdir -p $(5) && VIEW=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=$(4) HANDOFF=$(HANDOFF) WORK_DIR=$(5) \
+	REPORT_FILE=$(5)/$(1)_$(2)_$(3).rpt sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_timing.tcl \
+	> $(5)/$(1)_$(2)_$(3).log 2>&1
+
+# Load every view once in the tool that reads it
+# Each timing session runs, and any miss fails the target once all are reported.
+handoff-check: handoff
+	@echo "handoff check: abstracts and layouts in the layout viewer"
+	$(call handoff_layout,$(HANDOFF)/lef/tumaco_lin.lef,$(HANDOFF_CHECK)/layout.txt)
+	@echo "handoff check: netlist, views and written constraints in the timer"
+	status=0; for corner in $(HANDOFF_CORNERS); do \
+		for mode in $(HANDOFF_MODES); do \
+			echo "handoff check: the top's netlist in $$mode mode at the $$corner corner"; \
+			rm -f $(HANDOFF_CHECK)/netlist_$${mode}_$$corner.rpt; \
+			$(call handoff_timing,netlist,$${mode},$${corner},$(HANDOFF)/sdc/tumaco_lin_$${mode}_$${corner}.sdc,$(HANDOFF_CHECK)) || status=1; \
+		done; \
+		echo "handoff check: the top's $$corner view in a chip"; \
+		rm -f $(HANDOFF_CHECK)/model_func_$$corner.rpt; \
+		$(call handoff_timing,model,func,$${corner},$(HANDOFF)/sdc/tumaco_lin_func_$${corner}.sdc,$(HANDOFF_CHECK)) || status=1; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do for session in $(foreach mode,$(HANDOFF_MODES),netlist_$(mode)) model_func; do \
+		report=$(HANDOFF_CHECK)/$${session}_$$corner.rpt; \
+		if [ -s $$report ]; then cat $$report; else echo "FAIL session_$${session}_$$corner: no report, see $${report%.rpt}.log"; fi; \
+	done; done > $(HANDOFF_CHECK)/timing.txt; \
+	cat $(HANDOFF_CHECK)/timing.txt; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL ' $(HANDOFF_CHECK)/timing.txt; then echo "handoff check: FAIL"; exit 1; fi
+	@echo "handoff check: every view loaded and passed"
+
+# The checks on spoiled views, which must fail
+# The constraints lose the output delays of out_valid and name a port that does not exist, the abstract has
+# ck_adc moved 1 um into the block, and a written view holds an absolute path.
+HANDOFF_SPOILED := $(HANDOFF_WORK)/spoiled
+
+check-handoff-spoiled: handoff
+	@echo "handoff check on constraints with a lost port delay and a wrong port name, which must fail"
+	mkdir -p $(HANDOFF_SPOILED)
+	sed -e '/^set_output_delay .*get_ports {out_valid}\]$$/d' -e 's/get_ports {adc_valid}/get_ports {adc_valid_x}/' \
+		$(HANDOFF)/sdc/tumaco_lin_func_slow.sdc > $(HANDOFF_SPOILED)/tumaco_lin_func_slow.sdc
+	if $(call handoff_timing,netlist,func,slow,$(HANDOFF_SPOILED)/tumaco_lin_func_slow.sdc,$(HANDOFF_SPOILED)); then \
+		echo "the timing check passed spoiled constraints"; exit 1; fi
+	grep -E '^FAIL unmatched_netlist_func_slow: [1-9]' $(HANDOFF_SPOILED)/netlist_func_slow.rpt
+	grep -E '^FAIL check_setup_netlist_func_slow: [1-9][0-9]* unconstrained' $(HANDOFF_SPOILED)/netlist_func_slow.rpt
+	@echo "handoff check on an abstract with ck_adc moved into the block, which must fail"
+	awk '/^  PIN ck_adc$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1; pin = 0 } { print }' \
+		$(HANDOFF)/lef/tumaco_lin.lef > $(HANDOFF_SPOILED)/tumaco_lin.lef
+	! cmp -s $(HANDOFF)/lef/tumaco_lin.lef $(HANDOFF_SPOILED)/tumaco_lin.lef
+	if $(call handoff_layout,$(HANDOFF_SPOILED)/tumaco_lin.lef,$(HANDOFF_SPOILED)/layout.txt); then \
+		echo "the layout check passed a spoiled abstract"; exit 1; fi
+	grep -E '^FAIL pins_on_edge_tumaco_lin: ' $(HANDOFF_SPOILED)/layout.txt
+	grep -E '^FAIL gds_pins_tumaco_lin: ' $(HANDOFF_SPOILED)/layout.txt
+	@echo "view header on a written view with an absolute path, which must fail"
+	sed '5s|^|# read /opt/example/tumaco_lin.sdc\n|' $(HANDOFF_WORK)/constraints_func_slow/tumaco_lin.sdc > $(HANDOFF_SPOILED)/written.sdc
+	if python3 scripts/handoff_view.py --comment '#' --title spoiled --generator spoiled \
+		$(HANDOFF_SPOILED)/written.sdc $(HANDOFF_SPOILED)/view.sdc > $(HANDOFF_SPOILED)/view.txt 2>&1; then \
+		echo "the view header passed an absolute path"; exit 1; fi
+	grep -E 'FAIL view .*: 1 lines would differ' $(HANDOFF_SPOILED)/view.txt
+	@echo "the hand-off checks failed all three spoiled inputs, as they must"
