@@ -92,9 +92,9 @@ $(HANDOFF)/sdc/source/%.sdc: constraints/%.sdc
 	$(copy)
 
 # Divider-phase simulation: the testbench, its command and the log of its last run
-$(SIMS)/dividers/run.log $(SIMS)/dividers/files.f:
-	@echo "handoff: $@ is missing, run make sim-dividers first"
-	@exit 1
+# The simulation runs again when the RTL or the testbench is newer than its log.
+$(SIMS)/dividers/run.log $(SIMS)/dividers/files.f &: $(SIM_RTL) tests/dividers/dividers_tb.sv
+	$(MAKE) --no-print-directory sim-dividers
 
 $(HANDOFF)/sim/dividers/run.log: $(SIMS)/dividers/run.log
 	@grep -qx 'DIVIDERS PASS' $< || { echo "handoff: the last divider-phase run in $< did not pass"; exit 1; }
@@ -120,6 +120,9 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/hando
 
 handoff: $(HANDOFF)/manifest.txt
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"
+
+# The top's sign-off holds the committed views equal to the built ones, so they are built first
+signoff: handoff
 
 # Copy the views that integration reads into views/, to be committed
 handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
