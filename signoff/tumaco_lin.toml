@@ -91,3 +91,16 @@ reason = "the response is held from the acknowledge until the next request, and 
 what = "unread_input"
 names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
 reason = "the AHB-Lite slave gives every beat its own address phase, so burst type and protection carry nothing that it needs, and it takes a transfer on htrans[1] alone, answering BUSY as IDLE and SEQ as NONSEQ"
+
+# Views that integration reads, committed from make handoff-views
+[[rebuilt]]
+committed = "views/tumaco_lin.lef"
+built = "build/handoff/lef/tumaco_lin.lef"
+
+[[rebuilt]]
+committed = "views/tumaco_lin_*.lib"
+built = "build/handoff/lib/tumaco_lin_*.lib"
+
+[[rebuilt]]
+committed = "views/tumaco_lin_*.sdc"
+built = "build/handoff/sdc/tumaco_lin_*.sdc"
