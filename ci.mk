@@ -1,30 +1,61 @@
 # Continuous integration
 
 CI_JOBS ?= 8
+CI_PARALLEL ?= 3
 CI_OUT := build/ci/signoff
 
-.PHONY: ci ci-function ci-early ci-sims
+# Flow steps take the sign-off runs' core count unless THREADS is given
+ifeq ($(origin THREADS),file)
+CI_THREADS := $(CI_JOBS)
+else
+CI_THREADS := $(THREADS)
+endif
+
+.PHONY: ci ci-checks ci-function ci-function-lane ci-function-top ci-early ci-early-lane ci-early-top ci-sims
 
 # Run everything that a landing must pass
-ci: ci-function ci-flow ci-early ci-sims
+# The sign-off runs of the bench take CI_JOBS cores for most of the time, so they go one after the
+# other, while the flow, the early sign-off and the simulations run beside them in the other job slots.
+ci:
+	$(MAKE) --no-print-directory -j $(CI_PARALLEL) ci-checks THREADS=$(CI_THREADS)
 	@echo "ci: every check passed"
 
+ci-checks: ci-function ci-early ci-flow ci-sims
+
 # Check the bench, its mutants, its coverage and the design descriptions of both levels
-ci-function:
+ci-function: ci-function-lane ci-function-top
+
+ci-function-lane:
 	@echo "ci: lock, design, bench, mutants and coverage of the lane"
-	signoff run signoff/tumaco_lane.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/lane
+	signoff run signoff/tumaco_lane.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/lane \
+		2>&1 | sed -u 's/^/lane function: /'
+
+ci-function-top: | ci-function-lane
 	@echo "ci: lock, design, bench, mutants and coverage of the top"
-	signoff run signoff/tumaco_lin.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/top
+	signoff run signoff/tumaco_lin.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/top \
+		2>&1 | sed -u 's/^/top function: /'
 
 # Hold each level's constraints and taps to its limits before routing
-ci-early: $(LANE)/scan_stitch/scan_stitch.odb $(TOP)/synth/tumaco_lin.v lane-abstract
+# The lane's run starts on its stitched placement while the lane is routed for the top's views.
+ci-early: ci-early-lane ci-early-top
+
+ci-early-lane: $(LANE)/scan_stitch/scan_stitch.odb
 	@echo "ci: early sign-off of the lane on its stitched placement"
-	signoff run signoff/tumaco_lane.toml --early $(LANE)/scan_stitch/scan_stitch.def -j $(CI_JOBS) --out $(CI_OUT)/lane_early
+	signoff run signoff/tumaco_lane.toml --early $(LANE)/scan_stitch/scan_stitch.def -j $(CI_JOBS) --out $(CI_OUT)/lane_early \
+		2>&1 | sed -u 's/^/lane early: /'
+
+ci-early-top: $(TOP)/synth/tumaco_lin.v lane-abstract
 	@echo "ci: early sign-off of the top on its synthesized netlist"
-	signoff run signoff/tumaco_lin.toml --early $(TOP)/synth/tumaco_lin.v -j $(CI_JOBS) --out $(CI_OUT)/top_early
+	signoff run signoff/tumaco_lin.toml --early $(TOP)/synth/tumaco_lin.v -j $(CI_JOBS) --out $(CI_OUT)/top_early \
+		2>&1 | sed -u 's/^/top early: /'
 
 # Run the divider-phase, four-state and scan shift simulations
 ci-sims: $(LANE)/final/final.odb sim-dividers sim-xprop sim-scan
+
+# Let the scan shift wait for the routed lane that it reads when jobs run side by side
+ifneq ($(filter ci ci-checks ci-sims,$(MAKECMDGOALS)),)
+sim-scan: $(LANE)/final/final.odb
+endif
 
 # Threshold mix of the final netlists, the lane counted once for each copy
 .PHONY: check-threshold-mix check-threshold-mix-spoiled
