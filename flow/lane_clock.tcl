@@ -35,15 +35,6 @@ foreach pin [clock_pins $ck_adc_registers] {
 set insertion [mean_arrival $main_pins]
 puts [format "lane: insertion P_lane %.1f ps over %d registers" $insertion [llength $main_pins]]
 
-# Delay the root until the main registers reach the set insertion
-if {[info exists root_delay_target]} {
-    set root_net [get_full_name [get_nets -of_objects [get_ports $clock_port]]]
-    set root_buffers [delay_root $root_net $main_pins $root_delay_target $root_delay_cell root_delay]
-    estimate_parasitics -placement
-    set insertion [mean_arrival $main_pins]
-    puts [format "lane: %d root delay buffers, insertion P_lane %.1f ps" [llength $root_buffers] $insertion]
-}
-
 # Put the ck_adc registers that cross to a divided clock on a late branch
 # Where every register behind a clock gate is late, the delay goes ahead of the gate, so that the
 # gate's enable gains the time too.
@@ -75,7 +66,7 @@ delay_pin $divider_clock $ck_d2_pins [expr {$insertion + $ck_d2_offset}] $clock_
 pad_divider_loads [get_cells $divider_registers] $divider_hold BUFx2_ASAP7_75t_R
 
 # Keep the balancing buffers through timing repair
-set_dont_touch [get_cells -quiet {late_gate* late_branch* ck_d2_delay* divider_pad* root_delay*}]
+set_dont_touch [get_cells {late_gate* late_branch* ck_d2_delay* divider_pad*}]
 detailed_placement
 check_placement
 

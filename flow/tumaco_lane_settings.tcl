@@ -36,16 +36,12 @@ set clock_layers {M4 M6}
 # so that every crossing pair stays within the skew limit.
 set tree_max_skew 30
 set divider_registers {u_ck_d2.level*}
-# The clock cells are the SLVT buffers, whose delay scales least from SS to FF, and a root delay of the
-# same cells holds the lane's SS insertion where the RVT tree put it.
-set clock_root_cell BUFx24_ASAP7_75t_SL
-set clock_buffer_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set clock_delay_cell BUFx16f_ASAP7_75t_SL
-set late_branch_cell BUFx8_ASAP7_75t_SL
-set root_delay_cell BUFx24_ASAP7_75t_SL
-set root_delay_target 297.5
+set clock_root_cell BUFx12f_ASAP7_75t_R
+set clock_buffer_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_delay_cell BUFx4_ASAP7_75t_R
+set late_branch_cell BUFx8_ASAP7_75t_R
 set late_branch_offset 30
-set ck_d2_offset 100
+set ck_d2_offset 95
 set divider_hold 60
 
 # Timing repair
