@@ -383,3 +383,30 @@ What failed or was not checked
   block and the routability of a clock on M2 and M3 were not checked. The top's
   trunk, which carries half of the insertion at a cell ratio of 0.50, was not
   changed.
+
+Attempt (c) built in full
+-------------------------
+
+Attempt (c) went into the flow (commit 1fdf7cc) and both levels were rebuilt
+to the top's ECO at 8 threads, with the SRAM deselection in the RTL. The clock
+target script and the lane's sign-off timing then ran on the result:
+
+.. code-block:: text
+
+   FAIL crossing_slow 394707 pairs, worst 100.7 ps (u_delay_control.dly_value[31]$_DFFE_PP_
+        to u_lane2/u_accumulator.step_value[31]$_SDFF_PP0_), limit 100 ps
+   FAIL insertion_fast_ck_adc_u_lane0 6317 registers, mean 348.2 ps, 340.0 to 364.8 ps
+   FAIL insertion_fast_ck_d2_u_lane0 115 registers, mean 390.9 ps, 389.5 to 391.8 ps
+   PASS skew_fast_ck_adc 74.5 ps over 26903 registers, limit 100 ps
+   fail setup/func/SS: -0.003497 ns (at least 0), rst_n to u_accumulator.drift[1]$_SDFFE_PP0P_/D;
+        7 of 12875 endpoints miss, by 0.0111 ns in all            (lane sign-off, slack group)
+
+Every SS insertion window held (lanes' ck_adc flops 563.8 to 616.7 ps, ck_d2
+683.3 to 695.3 ps), and the FF figures came close to the estimate: the lanes'
+ck_adc flops from 340.0 ps and their ck_d2 flops from 389.5 ps, against 297.0
+and 347.1 ps in run T7. But the lane's setup at SS fell from +10.5 ps to
+-3.5 ps in sign-off, on input paths whose hold buffers the faster FF clock
+lengthened, and the top's ck_d4 registers, built to the lanes' later ck_d2,
+moved the worst crossing pair over its limit. Both are costs that the adoption
+rule excludes, so the lane's tree stays on RVT buffers (commit 1d82cf2), and
+the FF miss stays listed with run T7's figures and this cause.
