@@ -405,8 +405,8 @@ Every SS insertion window held (lanes' ck_adc flops 563.8 to 616.7 ps, ck_d2
 683.3 to 695.3 ps), and the FF figures came close to the estimate: the lanes'
 ck_adc flops from 340.0 ps and their ck_d2 flops from 389.5 ps, against 297.0
 and 347.1 ps in run T7. But the lane's setup at SS fell from +10.5 ps to
--3.5 ps in sign-off, on input paths whose hold buffers the faster FF clock
-lengthened, and the top's ck_d4 registers, built to the lanes' later ck_d2,
+-3.5 ps in sign-off, on input paths from ``rst_n`` and ``div_phase`` that
+carry three or four hold buffers each, and the top's ck_d4 registers, built to the lanes' later ck_d2,
 moved the worst crossing pair over its limit. Both are costs that the adoption
 rule excludes, so the lane's tree stays on RVT buffers (commit 1d82cf2), and
 the FF miss stays listed with run T7's figures and this cause.
