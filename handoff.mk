@@ -135,10 +135,14 @@ handoff_layout = mkdir -p $(dir $(2)) && $(HANDOFF_PYTHON) scripts/check_handoff
 	--top-gds $(HANDOFF)/gds/tumaco_lin.gds --lane-lef $(HANDOFF)/lef/tumaco_lane.lef \
 	--lane-gds $(HANDOFF)/gds/tumaco_lane.gds 2>&1 | tee $(2)
 
-# Timing session of one view, mode and corner: $(call handoff_timing,view,mode,corner,constraints,folder)
-handoff_timing = mkdir -p $(5) && VIEW=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=$(4) HANDOFF=$(HANDOFF) WORK_DIR=$(5) \
+# Timing session of one view, mode and corner:
+# $(call handoff_timing,view,mode,corner,constraints,folder[,hand-off folder])
+handoff_timing = mkdir -p $(5) && VIEW=$(1) MODE=$(2) CORNER=$(3) SDC_FILE=$(4) HANDOFF=$(or $(6),$(HANDOFF)) WORK_DIR=$(5) \
 	REPORT_FILE=$(5)/$(1)_$(2)_$(3).rpt sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_timing.tcl \
 	> $(5)/$(1)_$(2)_$(3).log 2>&1
+
+HANDOFF_TIMING_REPORTS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach session,$(foreach mode,$(HANDOFF_MODES),netlist_$(mode)) \
+	model_func,$(HANDOFF_CHECK)/$(session)_$(corner).rpt)) $(HANDOFF_CHECK)/lane_netlist_slow.rpt
 
 # Load every view once in the tool that reads it
 # Each timing session runs, and any miss fails the target once all are reported.
@@ -156,17 +160,20 @@ handoff-check: handoff
 		rm -f $(HANDOFF_CHECK)/model_func_$$corner.rpt; \
 		$(call handoff_timing,model,func,$${corner},$(HANDOFF)/sdc/tumaco_lin_func_$${corner}.sdc,$(HANDOFF_CHECK)) || status=1; \
 	done; \
-	for corner in $(HANDOFF_CORNERS); do for session in $(foreach mode,$(HANDOFF_MODES),netlist_$(mode)) model_func; do \
-		report=$(HANDOFF_CHECK)/$${session}_$$corner.rpt; \
-		if [ -s $$report ]; then cat $$report; else echo "FAIL session_$${session}_$$corner: no report, see $${report%.rpt}.log"; fi; \
-	done; done > $(HANDOFF_CHECK)/timing.txt; \
+	echo "handoff check: the lane's netlist and parasitics"; \
+	rm -f $(HANDOFF_CHECK)/lane_netlist_slow.rpt; \
+	$(call handoff_timing,lane,netlist,slow,,$(HANDOFF_CHECK)) || status=1; \
+	for report in $(HANDOFF_TIMING_REPORTS); do \
+		if [ -s $$report ]; then cat $$report; else echo "FAIL session_$$(basename $$report .rpt): no report, see $${report%.rpt}.log"; fi; \
+	done > $(HANDOFF_CHECK)/timing.txt; \
 	cat $(HANDOFF_CHECK)/timing.txt; \
 	if [ $$status -ne 0 ] || grep -q '^FAIL ' $(HANDOFF_CHECK)/timing.txt; then echo "handoff check: FAIL"; exit 1; fi
 	@echo "handoff check: every view loaded and passed"
 
 # The checks on spoiled views, which must fail
 # The constraints lose the output delays of out_valid and name a port that does not exist, the abstract has
-# ck_adc moved 1 um into the block, and a written view holds an absolute path.
+# ck_adc moved 1 um into the block, a written view holds an absolute path, and the lane's parasitics lack
+# their first net.
 HANDOFF_SPOILED := $(HANDOFF_WORK)/spoiled
 
 check-handoff-spoiled: handoff
@@ -192,4 +199,12 @@ check-handoff-spoiled: handoff
 		$(HANDOFF_SPOILED)/written.sdc $(HANDOFF_SPOILED)/view.sdc > $(HANDOFF_SPOILED)/view.txt 2>&1; then \
 		echo "the view header passed an absolute path"; exit 1; fi
 	grep -E 'FAIL view .*: 1 lines would differ' $(HANDOFF_SPOILED)/view.txt
-	@echo "the hand-off checks failed all three spoiled inputs, as they must"
+	@echo "handoff check on lane parasitics that lack one net, which must fail"
+	mkdir -p $(HANDOFF_SPOILED)/lane/verilog $(HANDOFF_SPOILED)/lane/spef
+	cp $(HANDOFF)/verilog/tumaco_lane.v $(HANDOFF_SPOILED)/lane/verilog/
+	awk '/^\*D_NET/ && !cut { cut = 1; skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+		$(HANDOFF)/spef/tumaco_lane.spef > $(HANDOFF_SPOILED)/lane/spef/tumaco_lane.spef
+	if $(call handoff_timing,lane,netlist,slow,,$(HANDOFF_SPOILED),$(HANDOFF_SPOILED)/lane); then \
+		echo "the parasitics check passed a lane without one net"; exit 1; fi
+	grep -E '^FAIL parasitics_lane_netlist_slow: 1 loaded' $(HANDOFF_SPOILED)/lane_netlist_slow.rpt
+	@echo "the hand-off checks failed all four spoiled inputs, as they must"

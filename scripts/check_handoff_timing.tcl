@@ -1,6 +1,6 @@
 # Hand-off timing views and constraints in the timer
 
-foreach name {VIEW MODE CORNER HANDOFF SDC_FILE REPORT_FILE WORK_DIR} {
+foreach name {VIEW MODE CORNER HANDOFF REPORT_FILE WORK_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL inputs: $name is not given"
         exit 1
@@ -12,6 +12,7 @@ set corner $::env(CORNER)
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 set handoff $::env(HANDOFF)
 set session ${view}_${mode}_$corner
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : ""}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 set report [open $::env(REPORT_FILE) w]
@@ -33,15 +34,47 @@ proc input {path} {
     return $path
 }
 
+proc read_cells {} {
+    foreach vt {RVT LVT SLVT} {
+        foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            read_liberty $::lib_dir/asap7sc7p5t_${group}_${vt}_${::corner_tag}_nldm_$date.lib.gz
+        }
+        read_liberty $::lib_dir/asap7sc7p5t_SEQ_${vt}_${::corner_tag}_nldm_220123.lib
+    }
+}
+
+# Check that the parasitics cover every net, leaving out outputs that drive nothing
+proc check_annotation {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set partial 1
+    regexp {Found (\d+) partially unannotated} $text -> partial
+    set loaded {}
+    set open 0
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} {
+            set driver [get_ports -quiet $name]
+        }
+        set net [get_nets -quiet -of_objects $driver]
+        set ends [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+        if {$ends > 1} {
+            lappend loaded $name
+        } else {
+            incr open
+        }
+    }
+    result [expr {$loaded eq {} && $partial == 0}] parasitics \
+        "[llength $loaded] loaded drivers without parasitics[expr {$loaded eq {} ? "" : " ([join [lrange $loaded 0 4] {, }])"}], $partial partly annotated, $open outputs that drive nothing"
+}
+
 if {$view eq "netlist"} {
     # Read the cells and memories of the corner, and the lane's view from the hand-off
     puts "handoff timing: $session, the top's netlist with the lane's $corner view"
-    foreach vt {RVT LVT SLVT} {
-        foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
-            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_$date.lib.gz
-        }
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
-    }
+    read_cells
     foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
         read_liberty $lib_dir/$macro.lib
     }
@@ -49,7 +82,18 @@ if {$view eq "netlist"} {
     read_verilog [input $handoff/verilog/tumaco_lin.v]
     link_design tumaco_lin
     read_spef [input $handoff/spef/tumaco_lin.spef]
-    set constraints [input $::env(SDC_FILE)]
+    check_annotation
+    set constraints [input $sdc_file]
+} elseif {$view eq "lane"} {
+    # Link the lane's netlist and read its parasitics, which flat timing reads once for each lane
+    puts "handoff timing: $session, the lane's netlist and parasitics"
+    read_cells
+    read_verilog [input $handoff/verilog/tumaco_lane.v]
+    link_design tumaco_lane
+    read_spef [input $handoff/spef/tumaco_lane.spef]
+    check_annotation
+    close $report
+    exit $failed
 } elseif {$view eq "model"} {
     # Read the top's view of the corner, and the buffer that the constraints drive the ports with
     puts "handoff timing: $session, the top's $corner view in a chip of one block"
@@ -82,7 +126,7 @@ if {$view eq "netlist"} {
     # Keep the written constraints on ports and port clocks
     # The block's inner clocks, exceptions and derates name objects that the view hides, and each port
     # budget counts from the port's clock at the pin, as the view's arcs do, not from an inner register.
-    set written [open [input $::env(SDC_FILE)]]
+    set written [open [input $sdc_file]]
     set lines [split [read $written] "\n"]
     close $written
     set clocks {}
@@ -106,7 +150,7 @@ if {$view eq "netlist"} {
     }
     close $kept
 } else {
-    result 0 inputs "VIEW is netlist or model, not $view"
+    result 0 inputs "VIEW is netlist, model or lane, not $view"
     close $report
     exit 1
 }
@@ -118,7 +162,7 @@ set text [sta::redirect_string_end]
 set unmatched [llength [lsearch -all -regexp [split $text "\n"] {not found}]]
 set warnings [llength [lsearch -all -regexp [split $text "\n"] {^(Warning|Error)}]]
 puts -nonewline $text
-result [expr {!$read_error}] read_sdc [expr {$read_error ? $message : "read [file tail $::env(SDC_FILE)]"}]
+result [expr {!$read_error}] read_sdc [expr {$read_error ? $message : "read [file tail $sdc_file]"}]
 result [expr {$unmatched == 0 && $warnings == 0}] unmatched "$unmatched objects not found, $warnings warnings in all"
 
 # Check that every endpoint is constrained and every register clocked
