@@ -142,7 +142,7 @@ module training_control (
   assign readout_start = state == WAIT_WINDOW && window_take;
   assign correction_load = state == LOAD_SEND;
   assign busy = state != IDLE;
-  assign waiting = state == WAIT_WINDOW;
+  assign waiting = state == WAIT_WINDOW && !solve_busy;
   assign solving = state == SOLVE;
 
   always_ff @(posedge ck_d4) begin
