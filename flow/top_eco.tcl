@@ -66,7 +66,8 @@ if {$eco_mode eq "func"} {
     # Bring the early port registers up to the ck_adc registers' mean arrival
     # Port budgets count from the port registers' mean arrival, and routing left the input and output
     # registers 35 to 50 ps ahead of the rest of the tree. Each leaf net's early port registers get one
-    # delay buffer for every 30 ps that they lie ahead, at most two.
+    # delay buffer for every whole 30 ps that they lie ahead, at most two. A buffer for a part of a step
+    # took the input port registers 30 ps past the mean, over the insertion window.
     source [file dirname [info script]]/clock_balance.tcl
     proc late_arrival {pin} { get_property $pin arrival_max_rise }
     set port_cells {}
@@ -85,7 +86,7 @@ if {$eco_mode eq "func"} {
     set early_groups [dict create]
     foreach pin $register_pins {
         if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
-        if {[late_arrival $pin] < $register_mean - 15.0} {
+        if {[late_arrival $pin] < $register_mean - 30.0} {
             dict lappend early_groups [get_full_name [get_nets -of_objects $pin]] $pin
         }
     }
@@ -95,7 +96,7 @@ if {$eco_mode eq "func"} {
         set sum 0.0
         foreach pin $pins { set sum [expr {$sum + [late_arrival $pin]}] }
         set gap [expr {$register_mean - $sum / [llength $pins]}]
-        set count [expr {min(2, max(1, round($gap / 30.0)))}]
+        set count [expr {min(2, max(1, int(floor($gap / 30.0))))}]
         set loads [lmap pin $pins { get_full_name $pin }]
         for {set step 0} {$step < $count} {incr step} {
             set buffer [insert_buffer -buffer_cell $clock_delay_cell -load_pins $loads \

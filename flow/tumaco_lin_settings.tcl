@@ -64,6 +64,12 @@ set routed_gain {ck_adc 17 ck_d2 28 ck_d4 28}
 # 692 ps and the worst pair at 85.8 ps, routed and extracted.
 set divided_offset -5
 set divider_hold 60
+# The memories' clocks reach them through long wires, which keep their delay at FF, so at FF they came
+# about 90 ps after the ck_d4 registers and 106 ps after the ck_adc registers that write the capture
+# words. Hold repair then put up to eight buffers on each data pin, behind the mux that the AHB data
+# shares, and the AHB path's 941 ps bound missed by 21 to 52 ps. The memories are clocked this far
+# ahead of the ck_d4 registers at SS, which their reads and writes, with 3.76 ns, can take.
+set memory_offset -40
 
 # Timing repair
 set setup_margin 10
