@@ -205,10 +205,10 @@ dict for {clock iterm} $divider_iterms {
     }
 }
 
-# Delay each memory's clock to the ck_d4 registers, less the memory offset
+# Delay each memory's clock to the ck_d4 registers
 # The tree builder gives the memories a tree of their own, ahead of the registers.
 set ck_d4_pins [clock_pins [flop_registers ck_d4]]
-set memory_target [expr {[mean_arrival $ck_d4_pins] + $memory_offset}]
+set memory_target [mean_arrival $ck_d4_pins]
 set memory_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "is_clock"]
 set index 0
 foreach pin $memory_pins {

@@ -51,12 +51,12 @@ set lane_divided_inputs rst_n
 # The top's own trees come out faster once routed and extracted than the placement estimate shows, by
 # about 25 ps on ck_adc and 28 ps on ck_d2 and ck_d4 in run T5, while the trunk to the lanes matched it.
 # Their targets are raised by that. On ck_adc the gain fell to 12 ps in run T7 and 5 ps after the SRAM
-# deselection. The top's ck_adc registers span about 77 ps routed, from the reset synchronizer about
-# 47 ps ahead of their mean to the port registers that the functional ECO delays, so the mean must lie
-# within about 12 ps of 600 ps for the span to fit the window. Raised by 25 ps, the tree came to a mean
-# of 614.9 ps and the port registers to 645.5 ps; raised by 10 ps, to 589.9 ps and the synchronizer to
-# 542.1 ps. Both missed the window, and ck_adc is raised by 17 ps between them.
-set routed_gain {ck_adc 17 ck_d2 28 ck_d4 28}
+# deselection, where the tree came to a mean of 614.9 ps routed and the functional ECO's port clock
+# buffers took the input port registers to 645.5 ps, over the window. Raised by 10 ps, the tree put
+# the reset synchronizer at 542.1 ps, under the window. Raised by 17 ps, with the WAITING change in the
+# RTL, the ck_d4 to ck_adc crossings into the delay tracker missed setup by 20.8 ps. The raise stays
+# at 25 ps, and the ECO no longer overshoots with the port clock buffers.
+set routed_gain {ck_adc 25 ck_d2 28 ck_d4 28}
 # The top's divided registers sit this far under the lanes' ck_d2, toward the ck_adc registers that they
 # exchange data with (R11). In run T5 ck_d4 stood at 696 ps and its pairs with the earliest lane's
 # coefficient registers reached 102.9 ps. At 10 ps under, ck_d4 came 2 ps above the 664 ps floor of its
@@ -64,12 +64,6 @@ set routed_gain {ck_adc 17 ck_d2 28 ck_d4 28}
 # 692 ps and the worst pair at 85.8 ps, routed and extracted.
 set divided_offset -5
 set divider_hold 60
-# The memories' clocks reach them through long wires, which keep their delay at FF, so at FF they came
-# about 90 ps after the ck_d4 registers and 106 ps after the ck_adc registers that write the capture
-# words. Hold repair then put up to eight buffers on each data pin, behind the mux that the AHB data
-# shares, and the AHB path's 941 ps bound missed by 21 to 52 ps. The memories are clocked this far
-# ahead of the ck_d4 registers at SS, which their reads and writes, with 3.76 ns, can take.
-set memory_offset -40
 
 # Timing repair
 set setup_margin 10
