@@ -2020,6 +2020,7 @@ module tumaco_lin_tb;
     logic [31:0] status;
     logic [31:0] value;
     logic [9:0] phase;
+    bit late_phase;
     bit rewritten;
 
     key = $sformatf("r%0d_", r);
@@ -2042,9 +2043,10 @@ module tumaco_lin_tb;
     reg_write(REG_REF_PHASE, {22'd0, phase});
     wait_until_edge(first_edge + int'(parameters.get("command_index")));
 
-    // in round 1 a REF_PHASE written after the window is taken must not count
-    train_with_phase(40.0, r == 1, phase ^ 10'h155, status, rewritten);
-    if (r == 1 && !rewritten)
+    // a REF_PHASE written after the window is taken must not count
+    late_phase = parameters.get({key, "late_phase"}) != 0;
+    train_with_phase(40.0, late_phase, phase ^ 10'h155, status, rewritten);
+    if (late_phase && !rewritten)
       bench_error($sformatf("%s: no STATUS read fell between the window's start and TRAIN_DONE", what));
     read_round(train_m0, correction_m, load_frames, eps_step, drift_step, drift_now);
     i0 = train_m0 - m_s;
@@ -2075,7 +2077,7 @@ module tumaco_lin_tb;
       bench_error($sformatf("%s: STATUS 0x%08h after training, expected CORRECTED alone", what, status));
 
     // LOAD_M is the frame produced at the load edge, one more when the correction skips
-    expected_m = train_m0 + load_frames + ((r == 1) ? 1 : 0) + wrong("load_m");
+    expected_m = train_m0 + load_frames + int'(parameters.get({key, "load_step"})) + wrong("load_m");
     if (correction_m != expected_m)
       bench_error($sformatf("%s: LOAD_M %0d, expected %0d (TRAIN_M0 %0d, LOAD_FRAMES %0d)", what,
                             correction_m, expected_m, train_m0, load_frames));
@@ -2551,6 +2553,18 @@ module tumaco_lin_tb;
     end
     master.read_expect(REG_LOAD_M, 32'(load_m), 32'hffff_ffff, "LOAD_M after a refused DELAY_LOAD");
 
+    // a capture or reference SRAM write in the transfer after a PROFILE_LOAD write
+    for (int c = 0; c < 2; c++) begin
+      command(CMD_PROFILE_LOAD);
+      transfer(c == 0 ? CAPTURE_BASE + 16'h0024 : REFERENCE_BASE + 16'h0018, 1'b1, HSIZE_WORD, 32'h7e7e_0002 + c,
+               data, resp, waits);
+      if (resp != (c == 0 && wrong("open_srams") ? ERROR : OKAY))
+        bench_error($sformatf("SRAM write %0d during PROFILE_LOAD got ERROR", c));
+      wait_status(ST_PROFILE_DONE, 10.0, status);
+    end
+    master.read_expect(CAPTURE_BASE + 16'h0024, 32'h7e7e_0002, 32'hffff_ffff, "capture word written during PROFILE_LOAD");
+    master.read_expect(REFERENCE_BASE + 16'h0018, 32'h7e7e_0003, 32'hffff_ffff, "reference word written during PROFILE_LOAD");
+
     // PROFILE_LOAD and DELAY_LOAD during a capture, which runs for 264 ck_d4 periods
     command(CMD_CAPTURE);
     transfer(REG_CMD, 1'b1, HSIZE_WORD, 32'(1) << CMD_PROFILE_LOAD, data, resp, waits);
@@ -2692,8 +2706,10 @@ module tumaco_lin_tb;
     what = kind == 0 ? "load on a skip" : kind == 1 ? "load on a hold" : "load on the frame held by a hold";
     drift = (kind == 0) ? 64'sd2097152 : -64'sd2097152;
     step = 4 * 2097152;
-    second_value = 2 * ONE;
-    second_drift = 0;
+
+    // The second load keeps the drift, which the step at the load frame uses,
+    // and starts 1,792 frames from the next wrap.
+    second_value = (kind == 0) ? ONE / 2 : 7 * ONE / 2;
     distance = 0;
     placed = 1'b0;
     for (int attempt = 0; attempt < 6 && !placed; attempt++) begin
@@ -2711,6 +2727,7 @@ module tumaco_lin_tb;
       wait_hclk_phase();
       issue = hclk_count;
       command(CMD_DELAY_LOAD);
+      second_drift = (distance == 0) ? 0 : drift;
       set_delay(second_value, second_drift);
       reg_write(REG_STATUS, 32'hffff_ffff);
       reg_read(REG_LOAD_M, value);
@@ -2802,6 +2819,18 @@ module tumaco_lin_tb;
     end
     progress($sformatf("STATUS write against PROFILE_DONE: the set wins in its own cycle (%0d hclk after PROFILE_LOAD)",
                        offset));
+
+    // a STATUS read served in that cycle sees PROFILE_BUSY clear and PROFILE_DONE not yet set
+    wait_hclk_phase();
+    issue = hclk_count;
+    command(CMD_PROFILE_LOAD);
+    while (hclk_count < issue + offset)
+      @(posedge hclk);
+    reg_read(REG_STATUS, status);
+    if (status[ST_PROFILE_BUSY] || status[ST_PROFILE_DONE] != wrong("status_read"))
+      bench_error($sformatf("STATUS read in the cycle of the PROFILE_DONE set: PROFILE_BUSY %0d PROFILE_DONE %0d",
+                            status[ST_PROFILE_BUSY], status[ST_PROFILE_DONE]));
+    wait_status(ST_PROFILE_DONE, 10.0, status);
   endtask
 
   // hresetn while a DELAY_LOAD write waits for its acknowledge: the command

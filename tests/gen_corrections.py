@@ -146,7 +146,8 @@ def model_round(name, words, signal, reference, true_offset, true_drift, drift, 
     for pair in pairs:
         if pair["rows"][:split] != pairs[0]["rows"][:split]:
             raise RuntimeError("%s: outputs before the load differ between pairs" % name)
-    return {"name": name, "raw": raw, "pairs": pairs, "split": split, "count": count, "length": length}
+    return {"name": name, "raw": raw, "pairs": pairs, "split": split, "count": count, "length": length,
+            "crossing": crossing}
 
 
 def main():
@@ -185,7 +186,10 @@ def main():
                     drift / ONE + 10 * PPM, drift, "none", skip_between=True),
     ]
 
-    # files: stimulus and rows of every round, one parameter list
+    # Files: stimulus and rows of every round, one parameter list. The frame
+    # produced at the load edge of a correction that skips is one later than
+    # the load frame, and the skip round also gets a REF_PHASE written after
+    # its window is taken.
     params = {"rounds": len(rounds), "lead": cases.LEAD_FRAMES, "command_index": COMMAND_INDEX}
     stimulus = []
     rows = []
@@ -194,6 +198,8 @@ def main():
         key = "r%d_" % r
         profiles.extend(round_words)
         params[key + "slot"] = SLOTS[r]
+        params[key + "load_step"] = int(data["crossing"] == "skip")
+        params[key + "late_phase"] = int(data["crossing"] == "skip")
         params[key + "stimulus"] = len(stimulus)
         params[key + "length"] = data["length"]
         stimulus.extend(cases.frame_lines(data["raw"]))
