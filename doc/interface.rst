@@ -1095,6 +1095,13 @@ included.
      - that bit setting in the ck_d4 cycle that serves the write
      - the bit stays set. A write clears only what was set before its cycle
      - ``ordering``
+   * - STATUS
+     - read
+     - the end of a PROFILE_LOAD
+     - PROFILE_BUSY clears one ck_d4 period before PROFILE_DONE reads 1, so a
+       read in that period sees neither bit. Wait for the done bit, not for
+       the busy bit to clear
+     - ``ordering``
    * - delay accumulator
      - correction of a training
      - a skip or hold of the drift alone
