@@ -110,8 +110,9 @@ case is not covered yet.
        at most 12 um, port-register margins) and the floorplan check
        ``scripts/check_floorplan.tcl`` with its lane and top targets (square
        lane core, 58% setting, outline, lane row, SRAM columns, halos, pin
-       edges). Both pass on the placement run of the flow at the first full
-       synthesis. Sign-off's macro check has not run yet
+       edges), which pass at every landing. Sign-off's macro check (inside
+       the die, on grid, no overlap, supply, and the SRAMs' LEF, Liberty and
+       model alike) passes in runs T5 to T8
    * - R8
      - The plan built a Gauss-Newton step where a Newton step is required.
        Without the second derivative and the ``e*h`` sums the step differs
@@ -142,10 +143,9 @@ case is not covered yet.
        put 110 on M3, 81 on M5 and 66 on M7.
      - the floorplan check (every ``pt_in`` and ``ck_pt`` pin in the mouth on
        M3, M5 or M7, two-track spacing, both stages in their fences) passes.
-       The global route with no overflow in the channel is not met yet. The
-       placement-stage estimate of the top leaves 126 gcell edges over
-       capacity, 0.4% of the die, most where the bus leaves the channel and
-       crosses the traffic above the lanes
+       The top's global route leaves no edge over the real track count in
+       runs T5 to T8 and none in the channel, and the routed top has 0
+       routing violations in sign-off
    * - R11
      - The insertion targets cannot hold at FF (cells 0.5 to 0.6 times as
        slow, one RC set), and the plan had made them slow-corner figures with
@@ -168,8 +168,11 @@ case is not covered yet.
        counted. Absolute loads are used only for initialization.
      - the lane's unit harness (``tests/lane/run_unit.sh``): one correction
        that crosses 0 and one that crosses 4, with the hold or skip, its
-       counter and every output bit-exact against the model (passes). No bench
-       run at the top covers it yet
+       counter and every output bit-exact against the model (passes). At the
+       top, ``corrections``: a trained correction that crosses 0 (one hold)
+       and one that crosses 4 (one skip), every output cycle bit-exact
+       against the lane and estimator models and every lane's SKIPS and HOLDS
+       read back (passes on the RTL and the netlists)
    * - R13
      - Nothing aligned the stored training reference with the stream. A window
        starting at frame 700 compared the output with reference frame 0, so
@@ -191,8 +194,9 @@ case is not covered yet.
      - On a skip F advances by ``8*drift - 4``. ``N`` counts reference-grid
        frames, skipped ones included and holds excluded.
      - ``wrap_up``: 20 skips at +300 ppm bit-exact against the model, which
-       applies ``8*drift - 4`` (passes). A run at 100 ppm with a skip between
-       the window and the load is not written yet
+       applies ``8*drift - 4`` (passes). ``corrections``: a round at 100 ppm
+       with a skip between the training window and the load, LOAD_FRAMES
+       counting the skipped frame, bit-exact against the model (passes)
    * - R15
      - Clearing the running divider at reset could give a ck_d4 period of
        three ck_adc cycles, which static timing never checks, so an SRAM write
@@ -204,8 +208,11 @@ case is not covered yet.
        simulation. The reset release is aligned to the count.
      - ``make sim-dividers``: ``rst_n`` asserted at each of the four count
        values, for 32 cycles, 2 cycles and a one-cycle glitch, and no ck_d2 or
-       ck_d4 period ever short (passes). The SRAM write at the reset edge with
-       the profile read back is not written yet
+       ck_d4 period ever short (passes). ``ordering``: an AHB profile write
+       with ``rst_n`` falling at each ck_adc cycle of the access, 48 times
+       with a 2-edge and 48 times with a 9-edge pulse, every word read back
+       either written whole or unchanged, as the specification states, and no
+       other byte changed (these checks pass on the RTL and the netlists)
    * - R16
      - Referred to the ck_adc port, the 470 ps output budget cannot close. The
        output register is clocked 500 ps or more after the port, beyond the
@@ -216,4 +223,6 @@ case is not covered yet.
        state this.
      - the early sign-off of both levels holds the constraints to the port
        budgets at every landing (passes). Sign-off's timing of the routed top
-       at both corners has not run yet
+       meets every port budget in both modes at SS, TT and FF in runs T6 to
+       T8 (output setup at SS {T8_OUTPUT_SETUP}), and flat timing across both
+       levels passes in run T8

@@ -227,10 +227,28 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
      - R5
      - 0.4
      - pass (the release now falls on edge 15, the end of the window)
+   * - ``+test=corrections``
+     - three trained rounds against the lane and estimator models: a
+       correction that crosses 0 (one hold) and one that crosses 4 (one
+       skip), and a round at 100 ppm with a skip between the window and the
+       load; every output cycle to about 100 frames after the load, the
+       estimate, DRIFT_NOW, STATUS, LOAD_M, F_NOW and every lane's SKIPS,
+       HOLDS and SATS
+     - R12, R14
+     - 2.5
+     - pass
+   * - ``+test=ordering``
+     - an AHB profile write with ``rst_n`` falling at every ck_adc cycle of
+       the access, 48 times with a 2-edge and 48 times with a 9-edge pulse,
+       each word read back whole or unchanged; then every pair of requests
+       that can meet, as the port and register description lists them
+     - R15, R6
+     - 3.5
+     - see the sign-off record
 
-Together the runs take about 9 s after the build. Every run passes on the
-current RTL (``signoff run signoff/tumaco_lin.toml --only bench``, 15 of 15
-items).
+Together the runs take about 15 s after the build. ``tests/top/bench_faults.sh``
+runs each check of the ``corrections`` and ``ordering`` runs once with a wrong
+expectation and once on a broken copy of the RTL, and each must fail.
 
 The multicycle paths into the lanes are held by assertions in the RTL that the
 capture enable fires only in its divider phase. The bench reaches no internal
