@@ -2975,6 +2975,13 @@ module tumaco_lin_tb;
     int load_before;
     bit waiting_seen;
     bit solving_seen;
+    int reads_in_step;
+    real read_start;
+    real solving_clear;
+    real solving_set;
+    real step_running_until;
+    real step_ended_by;
+    real status_deadline;
     longint first_edge;
     AhbBeat beat;
     AhbBeat beats[$];
@@ -3022,7 +3029,20 @@ module tumaco_lin_tb;
     read_register(REG_LOAD_M, load_before);
 
     // during the Newton step: the reference SRAMs stay owned, then ABORT and TRAIN
-    wait_status_bits(32'(1) << ST_SOLVING, 32'(1) << ST_SOLVING, 3.0, "Newton step", status);
+    // Poll back to back and keep the start of the last read that saw SOLVING
+    // clear, because the step cannot have begun before it.
+    solving_clear = -1.0;
+    status_deadline = $realtime + 3000.0;
+    forever begin
+      read_start = $realtime;
+      reg_read(REG_STATUS, status);
+      if (status[ST_SOLVING])
+        break;
+      solving_clear = read_start;
+      if ($realtime > status_deadline)
+        fail_now($sformatf("Newton step: STATUS 0x%08h after 3.0 us", status));
+    end
+    solving_set = $realtime;
     transfer(REFERENCE_BASE + 16'h0020, 1'b0, HSIZE_WORD, 0, value, resp, waits);
     if (resp != ERROR)
       bench_error("reference SRAM read during the Newton step got OKAY");
@@ -3039,16 +3059,50 @@ module tumaco_lin_tb;
       bench_error($sformatf("ABORT and TRAIN in the Newton step: responses %0d %0d", beats[0].resp, beats[1].resp));
 
     // the estimator finishes the aborted step; the new training waits for it
+    // A step with a positive Hessian ends 95 ck_d4 periods after SOLVING sets,
+    // and an aborted step that ended singular fails the estimate check below.
+    // A read that ends by step_running_until was served while the step ran, and
+    // one that starts after step_ended_by is served after its end, each with one
+    // period of margin.
+    if (solving_clear < 0.0)
+      bench_error("SOLVING set at the first read, so the start of the Newton step is unknown");
+    step_running_until = solving_clear + 94.0 * 4.0 * adc_period;
+    step_ended_by = solving_set + 96.0 * 4.0 * adc_period;
+    reads_in_step = 0;
     waiting_seen = 1'b0;
-    for (int k = 0; k < 6; k++) begin
+    status_deadline = $realtime + 2000.0;
+    forever begin
+      read_start = $realtime;
       reg_read(REG_STATUS, status);
-      if (!status[ST_TRAIN_BUSY] || status[ST_TRAIN_DONE] || status[ST_CORRECTED])
+      if (!status[ST_TRAIN_BUSY] || status[ST_TRAIN_DONE] || status[ST_CORRECTED] || status[ST_SOLVING])
         bench_error($sformatf("STATUS 0x%08h while TRAIN waits for the estimator", status));
-      if (status[ST_WAITING] && !waiting_seen) begin
+      if ($realtime <= step_running_until) begin
+        reads_in_step++;
+        if (status[ST_WAITING])
+          bench_error($sformatf("STATUS 0x%08h: WAITING set while TRAIN waits for the estimator, %.1f ns after SOLVING was seen",
+                                status, $realtime - solving_set));
+        else if (reads_in_step == 1)
+          progress($sformatf("TRAIN behind an aborted Newton step: WAITING clear %.1f ns after SOLVING was seen, step running for at least %.1f ns more",
+                             $realtime - solving_set, step_running_until - $realtime));
+      end else if (status[ST_WAITING]) begin
         waiting_seen = 1'b1;
-        bench_error($sformatf("STATUS 0x%08h: WAITING set while TRAIN waits for the estimator", status));
+      end else if (waiting_seen || read_start > step_ended_by) begin
+        break;
       end
+      if ($realtime > status_deadline)
+        break;
     end
+    if (reads_in_step == 0)
+      bench_error($sformatf("no STATUS read ended within %.1f ns of SOLVING, so WAITING went unchecked during the aborted step",
+                            step_running_until - solving_set));
+    if (!waiting_seen)
+      bench_error($sformatf("STATUS 0x%08h: WAITING not seen between the aborted Newton step and the window", status));
+    else if (status[ST_WAITING])
+      progress($sformatf("WAITING set after the aborted step, still set %.1f ns after SOLVING was seen",
+                         $realtime - solving_set));
+    else
+      progress($sformatf("WAITING set after the aborted step, clear again %.1f ns after SOLVING was seen",
+                         $realtime - solving_set));
     wait_hclk(60);
     master.read_expect(REG_DRIFT_NOW, 32'(drift_before + wrong("aborted_step")), 32'hffff_ffff,
                        "DRIFT_NOW after the aborted Newton step");
