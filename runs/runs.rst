@@ -174,9 +174,37 @@ the paths, the cause and what followed.
      - 0
      - n/a
      - 105,746
+   * - F1
+     - lane
+     - clock tree, three attempts on the FF insertion; (c) built in full
+     - -3.5 (lane sign-off, attempt (c))
+     - -11.1
+     - n/a
+     - n/a
+     - n/a
+     - 11,259
+   * - V1
+     - top
+     - hand-off views from run T7's databases, loaded and checked
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 105,746
+   * - D1
+     - top
+     - six rebuilds after the SRAM deselection, to the ECO
+     - -20.8 to +30.2
+     - n/a
+     - +5.8 to +7.2 (FF)
+     - 0 to 6
+     - 0
+     - 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
 ``l2_lane_signoff_pass.rst``, ``t2_top_route.rst``, ``t3_top_signoff.rst``,
 ``l3_lane_rebuilt.rst``, ``t4_top_signoff.rst``, ``t5_top_signoff.rst`` (with E2),
-``t6_make_signoff.rst``, ``t7_make_signoff.rst``, ``b1_divider_bypass.rst``.
+``t6_make_signoff.rst``, ``t7_make_signoff.rst``, ``b1_divider_bypass.rst``,
+``f1_ff_insertion.rst``, ``v1_handoff_views.rst``, ``d1_rebuilds.rst``.
