@@ -198,6 +198,14 @@ if {$eco_mode eq "shift"} {
     puts "eco: [llength $divided_cells] divided registers reach [llength $endpoints] ck_adc register inputs, $protected nets kept as they are"
 }
 
+# Repair slew and load in shift mode
+# The SRAM wrappers gate each select and write enable with scan_enable, which functional mode holds
+# at 0, so no functional stage sees those nets. In run T8 an inverter of scan_enable drove twelve
+# SRAM gates at 589 ps of slew at SS, over the 320 ps limit.
+if {$eco_mode eq "shift"} {
+    repair_design
+}
+
 # Repair hold, in functional mode what the later port registers took
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_gate_cloning -skip_cell_moves -skip_placing_again
 
