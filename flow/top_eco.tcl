@@ -198,12 +198,35 @@ if {$eco_mode eq "shift"} {
     puts "eco: [llength $divided_cells] divided registers reach [llength $endpoints] ck_adc register inputs, $protected nets kept as they are"
 }
 
-# Repair slew and load in shift mode
+# Upsize the drivers of nets that miss the slew limit in shift mode
 # The SRAM wrappers gate each select and write enable with scan_enable, which functional mode holds
 # at 0, so no functional stage sees those nets. In run T8 an inverter of scan_enable drove twelve
-# SRAM gates at 589 ps of slew at SS, over the 320 ps limit.
+# SRAM gates at 589 ps of slew at SS, over the 320 ps limit. A general repair_design here buffered
+# a thousand functional nets and cost 140 ps of functional setup, so only these drivers change.
 if {$eco_mode eq "shift"} {
-    repair_design
+    set slew_report $result_dir/reports/shift_slew.txt
+    file mkdir [file dirname $slew_report]
+    report_check_types -max_slew -violators > $slew_report
+    set slow_drivers [dict create]
+    set channel [open $slew_report]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set slow_drivers [get_full_name [$driver instance]] 1
+        }
+    }
+    close $channel
+    dict for {name unused} $slow_drivers {
+        set master [get_property [get_cells $name] ref_name]
+        if {![regexp {^(INV|BUF)x[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> kind flavour]} {
+            error "no larger size known for $name ($master), whose net misses the slew limit in shift mode"
+        }
+        replace_cell $name ${kind}x8_ASAP7_75t_$flavour
+        puts "eco: $name from $master to ${kind}x8_ASAP7_75t_$flavour for its net's slew"
+    }
+    puts "eco: [dict size $slow_drivers] drivers upsized for slew in shift mode"
 }
 
 # Repair hold, in functional mode what the later port registers took
