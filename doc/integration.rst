@@ -10,16 +10,14 @@ test it from the hand-off alone. The design is described in the specification,
 and the behaviour at the ports and registers in the port and register
 description.
 
-Unless a table says otherwise, every figure below comes from run T7 on commit
-bb32e9d, in which both levels ended in SIGNOFF PASS. The figures stand in a few
-tables so that they can be brought up to date after each run.
-
-The design changes slightly after run T7. The SRAM wrappers now block chip
-select and write enable while ``scan_enable`` is high, so the memories are never
-written or read during scan shift, while capture cycles can still reach them.
-This change is in the RTL but not in the figures below, which will be updated
-after the next run. The sections Scan and Open items and known weaknesses say
-what it changes.
+The figures come from runs T7 (commit bb32e9d) and T9 (commit 802b2b0), and
+each table names its run. Since run T7 the SRAM wrappers block chip select and
+write enable while ``scan_enable`` is high, so the memories are never written
+or read during scan shift, while capture cycles can still reach them, and
+WAITING is set only while a training command waits for its window. Run T9 is
+the sign-off of that design. Tables still marked T7 were not measured again;
+the outline, pins and supply straps did not change, and the slack, IR drop and
+power of run T9 are in the README.
 
 
 Outline and orientation
@@ -272,7 +270,7 @@ held to the same windows. The tree is built to these figures at SS. A
 neighbouring channel built the same way scales alike at the other corners,
 because the skew limits hold at every corner.
 
-.. list-table:: Insertion from the clock port and skew over every register (run T7, ps)
+.. list-table:: Insertion from the clock port and skew over every register (ck_adc family at SS and FF from run T9, the rest from run T7, ps)
    :header-rows: 1
 
    * - Clock, registers
@@ -280,41 +278,41 @@ because the skew limits hold at every corner.
      - TT
      - FF
    * - ck_adc, lane flops
-     - 561.2 to 627.1
+     - 567.6 to 636.2
      - 394.8 to 451.1
-     - 297.0 to 350.8
+     - 296.4 to 359.9
    * - ck_adc, the top's own flops
-     - 553.5 to 619.7
+     - 571.8 to 630.4
      - 395.8 to 444.6
-     - 305.5 to 344.5
+     - 310.3 to 342.1
    * - ck_adc, skew
-     - 73.6
+     - 68.7
      - 56.3
-     - 53.9
+     - 63.5
    * - ck_d2, lane flops
-     - 675.4 to 689.2
+     - 681.7 to 698.3
      - 468.2 to 488.5
-     - 347.1 to 374.1
+     - 346.6 to 383.2
    * - ck_d2, the top's own flops
-     - 684.0 to 690.7
+     - 687.6 to 696.8
      - 479.7 to 485.7
-     - 362.8 to 369.3
+     - 364.7 to 372.7
    * - ck_d2, skew
-     - 15.3
+     - 16.6
      - 20.3
-     - 27.0
+     - 36.6
    * - ck_d4 (top only)
-     - 673.8 to 691.5
+     - 692.1 to 711.4
      - 476.4 to 487.7
-     - 362.0 to 371.9
+     - 366.8 to 378.1
    * - ck_d4, skew
-     - 17.7
+     - 19.3
      - 11.3
-     - 9.9
+     - 11.3
    * - worst pair of crossing flops, ck_adc and a divided clock
-     - 85.8
+     - 98.7
      - 63.1
-     - 52.7
+     - 59.0
    * - hclk
      - 94.2 to 97.0
      - 64.8 to 67.5
@@ -333,7 +331,8 @@ because the skew limits hold at every corner.
      - 5.9
 
 The SS and FF figures of the ck_adc family are those of ``make clock-targets``
-in run T7. The TT figures and those of hclk and ck_pt were measured on the same
+in run T9. The TT figures, measured in run T7 before the last rebuild, are not
+brought up to date. The TT figures and those of hclk and ck_pt were measured on the same
 routed netlists and parasitics with the same method (the mean of the early and
 late arrival at each register's clock pin, SRAMs and divider registers left
 out). Sign-off's own extraction puts the ck_pt registers about 10 ps later, as
@@ -546,15 +545,12 @@ The chain files of the layout (``build/lane/scan_stitch/chains.txt`` and
 ``make sim-scan`` and ``make sim-scan-top`` shift a pattern through every chain
 of the final netlists and check each chain's length and polarity.
 
-In the netlist of run T7 the SRAMs are selected and written while the chains
-shift, because their enables come from flops on the chains. The top's shift
-simulation, which now fails when an SRAM is selected or written at a shift edge,
-fails on that netlist, with the selects and write enables active or unknown in
-1,439 of 1,542 shift cycles. The RTL since then gates
-each SRAM's chip select and write enable with ``scan_enable``, so the memories
-keep their contents through a shift and draw no access current, while capture
-cycles can still write and read them. Expect the next run's netlist to differ
-from run T7's by these gates.
+Each SRAM's chip select and write enable are gated with ``scan_enable``, so
+the memories keep their contents through a shift and draw no access current,
+while capture cycles can still write and read them. The top's shift simulation
+fails when an SRAM is selected or written at a shift edge. On run T7's netlist,
+before the gates, it failed in 1,439 of 1,542 shift cycles; on run T9's no SRAM
+was selected or written in any of the 1,542.
 
 
 Memories
@@ -573,30 +569,27 @@ simulation uses the project's model (``models/fakeram7_64x256.sv``).
 Open items and known weaknesses
 ===============================
 
-The block is signed off at both levels in run T7. What is still open stands in
+Both levels end in SIGNOFF PASS (runs T8 and T9), but the block is not signed
+off while the FF insertion is missed. What is still open stands in
 ``signoff/pending``, each item with its figure.
 
-.. list-table:: Listed misses and known weaknesses (run T7)
+.. list-table:: Listed misses and known weaknesses (run T9 unless marked)
    :header-rows: 1
 
    * - Item
      - Figure
      - Cause and state
    * - Insertion at FF (``clock-targets``, listed)
-     - 297.0 to 350.8 ps on ck_adc and 347.1 to 374.1 ps on the divided
+     - 296.4 to 359.9 ps on ck_adc and 346.6 to 383.2 ps on the divided
        clocks, against 545 to 645 and 664 to 764 ps
      - ASAP7's cells are about twice as fast at FF and the kit has one RC set.
-       The tree is built to SS. Three other lane trees were tried (run F1,
-       placement estimates only), and none meets the FF windows.
+       The tree is built to SS. Three attempts on the lane's tree (run F1)
+       did not meet the FF windows; the best, SLVT clock cells, gained about
+       43 ps in a full build but cost lane setup and a crossing pair.
        ``make signoff`` ends with an error on it
-   * - Insertion at TT
+   * - Insertion at TT (run T7)
      - 394.8 to 451.1 ps and 468.2 to 488.5 ps
      - the same cause. The specification sets no target at TT
-   * - SRAMs written during shift (``shift-memory-writes``, listed)
-     - selects and write enables active or unknown in 1,439 of 1,542 shift
-       cycles
-     - their enables come from flops on the chains. The RTL after run T7
-       gates them with ``scan_enable``, and the item closes when a run shows it
    * - Divided registers early in shift mode
      - the bypass clocked them 103.5 ps (lane) and 123.0 to 135.8 ps (top)
        earlier than functional mode at SS
@@ -604,10 +597,11 @@ The block is signed off at both levels in run T7. What is still open stands in
        registers are traded between the modes. Two delayed bypasses were
        tried (run B1), and each made the shift-mode hold repair larger, so
        the bypass stays as run T7 built it
-   * - The top's divided trees near their floor
-     - 673.8 ps at the earliest, about 10 ps above 664 ps at SS
-     - they are built 5 ps under the lanes' ck_d2, so that crossings with
-       the lanes stay within 100 ps
+   * - Crossing pairs near their limit
+     - 98.7 ps at SS, from the profile loader's ck_d4 registers to lane 2's
+       coefficient shadow registers, against 100 ps
+     - the top's divided trees are built 5 ps under the lanes' ck_d2; a
+       rebuild that moves them a few ps later breaks the limit (run D1)
    * - Typical-only SRAM views
      - 10% derate on the SRAMs' delays
      - every figure on an SRAM path, and the top's IR drop and power, are
