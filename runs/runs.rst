@@ -201,10 +201,29 @@ the paths, the cause and what followed.
      - 0 to 6
      - 0
      - 105,746
+   * - T8
+     - both
+     - make signoff: lane SIGNOFF PASS, top stopped on its electrical check
+     - +10.5 (lane sign-off)
+     - 0
+     - +9.5 (lane, FF)
+     - 0
+     - 0
+     - 11,259
+   * - T9
+     - top
+     - top's whole sign-off: SIGNOFF PASS; own checks met but the FF insertion
+     - +21.4 (sign-off), +19.5 (flat)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
 ``l2_lane_signoff_pass.rst``, ``t2_top_route.rst``, ``t3_top_signoff.rst``,
 ``l3_lane_rebuilt.rst``, ``t4_top_signoff.rst``, ``t5_top_signoff.rst`` (with E2),
 ``t6_make_signoff.rst``, ``t7_make_signoff.rst``, ``b1_divider_bypass.rst``,
-``f1_ff_insertion.rst``, ``v1_handoff_views.rst``, ``d1_rebuilds.rst``.
+``f1_ff_insertion.rst``, ``v1_handoff_views.rst``, ``d1_rebuilds.rst``,
+``t9_top_signoff.rst`` (with T8).

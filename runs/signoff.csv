@@ -14,17 +14,17 @@ tumaco_lane,synth_cells,39095
 tumaco_lane,timed_endpoints,32527
 tumaco_lane,wire_length_um,186965
 tumaco_lin,bench_samples_per_kcycle,4000
-tumaco_lin,cell_area_um2,5460.12
+tumaco_lin,cell_area_um2,5424.71
 tumaco_lin,core_area_um2,104235
 tumaco_lin,die_area_um2,105746
-tumaco_lin,excepted_endpoints,15572
+tumaco_lin,excepted_endpoints,15557
 tumaco_lin,exceptions,24
-tumaco_lin,hold_slack_ns,0.007174
+tumaco_lin,hold_slack_ns,0.007093
 tumaco_lin,max_delays_ns,14.9412
 tumaco_lin,multicycles,12
 tumaco_lin,period_ns,0.941176
-tumaco_lin,power_mw,131.175
-tumaco_lin,setup_slack_ns,0.017376
-tumaco_lin,synth_cells,20618
+tumaco_lin,power_mw,131.154
+tumaco_lin,setup_slack_ns,0.021358
+tumaco_lin,synth_cells,20639
 tumaco_lin,timed_endpoints,29821
-tumaco_lin,wire_length_um,710368
+tumaco_lin,wire_length_um,707894
