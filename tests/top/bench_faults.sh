@@ -191,6 +191,12 @@ if [ "$which" != expectations ]; then
       "rtl/top/training_control.sv=s/assign evaluate = state == WAIT_WINDOW \&\& !solve_busy;/assign evaluate = state == WAIT_WINDOW;/"
     must_fail window_ignores_estimator ordering "(after an aborted step starts|sums_held_while_solving)" +keep_going
   fi
+
+  if wanted waiting_in_step; then
+    build waiting_in_step \
+      "rtl/top/training_control.sv=s/assign waiting = state == WAIT_WINDOW \&\& !solve_busy;/assign waiting = state == WAIT_WINDOW;/"
+    must_fail waiting_in_step ordering "WAITING set while TRAIN waits for the estimator" +keep_going
+  fi
 fi
 
 if [ "$failures" -ne 0 ]; then
