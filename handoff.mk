@@ -208,3 +208,74 @@ check-handoff-spoiled: handoff
 		echo "the parasitics check passed a lane without one net"; exit 1; fi
 	grep -E '^FAIL parasitics_lane_netlist_slow: 1 loaded' $(HANDOFF_SPOILED)/lane_netlist_slow.rpt
 	@echo "the hand-off checks failed all four spoiled inputs, as they must"
+
+# Integration figures
+
+# The tables of the integration notes, from a finished build, for the run named in RUN
+# Nothing here rebuilds the build, which may be another checkout's: point BUILD (or TOP, LANE,
+# SIGNED_TOP, SIGNED_LANE, FLAT and CLOCK_TARGETS) at it, and INTEGRATION at a folder of your own.
+INTEGRATION ?= $(BUILD)/integration
+INTEGRATION_THREADS ?= 2
+INTEGRATION_CORNERS := slow typical fast
+CLOCK_TARGETS ?= $(BUILD)/clock_targets
+
+INTEGRATION_NETLISTS = TOP_NETLIST=$(TOP)/eco/tumaco_lin.v TOP_SPEF=$(TOP)/eco/tumaco_lin.spef \
+	LANE_NETLIST=$(LANE)/final/tumaco_lane.v LANE_SPEF=$(LANE)/final/tumaco_lane.spef
+
+# Tables from the sessions in one folder: $(call integration_tables,folder,further options)
+integration_tables = python3 scripts/integration_figures.py --run "$(RUN)" --layout $(1)/layout.txt \
+	--clock-sessions $(1) --clock-targets $(CLOCK_TARGETS) --top-report $(SIGNED_TOP)/report.json \
+	--lane-report $(SIGNED_LANE)/report.json --flat-summary $(FLAT)/summary.txt \
+	--lane-chains $(LANE)/scan_stitch/chains.txt --top-chains $(TOP)/scan_stitch/chains.txt \
+	--output $(1)/figures.rst $(2)
+
+.PHONY: integration-figures check-integration-figures-spoiled
+
+# Crossing pairs are searched at the typical corner alone, as make clock-targets gives them at the others.
+integration-figures: THREADS = $(INTEGRATION_THREADS)
+integration-figures:
+	@if [ -z "$(RUN)" ]; then echo "integration figures: name the run, as in make integration-figures RUN=R1"; exit 1; fi
+	@echo "integration figures: layout of $(TOP)/eco/final.odb"
+	mkdir -p $(INTEGRATION)
+	rm -f $(INTEGRATION)/layout.txt $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION)/clocks_$(corner).txt) $(INTEGRATION)/figures.rst
+	SESSION=layout TOP_DB=$(TOP)/eco/final.odb OUTPUT_FILE=$(INTEGRATION)/layout.txt \
+		$(call flat_timing,scripts/integration_figures.tcl,$(INTEGRATION)/layout.log) || { tail -5 $(INTEGRATION)/layout.log; exit 1; }
+	for corner in $(INTEGRATION_CORNERS); do \
+		echo "integration figures: clock arrival at every register at the $$corner corner"; \
+		SESSION=clocks CORNER=$$corner CROSSING=$$([ $$corner = typical ] && echo 1 || echo 0) \
+			OUTPUT_FILE=$(INTEGRATION)/clocks_$$corner.txt $(INTEGRATION_NETLISTS) \
+			$(call flat_timing,scripts/integration_figures.tcl,$(INTEGRATION)/clocks_$$corner.log) \
+			|| { tail -5 $(INTEGRATION)/clocks_$$corner.log; exit 1; }; \
+	done
+	$(call integration_tables,$(INTEGRATION))
+	@echo "integration figures: the tables of run $(RUN) are in $(INTEGRATION)/figures.rst"
+
+# The tables from spoiled inputs, which must fail
+# The sessions of the last make integration-figures give tables first. Then the top's report loses
+# its M4 wire length, and the typical clock session loses its last lines: each must fail, name what
+# it lacks and write no tables.
+INTEGRATION_SPOILED := $(INTEGRATION)/spoiled
+
+check-integration-figures-spoiled:
+	@echo "integration figures from the sessions in $(INTEGRATION), which must pass"
+	mkdir -p $(INTEGRATION_SPOILED)
+	$(call integration_tables,$(INTEGRATION),--run spoiled --output $(INTEGRATION_SPOILED)/figures.rst) \
+		> $(INTEGRATION_SPOILED)/unspoiled.txt || { cat $(INTEGRATION_SPOILED)/unspoiled.txt; exit 1; }
+	@echo "integration figures from a top report without its M4 wire length, which must fail"
+	sed '/^  "wire_length_M4_um": /d' $(SIGNED_TOP)/report.json > $(INTEGRATION_SPOILED)/report.json
+	! cmp -s $(SIGNED_TOP)/report.json $(INTEGRATION_SPOILED)/report.json
+	if $(call integration_tables,$(INTEGRATION),--run spoiled --top-report $(INTEGRATION_SPOILED)/report.json \
+		--output $(INTEGRATION_SPOILED)/figures.rst) > $(INTEGRATION_SPOILED)/no_wire.txt; then \
+		echo "the figures passed a report without the M4 wire length"; exit 1; fi
+	grep -E '^FAIL integration_figures: .*report.json has no figure wire_length_M4_um$$' $(INTEGRATION_SPOILED)/no_wire.txt
+	test ! -e $(INTEGRATION_SPOILED)/figures.rst
+	@echo "integration figures from a typical clock session cut short, which must fail"
+	mkdir -p $(INTEGRATION_SPOILED)/sessions
+	cp $(INTEGRATION)/clocks_slow.txt $(INTEGRATION)/clocks_fast.txt $(INTEGRATION_SPOILED)/sessions/
+	head -n 20000 $(INTEGRATION)/clocks_typical.txt > $(INTEGRATION_SPOILED)/sessions/clocks_typical.txt
+	if $(call integration_tables,$(INTEGRATION),--run spoiled --clock-sessions $(INTEGRATION_SPOILED)/sessions \
+		--output $(INTEGRATION_SPOILED)/figures.rst) > $(INTEGRATION_SPOILED)/short.txt; then \
+		echo "the figures passed a clock session cut short"; exit 1; fi
+	grep -E '^FAIL integration_figures: .*clocks_typical.txt is not a whole session at the typical corner$$' $(INTEGRATION_SPOILED)/short.txt
+	test ! -e $(INTEGRATION_SPOILED)/figures.rst
+	@echo "the integration figures failed both spoiled inputs, as they must"
