@@ -22,8 +22,8 @@ The kit is ASAP7. Timing is closed at SS (0.63 V, 100 C) and at FF.
      - Module
      - Instances
      - Own cells, first estimate
-     - Own cells, planned (synthesis, run T7)
-     - Own cells, routed (run T7)
+     - Own cells, planned (synthesis, run R1)
+     - Own cells, routed (run R1)
    * - Lane partition, hardened once and placed four times
      - ``tumaco_lane``
      - ``u_lane0`` to ``u_lane3``, west to east
@@ -34,19 +34,19 @@ The kit is ASAP7. Timing is closed at SS (0.63 V, 100 C) and at FF.
      - ``tumaco_lin``
      - one
      - 14,000
-     - 20,618 (3,054 um2)
-     - 42,528
+     - 20,639 (3,056 um2)
+     - 42,087
    * - Block, with four lanes
      -
      -
      - 118,000
-     - 176,998
-     - 222,488
+     - 177,019
+     - 221,947
 
 The first estimate was missed at every legal ``FARROW_TAPS`` (run S1), so the
 planned size is the measured one: about 39,100 cells per lane and 20,600 of the
-top's own, 177,000 for the block after synthesis and 222,500 routed. The
-planned figures are the flow's synthesis of commit bb32e9d in run T7, and the
+top's own, 177,000 for the block after synthesis and 222,000 routed. The
+planned figures are the flow's synthesis of commit b35f1f1 in run R1, and the
 routed ones are that run's final netlists, with the clock trees and the scan and
 repair buffers but without tap and fill cells. The floor plan was sized from the
 first full synthesis, whose lane had 39,126 cells, 31 more than these.
@@ -70,7 +70,7 @@ Size
 ``python3 scripts/cell_breakdown.py`` counts the cells of each level by unit
 and writes ``build/cell_breakdown.txt``. The tables below are its count of
 ``build/lane/synth/tumaco_lane.v`` and ``build/top/synth/tumaco_lin.v``, the
-synthesis of commit bb32e9d in run T7. Synthesis flattens each level, and only
+synthesis of commit b35f1f1 in run R1. Synthesis flattens each level, and only
 the registers, clock gates and a few wrapper cells keep their RTL names. Every
 other logic cell is charged to the unit whose registers, memory pins or lane
 pins its output reaches through logic alone. A cell that reaches more than one
@@ -78,7 +78,7 @@ part is charged to the unit whose registers drive it, such as a register's
 output inverter, and the 13 lane cells and 5 top cells that are left are
 counted as shared.
 
-.. list-table:: Lane cells by part (synthesis, run T7)
+.. list-table:: Lane cells by part (synthesis, run R1)
    :header-rows: 1
 
    * - Part
@@ -142,7 +142,7 @@ counted as shared.
      - 39,095
      -
 
-.. list-table:: Top cells by part, lanes and SRAMs apart (synthesis, run T7)
+.. list-table:: Top cells by part, lanes and SRAMs apart (synthesis, run R1)
    :header-rows: 1
 
    * - Part
@@ -153,17 +153,17 @@ counted as shared.
      - Share
    * - Estimator
      - cascaded accumulators, Newton solver and divider
-     - 6,994
+     - 6,990
      - 1,530
-     - 8,524
+     - 8,520
      - 41.3%
    * - Control and registers
      - delay, window and training control, status counters, AHB port and
        registers, clocks and resets
-     - 5,017
+     - 5,040
      - 1,269
-     - 6,286
-     - 30.5%
+     - 6,309
+     - 30.6%
    * - Capture, reference and profile
      - capture control, reference readout, profile loader
      - 1,580
@@ -172,10 +172,10 @@ counted as shared.
      - 14.6%
    * - SRAM and lane inputs
      - bus and datapath selects in front of the SRAMs, lane input buffers
-     - 1,412
+     - 1,414
      - 0
-     - 1,412
-     - 6.8%
+     - 1,414
+     - 6.9%
    * - Sample and pass-through registers
      - west input and east output registers, both pass-through stages
      - 434
@@ -190,9 +190,9 @@ counted as shared.
      - 1.5%
    * - Total
      -
-     - 15,755
+     - 15,776
      - 4,863
-     - 20,618
+     - 20,639
      -
 
 Half the lane is its 37 two-cycle products, and most of its 6,433 registers
