@@ -10,14 +10,12 @@ test it from the hand-off alone. The design is described in the specification,
 and the behaviour at the ports and registers in the port and register
 description.
 
-The figures come from runs T7 (commit bb32e9d) and T9 (commit 802b2b0), and
-each table names its run. Since run T7 the SRAM wrappers block chip select and
-write enable while ``scan_enable`` is high, so the memories are never written
-or read during scan shift, while capture cycles can still reach them, and
-WAITING is set only while a training command waits for its window. Run T9 is
-the sign-off of that design. Tables still marked T7 were not measured again;
-the outline, pins and supply straps did not change, and the slack, IR drop and
-power of run T9 are in the README.
+The figures come from run R1, the release run of version 1.0: a clean clone of
+commit b35f1f1, built from nothing and signed off at both levels. The tables
+of outline, pins, supply straps, IR drop, wiring, clock insertion, port timing,
+slack and scan chains are written by ``make integration-figures RUN=R1``
+(``scripts/integration_figures.py``) from that build, and the power of run R1
+is in the README.
 
 
 Outline and orientation
@@ -33,7 +31,7 @@ SRAM in that lane's column and the profile SRAM under the north edge. The
 pass-through crosses the lane row in the channel between ``u_lane1`` and
 ``u_lane2`` and continues north through a corridor free of SRAMs.
 
-.. list-table:: Outline (run T7)
+.. list-table:: Outline (run R1)
    :header-rows: 1
 
    * - Figure
@@ -43,8 +41,7 @@ pass-through crosses the lane row in the channel between ``u_lane1`` and
    * - Core
      - 1.08 um inside the die on every side
    * - Lanes
-     - 106.11 um square, x origins 11.232, 129.168, 247.104 and 365.040 um,
-       y 0, all in R0
+     - 106.11 um square, x origins 11.232, 129.168, 247.104 and 365.040 um, y 0, all in R0
    * - Channels between lanes
      - 11.826 um
    * - Pass-through channel
@@ -63,7 +60,7 @@ Every signal pin lies on the die edge at two-track spacing of its layer. Pins
 on the west and east edges are on M4 and M6, and those on the north and south
 edges on M3, M5 and M7.
 
-.. list-table:: Signal pins (run T7, um)
+.. list-table:: Signal pins (run R1, um)
    :header-rows: 1
 
    * - Edge
@@ -74,8 +71,8 @@ edges on M3, M5 and M7.
    * - West
      - ``adc_data[47:0]``, ``adc_valid``
      - 49
-     - M4 (28), M6 (21)
-     - y 106.192 to 206.748
+     - M4 (30), M6 (19)
+     - y 106.192 to 210.256
    * - West
      - ``ck_adc``
      - 1
@@ -85,36 +82,36 @@ edges on M3, M5 and M7.
      - ``rst_n``
      - 1
      - M4
-     - y 115.932
+     - y 113.052
    * - East
      - ``out_data[63:0]``, ``out_valid``
      - 65
-     - M4 (36), M6 (29)
-     - y 132.432 to 217.168
+     - M4 (45), M6 (20)
+     - y 108.252 to 217.020
    * - North
      - ``ahb_*``
      - 97
-     - M3 (46), M5 (31), M7 (20)
+     - M3 (48), M5 (32), M7 (17)
      - x 129.180 to 224.037
    * - North
      - ``hclk``, ``hresetn``
      - 2
-     - M7
-     - x 204.496 and 205.904
+     - M5
+     - x 204.444 and 205.500
    * - North
      - ``pt_out[255:0]``
      - 256
-     - M3 (131), M5 (78), M7 (47)
-     - x 233.808 to 249.808
+     - M3 (123), M5 (76), M7 (57)
+     - x 233.829 to 249.852
    * - North
      - ``scan_mode``, ``scan_enable``, ``scan_in[55:0]``, ``scan_out[55:0]``
      - 114
-     - M3 (60), M5 (33), M7 (21)
+     - M3 (58), M5 (33), M7 (23)
      - x 258.204 to 353.205
    * - South
      - ``pt_in[255:0]``
      - 256
-     - M3 (109), M5 (82), M7 (65)
+     - M3 (112), M5 (83), M7 (61)
      - x 235.341 to 244.092
    * - South
      - ``ck_pt``
@@ -150,7 +147,7 @@ Power
 The block's supply pins are its M7 straps, which run north and south over the
 whole core. Connect your grid to them from M8.
 
-.. list-table:: Supply pins (run T7)
+.. list-table:: Supply pins (run R1)
    :header-rows: 1
 
    * - Net
@@ -181,7 +178,7 @@ their drops add. The drop in your grid above the block's M7 pins is not part of
 this budget. The analysis is static, with ideal supplies at the level's pins, in
 percent of 0.7 V.
 
-.. list-table:: Static IR drop (run T7)
+.. list-table:: Static IR drop (run R1)
    :header-rows: 1
 
    * - Level
@@ -194,7 +191,7 @@ percent of 0.7 V.
      - 2.0%
      - 0.875% (6.13 mV) / 0.877% (6.14 mV)
    * - Sum
-     - 3%
+     - 3.0%
      - 1.202% (8.41 mV)
 
 The SRAM currents in the top's analysis are the specification's assumed 4 mW
@@ -211,23 +208,23 @@ lanes the top uses M7 alone, since the lanes own M1 to M6. Treat M1 to M7 as
 blocked over the whole outline. You can route over the block on M8 and M9, on
 which it has no wire.
 
-.. list-table:: Top wiring by layer (run T7)
+.. list-table:: Top wiring by layer (run R1)
    :header-rows: 1
 
    * - Layer
      - Wire (um)
    * - M2
-     - 114,989
+     - 114,803
    * - M3
-     - 102,818
+     - 100,225
    * - M4
-     - 179,694
+     - 180,226
    * - M5
-     - 74,059
+     - 72,408
    * - M6
-     - 190,979
+     - 191,028
    * - M7
-     - 50,002
+     - 49,204
    * - M1, M8, M9
      - 0
 
@@ -270,7 +267,7 @@ held to the same windows. The tree is built to these figures at SS. A
 neighbouring channel built the same way scales alike at the other corners,
 because the skew limits hold at every corner.
 
-.. list-table:: Insertion from the clock port and skew over every register (ck_adc family at SS and FF from run T9, the rest from run T7, ps)
+.. list-table:: Insertion from the clock port and skew over every register (run R1, ps)
    :header-rows: 1
 
    * - Clock, registers
@@ -279,64 +276,64 @@ because the skew limits hold at every corner.
      - FF
    * - ck_adc, lane flops
      - 567.6 to 636.2
-     - 394.8 to 451.1
+     - 395.9 to 461.4
      - 296.4 to 359.9
    * - ck_adc, the top's own flops
      - 571.8 to 630.4
-     - 395.8 to 444.6
+     - 407.3 to 447.0
      - 310.3 to 342.1
    * - ck_adc, skew
      - 68.7
-     - 56.3
+     - 65.5
      - 63.5
    * - ck_d2, lane flops
      - 681.7 to 698.3
-     - 468.2 to 488.5
+     - 469.2 to 498.6
      - 346.6 to 383.2
    * - ck_d2, the top's own flops
      - 687.6 to 696.8
-     - 479.7 to 485.7
+     - 482.6 to 490.3
      - 364.7 to 372.7
    * - ck_d2, skew
      - 16.6
-     - 20.3
+     - 29.4
      - 36.6
    * - ck_d4 (top only)
      - 692.1 to 711.4
-     - 476.4 to 487.7
+     - 486.1 to 499.0
      - 366.8 to 378.1
    * - ck_d4, skew
      - 19.3
-     - 11.3
+     - 12.9
      - 11.3
    * - worst pair of crossing flops, ck_adc and a divided clock
      - 98.7
-     - 63.1
+     - 72.6
      - 59.0
    * - hclk
-     - 94.2 to 97.0
-     - 64.8 to 67.5
-     - 49.2 to 51.7
+     - 97.9 to 99.5
+     - 67.1 to 69.0
+     - 50.1 to 52.7
    * - hclk, skew
-     - 2.8
+     - 1.6
+     - 1.9
      - 2.6
-     - 2.5
    * - ck_pt
-     - 186.8 to 192.4
-     - 136.0 to 141.6
-     - 106.8 to 112.8
+     - 195.7 to 201.8
+     - 139.9 to 147.4
+     - 108.4 to 116.8
    * - ck_pt, skew
-     - 5.6
-     - 5.6
-     - 5.9
+     - 6.1
+     - 7.5
+     - 8.4
 
 The SS and FF figures of the ck_adc family are those of ``make clock-targets``
-in run T9. The TT figures, measured in run T7 before the last rebuild, are not
-brought up to date. The TT figures and those of hclk and ck_pt were measured on the same
+in run R1. The TT figures and those of hclk and ck_pt are measured on the same
 routed netlists and parasitics with the same method (the mean of the early and
 late arrival at each register's clock pin, SRAMs and divider registers left
-out). Sign-off's own extraction puts the ck_pt registers about 10 ps later, as
-the table of mean arrivals in section Port timing shows. Every window and skew
+out). Sign-off's own extraction puts the ck_pt port registers about 3 ps later
+at SS (201.2 against 198.6 ps), as the table of mean arrivals in section Port
+timing shows. Every window and skew
 limit is met at SS. At FF and at TT the insertion lies below every window,
 because ASAP7's cells are about twice as fast at FF and the kit has one RC set,
 so no standard-cell tree gives 595 ps and 714 ps at every corner. The FF
@@ -391,7 +388,7 @@ reset synchronizer with a maximum delay of one period (941.176 ps and 4 ns).
 The specification, section Ports and budgets, gives what each budget leaves
 inside the block.
 
-.. list-table:: Mean clock arrival at the port registers, the budgets' reference (run T7, ps)
+.. list-table:: Mean clock arrival at the port registers, the budgets' reference (run R1, ps)
    :header-rows: 1
 
    * - Clock
@@ -402,28 +399,28 @@ inside the block.
      - Spread at SS, limit
    * - ck_adc
      - 119
-     - 602.6
-     - 433.0
-     - 335.8
-     - 37.0, 47.1
+     - 615.5
+     - 437.2
+     - 335.4
+     - 30.8, 47.1
    * - hclk
      - 91
-     - 95.9
-     - 66.5
-     - 51.0
-     - 1.7, 200
+     - 98.3
+     - 68.1
+     - 51.5
+     - 0.6, 200
    * - ck_pt
      - 512
-     - 200.1
-     - 148.2
-     - 118.5
-     - 2.9, 47.1
+     - 201.2
+     - 146.2
+     - 115.5
+     - 3.8, 47.1
 
 These are sign-off's figures, which also hold every port register within 5% of
 the period of its mean at every corner. The written constraints of the hand-off
 carry them as the virtual clocks' latencies, one file for each corner.
 
-.. list-table:: Sign-off slack of the top (run T7, ps)
+.. list-table:: Sign-off slack of the top (run R1, ps)
    :header-rows: 1
 
    * - Check
@@ -431,20 +428,21 @@ carry them as the virtual clocks' latencies, one file for each corner.
      - TT
      - FF
    * - setup, ``func``
-     - +17.4
-     - +231.8
-     - +299.4
+     - +21.4
+     - +204.7
+     - +286.4
    * - setup, ``shift``
-     - +1227.4
-     - +1994.2
-     - +2430.6
+     - +247.9
+     - +1381.7
+     - +1989.6
    * - hold, ``func`` and ``shift``
-     - +21.5
-     - +11.9
-     - +7.2
+     - +20.5
+     - +12.3
+     - +7.1
 
 Flat timing of the top with its four lanes, in both modes at SS and FF, meets
-setup and hold as well (``make flat-timing``, run T7).
+setup and hold as well (``make flat-timing``, run R1), with a worst setup slack
+of +19.5 ps and a worst hold slack of +7.1 ps.
 
 
 Resets and the divider phase
@@ -496,7 +494,7 @@ through power-up, four soft resets at drifting hclk phases, ``hresetn`` alone,
 and ``rst_n`` pulses of 32, 2 and 1 cycles dropped at each count value. It
 checks at every ck_adc edge that the five copies of ck_d2 and the top's ck_d4
 rise together, that no divided period is shortened, and that the release edge
-is a capture edge. Its log ends with ``DIVIDERS PASS``. In run T7 it passed
+is a capture edge. Its log ends with ``DIVIDERS PASS``. In run R1 it passed
 with 1,292 edges, 18 releases and no error. It does not run on the netlist.
 
 
@@ -511,7 +509,7 @@ gate. A chain never mixes shift clocks, and no chain is longer than 1,000
 flops. The first stages of the synchronizers (seven at the top) are not
 scanned.
 
-.. list-table:: Scan chains (run T7)
+.. list-table:: Scan chains (run R1)
    :header-rows: 1
 
    * - ``scan_in`` / ``scan_out``
@@ -549,7 +547,7 @@ Each SRAM's chip select and write enable are gated with ``scan_enable``, so
 the memories keep their contents through a shift and draw no access current,
 while capture cycles can still write and read them. The top's shift simulation
 fails when an SRAM is selected or written at a shift edge. On run T7's netlist,
-before the gates, it failed in 1,439 of 1,542 shift cycles; on run T9's no SRAM
+before the gates, it failed in 1,439 of 1,542 shift cycles; on run R1's no SRAM
 was selected or written in any of the 1,542.
 
 
@@ -561,19 +559,21 @@ fakeram7_64x256 (one). The kit's views of them are typical-only, so the
 constraints derate their cell delays by 10% either way, against 5% for the
 standard cells and the wires, at every corner. Every figure on a path into or
 out of an SRAM rests on these views and is an estimate. The top's worst setup
-path in run T7 is such a path (a capture word register into the capture SRAM of
-``u_lane0``, +17.4 ps at SS). The kit ships no model of fakeram7_64x256, so
+path into an SRAM in run R1 runs from the AHB address register into the
+capture SRAM of ``u_lane0``, with +28.4 ps at SS, against +21.4 ps for the
+worst path of the top. The kit ships no model of fakeram7_64x256, so
 simulation uses the project's model (``models/fakeram7_64x256.sv``).
 
 
 Open items and known weaknesses
 ===============================
 
-Both levels end in SIGNOFF PASS (runs T8 and T9), but the block is not signed
-off while the FF insertion is missed. What is still open stands in
+Both levels end in SIGNOFF PASS in one ``make signoff`` run (run R1), and so do
+the release bars, but the block is not signed off while the FF insertion is
+missed. What is still open stands in
 ``signoff/pending``, each item with its figure.
 
-.. list-table:: Listed misses and known weaknesses (run T9 unless marked)
+.. list-table:: Listed misses and known weaknesses (run R1 unless marked)
    :header-rows: 1
 
    * - Item
@@ -587,16 +587,24 @@ off while the FF insertion is missed. What is still open stands in
        did not meet the FF windows; the best, SLVT clock cells, gained about
        43 ps in a full build but cost lane setup and a crossing pair.
        ``make signoff`` ends with an error on it
-   * - Insertion at TT (run T7)
-     - 394.8 to 451.1 ps and 468.2 to 488.5 ps
+   * - Insertion at TT
+     - 395.9 to 461.4 ps on ck_adc and 469.2 to 499.0 ps on the divided
+       clocks
      - the same cause. The specification sets no target at TT
    * - Divided registers early in shift mode
      - the bypass clocked them 103.5 ps (lane) and 123.0 to 135.8 ps (top)
-       earlier than functional mode at SS
+       earlier than functional mode at SS (run T7)
      - hold and setup of the paths from divided registers into ck_adc
        registers are traded between the modes. Two delayed bypasses were
        tried (run B1), and each made the shift-mode hold repair larger, so
        the bypass stays as run T7 built it
+   * - Deep ``scan_enable`` tree
+     - shift-mode setup of +247.9 ps at SS on the 10 ns bound from
+       ``scan_enable`` to the scan-enable pins of the AHB read-data
+       registers
+     - timing repair grew the net into a chain of about 30 buffers behind 20
+       hold buffers at the port, so the enable arrives about 3 ns after the
+       port. Shift at 100 MHz meets it; a faster shift clock would not
    * - Crossing pairs near their limit
      - 98.7 ps at SS, from the profile loader's ck_d4 registers to lane 2's
        coefficient shadow registers, against 100 ps
@@ -682,3 +690,10 @@ virtual clocks, so use the written ones, whose latencies are resolved at each
 corner. The top's netlist instantiates ``tumaco_lane`` four times. For flat
 timing across the levels, read the lane's netlist once and its SPEF once for
 each of ``u_lane0`` to ``u_lane3``.
+
+``make handoff-check`` loads every view once in the tool that reads it: the
+LEF abstracts against the GDS in the layout viewer, and the top's netlist with
+the written constraints of both modes, its Liberty view in a chip, and the
+lane's netlist with its parasitics in timing sessions at each corner. In run R1
+every item passed (the layout check and 52 timing items), and the manifest of
+that run is in its record.
