@@ -112,7 +112,7 @@ case is not covered yet.
        lane core, 58% setting, outline, lane row, SRAM columns, halos, pin
        edges), which pass at every landing. Sign-off's macro check (inside
        the die, on grid, no overlap, supply, and the SRAMs' LEF, Liberty and
-       model alike) passes in runs T5 to T7 and T9
+       model alike) passes in runs T5 to T7, T9 and R1
    * - R8
      - The plan built a Gauss-Newton step where a Newton step is required.
        Without the second derivative and the ``e*h`` sums the step differs
@@ -144,7 +144,7 @@ case is not covered yet.
      - the floorplan check (every ``pt_in`` and ``ck_pt`` pin in the mouth on
        M3, M5 or M7, two-track spacing, both stages in their fences) passes.
        The top's global route leaves no edge over the real track count in
-       runs T5 to T7 and T9 and none in the channel, and the routed top has 0
+       runs T5 to T7, T9 and R1 and none in the channel, and the routed top has 0
        routing violations in sign-off
    * - R11
      - The insertion targets cannot hold at FF (cells 0.5 to 0.6 times as
@@ -155,8 +155,8 @@ case is not covered yet.
        built to the SS figure and the FF figure is listed as a miss with its
        cause.
      - ``scripts/clock_targets.tcl`` at both corners, against 545 to 645 ps
-       and 664 to 764 ps, on the routed top and lanes. In run T6 every SS
-       window and skew limit was met (worst crossing pair 85.8 ps); the FF
+       and 664 to 764 ps, on the routed top and lanes. In run R1 every SS
+       window and skew limit was met (worst crossing pair 98.7 ps); the FF
        insertion is the listed miss
    * - R12
      - A delay load applied modulo 4 moved the output by four samples with no
@@ -223,6 +223,6 @@ case is not covered yet.
        state this.
      - the early sign-off of both levels holds the constraints to the port
        budgets at every landing (passes). Sign-off's timing of the routed top
-       meets every port budget in both modes at SS, TT and FF in runs T6, T7
-       and T9 (output setup at SS +194.7 ps in run T9), and flat timing across both
-       levels passes in run T9
+       meets every port budget in both modes at SS, TT and FF in runs T6, T7,
+       T9 and R1 (output setup at SS +194.6 ps in run R1), and flat
+       timing across both levels passes in runs T9 and R1
