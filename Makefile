@@ -431,3 +431,4 @@ include tools/sims.mk
 include ci.mk
 include checks.mk
 include handoff.mk
+include eco.mk
