@@ -6,7 +6,10 @@ SIM_RUN = $(SIMULATOR) sim --seed 1 --threads $(SIM_THREADS) --build-threads $(S
 
 SIMS := build/sims
 SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog
-SIM_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+# SIM_RTL_ROOT=build/eco1/src/ simulates release 1.1's patched copy of the RTL
+SIM_RTL_ROOT ?=
+SIM_RTL = $(sort $(wildcard $(SIM_RTL_ROOT)rtl/common/*.sv)) $(sort $(wildcard $(SIM_RTL_ROOT)rtl/lane/*.sv)) \
+	$(sort $(wildcard $(SIM_RTL_ROOT)rtl/top/*.sv)) \
 	models/fakeram7_64x256.sv
 SIM_RTL_CELLS = $(addprefix $(SIM_KIT)/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v \
 	asap7sc7p5t_SEQ_RVT_TT_220101.v)
@@ -132,7 +135,7 @@ sim-scan-broken: $(SIMS)/cells/cells.f
 	@echo "scan_broken: failed as it must"
 
 # Top scan shift, with the lane netlist in each lane instance
-SCAN_TOP_NETLIST ?= build/top/eco/tumaco_lin.v
+SCAN_TOP_NETLIST ?= $(FINAL_TOP)/tumaco_lin.v
 SCAN_TOP_CHAINS ?= build/top/scan_stitch/chains.txt
 SCAN_TOP_LANE_NETLIST ?= build/lane/final/tumaco_lane.v
 SCAN_TOP_LANE_CHAINS ?= build/lane/scan_stitch/chains.txt

@@ -22,3 +22,7 @@ equivalence_job = THREADS=$(THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4) $(
 
 # Flat timing script: $(call flat_timing,script,log) with the script's variables already exported
 flat_timing = $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# Equivalence of two top netlists, register by register:
+# $(call netlist_equivalence,golden,candidate,folder,box netlist,scan outputs,clocks,held inputs[,differ])
+netlist_equivalence = THREADS=$(THREADS) tools/netlist_equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" $(8)
