@@ -13,6 +13,9 @@ LANE := $(BUILD)/lane
 TOP := $(BUILD)/top
 CI := $(BUILD)/ci
 
+# The top that is handed off: release 1.1, the functional ECO on release 1.0's routed top (eco.mk)
+FINAL_TOP := $(BUILD)/eco1/final
+
 .DEFAULT_GOAL := place
 
 # Sources
@@ -375,12 +378,12 @@ final: lane-final top-final
 
 # Clock arrival at every register of both levels from the ck_adc port, flat, at each corner
 # A miss at either corner fails the target, after both corners have been measured.
-clock_targets = TOP_NETLIST=$(TOP)/eco/tumaco_lin.v TOP_SPEF=$(TOP)/eco/tumaco_lin.spef \
+clock_targets = TOP_NETLIST=$(FINAL_TOP)/tumaco_lin.v TOP_SPEF=$(FINAL_TOP)/tumaco_lin.spef \
 	LANE_NETLIST=$(LANE)/final/tumaco_lane.v LANE_SPEF=$(LANE)/final/tumaco_lane.spef $(1) \
 	$(call flat_timing,scripts/clock_targets.tcl,$(2))
 
 .PHONY: clock-targets check-clock-targets-spoiled
-clock-targets: $(TOP)/eco/final.odb $(LANE)/final/final.odb
+clock-targets: $(FINAL_TOP)/final.odb $(LANE)/final/final.odb
 	@echo "clock targets at the slow and fast corners"
 	mkdir -p $(BUILD)/clock_targets
 	status=0; for corner in slow fast; do \
@@ -391,7 +394,7 @@ clock-targets: $(TOP)/eco/final.odb $(LANE)/final/final.odb
 check-clock-targets-spoiled: $(LANE)/final/final.odb
 	@echo "clock targets without the lane's parasitics, which must fail"
 	mkdir -p $(CI)
-	if TOP_NETLIST=$(TOP)/eco/tumaco_lin.v TOP_SPEF=$(TOP)/eco/tumaco_lin.spef LANE_NETLIST=$(LANE)/final/tumaco_lane.v \
+	if TOP_NETLIST=$(FINAL_TOP)/tumaco_lin.v TOP_SPEF=$(FINAL_TOP)/tumaco_lin.spef LANE_NETLIST=$(LANE)/final/tumaco_lane.v \
 		LANE_SPEF=$(CI)/missing.spef CORNER=slow REPORT_FILE=$(CI)/clock_targets_spoiled.txt \
 		$(call flat_timing,scripts/clock_targets.tcl,$(CI)/clock_targets_spoiled.log); then \
 		echo "the clock target check passed without parasitics"; exit 1; fi
@@ -400,7 +403,7 @@ check-clock-targets-spoiled: $(LANE)/final/final.odb
 
 # The check must fail when the ck_adc window is moved 100 ps early, off every measured register
 .PHONY: check-clock-targets-window
-check-clock-targets-window: $(TOP)/eco/final.odb $(LANE)/final/final.odb
+check-clock-targets-window: $(FINAL_TOP)/final.odb $(LANE)/final/final.odb
 	@echo "clock targets against a ck_adc window 100 ps early, which must fail"
 	mkdir -p $(CI)
 	if $(call clock_targets,CORNER=slow CK_ADC_WINDOW="445 545" REPORT_FILE=$(CI)/clock_targets_window.txt,$(CI)/clock_targets_window.log); then \

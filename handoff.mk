@@ -14,8 +14,8 @@ $(HANDOFF_WORK)/%: private THREADS = $(HANDOFF_THREADS)
 
 # Final databases of both levels and the last divider-phase run
 # The databases are prerequisites, so make handoff first brings a stale one up to date with the flow.
-TOP_FINAL := $(TOP)/eco/final.odb $(TOP)/eco/tumaco_lin.spef
-HANDOFF_INPUTS := $(TOP_FINAL) $(TOP)/eco/tumaco_lin.v $(TOP)/eco/final.gds \
+TOP_FINAL := $(FINAL_TOP)/final.odb $(FINAL_TOP)/tumaco_lin.spef
+HANDOFF_INPUTS := $(TOP_FINAL) $(FINAL_TOP)/tumaco_lin.v $(FINAL_TOP)/final.gds \
 	$(LANE)/final/final.odb $(LANE)/final/tumaco_lane.spef $(LANE)/final/tumaco_lane.v $(LANE)/final/final.gds \
 	$(LANE)/abstract/tumaco_lane.lef $(LANE_VIEWS) $(SIMS)/dividers/run.log $(SIMS)/dividers/files.f
 
@@ -32,8 +32,8 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) gds/tumaco_lin.gds gds/tumaco_lane.gds lef/tum
 HANDOFF_FLOW := flow/load.tcl flow/tumaco_lin_settings.tcl
 
 # A session on the final top at one corner: $(call handoff_session,script,folder,corner,constraints)
-handoff_session = $(call layout_step,tumaco_lin,$(2),$(1),$(TOP_BLOCK) INPUT_DB=$(TOP)/eco/final.odb \
-	SPEF_FILE=$(TOP)/eco/tumaco_lin.spef CORNER=$(3) SDC_FILE=$(4))
+handoff_session = $(call layout_step,tumaco_lin,$(2),$(1),$(TOP_BLOCK) INPUT_DB=$(FINAL_TOP)/final.odb \
+	SPEF_FILE=$(FINAL_TOP)/tumaco_lin.spef CORNER=$(3) SDC_FILE=$(4))
 
 # Mark a written view with its generator: $(call mark_view,comment,title,script)
 mark_view = mkdir -p $(@D) && python3 scripts/handoff_view.py --comment '$(1)' --title '$(2)' \
@@ -72,7 +72,7 @@ $(HANDOFF)/sdc/tumaco_lin_%.sdc: $(HANDOFF_WORK)/constraints_%/tumaco_lin.sdc sc
 	$(call mark_view,#,tumaco_lin constraints in $(call split_mode,$*) mode at the $(call split_corner,$*) corner,flow/top_constraints.tcl)
 
 # Layouts, netlists, parasitics and the lane's views, as the flow wrote them
-$(HANDOFF)/gds/tumaco_lin.gds: $(TOP)/eco/final.gds
+$(HANDOFF)/gds/tumaco_lin.gds: $(FINAL_TOP)/final.gds
 	$(copy)
 $(HANDOFF)/gds/tumaco_lane.gds: $(LANE)/final/final.gds
 	$(copy)
@@ -80,11 +80,11 @@ $(HANDOFF)/lef/tumaco_lane.lef: $(LANE)/abstract/tumaco_lane.lef
 	$(copy)
 $(HANDOFF)/lib/tumaco_lane_%.lib: $(LANE)/abstract/tumaco_lane_%.lib
 	$(copy)
-$(HANDOFF)/verilog/tumaco_lin.v: $(TOP)/eco/tumaco_lin.v
+$(HANDOFF)/verilog/tumaco_lin.v: $(FINAL_TOP)/tumaco_lin.v
 	$(copy)
 $(HANDOFF)/verilog/tumaco_lane.v: $(LANE)/final/tumaco_lane.v
 	$(copy)
-$(HANDOFF)/spef/tumaco_lin.spef: $(TOP)/eco/tumaco_lin.spef
+$(HANDOFF)/spef/tumaco_lin.spef: $(FINAL_TOP)/tumaco_lin.spef
 	$(copy)
 $(HANDOFF)/spef/tumaco_lane.spef: $(LANE)/final/tumaco_lane.spef
 	$(copy)
@@ -219,7 +219,7 @@ INTEGRATION_THREADS ?= 2
 INTEGRATION_CORNERS := slow typical fast
 CLOCK_TARGETS ?= $(BUILD)/clock_targets
 
-INTEGRATION_NETLISTS = TOP_NETLIST=$(TOP)/eco/tumaco_lin.v TOP_SPEF=$(TOP)/eco/tumaco_lin.spef \
+INTEGRATION_NETLISTS = TOP_NETLIST=$(FINAL_TOP)/tumaco_lin.v TOP_SPEF=$(FINAL_TOP)/tumaco_lin.spef \
 	LANE_NETLIST=$(LANE)/final/tumaco_lane.v LANE_SPEF=$(LANE)/final/tumaco_lane.spef
 
 # Tables from the sessions in one folder: $(call integration_tables,folder,further options)
@@ -235,10 +235,10 @@ integration_tables = python3 scripts/integration_figures.py --run "$(RUN)" --lay
 integration-figures: THREADS = $(INTEGRATION_THREADS)
 integration-figures:
 	@if [ -z "$(RUN)" ]; then echo "integration figures: name the run, as in make integration-figures RUN=R1"; exit 1; fi
-	@echo "integration figures: layout of $(TOP)/eco/final.odb"
+	@echo "integration figures: layout of $(FINAL_TOP)/final.odb"
 	mkdir -p $(INTEGRATION)
 	rm -f $(INTEGRATION)/layout.txt $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION)/clocks_$(corner).txt) $(INTEGRATION)/figures.rst
-	SESSION=layout TOP_DB=$(TOP)/eco/final.odb OUTPUT_FILE=$(INTEGRATION)/layout.txt \
+	SESSION=layout TOP_DB=$(FINAL_TOP)/final.odb OUTPUT_FILE=$(INTEGRATION)/layout.txt \
 		$(call flat_timing,scripts/integration_figures.tcl,$(INTEGRATION)/layout.log) || { tail -5 $(INTEGRATION)/layout.log; exit 1; }
 	for corner in $(INTEGRATION_CORNERS); do \
 		echo "integration figures: clock arrival at every register at the $$corner corner"; \

@@ -7,6 +7,28 @@ synth = "build/eco1/synth/tumaco_lin.v"
 def = "build/eco1/final/final.def"
 gds = "build/eco1/final/final.gds"
 
+# Release 1.0's routed top is the start of the change
+[frozen]
+start = "build/top/eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# Targets of the change, derived from its points in runs/e1_status_eco.rst
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 3
+
+[[goal]]
+figure = "nets_rerouted"
+max = 11
+
 [[macro]]
 name = "fakeram_256x128"
 
