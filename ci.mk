@@ -94,5 +94,5 @@ signoff: lane-final top-final top-eco eco1
 	@echo "signoff: the top, release 1.1"
 	signoff run signoff/tumaco_lin_eco1.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: the project's own checks on release 1.1's top"
-	$(MAKE) -k clock-targets check-threshold-mix sim-dividers sim-xprop sim-scan sim-scan-top sim-scan-top-broken sim-xprop-netlist flat-timing ir-sum \
+	$(MAKE) -k clock-targets check-threshold-mix sim-dividers sim-xprop sim-scan sim-scan-top sim-scan-top-broken sim-xprop-netlist flat-timing ir-sum check-eco-points-spoiled \
 		NETLIST=$(FINAL_TOP)/tumaco_lin.v LANE_NETLIST=$(LANE)/final/tumaco_lane.v SIM_RTL_ROOT=$(BUILD)/eco1/src/

@@ -47,11 +47,16 @@ $(ECO1)/diff/registers.txt: $(TOP)/eco/tumaco_lin.v $(ECO1)/synth/tumaco_lin.v $
 	cat $@
 
 # Cells to add and pins to move, found in release 1.0's routed netlist
-$(ECO1)/points/edits.txt: $(TOP)/eco/tumaco_lin.v $(ECO1)/diff/registers.txt $(call sums,eco/eco1_points.txt scripts/eco_points.py)
+# The netlist with the edits made is proved equal to the patched synthesis before the layout takes them.
+$(ECO1)/points/edits.txt: $(TOP)/eco/tumaco_lin.v $(ECO1)/diff/registers.txt $(ECO1)/synth/tumaco_lin.v \
+		$(call sums,eco/eco1_points.txt scripts/eco_points.py $(NETLIST_EQUIVALENCE_TOOLS))
 	@echo "eco1: points of the change in release 1.0's netlist"
 	mkdir -p $(@D)
 	python3 scripts/eco_points.py --netlist $< --top tumaco_lin --points eco/eco1_points.txt \
-		--differing $(ECO1)/diff/registers.txt --liberty $(ECO1_LIBERTY) --output $@ | tee $(@D)/points.log
+		--differing $(ECO1)/diff/registers.txt --liberty $(ECO1_LIBERTY) --output $@.new \
+		--edited-netlist $(@D)/tumaco_lin.v | tee $(@D)/points.log
+	$(call eco1_equivalence,$(@D)/tumaco_lin.v,$(@D)/equivalence)
+	mv $@.new $@
 
 # The change on release 1.0's routed top: new cells placed among locked ones, only the touched nets routed
 $(ECO1)/final/final.odb: $(TOP)/eco/final.odb $(TOP)/eco/tumaco_lin.spef $(ECO1)/points/edits.txt $(call sums,$(TOP_FLOW) flow/top_function_eco.tcl $(ROUTE_FLOW))

@@ -6,7 +6,10 @@ The plan was reviewed before any design work, against the requirements alone.
 Each fault was shown with a concrete failing case. Rows R1 to R11 come from
 that review. Rows R12 to R16 come from a second review of the amended plan,
 which covered the delay loads, the training reference, the dividers and the
-port budgets. Every fix is now part of the specification.
+port budgets. Every fix is now part of the specification. Rows R17 to R24 come
+from the review of release 1.1's change (the STATUS busy bits and the ECO that
+makes them), by one reviewer who had no part in it and got the requirements,
+the plan and the change.
 
 Bench runs are named by their ``+test`` plusarg, as in the test plan. Each
 row says whether its test passes on the current design, and what part of the
@@ -226,3 +229,77 @@ case is not covered yet.
        meets every port budget in both modes at SS, TT and FF in runs T6, T7,
        T9 and R1 (output setup at SS +194.6 ps in run R1), and flat
        timing across both levels passes in runs T9 and R1
+   * - R17
+     - The patched bench still expected release 1.0's gap. Its ``ordering``
+       run read STATUS in the period of the PROFILE_DONE set and wanted
+       PROFILE_BUSY clear, so release 1.1 failed it, and no run checked the
+       ends of CAPTURE and TRAIN.
+     - high
+     - The bench patch of release 1.1 expects the busy bit in that period, and
+       ``ordering`` polls STATUS on every transfer from each command's start
+       to its done bit (see the verification description).
+     - ``ordering`` on release 1.1's RTL passes (bench 17 of 17 items in run E1), and on release 1.0's RTL with release 1.1's bench it fails with 8 mismatches
+   * - R18
+     - The command rules tied CMD refusal and SRAM ownership to the busy bit.
+       In release 1.1 a CMD write or an owned-SRAM access served in the done
+       period is taken while STATUS still shows the busy bit, so the text
+       contradicted itself.
+     - medium
+     - The interface description ties refusal and ownership to the command's
+       steps, which end one period before the busy bit clears in release 1.1.
+       The RTL is unchanged there, as the change intends.
+     - none in the bench. The reviewer's own bench of the register bank and
+       command units showed the outcome, and the text now states it
+   * - R19
+     - An ABORT served in the command's last step or in its done period comes
+       too late. The command completes and its done bit sets, while the text
+       said that an ABORT never sets one.
+     - medium
+     - Behaviour kept, as the change must keep every ABORT outcome. The
+       interface description now states these endings for both releases.
+     - none in the bench beyond the existing ABORT cases of ``ordering``
+   * - R20
+     - In both releases an ABORT served in the three periods before a
+       TRAIN's last step still loads its correction with no TRAIN_DONE or
+       CORRECTED, and one near a PROFILE_LOAD's end can still load the
+       profile's delay or apply its coefficients with no PROFILE_DONE
+       (``correction_load`` and ``abs_request`` are not gated by ABORT).
+     - medium
+     - Kept as release 1.0 behaves, since the change keeps ABORT outcomes. The
+       interface description now gives these windows. Gating both requests
+       with ABORT is left to a later release and listed as a weakness.
+     - none; the reviewer's own bench showed each window
+   * - R21
+     - The ID register reads 0x7475_0100 in both releases, so software cannot
+       tell a release 1.1 part from a 1.0 part by reading it.
+     - medium
+     - Not changed in release 1.1, whose ECO is kept to the STATUS bits. The
+       interface description tells software that serves both releases to wait
+       for the done bit, which works on each. Listed as open.
+     - none
+   * - R22
+     - The point search of the ECO signs nets by random sampling and takes
+       every matching entry. On small made-up netlists it accepted nested
+       entries (a loop) and a net that equals busy only on most samples, and
+       only the proof after the layout caught them.
+     - low
+     - The netlist with the edits made is now proved equal to the patched
+       synthesis before the layout takes them, so a wrong point stops the
+       flow at once. The search itself is unchanged.
+     - ``make eco1-points`` (the proof passes on release 1.0's netlist), and
+       the proof after the layout
+   * - R23
+     - The frozen targets (3 cells, 11 nets) matched the run's own figures
+       and no record derived them.
+     - low
+     - The run record of the ECO derives them from the points, one gate for
+       each status bit and three or four nets for each by polarity.
+     - sign-off's frozen check (6 of 6 items in run E1: 3 cells added, 0 moved or removed, 11 nets rerouted) and the goals on these figures
+   * - R24
+     - The new text said that the busy bit sets in the period after the CMD
+       write (it sets in the second), and that a STATUS read at a command's
+       end can show both bits (it cannot).
+     - low
+     - Both corrected in the interface description.
+     - none needed
+

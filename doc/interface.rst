@@ -11,7 +11,8 @@ crosses the block on a separate pass-through.
 This page gives what you can observe at the ports of ``tumaco_lin`` and of its
 lane partition ``tumaco_lane``, and what each register and command does, fully
 enough to build a testbench from. The arithmetic inside a lane is in the lane
-datapath description and the Newton step in the estimator description.
+datapath description and the Newton step in the estimator description. It
+describes release 1.1, and says where release 1.0 differs.
 
 In this description a frame is the four samples of one ck_adc cycle. Edges are
 ck_adc rising edges unless a clock is named, and "cycle ``t``" is the ck_adc
@@ -598,8 +599,9 @@ table. Unused bits read 0. Signed fields are sign-extended to 32 bits on read.
      - RO, W1C
      - 0
      - family
-     - live: bit 0 CAPTURE_BUSY, 1 TRAIN_BUSY, 2 PROFILE_BUSY, 3 WAITING
-       (a capture or training waits for its start frame), 4 SOLVING.
+     - live: bit 0 CAPTURE_BUSY, 1 TRAIN_BUSY, 2 PROFILE_BUSY (see Busy and
+       done bits), 3 WAITING (a capture or training waits for its start
+       frame), 4 SOLVING.
        Sticky, cleared by writing 1: bit 8 CAPTURE_DONE, 9 TRAIN_DONE,
        10 PROFILE_DONE, 11 DELAY_DONE, 16 DRIFT_REFUSED, 17 SINGULAR,
        18 CLAMPED, 19 CORRECTED
@@ -799,8 +801,7 @@ You start a command by writing CMD. The write is served in ck_d4, and the
 command starts in the ck_d4 cycle that serves it. CAPTURE, TRAIN, PROFILE_LOAD
 and DELAY_LOAD run one at a time. The CMD write gets ERROR and has no effect if
 it sets more than one of bits 0, 1, 2, 3 and 5, if it starts a command while
-CAPTURE_BUSY, TRAIN_BUSY or PROFILE_BUSY is set or a delay load is still in
-progress, or if it sets PROFILE_LOAD while PROFILE is above 11. COUNTER_CLEAR
+another command's steps are still running (see Busy and done bits), or if it sets PROFILE_LOAD while PROFILE is above 11. COUNTER_CLEAR
 may be written alone or with one other bit. A refused write clears no counter
 either, but an accepted one always does, also when the command written with it
 ends with DRIFT_REFUSED. DELAY_LOAD is never refused for its drift. It loads any
@@ -808,7 +809,7 @@ value of DRIFT, and only CAPTURE and TRAIN check the drift (see Start frame).
 
 While a command runs the datapath owns its SRAMs: the capture SRAMs during
 CAPTURE, the reference SRAMs during TRAIN, and the profile SRAM during
-PROFILE_LOAD, each from the CMD write until the command's busy bit clears. An
+PROFILE_LOAD, each from the CMD write until the command's last step ends. An
 AHB access to an owned SRAM gets ERROR and changes nothing. The other SRAMs stay
 open to the bus.
 
@@ -837,8 +838,46 @@ open to the bus.
    * - ABORT
      - stops a running CAPTURE, TRAIN or PROFILE_LOAD and clears its busy bit
        without a done bit. Written words and slices stay as they are, and no
-       apply or load follows
+       apply or load follows, except near the command's end (see Busy and
+       done bits)
      - at once
+
+Busy and done bits
+------------------
+
+A command's steps start in the second ck_d4 period after the one that serves
+its CMD write, and its busy bit (CAPTURE_BUSY, TRAIN_BUSY or PROFILE_BUSY)
+reads 1 from then on. No later transfer is served before that period. A
+command that completes sets its done bit one ck_d4 period after its last step.
+In release 1.1 the busy bit stays set through that period, so the first STATUS
+read that shows the busy bit clear also shows the done bit set, and you can
+poll either bit. A CAPTURE or TRAIN that ends at once with DRIFT_REFUSED shows
+its busy bit for that one period. DELAY_LOAD has no busy bit, so wait for
+DELAY_DONE.
+
+A CMD write is refused, and the command's SRAMs are owned, while its steps run.
+They end one ck_d4 period before the busy bit clears in release 1.1, so a CMD
+write or an SRAM access served in that last period is taken as in release 1.0.
+
+In release 1.0 the busy bit clears at the end of the last step, one ck_d4
+period before the done bit reads 1, so a STATUS read in that period sees
+neither bit. With release 1.0 parts, wait for the done bit, not for the busy
+bit to clear. The ID register reads 0x7475_0100 in both releases, so software
+that must serve both waits for the done bit, which works on each.
+
+An ABORT stops the command's steps in the period after the one that serves it,
+and sets no done bit. It comes too late when it is served in the last step's
+period or in the done bit's period: the command then completes, and its done
+bit (with CORRECTED or CLAMPED after a TRAIN) sets as usual. Both releases
+behave alike here, and so in the cases below.
+
+- A TRAIN aborted in one of the three periods before its last step (ABORT
+  served there) has already sent its correction: the delay is loaded, but
+  neither TRAIN_DONE nor CORRECTED sets.
+- A PROFILE_LOAD whose profile carries a delay (bit 255 of word 4) and that is
+  aborted in the third period before its last step loads the delay without
+  the coefficient apply. Aborted in the second or first period before it, it
+  loads the delay and applies the coefficients, and PROFILE_DONE does not set.
 
 Start frame
 -----------
@@ -932,7 +971,7 @@ accumulator in the same period, or when a reset arrives while a request is in
 flight. The table gives the outcome of every such pair, or the reason why the
 pair cannot meet, with the bench run (its ``+test`` name) that checks it. An
 access here is an AHB transfer to an SRAM or a ck_d4 register. A command runs
-from the ck_d4 cycle that serves its CMD write until its busy bit clears, and
+from the ck_d4 cycle that serves its CMD write until its last step ends, and
 owns its SRAMs for that whole time, waiting, the Newton step and the load
 included.
 
@@ -1076,7 +1115,8 @@ included.
      - ABORT
      - a running PROFILE_LOAD
      - the load stops before its apply. APPLY_M, LOAD_M and the delay are
-       unchanged, and no PROFILE_DONE sets
+       unchanged, and no PROFILE_DONE sets. Near the load's end the apply or
+       the delay can still follow (see Busy and done bits)
      - ``ordering``
    * - estimator
      - TRAIN
@@ -1097,10 +1137,10 @@ included.
      - ``ordering``
    * - STATUS
      - read
-     - the end of a PROFILE_LOAD
-     - PROFILE_BUSY clears one ck_d4 period before PROFILE_DONE reads 1, so a
-       read in that period sees neither bit. Wait for the done bit, not for
-       the busy bit to clear
+     - the end of a CAPTURE, TRAIN or PROFILE_LOAD
+     - in release 1.1 a read shows the busy bit or the done bit (see Busy
+       and done bits). In release 1.0 the busy bit clears one ck_d4 period
+       before the done bit reads 1, so a read in that period sees neither bit
      - ``ordering``
    * - delay accumulator
      - correction of a training

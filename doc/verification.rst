@@ -241,14 +241,39 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
      - an AHB profile write with ``rst_n`` falling at every ck_adc cycle of
        the access, 48 times with a 2-edge and 48 times with a 9-edge pulse,
        each word read back whole or unchanged; then every pair of requests
-       that can meet, as the port and register description lists them
-     - R15, R6
-     - 3.5
+       that can meet, as the port and register description lists them. In
+       release 1.1 also the STATUS polls, SATS past 8,192 and a HOLDS read
+       against the hold frame (below)
+     - R15, R6, R17
+     - 3.5 (about 6 in release 1.1)
      - see the sign-off record
 
-Together the runs take about 15 s after the build. ``tests/top/bench_faults.sh``
-runs each check of the ``corrections`` and ``ordering`` runs once with a wrong
-expectation and once on a broken copy of the RTL, and each must fail.
+Together the runs take about 15 s after the build (about 16 s in release 1.1).
+``tests/top/bench_faults.sh`` runs each check of the ``corrections`` and
+``ordering`` runs once with a wrong expectation and once on a broken copy of
+the RTL, and each must fail. It runs release 1.0's bench. The checks that
+release 1.1's bench patch adds have wrong-expectation hooks of their own
+(``+wrong=busy_until_done``, ``long_count`` and ``hold_read``), which were
+run by hand and failed, and the script does not list them.
+
+Release 1.1's bench is a patch, ``eco/eco1_tb.patch``, applied with the RTL
+patch to a copy of the sources (``make eco1-sources``). Its ``ordering`` run
+also polls STATUS from the CMD write of CAPTURE, TRAIN, PROFILE_LOAD and
+DELAY_LOAD until the command's done bit reads 1. Every transfer in that time
+is a STATUS read, and the run fails on a read that shows neither the busy bit
+nor the done bit once the busy bit has been seen. Reads are served about ten
+ck_d4 periods apart, so one poll rarely lands in the period in which the done
+pulse reaches the sticky bit, and each command is polled many times.
+PROFILE_LOAD runs for a fixed time, and its CMD write is placed at 16 hclk
+phases across a ck_d4 period. CAPTURE and TRAIN are run 24 times each behind a
+delay load at 244 ppm that puts a skip 4 frames later each time. Their window
+waits for the skip, so their end moves by one ck_d4 period from one poll to the
+next against the same reads. DELAY_LOAD has no busy bit, and its poll only
+waits for DELAY_DONE. On release 1.0's RTL a read lands in that period in 3 of
+the 16 PROFILE_LOAD polls, 2 of the 24 CAPTURE polls and 2 of the 24 TRAIN
+polls, and each of these fails. The PROFILE_LOAD phases that hit were found by
+running, not built in, so a change of the load's length could leave none. The
+polls add about 95 us of simulated time, and the run now ends at 282 us.
 
 The multicycle paths into the lanes are held by assertions in the RTL that the
 capture enable fires only in its divider phase. The bench reaches no internal
@@ -281,6 +306,18 @@ input was then restored.
    * - Check
      - Bad input
      - Run and message
+   * - STATUS polls of CAPTURE, TRAIN and PROFILE_LOAD (release 1.1)
+     - release 1.0's RTL, whose busy bits clear one ck_d4 period before the
+       done bit sets
+     - ordering, ``CAPTURE at step 2: STATUS read 26 shows 0x00000000,
+       neither busy nor done`` and six more
+   * - SATS past 8,192 (release 1.1)
+     - the mutant of bit 13 of lane 3's SATS count
+     - ordering, ``SATS_3 reads 208 after 8400 saturated outputs``
+   * - HOLDS read against the hold frame (release 1.1)
+     - the mutant that takes lane 2's HOLDS copy at the other edges
+     - ordering, ``HOLDS_2 read at a fixed time after the load: holds 48 and
+       49 frames after it seen 0 and 0 times``
    * - periodic frames
      - one bit of ``workload_period.hex``
      - workload, frame mismatch every 1,024 frames
@@ -414,6 +451,31 @@ where the ports can show it. The table gives the survivors of the earlier runs.
        correction, which the command rules exclude. Lanes and the top copy
        read ``dly_abs`` only with ``dly_load``
      - survives
+   * - ``status_counters.sv:44``, bit 13 of lane 3's SATS count stuck at 0
+     - no run counted 8,192 saturations in a lane. Release 1.1's
+       ``ordering`` saturates every lane for 8,400 cycles and compares each
+       SATS count with the saturated outputs of the port trace (8.9 us of
+       simulated time, about 0.2 s)
+     - caught in release 1.1
+   * - ``status_counters.sv:57``, lane 2's HOLDS copy taken at every edge
+       but the one that ends count 0
+     - a bus read then sees a hold one edge late or early, and only in a read
+       served at the capture edge right after the hold is counted. Release
+       1.1's ``ordering`` places a single hold one frame after another against
+       a HOLDS read served a fixed time after the delay load. It finds in lane
+       0 the first hold that the read misses, and every lane must count a hold
+       one frame earlier and miss the hold at that frame
+     - caught in release 1.1
+   * - ``delay_tracker.sv:156``, ``frame_pending`` of the ck_d4 copy set to
+       1 in reset
+     - not observable. Only the window prediction reads this copy, and the
+       mutant clears its ``sample_valid`` only in the first ck_d4 period after
+       each release. The prediction uses ``sample_valid`` in that period only
+       for a capture or training already waiting at the release edge, or a
+       training that checks its load frame. Both controls leave reset idle at
+       the release edge, and the first command reaches them three periods
+       later at the earliest. All 12 runs pass with this change made by hand
+     - survives
    * - ``ahb_slave.sv:128``, a transfer taken in every state
      - observable only if ``ahb_hready`` is high while the port holds
        ``ahb_hreadyout`` low in its own data phase, which AHB-Lite forbids.
@@ -449,8 +511,16 @@ above were worked out from the RTL and the port rules and are not proved.
      - 18 of 20
 
 The counts come from ``signoff run signoff/tumaco_lane.toml --only mutants -j 4``
-and ``signoff run signoff/tumaco_lin.toml --only mutants -j 4`` on the current
-RTL, with the same draw as before.
+and ``signoff run signoff/tumaco_lin.toml --only mutants -j 4`` on the RTL of
+that time. Release 1.0's own sign-off (run R1) drew differently in the top:
+28 of 30 over all modules and 16 of 20 in control logic, with the control
+survivors at ``ahb_slave.sv:128``, ``status_counters.sv:44`` and ``:57`` and
+``delay_tracker.sv:156``. On release 1.1's RTL and bench,
+``signoff run signoff/tumaco_lin_eco1.toml --only mutants -j 4`` draws the
+same mutants and gives 28 of 30 and 18 of 20. The SATS and HOLDS tests catch
+the two ``status_counters.sv`` mutants, and the survivors are
+``lane_error_terms.sv:127`` and ``clock_gate.sv:10`` over all modules and
+``ahb_slave.sv:128`` and ``delay_tracker.sv:156`` in control logic.
 
 Not covered
 ===========

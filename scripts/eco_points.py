@@ -72,6 +72,35 @@ def read_netlist(path, top):
     return instances
 
 
+# Make the edits in a copy of the netlist
+def write_edited(path, top, edits, output):
+    with open(path) as channel:
+        text = channel.read()
+    for edit in edits:
+        for pin_path in edit["pins"]:
+            instance, pin = pin_path.rsplit("/", 1)
+            escaped = "\\" + instance + " " if not re.fullmatch(r"[A-Za-z_]\w*", instance) else instance
+            start = re.search(r"\s" + re.escape(escaped) + r"\s*\(", text)
+            if not start:
+                fail(f"instance {instance} not found in {path}")
+            close = text.index(");", start.end())
+            block = text[start.end():close]
+            connection = re.compile(r"\." + pin + r"\(\s*" + re.escape(edit["old_net"]) + r"\s*\)")
+            if len(connection.findall(block)) != 1:
+                fail(f"pin {pin_path} is not on {edit['old_net']} in {path}")
+            block = connection.sub(f".{pin}({edit['net']})", block)
+            text = text[:start.end()] + block + text[close:]
+        header = re.search(r"\bmodule\s+" + re.escape(top) + r"\b[^;]*;\n", text)
+        text = text[:header.end()] + f" wire {edit['net']};\n" + text[header.end():]
+        end = re.search(r"\bmodule\s+" + re.escape(top) + r"\b.*?\bendmodule", text, re.S).end() - len("endmodule")
+        inputs = edit["inputs"]
+        addition = (f" {edit['master']} {edit['cell']} (.A({inputs['A']}),\n"
+                    f"    .B({inputs['B']}),\n    .Y({edit['net']}));\n")
+        text = text[:end] + addition + text[end:]
+    with open(output, "w") as channel:
+        channel.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -80,6 +109,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--differing", required=True, help="registers that the equivalence check found different")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--edited-netlist", help="the netlist with the edits made, for a proof ahead of the layout")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
@@ -297,6 +327,9 @@ def main():
             channel.write(" ".join([edit["cell"], edit["master"], edit["inputs"]["A"], edit["inputs"]["B"],
                                     edit["net"], edit["old_net"]] + edit["pins"]) + "\n")
     print(f"eco_points: {len(edits)} cells to add, written to {arguments.output}")
+    if arguments.edited_netlist:
+        write_edited(arguments.netlist, arguments.top, edits, arguments.edited_netlist)
+        print(f"eco_points: the netlist with the edits made, written to {arguments.edited_netlist}")
     print("PASS eco_points")
 
 
