@@ -238,7 +238,7 @@ case is not covered yet.
      - The bench patch of release 1.1 expects the busy bit in that period, and
        ``ordering`` polls STATUS on every transfer from each command's start
        to its done bit (see the verification description).
-     - ``ordering`` on release 1.1's RTL passes (bench 17 of 17 items in run E1), and on release 1.0's RTL with release 1.1's bench it fails with 8 mismatches
+     - ``ordering`` on release 1.1's RTL passes (bench 17 of 17 items in run E3), and on release 1.0's RTL with release 1.1's bench it fails with 8 mismatches
    * - R18
      - The command rules tied CMD refusal and SRAM ownership to the busy bit.
        In release 1.1 a CMD write or an owned-SRAM access served in the done
@@ -294,7 +294,7 @@ case is not covered yet.
      - low
      - The run record of the ECO derives them from the points, one gate for
        each status bit and three or four nets for each by polarity.
-     - sign-off's frozen check (6 of 6 items in run E1: 3 cells added, 0 moved or removed, 11 nets rerouted) and the goals on these figures
+     - sign-off's frozen check (6 of 6 items in run E3: 3 cells added, 0 moved or removed, 11 nets rerouted) and the goals on these figures
    * - R24
      - The new text said that the busy bit sets in the period after the CMD
        write (it sets in the second), and that a STATUS read at a command's

@@ -229,6 +229,17 @@ the paths, the cause and what followed.
      - 0
      - 0
      - 11,259 / 105,746
+   * - E3
+     - top
+     - release 1.1's STATUS change as an ECO on R1's routed top: 3 gates, 11
+       nets rerouted, 0 cells moved; sign-off of logic, layout, decks and
+       timing passes
+     - +21.4 (sign-off)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
@@ -236,4 +247,4 @@ Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l3_lane_rebuilt.rst``, ``t4_top_signoff.rst``, ``t5_top_signoff.rst`` (with E2),
 ``t6_make_signoff.rst``, ``t7_make_signoff.rst``, ``b1_divider_bypass.rst``,
 ``f1_ff_insertion.rst``, ``v1_handoff_views.rst``, ``d1_rebuilds.rst``,
-``t9_top_signoff.rst`` (with T8), ``r1_release.rst``.
+``t9_top_signoff.rst`` (with T8), ``r1_release.rst``, ``e3_status_eco.rst``.

@@ -12,7 +12,7 @@ gds = "build/eco1/final/final.gds"
 start = "build/top/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# Targets of the change, derived from its points in runs/e1_status_eco.rst
+# Targets of the change, derived from its points in runs/e3_status_eco.rst
 [[goal]]
 figure = "cells_moved"
 max = 0
