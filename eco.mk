@@ -108,3 +108,12 @@ check-eco-points-spoiled: $(ECO1)/diff/registers.txt
 		> $(ECO1_SPOILED)/short_differing.log; then echo "the point search passed a short list"; exit 1; fi
 	grep "^FAIL eco_points: the equivalence check found" $(ECO1_SPOILED)/short_differing.log
 	@echo "eco1: the point search failed both spoiled inputs, as it must"
+
+# Picture of the new cells and their nets, for the run record
+$(ECO1)/final/eco_cells.png: $(ECO1)/final/final.def flow/save_eco_image.tcl
+	LEVEL=tumaco_lin DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE)/abstract/tumaco_lane.lef \
+		IMAGE_RESOLUTION=0.02 IMAGE_MARGIN=6 CELL_PATTERN='eco1_*' \
+		openroad -no_init -no_splash -exit flow/save_eco_image.tcl > $(@:.png=.image.log) 2>&1
+
+.PHONY: eco1-image
+eco1-image: $(ECO1)/final/eco_cells.png

@@ -83,6 +83,14 @@ The same comparison on release 1.0's netlist is NOT-EQUIVALENT and names the
 three registers, which shows that the proof fails on a netlist without the
 change.
 
+.. image:: images/e3_eco_cells.png
+   :width: 480
+
+The three new cells (green) and the nets that they touch (yellow), with the
+cells around them and no other wiring (``make eco1-image``, 6 um around the
+cells). Both NAND2 gates sit near the read multiplexer of the register bank,
+and the AND2 of TRAIN near the training state.
+
 Paths through the new cells have wide margins, since they end at
 ``response_data``, a ck_d4 register (3,765 ps period):
 
