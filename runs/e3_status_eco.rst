@@ -90,7 +90,9 @@ The three new cells (green) and the nets that they touch (yellow), with the
 cells around them and no other wiring (``make eco1-image``, 6 um around the
 cells). CAPTURE's NAND2 and TRAIN's AND2 lie about 2 um apart, at (191.7,
 142.0) and (191.2, 139.9) um, and PROFILE_LOAD's NAND2 about 17 um to the
-east, at (207.4, 148.5) um, each next to the gate whose pins it drives.
+east, at (207.4, 148.5) um. Each stands at the median of the cells that it
+joins, between the registers that feed it and the gate that it drives, which
+lies 9 to 28 um away.
 
 Paths through the new cells have wide margins, since they end at
 ``response_data``, a ck_d4 register (3,765 ps period):
