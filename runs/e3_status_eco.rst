@@ -92,7 +92,7 @@ cells). CAPTURE's NAND2 and TRAIN's AND2 lie about 2 um apart, at (191.7,
 142.0) and (191.2, 139.9) um, and PROFILE_LOAD's NAND2 about 17 um to the
 east, at (207.4, 148.5) um. Each stands at the median of the cells that it
 joins, between the registers that feed it and the gate that it drives, which
-lies 9 to 28 um away.
+lies 13 to 28 um away (Manhattan distance).
 
 Paths through the new cells have wide margins, since they end at
 ``response_data``, a ck_d4 register (3,765 ps period):
