@@ -240,6 +240,18 @@ the paths, the cause and what followed.
      - 0
      - 0
      - 105,746
+   * - R2
+     - both
+     - release 1.1 from a clean clone: release 1.0 rebuilt byte for byte, the
+       change made on it; make signoff gives SIGNOFF PASS for the lane and
+       release 1.1's top (frozen goals met), own checks met but the FF
+       insertion; hand-off, release bars
+     - +10.5 (lane), +21.4 (top), +19.5 (flat)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 11,259 / 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
@@ -247,4 +259,5 @@ Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l3_lane_rebuilt.rst``, ``t4_top_signoff.rst``, ``t5_top_signoff.rst`` (with E2),
 ``t6_make_signoff.rst``, ``t7_make_signoff.rst``, ``b1_divider_bypass.rst``,
 ``f1_ff_insertion.rst``, ``v1_handoff_views.rst``, ``d1_rebuilds.rst``,
-``t9_top_signoff.rst`` (with T8), ``r1_release.rst``, ``e3_status_eco.rst``.
+``t9_top_signoff.rst`` (with T8), ``r1_release.rst``, ``e3_status_eco.rst``,
+``r2_release.rst``.

@@ -28,3 +28,18 @@ tumaco_lin,setup_slack_ns,0.021358
 tumaco_lin,synth_cells,20639
 tumaco_lin,timed_endpoints,29821
 tumaco_lin,wire_length_um,707894
+tumaco_lin_eco1,bench_samples_per_kcycle,4000
+tumaco_lin_eco1,cell_area_um2,5424.97
+tumaco_lin_eco1,core_area_um2,104235
+tumaco_lin_eco1,die_area_um2,105746
+tumaco_lin_eco1,excepted_endpoints,15557
+tumaco_lin_eco1,exceptions,24
+tumaco_lin_eco1,hold_slack_ns,0.007093
+tumaco_lin_eco1,max_delays_ns,14.9412
+tumaco_lin_eco1,multicycles,12
+tumaco_lin_eco1,period_ns,0.941176
+tumaco_lin_eco1,power_mw,131.154
+tumaco_lin_eco1,setup_slack_ns,0.021365
+tumaco_lin_eco1,synth_cells,20656
+tumaco_lin_eco1,timed_endpoints,29821
+tumaco_lin_eco1,wire_length_um,707940

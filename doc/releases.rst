@@ -1,0 +1,99 @@
+========
+Releases
+========
+
+Each release of ``tumaco_lin`` is one commit of this repository. ``make``
+rebuilds every release's databases from the commit's own files, so a release is
+named here by its commit and not by a tag, which a copy of the repository may
+not carry. The sign-off verdicts are those of the release run named in each
+section, made on a clean clone with an empty build folder.
+
+Release 1.1
+===========
+
+Commit: 0bb627c (0bb627ce6628bfed95f75c3acc1542d7e33897c9). Release run: R2 (``runs/r2_release.rst``).
+
+Release 1.1 changes what a STATUS read shows at the end of a command. Each busy
+bit (CAPTURE_BUSY, TRAIN_BUSY and PROFILE_BUSY) now stays set through the one
+ck_d4 period in which the command's done bit is being set, so the first read
+that shows the busy bit clear also shows the done bit. In release 1.0 a read in
+that period saw neither bit, and a driver that waited for the busy bit to fall
+and then checked the done bit reported a failed command. The rule and 1.0's
+behaviour are given in the interface description, under Busy and done bits.
+Command refusal, SRAM ownership, ABORT and every other register are as in
+release 1.0.
+
+The change is an ECO on release 1.0's routed top, as ``eco.mk`` makes it:
+
+- The RTL and testbench changes are patches under ``eco/``, applied to a copy
+  of the sources in ``build/eco1/src``. Release 1.0's ``rtl/`` and ``tb/`` are
+  unchanged.
+- Release 1.0's routed netlist is compared with the patched top's synthesis,
+  register by register. The three registers that differ (``response_data``
+  bits 0 to 2 of the register bank) are the points of the change.
+- ``scripts/eco_points.py`` finds where each command's busy state enters its
+  status bit and adds one two-input gate for each bit. ``flow/top_function_eco.tcl``
+  places the three gates in free sites among locked cells and routes the 11
+  nets that they touch, and nothing else.
+- The changed netlist is proved equal to the patched synthesis, and sign-off
+  compares it with the patched synthesis (equiv) and the patched RTL (rtl).
+
+The lane is unchanged, and release 1.1 uses release 1.0's lane views.
+
+.. list-table:: Release 1.1 sign-off (run R2)
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``signoff/tumaco_lane.toml``, make signoff
+     - SIGNOFF PASS, 27 checks (the lane of release 1.0, rebuilt byte for byte)
+   * - ``signoff/tumaco_lin_eco1.toml``, make signoff
+     - SIGNOFF PASS, 31 checks; frozen figures 3 cells added, 0 removed,
+       resized or moved, 11 nets rerouted, each within its goal
+   * - ``signoff/tumaco_lin_eco1.toml``, release bars
+     - running when this was written
+   * - own checks on the changed top
+     - pass, except the FF clock insertion windows
+
+The hand-off of release 1.1 (27 files) was built from the changed top and
+passed ``make handoff-check``; the committed views in ``views/`` are those of
+release 1.1. Release 1.0's top configuration, ``signoff/tumaco_lin.toml``,
+still runs on its own, and ``make top-eco`` still rebuilds release 1.0's top
+byte for byte (run R2 did so before the change).
+
+Open items: the FF clock insertion windows are missed (``signoff/pending``).
+Both levels give SIGNOFF PASS, but the block is not signed off while that
+specification target is missed. The ID register reads 0x7475_0100 as in
+release 1.0, so software cannot tell the releases apart by reading it. Known weaknesses carried from release 1.0:
+the scan_enable buffer chain, which reaches the registers about 3 ns after the
+port at SS; the divider bypass's early clock in shift mode; and the thin SS
+crossing pair (98.7 of 100 ps).
+
+Release 1.0
+===========
+
+Commit: b35f1f1. Release run: R1 (``runs/r1_release.rst``).
+
+The first release: the lane hardened once and placed four times, the top with
+nine SRAMs, routed to GDS, and the hand-off views.
+
+.. list-table:: Release 1.0 sign-off (run R1)
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``signoff/tumaco_lane.toml``, make signoff
+     - SIGNOFF PASS, 27 checks
+   * - ``signoff/tumaco_lin.toml``, make signoff
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff/tumaco_lane.toml``, release bars
+     - SIGNOFF PASS, 28 checks
+   * - ``signoff/tumaco_lin.toml``, release bars
+     - SIGNOFF PASS, 31 checks
+   * - own checks
+     - pass, except the FF clock insertion windows
+
+Open items: the FF clock insertion windows (``signoff/pending``). Both levels
+give SIGNOFF PASS, but the block is not signed off while that specification
+target is missed. Its STATUS read at the end of a command can show neither the
+busy nor the done bit, which release 1.1 closes.
