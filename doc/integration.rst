@@ -10,12 +10,15 @@ test it from the hand-off alone. The design is described in the specification,
 and the behaviour at the ports and registers in the port and register
 description.
 
-The figures come from run R1, the release run of version 1.0: a clean clone of
-commit b35f1f1, built from nothing and signed off at both levels. The tables
-of outline, pins, supply straps, IR drop, wiring, clock insertion, port timing,
-slack and scan chains are written by ``make integration-figures RUN=R1``
-(``scripts/integration_figures.py``) from that build, and the power of run R1
-is in the README.
+The figures come from run R2, the release run of version 1.1: a clean clone of
+commit 0bb627c, built from nothing, with release 1.1's change made on release
+1.0's routed top, and signed off at both levels. The tables of outline, pins,
+supply straps, IR drop, wiring, clock insertion, port timing, slack and scan
+chains are written by ``make integration-figures RUN=R2``
+(``scripts/integration_figures.py``) from that build, and the power of run R2
+is in the README. Against release 1.0 (run R1), the top's wiring moved by at
+most 41 um a layer and the hclk port registers' mean arrival at SS by 0.1 ps;
+every other table is the same.
 
 
 Outline and orientation
@@ -31,7 +34,7 @@ SRAM in that lane's column and the profile SRAM under the north edge. The
 pass-through crosses the lane row in the channel between ``u_lane1`` and
 ``u_lane2`` and continues north through a corridor free of SRAMs.
 
-.. list-table:: Outline (run R1)
+.. list-table:: Outline (run R2)
    :header-rows: 1
 
    * - Figure
@@ -60,7 +63,7 @@ Every signal pin lies on the die edge at two-track spacing of its layer. Pins
 on the west and east edges are on M4 and M6, and those on the north and south
 edges on M3, M5 and M7.
 
-.. list-table:: Signal pins (run R1, um)
+.. list-table:: Signal pins (run R2, um)
    :header-rows: 1
 
    * - Edge
@@ -147,7 +150,7 @@ Power
 The block's supply pins are its M7 straps, which run north and south over the
 whole core. Connect your grid to them from M8.
 
-.. list-table:: Supply pins (run R1)
+.. list-table:: Supply pins (run R2)
    :header-rows: 1
 
    * - Net
@@ -178,7 +181,7 @@ their drops add. The drop in your grid above the block's M7 pins is not part of
 this budget. The analysis is static, with ideal supplies at the level's pins, in
 percent of 0.7 V.
 
-.. list-table:: Static IR drop (run R1)
+.. list-table:: Static IR drop (run R2)
    :header-rows: 1
 
    * - Level
@@ -208,21 +211,21 @@ lanes the top uses M7 alone, since the lanes own M1 to M6. Treat M1 to M7 as
 blocked over the whole outline. You can route over the block on M8 and M9, on
 which it has no wire.
 
-.. list-table:: Top wiring by layer (run R1)
+.. list-table:: Top wiring by layer (run R2)
    :header-rows: 1
 
    * - Layer
      - Wire (um)
    * - M2
-     - 114,803
+     - 114,806
    * - M3
-     - 100,225
+     - 100,245
    * - M4
-     - 180,226
+     - 180,267
    * - M5
-     - 72,408
+     - 72,395
    * - M6
-     - 191,028
+     - 191,022
    * - M7
      - 49,204
    * - M1, M8, M9
@@ -267,7 +270,7 @@ held to the same windows. The tree is built to these figures at SS. A
 neighbouring channel built the same way scales alike at the other corners,
 because the skew limits hold at every corner.
 
-.. list-table:: Insertion from the clock port and skew over every register (run R1, ps)
+.. list-table:: Insertion from the clock port and skew over every register (run R2, ps)
    :header-rows: 1
 
    * - Clock, registers
@@ -328,7 +331,7 @@ because the skew limits hold at every corner.
      - 8.4
 
 The SS and FF figures of the ck_adc family are those of ``make clock-targets``
-in run R1. The TT figures and those of hclk and ck_pt are measured on the same
+in run R2. The TT figures and those of hclk and ck_pt are measured on the same
 routed netlists and parasitics with the same method (the mean of the early and
 late arrival at each register's clock pin, SRAMs and divider registers left
 out). Sign-off's own extraction puts the ck_pt port registers about 3 ps later
@@ -388,7 +391,7 @@ reset synchronizer with a maximum delay of one period (941.176 ps and 4 ns).
 The specification, section Ports and budgets, gives what each budget leaves
 inside the block.
 
-.. list-table:: Mean clock arrival at the port registers, the budgets' reference (run R1, ps)
+.. list-table:: Mean clock arrival at the port registers, the budgets' reference (run R2, ps)
    :header-rows: 1
 
    * - Clock
@@ -405,7 +408,7 @@ inside the block.
      - 30.8, 47.1
    * - hclk
      - 91
-     - 98.3
+     - 98.4
      - 68.1
      - 51.5
      - 0.6, 200
@@ -420,7 +423,7 @@ These are sign-off's figures, which also hold every port register within 5% of
 the period of its mean at every corner. The written constraints of the hand-off
 carry them as the virtual clocks' latencies, one file for each corner.
 
-.. list-table:: Sign-off slack of the top (run R1, ps)
+.. list-table:: Sign-off slack of the top (run R2, ps)
    :header-rows: 1
 
    * - Check
@@ -441,7 +444,7 @@ carry them as the virtual clocks' latencies, one file for each corner.
      - +7.1
 
 Flat timing of the top with its four lanes, in both modes at SS and FF, meets
-setup and hold as well (``make flat-timing``, run R1), with a worst setup slack
+setup and hold as well (``make flat-timing``, run R2), with a worst setup slack
 of +19.5 ps and a worst hold slack of +7.1 ps.
 
 
@@ -494,7 +497,7 @@ through power-up, four soft resets at drifting hclk phases, ``hresetn`` alone,
 and ``rst_n`` pulses of 32, 2 and 1 cycles dropped at each count value. It
 checks at every ck_adc edge that the five copies of ck_d2 and the top's ck_d4
 rise together, that no divided period is shortened, and that the release edge
-is a capture edge. Its log ends with ``DIVIDERS PASS``. In run R1 it passed
+is a capture edge. Its log ends with ``DIVIDERS PASS``. In run R2 it passed
 with 1,292 edges, 18 releases and no error. It does not run on the netlist.
 
 
@@ -509,7 +512,7 @@ gate. A chain never mixes shift clocks, and no chain is longer than 1,000
 flops. The first stages of the synchronizers (seven at the top) are not
 scanned.
 
-.. list-table:: Scan chains (run R1)
+.. list-table:: Scan chains (run R2)
    :header-rows: 1
 
    * - ``scan_in`` / ``scan_out``
@@ -547,7 +550,7 @@ Each SRAM's chip select and write enable are gated with ``scan_enable``, so
 the memories keep their contents through a shift and draw no access current,
 while capture cycles can still write and read them. The top's shift simulation
 fails when an SRAM is selected or written at a shift edge. On run T7's netlist,
-before the gates, it failed in 1,439 of 1,542 shift cycles; on run R1's no SRAM
+before the gates, it failed in 1,439 of 1,542 shift cycles; on run R2's no SRAM
 was selected or written in any of the 1,542.
 
 
@@ -559,8 +562,8 @@ fakeram7_64x256 (one). The kit's views of them are typical-only, so the
 constraints derate their cell delays by 10% either way, against 5% for the
 standard cells and the wires, at every corner. Every figure on a path into or
 out of an SRAM rests on these views and is an estimate. The top's worst setup
-path into an SRAM in run R1 runs from the AHB address register into the
-capture SRAM of ``u_lane0``, with +28.4 ps at SS, against +21.4 ps for the
+path into an SRAM in run R2 runs from the AHB address register into the
+capture SRAM of ``u_lane0``, with +28.3 ps at SS, against +21.4 ps for the
 worst path of the top. The kit ships no model of fakeram7_64x256, so
 simulation uses the project's model (``models/fakeram7_64x256.sv``).
 
@@ -568,12 +571,12 @@ simulation uses the project's model (``models/fakeram7_64x256.sv``).
 Open items and known weaknesses
 ===============================
 
-Both levels end in SIGNOFF PASS in one ``make signoff`` run (run R1), and so do
-the release bars, but the block is not signed off while the FF insertion is
+Both levels end in SIGNOFF PASS in one ``make signoff`` run (run R2), and so do
+the release bars of release 1.1's top (run R2) and of the lane (run R1), but the block is not signed off while the FF insertion is
 missed. What is still open stands in
 ``signoff/pending``, each item with its figure.
 
-.. list-table:: Listed misses and known weaknesses (run R1 unless marked)
+.. list-table:: Listed misses and known weaknesses (run R2 unless marked)
    :header-rows: 1
 
    * - Item
@@ -625,7 +628,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds every view below in ``build/handoff/``, from the routed
-databases that ``make lane-final`` and ``make top-eco`` build, and writes a
+databases that ``make lane-final`` and ``make eco1`` build (``make eco1`` makes
+release 1.1's change on the top that ``make top-eco`` builds), and writes a
 manifest with the SHA-256 of every file. The abstract views of the top (its LEF
 and Liberty, and the constraints written by the timing tool) are also committed
 in ``views/``. GDS, netlists and parasitics are never committed.
@@ -640,7 +644,7 @@ in ``views/``. GDS, netlists and parasitics are never committed.
    * - GDS
      - ``tumaco_lin``, merged with the lanes and the cells
      -
-     - ``make top-eco``
+     - ``make eco1``
    * - GDS
      - ``tumaco_lane``
      -
@@ -660,11 +664,11 @@ in ``views/``. GDS, netlists and parasitics are never committed.
    * - Verilog netlist, with scan
      - ``tumaco_lin``, ``tumaco_lane``
      -
-     - ``make top-eco``, ``make lane-final``
+     - ``make eco1``, ``make lane-final``
    * - SPEF
      - ``tumaco_lin``, ``tumaco_lane``
      - one RC set
-     - ``make top-eco``, ``make lane-final``
+     - ``make eco1``, ``make lane-final``
    * - SDC, written by the timing tool (in ``views/``)
      - ``tumaco_lin``
      - ``func`` and ``shift`` at SS, TT and FF
@@ -694,6 +698,6 @@ each of ``u_lane0`` to ``u_lane3``.
 ``make handoff-check`` loads every view once in the tool that reads it: the
 LEF abstracts against the GDS in the layout viewer, and the top's netlist with
 the written constraints of both modes, its Liberty view in a chip, and the
-lane's netlist with its parasitics in timing sessions at each corner. In run R1
+lane's netlist with its parasitics in timing sessions at each corner. In run R2
 every item passed (the layout check and 52 timing items), and the manifest of
 that run is in its record.

@@ -51,7 +51,7 @@ The lane is unchanged, and release 1.1 uses release 1.0's lane views.
      - SIGNOFF PASS, 31 checks; frozen figures 3 cells added, 0 removed,
        resized or moved, 11 nets rerouted, each within its goal
    * - ``signoff/tumaco_lin_eco1.toml``, release bars
-     - running when this was written
+     - SIGNOFF PASS, 32 checks
    * - own checks on the changed top
      - pass, except the FF clock insertion windows
 

@@ -32,8 +32,8 @@ newly laid machine, and every step ran there with eight threads:
      - 27 files; every view loaded and passed; four spoiled inputs failed
    * - Release bars on release 1.1's top
      - ``signoff run signoff/tumaco_lin_eco1.toml --release -j 8``
-     - from 16:03
-     - running when this was written
+     - 60 min (16:03 to 17:03)
+     - SIGNOFF PASS, 32 checks
 
 The release sign-off wrote to a folder of its own, so the figures of
 ``runs/signoff.csv`` and of the README come from ``make signoff``. The
@@ -47,7 +47,13 @@ layout and the start of the sign-off (13:48 to 14:24), and passed in 35 min
 Release 1.0's layouts were rebuilt byte for byte: the lane's parasitics and
 release 1.0's final top parasitics have the SHA-256 of run R1's hand-off
 manifest (``ba9d3a57...`` and ``94add07b...``). Release 1.1's change then made
-the same three cells and 11 rerouted nets as run E3.
+the same three cells, of the same nets, as run E3 (its layout step's log):
+
+.. code-block:: text
+
+   eco: eco1_response_data_0 (NAND2x1_ASAP7_75t_R) of _04790_ and _04809_ takes 2 pins off net7341
+   eco: eco1_response_data_1 (AND2x2_ASAP7_75t_R) of _06568_ and _04810_ takes 2 pins off _06568_
+   eco: eco1_response_data_2 (NAND2x1_ASAP7_75t_R) of _04791_ and _04811_ takes 1 pins off _10581_
 
 Sign-off
 --------
@@ -55,6 +61,7 @@ Sign-off
 .. code-block:: text
 
    SIGNOFF PASS tumaco_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
    PASS  lock         1 of 1 items passed, 0 s
    PASS  rebuilt      10 of 10 items passed, 8 s
    PASS  equiv        6 of 6 items passed, 170 s
@@ -71,11 +78,13 @@ Sign-off
    PASS  drc          3 of 3 items passed, 3548 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        6 of 6 items passed, 0 s
-   figures: ... cells_added=3 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=11
    SIGNOFF PASS tumaco_lin_eco1: 31 passed; not applicable: antenna, faults, record
 
+The first line is the lane's verdict, and the rest are release 1.1's top's.
 The frozen check compared the changed top with release 1.0's final top
-database, and the goals check held its figures to the targets that run E3
+database. Its figures in the top's report are cells_added 3, cells_removed 0,
+cells_resized 0, cells_moved 0 and nets_rerouted 11, and the goals check held
+them to the targets that run E3
 derived before its layout step: 3 cells added, none removed, resized or moved,
 and 11 nets rerouted, each exactly at its bound. The mutant draw on the patched
 RTL left the survivors at ``lane_error_terms.sv:127``, ``clock_gate.sv:10``,
@@ -189,7 +198,26 @@ the stream was not compared. The manifest was written after
 Release bars
 ------------
 
-The release run had not ended when this was written.
+Release 1.1's top was run with ``--release`` on the same build, into a folder
+of its own, and passed. Nothing is open under its keys, so the release bars
+add only the record check, which compared each of its figures with
+``runs/signoff.csv`` as ``make signoff`` had just written it.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      10 of 10 items passed, 6 s
+   PASS  frozen       6 of 6 items passed, 492 s
+   PASS  mutants      3 of 3 items passed, 1077 s
+   PASS  drc          3 of 3 items passed, 3579 s
+   PASS  routing      6 of 6 items passed, 3617 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tumaco_lin_eco1: 32 passed; not applicable: antenna, faults
+
+The project's own row ``clock-targets`` is not a sign-off check, so the release
+bars do not see it. The FF insertion stays a listed miss, and the design is not
+signed off while it stands.
 
 What was not run
 ----------------
