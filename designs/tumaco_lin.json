@@ -83,8 +83,7 @@
     "plusargs": [
       "+test=workload",
       "+test=linearizer",
-      "+test=wrap_up",
-      "+test=wrap_down",
+      "+test=wraps",
       "+test=train_start",
       "+test=closed_loop",
       "+test=live_profile",
@@ -92,7 +91,8 @@
       "+test=resets",
       "+test=dividers",
       "+test=corrections",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=status_polls"
     ],
     "timescale": "1ns/1ps"
   },

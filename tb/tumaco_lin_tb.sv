@@ -623,6 +623,28 @@ module tumaco_lin_tb;
       bench_error($sformatf("%s at 0x%04h got OKAY, expected ERROR", what, address));
   endtask
 
+  // compare the ID register field by field
+  function automatic void check_id(string what, logic [31:0] value);
+    logic [15:0] block;
+    logic [7:0] major;
+    logic [7:0] revision;
+    block = ID_BLOCK ^ 16'(wrong("id"));
+    major = ID_MAJOR ^ 8'(wrong("id"));
+    revision = ID_REVISION ^ 8'(wrong("id"));
+    if (value[31:16] !== block)
+      bench_error($sformatf("%s 0x%08h: block code 0x%04h, expected 0x%04h", what, value, value[31:16], block));
+    if (value[15:8] !== major)
+      bench_error($sformatf("%s 0x%08h: major version 0x%02h, expected 0x%02h", what, value, value[15:8], major));
+    if (value[7:0] !== revision)
+      bench_error($sformatf("%s 0x%08h: revision 0x%02h, expected 0x%02h", what, value, value[7:0], revision));
+  endfunction
+
+  task automatic read_id(string what);
+    logic [31:0] data;
+    reg_read(REG_ID, data);
+    check_id(what, data);
+  endtask
+
   // write words of a wide SRAM word as 32-bit beats
   task automatic write_words(logic [15:0] address, int count, logic [31:0] seed);
     bit [31:0] beats[$];
@@ -846,7 +868,7 @@ module tumaco_lin_tb;
     int skips_before [4];
     int holds_before [4];
 
-    watchdog_us = 60.0;
+    watchdog_us = $realtime / 1000.0 + 60.0;
     case_file = case_path({name, ".txt"});
     parameters = new(case_file);
     segments = int'(parameters.get("segments"));
@@ -1316,14 +1338,15 @@ module tumaco_lin_tb;
 
     // hclk registers answer without wait states
     transfer(REG_ID, 1'b0, HSIZE_WORD, 0, data, resp, waits);
-    if (resp != OKAY || data !== ID_VALUE || waits != 0)
+    if (resp != OKAY || waits != 0)
       bench_error($sformatf("ID read 0x%08h resp %0d with %0d wait states", data, resp, waits));
+    check_id("ID", data);
     transfer(REG_HSTATUS, 1'b0, HSIZE_WORD, 0, data, resp, waits);
     if (resp != OKAY || data !== 32'h1 || waits != 0)
       bench_error($sformatf("HSTATUS read 0x%08h with %0d wait states, expected READY alone", data, waits));
     master.read_expect(REG_SOFT_RESET, 32'h0, 32'hffff_ffff, "SOFT_RESET");
     master.write_ok(REG_ID, 32'hffff_ffff);
-    master.read_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
+    read_id("ID after a write");
 
     // ck_d4 registers: fields, sign extension and wait states
     transfer(REG_PROFILE, 1'b1, HSIZE_WORD, 32'hffff_ffff, data, resp, waits);
@@ -1620,7 +1643,7 @@ module tumaco_lin_tb;
     transfer(REG_FRAME, 1'b0, HSIZE_WORD, 0, data, resp, waits);
     if (resp != ERROR || waits > 2)
       bench_error("ck_d4 register read in reset not refused within two cycles");
-    master.read_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID in reset");
+    read_id("ID in reset");
     master.read_expect(REG_HSTATUS, 32'h0, 32'hffff_ffff, "HSTATUS in reset");
     release_armed = 1'b1;
     release_seen = 1'b0;
@@ -1755,7 +1778,7 @@ module tumaco_lin_tb;
       bench_error($sformatf("SRAM read with rst_n low: resp %0d after %0d cycles, expected ERROR within two",
                             resp, waits));
     master.read_expect(REG_HSTATUS, 32'h0, 32'hffff_ffff, "HSTATUS with rst_n low");
-    master.read_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID with rst_n low");
+    read_id("ID with rst_n low");
     wait_edges(24);
     old_release = release_edge;
     release_armed = 1'b1;
@@ -3482,8 +3505,29 @@ module tumaco_lin_tb;
     resets_meet_commands();
     training_meets();
     counters_past_8192();
-    status_polls();
     hold_meets_read();
+  endtask
+
+  // ------------------------------------------------------------- status polls
+
+  // The polls as ordering ran them in release 1.1: slot 0 holds a saturating
+  // profile on a full-scale input, slot 3 a training profile, and the
+  // reference SRAMs the training reference.
+  task automatic test_status_polls();
+    int apply_m;
+    int load_m;
+
+    watchdog_us = 300.0;
+    saturating_profile(0, '0);
+    read_profile("train_pairs_profile.hex", 15);
+
+    power_on_reset();
+    store_profile(0, 0);
+    store_profile(3, 15);
+    load_reference();
+    apply_profile(0, apply_m, load_m);
+    stream_constant({4{12'h7ff}}, edge_count + 4);
+    status_polls();
   endtask
 
   // test selection
@@ -3501,6 +3545,11 @@ module tumaco_lin_tb;
       "linearizer":   test_linearizer();
       "wrap_up":      test_wrap("wrap_up");
       "wrap_down":    test_wrap("wrap_down");
+      // Sign-off takes at most twelve runs, so the two wrap tests also run as one.
+      "wraps": begin
+        test_wrap("wrap_up");
+        test_wrap("wrap_down");
+      end
       "train_start":  test_train_start();
       "closed_loop":  test_closed_loop();
       "live_profile": test_live_profile();
@@ -3509,6 +3558,7 @@ module tumaco_lin_tb;
       "dividers":     test_dividers();
       "corrections":  test_corrections();
       "ordering":     test_ordering();
+      "status_polls": test_status_polls();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

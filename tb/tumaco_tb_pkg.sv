@@ -60,7 +60,10 @@ package tumaco_tb_pkg;
   localparam logic [15:0] REG_SATS        = 16'h7188;
   localparam logic [15:0] LANE_REG_STEP   = 16'h0010;
 
-  localparam logic [31:0] ID_VALUE = 32'h7475_0100;
+  // ID fields of release 1.2
+  localparam logic [15:0] ID_BLOCK    = 16'h7475;
+  localparam logic [7:0]  ID_MAJOR    = 8'h01;
+  localparam logic [7:0]  ID_REVISION = 8'h02;
 
   // CMD bits
   localparam int CMD_CAPTURE       = 0;
