@@ -84,7 +84,7 @@ wanted() {
   [ -z "${ONLY:-}" ] || [[ ",$ONLY," == *",$1,"* ]]
 }
 
-# wrong expectations, one for each check of the corrections and ordering runs
+# wrong expectations, one for each check of the corrections, ordering and status_polls runs, and the ID
 if [ "$which" != copies ]; then
   build bench
   while read -r check pattern; do
@@ -121,7 +121,11 @@ aborted_window after ABORT in a window
 status_write STATUS write of PROFILE_DONE
 open_srams SRAM write 0 during PROFILE_LOAD
 status_read STATUS read in the cycle of the PROFILE_DONE set
+long_count SATS_
+hold_read HOLDS_
 LIST
+  must_fail bench status_polls "(neither busy nor done|busy bit was never seen)" +wrong=busy_until_done
+  must_fail bench ahb "major version" +wrong=id
 fi
 
 # broken copies of the RTL
