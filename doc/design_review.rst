@@ -238,7 +238,7 @@ case is not covered yet.
      - The bench patch of release 1.1 expects the busy bit in that period, and
        ``ordering`` polls STATUS on every transfer from each command's start
        to its done bit (see the verification description).
-     - ``ordering`` on release 1.1's RTL passes (bench 17 of 17 items in run E3), and on release 1.0's RTL with release 1.1's bench it fails with 8 mismatches
+     - ``ordering`` on release 1.1's RTL passes (bench 17 of 17 items in run E3), and on release 1.0's RTL with release 1.1's bench it fails with 8 mismatches. From release 1.2 the polls are the bench's ``status_polls`` run
    * - R18
      - The command rules tied CMD refusal and SRAM ownership to the busy bit.
        In release 1.1 a CMD write or an owned-SRAM access served in the done

@@ -122,8 +122,13 @@ or two across a skip.
 Runs
 ====
 
-The design description runs the bench once for each entry below. Times are
-wall-clock seconds for one run on the current RTL, after the bench is built.
+The design description runs the bench once for each entry below. Sign-off
+accepts at most twelve runs, so ``wraps`` runs ``wrap_up`` and then
+``wrap_down`` after a new power-up reset. Each half can still be selected on
+its own, as the lane's design description does. Times are wall-clock seconds
+for one run after the bench is built, from the sign-off bench run on release
+1.2's bench and release 1.1's RTL. ``ahb`` and ``resets`` stopped at their ID
+read there, so their times are from release 1.1.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -140,7 +145,7 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        ``FIGURE samples_per_kcycle`` over 4,000 cycles (at least 4,000). All
        counters stay zero. Activity for power
      -
-     - 0.2
+     - 0.3
      - pass (4,000)
    * - ``+test=linearizer``
      - a full-scale multitone through profile 11 between two random
@@ -152,21 +157,17 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
      -
      - 0.5
      - pass
-   * - ``+test=wrap_up``
-     - 20 segments at +300.1 ppm, each started by an absolute delay load and
-       crossing one wrap. Segment 0 is the review's case (F = 3.9, skip at
-       frame 84). Every cycle bit-exact, so every lane next to each wrap,
-       SKIPS and HOLDS of all four lanes after each segment, and F_NOW_LO
-       equal to ``load + 4*drift*(m - LOAD_M)`` for a frame ``m`` between two
-       reads of FRAME
+   * - ``+test=wraps``
+     - ``wrap_up``: 20 segments at +300.1 ppm, each started by an absolute
+       delay load and crossing one wrap. Segment 0 is the review's case (F =
+       3.9, skip at frame 84). Every cycle bit-exact, so every lane next to
+       each wrap, SKIPS and HOLDS of all four lanes after each segment, and
+       F_NOW_LO equal to ``load + 4*drift*(m - LOAD_M)`` for a frame ``m``
+       between two reads of FRAME. Then ``wrap_down``: the same at -300 ppm
+       with holds (F = 0.1, hold at frame 84), the held cycle's ``out_valid``
+       low checked, F_NOW_LO after each segment
      - R1, R4
-     - 0.6
-     - pass
-   * - ``+test=wrap_down``
-     - the same at -300 ppm with holds (F = 0.1, hold at frame 84), the held
-       cycle's ``out_valid`` low checked, F_NOW_LO after each segment
-     - R1, R4
-     - 0.7
+     - 1.2
      - pass
    * - ``+test=train_start``
      - reference SRAMs written, a profile whose delay puts a wrap 520 frames
@@ -178,7 +179,7 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        0 and TRAIN: EST_EPS and EST_DRIFT bit-exact against the model's row
        for the window start
      - R2, R8
-     - 2.8
+     - 2.9
      - pass
    * - ``+test=closed_loop``
      - converter 0.3 sample late with 300 ppm, lanes at drift 0: round 1
@@ -186,7 +187,7 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        train and load. The timing error at each load frame is computed from
        the registers and must fall, and be below 0.01 sample after the second
      - R3, R8
-     - 2.4
+     - 2.3
      - pass (model: 1.80, 0.20, 0.005 sample)
    * - ``+test=live_profile``
      - profile A streaming, profile B loaded and applied while the samples
@@ -196,7 +197,9 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
      - 0.2
      - pass
    * - ``+test=ahb``
-     - hclk registers with no wait state, ck_d4 registers with 1 to 16, field
+     - hclk registers with no wait state, the ID register field by field
+       (block code, major version and release 1.2's revision), also after a
+       write and in reset, ck_d4 registers with 1 to 16, field
        widths, sign extension, read-only writes, every address-phase ERROR of
        the description, all nine memory windows (first, second and last word),
        a middle byte and a halfword merged into capture, reference and profile
@@ -207,7 +210,8 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        and -2^-10, ERROR while ``rst_n`` holds the datapath in reset
      - R6, R9
      - 0.6
-     - pass
+     - fails at the ID revision on release 1.1's RTL (0x00), which is
+       expected
    * - ``+test=resets``
      - ``rst_n`` during a read in flight (ERROR within 6 hclk) and held during
        a read (ERROR within two cycles), ``out_valid`` low in reset, every frame
@@ -215,10 +219,11 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
        middle of a profile load; ``hresetn`` between request and acknowledge,
        a write abandoned in full or not at all, an access in the first cycle
        after it, a profile load completing through it, the datapath running
-       on; soft reset followed by a read in the next cycle, dividers in phase
+       on; soft reset followed by a read in the next cycle, dividers in
+       phase, the ID register with ``rst_n`` low
      - R5, R6
      - 0.2
-     - pass
+     - as ``ahb``
    * - ``+test=dividers``
      - after power-up, ``rst_n`` and a soft reset: the release edge 11 to 15
        edges after ``rst_n`` rises, APPLY_M and CAPTURE_M0 on capture-edge
@@ -241,39 +246,51 @@ wall-clock seconds for one run on the current RTL, after the bench is built.
      - an AHB profile write with ``rst_n`` falling at every ck_adc cycle of
        the access, 48 times with a 2-edge and 48 times with a 9-edge pulse,
        each word read back whole or unchanged; then every pair of requests
-       that can meet, as the port and register description lists them. In
-       release 1.1 also the STATUS polls, SATS past 8,192 and a HOLDS read
-       against the hold frame (below)
-     - R15, R6, R17
-     - 3.5 (about 6 in release 1.1)
-     - see the sign-off record
+       that can meet, as the port and register description lists them, SATS
+       past 8,192 and a HOLDS read against the hold frame (below)
+     - R15, R6
+     - 4.2
+     - pass
+   * - ``+test=status_polls``
+     - STATUS polled on every transfer from the CMD write of PROFILE_LOAD,
+       DELAY_LOAD, CAPTURE and TRAIN to its done bit (below). Every read
+       shows the busy bit or the done bit once the busy bit has been seen
+     - R17
+     - 4.4
+     - pass
 
-Together the runs take about 15 s after the build (about 16 s in release 1.1).
-``tests/top/bench_faults.sh`` runs each check of the ``corrections`` and
-``ordering`` runs once with a wrong expectation and once on a broken copy of
-the RTL, and each must fail. It runs release 1.0's bench. The checks that
-release 1.1's bench patch adds have wrong-expectation hooks of their own
-(``+wrong=busy_until_done``, ``long_count`` and ``hold_read``), which were
-run by hand and failed, and the script does not list them.
+Together the runs take about 18 s after the build, in the sign-off bench run
+named above. ``tests/top/bench_faults.sh`` runs each check of the
+``corrections``, ``ordering`` and ``status_polls`` runs, and the ID check of
+``ahb``, once with a wrong expectation (``+wrong=NAME``), and some of them
+once more on a broken copy of the RTL, and each must fail.
 
-Release 1.1's bench is a patch, ``eco/eco1_tb.patch``, applied with the RTL
-patch to a copy of the sources (``make eco1-sources``). Its ``ordering`` run
-also polls STATUS from the CMD write of CAPTURE, TRAIN, PROFILE_LOAD and
-DELAY_LOAD until the command's done bit reads 1. Every transfer in that time
-is a STATUS read, and the run fails on a read that shows neither the busy bit
-nor the done bit once the busy bit has been seen. Reads are served about ten
-ck_d4 periods apart, so one poll rarely lands in the period in which the done
-pulse reaches the sticky bit, and each command is polled many times.
-PROFILE_LOAD runs for a fixed time, and its CMD write is placed at 16 hclk
-phases across a ck_d4 period. CAPTURE and TRAIN are run 24 times each behind a
-delay load at 244 ppm that puts a skip 4 frames later each time. Their window
-waits for the skip, so their end moves by one ck_d4 period from one poll to the
-next against the same reads. DELAY_LOAD has no busy bit, and its poll only
-waits for DELAY_DONE. On release 1.0's RTL a read lands in that period in 3 of
-the 16 PROFILE_LOAD polls, 2 of the 24 CAPTURE polls and 2 of the 24 TRAIN
-polls, and each of these fails. The PROFILE_LOAD phases that hit were found by
-running, not built in, so a change of the load's length could leave none. The
-polls add about 95 us of simulated time, and the run now ends at 282 us.
+Release 1.1's bench was a patch to release 1.0's bench, applied with the RTL
+patch to a copy of the sources. Release 1.2 takes both into ``rtl/`` and
+``tb/``, and the STATUS polls that the patch added to ``ordering`` are now the
+``status_polls`` run. It polls STATUS from the CMD write of CAPTURE, TRAIN,
+PROFILE_LOAD and DELAY_LOAD until the command's done bit reads 1. Every
+transfer in that time is a STATUS read, and the run fails on a read that shows
+neither the busy bit nor the done bit once the busy bit has been seen. Reads
+are served about ten ck_d4 periods apart, so one poll rarely lands in the
+period in which the done pulse reaches the sticky bit, and each command is
+polled many times. PROFILE_LOAD runs for a fixed time, and its CMD write is
+placed at 16 hclk phases across a ck_d4 period. CAPTURE and TRAIN are run 24
+times each behind a delay load at 244 ppm that puts a skip 4 frames later each
+time. Their window waits for the skip, so their end moves by one ck_d4 period
+from one poll to the next against the same reads. DELAY_LOAD has no busy bit,
+and its poll only waits for DELAY_DONE. The run first stores the saturating
+profile in slot 0 and the training profile in slot 3 and writes the reference
+SRAMs, as ``ordering`` had done before its polls.
+
+On release 1.0's RTL, with this bench built by hand, a read lands in that
+period in 4 of the 16 PROFILE_LOAD polls (phases 0, 1, 14 and 15), 2 of the 24
+CAPTURE polls (steps 2 and 13) and 2 of the 24 TRAIN polls (steps 3 and 15),
+and each of these fails. The CAPTURE and TRAIN steps are those that failed in
+release 1.1's ``ordering``, whose record gives 3 PROFILE_LOAD phases. The
+phases that hit were found by running, not built in, so a change of the load's
+length could leave none. The run ends at 195 us of simulated time, and
+``ordering`` now ends at 187 us.
 
 The multicycle paths into the lanes are held by assertions in the RTL that the
 capture enable fires only in its divider phase. The bench reaches no internal
@@ -306,11 +323,17 @@ input was then restored.
    * - Check
      - Bad input
      - Run and message
-   * - STATUS polls of CAPTURE, TRAIN and PROFILE_LOAD (release 1.1)
+   * - STATUS polls of CAPTURE, TRAIN and PROFILE_LOAD
      - release 1.0's RTL, whose busy bits clear one ck_d4 period before the
        done bit sets
-     - ordering, ``CAPTURE at step 2: STATUS read 26 shows 0x00000000,
-       neither busy nor done`` and six more
+     - status_polls, ``PROFILE_LOAD at phase 0: STATUS read 2 shows
+       0x00000000, neither busy nor done`` and seven more
+   * - ID fields (release 1.2)
+     - release 1.1's RTL, whose revision field reads 0x00, and
+       ``+wrong=id``, which expects every field one off
+     - ahb, ``ID 0x74750100: revision 0x00, expected 0x02``, and with the
+       wrong expectation a block code, major version and revision mismatch
+       at each ID read
    * - SATS past 8,192 (release 1.1)
      - the mutant of bit 13 of lane 3's SATS count
      - ordering, ``SATS_3 reads 208 after 8400 saturated outputs``
@@ -525,9 +548,30 @@ the two ``status_counters.sv`` mutants, and the survivors are
 Not covered
 ===========
 
-The runs do not yet cover a correction that crosses 0 or 4 (review R12), a run
-at 100 ppm with a skip between the window and the load (R14), or ``rst_n``
-asserted at each of the four divider counts (R15). The skip of R14 is covered at
-300 ppm in ``wrap_up``. Round 2 of ``closed_loop`` is judged by its timing
-error only, because its window and load frames depend on round 1. Output frames
-after a correction load are not compared, for the same reason.
+R12 and R14 are covered at the top by ``corrections``, whose three trained
+rounds are a correction that crosses 0 (one hold), one that crosses 4 (one
+skip, with LOAD_M one frame past the load frame), and a round at 100 ppm with
+a skip between the window and the load. The case generator refuses a round
+whose correction does not make its hold or skip, or whose skip is missing.
+The run compares the Newton step, DRIFT_NOW, STATUS, LOAD_M and LOAD_FRAMES,
+every output cycle before the load and about 100 frames after it, and every
+lane's SKIPS, HOLDS and SATS with the models. The lane's unit harness has
+both crossings too. R15 is covered by the divider simulation (``make
+sim-dividers``, which passes on this bench's sources), which drops ``rst_n`` at each of the four count values for a
+long pulse, the two-cycle minimum and a one-cycle glitch and finds no short
+ck_d2 or ck_d4 period, and by the profile writes of ``ordering`` that meet
+``rst_n`` at every ck_adc cycle. The bench sees only ports, so it cannot
+measure a divided-clock period itself.
+
+These cases are not covered by the runs:
+
+* Round 2 of ``closed_loop`` is judged by its timing error only, because its
+  window and load frames depend on round 1. Its output frames after each load
+  are not compared, for the same reason.
+* A CMD write or an owned-SRAM access served in a command's done period (R18),
+  and an ABORT served in the last step or the done period (R19) or in the
+  periods before a TRAIN's or a PROFILE_LOAD's last step (R20). The design
+  review records the outcomes from the reviewer's own bench.
+* The PROFILE_LOAD polls of ``status_polls`` land in the done period only at
+  the hclk phases found by running, and a change of the load's length can
+  move them off it.
