@@ -13,8 +13,8 @@ LANE := $(BUILD)/lane
 TOP := $(BUILD)/top
 CI := $(BUILD)/ci
 
-# The top that is handed off: release 1.1, the functional ECO on release 1.0's routed top (eco.mk)
-FINAL_TOP := $(BUILD)/eco1/final
+# The top that is signed off and handed off: the routed top after its timing ECOs
+FINAL_TOP := $(TOP)/eco
 
 .DEFAULT_GOAL := place
 

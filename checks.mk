@@ -1,6 +1,6 @@
 # Checks across the levels
 
-SIGNED_TOP ?= $(BUILD)/signoff/tumaco_lin_eco1
+SIGNED_TOP ?= $(BUILD)/signoff/tumaco_lin
 SIGNED_LANE ?= $(BUILD)/signoff/tumaco_lane
 FLAT ?= $(BUILD)/flat_timing
 FLAT_SESSIONS := func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF

@@ -11,8 +11,7 @@ else
 CI_THREADS := $(THREADS)
 endif
 
-.PHONY: ci ci-checks ci-function ci-function-lane ci-function-top ci-function-top-eco1 ci-early ci-early-lane ci-early-top
-.PHONY: ci-early-top-eco1 ci-sims
+.PHONY: ci ci-checks ci-function ci-function-lane ci-function-top ci-early ci-early-lane ci-early-top ci-sims
 
 # Run everything that a landing must pass
 # The sign-off runs of the bench take CI_JOBS cores for most of the time, so they go one after the
@@ -23,9 +22,8 @@ ci:
 
 ci-checks: ci-function ci-early ci-flow ci-sims
 
-# Check the bench, its mutants, its coverage and the design descriptions of both levels, and of
-# release 1.1's top on the patched copy of the RTL and testbench
-ci-function: ci-function-lane ci-function-top ci-function-top-eco1
+# Check the bench, its mutants, its coverage and the design descriptions of both levels
+ci-function: ci-function-lane ci-function-top
 
 ci-function-lane:
 	@echo "ci: lock, design, bench, mutants and coverage of the lane"
@@ -37,14 +35,9 @@ ci-function-top: | ci-function-lane
 	signoff run signoff/tumaco_lin.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/top \
 		2>&1 | sed -u 's/^/top function: /'
 
-ci-function-top-eco1: $(BUILD)/eco1/src/applied | ci-function-top
-	@echo "ci: lock, design, bench, mutants and coverage of release 1.1's top"
-	signoff run signoff/tumaco_lin_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/top_eco1 \
-		2>&1 | sed -u 's/^/top 1.1 function: /'
-
 # Hold each level's constraints and taps to its limits before routing
 # The lane's run starts on its stitched placement while the lane is routed for the top's views.
-ci-early: ci-early-lane ci-early-top ci-early-top-eco1
+ci-early: ci-early-lane ci-early-top
 
 ci-early-lane: $(LANE)/scan_stitch/scan_stitch.odb
 	@echo "ci: early sign-off of the lane on its stitched placement"
@@ -55,11 +48,6 @@ ci-early-top: $(TOP)/synth/tumaco_lin.v lane-abstract
 	@echo "ci: early sign-off of the top on its synthesized netlist"
 	signoff run signoff/tumaco_lin.toml --early $(TOP)/synth/tumaco_lin.v -j $(CI_JOBS) --out $(CI_OUT)/top_early \
 		2>&1 | sed -u 's/^/top early: /'
-
-ci-early-top-eco1: $(BUILD)/eco1/synth/tumaco_lin.v lane-abstract
-	@echo "ci: early sign-off of release 1.1's top on the patched top's synthesized netlist"
-	signoff run signoff/tumaco_lin_eco1.toml --early $(BUILD)/eco1/synth/tumaco_lin.v -j $(CI_JOBS) --out $(CI_OUT)/top_eco1_early \
-		2>&1 | sed -u 's/^/top 1.1 early: /'
 
 # Run the divider-phase, four-state and scan shift simulations
 ci-sims: $(LANE)/final/final.odb sim-dividers sim-xprop sim-scan
@@ -86,13 +74,11 @@ check-threshold-mix-spoiled: $(FINAL_TOP)/final.odb
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-# The top that is signed off and handed off is release 1.1, the ECO on release 1.0's routed top.
-# Release 1.0's top configuration, signoff/tumaco_lin.toml, still runs on its own on build/top/eco.
-signoff: lane-final top-final top-eco eco1
+signoff: lane-final top-final top-eco
 	@echo "signoff: the lane"
 	signoff run signoff/tumaco_lane.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS)
-	@echo "signoff: the top, release 1.1"
-	signoff run signoff/tumaco_lin_eco1.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS)
-	@echo "signoff: the project's own checks on release 1.1's top"
-	$(MAKE) -k clock-targets check-threshold-mix sim-dividers sim-xprop sim-scan sim-scan-top sim-scan-top-broken sim-xprop-netlist flat-timing ir-sum check-eco-points-spoiled \
-		NETLIST=$(FINAL_TOP)/tumaco_lin.v LANE_NETLIST=$(LANE)/final/tumaco_lane.v SIM_RTL_ROOT=$(BUILD)/eco1/src/
+	@echo "signoff: the top"
+	signoff run signoff/tumaco_lin.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS)
+	@echo "signoff: the project's own checks on the top"
+	$(MAKE) -k clock-targets check-threshold-mix sim-dividers sim-xprop sim-scan sim-scan-top sim-scan-top-broken sim-xprop-netlist flat-timing ir-sum \
+		NETLIST=$(FINAL_TOP)/tumaco_lin.v LANE_NETLIST=$(LANE)/final/tumaco_lane.v

@@ -111,6 +111,7 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--edited-netlist", help="the netlist with the edits made, for a proof ahead of the layout")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--name", default="eco1", help="the change's name, which prefixes its cells")
     arguments = parser.parse_args()
 
     functions = read_functions(arguments.liberty)
@@ -313,7 +314,7 @@ def main():
             else:
                 gate = ("AND2x2_ASAP7_75t_R", {"A": net, "B": done_net})
             tag = re.sub(r"\W+", "_", register_text.split(".")[-1]).strip("_")
-            cell = f"eco1_{tag}" if len(nets) == 1 else f"eco1_{tag}_{index}"
+            cell = f"{arguments.name}_{tag}" if len(nets) == 1 else f"{arguments.name}_{tag}_{index}"
             edits.append({"cell": cell, "master": gate[0], "inputs": gate[1],
                           "net": f"{cell}_status", "old_net": net, "pins": pins})
             print(f"eco_points: {register_text}: {len(pins)} pins on {net} ({'busy' if positive else 'not busy'}) "
