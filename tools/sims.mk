@@ -6,7 +6,7 @@ SIM_RUN = $(SIMULATOR) sim --seed 1 --threads $(SIM_THREADS) --build-threads $(S
 
 SIMS := build/sims
 SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog
-# SIM_RTL_ROOT=build/eco1/src/ simulates release 1.1's patched copy of the RTL
+# SIM_RTL_ROOT=build/NAME/src/ simulates the patched copy of the RTL of a change made with ECO=NAME
 SIM_RTL_ROOT ?=
 SIM_RTL = $(sort $(wildcard $(SIM_RTL_ROOT)rtl/common/*.sv)) $(sort $(wildcard $(SIM_RTL_ROOT)rtl/lane/*.sv)) \
 	$(sort $(wildcard $(SIM_RTL_ROOT)rtl/top/*.sv)) \
