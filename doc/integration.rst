@@ -628,8 +628,7 @@ Hand-off views
 ==============
 
 ``make handoff`` builds every view below in ``build/handoff/``, from the routed
-databases that ``make lane-final`` and ``make eco1`` build (``make eco1`` makes
-release 1.1's change on the top that ``make top-eco`` builds), and writes a
+databases that ``make lane-final`` and ``make top-eco`` build, and writes a
 manifest with the SHA-256 of every file. The abstract views of the top (its LEF
 and Liberty, and the constraints written by the timing tool) are also committed
 in ``views/``. GDS, netlists and parasitics are never committed.
@@ -644,7 +643,7 @@ in ``views/``. GDS, netlists and parasitics are never committed.
    * - GDS
      - ``tumaco_lin``, merged with the lanes and the cells
      -
-     - ``make eco1``
+     - ``make top-eco``
    * - GDS
      - ``tumaco_lane``
      -
@@ -664,11 +663,11 @@ in ``views/``. GDS, netlists and parasitics are never committed.
    * - Verilog netlist, with scan
      - ``tumaco_lin``, ``tumaco_lane``
      -
-     - ``make eco1``, ``make lane-final``
+     - ``make top-eco``, ``make lane-final``
    * - SPEF
      - ``tumaco_lin``, ``tumaco_lane``
      - one RC set
-     - ``make eco1``, ``make lane-final``
+     - ``make top-eco``, ``make lane-final``
    * - SDC, written by the timing tool (in ``views/``)
      - ``tumaco_lin``
      - ``func`` and ``shift`` at SS, TT and FF

@@ -8,6 +8,30 @@ named here by its commit and not by a tag, which a copy of the repository may
 not carry. The sign-off verdicts are those of the release run named in each
 section, made on a clean clone with an empty build folder.
 
+Rebuilding a release
+====================
+
+Each release is rebuilt from its own commit, never from a later one, since
+``main`` moves on and drops what served only the earlier releases (release
+1.1's patches and its sign-off configuration, for example). To rebuild and sign
+off a release, check out its commit into a fresh folder and run its own
+``make signoff``:
+
+.. code-block:: sh
+
+   git clone REPOSITORY tumaco-lin-1.1
+   cd tumaco-lin-1.1
+   git checkout 0bb627c
+   ln -s /path/to/an/empty/folder build
+   make signoff SIGNOFF_FLAGS=--record
+   make handoff handoff-check
+
+At commit 0bb627c, ``make signoff`` rebuilds release 1.0's lane and top and
+then makes release 1.1's change on that top (``make eco1``), and signs off
+``signoff/tumaco_lin_eco1.toml``. At commit b35f1f1 it rebuilds and signs off
+release 1.0. The build is deterministic: run R2 rebuilt release 1.0's
+parasitics byte for byte from the same commit.
+
 Release 1.1
 ===========
 
