@@ -27,7 +27,11 @@ module ahb_slave (
   input  logic        response_error
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h7475_0100;
+  // The revision field comes from tie cells, one pair a bit, so that a
+  // metal-only revision can change it.
+  localparam logic [15:0] ID_BLOCK = 16'h7475;
+  localparam logic [7:0] ID_MAJOR = 8'h01;
+  localparam logic [7:0] ID_REVISION = 8'h02;
 
   // The request stays low this long after it falls, so that the ck_d4 end
   // sees every low phase. After hresetn the wait is longer, to cover the
@@ -59,6 +63,7 @@ module ahb_slave (
   logic        take_hclk;
   logic        early_transfer;
   logic [31:0] hclk_read_value;
+  logic [7:0]  revision;
 
   logic [15:0] address_q;
   logic        write_q;
@@ -82,6 +87,15 @@ module ahb_slave (
     .d  (acknowledge),
     .q  (ack_sync)
   );
+
+  // revision field
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : revision_bits
+    revision_bit #(
+      .VALUE(ID_REVISION[bit_index])
+    ) u_revision_bit (
+      .value(revision[bit_index])
+    );
+  end
 
   // decode the address phase
   function automatic logic hclk_register(logic [15:2] address);
@@ -132,7 +146,7 @@ module ahb_slave (
   // read the hclk registers, with a soft reset written in this cycle seen at once
   always_comb begin
     case (phase_address[3:2])
-      2'b00: hclk_read_value = ID_VALUE;
+      2'b00: hclk_read_value = {ID_BLOCK, ID_MAJOR, revision};
       2'b01: hclk_read_value = {31'd0, soft_reset_request || soft_reset_write};
       default: hclk_read_value = {31'd0, ready && !soft_reset_write};
     endcase
