@@ -45,6 +45,7 @@
       "rtl/top/profile_loader.sv",
       "rtl/top/reference_readout.sv",
       "rtl/top/register_bank.sv",
+      "rtl/top/revision_bit.sv",
       "rtl/top/sample_io.sv",
       "rtl/top/sfo_accumulator.sv",
       "rtl/top/sfo_divider.sv",
