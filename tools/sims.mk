@@ -11,8 +11,9 @@ SIM_RTL_ROOT ?=
 SIM_RTL = $(sort $(wildcard $(SIM_RTL_ROOT)rtl/common/*.sv)) $(sort $(wildcard $(SIM_RTL_ROOT)rtl/lane/*.sv)) \
 	$(sort $(wildcard $(SIM_RTL_ROOT)rtl/top/*.sv)) \
 	models/fakeram7_64x256.sv
+# Kit cells that the RTL instantiates, the tie cells of the revision bits among them
 SIM_RTL_CELLS = $(addprefix $(SIM_KIT)/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v \
-	asap7sc7p5t_SEQ_RVT_TT_220101.v)
+	asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 SIM_SRAMS = $(SIMS)/kit/fakeram_256x128.v $(SIMS)/kit/fakeram_256x64.v
 
 NETLIST ?= build/top/synth/tumaco_lin.v
