@@ -261,6 +261,22 @@ puts $sizes [format "band_bottom_um %.3f" $band_bottom]
 puts $sizes [format "strip_height_um %.3f" $strip_height]
 close $sizes
 
+# Keep the revision cells through every repair
+# Each bit of the ID register's revision field comes from one of a pair of tie cells, and a metal-only
+# revision moves the bit's net to the other. Repair may otherwise resize, swap or copy them.
+set revision_cells [lmap inst [$block getInsts] {
+    if {![regexp {u_revision_bit\.u_tie_(high|low)$} [$inst getName]]} continue
+    set inst
+}]
+if {[llength $revision_cells] != 16} { error "expected 16 revision tie cells, found [llength $revision_cells]" }
+foreach inst $revision_cells {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+}
+puts "revision: [llength $revision_cells] tie cells kept"
+
 # Insert taps and end caps, with rows cut round the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $memory_halo -halo_width_y $memory_halo
