@@ -12,7 +12,7 @@ This page gives what you can observe at the ports of ``tumaco_lin`` and of its
 lane partition ``tumaco_lane``, and what each register and command does, fully
 enough to build a testbench from. The arithmetic inside a lane is in the lane
 datapath description and the Newton step in the estimator description. It
-describes release 1.1, and says where release 1.0 differs.
+describes release 1.2, and says where releases 1.0 and 1.1 differ.
 
 In this description a frame is the four samples of one ck_adc cycle. Edges are
 ck_adc rising edges unless a clock is named, and "cycle ``t``" is the ck_adc
@@ -570,9 +570,12 @@ table. Unused bits read 0. Signed fields are sign-extended to 32 bits on read.
    * - 0x7000
      - ID
      - RO
-     - 0x7475_0100
+     - 0x7475_0102
      - hclk
-     - block identifier and version
+     - ``[31:16]`` block code 0x7475, ``[15:8]`` major version 0x01,
+       ``[7:0]`` revision. The register reads 0x7475_0102 in release 1.2
+       and 0x7475_0100 in releases 1.0 and 1.1 (see Release
+       identification)
    * - 0x7004
      - SOFT_RESET
      - RW
@@ -733,6 +736,35 @@ reset value of FRAME is the count before the release edge. FRAME, F_NOW and
 DRIFT_NOW are sampled in the ck_d4 cycle that serves the read, so they are a
 snapshot of a moving value.
 
+Release identification
+----------------------
+
+Read ID to tell the releases apart. Its revision field is the only field that
+changes between them.
+
+.. list-table:: ID by release
+   :header-rows: 1
+
+   * - Release
+     - ID
+     - Revision field
+   * - 1.0
+     - 0x7475_0100
+     - 0x00
+   * - 1.1
+     - 0x7475_0100
+     - 0x00
+   * - 1.2
+     - 0x7475_0102
+     - 0x02
+
+Releases 1.0 and 1.1 read the same ID. If software must tell them apart, it
+can do so only by their behaviour, for example by the STATUS rule in Busy and
+done bits. Software that serves both should rather wait for the done bit,
+which works on each. Each bit of the revision field comes from a cell that can
+be changed in metal alone, so a later metal-only revision reads its own value
+(0x03 for release 1.3).
+
 Memories
 ========
 
@@ -849,26 +881,28 @@ A command's steps start in the second ck_d4 period after the one that serves
 its CMD write, and its busy bit (CAPTURE_BUSY, TRAIN_BUSY or PROFILE_BUSY)
 reads 1 from then on. No later transfer is served before that period. A
 command that completes sets its done bit one ck_d4 period after its last step.
-In release 1.1 the busy bit stays set through that period, so the first STATUS
-read that shows the busy bit clear also shows the done bit set, and you can
-poll either bit. A CAPTURE or TRAIN that ends at once with DRIFT_REFUSED shows
+From release 1.1 on the busy bit stays set through that period, so the first
+STATUS read that shows the busy bit clear also shows the done bit set, and you
+can poll either bit. A CAPTURE or TRAIN that ends at once with DRIFT_REFUSED shows
 its busy bit for that one period. DELAY_LOAD has no busy bit, so wait for
 DELAY_DONE.
 
 A CMD write is refused, and the command's SRAMs are owned, while its steps run.
-They end one ck_d4 period before the busy bit clears in release 1.1, so a CMD
-write or an SRAM access served in that last period is taken as in release 1.0.
+They end one ck_d4 period before the busy bit clears from release 1.1 on, so a
+CMD write or an SRAM access served in that last period is taken as in release
+1.0.
 
 In release 1.0 the busy bit clears at the end of the last step, one ck_d4
 period before the done bit reads 1, so a STATUS read in that period sees
 neither bit. With release 1.0 parts, wait for the done bit, not for the busy
-bit to clear. The ID register reads 0x7475_0100 in both releases, so software
-that must serve both waits for the done bit, which works on each.
+bit to clear. Releases 1.0 and 1.1 read the same ID (see Release
+identification), so software that must serve both waits for the done bit,
+which works on each.
 
 An ABORT stops the command's steps in the period after the one that serves it,
 and sets no done bit. It comes too late when it is served in the last step's
 period or in the done bit's period: the command then completes, and its done
-bit (with CORRECTED or CLAMPED after a TRAIN) sets as usual. Both releases
+bit (with CORRECTED or CLAMPED after a TRAIN) sets as usual. All releases
 behave alike here, and so in the cases below.
 
 - A TRAIN aborted in one of the three periods before its last step (ABORT
@@ -1138,7 +1172,7 @@ included.
    * - STATUS
      - read
      - the end of a CAPTURE, TRAIN or PROFILE_LOAD
-     - in release 1.1 a read shows the busy bit or the done bit (see Busy
+     - from release 1.1 on a read shows the busy bit or the done bit (see Busy
        and done bits). In release 1.0 the busy bit clears one ck_d4 period
        before the done bit reads 1, so a read in that period sees neither bit
      - ``ordering``
