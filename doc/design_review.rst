@@ -9,7 +9,8 @@ which covered the delay loads, the training reference, the dividers and the
 port budgets. Every fix is now part of the specification. Rows R17 to R24 come
 from the review of release 1.1's change (the STATUS busy bits and the ECO that
 makes them), by one reviewer who had no part in it and got the requirements,
-the plan and the change.
+the plan and the change. Rows R25 and R26 record the changes of release 1.2
+as they were made. No separate review of them has been held.
 
 Bench runs are named by their ``+test`` plusarg, as in the test plan. Each
 row says whether its test passes on the current design, and what part of the
@@ -275,8 +276,9 @@ case is not covered yet.
      - medium
      - Not changed in release 1.1, whose ECO is kept to the STATUS bits. The
        interface description tells software that serves both releases to wait
-       for the done bit, which works on each. Listed as open.
-     - none
+       for the done bit, which works on each. Release 1.2 reads its own ID
+       (R25).
+     - none for releases 1.0 and 1.1
    * - R22
      - The point search of the ECO signs nets by random sampling and takes
        every matching entry. On small made-up netlists it accepted nested
@@ -302,4 +304,33 @@ case is not covered yet.
      - low
      - Both corrected in the interface description.
      - none needed
-
+   * - R25
+     - Release 1.2 would still read 0x7475_0100, so software could not tell it
+       from releases 1.0 and 1.1. The ID was a constant folded into the read
+       logic, so a later metal-only revision could not change it without new
+       cells.
+     - medium
+     - ID bits 7:0 are a revision field, 0x02 in release 1.2 (0x7475_0102).
+       Each bit is taken from one of a pair of kit tie cells. Synthesis keeps
+       both cells of every pair, and the floor plan sets them dont_touch, so
+       a metal change can set any bit. A script for the top's flow places the
+       unused cell of each pair beside the used one. It is not yet called by
+       a stage.
+     - bench: ``ahb`` and ``resets`` ID reads must expect 0x7475_0102. The
+       bench still expects 0x7475_0100, and with the RTL of commit 84aecb3
+       these reads were its only failures (15 of 17 runs pass). Built from
+       that RTL, the synthesized top and each layout stage of the top, floor
+       plan to ECO, held the 16 tie cells with each used one reaching its ``ahb_hrdata``
+       bit. The pair placement, tried alone on that build's global
+       placement, left each pair 0.16 to 0.29 um apart after legalization
+       and stopped on a copy with one cell removed
+   * - R26
+     - Release 1.1's STATUS rule existed only as a patch under ``eco/``,
+       applied to a copy of the RTL. Release 1.2, built from the RTL as it
+       stands, would have gone back to release 1.0's gap, in which a STATUS
+       read in the done bit's period sees neither bit.
+     - high
+     - The patches of release 1.1 are applied unchanged to the RTL and the
+       bench (commit f0b356a), so release 1.2 keeps the busy bit set through
+       the done bit's period.
+     - ``ordering`` on the release 1.2 RTL passes
