@@ -260,7 +260,7 @@ $(TOP)/global_place/global_place.odb: $(TOP)/scan_swap/scan_swap.odb $(call sums
 	$(call layout_step,tumaco_lin,$(@D),flow/global_place.tcl,$(TOP_BLOCK) INPUT_DB=$<)
 
 # Top scan stitch
-$(TOP)/scan_stitch/scan_stitch.odb: $(TOP)/global_place/global_place.odb $(call sums,$(TOP_FLOW) flow/scan_stitch.tcl)
+$(TOP)/scan_stitch/scan_stitch.odb: $(TOP)/global_place/global_place.odb $(call sums,$(TOP_FLOW) flow/scan_stitch.tcl flow/revision_cells.tcl)
 	@echo "top: scan stitch"
 	$(call layout_step,tumaco_lin,$(@D),flow/scan_stitch.tcl,$(TOP_BLOCK) INPUT_DB=$<)
 

@@ -181,5 +181,10 @@ if {[info exists lane_scan_chains]} {
 }
 close $report
 
+# Pair the revision bits' tie cells
+if {$level eq "tumaco_lin"} {
+    source [file dirname [info script]]/revision_cells.tcl
+}
+
 save_stage scan_stitch
 write_verilog -remove_cells [list $tap_cell] $result_dir/$level.v
