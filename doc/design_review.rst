@@ -316,9 +316,10 @@ case is not covered yet.
        a metal change can set any bit. A script for the top's flow places the
        unused cell of each pair beside the used one. It is not yet called by
        a stage.
-     - bench: ``ahb`` and ``resets`` ID reads must expect 0x7475_0102. The
-       bench still expects 0x7475_0100, and with the RTL of commit 84aecb3
-       these reads were its only failures (15 of 17 runs pass). Built from
+     - bench: ``ahb`` and ``resets`` read the ID field by field and expect
+       0x7475_0102. The top's bench passes on release 1.2's RTL (17 of 17
+       items), and on release 1.1's RTL the ID reads are its only failures.
+       Built from
        that RTL, the synthesized top and each layout stage of the top, floor
        plan to ECO, held the 16 tie cells with each used one reaching its ``ahb_hrdata``
        bit. The pair placement, tried alone on that build's global
@@ -333,4 +334,5 @@ case is not covered yet.
      - The patches of release 1.1 are applied unchanged to the RTL and the
        bench (commit f0b356a), so release 1.2 keeps the busy bit set through
        the done bit's period.
-     - ``ordering`` on the release 1.2 RTL passes
+     - ``status_polls`` and ``ordering`` on the release 1.2 RTL pass, and
+       both fail on release 1.0's RTL

@@ -126,9 +126,8 @@ The design description runs the bench once for each entry below. Sign-off
 accepts at most twelve runs, so ``wraps`` runs ``wrap_up`` and then
 ``wrap_down`` after a new power-up reset. Each half can still be selected on
 its own, as the lane's design description does. Times are wall-clock seconds
-for one run after the bench is built, from the sign-off bench run on release
-1.2's bench and release 1.1's RTL. ``ahb`` and ``resets`` stopped at their ID
-read there, so their times are from release 1.1.
+for one run after the bench is built, from the top's sign-off function run on
+release 1.2's RTL and bench, with six runs side by side.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -145,7 +144,7 @@ read there, so their times are from release 1.1.
        ``FIGURE samples_per_kcycle`` over 4,000 cycles (at least 4,000). All
        counters stay zero. Activity for power
      -
-     - 0.3
+     - 0.2
      - pass (4,000)
    * - ``+test=linearizer``
      - a full-scale multitone through profile 11 between two random
@@ -155,7 +154,7 @@ read there, so their times are from release 1.1.
        ``out_valid`` low and every counter zero. Then the inverted profile
        from slot 7: every cycle bit-exact, SATS equal to the model's
      -
-     - 0.5
+     - 0.7
      - pass
    * - ``+test=wraps``
      - ``wrap_up``: 20 segments at +300.1 ppm, each started by an absolute
@@ -167,7 +166,7 @@ read there, so their times are from release 1.1.
        with holds (F = 0.1, hold at frame 84), the held cycle's ``out_valid``
        low checked, F_NOW_LO after each segment
      - R1, R4
-     - 1.2
+     - 1.6
      - pass
    * - ``+test=train_start``
      - reference SRAMs written, a profile whose delay puts a wrap 520 frames
@@ -179,7 +178,7 @@ read there, so their times are from release 1.1.
        0 and TRAIN: EST_EPS and EST_DRIFT bit-exact against the model's row
        for the window start
      - R2, R8
-     - 2.9
+     - 4.0
      - pass
    * - ``+test=closed_loop``
      - converter 0.3 sample late with 300 ppm, lanes at drift 0: round 1
@@ -187,7 +186,7 @@ read there, so their times are from release 1.1.
        train and load. The timing error at each load frame is computed from
        the registers and must fall, and be below 0.01 sample after the second
      - R3, R8
-     - 2.3
+     - 3.1
      - pass (model: 1.80, 0.20, 0.005 sample)
    * - ``+test=live_profile``
      - profile A streaming, profile B loaded and applied while the samples
@@ -209,9 +208,8 @@ read there, so their times are from release 1.1.
        commands, ABORT, W1C, DRIFT_REFUSED for TRAIN and CAPTURE at +2^-10
        and -2^-10, ERROR while ``rst_n`` holds the datapath in reset
      - R6, R9
-     - 0.6
-     - fails at the ID revision on release 1.1's RTL (0x00), which is
-       expected
+     - 0.9
+     - pass
    * - ``+test=resets``
      - ``rst_n`` during a read in flight (ERROR within 6 hclk) and held during
        a read (ERROR within two cycles), ``out_valid`` low in reset, every frame
@@ -222,15 +220,15 @@ read there, so their times are from release 1.1.
        on; soft reset followed by a read in the next cycle, dividers in
        phase, the ID register with ``rst_n`` low
      - R5, R6
-     - 0.2
-     - as ``ahb``
+     - 0.4
+     - pass
    * - ``+test=dividers``
      - after power-up, ``rst_n`` and a soft reset: the release edge 11 to 15
        edges after ``rst_n`` rises, APPLY_M and CAPTURE_M0 on capture-edge
        frames, capture words (raw sample 20 frames after the corrected one)
        and the 20-cycle latency bit-exact
      - R5
-     - 0.4
+     - 0.5
      - pass (the release now falls on edge 15, the end of the window)
    * - ``+test=corrections``
      - three trained rounds against the lane and estimator models: a
@@ -240,7 +238,7 @@ read there, so their times are from release 1.1.
        estimate, DRIFT_NOW, STATUS, LOAD_M, F_NOW and every lane's SKIPS,
        HOLDS and SATS
      - R12, R14
-     - 2.5
+     - 3.4
      - pass
    * - ``+test=ordering``
      - an AHB profile write with ``rst_n`` falling at every ck_adc cycle of
@@ -249,21 +247,21 @@ read there, so their times are from release 1.1.
        that can meet, as the port and register description lists them, SATS
        past 8,192 and a HOLDS read against the hold frame (below)
      - R15, R6
-     - 4.2
+     - 4.8
      - pass
    * - ``+test=status_polls``
      - STATUS polled on every transfer from the CMD write of PROFILE_LOAD,
        DELAY_LOAD, CAPTURE and TRAIN to its done bit (below). Every read
        shows the busy bit or the done bit once the busy bit has been seen
      - R17
-     - 4.4
+     - 4.7
      - pass
 
-Together the runs take about 18 s after the build, in the sign-off bench run
-named above. ``tests/top/bench_faults.sh`` runs each check of the
-``corrections``, ``ordering`` and ``status_polls`` runs, and the ID check of
-``ahb``, once with a wrong expectation (``+wrong=NAME``), and some of them
-once more on a broken copy of the RTL, and each must fail.
+Together the runs take about 19 s after the build, in the run named above.
+``tests/top/bench_faults.sh`` runs each check of the ``corrections``,
+``ordering`` and ``status_polls`` runs, and the ID check of ``ahb``, once with
+a wrong expectation (``+wrong=NAME``), and some of them once more on a broken
+copy of the RTL, and each must fail.
 
 Release 1.1's bench was a patch to release 1.0's bench, applied with the RTL
 patch to a copy of the sources. Release 1.2 takes both into ``rtl/`` and
@@ -499,7 +497,8 @@ where the ports can show it. The table gives the survivors of the earlier runs.
        the release edge, and the first command reaches them three periods
        later at the earliest. All 12 runs pass with this change made by hand
      - survives
-   * - ``ahb_slave.sv:128``, a transfer taken in every state
+   * - ``ahb_slave.sv:142`` (line 128 before release 1.2), a transfer taken
+       in every state
      - observable only if ``ahb_hready`` is high while the port holds
        ``ahb_hreadyout`` low in its own data phase, which AHB-Lite forbids.
        The bench drives a legal bus, so it cannot catch it
@@ -544,6 +543,39 @@ same mutants and gives 28 of 30 and 18 of 20. The SATS and HOLDS tests catch
 the two ``status_counters.sv`` mutants, and the survivors are
 ``lane_error_terms.sv:127`` and ``clock_gate.sv:10`` over all modules and
 ``ahb_slave.sv:128`` and ``delay_tracker.sv:156`` in control logic.
+
+On release 1.2's RTL and bench, ``signoff run signoff/tumaco_lin.toml --only
+design,bench,mutants,coverage -j 6`` and the same with
+``signoff/tumaco_lane.toml`` passed every check that they ran.
+
+.. list-table:: Release 1.2's function checks
+   :header-rows: 1
+
+   * - Level
+     - Mutants, all
+     - Mutants, control
+     - Lines
+     - Branches
+     - Survivors
+   * - ``tumaco_lane``
+     - 27 of 30
+     - 18 of 20
+     - 95.8%
+     - 91.4%
+     - ``lane_window.sv:45``, ``tumaco_lane.sv:141``, ``lane_error_terms.sv:67``,
+       ``tumaco_lane.sv:138`` and ``:232``
+   * - ``tumaco_lin``
+     - 28 of 30
+     - 18 of 20
+     - 96.8%
+     - 95.0%
+     - ``lane_error_terms.sv:127``, ``clock_gate.sv:10``, ``ahb_slave.sv:142``
+       and ``delay_tracker.sv:156``
+
+Every survivor at both levels is in the table of survivors above and keeps
+its answer there. The top's survivors are release 1.1's, with the ID change
+moving one line in ``ahb_slave.sv``, and no mutant fell in the ID read or the
+revision cells.
 
 Not covered
 ===========
