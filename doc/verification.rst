@@ -538,7 +538,7 @@ that time. Release 1.0's own sign-off (run R1) drew differently in the top:
 28 of 30 over all modules and 16 of 20 in control logic, with the control
 survivors at ``ahb_slave.sv:128``, ``status_counters.sv:44`` and ``:57`` and
 ``delay_tracker.sv:156``. On release 1.1's RTL and bench,
-``signoff run signoff/tumaco_lin_eco1.toml --only mutants -j 4`` draws the
+``signoff run signoff/tumaco_lin_eco1.toml --only mutants -j 4`` (at commit 0bb627c) draws the
 same mutants and gives 28 of 30 and 18 of 20. The SATS and HOLDS tests catch
 the two ``status_counters.sv`` mutants, and the survivors are
 ``lane_error_terms.sv:127`` and ``clock_gate.sv:10`` over all modules and
