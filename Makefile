@@ -93,7 +93,7 @@ $(LANE)/scan_stitch/scan_stitch.odb: $(LANE)/global_place/global_place.odb $(cal
 	$(call layout_step,tumaco_lane,$(@D),flow/scan_stitch.tcl,INPUT_DB=$<)
 
 # Lane detailed placement
-$(LANE)/place/placed.odb: $(LANE)/scan_stitch/scan_stitch.odb $(call sums,$(LANE_FLOW) flow/detail_place.tcl flow/report_placed.tcl)
+$(LANE)/place/placed.odb: $(LANE)/scan_stitch/scan_stitch.odb $(call sums,$(LANE_FLOW) flow/detail_place.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl)
 	@echo "lane: detailed placement"
 	$(call layout_step,tumaco_lane,$(@D),flow/detail_place.tcl,INPUT_DB=$<)
 	cat $(@D)/reports/summary.txt
@@ -265,7 +265,7 @@ $(TOP)/scan_stitch/scan_stitch.odb: $(TOP)/global_place/global_place.odb $(call 
 	$(call layout_step,tumaco_lin,$(@D),flow/scan_stitch.tcl,$(TOP_BLOCK) INPUT_DB=$<)
 
 # Top detailed placement
-$(TOP)/place/placed.odb: $(TOP)/scan_stitch/scan_stitch.odb $(call sums,$(TOP_FLOW) flow/detail_place.tcl flow/report_placed.tcl)
+$(TOP)/place/placed.odb: $(TOP)/scan_stitch/scan_stitch.odb $(call sums,$(TOP_FLOW) flow/detail_place.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl)
 	@echo "top: detailed placement"
 	$(call layout_step,tumaco_lin,$(@D),flow/detail_place.tcl,$(TOP_BLOCK) INPUT_DB=$<)
 	cat $(@D)/reports/summary.txt

@@ -7,9 +7,11 @@ estimate_parasitics -placement
 # Buffer the ports
 buffer_ports
 
-# Give scan enable a root buffer and a tree
-# Case analysis holds scan enable in functional mode, so buffer_ports and repair pass it by unless told.
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $scan_enable_port] -buffer_name ${scan_enable_port}_root
+# Build the scan enable tree, which no repair may change
+source [file dirname [info script]]/scan_enable_tree.tcl
+
+# Repair the other ports under case analysis
+# Case analysis holds scan_mode in functional mode, so buffer_ports and repair pass it by unless told.
 repair_design -case_ports
 
 detailed_placement

@@ -64,6 +64,12 @@ set scan_chain_limit 1000
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_enable
+
+# Scan enable tree
+# Leaves drive at most 16 scan enables within 20 um and upper buffers at most 8 loads. No wire runs longer
+# than 50 um without a repeater, because the kit's wires (32 ohm/um) slow a long net more than its load does.
+set scan_enable_tree {leaf_fanout 16 leaf_span 20 upper_fanout 8 root_fanout 8 wire 50 delay_cells 0}
+
 set synchronizer_first_stages {*first_stage*}
 
 # Placement
