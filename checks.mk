@@ -93,3 +93,42 @@ check-ir-sum-spoiled:
 	@echo "IR sum without the top's report, which must fail"
 	$(call ir_sum_case,$(IR_CASES)/missing.json,missing,.* cannot be read)
 	@echo "the IR sum failed every spoiled case, as it must"
+
+# Scan enable arrival at every scan register of both levels, flat, in shift mode at the slow and fast corners
+# The arrival limit (1.2 ns from the port) binds at the slow corner, and shift-mode hold at the fast one.
+SCAN_ENABLE_TOP ?= $(TOP)/eco
+SCAN_ENABLE ?= $(BUILD)/scan_enable
+scan_enable_timing = TOP_NETLIST=$(SCAN_ENABLE_TOP)/tumaco_lin.v TOP_SPEF=$(SCAN_ENABLE_TOP)/tumaco_lin.spef \
+	LANE_NETLIST=$(LANE)/final/tumaco_lane.v LANE_SPEF=$(LANE)/final/tumaco_lane.spef $(1) \
+	$(call flat_timing,scripts/scan_enable_timing.tcl,$(2))
+
+.PHONY: scan-enable-timing check-scan-enable-timing-spoiled
+scan-enable-timing: THREADS = 4
+scan-enable-timing:
+	@echo "scan enable arrival and slack, flat, at the slow and fast corners"
+	mkdir -p $(SCAN_ENABLE)
+	status=0; for corner in slow fast; do \
+		$(call scan_enable_timing,CORNER=$$corner REPORT_FILE=$(SCAN_ENABLE)/$$corner.txt,$(SCAN_ENABLE)/$$corner.log) || status=1; \
+		grep -E '^(PASS|FAIL) ' $(SCAN_ENABLE)/$$corner.log || { echo "FAIL scan_enable_$$corner: no result, see $(SCAN_ENABLE)/$$corner.log"; status=1; }; \
+	done; exit $$status
+
+# The check must fail with an arrival limit of 500 ps, under the arrival that the tree gives
+check-scan-enable-timing-spoiled: THREADS = 4
+check-scan-enable-timing-spoiled:
+	@echo "scan enable arrival against a limit of 500 ps, which must fail"
+	mkdir -p $(SCAN_ENABLE)/spoiled
+	if $(call scan_enable_timing,CORNER=slow ARRIVAL_LIMIT=500 REPORT_FILE=$(SCAN_ENABLE)/spoiled/slow.txt,$(SCAN_ENABLE)/spoiled/slow.log); then \
+		echo "the scan enable check passed a limit under the arrival"; exit 1; fi
+	grep -E '^FAIL arrival_slow ' $(SCAN_ENABLE)/spoiled/slow.txt
+	@echo "the scan enable check failed the 500 ps limit, as it must"
+
+# The stages' check of the scan enable tree must stop on a placed lane whose tree has one net freed
+.PHONY: check-scan-enable-tree-spoiled
+check-scan-enable-tree-spoiled: $(LANE)/place/placed.odb
+	@echo "the scan enable tree check on a lane with one tree net freed, which must fail"
+	mkdir -p $(CI)/scan_enable_tree
+	if LEVEL=tumaco_lane RESULT_DIR=$(CI)/scan_enable_tree SDC_FILE=constraints/tumaco_lane_func.sdc INPUT_DB=$< \
+		$(call flat_timing,tests/cases/scan_enable_tree_spoiled.tcl,$(CI)/scan_enable_tree/spoiled.log); then \
+		echo "the scan enable tree check passed a freed net"; exit 1; fi
+	grep 'scan enable net scan_enable_tree_net_0 is no longer kept from repair' $(CI)/scan_enable_tree/spoiled.log
+	@echo "the scan enable tree check stopped on the freed net, as it must"
