@@ -1510,6 +1510,167 @@ keeps the coverage that it has in functional operation. The top's shift
 simulation fails if any SRAM is selected or written at a shift edge.
 
 
+Scan enable tree
+----------------
+
+``scan_enable`` is distributed by a buffer tree that the detailed placement
+stage of each level builds (``flow/scan_enable_tree.tcl``, shaped by the level's
+settings). The script takes out the buffers that synthesis put on the net and
+drives every load again from the port: each scan register's ``SE``, each clock
+gate's test enable, the SRAM wrappers' select and write-enable gates, and at
+the top the four lanes' ``scan_enable`` pins. The SRAM gates take the enable
+inverted, so their leaves are inverters. The sinks are grouped by place from the
+leaves upward, each driver at the centre of its group, and any wire longer than
+50 um gets repeaters, because the kit's wires (32 ohm/um on average) slow a long
+net more than its load does. The tree is then sized to a slew of 80 ps at SS on
+the placement estimate: a driver over the target is upsized once (every root
+became a BUFx16f), and a net still over it gets a repeater halfway to each far
+load.
+
+.. list-table:: Scan enable tree in each level (run N1)
+   :header-rows: 1
+
+   * - Figure
+     - ``tumaco_lane``
+     - ``tumaco_lin``
+   * - Loads
+     - 6,433 scan registers, 18 clock gates
+     - 4,856 scan registers, 3 clock gates, 11 SRAM gates (inverted), 4 lane
+       pins
+   * - Leaves, at most 16 loads within 20 um
+     - 404 BUFx8
+     - 429 BUFx8 and 8 INVx8
+   * - Upper levels, at most 8 loads
+     - 51 and 7 BUFx12f
+     - 55 and 7 BUFx12f
+   * - Root at the port
+     - one BUFx16f
+     - one BUFx16f driving the lane pins and the top's own branch, behind 10
+       BUFx4. The branch has 4 BUFx4 and a BUFx16f of its own
+   * - Repeaters, BUFx12f
+     - 17
+     - 78
+   * - Cells in all
+     - 480
+     - 593
+   * - Worst slew at a load, SS, placement estimate
+     - 65.2 ps
+     - 77.6 ps
+
+Release 1.1 had 329 buffers and inverters on the lane's enable and 318 on the
+top's, which timing repair had grown into a chain 43 cells deep from the top's
+port. The new top tree is at most 26 cells deep, of which 14 are the delay
+cells.
+
+Arrival and setup
+~~~~~~~~~~~~~~~~~
+
+The tree is aimed at an arrival within 1.2 ns of the port at every scan register
+of both levels at SS. In the shift constraints ``scan_enable`` arrives 6 ns
+after the mean arrival of the ck_adc port registers, and its paths to the hclk
+registers are bounded by the 10 ns ``set_max_delay`` between ck_adc and hclk,
+which counts no clock latency. An arrival of 1.2 ns then leaves at least 2 ns of
+setup slack. ``make scan-enable-timing`` measures it flat, on the top's and the
+lane's netlists with their extracted parasitics, and fails above 1.2 ns.
+
+.. list-table:: Scan enable from the port to the 30,588 scan registers, flat (make scan-enable-timing)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run R2), SS
+     - Run N1, SS
+     - Run N1, FF
+   * - Latest arrival
+     - 3,099.6 ps
+     - 1,086.5 ps (top), 1,012.0 ps (lanes)
+     - 550.6 ps
+   * - Earliest arrival
+     - 598.4 ps
+     - 600.8 ps
+     - 325.6 ps
+   * - Spread
+     - 2,501.2 ps
+     - 485.8 ps
+     - 225.0 ps
+   * - Worst shift setup slack from ``scan_enable``
+     - +203.4 ps
+     - +2,340.3 ps
+     - +3,142.6 ps
+   * - Worst shift hold slack from ``scan_enable``
+     - +110.7 ps
+     - +128.2 ps
+     - +52.3 ps
+
+The latest registers are the top's sample input registers in the west margin,
+the farthest from the port on the north edge. Sign-off on release 1.1 gave
++247.9 ps of setup on its own extraction, against +203.4 ps here.
+
+Hold
+~~~~
+
+The shift constraints also launch ``scan_enable`` from the mean port-register
+arrival of hclk and of ck_pt, with a minimum input delay of 0. The hold check
+that binds is the ck_pt launch into a ck_adc register, because ck_pt's port
+registers are clocked well ahead of the ck_adc registers. hclk into ck_adc has
+no hold check. STA on run R2's routed top after the shift ECO, in shift mode on
+its extracted parasitics, gives the least delay that ``scan_enable`` must take
+from the port:
+
+.. list-table:: Hold requirement from the port, run R2's top
+   :header-rows: 1
+
+   * - Launch and capture
+     - Launch at SS
+     - Required at SS
+     - Launch at FF
+     - Required at FF
+   * - ck_pt into ck_adc (the write enable of lane 1's reference SRAM)
+     - 180.9 ps
+     - 509.0 ps
+     - 103.3 ps
+     - 298.0 ps
+   * - ck_pt into ck_adc, scan registers only
+     - 180.9 ps
+     - 507.4 ps
+     - 103.3 ps
+     - 268.9 ps
+   * - hclk into ck_pt
+     - 90.9 ps
+     - 140.5 ps
+     - 47.9 ps
+     - 80.6 ps
+   * - hclk into hclk
+     - 90.9 ps
+     - 37.3 ps
+     - 47.9 ps
+     - 15.6 ps
+
+ck_adc's own launch is at 539.6 ps at SS and 296.6 ps at FF. ASAP7's cells
+are 0.5 to 0.6 times as slow at FF, but the hold time and the 8 ps uncertainty
+shrink less, so FF binds. The delay cells at the root give every load the
+required delay by design, so no hold repair has to reach the net. The lanes'
+loads follow their own trees of four levels, so they share the 10 delay cells
+ahead of the root. The top's own loads are reached sooner and get 4 more on
+their branch. In run N1 the earliest enable is reached 600.8 ps after the port
+at SS and 325.6 ps at FF, and the worst hold slack from ``scan_enable`` is
++52.3 ps at FF, at the chip select of lane 1's reference SRAM. Inside the lane,
+the lane's own constraints launch ``scan_enable`` from its ck_adc mean alone,
+which asks only for the lane tree's skew.
+
+Timing repair
+~~~~~~~~~~~~~
+
+Every net and cell of the tree is set ``dont_touch``, and the tree's cell count
+is kept in the database. Each later stage that reports timing (timing repair
+behind the clock tree, the shift-mode hold repair, global route, the final
+stage, both of the top's ECO stages and the functional check after them)
+follows the enable from the port. Every buffer or inverter on the way must be a
+kept tree cell on a kept net, and the count must match, so a repair that added,
+removed or freed a part of the tree stops the stage. The stage summaries give
+``scan_enable_tree_cells``, 480 in the lane and 593 at the top at every stage
+of run N1. ``make check-scan-enable-tree-spoiled`` frees one tree net of the
+placed lane and checks that the report stops.
+
 Vt and utilization targets
 ==========================
 

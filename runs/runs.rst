@@ -252,6 +252,17 @@ the paths, the cause and what followed.
      - 0
      - 0
      - 11,259 / 105,746
+   * - N1
+     - both
+     - release 1.2 with a designed scan enable tree, to the top's shift ECO:
+       shift setup from ``scan_enable`` +2,340.3 ps (SS, flat), arrival
+       within 1,086.5 ps of the port; lane timing sign-off passes
+     - +14.9 (lane), +14.3 (top), +14.9 (flat)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 11,259 / 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
@@ -260,4 +271,4 @@ Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``t6_make_signoff.rst``, ``t7_make_signoff.rst``, ``b1_divider_bypass.rst``,
 ``f1_ff_insertion.rst``, ``v1_handoff_views.rst``, ``d1_rebuilds.rst``,
 ``t9_top_signoff.rst`` (with T8), ``r1_release.rst``, ``e3_status_eco.rst``,
-``r2_release.rst``.
+``r2_release.rst``, ``n1_scan_enable_tree.rst``.
