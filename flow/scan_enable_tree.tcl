@@ -254,6 +254,9 @@ set worst_slew 0.0
 foreach net $tree_nets { set worst_slew [expr {max($worst_slew, [worst_load_slew $net])}] }
 set_case_analysis 0 [get_ports $scan_enable_port]
 
+# Join the new cells to the supplies
+global_connect
+
 # Keep every timing repair off the tree
 # The later stages check the tree against the cell count kept in the database.
 foreach net [concat [list $port_net] $tree_nets] { $net setDoNotTouch 1 }
