@@ -1539,10 +1539,10 @@ load.
        pins
    * - Leaves, at most 16 loads within 20 um
      - 404 BUFx8
-     - 429 BUFx8 and 8 INVx8
+     - 422 BUFx8 and 8 INVx8
    * - Upper levels, at most 8 loads
      - 51 and 7 BUFx12f
-     - 55 and 7 BUFx12f
+     - 54 and 7 BUFx12f (one upsized to BUFx16f)
    * - Root at the port
      - one BUFx16f
      - one BUFx16f driving the lane pins and the top's own branch, behind 10
@@ -1552,10 +1552,10 @@ load.
      - 78
    * - Cells in all
      - 480
-     - 593
+     - 585
    * - Worst slew at a load, SS, placement estimate
      - 65.2 ps
-     - 77.6 ps
+     - 76.9 ps
 
 Release 1.1 had 329 buffers and inverters on the lane's enable and 318 on the
 top's, which timing repair had grown into a chain 43 cells deep from the top's
@@ -1582,27 +1582,27 @@ lane's netlists with their extracted parasitics, and fails above 1.2 ns.
      - Run N1, FF
    * - Latest arrival
      - 3,099.6 ps
-     - 1,086.5 ps (top), 1,012.0 ps (lanes)
-     - 550.6 ps
+     - 1,101.0 ps (top), 991.7 ps (lanes)
+     - 564.7 ps
    * - Earliest arrival
      - 598.4 ps
-     - 600.8 ps
-     - 325.6 ps
+     - 593.5 ps
+     - 318.8 ps
    * - Spread
      - 2,501.2 ps
-     - 485.8 ps
-     - 225.0 ps
+     - 507.4 ps
+     - 245.9 ps
    * - Worst shift setup slack from ``scan_enable``
      - +203.4 ps
-     - +2,340.3 ps
-     - +3,142.6 ps
+     - +2,339.7 ps
+     - +3,145.0 ps
    * - Worst shift hold slack from ``scan_enable``
      - +110.7 ps
-     - +128.2 ps
-     - +52.3 ps
+     - +104.2 ps
+     - +61.5 ps
 
-The latest registers are the top's sample input registers in the west margin,
-the farthest from the port on the north edge. Sign-off on release 1.1 gave
+The latest register is one of the top's capture registers
+(``u_capture_control``), and the earliest is in ``u_lane1``. Sign-off on release 1.1 gave
 +247.9 ps of setup on its own extraction, against +203.4 ps here.
 
 Hold
@@ -1651,9 +1651,9 @@ shrink less, so FF binds. The delay cells at the root give every load the
 required delay by design, so no hold repair has to reach the net. The lanes'
 loads follow their own trees of four levels, so they share the 10 delay cells
 ahead of the root. The top's own loads are reached sooner and get 4 more on
-their branch. In run N1 the earliest enable is reached 600.8 ps after the port
-at SS and 325.6 ps at FF, and the worst hold slack from ``scan_enable`` is
-+52.3 ps at FF, at the chip select of lane 1's reference SRAM. Inside the lane,
+their branch. In run N1 the earliest enable is reached 593.5 ps after the port
+at SS and 318.8 ps at FF, and the worst hold slack from ``scan_enable`` is
++61.5 ps at FF, at a scan register of ``u_lane2``. Inside the lane,
 the lane's own constraints launch ``scan_enable`` from its ck_adc mean alone,
 which asks only for the lane tree's skew.
 
@@ -1667,7 +1667,7 @@ stage, both of the top's ECO stages and the functional check after them)
 follows the enable from the port. Every buffer or inverter on the way must be a
 kept tree cell on a kept net, and the count must match, so a repair that added,
 removed or freed a part of the tree stops the stage. The stage summaries give
-``scan_enable_tree_cells``, 480 in the lane and 593 at the top at every stage
+``scan_enable_tree_cells``, 480 in the lane and 585 at the top at every stage
 of run N1. ``make check-scan-enable-tree-spoiled`` frees one tree net of the
 placed lane and checks that the report stops.
 

@@ -17,12 +17,12 @@ between ck_adc and hclk:
                                             0.2479   slack (MET)
 
 Run N1 built both levels from the RTL of release 1.2 with the tree that the
-specification's scan enable section describes, at 4 threads, in the worktree's
-own build folder: ``make lane-final``, then ``make top-final top-eco``. The
+specification's scan enable section describes, with the flow of commit a8998bb
+at 4 threads: ``make lane-final``, then ``make top-final top-eco``. The
 detailed placement stage of each level takes synthesis's buffers out and builds
 the tree from the port, and every tree net and cell is kept from repair. The hold
 requirement came from STA on run R2's routed top in shift mode. Every stage
-summary reports the tree whole (480 cells in the lane, 593 at the top).
+summary reports the tree whole (480 cells in the lane, 585 at the top).
 
 .. list-table:: Before and after (flow views, make scan-enable-timing; stage reports)
    :header-rows: 1
@@ -32,40 +32,53 @@ summary reports the tree whole (480 cells in the lane, 593 at the top).
      - Run N1
    * - Buffers and inverters on ``scan_enable``, lane / top
      - 329 / 318
-     - 480 / 593
+     - 480 / 585
    * - Deepest path from the top's port, cells
      - 43
      - 26
    * - Latest arrival at a scan register, SS
      - 3,099.6 ps
-     - 1,086.5 ps
+     - 1,101.0 ps
    * - Spread of the arrival, SS
      - 2,501.2 ps
-     - 485.8 ps
+     - 507.4 ps
    * - Shift setup slack from ``scan_enable``, SS
      - +203.4 ps (+247.9 ps at sign-off)
-     - +2,340.3 ps
+     - +2,339.7 ps
    * - Shift hold slack from ``scan_enable``, SS / FF
      - +110.7 / +46.1 ps
-     - +128.2 / +52.3 ps
+     - +104.2 / +61.5 ps
    * - Top shift-mode hold repair before routing
      - 967 endpoints, 531 buffers
-     - 91 endpoints, 379 buffers
+     - 163 endpoints, 538 buffers
    * - Top shift ECO, hold buffers
      - 133
-     - 114
+     - 143
 
-Functional and shift timing stayed met. The top after its ECOs has +14.3 ps of
-setup and +19.3 ps of hold at SS, and +289.9 ps and +7.2 ps at FF. The lane's
-final stage has +14.9 and +21.8 ps at SS, +166.4 and +9.8 ps at FF. Flat timing
+The hold endpoints that the shift-mode repair still finds are on other paths,
+since the repair met hold everywhere and could not have reached the tree. They
+fell from 967 to 163, while the buffers that the repair inserts stayed about
+the same.
+
+Functional and shift timing stayed met. The top after its ECOs has +20.9 ps of
+setup and +18.3 ps of hold at SS, and +284.9 ps and +6.9 ps at FF. The lane's
+final stage has +20.2 and +18.3 ps at SS, +166.8 and +9.8 ps at FF. Flat timing
 (``scripts/flat_timing.tcl`` on the flow's netlists and SPEFs, not on
-sign-off's extraction) passed in both modes at both corners, with shift setup at
-+2,139.0 ps (SS) and shift hold at +19.3 ps (SS) and +7.2 ps (FF). The lane's
-timing sign-off (``signoff run signoff/tumaco_lane.toml --only timing``) passed
-30 of 30 slack items, with +19.1 ps setup and +9.7 ps FF hold in functional
-mode and +2,756.5 ps setup in shift mode. The shift simulations passed every
-chain of the final netlists: 12 in the lane and 56 at the top, with no SRAM
-selected or written in 1,542 shift cycles.
+sign-off's extraction) passed in both modes at both corners, with functional
+setup at +20.2 ps (SS), shift setup at +2,188.3 ps (SS) and hold at +18.3 ps
+(SS) and +6.9 ps (FF) in both modes. The lane's timing sign-off (``signoff run
+signoff/tumaco_lane.toml --only timing``) passed 30 of 30 slack items, with
++21.5 ps setup and +9.7 ps FF hold in functional mode and +2,762.5 ps setup in
+shift mode. The shift simulations passed every chain of the final netlists, 12
+in the lane and 56 at the top, with no SRAM selected or written in 1,542 shift
+cycles.
+
+The first build of this run left the tree's cells off the supplies until the
+final stage, and the floor plan check of the placed levels failed on 960 (lane)
+and 1,186 (top) supply pins. The tree script now joins them, and the figures
+above come from the rebuild after that fix, from the lane's detailed placement
+on. After the timing repair behind the clock tree, its lane had four cells
+more than the first build's.
 
 Not run: the top's full sign-off, and sign-off's timing of the top. The top's
 figures come from the flow's reports and from flat timing on the flow's

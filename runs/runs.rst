@@ -255,11 +255,11 @@ the paths, the cause and what followed.
    * - N1
      - both
      - release 1.2 with a designed scan enable tree, to the top's shift ECO:
-       shift setup from ``scan_enable`` +2,340.3 ps (SS, flat), arrival
-       within 1,086.5 ps of the port; lane timing sign-off passes
-     - +14.9 (lane), +14.3 (top), +14.9 (flat)
+       shift setup from ``scan_enable`` +2,339.7 ps (SS, flat), arrival
+       within 1,101.0 ps of the port; lane timing sign-off passes
+     - +20.2 (lane), +20.9 (top), +20.2 (flat)
      - 0
-     - +7.2 (FF)
+     - +6.9 (FF)
      - 0
      - 0
      - 11,259 / 105,746
