@@ -5,7 +5,7 @@ file mkdir $reports
 
 # Check that the scan enable tree is as built
 # From the port, every buffer and inverter must be a kept tree cell on a kept net, and every tree cell
-# must be reached, so that a repair that added, removed or resized a cell on the tree stops the stage.
+# must be reached, so that a repair that added, removed or freed a cell on the tree stops the stage.
 set stage_block [ord::get_db_block]
 set tree_count [odb::dbIntProperty_find $stage_block scan_enable_tree_cells]
 if {$tree_count eq "NULL"} { error "the database has no scan enable tree" }
