@@ -92,8 +92,16 @@ $(LANE)/scan_stitch/scan_stitch.odb: $(LANE)/global_place/global_place.odb $(cal
 	@echo "lane: scan stitch"
 	$(call layout_step,tumaco_lane,$(@D),flow/scan_stitch.tcl,INPUT_DB=$<)
 
+# Lane spare cell groups
+$(LANE)/spares/spares.odb: $(LANE)/scan_stitch/scan_stitch.odb $(call sums,$(LANE_FLOW) flow/spare_cells.tcl)
+	@echo "lane: spare cells"
+	$(call layout_step,tumaco_lane,$(@D),flow/spare_cells.tcl,INPUT_DB=$<)
+	tail -2 $(@D)/spares.txt
+
+$(LANE)/spares/spares.def $(LANE)/spares/tumaco_lane.v: $(LANE)/spares/spares.odb
+
 # Lane detailed placement
-$(LANE)/place/placed.odb: $(LANE)/scan_stitch/scan_stitch.odb $(call sums,$(LANE_FLOW) flow/detail_place.tcl flow/report_placed.tcl)
+$(LANE)/place/placed.odb: $(LANE)/spares/spares.odb $(call sums,$(LANE_FLOW) flow/detail_place.tcl flow/report_placed.tcl)
 	@echo "lane: detailed placement"
 	$(call layout_step,tumaco_lane,$(@D),flow/detail_place.tcl,INPUT_DB=$<)
 	cat $(@D)/reports/summary.txt
@@ -264,8 +272,16 @@ $(TOP)/scan_stitch/scan_stitch.odb: $(TOP)/global_place/global_place.odb $(call 
 	@echo "top: scan stitch"
 	$(call layout_step,tumaco_lin,$(@D),flow/scan_stitch.tcl,$(TOP_BLOCK) INPUT_DB=$<)
 
+# Top spare cell groups, in the top's own rows
+$(TOP)/spares/spares.odb: $(TOP)/scan_stitch/scan_stitch.odb $(call sums,$(TOP_FLOW) flow/spare_cells.tcl)
+	@echo "top: spare cells"
+	$(call layout_step,tumaco_lin,$(@D),flow/spare_cells.tcl,$(TOP_BLOCK) INPUT_DB=$<)
+	tail -2 $(@D)/spares.txt
+
+$(TOP)/spares/spares.def: $(TOP)/spares/spares.odb
+
 # Top detailed placement
-$(TOP)/place/placed.odb: $(TOP)/scan_stitch/scan_stitch.odb $(call sums,$(TOP_FLOW) flow/detail_place.tcl flow/report_placed.tcl)
+$(TOP)/place/placed.odb: $(TOP)/spares/spares.odb $(call sums,$(TOP_FLOW) flow/detail_place.tcl flow/report_placed.tcl)
 	@echo "top: detailed placement"
 	$(call layout_step,tumaco_lin,$(@D),flow/detail_place.tcl,$(TOP_BLOCK) INPUT_DB=$<)
 	cat $(@D)/reports/summary.txt

@@ -42,6 +42,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Measure utilization, spares and taps included, over the core less its blocks and SRAMs
+set spare_cells 0
+set cell_area 0.0
+set core [[ord::get_db_block] getCoreArea]
+set free_area [expr {double([$core xMax] - [$core xMin]) * ([$core yMax] - [$core yMin])}]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set box [$inst getBBox]
+        set free_area [expr {$free_area - double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+        continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[string match spare_* [$inst getName]]} { incr spare_cells }
+}
+
 set summary [open $reports/summary.txt w]
 puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
@@ -49,6 +65,8 @@ puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
 puts $summary "scan_enable_buffers $enable_buffers"
 puts $summary "cells $logic_cells"
+puts $summary "spare_cells $spare_cells"
+puts $summary [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $free_area}]]
 dict for {vt count} $thresholds {
     puts $summary [format "cells_%s_pct %.1f" [dict get {R rvt L lvt SL slvt} $vt] [expr {100.0 * $count / max($logic_cells, 1)}]]
 }

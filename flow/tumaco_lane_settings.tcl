@@ -66,5 +66,22 @@ set scan_out_port scan_out
 set scan_enable_port scan_enable
 set synchronizer_first_stages {*first_stage*}
 
+# Spare cells
+# Each group holds the mix below and a tie cell for its inputs. AO22 with one of the inverters stands in
+# for a 2:1 mux, which the kit lacks. The lattice pitch is a ninth of the lane pitch (117.936 um), so the
+# top's lattice runs on through the lane copies, and every cell is within spare_reach of a group.
+set spare_mix {
+    inverter      {INVx1_ASAP7_75t_R 2}
+    nand          {NAND2x1_ASAP7_75t_R 2}
+    nor           {NOR2x1_ASAP7_75t_R 2}
+    and_or_invert {AOI21x1_ASAP7_75t_R 1}
+    or_and_invert {OAI21x1_ASAP7_75t_R 1}
+    and_or        {AO22x1_ASAP7_75t_R 1}
+    register      {SDFHx1_ASAP7_75t_R 1}
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_pitch 13.104
+set spare_reach 15.0
+
 # Placement
 set place_density 0.66
