@@ -177,6 +177,11 @@ $(LANE)/scan_stitch/equivalent: $(LANE)/scan_stitch/scan_stitch.odb $(STAMPS)/la
 	$(call lane_equivalence,$(LANE)/scan_stitch/tumaco_lane.v,$(LANE)/scan_stitch/equivalence)
 	touch $@
 
+$(LANE)/spares/equivalent: $(LANE)/spares/spares.odb $(STAMPS)/lane_sources.list $(call sums,$(LANE_RTL) $(EQUIVALENCE_TOOLS))
+	@echo "lane: equivalence of the netlist with spares"
+	$(call lane_equivalence,$(LANE)/spares/tumaco_lane.v,$(LANE)/spares/equivalence)
+	touch $@
+
 $(LANE)/place/equivalent: $(LANE)/place/placed.odb $(STAMPS)/lane_sources.list $(call sums,$(LANE_RTL) $(EQUIVALENCE_TOOLS))
 	@echo "lane: equivalence of the placed netlist"
 	$(call lane_equivalence,$(LANE)/place/tumaco_lane.v,$(LANE)/place/equivalence)
@@ -186,9 +191,9 @@ $(LANE)/place/equivalent: $(LANE)/place/placed.odb $(STAMPS)/lane_sources.list $
 check_floorplan = mkdir -p $(dir $(3)) && LEVEL=$(1) DEF_FILE=$(2) $(4) \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(3)
 
-$(LANE)/scan_stitch/floorplan_check.txt: $(LANE)/scan_stitch/scan_stitch.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lane.tcl flow/tumaco_lane_settings.tcl)
+$(LANE)/spares/floorplan_check.txt: $(LANE)/spares/spares.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lane.tcl flow/tumaco_lane_settings.tcl)
 	@echo "lane: floor plan check"
-	$(call check_floorplan,tumaco_lane,$(LANE)/scan_stitch/scan_stitch.def,$@)
+	$(call check_floorplan,tumaco_lane,$(LANE)/spares/spares.def,$@)
 
 $(LANE)/place/floorplan_check.txt: $(LANE)/place/placed.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lane.tcl flow/tumaco_lane_settings.tcl)
 	@echo "lane: floor plan check"
@@ -209,6 +214,17 @@ check-floorplan-spoiled: $(CI)/spoiled_lane.def
 	grep -q "^FAIL pins_north" $(CI)/spoiled_check.txt
 	grep -q "^FAIL scan_chain_count" $(CI)/spoiled_check.txt
 	@echo "the floor plan check failed the spoiled layout, as it must"
+
+# Floor plan check on the stitched lane, which has no spare cells yet, so the spare checks must fail
+.PHONY: check-spares-missing
+check-spares-missing: $(LANE)/scan_stitch/scan_stitch.odb
+	@echo "lane: floor plan check on a layout without spare cells, which must fail"
+	if $(call check_floorplan,tumaco_lane,$(LANE)/scan_stitch/scan_stitch.def,$(CI)/no_spares_check.txt); then \
+		echo "the floor plan check passed a layout without spare cells"; exit 1; fi
+	grep -q "^FAIL spare_mix" $(CI)/no_spares_check.txt
+	grep -q "^FAIL spare_share" $(CI)/no_spares_check.txt
+	grep -q "^FAIL spare_spread" $(CI)/no_spares_check.txt
+	@echo "the floor plan check failed the layout without spare cells, as it must"
 
 # Pictures
 $(BUILD)/%.png: $(BUILD)/%.def flow/save_image.tcl
@@ -428,12 +444,13 @@ check-clock-targets-window: $(FINAL_TOP)/final.odb $(LANE)/final/final.odb
 	grep -q "^FAIL insertion_slow_ck_adc_u_lane0" $(CI)/clock_targets_window.txt
 	@echo "the clock target check failed the early window, as it must"
 
-# Continuous integration: the lane through global placement and scan stitch, its equivalence and its floor plan
+# Continuous integration: the lane through global placement, scan stitch and spare cells, its equivalence
+# and its floor plan
 .PHONY: ci-flow
-ci-flow: $(LANE)/scan_stitch/equivalent $(LANE)/scan_stitch/floorplan_check.txt
+ci-flow: $(LANE)/spares/equivalent $(LANE)/spares/floorplan_check.txt
 	@mkdir -p $(CI)
-	@cp $(LANE)/scan_stitch/scan_stitch.def $(CI)/tumaco_lane.def
-	@echo "ci-flow: lane synthesized, placed, stitched, proved equal to the RTL and checked against its floor plan"
+	@cp $(LANE)/spares/spares.def $(CI)/tumaco_lane.def
+	@echo "ci-flow: lane synthesized, placed, stitched, given its spare cells, proved equal to the RTL and checked against its floor plan"
 
 # Both levels placed
 .PHONY: place

@@ -151,8 +151,8 @@ foreach key [lsort -dictionary [dict keys $logic_cells]] {
     set orient [$chosen_row getOrient]
 
     # Create the group, side by side, its inputs on a tie cell of its own
-    set name [format "spare_%d_%d" $column $row]
-    set tie_net [odb::dbNet_create $block ${name}_tie]
+    set name [format "spare_%d_%d" [expr {$column - $first_column}] [expr {$row - $first_row}]]
+    set tie_net [odb::dbNet_create $block ${name}_low]
     set x $left
     foreach item $group_masters {
         lassign $item kind master
@@ -180,7 +180,7 @@ global_connect
 # The registers stay free, as the tree builder stops on a register that it may not touch, and no repair
 # step removes or resizes a register without a load.
 set_dont_touch [get_cells $dont_touch_cells]
-set_dont_touch [get_nets spare_*_tie]
+set_dont_touch [get_nets spare_*_low]
 
 puts $report "groups $groups"
 puts $report "spare_cells $spare_cells"

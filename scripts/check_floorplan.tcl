@@ -193,6 +193,130 @@ check placed {
 
 level_checks
 
+# Spare cells
+# Each group is named spare_COLUMN_ROW, and its cells spare_COLUMN_ROW_KIND_INDEX or _tie.
+proc is_spare {inst} { string match spare_* [$inst getName] }
+
+set spare_groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_[0-9]+_[0-9]+)_(.+)$} [$inst getName] -> group kind]} {
+        dict set spare_groups $group $kind $inst
+    }
+}
+
+set spare_mix_names {tie}
+dict for {kind spec} $spare_mix {
+    for {set index 0} {$index < [lindex $spec 1]} {incr index} { lappend spare_mix_names ${kind}_$index }
+}
+
+check spare_mix {
+    set wrong {}
+    dict for {group cells} $spare_groups {
+        set expected [dict create tie $spare_tie_cell]
+        dict for {kind spec} $spare_mix {
+            for {set index 0} {$index < [lindex $spec 1]} {incr index} { dict set expected ${kind}_$index [lindex $spec 0] }
+        }
+        set found [dict create]
+        dict for {kind inst} $cells { dict set found $kind [[$inst getMaster] getName] }
+        if {[lsort -stride 2 $found] ne [lsort -stride 2 $expected]} { lappend wrong $group }
+    }
+    list [expr {[dict size $spare_groups] > 0 && [llength $wrong] == 0}] \
+        "[dict size $spare_groups] groups of [llength $spare_mix_names] cells, [llength $wrong] off the planned mix [lrange $wrong 0 3]"
+}
+
+check spare_share {
+    set spares 0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        incr cells
+        if {[is_spare $inst]} { incr spares }
+    }
+    set share [expr {$spares / double(max($cells, 1))}]
+    lassign $spare_share low high
+    list [expr {$share >= $low && $share <= $high}] [format "%d spare cells, %.2f%% of %d cells, planned %.0f%% to %.0f%%" \
+        $spares [expr {100 * $share}] $cells [expr {100 * $low}] [expr {100 * $high}]]
+}
+
+# Every spare input on its group's tie cell, every output open
+check spare_ties {
+    set loose {}
+    dict for {group cells} $spare_groups {
+        set tie [dict get $cells tie]
+        set tie_net [[lindex [lmap iterm [$tie getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getNet]
+        dict for {kind inst} $cells {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && ($net eq "NULL" || $net ne $tie_net)} { lappend loose [$inst getName]/[[$iterm getMTerm] getName] }
+                if {[$iterm isOutputSignal] && $kind ne "tie" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    lappend loose [$inst getName]/[[$iterm getMTerm] getName]
+                }
+            }
+        }
+        if {$tie_net ne "NULL"} {
+            foreach iterm [$tie_net getITerms] {
+                if {![is_spare [$iterm getInst]]} { lappend loose "$group tie reaches [[$iterm getInst] getName]" }
+            }
+        }
+    }
+    list [expr {[dict size $spare_groups] > 0 && [llength $loose] == 0}] \
+        "[llength $loose] spare pins off their tie cell or driving a load [lrange $loose 0 3]"
+}
+
+# Every cell of the level within reach of a complete group
+check spare_spread {
+    set bucket [expr {$spare_reach * $dbu}]
+    set centres {}
+    dict for {group cells} $spare_groups {
+        if {[dict size $cells] != [llength $spare_mix_names]} continue
+        set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
+        dict for {kind inst} $cells {
+            set box [$inst getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set x [expr {($x0 + $x1) / 2.0}]
+        set y [expr {($y0 + $y1) / 2.0}]
+        dict lappend centres [list [expr {int(floor($x / $bucket))}] [expr {int(floor($y / $bucket))}]] [list $x $y]
+    }
+    set far 0
+    set worst 0.0
+    set worst_cell ""
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_spare $inst] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        incr cells
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set column [expr {int(floor($x / $bucket))}]
+        set row [expr {int(floor($y / $bucket))}]
+        set nearest Inf
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+                if {![dict exists $centres $key]} continue
+                foreach centre [dict get $centres $key] {
+                    set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+                }
+            }
+        }
+        set nearest [expr {$nearest / $dbu}]
+        if {$nearest > $spare_reach} { incr far }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_cell [$inst getName]
+        }
+    }
+    list [expr {$cells > 0 && $far == 0}] [format "%d of %d cells farther than %.1f um from a spare group, the farthest %s um (%s)" \
+        $far $cells $spare_reach [expr {$worst eq "Inf" ? "Inf" : [format %.2f $worst]}] $worst_cell]
+}
+
 # Scan chains
 # Follow each chain from its scan input through SI and QN, and through buffers the flow added, to its scan output.
 proc clock_roots {net {depth 0}} {
@@ -308,6 +432,7 @@ check scan_all_flops {
     set missing {}
     set plain {}
     foreach inst [$block getInsts] {
+        if {[is_spare $inst]} continue
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] && ![dict exists $on_chain $inst]} { lappend missing [$inst getName] }
         if {[regexp {^DFF} $master]} { lappend plain [$inst getName] }
@@ -361,7 +486,7 @@ check scan_enable_reach {
     }
     set scan_flops 0
     foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+        if {[string match SDF* [[$inst getMaster] getName]] && ![is_spare $inst]} { incr scan_flops }
     }
     list [expr {$reached == $scan_flops && $inverted == 0 && $scan_flops > 0}] \
         "$scan_enable_port reaches $reached of $scan_flops scan enables through [expr {[dict size $seen] - 1}] buffered nets, $inverted inverted"

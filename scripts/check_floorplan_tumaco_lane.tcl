@@ -1,6 +1,7 @@
 # Lane floor plan targets
 
 set routing_top_layer M6
+set spare_share {0.01 0.03}
 set target_utilization 0.58
 set placed_utilization {0.55 0.64}
 set target_pin_layers {M3 M5}

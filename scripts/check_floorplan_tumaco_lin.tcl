@@ -1,6 +1,7 @@
 # Top floor plan targets
 
 set routing_top_layer M7
+set spare_share {0.05 0.15}
 set target_aspect 2.2
 set max_channel 12.0
 set mouth_layers {M3 M5 M7}
