@@ -116,12 +116,28 @@ proc nearest_stretch {row target_x target_y box_x0 box_x1} {
     return $best
 }
 
-# Place a group in every lattice cell that holds logic
+# Take every lattice cell that holds logic or touches one that does
+# Repair later puts buffers beside the logic, toward the SRAM edges and over the gaps between clusters,
+# and at the top they were up to 25 um from a group that served only the cells holding logic.
+set wanted {}
+foreach key [dict keys $logic_cells] {
+    lassign $key column row
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set near_column [expr {$column + $dx}]
+            set near_row [expr {$row + $dy}]
+            if {$near_column < $first_column || $near_column > $last_column || $near_row < $first_row || $near_row > $last_row} continue
+            dict set wanted [list $near_column $near_row] 1
+        }
+    }
+}
+
+# Place a group in each, where its rows leave room
 set report [open $result_dir/spares.txt w]
 set groups 0
 set spare_cells 0
 set dont_touch_cells {}
-foreach key [lsort -dictionary [dict keys $logic_cells]] {
+foreach key [lsort -dictionary [dict keys $wanted]] {
     lassign $key column row
     set box_x0 [expr {$anchor_x + $column * $pitch}]
     set box_y0 [expr {$anchor_y + $row * $pitch}]
@@ -142,8 +158,8 @@ foreach key [lsort -dictionary [dict keys $logic_cells]] {
         }
     }
     if {$best eq ""} {
-        puts $report "lattice cell $column $row: [dict get $logic_cells $key] cells, no free stretch"
-        puts "spare cells: lattice cell $column $row has logic but no free stretch"
+        set count [expr {[dict exists $logic_cells $key] ? [dict get $logic_cells $key] : 0}]
+        puts $report "lattice cell $column $row with $count cells: no free stretch"
         continue
     }
     lassign $best cost left chosen_row

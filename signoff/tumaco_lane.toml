@@ -80,6 +80,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after global placement"
 
+# spare cells, placed for a later metal-only change
+[[inserted]]
+hold = { "spare_*_register_0/SE" = 0 }
+ports = []
+stage = "layout"
+reason = "the layout flow places spare cell groups after the scan stitch; every spare input is on its group's tie cell, so the spare registers' scan enables are already low, and every spare output is open, so the spares add no function"
+
 [[timing.offset]]
 name = ["u_ck_d2.level*"]
 reason = "the ck_d2 divider register takes div_phase from its port but is clocked early on purpose: its clock-to-output starts the divided clock, and the early edge keeps the ck_d2 registers within 100 ps of the ck_adc registers they exchange data with"

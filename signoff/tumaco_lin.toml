@@ -59,6 +59,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after global placement"
 
+# spare cells, placed for a later metal-only change
+[[inserted]]
+hold = { "spare_*_register_0/SE" = 0 }
+ports = []
+stage = "layout"
+reason = "the layout flow places spare cell groups after the scan stitch; every spare input is on its group's tie cell, so the spare registers' scan enables are already low, and every spare output is open, so the spares add no function"
+
 # clock-domain crossings between hclk and the ck_adc family
 [[crossing]]
 scheme = "synchroniser"
