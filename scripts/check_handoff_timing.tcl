@@ -34,6 +34,8 @@ proc input {path} {
     return $path
 }
 
+source [file dirname [info script]]/spare_registers.tcl
+
 proc read_cells {} {
     foreach vt {RVT LVT SLVT} {
         foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
@@ -168,7 +170,7 @@ result [expr {$unmatched == 0 && $warnings == 0}] unmatched "$unmatched objects 
 # Check that every endpoint is constrained and every register clocked
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks
-set text [string trim [sta::redirect_string_end]]
+set text [drop_spare_clock_pins [string trim [sta::redirect_string_end]]]
 puts $text
 set unconstrained 0
 regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained

@@ -52,6 +52,8 @@ proc first_names {names} {
     return " ([join [lrange $names 0 4] {, }]$more)"
 }
 
+source [file dirname [info script]]/spare_registers.tcl
+
 # Capture a report command's text
 proc captured {script} {
     sta::redirect_string_begin
@@ -273,8 +275,8 @@ puts $report "\nClocks\n"
 puts $report [captured { report_clock_properties }]
 
 # Check that every register is clocked once and every clock derived
-set clock_gaps [string trim [captured { check_setup -verbose -no_clock -multiple_clock -generated_clocks -loops \
-    -no_input_delay -no_output_delay }]]
+set clock_gaps [drop_spare_clock_pins [string trim [captured { check_setup -verbose -no_clock -multiple_clock -generated_clocks -loops \
+    -no_input_delay -no_output_delay }]]]
 if {$clock_gaps ne ""} {
     puts $report "Clock and delay gaps\n\n$clock_gaps\n"
 }
