@@ -1510,6 +1510,238 @@ keeps the coverage that it has in functional operation. The top's shift
 simulation fails if any SRAM is selected or written at a shift edge.
 
 
+Spare cells
+===========
+
+Both levels carry groups of spare cells from release 1.2 on, so that a later
+fix can be made by changing metal alone on the placed base layers. The spare
+cell stage places them after the scan stitch and before detailed placement.
+
+Group
+-----
+
+Every group holds the cells below and a tie cell. Every input of the group is
+tied low through that tie cell, and every output is left open. The logic cells
+and the tie cell are kept from repair (dont_touch), so no later step removes,
+resizes or buffers them. The register is left free, because the tree builder
+stops on a register that it may not touch. No repair step changes a register
+that has no load, and in run A1 every group of both levels was found whole in
+every stage's database down to the final one.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves as
+   * - ``INVx1``
+     - 2
+     - inverter, or the select inverter of a 2:1 mux
+   * - ``NAND2x1``
+     - 2
+     - NAND, AND with an inverter, OR of inverted inputs
+   * - ``NOR2x1``
+     - 2
+     - NOR, OR with an inverter, AND of inverted inputs
+   * - ``AOI21x1``
+     - 1
+     - AND-OR-invert, such as a gated set or a synchronous reset
+   * - ``OAI21x1``
+     - 1
+     - OR-AND-invert
+   * - ``AO22x1``
+     - 1
+     - 2:1 mux
+   * - ``SDFHx1``
+     - 1
+     - register
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+
+The ASAP7 library has no 2:1 mux cell. The ``AO22x1`` with one of the group's
+inverters on the select stands in for it (``Y = A1 S + B1 S'``). All spare cells
+are RVT, the lowest leakage. A group is 4.482 um wide in one row, 1.21 um2.
+
+Spare register
+--------------
+
+The design's registers are SDFH scan flops clocked from the clock trees, with
+no asynchronous reset (see Resets). A spare register is the same cell, so a
+change wires it as the RTL's own registers are built:
+
+- Clock: its ``CLK`` is moved from the tie cell to the nearest leaf net of the
+  clock it needs (in the lane ck_adc or ck_d2, at the top any of the five).
+  One more sink on a leaf net adds a few fF and a few ps to that leaf, well
+  inside the skew limit of 100 ps.
+- Reset: the reset is synchronous, so it is one more input of the logic in
+  front of ``D``. One spare gate (an ``AOI21`` or a ``NOR2``) takes the
+  domain's reset signal from the nearest register that already uses it.
+- Output: the cell has only ``QN``. The gate in front of ``D`` or behind
+  ``QN`` absorbs the inversion.
+- Scan: ``SE`` and ``SI`` stay on the tie cell, so the register captures
+  ``D`` in shift too and is on no chain. Where test coverage of it is wanted,
+  ``SE`` can join the nearest ``scan_enable`` net and the register can be
+  spliced into a chain by metal, and the shift simulation then checks the
+  new length.
+
+Spread
+------
+
+A change connects existing pins to a spare cell, so each new net runs from the
+changed logic to a group. The spare gates are the weakest of their kind. At
+the slow corner a ``NAND2x1`` slows by about 6.4 ps per fF of load, and a
+routed wire adds about 0.17 fF per um, so a 15 um net adds about 17 ps, one
+gate delay. In release 1.1's routed lane, 95% of the 50,914 signal nets are
+shorter than 14.7 um. The plan therefore keeps every cell of either level
+within 15 um of the centre of a group (Manhattan distance), and no net of a
+change needs to be longer.
+
+The groups stand on a square lattice. On a lattice of pitch ``p`` no point is
+farther than ``p`` from the nearest lattice point, and only the corners of a
+lattice cell are that far.
+A group lands on the free row stretch nearest its lattice point, which can be
+up to about a row and a site away, so ``p`` must stay a little under 15 um.
+The pitch is a whole fraction of the lane pitch, so that the top's lattice,
+anchored on ``u_lane0``'s origin, runs on through every lane copy at the same
+places, and the channels and the strip above the lanes get groups on the same
+grid as the lanes' own:
+
+``p = 117.936 / 9 = 13.104 um``
+
+One eighth of the lane pitch (14.742 um) would leave no room for the step to
+a free row. In the lane, the lattice points with their centre in the core make
+8 x 8 groups. At the top, a lattice cell gets a group if some of the top's own
+logic lies in it or in one of its eight neighbours after global placement. The
+neighbours count because repair puts buffers beside the logic, along the SRAM
+edges and across the gaps between clusters. With groups only where the logic
+was, 59 placed cells (mostly such buffers) were up to 24.5 um from a group. The
+group goes on the top's own rows within the lattice cell, clear of the lanes,
+the SRAMs and their halos, and nearest its centre. A lattice cell that lies
+wholly in an SRAM or a lane gets none. The port register fences in the margins
+take groups too, since those registers have no other rows near them.
+
+The spare cell script finds these places by query. It bins the level's cells
+by lattice cell, takes every row in the lattice cell with its fixed cells and
+hard blockages, and places the group on the free stretch nearest the lattice
+point. The groups are fixed in place (FIRM), because a metal-only change
+relies on their places.
+
+.. list-table:: Spare cells after detailed placement, run A1
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Share of the level's cells
+     - Farthest cell from a group
+   * - ``tumaco_lane``, placed
+     - 64
+     - 704
+     - 1.68% of 41,909
+     - 13.2 um
+   * - ``tumaco_lin``, own cells, placed
+     - 304
+     - 3,344
+     - 10.06% of 33,246
+     - 13.0 um
+
+The share at the top is larger because the top's own logic is spread thinly
+over about 46,900 um2 of free rows at about 10% utilization, so the reach, not
+the cell count, sets the number of groups. In the lane the spares take 77.4 um2,
+0.72% of the core, and the lane placed at 60.5% and routed at 63.4% (fill
+excluded) in run A1, inside the floorplan check's 55% to 64%.
+
+Size of a change
+----------------
+
+The candidate for the first metal-only change on release 1.2's layout is the
+ABORT window of design review row R20. An ABORT served in the last periods of
+a TRAIN or PROFILE_LOAD can still load the delay or apply the coefficients,
+because ``correction_load`` and ``abs_request`` are not gated by it (see
+Busy and done bits in the ports and registers description). The fix holds the served ABORT
+for one more ck_d4 period and gates both requests and the apply with it. The
+count below is taken from the RTL by hand, not from synthesis, and the exact
+windows that the change closes must be checked in the testbench before it is
+made.
+
+.. list-table:: Estimated cells for the R20 change at the top
+   :header-rows: 1
+
+   * - Part
+     - Place
+     - Cells
+   * - ABORT held for one more period, cleared by reset
+     - register bank
+     - 1 register, 1 ``NOR2``, 1 ``AOI21``, 1 ``INV``
+   * - ``correction_load`` gated
+     - delay control
+     - 1 ``NAND2``, 1 ``INV``
+   * - ``abs_request`` gated
+     - delay control
+     - 1 ``NOR2``, 1 ``INV``
+   * - coefficient apply gated
+     - profile loader
+     - 1 ``NAND2``, 1 ``INV``
+   * - Total
+     -
+     - 1 register, 9 gates (4 ``INV``, 2 ``NAND2``, 2 ``NOR2``, 1 ``AOI21``)
+
+The change touches three places, and each part fits one group: the largest,
+the held ABORT, takes the register, one NOR2, the AOI21 and one inverter of
+the group nearest the register bank. The inverters are the only kind of which
+the change needs more than a group holds, and the parts in the delay control
+can draw on two groups, which lie 13.104 um apart. A change of the same size in
+the lane fits the same way, since the lane holds 64 groups on the same lattice.
+A change that needs more than one register or two inverters in one place takes
+them from the next group, at most about 13 um further.
+
+Checks
+------
+
+The floor plan check holds the spare cells on the layout after the spares
+stage in CI (``make ci-flow``) and on the placed layout (``make lane-check``,
+``make top-check``):
+
+.. list-table:: Spare cell checks
+   :header-rows: 1
+
+   * - Check
+     - Holds
+   * - ``spare_mix``
+     - at least one group, and every group has exactly the planned cells
+   * - ``spare_share``
+     - spare cells between 1% and 3% of the lane's cells, and between 5% and
+       15% of the top's own
+   * - ``spare_ties``
+     - every spare input on its group's tie cell, every output open, and no
+       other cell on the tie net
+   * - ``spare_spread``
+     - every cell of the level within 15 um of the centre of a whole group
+
+The scan checks leave spare registers out of the chains and of the
+``scan_enable`` count. ``make check-spares-missing`` runs the check on the
+stitched lane, which has no spares yet, and passes only if the check fails
+there with ``spare_mix``, ``spare_share`` and ``spare_spread``. The netlist with
+spares is proved equal to the RTL in CI, as the spare cells drive nothing.
+
+A spare register is unclocked until a change wires it, so the flat timing and
+hand-off timing checks leave spare register clock pins out of the unclocked
+pins that they fail on. Any other unclocked pin still fails them.
+
+Sign-off
+--------
+
+On run A1's routed lane, sign-off's structure, crossings, equiv and rtl checks
+passed with the spares in place before either configuration named them. The
+spares drive nothing, so no compare point, loop or crossing reaches them. Both
+levels' sign-off configurations still list them as an inserted item with its
+reason. The item holds only the spare registers' scan enables at 0, which
+their tie cells already do, so it narrows no check. Its
+constrained check also passed on the same lane, so it takes the unclocked
+spare registers as they are.
+
+
 Vt and utilization targets
 ==========================
 
@@ -1540,6 +1772,10 @@ threshold of many cells, so the share is measured again after each stage.
      - 58% at the floorplan
      - 57.7%, with the scan swap
      - 59.7%
+   * - Lane utilization with spare cells (run A1)
+     - 58% at the floorplan
+     - 57.7%, with the scan swap
+     - 60.5%, and 63.4% routed without fill
    * - Top utilization
      - whatever the outline leaves
      -
