@@ -252,6 +252,16 @@ the paths, the cause and what followed.
      - 0
      - 0
      - 11,259 / 105,746
+   * - A1
+     - both
+     - release 1.2's sources with spare cells: the lane to its final database
+       and views, the top to its final database; every spare kept to the end
+     - +0.6 (lane), +14.7 (top)
+     - 0
+     - +0.8 (top, FF)
+     - n/a
+     - 0
+     - 11,259 / 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
@@ -260,4 +270,4 @@ Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``t6_make_signoff.rst``, ``t7_make_signoff.rst``, ``b1_divider_bypass.rst``,
 ``f1_ff_insertion.rst``, ``v1_handoff_views.rst``, ``d1_rebuilds.rst``,
 ``t9_top_signoff.rst`` (with T8), ``r1_release.rst``, ``e3_status_eco.rst``,
-``r2_release.rst``.
+``r2_release.rst``, ``a1_spare_cells.rst``.
