@@ -73,9 +73,10 @@ unclocked. ``--only slack`` failed by 1.4 ps at the slow corner:
 Release 1.1's lane had +10.5 ps there (run L3). The failing path runs from the
 ``div_phase`` port, under its 565 ps input budget, through three hold buffers
 (``hold6441`` to ``hold6443``, 125 ps) to a register on the late ck_adc branch.
-The spares sit on no cell of the path, so the miss comes from the moved
-placement around the groups and the hold repair on this port path. It is not
-mended here and stands open for release 1.2.
+No spare cell is on the path. The miss most likely comes from the placement
+that moved around the fixed groups, which changed the hold repair on this port
+path, but no run without spares on the same sources was made to show it. It is
+not mended here and stands open for release 1.2.
 
 Not run: the top's ECO stages, sign-off of the top, and the rest of the lane's
 sign-off.
