@@ -92,8 +92,16 @@ $(LANE)/scan_stitch/scan_stitch.odb: $(LANE)/global_place/global_place.odb $(cal
 	@echo "lane: scan stitch"
 	$(call layout_step,tumaco_lane,$(@D),flow/scan_stitch.tcl,INPUT_DB=$<)
 
+# Lane spare cell groups
+$(LANE)/spares/spares.odb: $(LANE)/scan_stitch/scan_stitch.odb $(call sums,$(LANE_FLOW) flow/spare_cells.tcl)
+	@echo "lane: spare cells"
+	$(call layout_step,tumaco_lane,$(@D),flow/spare_cells.tcl,INPUT_DB=$<)
+	tail -2 $(@D)/spares.txt
+
+$(LANE)/spares/spares.def $(LANE)/spares/tumaco_lane.v: $(LANE)/spares/spares.odb
+
 # Lane detailed placement
-$(LANE)/place/placed.odb: $(LANE)/scan_stitch/scan_stitch.odb $(call sums,$(LANE_FLOW) flow/detail_place.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl)
+$(LANE)/place/placed.odb: $(LANE)/spares/spares.odb $(call sums,$(LANE_FLOW) flow/detail_place.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl)
 	@echo "lane: detailed placement"
 	$(call layout_step,tumaco_lane,$(@D),flow/detail_place.tcl,INPUT_DB=$<)
 	cat $(@D)/reports/summary.txt
@@ -169,6 +177,11 @@ $(LANE)/scan_stitch/equivalent: $(LANE)/scan_stitch/scan_stitch.odb $(STAMPS)/la
 	$(call lane_equivalence,$(LANE)/scan_stitch/tumaco_lane.v,$(LANE)/scan_stitch/equivalence)
 	touch $@
 
+$(LANE)/spares/equivalent: $(LANE)/spares/spares.odb $(STAMPS)/lane_sources.list $(call sums,$(LANE_RTL) $(EQUIVALENCE_TOOLS))
+	@echo "lane: equivalence of the netlist with spares"
+	$(call lane_equivalence,$(LANE)/spares/tumaco_lane.v,$(LANE)/spares/equivalence)
+	touch $@
+
 $(LANE)/place/equivalent: $(LANE)/place/placed.odb $(STAMPS)/lane_sources.list $(call sums,$(LANE_RTL) $(EQUIVALENCE_TOOLS))
 	@echo "lane: equivalence of the placed netlist"
 	$(call lane_equivalence,$(LANE)/place/tumaco_lane.v,$(LANE)/place/equivalence)
@@ -178,9 +191,9 @@ $(LANE)/place/equivalent: $(LANE)/place/placed.odb $(STAMPS)/lane_sources.list $
 check_floorplan = mkdir -p $(dir $(3)) && LEVEL=$(1) DEF_FILE=$(2) $(4) \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(3)
 
-$(LANE)/scan_stitch/floorplan_check.txt: $(LANE)/scan_stitch/scan_stitch.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lane.tcl flow/tumaco_lane_settings.tcl)
+$(LANE)/spares/floorplan_check.txt: $(LANE)/spares/spares.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lane.tcl flow/tumaco_lane_settings.tcl)
 	@echo "lane: floor plan check"
-	$(call check_floorplan,tumaco_lane,$(LANE)/scan_stitch/scan_stitch.def,$@)
+	$(call check_floorplan,tumaco_lane,$(LANE)/spares/spares.def,$@)
 
 $(LANE)/place/floorplan_check.txt: $(LANE)/place/placed.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lane.tcl flow/tumaco_lane_settings.tcl)
 	@echo "lane: floor plan check"
@@ -201,6 +214,17 @@ check-floorplan-spoiled: $(CI)/spoiled_lane.def
 	grep -q "^FAIL pins_north" $(CI)/spoiled_check.txt
 	grep -q "^FAIL scan_chain_count" $(CI)/spoiled_check.txt
 	@echo "the floor plan check failed the spoiled layout, as it must"
+
+# Floor plan check on the stitched lane, which has no spare cells yet, so the spare checks must fail
+.PHONY: check-spares-missing
+check-spares-missing: $(LANE)/scan_stitch/scan_stitch.odb
+	@echo "lane: floor plan check on a layout without spare cells, which must fail"
+	if $(call check_floorplan,tumaco_lane,$(LANE)/scan_stitch/scan_stitch.def,$(CI)/no_spares_check.txt); then \
+		echo "the floor plan check passed a layout without spare cells"; exit 1; fi
+	grep -q "^FAIL spare_mix" $(CI)/no_spares_check.txt
+	grep -q "^FAIL spare_share" $(CI)/no_spares_check.txt
+	grep -q "^FAIL spare_spread" $(CI)/no_spares_check.txt
+	@echo "the floor plan check failed the layout without spare cells, as it must"
 
 # Pictures
 $(BUILD)/%.png: $(BUILD)/%.def flow/save_image.tcl
@@ -264,8 +288,16 @@ $(TOP)/scan_stitch/scan_stitch.odb: $(TOP)/global_place/global_place.odb $(call 
 	@echo "top: scan stitch"
 	$(call layout_step,tumaco_lin,$(@D),flow/scan_stitch.tcl,$(TOP_BLOCK) INPUT_DB=$<)
 
+# Top spare cell groups, in the top's own rows
+$(TOP)/spares/spares.odb: $(TOP)/scan_stitch/scan_stitch.odb $(call sums,$(TOP_FLOW) flow/spare_cells.tcl)
+	@echo "top: spare cells"
+	$(call layout_step,tumaco_lin,$(@D),flow/spare_cells.tcl,$(TOP_BLOCK) INPUT_DB=$<)
+	tail -2 $(@D)/spares.txt
+
+$(TOP)/spares/spares.def: $(TOP)/spares/spares.odb
+
 # Top detailed placement
-$(TOP)/place/placed.odb: $(TOP)/scan_stitch/scan_stitch.odb $(call sums,$(TOP_FLOW) flow/detail_place.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl)
+$(TOP)/place/placed.odb: $(TOP)/spares/spares.odb $(call sums,$(TOP_FLOW) flow/detail_place.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl)
 	@echo "top: detailed placement"
 	$(call layout_step,tumaco_lin,$(@D),flow/detail_place.tcl,$(TOP_BLOCK) INPUT_DB=$<)
 	cat $(@D)/reports/summary.txt
@@ -412,12 +444,13 @@ check-clock-targets-window: $(FINAL_TOP)/final.odb $(LANE)/final/final.odb
 	grep -q "^FAIL insertion_slow_ck_adc_u_lane0" $(CI)/clock_targets_window.txt
 	@echo "the clock target check failed the early window, as it must"
 
-# Continuous integration: the lane through global placement and scan stitch, its equivalence and its floor plan
+# Continuous integration: the lane through global placement, scan stitch and spare cells, its equivalence
+# and its floor plan
 .PHONY: ci-flow
-ci-flow: $(LANE)/scan_stitch/equivalent $(LANE)/scan_stitch/floorplan_check.txt
+ci-flow: $(LANE)/spares/equivalent $(LANE)/spares/floorplan_check.txt
 	@mkdir -p $(CI)
-	@cp $(LANE)/scan_stitch/scan_stitch.def $(CI)/tumaco_lane.def
-	@echo "ci-flow: lane synthesized, placed, stitched, proved equal to the RTL and checked against its floor plan"
+	@cp $(LANE)/spares/spares.def $(CI)/tumaco_lane.def
+	@echo "ci-flow: lane synthesized, placed, stitched, given its spare cells, proved equal to the RTL and checked against its floor plan"
 
 # Both levels placed
 .PHONY: place
