@@ -261,7 +261,7 @@ the paths, the cause and what followed.
      - 0
      - +6.9 (FF)
      - 0
-     - 0
+     - n/a
      - 11,259 / 105,746
    * - A1
      - both
