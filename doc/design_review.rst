@@ -10,7 +10,9 @@ port budgets. Every fix is now part of the specification. Rows R17 to R24 come
 from the review of release 1.1's change (the STATUS busy bits and the ECO that
 makes them), by one reviewer who had no part in it and got the requirements,
 the plan and the change. Rows R25 and R26 record the changes of release 1.2
-as they were made. No separate review of them has been held.
+as they were made. Rows from R27 on come from the review of release 1.2's
+changes by one reviewer who had no part in them and got the requirements, the
+plan and the change.
 
 Bench runs are named by their ``+test`` plusarg, as in the test plan. Each
 row says whether its test passes on the current design, and what part of the
@@ -336,3 +338,132 @@ case is not covered yet.
        the done bit's period.
      - ``status_polls`` and ``ordering`` on the release 1.2 RTL pass, and
        both fail on release 1.0's RTL
+
+   * - R27
+     - The metal-only change that the spare mix is sized for does not close
+       row R20's TRAIN windows. ``correction_load`` is high in LOAD_SEND, and
+       ``dly_load`` carries the correction to the lanes in the next period,
+       LOAD_TAKEN. An ABORT served in LOAD_SEND raises ``abort`` in
+       LOAD_TAKEN, and one served in LOAD_TAKEN raises it in LOAD_FINISH.
+       Gating ``correction_load`` with ``abort``, held for one more period or
+       not, therefore comes after the load in both cases. The delay is still
+       loaded while TRAIN_DONE and CORRECTED stay clear. Only an ABORT served
+       in LOAD_WAIT is caught.
+     - medium
+     - open. Proposed: decide the outcome first and write the bench case (an
+       ABORT served in each of the last four periods of a TRAIN, and of a
+       PROFILE_LOAD whose profile carries a delay), then size the change that
+       passes it. One such change takes an ABORT served from LOAD_WAIT on as
+       too late, so that the command completes with its done bit and
+       CORRECTED, as the loaded delay shows. Count that change's cells against
+       the group mix in the specification's Size of a change.
+     - none. Found by following the training control and delay control RTL
+       period by period
+   * - R28
+     - ``make scan-enable-timing`` judges only one path group.
+       ``find_timing_paths -group_path_count 1`` returns the worst path of
+       each group in group order, and the script takes the first. In a small
+       STA case built like the shift constraints (one register on each of
+       ck_adc, hclk and ck_pt, the 10 ns bound from ck_adc to hclk, the kit's
+       SS views), the first path was the bounded ck_adc to hclk path at
+       +3,854.9 ps of setup, while the hclk and ck_pt registers had
+       +3,554.9 ps. With ``-sort_by_slack`` the worst came first. For hold the
+       ck_adc group comes first, so hclk into ck_pt (80.6 ps required at FF)
+       and hclk into hclk are never judged. A tree that gave the ck_pt chain
+       an early enable would pass.
+     - medium
+     - open. Proposed: take the least slack over every returned path (or add
+       ``-sort_by_slack``) for setup and for hold, and add a spoiled case whose
+       limit only a path of a second group misses.
+     - none in the project. The small STA case above showed the order
+   * - R29
+     - No run covers the scan enable goals and the spare cells together on the
+       layout as merged. Run N1 built the tree without spares. Run A1 then put
+       3,344 fixed spare cells among the top's logic ahead of the tree, but ran
+       neither the top's ECO stages, ``make scan-enable-timing``, the shift
+       simulations, flat timing nor any sign-off of the top. N1 left 99 ps of
+       the 1.2 ns arrival budget at the top (1,101.0 ps) and +61.5 ps of hold
+       at FF. The logic, equiv and rtl checks that must take the spares
+       through their written reasons ran on the lane alone, while the top
+       holds 304 unclocked spare registers and eight revision tie cells with
+       open outputs.
+     - medium
+     - open. Proposed: build both levels to the top's ECO from one commit, then
+       run ``make scan-enable-timing`` at both corners, ``make sim-scan`` and
+       ``make sim-scan-top``, flat timing, and the top's sign-off with
+       ``--only logic,equiv,rtl,constrained``, and record it as a run.
+     - none
+   * - R30
+     - ``make signoff`` and CI leave out the new layout checks. The project
+       checks of ``make signoff`` do not include ``scan-enable-timing``,
+       ``lane-check`` or ``top-check``, and CI checks spares only on the lane's
+       spare stage, before detailed placement, the tree and repair. The top's
+       spread failure in run A1 (59 cells up to 24.49 um from a group, nearly
+       all repair buffers) showed only on the placed top, so a later change
+       that brings it back, or an arrival over 1.2 ns, passes CI and
+       ``make signoff``.
+     - medium
+     - open. Proposed: add ``scan-enable-timing``, ``lane-check`` and
+       ``top-check`` to the project checks of ``make signoff``, with the spare
+       checks also run on the final databases.
+     - none
+   * - R31
+     - The lane's sign-off slack miss from run A1 (setup/func/SS at -1.4 ps,
+       ``div_phase[1]`` to ``held_ref_data[31]``) stands open for release 1.2
+       in the run record, but ``signoff/pending`` has no row for it.
+       ``make signoff`` on release 1.2 therefore ends the lane with SIGNOFF
+       FAIL rather than OPEN, and the miss is not listed where the project
+       lists its misses.
+     - medium
+     - open. Proposed: add a ``tumaco_lane:slack`` row with the figure and the
+       cause that run A1 gives, or mend the path and run sign-off again.
+     - the lane's sign-off in run A1
+   * - R32
+     - The shift-mode slew step of the top's ECO takes every INV or BUF driver
+       of a net over the slew limit and replaces it with the x8 size, with no
+       exception for the tree. For a tree BUFx12f or BUFx16f that is a
+       downsizing. Because the tree is dont_touch, ``replace_cell`` stops with
+       ODB-0368 (seen on a dont_touch BUFx16f in the place-and-route tool), so
+       a tree net over the slew limit after routing stops the top's ECO
+       without naming the tree.
+     - low
+     - open. Proposed: leave the tree's drivers out of that step and stop with
+       a message that names the tree net, since only the tree script sizes
+       it.
+     - none in the project. The ``replace_cell`` case above showed the stop
+   * - R33
+     - Nothing holds the revision tie pairs together after the scan stitch.
+       The spare stage takes only fixed cells as obstacles, and the pairs are
+       only placed, so a group can land on a pair. Detailed placement then
+       pushes the two cells apart, and each later legalization can move them
+       again. No floor plan check or stage report looks at the pairs, so a
+       pair split by a group width (4.482 um) or more passes. Row R25 still
+       says that the pair script is not called by a stage, and its 0.16 to
+       0.29 um comes from a trial without spares.
+     - low
+     - open. Proposed: keep groups off the revision cells, fix each pair in
+       place after detailed placement, and add a floor plan check that every
+       revision bit has both cells side by side and the used one reaching its
+       ``ahb_hrdata`` bit. Bring row R25 up to date.
+     - none
+   * - R34
+     - ``spare_spread`` takes a group's centre as the middle of its cells'
+       bounding box, and needs only the right number of cells. A group whose
+       register stands 30 um from its gates has a centre between them and
+       passes, while no change can use its cells together. ``spare_mix``
+       checks the cell types alone.
+     - low
+     - open. Proposed: in ``spare_mix``, also require each group's cells to
+       abut in one row, the group's box being 4.482 um wide.
+     - none
+   * - R35
+     - The shift hold stage's comment says that scan enable's hold paths are
+       repaired there, but every tree net is dont_touch, so the hold repair
+       passes them by and the stage ends normally with any miss left. Only
+       sign-off's timing and ``make scan-enable-timing`` (one path group,
+       R28) would show it.
+     - low
+     - open. Proposed: after the repair, report the worst shift-mode hold slack
+       from ``scan_enable`` at both corners, stop the stage below zero, and
+       correct the comment.
+     - none
