@@ -188,6 +188,8 @@ if {$eco_mode eq "shift"} {
     foreach name [split [string trim [read $channel]] "\n"] { dict set tight $name 1 }
     close $channel
     set endpoints [lmap pin $endpoints { expr {[dict exists $tight [get_full_name $pin]] ? $pin : [continue]} }]
+    set protected_endpoints [dict create]
+    foreach pin $endpoints { dict set protected_endpoints [get_full_name $pin] 1 }
     set protected 0
     foreach pin [get_fanin -to $endpoints -flat] {
         foreach net [get_nets -quiet -of_objects $pin] {
@@ -231,6 +233,38 @@ if {$eco_mode eq "shift"} {
 
 # Repair hold, in functional mode what the later port registers took
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_gate_cloning -skip_cell_moves -skip_placing_again
+
+# Mend the shift-mode hold misses that the repair left, with a buffer at each register input
+# The repair can leave a few endpoints (RSZ-0064). In the first build of release 1.2 it left four
+# registers of u_delay_tracker fed from divided registers, 33 ps short at SS, whose functional setup
+# has over 60 ps to spare. A buffer on the register's own input delays that path alone.
+if {$eco_mode eq "shift"} {
+    set mended 0
+    for {set round 0} {$round < 4} {incr round} {
+        set misses [dict create]
+        foreach scene $corners {
+            foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -slack_max [expr {$hold_margin - 0.05}]] {
+                set pin [get_property $path endpoint]
+                if {[catch {get_property $pin is_port} is_port] || $is_port} continue
+                set name [get_full_name $pin]
+                if {[dict exists $protected_endpoints $name]} continue
+                dict set misses $name 1
+            }
+        }
+        if {![dict size $misses]} break
+        dict for {name unused} $misses {
+            set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] \
+                -buffer_name shift_hold_$mended -net_name shift_hold_$mended]
+            set inst [$block findInst [get_full_name $buffer]]
+            set register [$block findInst [get_full_name [[get_pins $name] instance]]]
+            $inst setLocation {*}[$register getLocation]
+            $inst setPlacementStatus PLACED
+            puts "eco: [$inst getName] at $name"
+            incr mended
+        }
+    }
+    puts "eco: $mended buffers at register inputs for shift-mode hold"
+}
 
 # Sort the cells that the repair changed
 set resized {}
