@@ -80,5 +80,5 @@ signoff: lane-final top-final top-eco
 	@echo "signoff: the top"
 	signoff run signoff/tumaco_lin.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS)
 	@echo "signoff: the project's own checks on the top"
-	$(MAKE) -k clock-targets check-threshold-mix sim-dividers sim-xprop sim-scan sim-scan-top sim-scan-top-broken sim-xprop-netlist flat-timing ir-sum scan-enable-timing \
+	$(MAKE) -k clock-targets check-threshold-mix sim-dividers sim-xprop sim-scan sim-scan-top sim-scan-top-broken sim-xprop-netlist flat-timing ir-sum scan-enable-timing lane-check top-check \
 		NETLIST=$(FINAL_TOP)/tumaco_lin.v LANE_NETLIST=$(LANE)/final/tumaco_lane.v

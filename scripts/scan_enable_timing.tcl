@@ -119,9 +119,14 @@ foreach {check side limit} [list setup max $setup_limit hold min 0.0] {
         result ${check}_$corner 0 "no timed path from scan_enable"
         continue
     }
-    set slack [get_property [lindex $paths 0] slack]
+    # Take the worst over every group, as the paths come in group order
+    set worst [lindex $paths 0]
+    foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} { set worst $path }
+    }
+    set slack [get_property $worst slack]
     result ${check}_$corner [expr {$slack >= $limit}] [format "worst slack %.1f ps at %s, limit %.1f ps" \
-        $slack [get_full_name [get_property [lindex $paths 0] endpoint]] $limit]
+        $slack [get_full_name [get_property $worst endpoint]] $limit]
 }
 puts $report "\n[sta::redirect_string_begin; report_checks -from [get_ports scan_enable] -path_delay max -fields {slew cap fanout} -digits 1; sta::redirect_string_end]"
 
