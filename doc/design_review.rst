@@ -372,10 +372,11 @@ case is not covered yet.
        and hclk into hclk are never judged. A tree that gave the ck_pt chain
        an early enable would pass.
      - medium
-     - open. Proposed: take the least slack over every returned path (or add
-       ``-sort_by_slack``) for setup and for hold, and add a spoiled case whose
-       limit only a path of a second group misses.
-     - none in the project. The small STA case above showed the order
+     - The script takes the least slack over every returned path, for setup
+       and for hold (commit c1ce44c). No spoiled case whose limit only a second
+       group's path misses has been written.
+     - ``make scan-enable-timing`` on the merged build; the small STA case
+       above showed the order
    * - R29
      - No run covers the scan enable goals and the spare cells together on the
        layout as merged. Run N1 built the tree without spares. Run A1 then put
@@ -403,10 +404,11 @@ case is not covered yet.
        that brings it back, or an arrival over 1.2 ns, passes CI and
        ``make signoff``.
      - medium
-     - open. Proposed: add ``scan-enable-timing``, ``lane-check`` and
-       ``top-check`` to the project checks of ``make signoff``, with the spare
-       checks also run on the final databases.
-     - none
+     - ``make signoff`` runs ``scan-enable-timing``, ``lane-check`` and
+       ``top-check`` with its other project checks (commit c1ce44c). The
+       spare checks still run on the placed databases, not on the final ones,
+       and CI still checks the lane's spare stage alone.
+     - the project checks of ``make signoff``
    * - R31
      - The lane's sign-off slack miss from run A1 (setup/func/SS at -1.4 ps,
        ``div_phase[1]`` to ``held_ref_data[31]``) stands open for release 1.2
@@ -415,9 +417,13 @@ case is not covered yet.
        FAIL rather than OPEN, and the miss is not listed where the project
        lists its misses.
      - medium
-     - open. Proposed: add a ``tumaco_lane:slack`` row with the figure and the
-       cause that run A1 gives, or mend the path and run sign-off again.
-     - the lane's sign-off in run A1
+     - No row, since the miss did not come back. Built with the scan enable
+       tree and the spares together, the lane's timing sign-off passed 30 of
+       30 items, with +3.8 ps of setup at SS on ``div_phase[0]`` to
+       ``held_ref_data[51]``, a port path that hold buffers fill from the other
+       side. The margin is thin, and the release run's sign-off decides it.
+     - the lane's timing sign-off on the merged build
+       (``signoff run signoff/tumaco_lane.toml --only timing``)
    * - R32
      - The shift-mode slew step of the top's ECO takes every INV or BUF driver
        of a net over the slew limit and replaces it with the x8 size, with no
