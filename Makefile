@@ -227,10 +227,19 @@ check-spares-missing: $(LANE)/scan_stitch/scan_stitch.odb
 	@echo "the floor plan check failed the layout without spare cells, as it must"
 
 # Pictures
+
+# One of the lane's spare groups with its neighbours, for the run record
+$(LANE)/final/spare_group.png: $(LANE)/final/final.def flow/save_eco_image.tcl
+	LEVEL=tumaco_lane DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.01 IMAGE_MARGIN=3 \
+		CELL_PATTERN='spare_4_4_*' openroad -no_init -no_splash -exit flow/save_eco_image.tcl > $(@:.png=.image.log) 2>&1
+
 $(BUILD)/%.png: $(BUILD)/%.def flow/save_image.tcl
 	LEVEL=$(if $(findstring /top/,$@),tumaco_lin,tumaco_lane) DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 		LANE_LEF=$(LANE)/abstract/tumaco_lane.lef IMAGE_RESOLUTION=$(if $(findstring /top/,$@),0.25,0.1) \
 		openroad -no_init -no_splash -exit flow/save_image.tcl > $(@:.png=.image.log) 2>&1
+
+.PHONY: lane-spare-image
+lane-spare-image: $(LANE)/final/spare_group.png
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan-swap lane-global-place lane-scan-stitch lane-place lane-abstract lane-image lane-check lane-equivalence
 .PHONY: lane-clock-tree lane-clock lane-global-route lane-detail-route lane-final
@@ -361,12 +370,17 @@ $(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt: $(TOP)/eco_
 # The later port registers and the routed wires leave shift-mode hold misses that the shift-mode stage
 # before routing could not see. The divider bypass clocks the divided registers earlier in shift mode,
 # so the same paths are one-cycle paths in functional mode: the stage times shift mode at the functional
-# period, and the repair adds no delay that the functional setup cannot take.
+# period, and the repair adds no delay that the functional setup cannot take. The stage times the slow
+# corner alone. There the bypass runs furthest ahead of the functional tree, so the divided registers'
+# misses are largest (up to 33.6 ps in the first build of release 1.2, against 6.3 ps at FF), and setup
+# is judged at the corner that binds it. With both corners in one session the divided clocks mix the
+# corners' latencies: in that build the repair read misses that neither corner alone has, and put
+# 112 ps of buffers on a functional path with 67 ps to spare.
 $(TOP)/eco/final.odb: $(TOP)/eco_func/final.odb $(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt $(call sums,$(TOP_FLOW) constraints/tumaco_lin_shift.sdc flow/top_eco.tcl $(ROUTE_FLOW))
 	@echo "top: shift-mode hold ECO on the routed database"
 	$(call layout_step,tumaco_lin,$(@D),flow/top_eco.tcl,$(TOP_BLOCK) INPUT_DB=$< SPEF_FILE=$(word 2,$^) \
 		SDC_FILE=constraints/tumaco_lin_shift.sdc SHIFT_PERIOD=941.176 ECO_MODE=shift \
-		TIGHT_ENDPOINTS=$(TOP)/eco_func/tight_endpoints.txt $(TWO_CORNERS))
+		TIGHT_ENDPOINTS=$(TOP)/eco_func/tight_endpoints.txt CORNERS=slow)
 	cat $(@D)/reports/summary.txt
 
 $(TOP)/eco/final.def $(TOP)/eco/tumaco_lin.v $(TOP)/eco/tumaco_lin.spef $(TOP)/eco/reports/summary.txt: $(TOP)/eco/final.odb

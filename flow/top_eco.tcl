@@ -6,14 +6,18 @@ source [file dirname [info script]]/load.tcl
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 
 # Time on the routed top's extracted parasitics
+# A session of one corner has no named corners, so its commands name none.
+proc scene_option {scene} {
+    expr {[llength $::corners] > 1 ? [list -scenes $scene] : {}}
+}
 foreach spef_corner $corners {
-    read_spef -corner $spef_corner $::env(SPEF_FILE)
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $spef_corner] : {}}] $::env(SPEF_FILE)
 }
 
 # Find the worst slack of a check at one corner
 proc worst_slack {delay scene} {
     set worst ""
-    foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -slack_max 1e6] {
+    foreach path [find_timing_paths -path_delay $delay {*}[scene_option $scene] -group_path_count 1 -slack_max 1e6] {
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
@@ -25,7 +29,7 @@ proc worst_slack {delay scene} {
 proc slack_through {inst delay scene} {
     set worst ""
     foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == output"] {
-        foreach path [find_timing_paths -through $pin -path_delay $delay -scenes $scene] {
+        foreach path [find_timing_paths -through $pin -path_delay $delay {*}[scene_option $scene]] {
             set slack [get_property $path slack]
             if {$worst eq "" || $slack < $worst} { set worst $slack }
         }
@@ -231,19 +235,19 @@ if {$eco_mode eq "shift"} {
     puts "eco: [dict size $slow_drivers] drivers upsized for slew in shift mode"
 }
 
-# Repair hold, in functional mode what the later port registers took
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_gate_cloning -skip_cell_moves -skip_placing_again
-
-# Mend the shift-mode hold misses that the repair left, with a buffer at each register input
-# The repair can leave a few endpoints (RSZ-0064). In the first build of release 1.2 it left four
-# registers of u_delay_tracker fed from divided registers, 33 ps short at SS, whose functional setup
-# has over 60 ps to spare. A buffer on the register's own input delays that path alone.
+# Mend shift-mode hold at each missing register's own input, ahead of the general repair
+# In the first build of release 1.2 the misses were eight u_delay_tracker inputs fed from divided
+# registers of u_delay_control, up to 33.6 ps short at SS. The repair put its buffers where the
+# short paths join long functional ones, and took functional setup to -45 ps. A buffer on the
+# register's own input delays that register's paths alone. Its net can be among those kept for the
+# tight divided paths above: a buffer at one load takes that load off the kept net and slows none of
+# the others, so the net is freed for the insertion and kept again.
 if {$eco_mode eq "shift"} {
     set mended 0
     for {set round 0} {$round < 4} {incr round} {
         set misses [dict create]
         foreach scene $corners {
-            foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -slack_max [expr {$hold_margin - 0.05}]] {
+            foreach path [find_timing_paths -path_delay min {*}[scene_option $scene] -group_path_count 1000 -slack_max [expr {$hold_margin - 0.05}]] {
                 set pin [get_property $path endpoint]
                 if {[catch {get_property $pin is_port} is_port] || $is_port} continue
                 set name [get_full_name $pin]
@@ -253,8 +257,12 @@ if {$eco_mode eq "shift"} {
         }
         if {![dict size $misses]} break
         dict for {name unused} $misses {
+            set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
             set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] \
                 -buffer_name shift_hold_$mended -net_name shift_hold_$mended]
+            $net setDoNotTouch $kept
             set inst [$block findInst [get_full_name $buffer]]
             set register [$block findInst [get_full_name [[get_pins $name] instance]]]
             $inst setLocation {*}[$register getLocation]
@@ -265,6 +273,10 @@ if {$eco_mode eq "shift"} {
     }
     puts "eco: $mended buffers at register inputs for shift-mode hold"
 }
+
+# Repair hold, in functional mode what the later port registers took
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_gate_cloning -skip_cell_moves -skip_placing_again
+
 
 # Sort the cells that the repair changed
 set resized {}
@@ -352,6 +364,32 @@ file mkdir $result_dir/reports
 detailed_route -output_drc $result_dir/reports/route_drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
 
+# Route again the nets that the router left with markers
+# In the first build of release 1.2 the functional ECO left one M6 spacing marker between the
+# pass-through net pt_in[251] and a lane's edge. Its wires are taken off and routed afresh.
+for {set round 0} {$round < 3} {incr round} {
+    set marked [dict create]
+    set report [open $result_dir/reports/route_drc.rpt]
+    while {[gets $report line] >= 0} {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set marked $name 1 }
+    }
+    close $report
+    if {![dict size $marked]} break
+    puts "eco: markers on [dict size $marked] nets, routed again: [dict keys $marked]"
+    global_route -start_incremental
+    dict for {name unused} $marked {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL"} { puts "eco: no net $name in the block"; continue }
+        if {[$net getSigType] in {POWER GROUND}} { continue }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $result_dir/reports/route_drc.rpt \
+        -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
+}
+
 # Fill the rows and join the fill to the supplies
 filler_placement $fill_cells
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -376,7 +414,7 @@ write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $result_dir/$l
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $result_dir/$level.spef
 foreach spef_corner $corners {
-    read_spef -corner $spef_corner $result_dir/$level.spef
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $spef_corner] : {}}] $result_dir/$level.spef
 }
 source [file dirname [info script]]/report_stage.tcl
 set summary [open $result_dir/reports/summary.txt a]
