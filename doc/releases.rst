@@ -32,6 +32,29 @@ then makes release 1.1's change on that top (``make eco1``), and signs off
 release 1.0. The build is deterministic: run R2 rebuilt release 1.0's
 parasitics byte for byte from the same commit.
 
+Release 1.2 (in preparation)
+============================
+
+Release 1.2 is a new revision of every layer, built by the main flow from
+``rtl/``, from the floor plan to GDS, and not an ECO. The floor plan, outline,
+lane pitch, pin order, clocks, modes, SRAMs and port budgets are those of
+release 1.1. Its changes:
+
+- Release 1.1's STATUS rule is part of the RTL and the bench (the bench's
+  ``status_polls`` run), no longer a patch under ``eco/``.
+- The ID register reads 0x7475_0102. Its revision field (bits 7 to 0) comes
+  from a pair of kept tie cells for each bit, so that a later revision can
+  change any bit by metal alone (``doc/interface.rst``, ID register).
+- Both levels carry spare cell groups, placed by the spare cell stage after
+  the scan stitch (``doc/spec.rst``, Spare cells).
+- ``scan_enable`` is distributed by a buffer tree that the detailed placement
+  stage builds and that no repair step touches, so that it reaches every scan
+  register within 1.2 ns of the port at SS (``doc/spec.rst``, Scan enable
+  tree).
+
+``main`` holds release 1.2's sources. Until its release run from a clean clone
+is recorded here, release 1.1 stays the current release.
+
 Release 1.1
 ===========
 
