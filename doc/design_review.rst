@@ -433,10 +433,12 @@ case is not covered yet.
        a tree net over the slew limit after routing stops the top's ECO
        without naming the tree.
      - low
-     - open. Proposed: leave the tree's drivers out of that step and stop with
-       a message that names the tree net, since only the tree script sizes
-       it.
-     - none in the project. The ``replace_cell`` case above showed the stop
+     - The step now stops before any resizing when a tree cell drives a net
+       over the limit, with a message that names the tree net, since only the
+       tree script sizes it.
+     - none in the project. The ``replace_cell`` case above showed the stop.
+       No layout has had a tree net over the limit, so the new stop has not
+       been seen to fire
    * - R33
      - Nothing holds the revision tie pairs together after the scan stitch.
        The spare stage takes only fixed cells as obstacles, and the pairs are
@@ -469,7 +471,10 @@ case is not covered yet.
        sign-off's timing and ``make scan-enable-timing`` (one path group,
        R28) would show it.
      - low
-     - open. Proposed: after the repair, report the worst shift-mode hold slack
-       from ``scan_enable`` at both corners, stop the stage below zero, and
-       correct the comment.
-     - none
+     - The stage now reports the worst shift-mode hold slack from
+       ``scan_enable`` at each corner after the repair and stops below zero,
+       and its comment says that the tree is only checked there.
+     - the shift hold stage on run C1's successor build at commit 8ec52ed, run
+       again with the check: +86.5 / +41.9 ps (lane) and +155.4 / +49.9 ps
+       (top) at SS / FF, with the same database as without it. The stop has
+       not been seen to fire

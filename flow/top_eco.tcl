@@ -225,6 +225,9 @@ if {$eco_mode eq "shift"} {
     }
     close $channel
     dict for {name unused} $slow_drivers {
+        if {[string match scan_enable_tree_* $name]} {
+            error "scan enable tree net [get_full_name [get_nets -of_objects [get_pins $name/Y]]] misses the slew limit in shift mode; only the tree script sizes it"
+        }
         set master [get_property [get_cells $name] ref_name]
         if {![regexp {^(INV|BUF)x[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> kind flavour]} {
             error "no larger size known for $name ($master), whose net misses the slew limit in shift mode"

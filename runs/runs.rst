@@ -273,6 +273,17 @@ the paths, the cause and what followed.
      - n/a
      - 0
      - 11,259 / 105,746
+   * - C1
+     - both
+     - release 1.2 merged: the lane to its final database and timing
+       sign-off, the top to its shift ECO, which became a slow-corner session
+       that mends register inputs first
+     - +3.8 (lane, sign-off), +3.2 (top)
+     - 0
+     - +6.9 (top, FF)
+     - 0
+     - 1 (top)
+     - 11,259 / 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
