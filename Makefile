@@ -359,7 +359,7 @@ $(TOP)/final/final.gds: $(TOP)/final/final.def $(LANE)/final/final.gds $(LANE)/a
 
 # Top ECO on the routed database in functional mode: port clocks, setup and hold, timed on the extracted
 # parasitics, then routed and filled again
-$(TOP)/eco_func/final.odb: $(TOP)/final/final.odb $(TOP)/final/tumaco_lin.spef $(call sums,$(TOP_FLOW) flow/top_eco.tcl $(ROUTE_FLOW))
+$(TOP)/eco_func/final.odb: $(TOP)/final/final.odb $(TOP)/final/tumaco_lin.spef $(call sums,$(TOP_FLOW) flow/top_eco.tcl flow/route_markers.tcl $(ROUTE_FLOW))
 	@echo "top: functional ECO on the routed database"
 	$(call layout_step,tumaco_lin,$(@D),flow/top_eco.tcl,$(TOP_BLOCK) INPUT_DB=$< SPEF_FILE=$(word 2,$^) $(TWO_CORNERS))
 	cat $(@D)/reports/summary.txt
@@ -376,7 +376,7 @@ $(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt: $(TOP)/eco_
 # is judged at the corner that binds it. With both corners in one session the divided clocks mix the
 # corners' latencies: in that build the repair read misses that neither corner alone has, and put
 # 112 ps of buffers on a functional path with 67 ps to spare.
-$(TOP)/eco/final.odb: $(TOP)/eco_func/final.odb $(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt $(call sums,$(TOP_FLOW) constraints/tumaco_lin_shift.sdc flow/top_eco.tcl $(ROUTE_FLOW))
+$(TOP)/eco/final.odb: $(TOP)/eco_func/final.odb $(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt $(call sums,$(TOP_FLOW) constraints/tumaco_lin_shift.sdc flow/top_eco.tcl flow/route_markers.tcl $(ROUTE_FLOW))
 	@echo "top: shift-mode hold ECO on the routed database"
 	$(call layout_step,tumaco_lin,$(@D),flow/top_eco.tcl,$(TOP_BLOCK) INPUT_DB=$< SPEF_FILE=$(word 2,$^) \
 		SDC_FILE=constraints/tumaco_lin_shift.sdc SHIFT_PERIOD=941.176 ECO_MODE=shift \

@@ -368,30 +368,7 @@ detailed_route -output_drc $result_dir/reports/route_drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
 
 # Route again the nets that the router left with markers
-# In the first build of release 1.2 the functional ECO left one M6 spacing marker between the
-# pass-through net pt_in[251] and a lane's edge. Its wires are taken off and routed afresh.
-for {set round 0} {$round < 3} {incr round} {
-    set marked [dict create]
-    set report [open $result_dir/reports/route_drc.rpt]
-    while {[gets $report line] >= 0} {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set marked $name 1 }
-    }
-    close $report
-    if {![dict size $marked]} break
-    puts "eco: markers on [dict size $marked] nets, routed again: [dict keys $marked]"
-    global_route -start_incremental
-    dict for {name unused} $marked {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-        if {$net eq "NULL"} { puts "eco: no net $name in the block"; continue }
-        if {[$net getSigType] in {POWER GROUND}} { continue }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $result_dir/reports/route_drc.rpt \
-        -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
-}
+source [file dirname [info script]]/route_markers.tcl
 
 # Fill the rows and join the fill to the supplies
 filler_placement $fill_cells
