@@ -226,6 +226,19 @@ check-spares-missing: $(LANE)/scan_stitch/scan_stitch.odb
 	grep -q "^FAIL spare_spread" $(CI)/no_spares_check.txt
 	@echo "the floor plan check failed the layout without spare cells, as it must"
 
+# Floor plan check on the placed lane with one spare register moved 30 um from its group, which must fail
+$(CI)/split_group_lane.def: $(LANE)/place/placed.def tests/cases/spoil_def.py
+	mkdir -p $(@D)
+	python3 tests/cases/spoil_def.py --component spare_4_4_register_0 --move 30 $< $@
+
+.PHONY: check-spare-groups-split
+check-spare-groups-split: $(CI)/split_group_lane.def
+	@echo "lane: floor plan check on a layout with one spare group split, which must fail"
+	if $(call check_floorplan,tumaco_lane,$<,$(CI)/split_group_check.txt); then \
+		echo "the floor plan check passed a split spare group"; exit 1; fi
+	grep "^FAIL spare_groups .*spare_4_4" $(CI)/split_group_check.txt
+	@echo "the floor plan check failed the split spare group, as it must"
+
 # Pictures
 
 # One of the lane's spare groups with its neighbours, for the run record

@@ -224,6 +224,34 @@ check spare_mix {
         "[dict size $spare_groups] groups of [llength $spare_mix_names] cells, [llength $wrong] off the planned mix [lrange $wrong 0 3]"
 }
 
+# Each group one row of abutting cells
+# The width is summed from the kit's cells of the mix, so a group that lost or gained a cell fails here too.
+check spare_groups {
+    set group_width [[[ord::get_db] findMaster $spare_tie_cell] getWidth]
+    dict for {kind spec} $spare_mix {
+        lassign $spec master_name count
+        incr group_width [expr {$count * [[[ord::get_db] findMaster $master_name] getWidth]}]
+    }
+    set split {}
+    dict for {group cells} $spare_groups {
+        set spans [lsort -integer -index 0 [lmap inst [dict values $cells] {
+            set box [$inst getBBox]
+            list [$box xMin] [$box xMax] [$box yMin]
+        }]]
+        lassign [lindex $spans 0] left end row
+        set end $left
+        foreach span $spans {
+            lassign $span x0 x1 y0
+            if {$x0 != $end || $y0 != $row} { set end -1; break }
+            set end $x1
+        }
+        if {$end - $left != $group_width} { lappend split $group }
+    }
+    list [expr {[dict size $spare_groups] > 0 && [llength $split] == 0}] \
+        [format "%d groups, %d not one row of abutting cells %.3f um wide %s" \
+            [dict size $spare_groups] [llength $split] [um $group_width] [lrange $split 0 3]]
+}
+
 check spare_share {
     set spares 0
     set cells 0
