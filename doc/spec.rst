@@ -1871,6 +1871,9 @@ stage in CI (``make ci-flow``) and on the placed layout (``make lane-check``,
      - Holds
    * - ``spare_mix``
      - at least one group, and every group has exactly the planned cells
+   * - ``spare_groups``
+     - every group's cells abut in one row, and the group is exactly as wide
+       as the planned cells (4.482 um)
    * - ``spare_share``
      - spare cells between 1% and 3% of the lane's cells, and between 5% and
        15% of the top's own
@@ -1883,8 +1886,12 @@ stage in CI (``make ci-flow``) and on the placed layout (``make lane-check``,
 The scan checks leave spare registers out of the chains and of the
 ``scan_enable`` count. ``make check-spares-missing`` runs the check on the
 stitched lane, which has no spares yet, and passes only if the check fails
-there with ``spare_mix``, ``spare_share`` and ``spare_spread``. The netlist with
-spares is proved equal to the RTL in CI, as the spare cells drive nothing.
+there with ``spare_mix``, ``spare_share`` and ``spare_spread``.
+``make check-spare-groups-split`` moves one group's register 30 um away on a
+copy of the placed lane, and passes only if ``spare_groups`` fails there.
+``spare_spread`` alone passes such a group, since the middle of its cells still
+lies near the logic. The netlist with spares is proved equal to the RTL in CI,
+as the spare cells drive nothing.
 
 A spare register is unclocked until a change wires it, so the flat timing and
 hand-off timing checks leave spare register clock pins out of the unclocked
