@@ -413,6 +413,24 @@ $(TOP)/place/floorplan_check.txt: $(TOP)/place/placed.odb $(call sums,scripts/ch
 	@echo "top: floor plan check"
 	$(call check_floorplan,tumaco_lin,$(TOP)/place/placed.def,$@,LANE_LEF=$(LANE)/abstract/tumaco_lane.lef)
 
+# Floor plan check on the placed top with one revision pair split and one tie cell removed, which must fail
+# Bit 3's TIEHI moves 30 um east, and bit 5 loses its TIELO, the cell that gives the bit in release 1.2.
+revision_cell = 'u_ahb_slave.revision_bits\[$(1)\].u_revision_bit.u_tie_$(2)'
+
+$(CI)/split_revision_top.def: $(TOP)/place/placed.def tests/cases/spoil_def.py
+	mkdir -p $(@D)
+	python3 tests/cases/spoil_def.py --component $(call revision_cell,3,high) --move 30 $< $@.moved
+	python3 tests/cases/spoil_def.py --component $(call revision_cell,5,low) --remove $@.moved $@
+	rm $@.moved
+
+.PHONY: check-revision-pairs-split
+check-revision-pairs-split: $(CI)/split_revision_top.def
+	@echo "top: floor plan check on a layout with a revision pair split and a tie cell missing, which must fail"
+	if $(call check_floorplan,tumaco_lin,$<,$(CI)/split_revision_check.txt,LANE_LEF=$(LANE)/abstract/tumaco_lane.lef); then \
+		echo "the floor plan check passed a split revision pair"; exit 1; fi
+	grep -E "^FAIL revision_pairs .*missing: 5 split: (.* )?3:[0-9.]+um" $(CI)/split_revision_check.txt
+	@echo "the floor plan check failed the split revision pair and the missing tie cell, as it must"
+
 .PHONY: top-synth top-floorplan top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-image top-check
 .PHONY: top-clock-tree top-clock top-shift-hold top-global-route top-detail-route top-final top-eco final
 top-synth: $(TOP)/synth/tumaco_lin.v

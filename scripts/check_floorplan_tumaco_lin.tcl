@@ -50,6 +50,63 @@ proc flops_from_ports {pattern direction} {
     lsort -unique $found
 }
 
+# Output net of a cell
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc net_loads {net} {
+    if {$net eq "NULL"} { return 0 }
+    expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
+}
+
+# Registers whose D input a net reaches through logic
+proc registers_fed_by {net} {
+    set found {}
+    set frontier [list $net]
+    set seen {}
+    while {[llength $frontier] && [dict size $seen] < 1000} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[regexp {^(DFF|SDF)} [$master getName]]} {
+                if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+                continue
+            }
+            lappend frontier [output_net $inst]
+        }
+    }
+    lsort -unique $found
+}
+
+# Ports that a register drives through buffers and inverters
+proc ports_driven_by {register} {
+    set found {}
+    set frontier [list [output_net $register]]
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] { lappend found [$bterm getName] }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend frontier [output_net $inst]
+            }
+        }
+    }
+    lsort -unique $found
+}
+
 proc level_checks {} {
     uplevel #0 {
         set lanes {}
@@ -294,6 +351,62 @@ proc level_checks {} {
                 }
             }
             list [expr {[llength $broken] == 0}] "48 lane chains between the top's scan ports; broken: [lrange $broken 0 5]"
+        }
+
+        # Revision tie pairs
+        # A pair may stand apart by at most the wider cell's width (0.162 um). Legalization can leave the twin
+        # a site or two off, and within that gap a metal-only revision moves the bit's net by about 0.3 um.
+        check revision_pairs {
+            set pairs {}
+            foreach inst [$block getInsts] {
+                if {[regexp {revision_bits\\?\[([0-7])\\?\]\.u_revision_bit\.u_tie_(high|low)$} [$inst getName] -> bit kind]} {
+                    dict set pairs $bit $kind $inst
+                }
+            }
+            set missing {}
+            set split {}
+            set unread {}
+            set revision 0
+            set widest 0
+            for {set bit 0} {$bit < 8} {incr bit} {
+                # Find both cells of the bit
+                if {![dict exists $pairs $bit high] || ![dict exists $pairs $bit low]} { lappend missing $bit; continue }
+                set high [dict get $pairs $bit high]
+                set low [dict get $pairs $bit low]
+                if {![string match TIEHI* [[$high getMaster] getName]] || ![string match TIELO* [[$low getMaster] getName]]} {
+                    lappend missing $bit
+                    continue
+                }
+
+                # Measure the gap in their row
+                set high_box [$high getBBox]
+                set low_box [$low getBBox]
+                set gap [expr {max([$high_box xMin], [$low_box xMin]) - min([$high_box xMax], [$low_box xMax])}]
+                set width [expr {max([$high_box getDX], [$low_box getDX])}]
+                if {[$high_box yMin] != [$low_box yMin]} {
+                    lappend split $bit:two_rows
+                } else {
+                    set widest [expr {max($widest, $gap)}]
+                    if {$gap > $width} { lappend split [format "%d:%.3fum" $bit [um $gap]] }
+                }
+
+                # Follow the used cell to its read data port
+                set used [lmap inst [list $high $low] {
+                    if {[net_loads [output_net $inst]] == 0} continue
+                    set inst
+                }]
+                if {[llength $used] != 1} { lappend unread "$bit:[llength $used]_used"; continue }
+                if {$used eq $high} { incr revision [expr {1 << $bit}] }
+                set port "ahb_hrdata\[$bit\]"
+                set reaches 0
+                foreach register [registers_fed_by [output_net $used]] {
+                    if {$port in [ports_driven_by $register]} { set reaches 1 }
+                }
+                if {!$reaches} { lappend unread "$bit:off_$port" }
+            }
+            list [expr {[llength $missing] == 0 && [llength $split] == 0 && [llength $unread] == 0}] \
+                [format "8 bits, revision 0x%02X from the layout, widest gap in a row %.3f um, at most one cell; missing: %s split: %s unread: %s" \
+                    $revision [um $widest] $missing $split $unread]
         }
     }
 }
