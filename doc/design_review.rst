@@ -315,9 +315,9 @@ case is not covered yet.
      - ID bits 7:0 are a revision field, 0x02 in release 1.2 (0x7475_0102).
        Each bit is taken from one of a pair of kit tie cells. Synthesis keeps
        both cells of every pair, and the floor plan sets them dont_touch, so
-       a metal change can set any bit. A script for the top's flow places the
-       unused cell of each pair beside the used one. It is not yet called by
-       a stage.
+       a metal change can set any bit. The top's scan stitch stage, right
+       after global placement, places the unused cell of each pair beside
+       the used one, and detailed placement can move both again (R33).
      - bench: ``ahb`` and ``resets`` read the ID field by field and expect
        0x7475_0102. The top's bench passes on release 1.2's RTL (17 of 17
        items), and on release 1.1's RTL the ID reads are its only failures.
@@ -447,11 +447,24 @@ case is not covered yet.
        says that the pair script is not called by a stage, and its 0.16 to
        0.29 um comes from a trial without spares.
      - low
-     - open. Proposed: keep groups off the revision cells, fix each pair in
-       place after detailed placement, and add a floor plan check that every
-       revision bit has both cells side by side and the used one reaching its
-       ``ahb_hrdata`` bit. Bring row R25 up to date.
-     - none
+     - Check done, flow open. ``revision_pairs``, an item of the top's floor
+       plan check, requires both tie cells of each of the 8 bits in one row,
+       at most one cell width (0.162 um) apart. Exactly one of them must drive
+       logic and reach the D input of the register that drives its
+       ``ahb_hrdata`` bit through buffers or inverters, and the other's output
+       must be open. Keeping the groups off the revision cells and fixing each
+       pair in place after detailed placement are still open, and until then
+       ``make top-check`` fails on this item. Row R25 is up to date.
+     - ``make check-revision-pairs-split`` moves bit 3's TIEHI 30 um and
+       removes bit 5's TIELO on a copy of the placed top, and passes only if
+       ``revision_pairs`` names both. It passed. On a build of commit 8ec52ed
+       the item fails on the placed, final and ECO layouts of the top. All 16
+       cells are there, the layout reads revision 0x02, and each used cell
+       reaches its ``ahb_hrdata`` bit, but the two cells of bits 0 to 2 and 4
+       to 7 stand in different rows. Bit 3's pair is 0.108 um apart in one
+       row. At the scan stitch and spare stages every pair still abutted, at
+       global placement's height off the row grid, and the detailed placement
+       stage split them.
    * - R34
      - ``spare_spread`` takes a group's centre as the middle of its cells'
        bounding box, and needs only the right number of cells. A group whose
@@ -459,9 +472,16 @@ case is not covered yet.
        passes, while no change can use its cells together. ``spare_mix``
        checks the cell types alone.
      - low
-     - open. Proposed: in ``spare_mix``, also require each group's cells to
-       abut in one row, the group's box being 4.482 um wide.
-     - none
+     - ``spare_groups``, an item of the floor plan check of both levels,
+       requires each group's cells to abut in one row, with the group's box
+       exactly as wide as the planned cells (4.482 um, summed from the kit's
+       cells).
+     - ``make check-spare-groups-split`` moves one register of the placed lane
+       30 um east and passes only if ``spare_groups`` fails. It passed, with
+       ``spare_groups`` naming ``spare_4_4`` while ``spare_spread`` still
+       passed. On a build of commit 8ec52ed the item passes on the lane's
+       spare stage, placed and final layouts (64 groups) and on the top's
+       placed, final and ECO layouts (301 groups)
    * - R35
      - The shift hold stage's comment says that scan enable's hold paths are
        repaired there, but every tree net is dont_touch, so the hold repair
