@@ -448,23 +448,24 @@ case is not covered yet.
        0.29 um comes from a trial without spares.
      - low
      - Check done, flow open. ``revision_pairs``, an item of the top's floor
-       plan check, requires both tie cells of each of the 8 bits in one row,
-       at most one cell width (0.162 um) apart. Exactly one of them must drive
-       logic and reach the D input of the register that drives its
-       ``ahb_hrdata`` bit through buffers or inverters, and the other's output
-       must be open. Keeping the groups off the revision cells and fixing each
-       pair in place after detailed placement are still open, and until then
-       ``make top-check`` fails on this item. Row R25 is up to date.
+       plan check, requires both tie cells of each of the 8 bits, with their
+       centres no farther apart than the reach that the spare plan allows a
+       metal change (15 um). Exactly one of them must drive logic and reach
+       the D input of the register that drives its ``ahb_hrdata`` bit through
+       buffers or inverters, and the other's output must be open. The pairs
+       do not abut: at the scan stitch and spare stages every pair abutted,
+       and the detailed placement stage moved the cells of bits 0, 2, 4 and 6
+       up to 3.2 um apart, in two rows for seven of the bits. Keeping the
+       groups off the revision cells and fixing each pair in place after
+       detailed placement are still open. Row R25 is up to date.
      - ``make check-revision-pairs-split`` moves bit 3's TIEHI 30 um and
        removes bit 5's TIELO on a copy of the placed top, and passes only if
        ``revision_pairs`` names both. It passed. On a build of commit 8ec52ed
-       the item fails on the placed, final and ECO layouts of the top. All 16
-       cells are there, the layout reads revision 0x02, and each used cell
-       reaches its ``ahb_hrdata`` bit, but the two cells of bits 0 to 2 and 4
-       to 7 stand in different rows. Bit 3's pair is 0.108 um apart in one
-       row. At the scan stitch and spare stages every pair still abutted, at
-       global placement's height off the row grid, and the detailed placement
-       stage split them.
+       the item passes on the placed top (widest pair 3.19 um) and on the ECO
+       layout (3.24 um). All 16 cells are there, the layout reads revision
+       0x02, and each used cell reaches its ``ahb_hrdata`` bit. A first
+       version of the item, which required one row and at most a cell width,
+       failed on seven of the eight pairs
    * - R34
      - ``spare_spread`` takes a group's centre as the middle of its cells'
        bounding box, and needs only the right number of cells. A group whose

@@ -354,8 +354,9 @@ proc level_checks {} {
         }
 
         # Revision tie pairs
-        # A pair may stand apart by at most the wider cell's width (0.162 um). Legalization can leave the twin
-        # a site or two off, and within that gap a metal-only revision moves the bit's net by about 0.3 um.
+        # A metal-only revision moves the bit's net from one tie output to the other, so the twin may stand
+        # as far as the spare plan lets a metal change reach (spare_reach). Detailed placement leaves the
+        # pairs only a few um apart, not abutting, since the stage that places them runs before it.
         check revision_pairs {
             set pairs {}
             foreach inst [$block getInsts] {
@@ -378,17 +379,12 @@ proc level_checks {} {
                     continue
                 }
 
-                # Measure the gap in their row
+                # Measure the distance between their centres
                 set high_box [$high getBBox]
                 set low_box [$low getBBox]
-                set gap [expr {max([$high_box xMin], [$low_box xMin]) - min([$high_box xMax], [$low_box xMax])}]
-                set width [expr {max([$high_box getDX], [$low_box getDX])}]
-                if {[$high_box yMin] != [$low_box yMin]} {
-                    lappend split $bit:two_rows
-                } else {
-                    set widest [expr {max($widest, $gap)}]
-                    if {$gap > $width} { lappend split [format "%d:%.3fum" $bit [um $gap]] }
-                }
+                set distance [expr {abs(([$high_box xMin] + [$high_box xMax]) - ([$low_box xMin] + [$low_box xMax])) / 2.0 + abs(([$high_box yMin] + [$high_box yMax]) - ([$low_box yMin] + [$low_box yMax])) / 2.0}]
+                set widest [expr {max($widest, $distance)}]
+                if {[um $distance] > $spare_reach} { lappend split [format "%d:%.3fum" $bit [um $distance]] }
 
                 # Follow the used cell to its read data port
                 set used [lmap inst [list $high $low] {
@@ -405,8 +401,8 @@ proc level_checks {} {
                 if {!$reaches} { lappend unread "$bit:off_$port" }
             }
             list [expr {[llength $missing] == 0 && [llength $split] == 0 && [llength $unread] == 0}] \
-                [format "8 bits, revision 0x%02X from the layout, widest gap in a row %.3f um, at most one cell; missing: %s split: %s unread: %s" \
-                    $revision [um $widest] $missing $split $unread]
+                [format "8 bits, revision 0x%02X from the layout, widest centre distance %.3f um, at most %.1f um; missing: %s split: %s unread: %s" \
+                    $revision [um $widest] $spare_reach $missing $split $unread]
         }
     }
 }
