@@ -286,7 +286,7 @@ TOP_BLOCK := LANE_LEF=$(LANE)/abstract/tumaco_lane.lef LANE_VIEWS=$(LANE)/abstra
 LANE_VIEWS := $(foreach corner,slow typical fast,$(LANE)/abstract/tumaco_lane_$(corner).lib)
 
 # Top floor plan, memories, lanes, pins and taps
-$(TOP)/floorplan/floorplan.odb: $(TOP)/synth/tumaco_lin.v $(LANE)/abstract/tumaco_lane_slow.lib $(call sums,$(TOP_FLOW) flow/top_floorplan.tcl flow/top_pins.tcl)
+$(TOP)/floorplan/floorplan.odb: $(TOP)/synth/tumaco_lin.v $(LANE)/abstract/tumaco_lane_slow.lib $(call sums,$(TOP_FLOW) flow/top_floorplan.tcl flow/top_pins.tcl flow/tumaco_lin_pins.txt)
 	@echo "top: floor plan"
 	$(call layout_step,tumaco_lin,$(@D),flow/top_floorplan.tcl,$(TOP_BLOCK) INPUT_NETLIST=$<)
 
@@ -513,3 +513,10 @@ include ci.mk
 include checks.mk
 include handoff.mk
 include eco.mk
+
+# Top pin table from release 1.1's abstract, which fixes every later revision's pins
+PIN_SOURCE := 0bb627c
+.PHONY: pin-table
+pin-table:
+	git show $(PIN_SOURCE):views/tumaco_lin.lef | python3 scripts/pin_table.py - \
+		--source "release 1.1's abstract, views/tumaco_lin.lef at commit $(PIN_SOURCE)" > flow/tumaco_lin_pins.txt

@@ -10,23 +10,26 @@ foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY] {
 set trunk_y $track_y
 place_pin -pin_name $clock_port -layer M6 -location [list 0.12 $trunk_y] -pin_size {0.24 0.032}
 
-# Confine the pass-through input and its clock to the mouth of the channel between u_lane1 and u_lane2
-set_io_pin_constraint -pin_names {pt_in* ck_pt} -region [format "bottom:%.3f-%.3f" $channel_west $channel_east]
+# Put every other pin where release 1.1 has it
+# A new revision must fit the chip's routing as the last one did, so the positions come from release
+# 1.1's abstract (the table's header names it) and not from the pin placer, which moved 736 of the 842
+# pins when the spare cells changed the netlist. Release 1.1's placer had kept each group in the span
+# that the specification gives it.
+set pin_table [open [file dirname [info script]]/tumaco_lin_pins.txt]
+set placed_pins 0
+while {[gets $pin_table line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line pin_name layer x y width height
+    if {$pin_name eq $clock_port} continue
+    if {[$block findBTerm $pin_name] eq "NULL"} { error "top pins: $pin_name of the pin table is not a port" }
+    place_pin -pin_name $pin_name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed_pins
+}
+close $pin_table
 
-# Leave the pass-through output at the north end of its corridor
-set corridor_middle [expr {($channel_west + $channel_east) / 2}]
-set_io_pin_constraint -pin_names {pt_out*} \
-    -region [format "top:%.3f-%.3f" [expr {$corridor_middle - 16}] [expr {$corridor_middle + 16}]]
-
-# Put the bus port west of it over u_lane1's column, and scan east of it over u_lane2's
-set_io_pin_constraint -pin_names {ahb_* hclk hresetn} \
-    -region [format "top:%.3f-%.3f" [dict get $columns 1] [expr {$corridor_middle - 17}]]
-set_io_pin_constraint -pin_names {scan_*} \
-    -region [format "top:%.3f-%.3f" [expr {$corridor_middle + 17}] [expr {[dict get $columns 2] + $lane_side}]]
-
-# Samples in on the west edge, corrected samples out on the east
-set_io_pin_constraint -pin_names {adc_* rst_n} -region [format "left:%.3f-%.3f" $lane_bottom [expr {$die_height - $core_margin}]]
-set_io_pin_constraint -pin_names {out_*} -region [format "right:%.3f-%.3f" $lane_bottom [expr {$die_height - $core_margin}]]
-
-# Keep pins two tracks apart
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 2 -min_distance_in_tracks
+# Check that no port is left to the placer
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "top pins: [$bterm getName] has no place in the pin table" }
+}
+puts "top pins: $placed_pins pins from the table, and $clock_port"
