@@ -518,5 +518,8 @@ include eco.mk
 PIN_SOURCE := 0bb627c
 .PHONY: pin-table
 pin-table:
-	git show $(PIN_SOURCE):views/tumaco_lin.lef | python3 scripts/pin_table.py - \
-		--source "release 1.1's abstract, views/tumaco_lin.lef at commit $(PIN_SOURCE)" > flow/tumaco_lin_pins.txt
+	mkdir -p $(BUILD)
+	git show $(PIN_SOURCE):views/tumaco_lin.lef > $(BUILD)/pin_source.lef
+	python3 scripts/pin_table.py $(BUILD)/pin_source.lef \
+		--source "release 1.1's abstract, views/tumaco_lin.lef at commit $(PIN_SOURCE)" > $(BUILD)/pin_table.txt
+	mv $(BUILD)/pin_table.txt flow/tumaco_lin_pins.txt

@@ -10,26 +10,40 @@ foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY] {
 set trunk_y $track_y
 place_pin -pin_name $clock_port -layer M6 -location [list 0.12 $trunk_y] -pin_size {0.24 0.032}
 
-# Put every other pin where release 1.1 has it
-# A new revision must fit the chip's routing as the last one did, so the positions come from release
+# Put every pin where release 1.1 has it
+# A new revision must fit the chip's routing as the last one did, so the shapes come from release
 # 1.1's abstract (the table's header names it) and not from the pin placer, which moved 736 of the 842
-# pins when the spare cells changed the netlist. Release 1.1's placer had kept each group in the span
-# that the specification gives it.
+# pins when the spare cells changed the netlist. They are drawn in the database as the abstract gives
+# them, since the pin command rounds a centre to the grid and lengthens odd-sized shapes by 1 nm.
 set pin_table [open [file dirname [info script]]/tumaco_lin_pins.txt]
 set placed_pins 0
 while {[gets $pin_table line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    lassign $line pin_name layer x y width height
-    if {$pin_name eq $clock_port} continue
-    if {[$block findBTerm $pin_name] eq "NULL"} { error "top pins: $pin_name of the pin table is not a port" }
-    place_pin -pin_name $pin_name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lassign $line pin_name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $pin_name]
+    if {$bterm eq "NULL"} { error "top pins: $pin_name of the pin table is not a port" }
+    set corners [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $::dbu)}}]
+
+    # Compare the clock pin, which the trunk's track decides
+    if {$pin_name eq $clock_port} {
+        set placed [[lindex [$bterm getBPins] 0] getBBox]
+        if {$corners ne [list [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax]]} {
+            error "top pins: $clock_port stands at [$placed xMin] [$placed yMin], not where the pin table has it"
+        }
+        incr placed_pins
+        continue
+    }
+
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer_name] {*}$corners
+    $pin setPlacementStatus FIRM
     incr placed_pins
 }
 close $pin_table
 
-# Check that no port is left to the placer
+# Check that no port is left without a pin
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "top pins: [$bterm getName] has no place in the pin table" }
+    if {![llength [$bterm getBPins]]} { error "top pins: [$bterm getName] has no place in the pin table" }
 }
-puts "top pins: $placed_pins pins from the table, and $clock_port"
+puts "top pins: $placed_pins pins as the table has them"

@@ -400,9 +400,16 @@ proc level_checks {} {
                 }
                 if {!$reaches} { lappend unread "$bit:off_$port" }
             }
-            list [expr {[llength $missing] == 0 && [llength $split] == 0 && [llength $unread] == 0}] \
-                [format "8 bits, revision 0x%02X from the layout, widest centre distance %.3f um, at most %.1f um; missing: %s split: %s unread: %s" \
-                    $revision [um $widest] $spare_reach $missing $split $unread]
+
+            # Compare the revision with the one that the RTL gives
+            set source [open rtl/top/ahb_slave.sv]
+            set rtl_text [read $source]
+            close $source
+            if {![regexp {ID_REVISION = 8'h([0-9A-Fa-f]{2})} $rtl_text -> rtl_hex]} { error "no ID_REVISION in rtl/top/ahb_slave.sv" }
+            set expected [expr {"0x$rtl_hex"}]
+            list [expr {[llength $missing] == 0 && [llength $split] == 0 && [llength $unread] == 0 && $revision == $expected}] \
+                [format "8 bits, revision 0x%02X from the layout, 0x%02X in the RTL, widest centre distance %.3f um, at most %.1f um; missing: %s split: %s unread: %s" \
+                    $revision $expected [um $widest] $spare_reach $missing $split $unread]
         }
     }
 }
