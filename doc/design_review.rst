@@ -12,7 +12,10 @@ makes them), by one reviewer who had no part in it and got the requirements,
 the plan and the change. Rows R25 and R26 record the changes of release 1.2
 as they were made. Rows from R27 on come from the review of release 1.2's
 changes by one reviewer who had no part in them and got the requirements, the
-plan and the change.
+plan and the change. Rows from R36 on come from a second review, by the same
+reviewer, of the changes that landed after it: the shift hold stage's check,
+the top's shift ECO at the slow corner, the router marker re-route, the spare
+group and revision pair checks, and the top pin table.
 
 Bench runs are named by their ``+test`` plusarg, as in the test plan. Each
 row says whether its test passes on the current design, and what part of the
@@ -499,3 +502,141 @@ case is not covered yet.
        again with the check: +86.5 / +41.9 ps (lane) and +155.4 / +49.9 ps
        (top) at SS / FF, with the same database as without it. The stop has
        not been seen to fire
+   * - R36
+     - The marker re-route in ``flow/route_markers.tcl`` blocks the marker's
+       layer along the whole edge of the block that the marker touches. For
+       a marker on a block's north or south edge (line 52) the strip runs the
+       block's whole width. A lane's 477 pins are on its north edge, 361 of
+       them on M3, so a marker at one lane pin on M3 covers every M3 pin of
+       that lane and the routed wires on them during the re-route. The marked
+       net's new guide (lines 83 to 95) then spans the lane's whole width plus
+       1 um on every layer up to M7. The strip also acts on nets that are not
+       marked. In the build of commit 1e19668 the re-route of ``pt_in[251]``
+       left two M6 markers on ``pt_in[151]`` against the strip itself, at
+       x = 235.417 um, and they stay in the stage's ``route_drc.rpt`` although
+       the checker found none once the strip was lifted.
+     - medium
+     - open. Proposed: confine the strip to the marker's extent along the
+       edge plus a few tracks, never on a layer that carries the block's
+       pins on that edge, and widen the guide by the same extent alone. Write
+       the re-route's report under its own name, so that ``route_drc.rpt``
+       keeps the last route without the strip.
+     - none. Found by reading the script. The ``pt_in[151]`` markers are in
+       the functional ECO's report and log of that build, where the checker
+       then found 0
+   * - R37
+     - The marker loop stops after three rounds with markers left and only
+       prints how many (line 107), so the top's ECO goes on to fill and save.
+       A marker whose sources name no signal net (an obstruction or a cell
+       alone, or a supply net) gets no change, yet each round routes the whole
+       die again, so such a marker costs three full routes and stays. An
+       error inside a round (line 66) leaves that round's strips in the
+       session, but the stage then stops before saving, so no strip reaches
+       a database.
+     - low
+     - open. Proposed: stop the stage when markers are left after the last
+       round, and leave the loop at once when no marker names a signal net.
+     - none. The summary's ``router_markers`` count still shows what is left
+   * - R38
+     - The top's shift ECO now runs at the slow corner alone, so in shift
+       mode nothing before sign-off looks at FF after routing. The check of
+       every changed cell (line 301, "at both corners") and the refusal of a
+       repair that spends the hold margin (line 324) run at SS only, and the
+       stage's summary has no fast figures. The comment on the stage's make rule
+       gives as the cause that divided clocks mix the corners' latencies, but the shift
+       constraints create no divided clock (only ck_adc, hclk and ck_pt), and
+       the functional ECO, which does time ck_d2 and ck_d4, still runs both
+       corners in one session.
+     - low
+     - open. Proposed: time FF in a session of its own after the repair and
+       stop below the hold margin, and show the cause of the -45 ps with a
+       one-corner and a two-corner session of the same database before the
+       comment states it.
+     - STA of the ECO layout of commit 1e19668 in shift mode at FF alone, on
+       its extraction: worst hold +6.9 ps (an ``SI`` of
+       ``u_estimator.u_accumulator``), no endpoint below zero. The stage's own
+       SS figure is +10.5 ps
+   * - R39
+     - The shift hold stage's check of ``scan_enable`` (row R35) reads both
+       corners in one session, and its figure at FF depends on that. On the
+       top's shift hold database of commit 1e19668, a session with both
+       corners gives +49.9 ps at FF and a session of FF alone gives +47.9 ps,
+       at the same SRAM input,
+       ``u_memory_bank.g_lane[2].u_reference.u_macro/ce_in``. The worst hold over all paths agreed (+15.1 ps at SS and
+       +5.0 ps at FF in both). The stop has still not been seen to fire.
+     - low
+     - open. Proposed: check each corner in a session of its own, and add a
+       spoiled case (for instance shift constraints that launch
+       ``scan_enable`` 200 ps late for hold) that the stage must stop on.
+     - STA of that database with the stage's check, in a session of both
+       corners and in one of each corner alone
+   * - R40
+     - The shift ECO's mending frees ``dont_touch`` on the net of any register
+       input that misses hold (line 265), except the tight divided endpoints.
+       A miss at a scan register's ``SE`` pin would put a ``BUFx2`` into a
+       leaf net of the scan enable tree. The tree follow of the stage report
+       then stops the stage on a changed cell count, without naming the
+       mending as the cause. No build has had such a miss at SS.
+     - low
+     - open. Proposed: leave out every endpoint whose net is a tree net, or is
+       ``dont_touch`` and not among the nets kept for the tight divided paths,
+       and stop with the pin's name instead.
+     - none. Found by reading the script
+   * - R41
+     - The pin table does not reproduce release 1.1's pins exactly. Running
+       ``flow/top_floorplan.tcl`` of commit cd49723 on the synthesized top of
+       commit 1e19668 put all 842 pins on release 1.1's layers and centres,
+       but 539 of them (every M3 and M7 pin and the 0.069 um M6 pins) came
+       out 1 nm longer than the abstract's shape, such as 0.070 um for
+       0.069 um and 0.038 um for 0.037 um. ``ck_adc`` is skipped in the table
+       and placed by its own computation (``flow/top_pins.tcl``, line 11). It
+       lands on the table's place today, but nothing compares them. No floor
+       plan check item holds the pins to the table, so a later change of die
+       size or tracks that moves them passes.
+     - low
+     - open. Proposed: a floor plan check item that compares every signal
+       pin, ``ck_adc`` included, with the table, and a spoiled copy with one
+       pin moved that must fail it. Round the odd sizes once, in the table or
+       at placement, and say which.
+     - the floor plan stage above, run into a scratch folder, compared pin by
+       pin with release 1.1's abstract (303 identical, 539 at 1 nm)
+   * - R42
+     - ``make pin-table`` writes the table through a shell redirect, so when
+       ``git show`` cannot find commit 0bb627c (a shallow clone, or a checkout
+       without history) the table is left empty and the next floor plan
+       stops. The table's header says not to edit it and to run
+       ``make pin-table``, which can only reproduce release 1.1's ports, so a
+       port added later stops the floor plan with no written way to give it a
+       place. The committed specification (Top pins) does not yet say that
+       the pins come from the table.
+     - low
+     - open. Proposed: write to a temporary file and move it on success, and
+       keep new ports' rows in a second, hand-written table with a reason
+       each, which the target appends. Describe both in the specification.
+     - the target's pipeline, run with a missing commit into a scratch
+       file, left 0 bytes
+   * - R43
+     - The spans in the specification's Top pins table do not match the floor
+       plan. ``u_lane1`` stands at x = 129.168 um and the channel's mouth runs
+       from 235.278 to 247.104 um, while the table gives 129.342 um and
+       235.452 to 247.452 um. Fifteen of release 1.1's pins, now fixed by the
+       pin table, lie up to 0.25 um west of the spans (``ahb_htrans[0]`` at
+       129.180, ``pt_in[26]`` at 235.341 and ``scan_in[0]`` at 258.204 um),
+       though inside the floor plan's own columns and mouth.
+     - low
+     - open. Proposed: give the spans from the floor plan's figures, or as
+       the lanes' columns and the mouth by name.
+     - none. The floor plan check's ``pass_through_mouth`` item uses the
+       lanes' own boxes
+   * - R44
+     - ``revision_pairs`` computes the revision that the layout reads but does
+       not require any value (``scripts/check_floorplan_tumaco_lin.tcl``, line
+       403). A layout whose used tie cells read 0x00 or 0x03 passes, as long as
+       one cell of each pair drives its ``ahb_hrdata`` register. Row R33's
+       "the layout reads revision 0x02" comes from the item's message, and
+       ``make check-revision-pairs-split`` covers a moved and a missing cell
+       but not a wrong one.
+     - low
+     - open. Proposed: compare the revision with the RTL's value, and add a
+       spoiled case that moves one bit's net to the other tie cell.
+     - none
