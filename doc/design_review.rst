@@ -498,7 +498,7 @@ case is not covered yet.
      - The stage now reports the worst shift-mode hold slack from
        ``scan_enable`` at each corner after the repair and stops below zero,
        and its comment says that the tree is only checked there.
-     - the shift hold stage on run C1's successor build at commit 8ec52ed, run
+     - the shift hold stage on run C2's build of commit 8ec52ed, run
        again with the check: +86.5 / +41.9 ps (lane) and +155.4 / +49.9 ps
        (top) at SS / FF, with the same database as without it. The stop has
        not been seen to fire
@@ -594,12 +594,17 @@ case is not covered yet.
        plan check item holds the pins to the table, so a later change of die
        size or tracks that moves them passes.
      - low
-     - open. Proposed: a floor plan check item that compares every signal
-       pin, ``ck_adc`` included, with the table, and a spoiled copy with one
-       pin moved that must fail it. Round the odd sizes once, in the table or
-       at placement, and say which.
-     - the floor plan stage above, run into a scratch folder, compared pin by
-       pin with release 1.1's abstract (303 identical, 539 at 1 nm)
+     - The table now holds each shape's corners as the abstract gives them,
+       and the floor plan draws them as they are, fixed (commit 125cf2a). It
+       compares ``ck_adc``'s computed pin with the table's and stops if they
+       differ. The placed top of commit cd49723 had also failed
+       ``pins_inside_die`` with 346 north pins 1 nm past the die, which the
+       exact shapes cure. No floor plan check item compares the pins with the
+       table yet, so that part stays open.
+     - the floor plan stage of commit 125cf2a into a scratch folder: all 842
+       pins equal to the table's shapes, all fixed, and ``pins_inside_die``
+       passing. Before: the same stage of commit cd49723 (303 identical, 539
+       at 1 nm)
    * - R42
      - ``make pin-table`` writes the table through a shell redirect, so when
        ``git show`` cannot find commit 0bb627c (a shallow clone, or a checkout
@@ -610,11 +615,14 @@ case is not covered yet.
        place. The committed specification (Top pins) does not yet say that
        the pins come from the table.
      - low
-     - open. Proposed: write to a temporary file and move it on success, and
-       keep new ports' rows in a second, hand-written table with a reason
-       each, which the target appends. Describe both in the specification.
+     - ``make pin-table`` now writes the abstract and the table into the
+       build folder and moves the table into place only when both steps
+       succeed. The table's header says that a port added later needs a row of
+       its own with its reason in the commit, and the specification's Top pins
+       section describes the table. A second, hand-written table is not made.
      - the target's pipeline, run with a missing commit into a scratch
-       file, left 0 bytes
+       file, left 0 bytes; the new target run on a full checkout wrote the
+       same 842 rows
    * - R43
      - The spans in the specification's Top pins table do not match the floor
        plan. ``u_lane1`` stands at x = 129.168 um and the channel's mouth runs
@@ -637,6 +645,9 @@ case is not covered yet.
        ``make check-revision-pairs-split`` covers a moved and a missing cell
        but not a wrong one.
      - low
-     - open. Proposed: compare the revision with the RTL's value, and add a
-       spoiled case that moves one bit's net to the other tie cell.
-     - none
+     - The item now reads ``ID_REVISION`` from the top's bus slave RTL and
+       fails when the layout's revision differs. No spoiled layout that moves
+       one bit's net to the other tie cell is written.
+     - the item on the placed top of commit cd49723 (0x02 against 0x02,
+       PASS), and again with the RTL's value changed by hand to 0x03 (FAIL);
+       the RTL was restored

@@ -1284,6 +1284,15 @@ Top pins
 The top has 842 signal pins, all at two-track spacing, and its supply pins are
 its M7 straps.
 
+The spans are the regions in which the pin placer put each group for releases
+1.0 and 1.1. A later revision must fit the chip's routing as the last one did,
+so from release 1.2 on the floor plan draws every pin with release 1.1's shape
+and layer, fixed, from a table generated from release 1.1's abstract
+(``flow/tumaco_lin_pins.txt``, written by ``make pin-table``). Left to the
+placer, release 1.2's netlist moved 736 of the 842 pins within their spans. A
+port that the table lacks stops the floor plan, so a new port needs a new row
+and a written reason.
+
 Pass-through channel
 --------------------
 

@@ -284,6 +284,17 @@ the paths, the cause and what followed.
      - 0
      - 1 (top)
      - 11,259 / 105,746
+   * - C2
+     - both
+     - release 1.2 from clean clones to the top's shift ECO, twice: a marker
+       beside a lane cleared by a guided re-route; 736 top pins found moved,
+       now placed from release 1.1's table
+     - +3.3 (top)
+     - 0
+     - +6.9 (top, FF)
+     - 0
+     - 0
+     - 11,259 / 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
