@@ -86,5 +86,22 @@ places each pin at release 1.1's position from a table generated from release
 1.1's abstract. On the floor plan stage of the same build all 842 pins came out
 at the table's positions, on the table's layers.
 
-No sign-off ran on either build, and its views were not kept. The release run
-builds with the pin table.
+The first version of the table gave each pin's centre and size to the pin
+command, which rounds an odd centre to the grid. A build of the whole top with
+it (commit cd49723) placed every pin in release 1.1's order, but 539 shapes
+came out 1 nm long, and the floor plan check of the placed top failed:
+
+.. code-block:: text
+
+   FAIL pins_inside_die              346 pins reach outside the die {ahb_haddr[0]} {ahb_haddr[11]} ...
+
+The table now gives each shape's corners as the abstract has them, and the
+floor plan draws the shapes directly, fixed. Run again on the same netlist,
+the floor plan stage put all 842 shapes exactly on release 1.1's, and
+``pins_inside_die`` passed. That build of commit cd49723 also showed what the
+pins do to timing: +11.6 ps of functional setup at SS and +7.9 ps of hold at
+FF after the ECOs, with no shift-mode mending needed, against +3.3 and +6.9 ps
+with the placer's pins.
+
+No sign-off ran on these builds. The release run builds with the corrected
+table.
