@@ -99,6 +99,7 @@ $(LANE)/spares/spares.odb: $(LANE)/scan_stitch/scan_stitch.odb $(call sums,$(LAN
 	tail -2 $(@D)/spares.txt
 
 $(LANE)/spares/spares.def $(LANE)/spares/tumaco_lane.v: $(LANE)/spares/spares.odb
+	@test -f $@
 
 # Lane detailed placement
 $(LANE)/place/placed.odb: $(LANE)/spares/spares.odb $(call sums,$(LANE_FLOW) flow/detail_place.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl)
@@ -107,6 +108,7 @@ $(LANE)/place/placed.odb: $(LANE)/spares/spares.odb $(call sums,$(LANE_FLOW) flo
 	cat $(@D)/reports/summary.txt
 
 $(LANE)/place/placed.def: $(LANE)/place/placed.odb
+	@test -f $@
 
 ROUTE_FLOW := flow/report_stage.tcl
 TWO_CORNERS := CORNERS="slow fast"
@@ -147,6 +149,7 @@ $(LANE)/final/final.odb: $(LANE)/detail_route/detail_route.odb $(call sums,$(LAN
 	cat $(@D)/reports/summary.txt
 
 $(LANE)/final/final.def $(LANE)/final/tumaco_lane.v $(LANE)/final/tumaco_lane.spef: $(LANE)/final/final.odb
+	@test -f $@
 
 # Lane layout, with its pin shapes drawn on the metal too, so that the top's wires join them
 $(LANE)/final/final.gds: $(LANE)/final/final.def flow/stream_gds.py
@@ -317,6 +320,7 @@ $(TOP)/spares/spares.odb: $(TOP)/scan_stitch/scan_stitch.odb $(call sums,$(TOP_F
 	tail -2 $(@D)/spares.txt
 
 $(TOP)/spares/spares.def: $(TOP)/spares/spares.odb
+	@test -f $@
 
 # Top detailed placement
 $(TOP)/place/placed.odb: $(TOP)/spares/spares.odb $(call sums,$(TOP_FLOW) flow/detail_place.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl)
@@ -325,6 +329,7 @@ $(TOP)/place/placed.odb: $(TOP)/spares/spares.odb $(call sums,$(TOP_FLOW) flow/d
 	cat $(@D)/reports/summary.txt
 
 $(TOP)/place/placed.def: $(TOP)/place/placed.odb
+	@test -f $@
 
 # Top clock tree: the trunk to the lanes, the registers, the dividers and the memories
 $(TOP)/clock_tree/clock_tree.odb: $(TOP)/place/placed.odb $(LANE_VIEWS) $(LANE)/abstract/tumaco_lane_insertion.txt $(call sums,$(TOP_FLOW) flow/top_clock.tcl flow/clock_balance.tcl)
@@ -364,6 +369,7 @@ $(TOP)/final/final.odb: $(TOP)/detail_route/detail_route.odb $(call sums,$(TOP_F
 	cat $(@D)/reports/summary.txt
 
 $(TOP)/final/final.def $(TOP)/final/tumaco_lin.v $(TOP)/final/tumaco_lin.spef: $(TOP)/final/final.odb
+	@test -f $@
 
 # Top layout, merged with the lane's and the cells', the memories left empty as the kit has no layout of them
 $(TOP)/final/final.gds: $(TOP)/final/final.def $(LANE)/final/final.gds $(LANE)/abstract/tumaco_lane.lef flow/stream_gds.py
@@ -378,6 +384,7 @@ $(TOP)/eco_func/final.odb: $(TOP)/final/final.odb $(TOP)/final/tumaco_lin.spef $
 	cat $(@D)/reports/summary.txt
 
 $(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt: $(TOP)/eco_func/final.odb
+	@test -f $@
 
 # Top hold ECO in shift mode on the functional ECO's database
 # The later port registers and the routed wires leave shift-mode hold misses that the shift-mode stage
@@ -397,6 +404,7 @@ $(TOP)/eco/final.odb: $(TOP)/eco_func/final.odb $(TOP)/eco_func/tumaco_lin.spef 
 	cat $(@D)/reports/summary.txt
 
 $(TOP)/eco/final.def $(TOP)/eco/tumaco_lin.v $(TOP)/eco/tumaco_lin.spef $(TOP)/eco/reports/summary.txt: $(TOP)/eco/final.odb
+	@test -f $@
 
 # Functional timing of the final top, which must still be met after the shift-mode ECO
 $(TOP)/eco/functional/reports/summary.txt: $(TOP)/eco/final.odb $(TOP)/eco/tumaco_lin.spef $(call sums,$(TOP_FLOW) flow/top_check.tcl $(ROUTE_FLOW))

@@ -78,6 +78,7 @@ $(ECO_DIR)/final/final.odb: $(TOP)/eco/final.odb $(TOP)/eco/tumaco_lin.spef $(EC
 	if grep -E '^(slow|fast)_(setup|hold)_worst_slack_ps -' $(@D)/reports/summary.txt; then echo "timing missed after the change"; exit 1; fi
 
 $(ECO_DIR)/final/final.def $(ECO_DIR)/final/tumaco_lin.v $(ECO_DIR)/final/tumaco_lin.spef $(ECO_DIR)/final/reports/summary.txt: $(ECO_DIR)/final/final.odb
+	@test -f $@
 
 $(ECO_DIR)/final/final.gds: $(ECO_DIR)/final/final.def $(LANE)/final/final.gds $(LANE)/abstract/tumaco_lane.lef flow/stream_gds.py
 	@echo "$(ECO): layout stream"

@@ -50,7 +50,10 @@ $(HANDOFF_WORK)/timing_%/tumaco_lin.lib: $(TOP_FINAL) $(LANE)/abstract/tumaco_la
 	@echo "handoff: $* timing view of the top"
 	$(call handoff_session,flow/top_views.tcl,$(@D),$*,constraints/tumaco_lin_func.sdc)
 
+# Files that a stage writes beside its database have a recipe of their own, so that make reads their
+# time again once the stage has run; without one, a rebuilt abstract kept the copy of the build before.
 $(HANDOFF_WORK)/timing_slow/tumaco_lin.lef: $(HANDOFF_WORK)/timing_slow/tumaco_lin.lib
+	@test -f $@
 
 # Keep what the sessions wrote, which the spoiled checks and a reader of the logs go back to
 .SECONDARY: $(HANDOFF_WORK)/timing_slow/tumaco_lin.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_$(corner)/tumaco_lin.lib \
