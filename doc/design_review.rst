@@ -392,11 +392,13 @@ case is not covered yet.
        holds 304 unclocked spare registers and eight revision tie cells with
        open outputs.
      - medium
-     - open. Proposed: build both levels to the top's ECO from one commit, then
-       run ``make scan-enable-timing`` at both corners, ``make sim-scan`` and
-       ``make sim-scan-top``, flat timing, and the top's sign-off with
-       ``--only logic,equiv,rtl,constrained``, and record it as a run.
-     - none
+     - Run R3 built both levels from one commit with the tree and the spares
+       together and signed both off in full. ``make scan-enable-timing`` gave
+       1,070.2 ps of arrival at SS and +125.6 / +58.1 ps of hold at SS / FF,
+       and the logic, equiv and rtl checks passed on both levels with their
+       spare cells and the top's revision tie cells.
+     - run R3: ``make signoff`` (SIGNOFF PASS for the lane and the top, the
+       scan shift simulations of every chain, flat timing in both modes)
    * - R30
      - ``make signoff`` and CI leave out the new layout checks. The project
        checks of ``make signoff`` do not include ``scan-enable-timing``,
