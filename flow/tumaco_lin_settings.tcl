@@ -55,8 +55,10 @@ set lane_divided_inputs rst_n
 # buffers took the input port registers to 645.5 ps, over the window. Raised by 10 ps, the tree put
 # the reset synchronizer at 542.1 ps, under the window. Raised by 17 ps, with the WAITING change in the
 # RTL, the ck_d4 to ck_adc crossings into the delay tracker missed setup by 20.8 ps. The raise stays
-# at 25 ps, and the ECO no longer overshoots with the port clock buffers.
-set routed_gain {ck_adc 25 ck_d2 28 ck_d4 28}
+# at 25 ps, and the ECO no longer overshoots with the port clock buffers. In release 1.2 (run R3)
+# routing took 35.4 ps off ck_d4, whose registers then started 0.3 ps under their window, so its
+# raise is 36 ps.
+set routed_gain {ck_adc 25 ck_d2 28 ck_d4 36}
 # The top's divided registers sit this far under the lanes' ck_d2, toward the ck_adc registers that they
 # exchange data with (R11). In run T5 ck_d4 stood at 696 ps and its pairs with the earliest lane's
 # coefficient registers reached 102.9 ps. At 10 ps under, ck_d4 came 2 ps above the 664 ps floor of its
