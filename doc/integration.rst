@@ -10,15 +10,14 @@ test it from the hand-off alone. The design is described in the specification,
 and the behaviour at the ports and registers in the port and register
 description.
 
-The figures come from run R2, the release run of version 1.1: a clean clone of
-commit 0bb627c, built from nothing, with release 1.1's change made on release
-1.0's routed top, and signed off at both levels. The tables of outline, pins,
-supply straps, IR drop, wiring, clock insertion, port timing, slack and scan
-chains are written by ``make integration-figures RUN=R2``
-(``scripts/integration_figures.py``) from that build, and the power of run R2
-is in the README. Against release 1.0 (run R1), the top's wiring moved by at
-most 41 um a layer and the hclk port registers' mean arrival at SS by 0.1 ps;
-every other table is the same.
+The figures come from run R3, the release run of version 1.2: a clean clone
+built from nothing and signed off at both levels, at commit 28cbc84. The
+tables of outline, pins, supply straps, IR drop, wiring, clock insertion, port
+timing, slack and scan chains are written by ``make integration-figures
+RUN=R3`` (``scripts/integration_figures.py``) from that build, and the power of
+run R3 is in the README. Release 1.2's abstract equals release 1.1's byte for
+byte, so its outline, pins and supply pins are unchanged for the chip, while
+its wiring, clocks and timing are those of the new layout.
 
 
 Outline and orientation
@@ -34,7 +33,7 @@ SRAM in that lane's column and the profile SRAM under the north edge. The
 pass-through crosses the lane row in the channel between ``u_lane1`` and
 ``u_lane2`` and continues north through a corridor free of SRAMs.
 
-.. list-table:: Outline (run R2)
+.. list-table:: Outline (run R3)
    :header-rows: 1
 
    * - Figure
@@ -63,7 +62,7 @@ Every signal pin lies on the die edge at two-track spacing of its layer. Pins
 on the west and east edges are on M4 and M6, and those on the north and south
 edges on M3, M5 and M7.
 
-.. list-table:: Signal pins (run R2, um)
+.. list-table:: Signal pins (run R3, um)
    :header-rows: 1
 
    * - Edge
@@ -150,7 +149,7 @@ Power
 The block's supply pins are its M7 straps, which run north and south over the
 whole core. Connect your grid to them from M8.
 
-.. list-table:: Supply pins (run R2)
+.. list-table:: Supply pins (run R3)
    :header-rows: 1
 
    * - Net
@@ -181,7 +180,7 @@ their drops add. The drop in your grid above the block's M7 pins is not part of
 this budget. The analysis is static, with ideal supplies at the level's pins, in
 percent of 0.7 V.
 
-.. list-table:: Static IR drop (run R2)
+.. list-table:: Static IR drop (run R3)
    :header-rows: 1
 
    * - Level
@@ -189,13 +188,13 @@ percent of 0.7 V.
      - Worst drop, VDD / VSS
    * - ``tumaco_lane``, from its M6 pins
      - 1.0%
-     - 0.323% (2.26 mV) / 0.325% (2.28 mV)
+     - 0.272% (1.90 mV) / 0.272% (1.90 mV)
    * - ``tumaco_lin``, from its M7 pins to the lane pins, cells and SRAMs
      - 2.0%
-     - 0.875% (6.13 mV) / 0.877% (6.14 mV)
+     - 0.865% (6.05 mV) / 0.866% (6.06 mV)
    * - Sum
      - 3.0%
-     - 1.202% (8.41 mV)
+     - 1.138% (7.97 mV)
 
 The SRAM currents in the top's analysis are the specification's assumed 4 mW
 per capture SRAM, 3 mW per reference SRAM and 2 mW for the profile SRAM, so the
@@ -211,23 +210,23 @@ lanes the top uses M7 alone, since the lanes own M1 to M6. Treat M1 to M7 as
 blocked over the whole outline. You can route over the block on M8 and M9, on
 which it has no wire.
 
-.. list-table:: Top wiring by layer (run R2)
+.. list-table:: Top wiring by layer (run R3)
    :header-rows: 1
 
    * - Layer
      - Wire (um)
    * - M2
-     - 114,806
+     - 115,705
    * - M3
-     - 100,245
+     - 103,259
    * - M4
-     - 180,267
+     - 180,382
    * - M5
-     - 72,395
+     - 75,574
    * - M6
-     - 191,022
+     - 196,556
    * - M7
-     - 49,204
+     - 51,554
    * - M1, M8, M9
      - 0
 
@@ -270,7 +269,7 @@ held to the same windows. The tree is built to these figures at SS. A
 neighbouring channel built the same way scales alike at the other corners,
 because the skew limits hold at every corner.
 
-.. list-table:: Insertion from the clock port and skew over every register (run R2, ps)
+.. list-table:: Insertion from the clock port and skew over every register (run R3, ps)
    :header-rows: 1
 
    * - Clock, registers
@@ -278,66 +277,67 @@ because the skew limits hold at every corner.
      - TT
      - FF
    * - ck_adc, lane flops
-     - 567.6 to 636.2
-     - 395.9 to 461.4
-     - 296.4 to 359.9
+     - 560.9 to 625.2
+     - 399.0 to 444.6
+     - 300.8 to 347.7
    * - ck_adc, the top's own flops
-     - 571.8 to 630.4
-     - 407.3 to 447.0
-     - 310.3 to 342.1
+     - 563.2 to 613.2
+     - 400.6 to 435.2
+     - 306.6 to 335.9
    * - ck_adc, skew
-     - 68.7
-     - 65.5
-     - 63.5
+     - 64.2
+     - 45.6
+     - 46.9
    * - ck_d2, lane flops
-     - 681.7 to 698.3
-     - 469.2 to 498.6
-     - 346.6 to 383.2
+     - 672.6 to 688.3
+     - 468.7 to 482.2
+     - 347.0 to 370.3
    * - ck_d2, the top's own flops
-     - 687.6 to 696.8
-     - 482.6 to 490.3
-     - 364.7 to 372.7
+     - 676.7 to 682.7
+     - 475.2 to 479.4
+     - 359.4 to 364.7
    * - ck_d2, skew
-     - 16.6
-     - 29.4
-     - 36.6
+     - 15.7
+     - 13.5
+     - 23.3
    * - ck_d4 (top only)
-     - 692.1 to 711.4
-     - 486.1 to 499.0
-     - 366.8 to 378.1
+     - 663.7 to 680.4
+     - 464.0 to 477.8
+     - 351.6 to 365.3
    * - ck_d4, skew
-     - 19.3
-     - 12.9
-     - 11.3
+     - 16.7
+     - 13.8
+     - 13.7
    * - worst pair of crossing flops, ck_adc and a divided clock
-     - 98.7
-     - 72.6
-     - 59.0
+     - 78.0
+     - 47.7
+     - 40.8
    * - hclk
-     - 97.9 to 99.5
-     - 67.1 to 69.0
-     - 50.1 to 52.7
+     - 93.0 to 95.5
+     - 63.6 to 66.5
+     - 47.7 to 51.0
    * - hclk, skew
-     - 1.6
-     - 1.9
-     - 2.6
+     - 2.5
+     - 2.9
+     - 3.2
    * - ck_pt
-     - 195.7 to 201.8
-     - 139.9 to 147.4
-     - 108.4 to 116.8
+     - 196.3 to 202.1
+     - 141.9 to 148.4
+     - 111.2 to 117.9
    * - ck_pt, skew
-     - 6.1
-     - 7.5
-     - 8.4
+     - 5.8
+     - 6.5
+     - 6.8
 
 The SS and FF figures of the ck_adc family are those of ``make clock-targets``
-in run R2. The TT figures and those of hclk and ck_pt are measured on the same
+in run R3. The TT figures and those of hclk and ck_pt are measured on the same
 routed netlists and parasitics with the same method (the mean of the early and
 late arrival at each register's clock pin, SRAMs and divider registers left
-out). Sign-off's own extraction puts the ck_pt port registers about 3 ps later
-at SS (201.2 against 198.6 ps), as the table of mean arrivals in section Port
-timing shows. Every window and skew
-limit is met at SS. At FF and at TT the insertion lies below every window,
+out). Sign-off's own extraction puts the ck_pt port registers later at SS (a
+mean of 207.6 ps against 196.3 to 202.1 ps above), as the table of mean
+arrivals in section Port timing shows. Every skew limit and every window but
+one is met at SS: the top's own ck_d4 registers start 0.3 ps under theirs, a
+listed miss. At FF and at TT the insertion lies below every window,
 because ASAP7's cells are about twice as fast at FF and the kit has one RC set,
 so no standard-cell tree gives 595 ps and 714 ps at every corner. The FF
 insertion is a listed miss, and the specification sets no target at TT.
@@ -391,7 +391,7 @@ reset synchronizer with a maximum delay of one period (941.176 ps and 4 ns).
 The specification, section Ports and budgets, gives what each budget leaves
 inside the block.
 
-.. list-table:: Mean clock arrival at the port registers, the budgets' reference (run R2, ps)
+.. list-table:: Mean clock arrival at the port registers, the budgets' reference (run R3, ps)
    :header-rows: 1
 
    * - Clock
@@ -401,29 +401,29 @@ inside the block.
      - FF
      - Spread at SS, limit
    * - ck_adc
-     - 119
-     - 615.5
-     - 437.2
-     - 335.4
-     - 30.8, 47.1
+     - 118
+     - 602.8
+     - 429.4
+     - 330.1
+     - 29.1, 47.1
    * - hclk
      - 91
-     - 98.4
-     - 68.1
-     - 51.5
-     - 0.6, 200
+     - 94.0
+     - 65.0
+     - 49.5
+     - 1.3, 200
    * - ck_pt
      - 512
-     - 201.2
-     - 146.2
-     - 115.5
-     - 3.8, 47.1
+     - 207.6
+     - 152.7
+     - 121.3
+     - 3.1, 47.1
 
 These are sign-off's figures, which also hold every port register within 5% of
 the period of its mean at every corner. The written constraints of the hand-off
 carry them as the virtual clocks' latencies, one file for each corner.
 
-.. list-table:: Sign-off slack of the top (run R2, ps)
+.. list-table:: Sign-off slack of the top (run R3, ps)
    :header-rows: 1
 
    * - Check
@@ -431,21 +431,21 @@ carry them as the virtual clocks' latencies, one file for each corner.
      - TT
      - FF
    * - setup, ``func``
-     - +21.4
-     - +204.7
-     - +286.4
+     - +29.0
+     - +227.9
+     - +304.2
    * - setup, ``shift``
-     - +247.9
-     - +1381.7
-     - +1989.6
+     - +2119.4
+     - +2609.1
+     - +2879.1
    * - hold, ``func`` and ``shift``
-     - +20.5
-     - +12.3
-     - +7.1
+     - +18.5
+     - +12.4
+     - +6.8
 
 Flat timing of the top with its four lanes, in both modes at SS and FF, meets
-setup and hold as well (``make flat-timing``, run R2), with a worst setup slack
-of +19.5 ps and a worst hold slack of +7.1 ps.
+setup and hold as well (``make flat-timing``, run R3), with a worst setup slack
+of +17.3 ps and a worst hold slack of +6.8 ps.
 
 
 Resets and the divider phase
@@ -497,7 +497,7 @@ through power-up, four soft resets at drifting hclk phases, ``hresetn`` alone,
 and ``rst_n`` pulses of 32, 2 and 1 cycles dropped at each count value. It
 checks at every ck_adc edge that the five copies of ck_d2 and the top's ck_d4
 rise together, that no divided period is shortened, and that the release edge
-is a capture edge. Its log ends with ``DIVIDERS PASS``. In run R2 it passed
+is a capture edge. Its log ends with ``DIVIDERS PASS``. In run R3 it passed
 with 1,292 edges, 18 releases and no error. It does not run on the netlist.
 
 
@@ -512,7 +512,7 @@ gate. A chain never mixes shift clocks, and no chain is longer than 1,000
 flops. The first stages of the synchronizers (seven at the top) are not
 scanned.
 
-.. list-table:: Scan chains (run R2)
+.. list-table:: Scan chains (run R3)
    :header-rows: 1
 
    * - ``scan_in`` / ``scan_out``
@@ -541,6 +541,7 @@ scanned.
      - 1
      - 512, both pass-through stages
 
+
 The chain files of the layout (``build/lane/scan_stitch/chains.txt`` and
 ``build/top/scan_stitch/chains.txt``) list every chain's flops in shift order.
 ``make sim-scan`` and ``make sim-scan-top`` shift a pattern through every chain
@@ -550,7 +551,7 @@ Each SRAM's chip select and write enable are gated with ``scan_enable``, so
 the memories keep their contents through a shift and draw no access current,
 while capture cycles can still write and read them. The top's shift simulation
 fails when an SRAM is selected or written at a shift edge. On run T7's netlist,
-before the gates, it failed in 1,439 of 1,542 shift cycles; on run R2's no SRAM
+before the gates, it failed in 1,439 of 1,542 shift cycles; on run R3's no SRAM
 was selected or written in any of the 1,542.
 
 
@@ -561,37 +562,40 @@ The nine SRAMs are the kit's fakeram_256x128 (four), fakeram_256x64 (four) and
 fakeram7_64x256 (one). The kit's views of them are typical-only, so the
 constraints derate their cell delays by 10% either way, against 5% for the
 standard cells and the wires, at every corner. Every figure on a path into or
-out of an SRAM rests on these views and is an estimate. The top's worst setup
-path into an SRAM in run R2 runs from the AHB address register into the
-capture SRAM of ``u_lane0``, with +28.3 ps at SS, against +21.4 ps for the
-worst path of the top. The kit ships no model of fakeram7_64x256, so
+out of an SRAM rests on these views and is an estimate. In run R3 the top's worst setup path at
+SS runs from the AHB address register into the capture SRAM of ``u_lane3``'s
+column, with +29.0 ps. The kit ships no model of fakeram7_64x256, so
 simulation uses the project's model (``models/fakeram7_64x256.sv``).
 
 
 Open items and known weaknesses
 ===============================
 
-Both levels end in SIGNOFF PASS in one ``make signoff`` run (run R2), and so do
-the release bars of release 1.1's top (run R2) and of the lane (run R1), but the block is not signed off while the FF insertion is
-missed. What is still open stands in
+Both levels end in SIGNOFF PASS in one ``make signoff`` run (run R3), and so do
+the release bars of both, but the block is not signed off while the clock
+targets are missed. What is still open stands in
 ``signoff/pending``, each item with its figure.
 
-.. list-table:: Listed misses and known weaknesses (run R2 unless marked)
+.. list-table:: Listed misses and known weaknesses (run R3 unless marked)
    :header-rows: 1
 
    * - Item
      - Figure
      - Cause and state
    * - Insertion at FF (``clock-targets``, listed)
-     - 296.4 to 359.9 ps on ck_adc and 346.6 to 383.2 ps on the divided
+     - 300.8 to 347.7 ps on ck_adc and 347.0 to 370.3 ps on the divided
        clocks, against 545 to 645 and 664 to 764 ps
      - ASAP7's cells are about twice as fast at FF and the kit has one RC set.
        The tree is built to SS. Three attempts on the lane's tree (run F1)
        did not meet the FF windows; the best, SLVT clock cells, gained about
        43 ps in a full build but cost lane setup and a crossing pair.
        ``make signoff`` ends with an error on it
+   * - The top's ck_d4 at SS (``clock-targets``, listed)
+     - 663.7 to 680.4 ps against 664 to 764 ps
+     - routing took 35.4 ps off ck_d4 where the top's clock stage plans 28 ps.
+       A later build with 36 ps (run C3, not released) meets the window
    * - Insertion at TT
-     - 395.9 to 461.4 ps on ck_adc and 469.2 to 499.0 ps on the divided
+     - 399.0 to 444.6 ps on ck_adc and 464.0 to 482.2 ps on the divided
        clocks
      - the same cause. The specification sets no target at TT
    * - Divided registers early in shift mode
@@ -601,18 +605,11 @@ missed. What is still open stands in
        registers are traded between the modes. Two delayed bypasses were
        tried (run B1), and each made the shift-mode hold repair larger, so
        the bypass stays as run T7 built it
-   * - Deep ``scan_enable`` tree
-     - shift-mode setup of +247.9 ps at SS on the 10 ns bound from
-       ``scan_enable`` to the scan-enable pins of the AHB read-data
-       registers
-     - timing repair grew the net into a chain of about 30 buffers behind 20
-       hold buffers at the port, so the enable arrives about 3 ns after the
-       port. Shift at 100 MHz meets it; a faster shift clock would not
-   * - Crossing pairs near their limit
-     - 98.7 ps at SS, from the profile loader's ck_d4 registers to lane 2's
-       coefficient shadow registers, against 100 ps
-     - the top's divided trees are built 5 ps under the lanes' ck_d2; a
-       rebuild that moves them a few ps later breaks the limit (run D1)
+   * - Crossing pairs
+     - 78.0 ps at SS, from ``u_delay_control`` into lane 3's delay
+       accumulator, against 100 ps (98.7 ps in release 1.1)
+     - the pair follows the top's divided trees. With ck_d4 raised by 8 ps in
+       run C3 it is 96.8 ps again
    * - Typical-only SRAM views
      - 10% derate on the SRAMs' delays
      - every figure on an SRAM path, and the top's IR drop and power, are
@@ -697,6 +694,5 @@ each of ``u_lane0`` to ``u_lane3``.
 ``make handoff-check`` loads every view once in the tool that reads it: the
 LEF abstracts against the GDS in the layout viewer, and the top's netlist with
 the written constraints of both modes, its Liberty view in a chip, and the
-lane's netlist with its parasitics in timing sessions at each corner. In run R2
-every item passed (the layout check and 52 timing items), and the manifest of
-that run is in its record.
+lane's netlist with its parasitics in timing sessions at each corner. In run R3
+every item passed, and the manifest of that run is in its record.
