@@ -56,4 +56,4 @@ unchanged. This run did not trace why.
 The committed views under ``views/`` are this build's. Release 1.2 is still
 commit 28cbc84 with run R3's layout.
 
-SIGNOFF_C3
+No sign-off ran on this build.
