@@ -575,7 +575,8 @@ design,bench,mutants,coverage -j 6`` and the same with
 Every survivor at both levels is in the table of survivors above and keeps
 its answer there. The top's survivors are release 1.1's, with the ID change
 moving one line in ``ahb_slave.sv``, and no mutant fell in the ID read or the
-revision cells.
+revision cells. The whole sign-off of both levels in release 1.2's release run
+(run R3) left the same nine survivors.
 
 Not covered
 ===========
