@@ -29,16 +29,21 @@ off a release, check out its commit into a fresh folder and run its own
 At commit 0bb627c, ``make signoff`` rebuilds release 1.0's lane and top and
 then makes release 1.1's change on that top (``make eco1``), and signs off
 ``signoff/tumaco_lin_eco1.toml``. At commit b35f1f1 it rebuilds and signs off
-release 1.0. The build is deterministic: run R2 rebuilt release 1.0's
-parasitics byte for byte from the same commit.
+release 1.0. At commit 28cbc84 it rebuilds and signs off release 1.2's lane
+and top. The build is deterministic: run R2 rebuilt release 1.0's parasitics
+byte for byte from the same commit.
 
-Release 1.2 (in preparation)
-============================
+Release 1.2
+===========
+
+Commit: 28cbc84 (28cbc846457a15117cd82a53a467a58a343d6162). Release run: R3 (``runs/r3_release.rst``).
 
 Release 1.2 is a new revision of every layer, built by the main flow from
 ``rtl/``, from the floor plan to GDS, and not an ECO. The floor plan, outline,
-lane pitch, pin order, clocks, modes, SRAMs and port budgets are those of
-release 1.1. Its changes:
+lane pitch, clocks, modes, SRAMs and port budgets are those of release 1.1, and
+so is every pin: the floor plan draws the top's pins from a table taken from
+release 1.1's abstract, and the abstract of release 1.2 equals release 1.1's
+byte for byte. Its changes:
 
 - Release 1.1's STATUS rule is part of the RTL and the bench (the bench's
   ``status_polls`` run), no longer a patch under ``eco/``.
@@ -46,14 +51,33 @@ release 1.1. Its changes:
   from a pair of kept tie cells for each bit, so that a later revision can
   change any bit by metal alone (``doc/interface.rst``, ID register).
 - Both levels carry spare cell groups, placed by the spare cell stage after
-  the scan stitch (``doc/spec.rst``, Spare cells).
+  the scan stitch (``doc/spec.rst``, Spare cells): 704 cells in each lane and
+  3,322 at the top.
 - ``scan_enable`` is distributed by a buffer tree that the detailed placement
-  stage builds and that no repair step touches, so that it reaches every scan
-  register within 1.2 ns of the port at SS (``doc/spec.rst``, Scan enable
-  tree).
+  stage builds and that no repair step touches. It reaches every scan
+  register within 1,070.2 ps of the port at SS, and its shift-mode setup
+  slack is +2,119.4 ps (``doc/spec.rst``, Scan enable tree).
 
-``main`` holds release 1.2's sources. Until its release run from a clean clone
-is recorded here, release 1.1 stays the current release.
+Verdicts of run R3:
+
+- Lane: SIGNOFF PASS, 27 checks passed (``make signoff``), and SIGNOFF PASS
+  with the release bars, 28 checks.
+- Top: SIGNOFF PASS, 30 checks passed (``make signoff``), and SIGNOFF PASS
+  with the release bars, 31 checks.
+- Own checks: all pass but the clock targets. At FF every insertion window is
+  missed, as in releases 1.0 and 1.1. At SS the top's own ck_d4 registers
+  start at 663.7 ps, 0.3 ps under their window, which is new in this release.
+  Both stand in ``signoff/pending``. Every crossing pair is met, the worst at
+  78.0 ps (98.7 ps in release 1.1).
+- Hand-off: ``make handoff`` and ``make handoff-check`` pass, and the four
+  spoiled inputs fail.
+
+Open items: the two clock target misses above; review R20's ABORT windows,
+which review R27 found that the planned metal change does not close; the thin lane
+setup margin (+3.8 ps at SS in sign-off); the divider bypass, which still clocks the
+divided registers early in shift mode, so that the shift ECO mends the hold
+paths that it leaves (one buffer in run R3); and the review rows that are still open (R33's flow
+part, R36 to R40, R41's check item and R43).
 
 Release 1.1
 ===========

@@ -295,6 +295,27 @@ the paths, the cause and what followed.
      - 0
      - 0
      - 11,259 / 105,746
+   * - R3
+     - both
+     - release 1.2 from a clean clone: SIGNOFF PASS for the lane and the top,
+       release bars of both; own checks pass but the clock targets (FF, and
+       the top's ck_d4 0.3 ps under its SS window)
+     - +3.8 (lane), +29.0 (top), +17.3 (flat), sign-off
+     - 0
+     - +6.8 (top, FF)
+     - 0
+     - 0
+     - 11,259 / 105,746
+   * - C3
+     - top
+     - ck_d4's routed gain raised to 36 ps after release 1.2: every SS window
+       met, worst crossing pair 96.8 ps
+     - +18.5
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,

@@ -1,33 +1,33 @@
 name,figure,value
 tumaco_lane,bench_samples_per_kcycle,4000
-tumaco_lane,cell_area_um2,6788.7
+tumaco_lane,cell_area_um2,6870.49
 tumaco_lane,core_area_um2,10805.6
 tumaco_lane,die_area_um2,11259.3
 tumaco_lane,excepted_endpoints,2134
 tumaco_lane,exceptions,7
-tumaco_lane,hold_slack_ns,0.009491
+tumaco_lane,hold_slack_ns,0.00805
 tumaco_lane,multicycles,12
 tumaco_lane,period_ns,0.941176
-tumaco_lane,power_mw,20.4998
-tumaco_lane,setup_slack_ns,0.010539
+tumaco_lane,power_mw,20.2542
+tumaco_lane,setup_slack_ns,0.003812
 tumaco_lane,synth_cells,39095
 tumaco_lane,timed_endpoints,32527
-tumaco_lane,wire_length_um,186965
+tumaco_lane,wire_length_um,187776
 tumaco_lin,bench_samples_per_kcycle,4000
-tumaco_lin,cell_area_um2,5424.71
+tumaco_lin,cell_area_um2,5767.69
 tumaco_lin,core_area_um2,104235
 tumaco_lin,die_area_um2,105746
-tumaco_lin,excepted_endpoints,15557
+tumaco_lin,excepted_endpoints,15582
 tumaco_lin,exceptions,24
-tumaco_lin,hold_slack_ns,0.007093
+tumaco_lin,hold_slack_ns,0.006842
 tumaco_lin,max_delays_ns,14.9412
 tumaco_lin,multicycles,12
 tumaco_lin,period_ns,0.941176
-tumaco_lin,power_mw,131.154
-tumaco_lin,setup_slack_ns,0.021358
-tumaco_lin,synth_cells,20639
+tumaco_lin,power_mw,130.193
+tumaco_lin,setup_slack_ns,0.029042
+tumaco_lin,synth_cells,20716
 tumaco_lin,timed_endpoints,29821
-tumaco_lin,wire_length_um,707894
+tumaco_lin,wire_length_um,723030
 tumaco_lin_eco1,bench_samples_per_kcycle,4000
 tumaco_lin_eco1,cell_area_um2,5424.97
 tumaco_lin_eco1,core_area_um2,104235
