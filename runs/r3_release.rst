@@ -243,8 +243,8 @@ misses, and the design is not signed off while they stand.
 What was not run
 ----------------
 
-The integration notes' tables were not written again from this build, so
-their figures are still run R2's. The top was built in the clone twice, and
-only the second build was signed off. No one built commit 28cbc84 from an
+``make integration-figures RUN=R3`` wrote the integration notes' tables from
+this build after the sign-off. The top was built in the clone twice, and only
+the second build was signed off. No one built commit 28cbc84 from an
 empty folder in a single pass; its layout inputs equal those of the build
 above, whose stages make redid by content.
