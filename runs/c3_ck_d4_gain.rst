@@ -56,4 +56,40 @@ unchanged. This run did not trace why.
 The committed views under ``views/`` are this build's. Release 1.2 is still
 commit 28cbc84 with run R3's layout.
 
-No sign-off ran on this build.
+The top's whole sign-off then ran on this build (``signoff run
+signoff/tumaco_lin.toml -j 8``, commit 4bd7dbf, 48 min). It passed 29 checks
+and failed two, both through how the run was set up and not through the
+layout. The levels check found no sign-off of the lane in this clone, whose
+lane was copied from run R3's build, and the record check compared with
+release 1.1's figures, which that commit's ``runs/signoff.csv`` still held.
+
+.. code-block:: text
+
+   SIGNOFF FAIL tumaco_lin (not signed off): 29 passed; failed: levels, record; not applicable: frozen, antenna, faults
+
+.. list-table:: Top sign-off slack, run R3 against run C3 (ps)
+   :header-rows: 1
+
+   * - Check
+     - Run R3
+     - Run C3
+   * - setup, func, SS
+     - +29.0
+     - +11.2, ``u_delay_control.dly_abs`` to ``u_delay_tracker.step_normal[35]``
+   * - hold, func, FF
+     - +6.8
+     - +7.3
+   * - hold, shift, FF
+     - +6.8
+     - +4.7
+   * - setup from ``scan_enable``, shift, SS
+     - +2,119.4
+     - +2,155.1
+
+The later ck_d4 costs the ck_d4 to ck_adc paths into the delay tracker, whose
+setup falls to +11.2 ps. ``make scan-enable-timing`` (1,064.9 ps of arrival),
+``make top-check`` (35 passed) and ``make sim-scan-top`` (56 of 56 chains)
+passed. Flat timing could not run, since it reads the lane's sign-off
+extraction, which this clone did not have. Its power figure (49.3 mW) leaves
+out the lanes for the same reason. A release of this change needs its own
+release run, with the lane signed off in the same clone.

@@ -309,8 +309,9 @@ the paths, the cause and what followed.
    * - C3
      - top
      - ck_d4's routed gain raised to 36 ps after release 1.2: every SS window
-       met, worst crossing pair 96.8 ps
-     - +18.5
+       met, worst crossing pair 96.8 ps; top sign-off passes but for its
+       lane and record checks, which the clone could not satisfy
+     - +11.2 (sign-off)
      - 0
      - +7.3 (FF)
      - 0
