@@ -711,7 +711,8 @@ table. Unused bits read 0. Signed fields are sign-extended to 32 bits on read.
      - 0
      - family
      - ``[15:0]`` ``m`` of the frame that the accumulator produced at the
-       capture edge of the last coefficient apply
+       capture edge of the last coefficient apply. At a hold edge, the frame
+       that the next cycle produces
    * - 0x7180 + 0x10*l
      - SKIPS_l
      - RO
@@ -831,10 +832,12 @@ Commands
 
 You start a command by writing CMD. The write is served in ck_d4, and the
 command starts in the ck_d4 cycle that serves it. CAPTURE, TRAIN, PROFILE_LOAD
-and DELAY_LOAD run one at a time. The CMD write gets ERROR and has no effect if
-it sets more than one of bits 0, 1, 2, 3 and 5, if it starts a command while
-another command's steps are still running (see Busy and done bits), or if it sets PROFILE_LOAD while PROFILE is above 11. COUNTER_CLEAR
-may be written alone or with one other bit. A refused write clears no counter
+and DELAY_LOAD run one at a time. COUNTER_CLEAR and ABORT are taken while
+another command runs. The CMD write gets ERROR and has no effect if it sets
+more than one of bits 0, 1, 2, 3 and 5, if it starts a command while another
+command's steps are still running (see Busy and done bits), or if it sets
+PROFILE_LOAD while PROFILE is above 11. COUNTER_CLEAR may be written alone or
+with one other bit. A refused write clears no counter
 either, but an accepted one always does, also when the command written with it
 ends with DRIFT_REFUSED. DELAY_LOAD is never refused for its drift. It loads any
 value of DRIFT, and only CAPTURE and TRAIN check the drift (see Start frame).
@@ -853,7 +856,7 @@ open to the bus.
      - Ends with
    * - CAPTURE
      - waits for a start frame, then writes 256 words into each capture SRAM
-     - CAPTURE_DONE, or DRIFT_REFUSED with no write
+     - CAPTURE_DONE, with DRIFT_REFUSED and no write when the drift is refused
    * - TRAIN
      - waits for a start frame, runs a training window of 1,024 frames,
        starts the Newton step and loads the correction
@@ -922,8 +925,9 @@ the command ends at once with DRIFT_REFUSED. Otherwise, at every ck_d4 rising
 edge ``S``, the top samples its own copy of the accumulator, which then holds
 the frame produced at edge ``S - 1``. From the sample it predicts the frame
 ``m0`` that the accumulator will produce at edge ``S + 28``, the seventh capture
-edge after ``S``, allowing for one skip or hold on the way. With no skip or hold
-``m0`` is the sampled frame plus 29. The window starts at ``m0`` if none of its
+edge after ``S``, allowing for one skip or hold on the way. ``m0`` may follow
+that skip or hold. No later frame of the window skips or holds. With no skip or
+hold ``m0`` is the sampled frame plus 29. The window starts at ``m0`` if none of its
 frames would skip or hold, and WAITING is set until then. A window can begin
 only at a frame produced at a capture edge, so a start frame is sure to come
 within one wrap period while ``|drift|`` is below 1/1,027 (973.7 ppm). Above
@@ -952,8 +956,9 @@ sums are cleared when the window is taken, before its first frame.
 
 Sixteen ck_d4 periods after the lanes take the last reference word, the Newton
 step starts (SOLVING). Its results appear in EST_EPS and EST_DRIFT. If the
-Hessian's determinant is not positive, SINGULAR and TRAIN_DONE set and nothing
-is loaded. Otherwise the top loads the correction
+Hessian is not positive definite (its determinant or its first diagonal entry
+is not positive), SINGULAR and TRAIN_DONE set and nothing is loaded.
+Otherwise the top loads the correction
 
 ``dly_value = d_eps + 4*(m_L - 1 - m0)*d_drift``, ``drift_new = drift + d_drift``
 
@@ -977,7 +982,9 @@ therefore known exactly before the correction is formed. CORRECTED and
 TRAIN_DONE set one ck_d4 period after the capture edge of the load.
 
 A new TRAIN command repeats the whole sequence. The closed loop is run by
-issuing TRAIN again after each TRAIN_DONE.
+issuing TRAIN again after each TRAIN_DONE. Three rounds bring a converter 0.3
+sample and 300 ppm off within 0.01 sample with a signal of 12 tones up to 0.05
+cycles per sample. Two rounds are enough for most such signals.
 
 Profile load
 ------------
@@ -1143,7 +1150,8 @@ included.
      - ABORT
      - a Newton step
      - the step completes and its result appears in EST_EPS and EST_DRIFT, but
-       nothing is loaded and no done bit sets
+       nothing is loaded and no done bit sets. SOLVING clears at the ABORT,
+       although the step runs on
      - ``ordering``
    * - CMD
      - ABORT

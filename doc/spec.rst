@@ -382,8 +382,9 @@ where ``N`` counts reference-grid frames from the window's first frame to
 ``m_L``. Skipped frames are counted and held cycles are not. The top issues a
 correction only at a capture phase from which its copy of ``F`` cannot reach 0
 or 4 within the next eight frames. Otherwise it waits one more ck_d4 period.
-``N`` is therefore known one ck_d4 period ahead of the load. A Hessian whose
-determinant is not positive produces no load and sets a flag.
+``N`` is therefore known one ck_d4 period ahead of the load. A Hessian that is
+not positive definite (its determinant or its first diagonal entry is not
+positive) produces no load and sets a flag.
 
 
 Training and capture
@@ -706,8 +707,8 @@ Asynchronous crossings
 ----------------------
 
 hclk and ck_pt are asynchronous to every other clock. The pass-through has no
-crossing. Each crossing below keeps a bounded delay of one ck_d4 period
-(3764 ps) with no hold check.
+crossing. Each crossing below is bounded to one ck_adc period (941 ps), and
+``hresetn`` to 4 ns, with no hold check.
 
 .. list-table:: Crossings
    :header-rows: 1
