@@ -6,6 +6,7 @@ module tb_sfo_estimator;
 
   logic         ck_d2;
   logic         ck_d4;
+  logic         checks_on;
   logic         rst_d2_n;
   logic         rst_d4_n;
   logic [3:0]   lane_est_valid;
@@ -29,6 +30,7 @@ module tb_sfo_estimator;
   sfo_estimator dut (
     .ck_d2            (ck_d2),
     .ck_d4            (ck_d4),
+    .checks_on        (checks_on),
     .rst_d2_n         (rst_d2_n),
     .rst_d4_n         (rst_d4_n),
     .lane_est_valid   (lane_est_valid),
@@ -126,6 +128,7 @@ module tb_sfo_estimator;
     errors = 0;
     solves = 0;
     tracks = 0;
+    checks_on = 1'b1;
     rst_d2_n = 1'b0;
     rst_d4_n = 1'b0;
     lane_est_valid = '0;
