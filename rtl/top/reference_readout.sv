@@ -13,6 +13,7 @@ module reference_readout (
   input  logic [4*64-1:0]  reference_read_data,
   output logic [4*64-1:0]  ref_data,
   output logic             ref_valid,
+  output logic             est_window,
   output logic             reference_done
 );
 
@@ -23,12 +24,17 @@ module reference_readout (
   localparam logic [8:0] LAST_WORD = 9'd258;
   localparam logic [8:0] FINAL_STEP = 9'd260;
 
+  // A lane sends the terms of a word's first pair on est_valid five ck_d4
+  // periods after the period in which the word is on ref_data.
+  localparam int TERM_PERIODS = 5;
+
   logic [8:0]  step;
   logic [9:0]  first_index;
   logic [1:0]  rotation;
   logic        word_enable;
   logic        word_clock;
   logic [4*64-1:0] previous_word;
+  logic [TERM_PERIODS-1:0] window_pipe;
 
   assign first_index = window_start + ref_phase;
 
@@ -90,5 +96,17 @@ module reference_readout (
       reference_done <= step == FINAL_STEP;
     end
   end
+
+  // Delay the window to the lanes' est_valid. ABORT does not clear the delay,
+  // because the terms already in the lanes still arrive with est_valid.
+  always_ff @(posedge ck_d4) begin
+    if (!reset_n) begin
+      window_pipe <= '0;
+    end else begin
+      window_pipe <= {window_pipe[TERM_PERIODS-2:0], ref_valid};
+    end
+  end
+
+  assign est_window = window_pipe[TERM_PERIODS-1];
 
 endmodule

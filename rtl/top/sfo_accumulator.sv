@@ -4,6 +4,7 @@ module sfo_accumulator (
   input  logic                ck_d2,
   input  logic                rst_d2_n,
   input  logic                acc_clear,
+  input  logic                est_window,
   input  logic [3:0]          lane_est_valid,
   input  logic [4*29-1:0]     lane_est_eg_sum,
   input  logic [4*28-1:0]     lane_est_eg_last,
@@ -18,6 +19,7 @@ module sfo_accumulator (
   output logic signed [62:0]  sum_q2
 );
 
+  logic              capture_window;
   logic [3:0]        capture_valid;
   logic [3:0][28:0]  capture_eg_sum;
   logic [3:0][27:0]  capture_eg_last;
@@ -37,6 +39,7 @@ module sfo_accumulator (
   logic signed [32:0] q_u_next;
   logic signed [35:0] q_v_next;
 
+  logic               term_window;
   logic               term_valid;
   logic signed [30:0] term_eg_s;
   logic signed [32:0] term_eg_u;
@@ -44,6 +47,7 @@ module sfo_accumulator (
   logic signed [32:0] term_q_u;
   logic signed [35:0] term_q_v;
 
+  logic               acc_add;
   logic [9:0]         count;
   logic signed [39:0] eg_a;
   logic signed [47:0] eg_b;
@@ -58,8 +62,10 @@ module sfo_accumulator (
   // capture the lane ports
   always_ff @(posedge ck_d2) begin
     if (!rst_d2_n) begin
+      capture_window <= 1'b0;
       capture_valid <= '0;
     end else begin
+      capture_window <= est_window;
       capture_valid <= lane_est_valid;
     end
   end
@@ -95,8 +101,10 @@ module sfo_accumulator (
 
   always_ff @(posedge ck_d2) begin
     if (!rst_d2_n) begin
+      term_window <= 1'b0;
       term_valid <= 1'b0;
     end else begin
+      term_window <= capture_window;
       term_valid <= &capture_valid;
     end
   end
@@ -109,12 +117,14 @@ module sfo_accumulator (
     term_q_v  <= q_v_next;
   end
 
-  // Take a cycle only when all four lanes are valid, so a lane held in reset adds no
-  // stale words to the sums.
+  // Step the cascade in every window cycle, so each term keeps the time index
+  // of its frame. A pair that is not valid in all four lanes leaves the first
+  // stages unchanged, which adds zero terms, and a lane held in reset adds no
+  // stale words.
+  assign acc_step = term_window && !count[9];
+  assign acc_add  = acc_step && term_valid;
 
   // step the cascade, each stage adding the old value of the one before it
-  assign acc_step = term_valid && !count[9];
-
   always_ff @(posedge ck_d2) begin
     if (!rst_d2_n || acc_clear) begin
       count <= '0;
@@ -127,17 +137,21 @@ module sfo_accumulator (
       q_ua  <= '0;
       q_ub  <= '0;
       q_va  <= '0;
-    end else if (acc_step) begin
-      count <= count + 10'd1;
-      eg_a  <= eg_a + 40'(term_eg_s);
-      eg_b  <= eg_b + 48'(eg_a);
-      eg_ua <= eg_ua + 42'(term_eg_u);
-      q_a   <= q_a + 40'(term_q_s);
-      q_b   <= q_b + 48'(q_a);
-      q_d   <= q_d + (57'(q_b) <<< 1) + 57'(q_a);
-      q_ua  <= q_ua + 42'(term_q_u);
-      q_ub  <= q_ub + 50'(q_ua);
-      q_va  <= q_va + 45'(term_q_v);
+    end else begin
+      if (acc_step) begin
+        count <= count + 10'd1;
+        eg_b  <= eg_b + 48'(eg_a);
+        q_b   <= q_b + 48'(q_a);
+        q_d   <= q_d + (57'(q_b) <<< 1) + 57'(q_a);
+        q_ub  <= q_ub + 50'(q_ua);
+      end
+      if (acc_add) begin
+        eg_a  <= eg_a + 40'(term_eg_s);
+        eg_ua <= eg_ua + 42'(term_eg_u);
+        q_a   <= q_a + 40'(term_q_s);
+        q_ua  <= q_ua + 42'(term_q_u);
+        q_va  <= q_va + 45'(term_q_v);
+      end
     end
   end
 

@@ -6,6 +6,7 @@ module sfo_estimator (
   input  logic                checks_on,
   input  logic                rst_d2_n,
   input  logic                rst_d4_n,
+  input  logic                est_window,
   input  logic [3:0]          lane_est_valid,
   input  logic [4*29-1:0]     lane_est_eg_sum,
   input  logic [4*28-1:0]     lane_est_eg_last,
@@ -37,6 +38,7 @@ module sfo_estimator (
     .ck_d2            (ck_d2),
     .rst_d2_n         (rst_d2_n),
     .acc_clear        (acc_clear),
+    .est_window       (est_window),
     .lane_est_valid   (lane_est_valid),
     .lane_est_eg_sum  (lane_est_eg_sum),
     .lane_est_eg_last (lane_est_eg_last),
@@ -77,6 +79,10 @@ module sfo_estimator (
   // the four lanes run one pipeline, so their est_valid must agree
   lanes_in_step: assert property (@(posedge ck_d2) disable iff (checks_on !== 1'b1 || rst_d2_n !== 1'b1)
     (lane_est_valid == 4'b0000) || (lane_est_valid == 4'b1111));
+
+  // est_window must cover every valid pair, or a misaligned window drops terms
+  valid_inside_window: assert property (@(posedge ck_d2) disable iff (checks_on !== 1'b1 || rst_d2_n !== 1'b1)
+    (lane_est_valid != 4'b0000) |-> est_window);
 
   // the solve reads the sums across ck_d2 to ck_d4, which is only exact while no term is added
   sums_held_while_solving: assert property (@(posedge ck_d2) disable iff (checks_on !== 1'b1 || rst_d2_n !== 1'b1)

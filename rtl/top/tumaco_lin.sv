@@ -68,6 +68,7 @@ module tumaco_lin (
   logic               dly_load;
 
   // estimator terms
+  logic            est_window;
   logic [3:0]      lane_est_valid;
   logic [4*29-1:0] lane_est_eg_sum;
   logic [4*28-1:0] lane_est_eg_last;
@@ -564,6 +565,7 @@ module tumaco_lin (
     .reference_read_data(reference_read_data),
     .ref_data           (ref_data),
     .ref_valid          (ref_valid),
+    .est_window         (est_window),
     .reference_done     (reference_done)
   );
 
@@ -649,6 +651,7 @@ module tumaco_lin (
     .ck_d4           (ck_d4),
     .rst_d2_n        (divided_reset_n),
     .rst_d4_n        (divided_reset_n),
+    .est_window      (est_window),
     .lane_est_valid  (lane_est_valid),
     .lane_est_eg_sum (lane_est_eg_sum),
     .lane_est_eg_last(lane_est_eg_last),

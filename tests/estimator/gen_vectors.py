@@ -51,9 +51,11 @@ class Writer:
         self.acc.clear()
 
     def cycle(self, valid, eg_sum, eg_last, q_sum, q_last):
+        # mark the valid pairs as window cycles and the idle ones as outside it
+        window = all(valid)
         bits = sum(1 << lane for lane in range(LANES) if valid[lane])
         self.lines.append(" ".join([
-            "E", to_hex(bits, 4),
+            "E", str(int(window)), to_hex(bits, 4),
             to_hex(pack(eg_sum, 29), 116), to_hex(pack(eg_last, 28), 112),
             to_hex(pack(q_sum, 29), 116), to_hex(pack(q_last, 28), 112)]))
         self.acc.step(valid, eg_sum, eg_last, q_sum, q_last)

@@ -140,10 +140,11 @@ def step_self_test():
 
 def step_assertions():
     print("assertions: each must fire on its bad input", flush=True)
-    idle = "E 0 0 0 0 0"
-    full = "E f 1 1 1 1"
+    idle = "E 0 0 0 0 0 0"
+    full = "E 1 f 1 1 1 1"
     cases = {
-        "lanes_in_step": ["R", "C", full, "E 1 1 1 1 1", idle, idle],
+        "lanes_in_step": ["R", "C", full, "E 1 1 1 1 1 1", idle, idle],
+        "valid_inside_window": ["R", "C", full, "E 0 f 1 1 1 1", idle, idle],
         "sums_held_while_solving": ["R", "C"] + [full] * 8 + ["P"]
                                    + [full] * 8 + ["D"],
         "no_clear_at_snapshot": ["R", "C"] + [full] * 8 + [idle] * 4

@@ -9,6 +9,7 @@ module tb_sfo_estimator;
   logic         checks_on;
   logic         rst_d2_n;
   logic         rst_d4_n;
+  logic         est_window;
   logic [3:0]   lane_est_valid;
   logic [115:0] lane_est_eg_sum;
   logic [111:0] lane_est_eg_last;
@@ -33,6 +34,7 @@ module tb_sfo_estimator;
     .checks_on        (checks_on),
     .rst_d2_n         (rst_d2_n),
     .rst_d4_n         (rst_d4_n),
+    .est_window       (est_window),
     .lane_est_valid   (lane_est_valid),
     .lane_est_eg_sum  (lane_est_eg_sum),
     .lane_est_eg_last (lane_est_eg_last),
@@ -75,6 +77,7 @@ module tb_sfo_estimator;
   string  command;
   string  line;
 
+  logic         v_window;
   logic [3:0]   v_valid;
   logic [115:0] v_eg_sum;
   logic [111:0] v_eg_last;
@@ -131,6 +134,7 @@ module tb_sfo_estimator;
     checks_on = 1'b1;
     rst_d2_n = 1'b0;
     rst_d4_n = 1'b0;
+    est_window = 1'b0;
     lane_est_valid = '0;
     lane_est_eg_sum = '0;
     lane_est_eg_last = '0;
@@ -175,13 +179,16 @@ module tb_sfo_estimator;
         next_d4();
         acc_clear = 1'b0;
       end else if (command == "E") begin
-        status = $fscanf(fd, "%h %h %h %h %h", v_valid, v_eg_sum, v_eg_last, v_q_sum, v_q_last);
+        status = $fscanf(fd, "%h %h %h %h %h %h", v_window, v_valid, v_eg_sum, v_eg_last, v_q_sum,
+                         v_q_last);
+        est_window = v_window;
         lane_est_valid = v_valid;
         lane_est_eg_sum = v_eg_sum;
         lane_est_eg_last = v_eg_last;
         lane_est_q_sum = v_q_sum;
         lane_est_q_last = v_q_last;
         @(negedge ck_d2);
+        est_window = 1'b0;
         lane_est_valid = '0;
       end else if (command == "W") begin
         status = $fscanf(fd, "%h %h %h %h %h %h", x_count, x_p0, x_p1, x_q0, x_q1, x_q2);
