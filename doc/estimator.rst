@@ -25,6 +25,7 @@ ck_d2               in  1
 ck_d4               in  1
 rst_d2_n            in  1       ck_d2   synchronous reset of the accumulators
 rst_d4_n            in  1       ck_d4   synchronous reset of the solver and results
+est_window          in  1       ck_d2   the lane words of this cycle belong to the window, timed as lane_est_valid
 lane_est_valid      in  4       ck_d2   lane l at bit l
 lane_est_eg_sum     in  4 x 29  ck_d2   lane l at [29l+28:29l], sum of the two e*g terms
 lane_est_eg_last    in  4 x 28  ck_d2   lane l at [28l+27:28l], the later e*g term
@@ -54,11 +55,11 @@ Normal operation
 
 You run one Newton round as follows:
 
-1. Assert ``acc_clear`` for one ck_d4 period before the window's first
-   ``est_valid``.
-2. Let the lanes send the window's 512 ck_d2 cycles of terms (1,024 frames).
-3. Pulse ``solve_start`` in a ck_d4 period after the one in which the last
-   ``est_valid`` is high.
+1. Assert ``acc_clear`` for one ck_d4 period before the window's first cycle.
+2. Let the lanes send the window's 512 ck_d2 cycles of terms (1,024 frames),
+   with ``est_window`` high in each of them, whether or not the pair is valid.
+3. Pulse ``solve_start`` in a ck_d4 period after the one in which
+   ``est_window`` is last high.
 4. Wait for ``solve_done``, 95 ck_d4 periods after the ``solve_start`` period
    (29 when the Hessian is singular).
 5. Present ``load_frames`` and ``drift_now`` for the load frame. One ck_d4
@@ -70,12 +71,12 @@ Time index and Newton step
 --------------------------
 
 Inside a window the time index of a term is n = 8j + 4c + l, where j counts the
-est cycles since ``acc_clear``, c is 0 for the earlier frame of the pair and 1
-for the later one, and l is the lane. The delay model is tau(n) = eps + n drift.
-With e the corrected sample minus the reference, and g and h the first and
-second derivatives of the corrected sample with respect to the delay, the lanes
-send eg = e g and q = g g + e h, both rounded by the same shift. The ratio of
-the two sums is then in samples.
+window cycles (``est_window`` high) since ``acc_clear``, c is 0 for the earlier
+frame of the pair and 1 for the later one, and l is the lane. The delay model
+is tau(n) = eps + n drift. With e the corrected sample minus the reference, and
+g and h the first and second derivatives of the corrected sample with respect
+to the delay, the lanes send eg = e g and q = g g + e h, both rounded by the
+same shift. The ratio of the two sums is then in samples.
 
 The Newton step for the cost (1/2) sum e^2 is
 
@@ -100,15 +101,18 @@ u    S_1 + 2 S_2 + 3 S_3 + 4 (W_0 + W_1 + W_2 + W_3) = sum of m x_m            3
 v    S_1 + 4 S_2 + 9 S_3 + 16 W_0 + 24 W_1 + 32 W_2 + 40 W_3 = sum of m^2 x_m  36   q
 ==== ========================================================================= ==== ========
 
-A cycle counts only when all four lanes are valid, and the count stops at 512,
-so a longer window ignores its extra cycles. In a counted cycle every cascade
-stage adds the old value of the stage before it:
+Every window cycle steps the cascades, whether or not its pair is valid, so each
+term keeps the index of its frame. A cycle whose pair is not valid in all four
+lanes adds zero terms (x = 0 for s, u and v). Its terms drop out, and the other
+terms keep their weights. The count of window cycles stops at 512, so a longer
+window ignores its extra cycles. In a window cycle every cascade stage adds the
+old value of the stage before it:
 
 .. code-block:: text
 
    A <- A + x        B <- B + A        D <- D + 2 B + A
 
-After J counted cycles with inputs x(0) to x(J-1), A holds sum x, B holds
+After J window cycles with inputs x(0) to x(J-1), A holds sum x, B holds
 sum r x and D holds sum r^2 x, with r = J - 1 - j. The weights count backward
 from the last cycle, so no flush cycles and no multiplications are needed, and
 they hold for any J. The sums are therefore taken over the reversed index
@@ -145,8 +149,15 @@ The sums are formed by constant shifts and adds from the cascade registers and
 read by the solver only after the window, on the ck_d4 edge that ends the
 snapshot period. That path is timed as an ordinary ck_d2 to ck_d4 path, so no
 timing exception is needed. The assertion ``sums_held_while_solving`` checks
-that no cycle is counted while ``solve_busy`` is high, and ``lanes_in_step``
-checks that the four ``lane_est_valid`` bits agree.
+that no window cycle steps the cascades while ``solve_busy`` is high,
+``lanes_in_step`` checks that the four ``lane_est_valid`` bits agree, and
+``valid_inside_window`` checks that no valid pair arrives outside the window.
+
+In the top, the reference readout forms ``est_window`` from ``ref_valid``,
+delayed by the five ck_d4 periods from a reference word on ``ref_data`` to its
+first pair on the ``est_*`` ports. It is therefore high for exactly the 512
+cycles of the window, and an ABORT does not cut off the pairs still in the
+lanes.
 
 Solving
 -------
@@ -243,15 +254,16 @@ Special cases
 ``est_drift`` hold partial quotients during a solve and are valid from
 ``solve_done`` until the next ``solve_start``. ``load_value``, ``load_drift``
 and ``flag_clamped`` hold their last values during a solve. ``acc_clear`` is
-sampled on both ck_d2 edges of its period and wins over a counted cycle, so an
-``est_valid`` that reaches the cascade while it is high is lost. The solver
+sampled on both ck_d2 edges of its period and wins over a window cycle, so a
+window cycle that reaches the cascade while it is high is lost. The solver
 copies J at the snapshot, so you may clear the sums for the next window while a
 solve runs, provided no new terms arrive before ``solve_done``.
 
 ``rst_d4_n`` abandons a solve in progress and clears the results and flags,
 after which ``load_drift`` follows ``drift_now``. ``rst_d2_n`` clears the sums
-and the count. A window with fewer than 512 cycles gives a correct step for the
-cycles received, because J is taken from the count.
+and the count. A window with fewer than 512 cycles gives a correct step for its
+own cycles, because J is taken from the count of window cycles. Invalid pairs
+at the window's ends change neither J nor the index of any other term.
 
 Precision and convergence
 -------------------------
@@ -299,13 +311,14 @@ Verification
   results and flags, the cycle count and the load value for each N, bit for
   bit
 * a self-test that one corrupted expected value makes the testbench fail, and
-  that both assertions fire on a bad input.
+  that each assertion fires on a bad input.
 
 The cases cover a training signal in two rounds, random terms with positive,
 negative and indefinite Hessians, quotient overflow and clamping, the extremes
 of the lane ports, an empty window, short and long windows, a clear inside a
-stream and a reset in the middle of a solve. Build outputs go to
-``build/estimator``.
+stream and a reset in the middle of a solve. The vectors drive ``est_window``
+only in cycles with a valid pair, so window cycles without a valid pair are not
+covered by this testbench. Build outputs go to ``build/estimator``.
 
 The model functions that a testbench generator needs are:
 

@@ -947,8 +947,12 @@ The window's first frame ``m0`` is written to TRAIN_M0. The top then sends 256
 reference words to every lane with ``ref_valid`` high. The lanes take the first
 one at the capture edge at which the accumulator produces ``m0``. The lanes
 form the error terms for frames ``m0`` to ``m0 + 1023`` and the estimator sums
-them, with time index ``n = 4*(m - m0) + l`` for lane ``l``. The estimator's
-sums are cleared when the window is taken, before its first frame.
+them, with time index ``n = 4*(m - m0) + l`` for lane ``l``. A frame that is
+not valid (``out_valid`` low, as after ``adc_valid`` low) keeps its place in the
+window. The terms of its pair (frames ``m0 + 2i`` and ``m0 + 2i + 1``) are left
+out in all four lanes, and every other term keeps its index, so the Newton step
+always spans the 1,024 frames. The estimator's sums are cleared when the window
+is taken, before its first frame.
 
 Sixteen ck_d4 periods after the lanes take the last reference word, the Newton
 step starts (SOLVING). Its results appear in EST_EPS and EST_DRIFT. If the
