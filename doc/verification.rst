@@ -380,6 +380,12 @@ input was then restored.
      - the mutant that takes lane 3's later e*g term in the wrong cycle
      - train_start, ``pair check: d_eps 620484209 d_drift 917, expected
        617754704 2171``
+   * - estimator window against the lanes' ``est_valid``
+     - copies of the RTL whose ``est_window`` delay in the reference readout
+       is one ck_d4 period short, or one period long
+     - train_start and corrections stop with ``Assertion failed in
+       tumaco_lin_tb.dut.u_estimator.valid_inside_window`` at the window's
+       last pair, or at its first
    * - generator
      - a bound of 400 LSB on the ideal grid, and a full-scale multitone of
        1,200 LSB, in which no lane saturates
