@@ -92,15 +92,16 @@ def saturate(value, bits):
 def combine(valid, eg_sum, eg_last, q_sum, q_last):
     """Fold one ck_d2 cycle of the four lanes into the cascade inputs.
 
-    Returns (step, s_eg, u_eg, s_q, u_q, v_q).  A lane whose valid is low
-    contributes zero.
+    Returns (pair_valid, s_eg, u_eg, s_q, u_q, v_q).  Unless all four lanes
+    are valid, every input is zero.
     """
+    pair_valid = all(valid)
     s = [0] * LANES
     w = [0] * LANES
     sq = [0] * LANES
     wq = [0] * LANES
-    for lane in range(LANES):
-        if valid[lane]:
+    if pair_valid:
+        for lane in range(LANES):
             s[lane] = checked(eg_sum[lane], SUM_BITS, "eg_sum")
             w[lane] = checked(eg_last[lane], TERM_BITS, "eg_last")
             sq[lane] = checked(q_sum[lane], SUM_BITS, "q_sum")
@@ -111,8 +112,7 @@ def combine(valid, eg_sum, eg_last, q_sum, q_last):
     u_q = sq[1] + 2 * sq[2] + 3 * sq[3] + 4 * sum(wq)
     v_q = (sq[1] + 4 * sq[2] + 9 * sq[3]
            + 16 * wq[0] + 24 * wq[1] + 32 * wq[2] + 40 * wq[3])
-    step = any(valid)
-    return (step,
+    return (pair_valid,
             checked(s_eg, S_BITS, "s_eg"),
             checked(u_eg, U_BITS, "u_eg"),
             checked(s_q, S_BITS, "s_q"),
@@ -125,7 +125,9 @@ class Accumulators:
 
     Each register adds the previous value of the one before it, so after J
     steps with inputs x(0..J-1) the registers hold sum x, sum r x and
-    sum r^2 x with r = J - 1 - j.
+    sum r^2 x with r = J - 1 - j.  Every window cycle steps, and one whose
+    pair is not valid in all four lanes steps with zero inputs, so j stays
+    the window cycle of every term.
     """
 
     def __init__(self):
@@ -143,10 +145,14 @@ class Accumulators:
         self.q_ub = 0
         self.q_va = 0
 
-    def step(self, valid, eg_sum, eg_last, q_sum, q_last):
-        step, s_eg, u_eg, s_q, u_q, v_q = combine(valid, eg_sum, eg_last,
-                                                  q_sum, q_last)
-        if not step or self.count >= WINDOW_CYCLES:
+    def step(self, valid, eg_sum, eg_last, q_sum, q_last, window=None):
+        """One ck_d2 cycle; window defaults to the pair being valid."""
+        pair_valid, s_eg, u_eg, s_q, u_q, v_q = combine(valid, eg_sum,
+                                                        eg_last, q_sum,
+                                                        q_last)
+        if window is None:
+            window = pair_valid
+        if not window or self.count >= WINDOW_CYCLES:
             return False
         old = (self.eg_a, self.q_a, self.q_b, self.q_ua)
         self.eg_b = checked(self.eg_b + old[0], B_BITS, "eg_b")
@@ -202,7 +208,11 @@ class Result:
 
 
 def accumulate(cycles):
-    """Run a list of ck_d2 cycles (valid, eg_sum, eg_last, q_sum, q_last)."""
+    """Run a list of ck_d2 cycles (valid, eg_sum, eg_last, q_sum, q_last).
+
+    A cycle may carry a sixth element, window, for a window cycle whose
+    pair is not valid.
+    """
     acc = Accumulators()
     for cycle in cycles:
         acc.step(*cycle)
@@ -305,8 +315,12 @@ def solve(sums, load_frames=0, drift_now=0):
                   quotient_drift=quotient_drift)
 
 
-def stream_from_terms(eg, q, valid_cycles=WINDOW_CYCLES):
-    """Pack per-sample terms (index n = 8j + 4c + lane) into lane words."""
+def stream_from_terms(eg, q, valid_cycles=WINDOW_CYCLES, frame_valid=None):
+    """Pack per-sample terms (index n = 8j + 4c + lane) into lane words.
+
+    frame_valid marks the window's frames (n // 4).  A cycle with an invalid
+    frame in its pair is still a window cycle, with every lane invalid.
+    """
     cycles = []
     for j in range(valid_cycles):
         eg_sum = []
@@ -320,7 +334,12 @@ def stream_from_terms(eg, q, valid_cycles=WINDOW_CYCLES):
             eg_last.append(int(eg[late]))
             q_sum.append(int(q[early]) + int(q[late]))
             q_last.append(int(q[late]))
-        cycles.append(([True] * LANES, eg_sum, eg_last, q_sum, q_last))
+        if frame_valid is None:
+            cycles.append(([True] * LANES, eg_sum, eg_last, q_sum, q_last))
+        else:
+            pair_valid = bool(frame_valid[2 * j] and frame_valid[2 * j + 1])
+            cycles.append(([pair_valid] * LANES, eg_sum, eg_last, q_sum,
+                           q_last, True))
     return cycles
 
 

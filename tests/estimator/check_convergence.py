@@ -66,6 +66,8 @@ def main():
     parser.add_argument("--rounds", type=int, default=3)
     parser.add_argument("--load-frames", type=int, default=1360)
     parser.add_argument("--limit", type=float, default=0.01)
+    parser.add_argument("--gaps", default="",
+                        help="LENGTH,PERIOD: invalid frames in every window")
     args = parser.parse_args()
     failures = 0
     for seed in [int(text) for text in args.seeds.split(",")]:
@@ -84,6 +86,15 @@ def main():
     return 0
 
 
+def window_valid(start, gaps):
+    """Valid frames of a window, invalid LENGTH in every PERIOD frames."""
+    frames = start // 4 + np.arange(FRAMES)
+    if not gaps:
+        return None
+    length, period = (int(text) for text in gaps.split(","))
+    return frames % period >= length
+
+
 def closed_loop(signal, args):
     lsb = 2.0 ** -estimator.FRACTION_BITS
 
@@ -98,7 +109,15 @@ def closed_loop(signal, args):
     for round_index in range(1, args.rounds + 1):
         eps = (anchor_value + drift * (start - anchor)) * lsb
         eg, q = window_terms(signal, start, eps, drift * lsb, args.shift)
-        sums = estimator.accumulate(estimator.stream_from_terms(eg, q)).sums()
+
+        # drop the terms of pairs that hold an invalid frame
+        frame_valid = window_valid(start, args.gaps)
+        if frame_valid is not None:
+            pair_valid = np.repeat(frame_valid[0::2] & frame_valid[1::2], 8)
+            eg = np.where(pair_valid, eg, 0)
+            q = np.where(pair_valid, q, 0)
+        cycles = estimator.stream_from_terms(eg, q, frame_valid=frame_valid)
+        sums = estimator.accumulate(cycles).sums()
         result = estimator.solve(sums, args.load_frames, drift)
         float_eps, float_drift = estimator.newton_float(eg, q)
         if result.flag_singular:
