@@ -86,7 +86,7 @@
       "+test=linearizer",
       "+test=wraps",
       "+test=train_start",
-      "+test=closed_loop",
+      "+test=closed_loops",
       "+test=live_profile",
       "+test=ahb",
       "+test=resets",

@@ -195,10 +195,18 @@ module tumaco_lin_tb;
   bit stream_on = 1'b0;
   bit valid_on = 1'b1;
 
+  // adc_valid low for gap_length frames in every gap_period from stimulus frame gap_first
+  int gap_first = 0;
+  int gap_period = 1;
+  int gap_length = 0;
+
   always @(posedge ck_adc) begin
     longint index;
     index = edge_count + 1 - stream_edge;
-    adc_valid <= valid_on;
+    if (stream_on && gap_length > 0 && index >= gap_first && (index - gap_first) % gap_period < gap_length)
+      adc_valid <= 1'b0;
+    else
+      adc_valid <= valid_on;
     if (stream_on && index >= 0 && (stream_period != 0 || index < stream_count)) begin
       if (stream_period != 0)
         adc_data <= stimulus[stream_offset + int'(index % stream_period)];
@@ -1192,6 +1200,156 @@ module tumaco_lin_tb;
     limit = load_1 - m_s + 18;
     checked = check_cycles("closed_loop", first_edge, 0, limit < cycles ? limit : cycles);
     progress($sformatf("%0d cycles bit-exact up to the first load", checked));
+  endtask
+
+  // Round 1 has no gap and picks the table's pair of window start and load
+  // frame. In the window of round 2, adc_valid is low for 24 frames in every
+  // 300, and the step is compared with the row of its window start.
+  task automatic test_train_gaps();
+    CaseFile parameters;
+    string pair_key;
+    string row_key;
+    int apply_m;
+    int load_m;
+    int m_s;
+    int i0;
+    int pair;
+    int row;
+    int train_m0;
+    int load_1;
+    int load_2;
+    int load_frames;
+    logic [31:0] status;
+    longint first_edge;
+    longint command_edge;
+    longint eps_step;
+    longint drift_step;
+    longint drift_now;
+    longint drift_1;
+    longint drift_2;
+    longint want_eps;
+    longint want_drift;
+    longint closed_eps;
+    longint closed_drift;
+    longint float_eps;
+    longint float_drift;
+    bit waited;
+    real true_offset;
+    real true_drift;
+    real tau_1;
+    real tau_2;
+    real error_before;
+    real error_2;
+    real window_error;
+
+    watchdog_us = $realtime / 1000.0 + 160.0;
+    case_file = case_path("train_gaps.txt");
+    parameters = new(case_file);
+    true_offset = real'(signed_field(parameters.get("true_offset"), 64)) / real'(ONE);
+    true_drift = real'(signed_field(parameters.get("true_drift"), 64)) / real'(ONE);
+    read_profile("train_gaps_profile.hex", 0);
+    $readmemh(case_path("train_gaps_in.hex"), stimulus);
+    stop_on_errors();
+
+    power_on_reset();
+    load_reference();
+    store_profile(int'(parameters.get("profile_slot")), 0);
+    apply_profile(int'(parameters.get("profile_slot")), apply_m, load_m);
+
+    // the converter is 0.2 sample late with 200 ppm; the lanes start at drift 0
+    first_edge = aligned_edge(edge_count + 24);
+    m_s = int'(first_edge - release_edge);
+    gap_first = int'(parameters.get("gap_first"));
+    gap_period = int'(parameters.get("gap_period"));
+    gap_length = int'(parameters.get("gap_length"));
+    stream_once(0, int'(parameters.get("length")), first_edge);
+    reg_write(REG_REF_PHASE, 32'((-m_s) & 1023));
+    wait_until_edge(first_edge + int'(parameters.get("command_1")));
+
+    // round 1 against the pair of window start and load frame
+    train(40.0, status, waited);
+    read_round(train_m0, load_1, load_frames, eps_step, drift_step, drift_now);
+    i0 = train_m0 - m_s;
+    pair = -1;
+    for (int k = 0; k < int'(parameters.get("pairs")); k++)
+      if (int'(parameters.get($sformatf("p%0d_window", k))) == i0 &&
+          int'(parameters.get($sformatf("p%0d_frames", k))) == load_frames)
+        pair = k;
+    if (pair < 0)
+      fail_now($sformatf("train_gaps: the table has no window at %0d with a load %0d frames later", i0, load_frames));
+    pair_key = $sformatf("p%0d_", pair);
+    if (eps_step != signed_field(parameters.get({pair_key, "eps"}), 64) ||
+        drift_step != signed_field(parameters.get({pair_key, "drift"}), 64))
+      bench_error($sformatf("train_gaps round 1: d_eps %0d d_drift %0d, expected %0d %0d", eps_step, drift_step,
+                            signed_field(parameters.get({pair_key, "eps"}), 64),
+                            signed_field(parameters.get({pair_key, "drift"}), 64)));
+    drift_1 = saturate_drift(drift_step);
+    if (drift_now != drift_1 || drift_now != signed_field(parameters.get({pair_key, "load_drift"}), 64))
+      bench_error($sformatf("train_gaps round 1: DRIFT_NOW %0d, expected %0d", drift_now,
+                            signed_field(parameters.get({pair_key, "load_drift"}), 64)));
+    if (!status[ST_CORRECTED])
+      bench_error($sformatf("train_gaps round 1: STATUS 0x%08h without CORRECTED", status));
+    tau_1 = real'(4 * drift_1 + clamp_value(eps_step + 4 * longint'(load_frames) * drift_step)) / real'(ONE);
+    progress($sformatf("train_gaps round 1: window at %0d, load at %0d, d_eps %.5f, d_drift %.3f ppm", i0,
+                       load_1 - m_s, real'(eps_step) / real'(ONE), real'(drift_step) / real'(ONE) * 1.0e6));
+    stop_on_errors();
+
+    // round 2 with the gaps
+    command_edge = first_edge + longint'(parameters.get("command_2"));
+    if (edge_count >= command_edge)
+      fail_now($sformatf("train_gaps: round 1 ended at stimulus frame %0d, after the second TRAIN was due",
+                         edge_count - first_edge));
+    wait_until_edge(command_edge);
+    train(40.0, status, waited);
+    read_round(train_m0, load_2, load_frames, eps_step, drift_step, drift_now);
+    i0 = train_m0 - m_s;
+    row = (i0 - int'(parameters.get("row_first"))) / int'(parameters.get("row_step"));
+    if (i0 < int'(parameters.get("row_first")) || row >= int'(parameters.get("rows")) ||
+        (i0 - int'(parameters.get("row_first"))) % int'(parameters.get("row_step")) != 0)
+      fail_now($sformatf("train_gaps: the table has no second window at %0d", i0));
+    row_key = $sformatf("%sr%0d_", pair_key, row);
+    want_eps = signed_field(parameters.get({row_key, "eps"}), 64);
+    want_drift = signed_field(parameters.get({row_key, "drift"}), 64);
+    closed_eps = signed_field(parameters.get({row_key, "closed_eps"}), 64);
+    closed_drift = signed_field(parameters.get({row_key, "closed_drift"}), 64);
+    float_eps = signed_field(parameters.get({row_key, "float_eps"}), 64);
+    float_drift = signed_field(parameters.get({row_key, "float_drift"}), 64);
+    progress($sformatf("train_gaps round 2: window at %0d, d_eps %.5f, d_drift %.3f ppm, floating point %.5f, %.3f ppm",
+                       i0, real'(eps_step) / real'(ONE), real'(drift_step) / real'(ONE) * 1.0e6,
+                       real'(float_eps) / real'(ONE), real'(float_drift) / real'(ONE) * 1.0e6));
+    if (eps_step != want_eps || drift_step != want_drift)
+      bench_error($sformatf("train_gaps round 2: d_eps %0d d_drift %0d, expected %0d %0d%s", eps_step, drift_step,
+                            want_eps, want_drift,
+                            (eps_step == closed_eps && drift_step == closed_drift) ?
+                              ", the step with the gaps closed up" : ""));
+    if (eps_step - float_eps > longint'(parameters.get("eps_bound")) ||
+        float_eps - eps_step > longint'(parameters.get("eps_bound")) ||
+        drift_step - float_drift > longint'(parameters.get("drift_bound")) ||
+        float_drift - drift_step > longint'(parameters.get("drift_bound")))
+      bench_error($sformatf("train_gaps round 2: d_eps %.6f d_drift %.3f ppm, floating-point step %.6f %.3f ppm",
+                            real'(eps_step) / real'(ONE), real'(drift_step) / real'(ONE) * 1.0e6,
+                            real'(float_eps) / real'(ONE), real'(float_drift) / real'(ONE) * 1.0e6));
+    drift_2 = saturate_drift(drift_1 + drift_step);
+    if (drift_now != drift_2)
+      bench_error($sformatf("train_gaps round 2: DRIFT_NOW %0d, expected %0d", drift_now, drift_2));
+    if (load_frames != int'(16'(load_2 - train_m0)))
+      bench_error($sformatf("train_gaps round 2: LOAD_FRAMES %0d, expected %0d", load_frames,
+                            int'(16'(load_2 - train_m0))));
+    if (!status[ST_CORRECTED])
+      bench_error($sformatf("train_gaps round 2: STATUS 0x%08h without CORRECTED", status));
+
+    // timing error at the second load frame, without and with its correction
+    error_before = true_offset + true_drift * 4.0 * real'(load_2 - m_s)
+                   - tau_1 - real'(4 * drift_1) / real'(ONE) * real'(load_2 - load_1);
+    tau_2 = tau_1 + real'(4 * drift_1) / real'(ONE) * real'(load_2 - 1 - load_1)
+            + real'(4 * drift_2 + clamp_value(eps_step + 4 * longint'(load_frames) * drift_step)) / real'(ONE);
+    error_2 = true_offset + true_drift * 4.0 * real'(load_2 - m_s) - tau_2;
+    window_error = error_2 + 4.0 * 1024.0 * (true_drift - real'(drift_2) / real'(ONE));
+    progress($sformatf("train_gaps round 2: timing error %.4f sample at the load frame %0d without the correction, %.4f with it, %.4f 1,024 frames later",
+                       error_before, load_2 - m_s, error_2, window_error));
+    if ((error_2 < 0.0 ? -error_2 : error_2) >= (error_before < 0.0 ? -error_before : error_before))
+      bench_error($sformatf("train_gaps: timing error did not fall in round 2: %.4f -> %.4f", error_before, error_2));
+    gap_length = 0;
   endtask
 
   // After a reset, lane 3's reference alone is rewritten so that the two
@@ -3552,6 +3710,12 @@ module tumaco_lin_tb;
       end
       "train_start":  test_train_start();
       "closed_loop":  test_closed_loop();
+      "train_gaps":   test_train_gaps();
+      // The two closed-loop tests also run as one, for the same reason.
+      "closed_loops": begin
+        test_closed_loop();
+        test_train_gaps();
+      end
       "live_profile": test_live_profile();
       "ahb":          test_ahb();
       "resets":       test_resets();

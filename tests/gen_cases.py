@@ -108,6 +108,7 @@ class Scenario:
 
     def __init__(self, frames_total):
         self.frames = np.zeros((frames_total, 4), dtype=np.int64)
+        self.invalid = []
         self.ck_d4 = {}
 
     def profile(self, words, first_period=PROFILE_PERIOD):
@@ -127,6 +128,7 @@ class Scenario:
     def run(self):
         valid = np.zeros(len(self.frames), dtype=int)
         valid[FIRST_FRAME:] = 1
+        valid[self.invalid] = 0
         inputs = lane.build_inputs(self.frames, valid, self.ck_d4)
         return lane.run_lanes(inputs)
 
@@ -209,8 +211,8 @@ def terms_for(lanes, frame, lane_index, reference):
     return lane.error_terms(corrected, reference, g, h)
 
 
-def newton(lanes, grid_frames, start, reference, load_frames, drift_now):
-    """Estimator result for a window whose first frame is grid_frames[start]."""
+def window_terms(lanes, grid_frames, start, reference):
+    """Error terms of the window whose first frame is grid_frames[start], n = 0 to 4,095."""
     eg = np.zeros(4 * PERIOD_FRAMES, dtype=np.int64)
     q = np.zeros(4 * PERIOD_FRAMES, dtype=np.int64)
     for i in range(PERIOD_FRAMES):
@@ -218,6 +220,12 @@ def newton(lanes, grid_frames, start, reference, load_frames, drift_now):
         for lane_index in range(4):
             r = int(reference[(4 * index + lane_index) % PERIOD])
             eg[4 * i + lane_index], q[4 * i + lane_index] = terms_for(lanes, frame, lane_index, r)
+    return eg, q
+
+
+def newton(lanes, grid_frames, start, reference, load_frames, drift_now):
+    """Estimator result for a window whose first frame is grid_frames[start]."""
+    eg, q = window_terms(lanes, grid_frames, start, reference)
     cycles = estimator.stream_from_terms(eg, q)
     sums = estimator.accumulate(cycles).sums()
     return estimator.solve(sums, load_frames, drift_now)
@@ -581,6 +589,150 @@ def closed_loop(signal, reference):
         "error_limit_2": fixed(0.01)}))
 
 
+# train_gaps: stimulus frames of the two TRAIN commands, the frames from a
+# command to its window start in the bench, the round-1 window starts and
+# load distances that the table covers, and the round-2 window starts
+GAPS_COMMANDS = (56, 2300)
+GAPS_AHEAD = 51
+GAPS_STARTS = 3
+GAPS_LOAD_LOW = 1480
+GAPS_LOAD_HIGH = 1492
+GAPS_ROWS = 9
+GAP_LENGTH = 24
+GAP_PERIOD = 300
+
+# first gap this many frames before the nominal round-2 window, so that
+# every row's window holds three whole gaps that start on a pair boundary
+GAP_LEAD = 100
+
+# bounds of the floating-point check, in sample and sample per sample
+FLOAT_EPS_BOUND = 1e-4
+FLOAT_DRIFT_BOUND = 0.05 * PPM
+
+
+def float_fixed(value):
+    return int(round(value * ONE))
+
+
+def train_gaps(signal, reference):
+    """0.2 sample and 200 ppm: a round without gaps, then 24 invalid frames in every 300."""
+    postdistorter, farrow = designs()
+    words = coefficients.profile_words(postdistorter, farrow)
+    write_lines("train_gaps_profile.hex", profile_lines(words))
+    true_offset = 0.2
+    true_drift = 200 * PPM
+    length = 4000
+    raw = sampled(signal, length, true_offset, true_drift)
+    first = FIRST_FRAME + 4 * APPLY_PERIOD + 200
+
+    # invalid frames from before the second window to the end
+    nominal = GAPS_COMMANDS[1] + GAPS_AHEAD
+    starts_2 = [nominal + 4 * (r - GAPS_ROWS // 2) for r in range(GAPS_ROWS)]
+    gap_first = nominal - GAP_LEAD
+    valid = np.array([i < gap_first or (i - gap_first) % GAP_PERIOD >= GAP_LENGTH for i in range(length)])
+
+    def true_delay(index):
+        return true_offset + true_drift * 4 * index
+
+    def scene_with(load=None):
+        scene = Scenario(first + length + 40)
+        scene.profile(words)
+        scene.place(first, raw)
+        scene.invalid = [first + i for i in range(length) if not valid[i]]
+        if load:
+            scene.delay(*load, absolute=False)
+        outputs, lanes = scene.run()
+
+        # gaps only mark frames, and no frame of the stimulus skips or holds
+        for i in range(length):
+            out = outputs[frame_cycle(first + i)]
+            if out["cor_valid"][0] != int(valid[i]):
+                raise RuntimeError("train_gaps: frame %d valid %d" % (i, out["cor_valid"][0]))
+            if out["stat_skip"][0] or out["stat_hold"][0]:
+                raise RuntimeError("train_gaps: frame %d skips or holds" % i)
+        return lanes
+
+    # the stimulus frame i is the reference-grid frame i
+    grid = [(first + i, i) for i in range(length)]
+    lanes = scene_with()
+
+    params = {"profile_slot": 4, "command_1": GAPS_COMMANDS[0], "command_2": GAPS_COMMANDS[1],
+              "length": length, "gap_first": gap_first, "gap_period": GAP_PERIOD, "gap_length": GAP_LENGTH,
+              "true_offset": fixed(true_offset), "true_drift": fixed(true_drift),
+              "rows": GAPS_ROWS, "row_first": starts_2[0], "row_step": 4,
+              "eps_bound": float_fixed(FLOAT_EPS_BOUND), "drift_bound": float_fixed(FLOAT_DRIFT_BOUND),
+              "error_limit": fixed(0.01)}
+    pairs = 0
+    for w in range(GAPS_STARTS):
+        i0 = GAPS_COMMANDS[0] + GAPS_AHEAD + 4 * (w - GAPS_STARTS // 2)
+        if not valid[i0:i0 + PERIOD_FRAMES].all():
+            raise RuntimeError("train_gaps: a gap lies in the first window at %d" % i0)
+        sums = estimator.accumulate(estimator.stream_from_terms(*window_terms(lanes, grid, i0, reference))).sums()
+        for i_load in range(i0 + GAPS_LOAD_LOW, i0 + GAPS_LOAD_HIGH):
+            if (first + i_load + 3) % 4:
+                continue
+            result_1 = estimator.solve(sums, i_load - 1 - i0, 0)
+            if result_1.flag_singular or result_1.flag_clamped:
+                raise RuntimeError("train_gaps: window %d gives a singular or clamped step" % i0)
+            period = (first + i_load + 3) // 4
+            if load_frame(period) != first + i_load:
+                raise RuntimeError("train_gaps: frame %d is not taken at a capture edge" % i_load)
+            lanes_2 = scene_with((period, result_1.load_value, result_1.load_drift))
+            key = "p%d_" % pairs
+            params.update({key + "window": i0, key + "frames": i_load - i0, key + "eps": result_1.est_eps,
+                           key + "drift": result_1.est_drift, key + "load_drift": result_1.load_drift})
+            f_1 = 4 * result_1.load_drift + result_1.load_value
+
+            # second round: the design's index, floating point, and the gaps closed up
+            for r, i2 in enumerate(starts_2):
+                eg, q = window_terms(lanes_2, grid, i2, reference)
+                frame_valid = valid[i2:i2 + PERIOD_FRAMES]
+                pair_valid = np.repeat(frame_valid[0::2] & frame_valid[1::2], 8)
+                cycles = estimator.stream_from_terms(eg, q, frame_valid=frame_valid)
+                load_2 = i2 + GAPS_LOAD_LOW + 4
+                result = estimator.solve(estimator.accumulate(cycles).sums(), load_2 - 1 - i2, result_1.load_drift)
+                closed = estimator.solve(estimator.accumulate([c[:5] for c in cycles]).sums(), load_2 - 1 - i2,
+                                         result_1.load_drift)
+                float_eps, float_drift = estimator.newton_float(np.where(pair_valid, eg, 0),
+                                                                np.where(pair_valid, q, 0))
+                closed_eps, closed_drift = estimator.newton_float(eg[pair_valid], q[pair_valid])
+                if result.flag_singular or result.flag_clamped:
+                    raise RuntimeError("train_gaps: window %d gives a singular or clamped step" % i2)
+                if (abs(result.est_eps / ONE - float_eps) > FLOAT_EPS_BOUND
+                        or abs(result.est_drift / ONE - float_drift) > FLOAT_DRIFT_BOUND):
+                    raise RuntimeError("train_gaps: the step of window %d is not near the float step" % i2)
+                if abs(closed.est_drift / ONE - float_drift) <= FLOAT_DRIFT_BOUND:
+                    raise RuntimeError("train_gaps: closing up the gaps of window %d changes too little" % i2)
+                row = "%sr%d_" % (key, r)
+                params.update({row + "eps": result.est_eps, row + "drift": result.est_drift,
+                               row + "float_eps": float_fixed(float_eps), row + "float_drift": float_fixed(float_drift),
+                               row + "closed_eps": closed.est_eps, row + "closed_drift": closed.est_drift})
+
+                # timing error at a nominal load and 1,024 frames later, for the log
+                f_2 = f_1 + 4 * result_1.load_drift * (load_2 - i_load - 1) + 4 * result.load_drift + result.load_value
+                error = true_delay(load_2) - f_2 / ONE
+                window_error = error + 4 * PERIOD_FRAMES * (true_drift - result.load_drift / ONE)
+                g_2 = f_1 + 4 * result_1.load_drift * (load_2 - i_load - 1) + 4 * closed.load_drift + closed.load_value
+                closed_error = true_delay(load_2) - g_2 / ONE
+                closed_window = closed_error + 4 * PERIOD_FRAMES * (true_drift - closed.load_drift / ONE)
+                if r == GAPS_ROWS // 2 and w == GAPS_STARTS // 2:
+                    log("train_gaps: window %d, d_eps %.5f, d_drift %.3f ppm, load %d, then window %d with"
+                        " %d of 512 cycles valid:" % (i0, result_1.est_eps / ONE, result_1.est_drift / ONE / PPM,
+                                                      i_load, i2, int(pair_valid.sum()) // 8))
+                    log("train_gaps:   d_eps %.5f, d_drift %.3f ppm (float %.5f, %.3f ppm), timing error %.4f, %.4f"
+                        % (result.est_eps / ONE, result.est_drift / ONE / PPM, float_eps, float_drift / PPM,
+                           error, window_error))
+                    log("train_gaps:   gaps closed up: d_eps %.5f, d_drift %.3f ppm (float %.5f, %.3f ppm),"
+                        " timing error %.4f, %.4f"
+                        % (closed.est_eps / ONE, closed.est_drift / ONE / PPM, closed_eps, closed_drift / PPM,
+                           closed_error, closed_window))
+            pairs += 1
+    params["pairs"] = pairs
+    log("train_gaps: %d pairs of window start and load frame, %d second windows each" % (pairs, GAPS_ROWS))
+    write_lines("train_gaps_in.hex", frame_lines(raw))
+    write_lines("train_gaps.txt", key_lines(params))
+
+
 def train_pairs(signal, reference):
     """Lane 3's reference pulls the two terms of every estimator pair apart."""
     postdistorter, farrow = designs()
@@ -709,6 +861,7 @@ def main():
         "train_start": lambda: train_start(training, reference),
         "closed_loop": lambda: closed_loop(training, reference),
         "train_pairs": lambda: train_pairs(training, reference),
+        "train_gaps": lambda: train_gaps(training, reference),
         "live_profile": lambda: live_profile(signal),
     }
     for name, job in jobs.items():
