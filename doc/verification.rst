@@ -41,7 +41,9 @@ reaches the logic clocked by that edge, so both are avoided.
        OKAY from the fourth edge of ``hresetn`` low
    * - sample source
      - places a stimulus on absolute input edges, once or repeated every
-       1,024 frames, with ``adc_valid`` high from power-up
+       1,024 frames, with ``adc_valid`` high from power-up. It can drive
+       ``adc_valid`` low for a number of frames in every period from a
+       stimulus frame on
    * - output trace
      - records ``out_valid`` and ``out_data`` at every ck_adc edge. Tests
        compare the trace afterwards, so a frame whose number is read from a
@@ -97,6 +99,9 @@ a coefficient apply), the generator makes the case independent of it:
   frame
 * the Newton results are tabulated for every window start that the design can
   choose, and the bench picks the row from TRAIN_M0
+* a second round is tabulated for each pair of window start and load frame of
+  the first round that the table holds, and the bench picks the pair from
+  TRAIN_M0 and LOAD_FRAMES, then the row from the second TRAIN_M0
 * the frames around a coefficient apply are tabulated for every apply position
   in the 1,024-frame period, and the bench picks the row from APPLY_M
 
@@ -117,17 +122,22 @@ ideal reference grid, within 1,500 output LSB of 16 times the ideal sample
 (6,000 in the full-scale case, whose peaks the converter clips), and the same
 comparison one sample off must exceed twice that limit, so a lost or repeated
 sample cannot pass. Consecutive valid frames must be one reference frame apart,
-or two across a skip.
+or two across a skip. In ``train_gaps`` every round-2 step must lie within the
+bounds of the floating-point step, and the step with the gaps closed up must
+lie outside them, so the comparison can tell the two apart.
 
 Runs
 ====
 
 The design description runs the bench once for each entry below. Sign-off
 accepts at most twelve runs, so ``wraps`` runs ``wrap_up`` and then
-``wrap_down`` after a new power-up reset. Each half can still be selected on
-its own, as the lane's design description does. Times are wall-clock seconds
-for one run after the bench is built, from the top's sign-off function run on
-release 1.2's RTL and bench, with six runs side by side.
+``wrap_down`` after a new power-up reset, and ``closed_loops`` runs
+``closed_loop`` and then ``train_gaps`` in the same way. Each half can still be
+selected on its own, as the lane's design description does. Times are
+wall-clock seconds for one run after the bench is built, from the top's
+sign-off function run on release 1.2's RTL and bench, with six runs side by
+side. The time of ``closed_loops`` was measured instead with the simulator
+build of ``tests/top/bench_faults.sh``, two runs side by side.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -180,14 +190,24 @@ release 1.2's RTL and bench, with six runs side by side.
      - R2, R8
      - 4.0
      - pass
-   * - ``+test=closed_loop``
-     - converter 0.3 sample late with 300 ppm, lanes at drift 0: round 1
-       results bit-exact against the model's Newton step, then two rounds of
-       train and load. The timing error at each load frame is computed from
-       the registers and must fall, and be below 0.01 sample after the second
+   * - ``+test=closed_loops``
+     - ``closed_loop``: converter 0.3 sample late with 300 ppm, lanes at drift
+       0. Round 1 results bit-exact against the model's Newton step, then two
+       rounds of train and load. The timing error at each load frame is
+       computed from the registers and must fall, and be below 0.01 sample
+       after the second. Then ``train_gaps``: converter 0.2 sample late with
+       200 ppm, lanes at drift 0. Round 1 without gaps bit-exact against the
+       table's pair of window start and load frame. In round 2 ``adc_valid``
+       is low for 24 consecutive frames in every 300, so 476 of the window's
+       512 cycles carry valid pairs. EST_EPS and EST_DRIFT are bit-exact
+       against the model row and lie within 1e-4 sample and 0.05 ppm of the
+       floating-point Newton step over the same terms at their own time
+       index. DRIFT_NOW, LOAD_FRAMES and CORRECTED are checked, and the
+       timing error at the second load frame must fall
      - R3, R8
-     - 3.1
-     - pass (model: 1.80, 0.20, 0.005 sample)
+     - 2.3
+     - pass (model: 1.80, 0.20, 0.005 sample in ``closed_loop``, and d_drift
+       24.444 ppm against 24.443 ppm in floating point in ``train_gaps``)
    * - ``+test=live_profile``
      - profile A streaming, profile B loaded and applied while the samples
        flow: frames before the apply match A, the 16 frames around it match
@@ -257,7 +277,8 @@ release 1.2's RTL and bench, with six runs side by side.
      - 4.7
      - pass
 
-Together the runs take about 19 s after the build, in the run named above.
+Together the runs take about 19 s after the build, in the run named above,
+and ``train_gaps`` adds about 2 s.
 ``tests/top/bench_faults.sh`` runs each check of the ``corrections``,
 ``ordering`` and ``status_polls`` runs, and the ID check of ``ahb``, once with
 a wrong expectation (``+wrong=NAME``), and some of them once more on a broken
@@ -352,6 +373,12 @@ input was then restored.
    * - Newton results
      - one bit of a row of ``train_start_est.hex`` and ``closed_loop_est.hex``
      - train_start, closed_loop
+   * - Newton results with invalid frames in the window
+     - release 1.2's RTL, whose cascades step only in cycles with valid
+       pairs, so the gaps are closed up in the time index
+     - train_gaps, ``train_gaps round 2: d_eps 750138522 d_drift 114294,
+       expected 752039276 104986, the step with the gaps closed up``, and
+       the floating-point check (26.611 ppm against 24.443 ppm)
    * - apply transition and profile B
      - one bit of ``live_transition.hex`` and ``live_b_period.hex``
      - live_profile
@@ -600,7 +627,12 @@ These cases are not covered by the runs:
 
 * Round 2 of ``closed_loop`` is judged by its timing error only, because its
   window and load frames depend on round 1. Its output frames after each load
-  are not compared, for the same reason.
+  are not compared, for the same reason. ``train_gaps`` compares its round 2
+  bit for bit, but no output frames.
+* After round 2 of ``train_gaps`` the model leaves a timing error of about
+  0.015 sample at the load frame and 0.03 sample 1,024 frames later, because
+  round 1 from drift 0 leaves 20 ppm. The run therefore checks only that the
+  error falls, not the limit of 0.01 sample.
 * A CMD write or an owned-SRAM access served in a command's done period (R18),
   and an ABORT served in the last step or the done period (R19) or in the
   periods before a TRAIN's or a PROFILE_LOAD's last step (R20). The design
