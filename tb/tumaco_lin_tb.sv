@@ -1233,6 +1233,7 @@ module tumaco_lin_tb;
     longint closed_drift;
     longint float_eps;
     longint float_drift;
+    string closed_note;
     bit waited;
     real true_offset;
     real true_drift;
@@ -1317,11 +1318,12 @@ module tumaco_lin_tb;
     progress($sformatf("train_gaps round 2: window at %0d, d_eps %.5f, d_drift %.3f ppm, floating point %.5f, %.3f ppm",
                        i0, real'(eps_step) / real'(ONE), real'(drift_step) / real'(ONE) * 1.0e6,
                        real'(float_eps) / real'(ONE), real'(float_drift) / real'(ONE) * 1.0e6));
+    closed_note = "";
+    if (eps_step == closed_eps && drift_step == closed_drift)
+      closed_note = ", the step with the gaps closed up";
     if (eps_step != want_eps || drift_step != want_drift)
       bench_error($sformatf("train_gaps round 2: d_eps %0d d_drift %0d, expected %0d %0d%s", eps_step, drift_step,
-                            want_eps, want_drift,
-                            (eps_step == closed_eps && drift_step == closed_drift) ?
-                              ", the step with the gaps closed up" : ""));
+                            want_eps, want_drift, closed_note));
     if (eps_step - float_eps > longint'(parameters.get("eps_bound")) ||
         float_eps - eps_step > longint'(parameters.get("eps_bound")) ||
         drift_step - float_drift > longint'(parameters.get("drift_bound")) ||

@@ -590,10 +590,12 @@ def closed_loop(signal, reference):
 
 
 # train_gaps: stimulus frames of the two TRAIN commands, the frames from a
-# command to its window start in the bench, the round-1 window starts and
-# load distances that the table covers, and the round-2 window starts
+# command to its window start and from a window start to its load in the
+# bench, the round-1 window starts and load distances that the table covers,
+# and the round-2 window starts
 GAPS_COMMANDS = (56, 2300)
 GAPS_AHEAD = 51
+GAPS_LOAD = 1484
 GAPS_STARTS = 3
 GAPS_LOAD_LOW = 1480
 GAPS_LOAD_HIGH = 1492
@@ -601,9 +603,10 @@ GAPS_ROWS = 9
 GAP_LENGTH = 24
 GAP_PERIOD = 300
 
-# first gap this many frames before the nominal round-2 window, so that
-# every row's window holds three whole gaps that start on a pair boundary
-GAP_LEAD = 100
+# Start the first gap this many frames before the nominal round-2 window, so
+# that every row's window holds three whole gaps. The odd count starts and
+# ends each gap inside a pair, whose valid frame then must not count.
+GAP_LEAD = 101
 
 # bounds of the floating-point check, in sample and sample per sample
 FLOAT_EPS_BOUND = 1e-4
@@ -660,8 +663,7 @@ def train_gaps(signal, reference):
               "length": length, "gap_first": gap_first, "gap_period": GAP_PERIOD, "gap_length": GAP_LENGTH,
               "true_offset": fixed(true_offset), "true_drift": fixed(true_drift),
               "rows": GAPS_ROWS, "row_first": starts_2[0], "row_step": 4,
-              "eps_bound": float_fixed(FLOAT_EPS_BOUND), "drift_bound": float_fixed(FLOAT_DRIFT_BOUND),
-              "error_limit": fixed(0.01)}
+              "eps_bound": float_fixed(FLOAT_EPS_BOUND), "drift_bound": float_fixed(FLOAT_DRIFT_BOUND)}
     pairs = 0
     for w in range(GAPS_STARTS):
         i0 = GAPS_COMMANDS[0] + GAPS_AHEAD + 4 * (w - GAPS_STARTS // 2)
@@ -689,7 +691,7 @@ def train_gaps(signal, reference):
                 frame_valid = valid[i2:i2 + PERIOD_FRAMES]
                 pair_valid = np.repeat(frame_valid[0::2] & frame_valid[1::2], 8)
                 cycles = estimator.stream_from_terms(eg, q, frame_valid=frame_valid)
-                load_2 = i2 + GAPS_LOAD_LOW + 4
+                load_2 = i2 + GAPS_LOAD
                 result = estimator.solve(estimator.accumulate(cycles).sums(), load_2 - 1 - i2, result_1.load_drift)
                 closed = estimator.solve(estimator.accumulate([c[:5] for c in cycles]).sums(), load_2 - 1 - i2,
                                          result_1.load_drift)
@@ -708,24 +710,19 @@ def train_gaps(signal, reference):
                                row + "float_eps": float_fixed(float_eps), row + "float_drift": float_fixed(float_drift),
                                row + "closed_eps": closed.est_eps, row + "closed_drift": closed.est_drift})
 
-                # timing error at a nominal load and 1,024 frames later, for the log
-                f_2 = f_1 + 4 * result_1.load_drift * (load_2 - i_load - 1) + 4 * result.load_drift + result.load_value
-                error = true_delay(load_2) - f_2 / ONE
-                window_error = error + 4 * PERIOD_FRAMES * (true_drift - result.load_drift / ONE)
-                g_2 = f_1 + 4 * result_1.load_drift * (load_2 - i_load - 1) + 4 * closed.load_drift + closed.load_value
-                closed_error = true_delay(load_2) - g_2 / ONE
-                closed_window = closed_error + 4 * PERIOD_FRAMES * (true_drift - closed.load_drift / ONE)
-                if r == GAPS_ROWS // 2 and w == GAPS_STARTS // 2:
+                # log the nominal case with its timing error at the load and 1,024 frames later
+                if r == GAPS_ROWS // 2 and w == GAPS_STARTS // 2 and i_load == i0 + GAPS_LOAD:
+                    drifted = f_1 + 4 * result_1.load_drift * (load_2 - i_load - 1)
                     log("train_gaps: window %d, d_eps %.5f, d_drift %.3f ppm, load %d, then window %d with"
                         " %d of 512 cycles valid:" % (i0, result_1.est_eps / ONE, result_1.est_drift / ONE / PPM,
                                                       i_load, i2, int(pair_valid.sum()) // 8))
-                    log("train_gaps:   d_eps %.5f, d_drift %.3f ppm (float %.5f, %.3f ppm), timing error %.4f, %.4f"
-                        % (result.est_eps / ONE, result.est_drift / ONE / PPM, float_eps, float_drift / PPM,
-                           error, window_error))
-                    log("train_gaps:   gaps closed up: d_eps %.5f, d_drift %.3f ppm (float %.5f, %.3f ppm),"
-                        " timing error %.4f, %.4f"
-                        % (closed.est_eps / ONE, closed.est_drift / ONE / PPM, closed_eps, closed_drift / PPM,
-                           closed_error, closed_window))
+                    for name, step, float_step in (("", result, (float_eps, float_drift)),
+                                                   ("gaps closed up: ", closed, (closed_eps, closed_drift))):
+                        error = true_delay(load_2) - (drifted + 4 * step.load_drift + step.load_value) / ONE
+                        later = error + 4 * PERIOD_FRAMES * (true_drift - step.load_drift / ONE)
+                        log("train_gaps:   %sd_eps %.5f, d_drift %.3f ppm (float %.5f, %.3f ppm), timing error"
+                            " %.4f, %.4f" % (name, step.est_eps / ONE, step.est_drift / ONE / PPM, float_step[0],
+                                             float_step[1] / PPM, error, later))
             pairs += 1
     params["pairs"] = pairs
     log("train_gaps: %d pairs of window start and load frame, %d second windows each" % (pairs, GAPS_ROWS))
