@@ -198,8 +198,9 @@ build of ``tests/top/bench_faults.sh``, two runs side by side.
        after the second. Then ``train_gaps``: converter 0.2 sample late with
        200 ppm, lanes at drift 0. Round 1 without gaps bit-exact against the
        table's pair of window start and load frame. In round 2 ``adc_valid``
-       is low for 24 consecutive frames in every 300, so 476 of the window's
-       512 cycles carry valid pairs. EST_EPS and EST_DRIFT are bit-exact
+       is low for 24 consecutive frames in every 300. Each gap starts and
+       ends inside a pair, so 473 of the window's 512 cycles carry valid
+       pairs. EST_EPS and EST_DRIFT are bit-exact
        against the model row and lie within 1e-4 sample and 0.05 ppm of the
        floating-point Newton step over the same terms at their own time
        index. DRIFT_NOW, LOAD_FRAMES and CORRECTED are checked, and the
@@ -207,7 +208,7 @@ build of ``tests/top/bench_faults.sh``, two runs side by side.
      - R3, R8
      - 2.3
      - pass (model: 1.80, 0.20, 0.005 sample in ``closed_loop``, and d_drift
-       24.444 ppm against 24.443 ppm in floating point in ``train_gaps``)
+       24.177 ppm against 24.183 ppm in floating point in ``train_gaps``)
    * - ``+test=live_profile``
      - profile A streaming, profile B loaded and applied while the samples
        flow: frames before the apply match A, the 16 frames around it match
@@ -376,9 +377,9 @@ input was then restored.
    * - Newton results with invalid frames in the window
      - release 1.2's RTL, whose cascades step only in cycles with valid
        pairs, so the gaps are closed up in the time index
-     - train_gaps, ``train_gaps round 2: d_eps 750138522 d_drift 114294,
-       expected 752039276 104986, the step with the gaps closed up``, and
-       the floating-point check (26.611 ppm against 24.443 ppm)
+     - train_gaps, ``train_gaps round 2: d_eps 752628354 d_drift 113825,
+       expected 754441038 103841, the step with the gaps closed up``, and
+       the floating-point check (26.502 ppm against 24.183 ppm)
    * - apply transition and profile B
      - one bit of ``live_transition.hex`` and ``live_b_period.hex``
      - live_profile
@@ -477,10 +478,15 @@ where the ports can show it. The table gives the survivors of the earlier runs.
        apply
      - survives
    * - ``lane_error_terms.sv:67``, ``valid_before`` stuck at 1
-     - not observable from the top. Reference words cover four frames from a
-       capture edge, a pair is two of them, and a window has no hold, so the
-       earlier term of a pair is valid whenever the later one is
-     - survives
+     - reference words cover four frames from a capture edge, a pair is two
+       of them, and a window has no hold, so without an invalid frame the
+       earlier term of a pair is valid whenever the later one is. Every gap
+       of ``train_gaps`` ends inside a pair, and a copy of the RTL whose
+       ``pair_valid`` ignores ``valid_before`` fails there (``d_eps 754574873
+       d_drift 104012, expected 754441038 103841``). The mutant check was not
+       run again, and the lane's design description does not run
+       ``train_gaps``
+     - caught by the copy
    * - ``tumaco_lane.sv:232``, ``stat_hold`` without its reset
      - not observable. ``stat_hold`` differs only in the first reset cycle,
        and the status counters leave and enter reset in the same cycle as the
@@ -630,7 +636,7 @@ These cases are not covered by the runs:
   are not compared, for the same reason. ``train_gaps`` compares its round 2
   bit for bit, but no output frames.
 * After round 2 of ``train_gaps`` the model leaves a timing error of about
-  0.015 sample at the load frame and 0.03 sample 1,024 frames later, because
+  0.014 sample at the load frame and 0.03 sample 1,024 frames later, because
   round 1 from drift 0 leaves 20 ppm. The run therefore checks only that the
   error falls, not the limit of 0.01 sample.
 * A CMD write or an owned-SRAM access served in a command's done period (R18),
