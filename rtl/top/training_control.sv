@@ -2,6 +2,7 @@
 
 module training_control (
   input  logic               ck_d4,
+  input  logic               checks_on,
   input  logic               reset_n,
   input  logic               start,
   input  logic               abort,
@@ -159,7 +160,8 @@ module training_control (
       solve_start <= state == SETTLE && settle == 4'd0 && !abort;
       refused <= state == IDLE && start && too_fast;
       singular <= state == SOLVE && solve_done && flag_singular && !abort;
-      clamped <= state == SOLVE && solve_done && !flag_singular && flag_clamped && !abort;
+      // An ABORT in LOAD_SEND does not stop the correction, so it does not stop CLAMPED either.
+      clamped <= state == LOAD_SEND && flag_clamped;
       corrected <= state == LOAD_FINISH && !abort;
       done <= ((state == IDLE && start && too_fast)
            || (state == SOLVE && solve_done && flag_singular)
@@ -181,12 +183,29 @@ module training_control (
   // to m_L - 1 only. Counting to m_L would add one more 4*d_drift.
   always_ff @(posedge ck_d4) begin
     if (!reset_n) begin
-      load_frames <= '0;
       correction_frames <= '0;
     end else if (state == LOAD_CHECK && load_clear) begin
-      load_frames <= sample_index + LOAD_AHEAD - train_m0;
       correction_frames <= sample_index + LOAD_AHEAD - 16'd1 - train_m0;
     end
   end
+
+  // Update LOAD_FRAMES only when the correction is sent, because an ABORT
+  // between the choice of the load frame and LOAD_SEND loads nothing.
+  always_ff @(posedge ck_d4) begin
+    if (!reset_n) begin
+      load_frames <= '0;
+    end else if (correction_load) begin
+      load_frames <= correction_frames + 16'd1;
+    end
+  end
+
+  // The estimator forms the load value and flag_clamped from the N of the
+  // period before, so both belong to correction_frames only if it held still.
+  correction_frames_held: assert property (@(posedge ck_d4) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
+    correction_load |-> $stable(correction_frames));
+  clamped_only_with_correction: assert property (@(posedge ck_d4) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
+    clamped |-> $past(correction_load));
+  load_frames_only_with_correction: assert property (@(posedge ck_d4) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
+    $changed(load_frames) |-> $past(correction_load));
 
 endmodule

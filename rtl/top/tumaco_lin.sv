@@ -609,6 +609,7 @@ module tumaco_lin (
   );
 
   training_control u_training_control (
+    .checks_on(checks_on),
     .ck_d4          (ck_d4),
     .reset_n        (divided_reset_n),
     .start          (start_train),
