@@ -607,7 +607,8 @@ table. Unused bits read 0. Signed fields are sign-extended to 32 bits on read.
        frame), 4 SOLVING.
        Sticky, cleared by writing 1: bit 8 CAPTURE_DONE, 9 TRAIN_DONE,
        10 PROFILE_DONE, 11 DELAY_DONE, 16 DRIFT_REFUSED, 17 SINGULAR,
-       18 CLAMPED, 19 CORRECTED
+       18 CLAMPED (a correction that was sent was limited, see Training),
+       19 CORRECTED
    * - 0x7108
      - PROFILE
      - RW
@@ -649,8 +650,8 @@ table. Unused bits read 0. Signed fields are sign-extended to 32 bits on read.
      - RO
      - 0
      - family
-     - ``[15:0]`` ``m_L - m0`` of the last correction, frames from the
-       window's first frame to the load frame
+     - ``[15:0]`` ``m_L - m0`` of the last correction that was sent, frames
+       from the window's first frame to the load frame
    * - 0x7124
      - EST_EPS_LO
      - RO
@@ -902,12 +903,14 @@ which works on each.
 An ABORT stops the command's steps in the period after the one that serves it,
 and sets no done bit. It comes too late when it is served in the last step's
 period or in the done bit's period: the command then completes, and its done
-bit (with CORRECTED or CLAMPED after a TRAIN) sets as usual. All releases
+bit (with CORRECTED after a TRAIN) sets as usual. All releases
 behave alike here, and so in the cases below.
 
 - A TRAIN aborted in one of the three periods before its last step (ABORT
-  served there) has already sent its correction: the delay is loaded, but
-  neither TRAIN_DONE nor CORRECTED sets.
+  served there) has already sent its correction: the delay is loaded, and
+  LOAD_FRAMES and CLAMPED change as for a TRAIN that completes, but neither
+  TRAIN_DONE nor CORRECTED sets. An ABORT served in an earlier period stops
+  the training before its correction is sent.
 - A PROFILE_LOAD whose profile carries a delay (bit 255 of word 4) and that is
   aborted in the third period before its last step loads the delay without
   the coefficient apply. Aborted in the second or first period before it, it
@@ -964,8 +967,17 @@ continues the Newton solution. ``F_old(m)`` is the delay, counted without
 wraps, that frame ``m`` would have had without the load. LOAD_FRAMES =
 ``m_L - m0``, so ``d_drift`` is multiplied by four times LOAD_FRAMES minus one.
 LOAD_M = ``m_L``, except when the correction itself skips: the frame produced
-at the load's capture edge is then ``m_L + 1``, and LOAD_M reads that frame. The correction is limited to less than 3.5 samples in
-magnitude, and CLAMPED sets if it was limited.
+at the load's capture edge is then ``m_L + 1``, and LOAD_M reads that frame.
+
+The correction is limited to less than 3.5 samples in magnitude. CLAMPED sets
+for a correction that was limited, or whose ``drift_new`` or Newton step
+saturated. LOAD_FRAMES and CLAMPED change only when the top sends a
+correction. A read served in the ck_d4 period that ends at the load's capture
+edge shows the new LOAD_FRAMES, and a STATUS read served in the period after
+that edge shows CLAMPED, ahead of TRAIN_DONE. A SINGULAR step, or an ABORT
+that stops the training before its correction is sent (see Busy and done
+bits), leaves both as they were. CLAMPED is sticky, so it describes the last
+correction only if you clear it before the TRAIN.
 
 The load frame is chosen as follows. At a ck_d4 rising edge ``S`` the top
 samples its copy of the accumulator, which then holds the frame produced at edge
@@ -1145,6 +1157,12 @@ included.
      - the step completes and its result appears in EST_EPS and EST_DRIFT, but
        nothing is loaded and no done bit sets
      - ``ordering``
+   * - CMD
+     - ABORT
+     - the wait for the load frame, after the Newton step has ended
+     - nothing is loaded and no done bit sets. EST_EPS and EST_DRIFT keep the
+       step's result, and LOAD_FRAMES and CLAMPED keep their values
+     - none yet
    * - CMD
      - ABORT
      - a running PROFILE_LOAD
