@@ -296,6 +296,19 @@ signal, so it does not check them itself. Every run loads coefficients and
 delays over the ck_d4 ports, and the training runs send reference words, so
 every run exercises those assertions.
 
+The training control holds three assertions on the correction it sends. The
+estimator's N (``correction_frames``) must not change in the period in which
+the correction is sent, so that ``load_value`` and ``flag_clamped`` belong to
+it. CLAMPED may set and LOAD_FRAMES may change only in the period after a
+correction is sent. Every training run of the bench exercises them. They were
+seen to fail in a directed simulation, outside the bench, of the training
+control alone with a model of the estimator's load interface and ABORTs swept
+over the end of the Newton step and the load. On the training control of
+commit e0e8003, which took CLAMPED at the end of the Newton step and wrote
+LOAD_FRAMES when the load frame was chosen, the CLAMPED and LOAD_FRAMES
+assertions fail. The first fails on a copy that writes ``correction_frames``
+again at the start of the period that sends the correction.
+
 Earlier misses
 ==============
 
