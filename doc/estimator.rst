@@ -316,25 +316,38 @@ Verification
 The cases cover a training signal in two rounds, random terms with positive,
 negative and indefinite Hessians, quotient overflow and clamping, the extremes
 of the lane ports, an empty window, short and long windows, a clear inside a
-stream and a reset in the middle of a solve. The vectors drive ``est_window``
-only in cycles with a valid pair, so window cycles without a valid pair are not
-covered by this testbench. Build outputs go to ``build/estimator``.
+stream, a reset in the middle of a solve, and windows whose cycles at both
+ends and about one in ten inside carry an invalid pair with nonzero words.
+Elsewhere the vectors drive ``est_window`` only in cycles with a valid pair.
+Build outputs go to ``build/estimator``.
 
 The model functions that a testbench generator needs are:
 
-================================================================ =================================================
-Function                                                         Result
-================================================================ =================================================
-``Accumulators.step(valid, eg_sum, eg_last, q_sum, q_last)``     one ck_d2 cycle, a four-element list per argument
-``Accumulators.sums()``                                          ``Sums`` (count, p0, p1, q0, q1, q2)
-``accumulate(cycles)``                                           an ``Accumulators`` after a list of cycles
-``solve(sums, load_frames, drift_now)``                          ``Result`` with every output and ``cycles``
-``track(est_eps, est_drift, saturated, load_frames, drift_now)`` load value, load drift and flag_clamped
-``stream_from_terms(eg, q)``                                     lane words from per-sample terms, n = 0 to 4,095
-``quantize_terms(e, g, h, shift)``                               28-bit terms from floating-point e, g and h
-``newton_float(eg, q)``                                          floating-point step for comparison
-``width_bounds()``                                               largest magnitudes reachable from the lane ports
-================================================================ =================================================
+.. list-table:: Model functions
+   :header-rows: 1
+
+   * - Function
+     - Result
+   * - ``Accumulators.step(valid, eg_sum, eg_last, q_sum, q_last, window)``
+     - one ck_d2 cycle, a four-element list per argument. ``window`` defaults to
+       the pair being valid
+   * - ``Accumulators.sums()``
+     - ``Sums`` (count, p0, p1, q0, q1, q2)
+   * - ``accumulate(cycles)``
+     - an ``Accumulators`` after a list of cycles
+   * - ``solve(sums, load_frames, drift_now)``
+     - ``Result`` with every output and ``cycles``
+   * - ``track(est_eps, est_drift, saturated, load_frames, drift_now)``
+     - load value, load drift and flag_clamped
+   * - ``stream_from_terms(eg, q, valid_cycles, frame_valid)``
+     - lane words from per-sample terms, n = 0 to 4,095, with an invalid pair
+       where ``frame_valid`` is false
+   * - ``quantize_terms(e, g, h, shift)``
+     - 28-bit terms from floating-point e, g and h
+   * - ``newton_float(eg, q)``
+     - floating-point step for comparison
+   * - ``width_bounds()``
+     - largest magnitudes reachable from the lane ports
 
 Size and timing
 ---------------

@@ -50,15 +50,16 @@ class Writer:
         self.lines.append("C")
         self.acc.clear()
 
-    def cycle(self, valid, eg_sum, eg_last, q_sum, q_last):
+    def cycle(self, valid, eg_sum, eg_last, q_sum, q_last, window=None):
         # mark the valid pairs as window cycles and the idle ones as outside it
-        window = all(valid)
+        if window is None:
+            window = all(valid)
         bits = sum(1 << lane for lane in range(LANES) if valid[lane])
         self.lines.append(" ".join([
             "E", str(int(window)), to_hex(bits, 4),
             to_hex(pack(eg_sum, 29), 116), to_hex(pack(eg_last, 28), 112),
             to_hex(pack(q_sum, 29), 116), to_hex(pack(q_last, 28), 112)]))
-        self.acc.step(valid, eg_sum, eg_last, q_sum, q_last)
+        self.acc.step(valid, eg_sum, eg_last, q_sum, q_last, window)
 
     def idle(self, count=1):
         for _ in range(count):
@@ -234,6 +235,22 @@ def build(seed):
     w.stream(signal_cycles(2, 0.1, 1e-4, 3))
     w.solve(1360, 0)
     w.track(1364, 0)
+
+    # Window cycles whose pair is invalid carry words that must not be
+    # added, while the cycle still moves the time index.
+    w.comment("window cycles without a valid pair, at both ends and inside")
+    gaps = np.random.default_rng(seed + 1000)
+    for case in range(3):
+        w.clear()
+        for index, cycle in enumerate(random_cycles(gaps, 512, 1 << 22,
+                                                    1 << 25, top)):
+            valid, eg_sum, eg_last, q_sum, q_last = cycle
+            if index < 3 or index > 508 or gaps.random() < 0.1:
+                valid = [False] * LANES
+            w.cycle(valid, eg_sum, eg_last, q_sum, q_last, window=True)
+        w.idle(2)
+        w.solve(int(gaps.integers(0, 1 << 16)),
+                int(gaps.integers(-(1 << 22), 1 << 22)))
     return w
 
 

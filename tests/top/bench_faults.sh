@@ -49,6 +49,7 @@ build() {
     --top-module tumaco_lin_tb --Mdir "$folder/obj" -o bench \
     "$kit/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
     "$kit/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v" \
+    "$kit/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
     "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     "$work/fakeram_256x128.v" "$work/fakeram_256x64.v" models/fakeram7_64x256.sv \
     "${files[@]}" "${bench[@]}" > "$folder/build.log" 2>&1 || {

@@ -30,6 +30,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module smoke_tb --Mdir "$work/obj" \
   "$kit/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   "$kit/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v" \
+  "$kit/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
   "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "$work/fakeram_256x128.v" "$work/fakeram_256x64.v" \
   "$root/models/fakeram7_64x256.sv" \
