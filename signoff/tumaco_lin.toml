@@ -69,8 +69,8 @@ reason = "the layout flow places spare cell groups after the scan stitch; every 
 # clock-domain crossings between hclk and the ck_adc family
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.handshake_clear", "u_ahb_slave.request", "u_ahb_slave.soft_reset_request", "u_clock_reset.family_reset_n", "u_register_bank.acknowledge"]
-reason = "the request and acknowledge of the bus handshake, the soft-reset request, the handshake clear and the datapath-ready source each cross through a two-flop synchronizer"
+from = ["u_ahb_slave.handshake_clear", "u_ahb_slave.request", "u_ahb_slave.soft_reset_request", "u_ahb_slave.port_active", "u_clock_reset.port_release", "u_register_bank.acknowledge"]
+reason = "the request and acknowledge of the bus handshake, the soft-reset request, the handshake clear, the port release that the datapath-ready flag follows and the port's stopped report back to the reset sequencer each cross through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

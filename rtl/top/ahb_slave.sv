@@ -14,7 +14,8 @@ module ahb_slave (
   output logic        ahb_hreadyout,
   output logic [31:0] ahb_hrdata,
   output logic        ahb_hresp,
-  input  logic        family_reset_n,
+  input  logic        port_release,
+  output logic        port_active,
   output logic        soft_reset_request,
   output logic        handshake_clear,
   output logic        request,
@@ -35,9 +36,12 @@ module ahb_slave (
 
   // The request stays low this long after it falls, so that the ck_d4 end
   // sees every low phase. After hresetn the wait is longer, to cover the
-  // ck_d4 end clearing its acknowledge through both synchronizers.
+  // ck_d4 end clearing its acknowledge through both synchronizers. A write
+  // waits two edges after its data is taken, until the synchronized hresetn
+  // shows that hresetn was still high at that edge.
   localparam logic [3:0] QUIET_AFTER_REQUEST = 4'd4;
   localparam logic [3:0] QUIET_AFTER_RESET = 4'd10;
+  localparam logic [3:0] QUIET_AFTER_DATA = 4'd2;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -49,7 +53,7 @@ module ahb_slave (
 
   state_t      state;
   logic        reset_n;
-  logic        family_ready;
+  logic        release_seen;
   logic        ack_sync;
   logic        ready;
   logic [2:0]  clear_hold;
@@ -62,6 +66,7 @@ module ahb_slave (
   logic        take_error;
   logic        take_hclk;
   logic        early_transfer;
+  logic        data_edge;
   logic [31:0] hclk_read_value;
   logic [7:0]  revision;
 
@@ -76,10 +81,10 @@ module ahb_slave (
     .rst_sync_n (reset_n)
   );
 
-  sync_2ff u_family_sync (
+  sync_2ff u_release_sync (
     .clk(hclk),
-    .d  (family_reset_n),
-    .q  (family_ready)
+    .d  (port_release),
+    .q  (release_seen)
   );
 
   sync_2ff u_ack_sync (
@@ -167,13 +172,13 @@ module ahb_slave (
     end
   end
 
-  // Keep the soft reset until the family is seen in reset. The write wins
+  // Keep the soft reset until the release is seen withdrawn. The write wins
   // over hresetn, because it may come from a transfer taken in the last
   // cycle of the port's reset.
   always_ff @(posedge hclk) begin
     if (soft_reset_write) begin
       soft_reset_request <= 1'b1;
-    end else if (!reset_n || !family_ready) begin
+    end else if (!reset_n || !release_seen) begin
       soft_reset_request <= 1'b0;
     end
   end
@@ -181,7 +186,16 @@ module ahb_slave (
   // Clear the datapath-ready flag with the soft reset write itself. The flag
   // has no hresetn reset, so that it is valid in the first cycle after hresetn.
   always_ff @(posedge hclk) begin
-    ready <= family_ready && !soft_reset_request && !soft_reset_write;
+    ready <= release_seen && !soft_reset_request && !soft_reset_write;
+  end
+
+  // Report the port stopped once it sees the release withdrawn, with READY
+  // clear and the request low. It then stays stopped until it sees the
+  // release again. During hresetn it reports itself active, which gives the
+  // handshake a known state from power-up and keeps the ck_d4 end closed
+  // until the port is out of reset.
+  always_ff @(posedge hclk) begin
+    port_active <= !reset_n || release_seen || ready || request;
   end
 
   // Let a transfer taken in the reset's last cycles run on. Any other state
@@ -196,6 +210,8 @@ module ahb_slave (
 
     if (!reset_n) begin
       quiet <= QUIET_AFTER_RESET;
+    end else if (take && ahb_hwrite && quiet <= QUIET_AFTER_DATA) begin
+      quiet <= QUIET_AFTER_DATA;
     end else if (quiet != 4'd0) begin
       quiet <= quiet - 4'd1;
     end
@@ -261,8 +277,10 @@ module ahb_slave (
     end
   end
 
+  // take the write data at the first data-phase edge
   always_ff @(posedge hclk) begin
-    if (state == WAIT_START && ready && quiet == 4'd0 && !ack_sync) begin
+    data_edge <= take && ahb_hwrite && !take_hclk;
+    if (data_edge) begin
       request_data <= ahb_hwdata;
     end
   end
@@ -284,5 +302,11 @@ module ahb_slave (
 
   ready_unless_waiting_or_error: assert property (@(posedge hclk) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
     ahb_hreadyout == (state == IDLE || state == ERROR_SECOND));
+
+  stopped_port_is_quiet: assert property (@(posedge hclk) disable iff (checks_on !== 1'b1)
+    !port_active |-> !ready && !request);
+
+  write_data_covered_by_reset: assert property (@(posedge hclk) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
+    $rose(request) && request_write |-> !$past(data_edge) && !$past(data_edge, 2));
 
 endmodule

@@ -6,6 +6,7 @@ module clock_reset (
   input  logic       rst_n,
   input  logic       scan_mode,
   input  logic       soft_reset_request,
+  input  logic       port_active,
   output logic       ck_d2,
   output logic       ck_d4,
   output logic [1:0] div_phase,
@@ -14,7 +15,9 @@ module clock_reset (
   output logic       crossing_load,
   output logic       family_reset_n,
   output logic       divided_reset_n,
-  output logic [3:0] lane_reset_n
+  output logic [3:0] lane_reset_n,
+  output logic       port_release,
+  output logic       handshake_hold
 );
 
   logic       rst_sync_n;
@@ -29,6 +32,9 @@ module clock_reset (
   logic       release_now;
   logic       divided_rise;
   logic       assert_pending;
+  logic       port_active_sync;
+  logic       withdraw_pending;
+  logic       withdraw;
 
   reset_sync u_rst_sync (
     .clk        (ck_adc),
@@ -40,6 +46,12 @@ module clock_reset (
     .clk(ck_adc),
     .d  (soft_reset_request),
     .q  (soft_reset_sync)
+  );
+
+  sync_2ff u_active_sync (
+    .clk(ck_adc),
+    .d  (port_active),
+    .q  (port_active_sync)
   );
 
   // keep the last four samples of the synchronized rst_n
@@ -143,6 +155,33 @@ module clock_reset (
     end
   end
 
+  // Withdraw the port release for every family reset, but only once the port
+  // shows that it has seen the release, so that it cannot miss a short reset.
+  // Raise it again with the family release, or later once the port shows that
+  // it has stopped.
+  assign withdraw = (reset_request || withdraw_pending) && port_active_sync;
+
+  always_ff @(posedge ck_adc) begin
+    if (withdraw) begin
+      port_release <= 1'b0;
+    end else if ((family_reset_n || release_now) && !reset_request && !port_active_sync) begin
+      port_release <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ck_adc) begin
+    withdraw_pending <= (reset_request || withdraw_pending) && port_release && !withdraw;
+  end
+
+  // Hold the ck_d4 end of the bus handshake in reset from the family reset
+  // until the port has stopped and the release is raised again. The hold
+  // changes only at the edge that ends count 0, like the other copies into ck_d4.
+  always_ff @(posedge ck_adc) begin
+    if (crossing_load) begin
+      handshake_hold <= !port_release || withdraw_pending;
+    end
+  end
+
   capture_phase_in_last_cycle: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || family_reset_n !== 1'b1)
     !capture_phase || count == 2'd1);
 
@@ -151,5 +190,11 @@ module clock_reset (
 
   lanes_leave_reset_with_top: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || rst_sync_n !== 1'b1)
     lane_reset_n == {4{family_reset_n}});
+
+  handshake_held_at_release: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1)
+    $rose(family_reset_n) |-> handshake_hold);
+
+  release_only_out_of_reset: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1)
+    $rose(port_release) |-> family_reset_n && !$past(port_active_sync));
 
 endmodule

@@ -5,6 +5,7 @@ module register_bank (
   input  logic               checks_on,
   input  logic               family_reset_n,
   input  logic               handshake_clear,
+  input  logic               handshake_hold,
   input  logic               request,
   input  logic [15:0]        request_address,
   input  logic               request_write,
@@ -106,7 +107,7 @@ module register_bank (
     .q  (clear_sync)
   );
 
-  assign handshake_reset = !family_reset_n || clear_sync;
+  assign handshake_reset = !family_reset_n || clear_sync || handshake_hold;
 
   // decode the held transfer
   assign to_capture = request_address[15:14] == 2'b00;
@@ -353,6 +354,9 @@ module register_bank (
       status_sticky <= (status_sticky & ~sticky_clear) | sticky_set;
     end
   end
+
+  request_low_when_opened: assert property (@(posedge ck_d4) disable iff (checks_on !== 1'b1 || family_reset_n !== 1'b1)
+    $fell(handshake_reset) |-> !request_sync);
 
   never_an_owned_memory: assert property (@(posedge ck_d4) disable iff (checks_on !== 1'b1 || family_reset_n !== 1'b1)
     !(bus_capture_select != 4'd0 && capture_busy)

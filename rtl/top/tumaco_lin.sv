@@ -42,6 +42,9 @@ module tumaco_lin (
   logic        checks_on;
   logic [3:0]  lane_reset_n;
   logic        soft_reset_request;
+  logic        port_release;
+  logic        port_active;
+  logic        handshake_hold;
 
   // sample path
   logic [47:0] frame_data;
@@ -185,6 +188,7 @@ module tumaco_lin (
     .rst_n             (rst_n),
     .scan_mode         (scan_mode),
     .soft_reset_request(soft_reset_request),
+    .port_active       (port_active),
     .ck_d2             (ck_d2),
     .ck_d4             (ck_d4),
     .div_phase         (div_phase),
@@ -193,7 +197,9 @@ module tumaco_lin (
     .crossing_load     (crossing_load),
     .family_reset_n    (family_reset_n),
     .divided_reset_n   (divided_reset_n),
-    .lane_reset_n      (lane_reset_n)
+    .lane_reset_n      (lane_reset_n),
+    .port_release      (port_release),
+    .handshake_hold    (handshake_hold)
   );
 
   sample_io u_sample_io (
@@ -382,7 +388,8 @@ module tumaco_lin (
     .ahb_hreadyout     (ahb_hreadyout),
     .ahb_hrdata        (ahb_hrdata),
     .ahb_hresp         (ahb_hresp),
-    .family_reset_n    (family_reset_n),
+    .port_release      (port_release),
+    .port_active       (port_active),
     .soft_reset_request(soft_reset_request),
     .handshake_clear   (handshake_clear),
     .request           (request),
@@ -400,6 +407,7 @@ module tumaco_lin (
     .ck_d4               (ck_d4),
     .family_reset_n      (divided_reset_n),
     .handshake_clear     (handshake_clear),
+    .handshake_hold      (handshake_hold),
     .request             (request),
     .request_address     (request_address),
     .request_write       (request_write),
