@@ -15,7 +15,8 @@ changes by one reviewer who had no part in them and got the requirements, the
 plan and the change. Rows from R36 on come from a second review, by the same
 reviewer, of the changes that landed after it: the shift hold stage's check,
 the top's shift ECO at the slow corner, the router marker re-route, the spare
-group and revision pair checks, and the top pin table.
+group and revision pair checks, and the top pin table. Row R45 is a finding of
+the second review of the amended plan that the table had left out.
 
 Bench runs are named by their ``+test`` plusarg, as in the test plan. Each
 row says whether its test passes on the current design, and what part of the
@@ -653,3 +654,25 @@ case is not covered yet.
      - the item on the placed top of commit cd49723 (0x02 against 0x02,
        PASS), and again with the RTL's value changed by hand to 0x03 (FAIL);
        the RTL was restored
+   * - R45
+     - The AHB ready flag follows ``rst_n``, not the reset that the ck_d4
+       logic actually sees. With hclk at 250 MHz and ``rst_n`` low for two
+       ck_adc cycles, the family reset lasts 14.1 ns. A DRIFT write taken at
+       the second hclk edge that samples it raises its request while READY
+       still reads set, and the ck_d4 end leaves reset with the request still
+       low in its synchronizer, arms, and serves it after the release, while
+       the port answers ERROR. At 62.5 MHz the reset can fall between two hclk
+       edges, so READY never clears and a write in flight is never answered.
+     - high
+     - The reset sequencer drives a port release that READY follows. It
+       withdraws the release at every family reset once the port has shown,
+       through a synchronizer back to ck_adc, that it saw the release, and
+       raises it again only after the port reports READY clear and no request.
+       The ck_d4 end of the handshake stays in reset until then. This holds at
+       any hclk up to 250 MHz and for every legal reset length, and the family
+       still leaves reset without hclk.
+     - no bench test yet. A directed sweep on the RTL, not kept, of a DRIFT
+       write and a DELAY_LOAD across a two-cycle ``rst_n`` at 250, 200, 100 and
+       62.5 MHz gave ERROR with the effect in 19 of 258 cases at 250 MHz, and
+       105 such cases and 9 hangs in 645 at 62.5 MHz, before the fix, and
+       neither after it

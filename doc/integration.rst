@@ -250,7 +250,7 @@ Clocks
      - the sample path, and ck_d2 and ck_d4 through the dividers
    * - ``hclk``
      - north, M7
-     - 250 MHz
+     - up to 250 MHz, no lower limit
      - the AHB-Lite port, asynchronous to the others
    * - ``ck_pt``
      - south, M3
@@ -460,6 +460,10 @@ reset.
 
 Software can also write the soft-reset bit over AHB. It resets the ck_adc
 family as ``rst_n`` does, but leaves the divider count running.
+
+The sample path leaves reset on its own, but the SRAMs and ck_d4 registers open
+to the bus again only once the AHB port has seen the reset, so READY needs
+hclk running and ``hresetn`` high after every reset of the family.
 
 .. list-table:: Port behaviour in reset
    :header-rows: 1

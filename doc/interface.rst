@@ -74,7 +74,7 @@ Top ports
      - 1
      -
      - north
-     - AHB clock, 250 MHz, asynchronous to ck_adc
+     - AHB clock, up to 250 MHz with no lower limit, asynchronous to ck_adc
    * - ``hresetn``
      - in
      - 1
@@ -217,7 +217,8 @@ Domains and their resets
        which is the third or fourth hclk edge after ``rst_n`` falls. Every
        access to an SRAM or a ck_d4 register, one in flight included, ends with
        ERROR and starts no request while READY is clear. READY sets again
-       as after a soft reset
+       as after a soft reset, but never before the port has reported that it
+       saw READY clear (see below)
      - held at 0 while the synchronized ``rst_n`` is low and for four cycles
        after, then runs
    * - soft reset (write 1 to SOFT_RESET)
@@ -238,17 +239,44 @@ Domains and their resets
      -
      -
 
-READY (bit 0 of HSTATUS) is set only while the ck_adc family is out of reset
-and no soft reset is pending. ``hresetn`` does not change it. No port accepts a
-transfer while the logic behind it is in reset: while READY is clear, every
-access to an SRAM or a ck_d4 register ends with ERROR and has no effect, and
-only the hclk registers answer.
+READY (bit 0 of HSTATUS) follows a port release from the reset sequencer
+through a two-flop synchronizer and one more register, and a soft reset write
+clears it at once. ``hresetn`` does not change it. The sequencer withdraws the
+release when a family reset begins and raises it again at the release edge,
+provided that the port has reported by then, through a two-flop synchronizer of
+its own, that it has seen the release withdrawn with READY clear and no request
+pending. The port reports this at the hclk edge after READY clears, or one
+edge later when a request was waiting. After a short ``rst_n``, or at a slow
+hclk, the report can come after the release edge. The release then follows at
+the third ck_adc edge that samples the report, and READY sets at the third
+hclk edge after that. The ck_d4 end of the handshake stays in reset until the
+release is raised, so a request that the port raised before READY cleared is
+never served, and no access is left waiting.
+
+If a family reset begins before the port has seen the previous release, the
+sequencer withdraws the release only once the port has reported seeing it. READY
+can then set for a few hclk cycles before it clears, and every access to an
+SRAM or a ck_d4 register in that time ends with ERROR and has no effect.
+
+The ck_adc family leaves reset whether or not hclk runs, but READY needs hclk
+running and ``hresetn`` high to set. While ``hresetn`` is low the port reports
+itself active, so after a family reset the release stays withdrawn until the
+port is out of reset. hclk can run at any frequency up to 250 MHz, and these
+rules hold at every such frequency and for every legal reset length.
+
+No port accepts a transfer while the logic behind it is in reset: while READY
+is clear, every access to an SRAM or a ck_d4 register ends with ERROR and has
+no effect, and only the hclk registers answer.
 The lanes and the top's port registers leave reset at the same edge, so the
 sample path never takes a frame that the logic behind it ignores.
 
 A transfer that is on the bus when ``hresetn`` is asserted is abandoned. If it
 was a write to an SRAM or a ck_d4 register, it either takes effect in full or
-not at all. An SRAM word is never partly written.
+not at all. An SRAM word is never partly written. The port takes the write data
+at the first edge of the data phase and raises the request no earlier than two
+edges later, when the synchronized ``hresetn`` shows that ``hresetn`` was still
+high at that edge. A write therefore never carries data that the master drove
+after ``hresetn`` fell.
 
 ``hresetn`` reaches the port through a two-flop synchronizer, so the port stays
 in reset for two hclk edges after ``hresetn`` rises. It still takes a transfer
@@ -481,7 +509,7 @@ Byte order is little-endian throughout, including inside the wide SRAM words.
 
 Transfers to the hclk registers complete with no wait state. Transfers to an
 SRAM or a ck_d4 register pass through a request and acknowledge handshake into
-ck_d4 and take wait states, typically 8 to 12 hclk cycles. ERROR is the usual
+ck_d4 and take wait states, at most 12 at 250 MHz. ERROR is the usual
 two-cycle response: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both
 high.
 

@@ -562,7 +562,7 @@ Clocks
      - one divider at the top
      - synchronous to ck_adc
    * - hclk
-     - 250 MHz
+     - up to 250 MHz
      - 4000
      - 120
      - AHB fabric, north edge
@@ -721,8 +721,11 @@ crossing. Each crossing below keeps a bounded delay of one ck_d4 period
      - two-flop synchronizer on the acknowledge, with read data held stable
    * - ``rst_n`` into ck_adc
      - reset synchronizer, then the reset sequencer
-   * - ``rst_n`` into hclk
-     - reset synchronizer feeding the datapath-ready flag
+   * - port release, ck_adc to hclk
+     - two-flop synchronizer feeding the datapath-ready flag
+   * - port stopped report, hclk to ck_adc
+     - two-flop synchronizer into the reset sequencer, which raises the port
+       release again only after the report
    * - soft reset, hclk to ck_adc
      - two-flop synchronizer into the reset sequencer
    * - ``hresetn`` into hclk and into ck_d4
@@ -753,6 +756,19 @@ the hold, the dividers then run for at least eight ck_adc cycles, with two
 ck_d4 rising edges, under the family reset, and every register of the family
 is reset before the release.
 
+The sequencer also drives a port release, which the AHB port's datapath-ready
+flag follows through its synchronizer. The port sends back a report, through a
+synchronizer on ck_adc, that reads stopped once the port has seen the release
+withdrawn with the flag clear and its request low, and active otherwise and
+during ``hresetn``. The sequencer withdraws the release when a family reset
+begins, but only once the report shows that the port has seen the release, so
+that the port cannot miss a short reset. It raises the release again with the
+family release, or later, once the report shows the port stopped. Until then a
+hold, which changes only at the edge that ends count 0, keeps the ck_d4 end of
+the bus handshake in reset. That end therefore never serves a request raised
+before the port saw the reset, at any hclk frequency up to 250 MHz and for any
+reset length, while the family itself leaves reset without waiting for hclk.
+
 The lanes get their ``rst_n`` through as many register stages as the top's port
 registers, so that no port takes a frame before the logic behind it leaves
 reset, and a frame in the first cycle after a reset is not lost.
@@ -772,13 +788,15 @@ Reset of one domain alone
        loading and the estimator stop and clear. Memory contents are kept.
      - the datapath-ready flag clears through its synchronizer. Every access
        to an SRAM or a ck_d4 register, including one in flight, ends with ERROR
-       and starts no request
+       and starts no request. The flag sets again only after the port has
+       reported that it saw it clear
      - held at 0 while the synchronized ``rst_n`` is low and for four cycles
        after, then runs
    * - soft reset written over AHB
      - as for ``rst_n``
      - the datapath-ready flag clears in the same hclk cycle as the write, and
-       sets again after the family reset is released
+       sets again after the family reset is released and the port has
+       reported that it saw the reset
      - untouched
    * - ``hresetn`` low, ``rst_n`` high
      - runs on, and a capture, training or load in progress completes
