@@ -67,6 +67,7 @@ module ahb_slave (
   logic        take_hclk;
   logic        early_transfer;
   logic        data_edge;
+  logic [31:0] write_data;
   logic [31:0] hclk_read_value;
   logic [7:0]  revision;
 
@@ -277,11 +278,19 @@ module ahb_slave (
     end
   end
 
-  // take the write data at the first data-phase edge
+  // Take the write data at the first data-phase edge, and pass it on with
+  // the request. The request data changes only when a request rises, because
+  // after hresetn the ck_d4 end can still be serving the abandoned request.
   always_ff @(posedge hclk) begin
     data_edge <= take && ahb_hwrite && !take_hclk;
     if (data_edge) begin
-      request_data <= ahb_hwdata;
+      write_data <= ahb_hwdata;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (state == WAIT_START && ready && quiet == 4'd0 && !ack_sync) begin
+      request_data <= write_data;
     end
   end
 
