@@ -609,8 +609,9 @@ table. Unused bits read 0. Signed fields are sign-extended to 32 bits on read.
      - RW
      - 0
      - ``hresetn``
-     - bit 0: write 1 to start a soft reset of the ck_adc family. Reads 1
-       until the family has entered reset. Writing 0 has no effect
+     - bit 0: write 1 to start a soft reset of the ck_adc family. The port
+       sends it two hclk edges after the write's data phase. Reads 1 until the
+       family has entered reset. Writing 0 has no effect
    * - 0x7008
      - HSTATUS
      - RO
@@ -1304,6 +1305,12 @@ included.
      - a soft reset still pending
      - OKAY, and the family is reset and released once
      - ``ordering``
+   * - SOFT_RESET
+     - write of 1
+     - ``hresetn`` falling in its data phase
+     - the soft reset starts only if ``hresetn`` was still high at the end of
+       the data phase, since a master in reset may drive any value
+     - none
    * - both ports
      - ``rst_n``
      - ``hresetn`` at the same time

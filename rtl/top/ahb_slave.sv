@@ -75,6 +75,8 @@ module ahb_slave (
   logic        write_q;
   logic        hclk_write_pending;
   logic        soft_reset_write;
+  logic [1:0]  soft_reset_taken;
+  logic        soft_reset_pending;
 
   reset_sync u_reset_sync (
     .clk        (hclk),
@@ -153,7 +155,7 @@ module ahb_slave (
   always_comb begin
     case (phase_address[3:2])
       2'b00: hclk_read_value = {ID_BLOCK, ID_MAJOR, revision};
-      2'b01: hclk_read_value = {31'd0, soft_reset_request || soft_reset_write};
+      2'b01: hclk_read_value = {31'd0, soft_reset_request || (soft_reset_pending && release_seen) || soft_reset_write};
       default: hclk_read_value = {31'd0, ready && !soft_reset_write};
     endcase
   end
@@ -173,11 +175,20 @@ module ahb_slave (
     end
   end
 
-  // Keep the soft reset until the release is seen withdrawn. The write wins
-  // over hresetn, because it may come from a transfer taken in the last
-  // cycle of the port's reset.
+  // Send the soft reset two edges after the write's data edge, and only if
+  // the synchronized hresetn shows that it was still high at that edge. A
+  // master in reset may drive any data, and the port's reset lags hresetn by
+  // two edges. The held write is not cleared by the port's reset, because it
+  // may come from a transfer taken in the last cycle of that reset.
   always_ff @(posedge hclk) begin
-    if (soft_reset_write) begin
+    soft_reset_taken <= {soft_reset_taken[0], soft_reset_write};
+  end
+
+  assign soft_reset_pending = |soft_reset_taken;
+
+  // keep the soft reset until the release is seen withdrawn
+  always_ff @(posedge hclk) begin
+    if (soft_reset_taken[1] && reset_n) begin
       soft_reset_request <= 1'b1;
     end else if (!reset_n || !release_seen) begin
       soft_reset_request <= 1'b0;
@@ -187,7 +198,7 @@ module ahb_slave (
   // Clear the datapath-ready flag with the soft reset write itself. The flag
   // has no hresetn reset, so that it is valid in the first cycle after hresetn.
   always_ff @(posedge hclk) begin
-    ready <= release_seen && !soft_reset_request && !soft_reset_write;
+    ready <= release_seen && !soft_reset_request && !soft_reset_pending && !soft_reset_write;
   end
 
   // Report the port stopped once it sees the release withdrawn, with READY
