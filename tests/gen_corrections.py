@@ -25,7 +25,7 @@ PPM = cases.PPM
 # window-to-load distances that the tables cover
 COMMAND_INDEX = 60
 WINDOW_FIRST = COMMAND_INDEX + 48
-WINDOW_STARTS = 3
+WINDOW_STARTS = 5
 LOAD_LOW = 1480
 LOAD_HIGH = 1492
 
