@@ -3164,6 +3164,9 @@ module tumaco_lin_tb;
     real solving_set;
     real step_running_until;
     real step_ended_by;
+    real last_clear_start;
+    real last_clear_end;
+    real window_time;
     real status_deadline;
     longint first_edge;
     AhbBeat beat;
@@ -3270,6 +3273,8 @@ module tumaco_lin_tb;
       end else if (status[ST_WAITING]) begin
         waiting_seen = 1'b1;
       end else if (waiting_seen || read_start > step_ended_by) begin
+        last_clear_start = read_start;
+        last_clear_end = $realtime;
         break;
       end
       if ($realtime > status_deadline)
@@ -3278,8 +3283,12 @@ module tumaco_lin_tb;
     if (reads_in_step == 0)
       bench_error($sformatf("no STATUS read ended within %.1f ns of SOLVING, so WAITING went unchecked during the aborted step",
                             step_running_until - solving_set));
+    // WAITING lasts from the step's end to the window, which can be shorter
+    // than one STATUS read. A read that began after the step ended and saw
+    // WAITING clear must then have ended after the window began (checked below).
     if (!waiting_seen)
-      bench_error($sformatf("STATUS 0x%08h: WAITING not seen between the aborted Newton step and the window", status));
+      progress($sformatf("WAITING not seen after the aborted step: the read from %.1f to %.1f ns saw it clear",
+                         last_clear_start, last_clear_end));
     else if (status[ST_WAITING])
       progress($sformatf("WAITING set after the aborted step, still set %.1f ns after SOLVING was seen",
                          $realtime - solving_set));
@@ -3307,6 +3316,10 @@ module tumaco_lin_tb;
     progress($sformatf("ABORT in the Newton step of the window at %0d; the next window starts at %0d", old_m0, new_m0));
     if (new_m0 < old_m0 + 1020 + 64 + 4 * 95 + 29 - 4 + 64 * wrong("estimator_wait"))
       bench_error($sformatf("the window after an aborted step starts at %0d, before the step could end", new_m0));
+    window_time = $realtime - real'(edge_count - release_edge - 9 - longint'(new_m0)) * adc_period;
+    if (!waiting_seen && last_clear_end < window_time - 4.0 * adc_period)
+      bench_error($sformatf("WAITING clear in a read from %.1f to %.1f ns, after the aborted step ended and before its window at %.1f ns",
+                            last_clear_start, last_clear_end, window_time));
 
     // ABORT in a window: no step and no load
     command(CMD_TRAIN);
