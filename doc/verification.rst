@@ -208,7 +208,7 @@ build of ``tests/top/bench_faults.sh``, two runs side by side.
      - R3, R8
      - 2.3
      - pass (model: 1.80, 0.20, 0.005 sample in ``closed_loop``, and d_drift
-       24.177 ppm against 24.183 ppm in floating point in ``train_gaps``)
+       24.398 ppm against 24.398 ppm in floating point in ``train_gaps``)
    * - ``+test=live_profile``
      - profile A streaming, profile B loaded and applied while the samples
        flow: frames before the apply match A, the 16 frames around it match
@@ -390,9 +390,9 @@ input was then restored.
    * - Newton results with invalid frames in the window
      - release 1.2's RTL, whose cascades step only in cycles with valid
        pairs, so the gaps are closed up in the time index
-     - train_gaps, ``train_gaps round 2: d_eps 752628354 d_drift 113825,
-       expected 754441038 103841, the step with the gaps closed up``, and
-       the floating-point check (26.502 ppm against 24.183 ppm)
+     - train_gaps, ``train_gaps round 2: d_eps 752433074 d_drift 114092,
+       expected 754782527 103959, the step with the gaps closed up``, and
+       the floating-point check (26.564 ppm against 24.208 ppm)
    * - apply transition and profile B
      - one bit of ``live_transition.hex`` and ``live_b_period.hex``
      - live_profile

@@ -594,9 +594,9 @@ def closed_loop(signal, reference):
 # bench, the round-1 window starts and load distances that the table covers,
 # and the round-2 window starts
 GAPS_COMMANDS = (56, 2300)
-GAPS_AHEAD = 51
+GAPS_AHEAD = 55
 GAPS_LOAD = 1484
-GAPS_STARTS = 3
+GAPS_STARTS = 5
 GAPS_LOAD_LOW = 1480
 GAPS_LOAD_HIGH = 1492
 GAPS_ROWS = 9
