@@ -12,7 +12,8 @@ This page gives what you can observe at the ports of ``tumaco_lin`` and of its
 lane partition ``tumaco_lane``, and what each register and command does, fully
 enough to build a testbench from. The arithmetic inside a lane is in the lane
 datapath description and the Newton step in the estimator description. It
-describes release 1.2, and says where releases 1.0 and 1.1 differ.
+describes release 1.3, and says where releases 1.0 and 1.1 differ. Release
+1.2 differs from it only at the faults that the release notes list.
 
 In this description a frame is the four samples of one ck_adc cycle. Edges are
 ck_adc rising edges unless a clock is named, and "cycle ``t``" is the ck_adc
@@ -598,12 +599,12 @@ table. Unused bits read 0. Signed fields are sign-extended to 32 bits on read.
    * - 0x7000
      - ID
      - RO
-     - 0x7475_0102
+     - 0x7475_0103
      - hclk
      - ``[31:16]`` block code 0x7475, ``[15:8]`` major version 0x01,
-       ``[7:0]`` revision. The register reads 0x7475_0102 in release 1.2
-       and 0x7475_0100 in releases 1.0 and 1.1 (see Release
-       identification)
+       ``[7:0]`` revision. The register reads 0x7475_0103 in release 1.3,
+       0x7475_0102 in release 1.2 and 0x7475_0100 in releases 1.0 and 1.1
+       (see Release identification)
    * - 0x7004
      - SOFT_RESET
      - RW
@@ -788,13 +789,16 @@ changes between them.
    * - 1.2
      - 0x7475_0102
      - 0x02
+   * - 1.3
+     - 0x7475_0103
+     - 0x03
 
 Releases 1.0 and 1.1 read the same ID. If software must tell them apart, it
 can do so only by their behaviour, for example by the STATUS rule in Busy and
 done bits. Software that serves both should rather wait for the done bit,
 which works on each. Each bit of the revision field comes from a cell that can
 be changed in metal alone, so a later metal-only revision reads its own value
-(0x03 for release 1.3).
+(0x04 for release 1.4).
 
 Memories
 ========

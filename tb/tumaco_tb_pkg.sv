@@ -60,10 +60,10 @@ package tumaco_tb_pkg;
   localparam logic [15:0] REG_SATS        = 16'h7188;
   localparam logic [15:0] LANE_REG_STEP   = 16'h0010;
 
-  // ID fields of release 1.2
+  // ID fields of release 1.3
   localparam logic [15:0] ID_BLOCK    = 16'h7475;
   localparam logic [7:0]  ID_MAJOR    = 8'h01;
-  localparam logic [7:0]  ID_REVISION = 8'h02;
+  localparam logic [7:0]  ID_REVISION = 8'h03;
 
   // CMD bits
   localparam int CMD_CAPTURE       = 0;

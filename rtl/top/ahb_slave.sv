@@ -32,7 +32,7 @@ module ahb_slave (
   // metal-only revision can change it.
   localparam logic [15:0] ID_BLOCK = 16'h7475;
   localparam logic [7:0] ID_MAJOR = 8'h01;
-  localparam logic [7:0] ID_REVISION = 8'h02;
+  localparam logic [7:0] ID_REVISION = 8'h03;
 
   // The request stays low this long after it falls, so that the ck_d4 end
   // sees every low phase. After hresetn the wait is longer, to cover the
