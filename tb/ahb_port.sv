@@ -154,6 +154,8 @@ module ahb_port
       end
       if (ready) begin
         stall = 0;
+        if (address_beat != null)
+          address_beat.address_time = $realtime;
         if (data_beat != null) begin
           data_beat.rdata = hrdata;
           data_beat.resp = data_beat.other ? OKAY : hresp;
@@ -169,6 +171,19 @@ module ahb_port
     end
     next_hsel   = 1'b0;
     next_htrans = HTRANS_IDLE;
+  endtask
+
+  // Leave the bus at once, as a master does when hresetn resets it, and put a
+  // value of the master's own choosing on HWDATA. The transfers in progress
+  // end at the next edge without a response.
+  task automatic enter_reset(logic [31:0] data);
+    abandon = 1'b1;
+    next_hsel = 1'b0;
+    next_htrans = HTRANS_IDLE;
+    next_hwdata = data;
+    hsel = 1'b0;
+    htrans = HTRANS_IDLE;
+    hwdata = data;
   endtask
 
   // serve the bench's requests one at a time

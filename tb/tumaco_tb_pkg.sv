@@ -124,6 +124,7 @@ package tumaco_tb_pkg;
     int        idle_before;
     int        waits;
     int        sequence_id;
+    realtime   address_time;
     realtime   done_time;
 
     function new(bit [15:0] addr = 0, bit write = 0, bit [2:0] size = HSIZE_WORD,
