@@ -89,9 +89,9 @@
       "+test=closed_loop",
       "+test=live_profile",
       "+test=ahb",
-      "+test=resets",
+      "+test=resets,port_resets",
       "+test=dividers",
-      "+test=corrections",
+      "+test=corrections,correction_flags",
       "+test=ordering",
       "+test=status_polls"
     ],

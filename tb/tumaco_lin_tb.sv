@@ -3530,17 +3530,708 @@ module tumaco_lin_tb;
     status_polls();
   endtask
 
-  // test selection
-  initial begin
-    $timeformat(-9, 1, " ns", 12);
-    void'($value$plusargs("shown_mismatches=%d", shown_mismatches));
-    void'($value$plusargs("wrong=%s", wrong_check));
-    keep_going = $test$plusargs("keep_going");
-    if (!$value$plusargs("test=%s", test_name))
-      fail_now("no +test given");
-    progress($sformatf("test %s, ck_adc %.6f ns, hclk %.3f ns, ck_pt %.6f ns",
-                       test_name, adc_period, hclk_period, pt_period));
-    case (test_name)
+  // ------------------------------------------------------------- port resets
+
+  localparam int DRIFT_WRITE = 0;
+  localparam int DELAY_COMMAND = 1;
+  localparam int BYTE_WRITE = 2;
+
+  localparam int ANCHOR_FALL = 0;
+  localparam int ANCHOR_FAMILY = 1;
+  localparam int ANCHOR_SECOND = 2;
+
+  localparam logic [31:0] DRIFT_VALUE = 32'h0021_84B9;
+  localparam logic [15:0] MERGE_WORD = REFERENCE_BASE + REFERENCE_STEP + 16'h0028;
+
+  // last edges, so that a test can place an event against both clocks
+  realtime hclk_rise = 0.0;
+  realtime adc_rise = 0.0;
+  realtime adc_step = 0.941;
+
+  always @(posedge hclk)
+    hclk_rise = $realtime;
+
+  always @(posedge ck_adc) begin
+    adc_step = $realtime - adc_rise;
+    adc_rise = $realtime;
+  end
+
+  // change the hclk period; the new one starts at the next half period
+  task automatic set_hclk(real period);
+    hclk_period = period;
+    wait_hclk(4);
+    progress($sformatf("hclk period now %.1f ns", period));
+  endtask
+
+  function automatic string access_name(int kind);
+    case (kind)
+      DRIFT_WRITE:   return "DRIFT write";
+      DELAY_COMMAND: return "CMD write of DELAY_LOAD";
+      default:       return "byte write";
+    endcase
+  endfunction
+
+  function automatic AhbBeat access_beat(int kind);
+    AhbBeat beat;
+    if (kind == DRIFT_WRITE) begin
+      beat = new(REG_DRIFT, 1'b1, HSIZE_WORD);
+      beat.wdata = DRIFT_VALUE;
+    end else if (kind == DELAY_COMMAND) begin
+      beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+      beat.wdata = 32'(1) << CMD_DELAY_LOAD;
+    end else begin
+      beat = new(MERGE_WORD + 16'd1, 1'b1, HSIZE_BYTE);
+      beat.wdata = 32'h5A5A_5A5A;
+    end
+    return beat;
+  endfunction
+
+  // Longest answer to an access that meets rst_n, in hclk cycles: the usual
+  // 12 wait states, the 11 that the description allows after the ck_d4 end
+  // of the handshake is cleared, the time from the fall of rst_n to the
+  // release edge (3 + 15 ck_adc cycles for the two-cycle pulse), 3 edges
+  // for READY and the two cycles of ERROR.
+  function automatic int answer_bound();
+    return 12 + 11 + int'($ceil(18.0 * adc_step / hclk_period)) + 3 + 2;
+  endfunction
+
+  // Run beats and fail the last one if it is not answered within a bound. A
+  // port that hangs is freed with hresetn, so that the run goes on.
+  task automatic run_bounded(AhbBeat beats[$], int limit, string what, output bit hung);
+    AhbBeat last;
+    bit returned;
+    last = beats[beats.size() - 1];
+    hung = 1'b0;
+    returned = 1'b0;
+    fork
+      begin
+        master.run(beats);
+        returned = 1'b1;
+      end
+    join_none
+    while (!returned) begin
+      @(posedge hclk);
+      #0.2;
+      if (!returned && !hung && last.address_time != 0.0 &&
+          $realtime - last.address_time > limit * hclk_period) begin
+        hung = 1'b1;
+        bench_error($sformatf("%s: ahb_hreadyout still low %0d hclk cycles after the address phase",
+                              what, limit));
+        hresetn = 1'b0;
+        ahb.abandon = 1'b1;
+        wait_hclk(3);
+        #0.5 hresetn = 1'b1;
+      end
+    end
+    ahb.abandon = 1'b0;
+  endtask
+
+  // STATUS read that finds the wait states of a ck_d4 transfer at this hclk
+  task automatic status_read_waits(output int waits);
+    logic [31:0] data;
+    bit resp;
+    transfer(REG_STATUS, 1'b0, HSIZE_WORD, 0, data, resp, waits);
+  endtask
+
+  // check the effect of an access that met a reset, once READY is set again
+  task automatic check_effect(string what, int kind, AhbBeat access, bit hung, bit served_late,
+                              inout int errors, inout int okays);
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] load;
+    bit done;
+    bit loaded;
+
+    if (hung)
+      return;
+    if (access.resp == ERROR)
+      errors++;
+    else
+      okays++;
+    if (kind == DRIFT_WRITE) begin
+      reg_read(REG_DRIFT, value);
+      if (access.resp == ERROR && (value !== 32'h0) != wrong("reset_effect"))
+        bench_error($sformatf("%s: ERROR, but DRIFT reads 0x%08h once READY is set again", what, value));
+      if (access.resp == OKAY && value !== DRIFT_VALUE && (served_late || value !== 32'h0))
+        bench_error($sformatf("%s: OKAY, but DRIFT reads 0x%08h once READY is set again", what, value));
+    end else begin
+      reg_read(REG_STATUS, status);
+      reg_read(REG_LOAD_M, load);
+      done = status[ST_DELAY_DONE];
+      loaded = load[15:0] != 16'h0;
+      if (access.resp == ERROR && (done || loaded) != wrong("reset_effect"))
+        bench_error($sformatf("%s: ERROR, but STATUS 0x%08h and LOAD_M %0d once READY is set again",
+                              what, status, load[15:0]));
+      if (access.resp == OKAY && (done != loaded || (served_late && !done)))
+        bench_error($sformatf("%s: OKAY, but STATUS 0x%08h and LOAD_M %0d once READY is set again",
+                              what, status, load[15:0]));
+    end
+  endtask
+
+  // One access against a two-cycle rst_n. Its address phase is taken at the
+  // first hclk edge at or after a time from the fall of rst_n or from the
+  // start of the family reset, or at the second hclk edge that samples the
+  // family reset. With behind set, a STATUS read ends in that edge, so that
+  // the access starts with the port's quiet count running.
+  task automatic rst_n_trial(string what, int kind, int anchor, real address_at, bit behind, real phase,
+                             inout int errors, inout int okays);
+    AhbBeat beats[$];
+    AhbBeat access;
+    AhbBeat read;
+    realtime start;
+    realtime fall;
+    realtime family;
+    realtime address;
+    realtime post;
+    real offset;
+    real lead;
+    int read_waits;
+    int first_index;
+    int address_index;
+    longint rise_edge;
+    bit hung;
+    string name;
+
+    read_waits = 0;
+    if (behind)
+      status_read_waits(read_waits);
+    wait_hclk(6);
+    @(posedge hclk);
+    start = $realtime;
+
+    // place the fall of rst_n clear of a ck_adc edge
+    lead = (address_at < 0.0 ? -address_at : 0.0) + (read_waits + 4) * hclk_period;
+    fall = start + lead + phase;
+    offset = fall - adc_rise;
+    offset = offset - adc_step * $floor(offset / adc_step);
+    if (offset < 0.1)
+      fall += 0.1 - offset;
+    else if (offset > adc_step - 0.1)
+      fall += adc_step - offset + 0.1;
+    family = adc_rise + ($floor((fall - adc_rise) / adc_step) + 3.0) * adc_step;
+
+    // Address-phase edge, counted in hclk periods from start. From the fall
+    // of rst_n, the fall moves instead, so that the distance is exact.
+    case (anchor)
+      ANCHOR_FALL:   address_index = int'($ceil((fall + address_at - start) / hclk_period - 1.0e-6));
+      ANCHOR_FAMILY: address_index = int'($ceil((family + address_at - start) / hclk_period - 1.0e-6));
+      default:       address_index = int'($floor((family - start) / hclk_period)) + 2;
+    endcase
+    address = start + address_index * hclk_period;
+    if (anchor == ANCHOR_FALL) begin
+      fall = address - address_at - phase;
+      offset = fall - adc_rise;
+      offset = offset - adc_step * $floor(offset / adc_step);
+      if (offset < 0.1)
+        fall += 0.1 - offset;
+      else if (offset > adc_step - 0.1)
+        fall -= offset - adc_step + 0.1;
+      family = adc_rise + ($floor((fall - adc_rise) / adc_step) + 3.0) * adc_step;
+    end
+    first_index = behind ? address_index - read_waits - 1 : address_index;
+    post = start + (first_index - 2) * hclk_period + 0.3;
+    if (post <= $realtime)
+      fail_now($sformatf("%s: access placed in the past", what));
+
+    if (behind) begin
+      read = new(REG_STATUS, 1'b0, HSIZE_WORD);
+      beats.push_back(read);
+    end
+    access = access_beat(kind);
+    beats.push_back(access);
+
+    fork
+      begin
+        #(fall - $realtime);
+        release_armed = 1'b1;
+        release_seen = 1'b0;
+        rst_n = 1'b0;
+        repeat (2) @(posedge ck_adc);
+        #0.2 rst_n = 1'b1;
+        rise_edge = edge_count;
+      end
+      begin
+        #(post - $realtime);
+        run_bounded(beats, answer_bound(), $sformatf("%s, %s, hclk %.1f ns, rst_n falling %.1f ns after the planned address phase",
+                                                     what, access_name(kind), hclk_period, fall - address), hung);
+      end
+    join
+    if (access.address_time != 0.0)
+      address = access.address_time;
+    name = $sformatf("%s, %s, hclk %.1f ns, address phase %.1f ns after rst_n falls and %.1f ns after the family reset begins",
+                     what, access_name(kind), hclk_period, address - fall, address - family);
+    if (behind)
+      name = {name, ", right behind a STATUS read"};
+    wait_release(rise_edge);
+    wait_ready(name);
+    wait_edges(32);
+    check_effect(name, kind, access, hung, 1'b0, errors, okays);
+  endtask
+
+  // SOFT_RESET write, then the access after an idle gap
+  task automatic soft_reset_trial(string what, int kind, int gap, inout int errors, inout int okays);
+    AhbBeat beats[$];
+    AhbBeat soft_write;
+    AhbBeat access;
+    bit hung;
+    string name;
+
+    wait_hclk(6);
+    soft_write = new(REG_SOFT_RESET, 1'b1, HSIZE_WORD);
+    soft_write.wdata = 32'h1;
+    beats.push_back(soft_write);
+    access = access_beat(kind);
+    access.idle_before = gap;
+    beats.push_back(access);
+    name = $sformatf("%s, %s %0d hclk cycles after the SOFT_RESET write, hclk %.1f ns", what,
+                     access_name(kind), gap, hclk_period);
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    run_bounded(beats, answer_bound(), name, hung);
+    if (soft_write.resp != OKAY)
+      bench_error($sformatf("%s: SOFT_RESET write got ERROR", name));
+    wait_release(-1);
+    wait_ready(name);
+    wait_edges(32);
+    check_effect(name, kind, access, hung, 1'b1, errors, okays);
+  endtask
+
+  // A write whose data phase meets hresetn, right behind an SRAM read. The
+  // master drives its own value on HWDATA while hresetn is low.
+  task automatic hresetn_trial(string what, int kind, int gap, int fall_after, inout int counts [2]);
+    AhbBeat beats[$];
+    AhbBeat access;
+    AhbBeat read;
+    logic [31:0] reset_data;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] load;
+    logic [31:0] load_before;
+    bit returned;
+    string name;
+
+    if (kind == BYTE_WRITE) begin
+      master.write_ok(MERGE_WORD, 32'h1122_3344);
+      master.write_ok(MERGE_WORD + 16'd4, 32'h5566_7788);
+      reset_data = 32'hA5A5_A5A5;
+    end else begin
+      reg_write(REG_STATUS, 32'hffff_ffff);
+      reg_read(REG_LOAD_M, load_before);
+      reset_data = 32'(1) << CMD_TRAIN;
+    end
+    read = new(MERGE_WORD + 16'h0100, 1'b0, HSIZE_WORD);
+    beats.push_back(read);
+    access = access_beat(kind);
+    access.idle_before = gap;
+    beats.push_back(access);
+    name = $sformatf("%s, %s %0d hclk cycles after an SRAM read, hresetn falling after data-phase edge %0d, hclk %.1f ns",
+                     what, access_name(kind), gap, fall_after, hclk_period);
+
+    returned = 1'b0;
+    fork
+      begin
+        master.run(beats);
+        returned = 1'b1;
+      end
+      begin
+        do begin
+          @(posedge hclk);
+          #0.2;
+        end while (access.address_time == 0.0);
+        repeat (fall_after) @(posedge hclk);
+        #0.3 hresetn = 1'b0;
+        ahb.enter_reset(reset_data);
+        repeat (3) @(posedge hclk);
+        #0.5 hresetn = 1'b1;
+      end
+    join
+    ahb.abandon = 1'b0;
+    if (access.done)
+      counts[0]++;
+    else
+      counts[1]++;
+    wait_ready(name);
+
+    if (kind == BYTE_WRITE) begin
+      master.read_ok(MERGE_WORD, value);
+      if ((value !== 32'h1122_5A44 && value !== 32'h1122_3344) != wrong("hresetn_data"))
+        bench_error($sformatf("%s: the word reads 0x%08h, expected 0x11225a44 or 0x11223344", name, value));
+      master.read_expect(MERGE_WORD + 16'd4, 32'h5566_7788, 32'hffff_ffff, {name, ", other half of the word"});
+    end else begin
+      wait_hclk(40);
+      reg_read(REG_STATUS, status);
+      reg_read(REG_LOAD_M, load);
+      if ((status & 32'h000F_021A) != 0 || wrong("hresetn_data"))
+        bench_error($sformatf("%s: STATUS 0x%08h shows a TRAIN that software never wrote", name, status));
+      if (status[ST_DELAY_DONE] != (load !== load_before))
+        bench_error($sformatf("%s: STATUS 0x%08h, LOAD_M %0d before and %0d after", name, status,
+                              load_before[15:0], load[15:0]));
+      if (status[ST_TRAIN_BUSY])
+        command(CMD_ABORT);
+      reg_write(REG_STATUS, 32'hffff_ffff);
+    end
+  endtask
+
+  task automatic test_port_resets();
+    int errors;
+    int okays;
+    int counts [2];
+    real early_times [6] = '{8.0, 12.0, 14.0, 20.0, 30.0, 40.0};
+    real hclk_periods [3] = '{16.0, 5.0, 4.0};
+
+    watchdog_us = $realtime / 1000.0 + 400.0;
+    power_on_reset();
+
+    // traced case at 250 MHz
+    set_hclk(4.0);
+    errors = 0;
+    okays = 0;
+    for (int p = 0; p < 8; p++)
+      for (int kind = DRIFT_WRITE; kind <= DELAY_COMMAND; kind++)
+        rst_n_trial("second hclk edge in the family reset", kind, ANCHOR_SECOND, 0.0, 1'b0, 0.5 * p,
+                    errors, okays);
+    progress($sformatf("rst_n, access at the second hclk edge in the family reset: %0d ERROR, %0d OKAY",
+                       errors, okays));
+
+    // start 4 to 10 ck_adc cycles after the fall
+    errors = 0;
+    okays = 0;
+    for (int cycles = 4; cycles <= 10; cycles++)
+      for (int p = 0; p < 2; p++)
+        for (int kind = DRIFT_WRITE; kind <= DELAY_COMMAND; kind++)
+          rst_n_trial("start sweep", kind, ANCHOR_FALL, cycles * adc_step, 1'b0, 0.47 * p, errors, okays);
+    progress($sformatf("rst_n, access 4 to 10 ck_adc cycles after the fall: %0d ERROR, %0d OKAY",
+                       errors, okays));
+
+    // 200 MHz, right behind a transfer and without
+    set_hclk(5.0);
+    errors = 0;
+    okays = 0;
+    for (int step = -16; step <= 4; step++)
+      for (int behind = 1; behind >= 0; behind--)
+        for (int kind = DRIFT_WRITE; kind <= DELAY_COMMAND; kind++)
+          rst_n_trial("200 MHz sweep", kind, ANCHOR_FAMILY, 1.25 * step - 1.4, behind[0], 0.3 * (step & 3),
+                      errors, okays);
+    progress($sformatf("rst_n at 200 MHz, address phase -21.4 to +3.6 ns from the family reset: %0d ERROR, %0d OKAY",
+                       errors, okays));
+
+    // 62.5 MHz, address phase well before the fall
+    set_hclk(16.0);
+    errors = 0;
+    okays = 0;
+    for (int i = 0; i < 6; i++)
+      for (int p = 0; p < 3; p++)
+        for (int kind = DRIFT_WRITE; kind <= DELAY_COMMAND; kind++)
+          rst_n_trial("62.5 MHz", kind, ANCHOR_FALL, -early_times[i], 1'b0, 0.3 * p, errors, okays);
+    progress($sformatf("rst_n at 62.5 MHz, address phase 8 to 40 ns before the fall: %0d ERROR, %0d OKAY",
+                       errors, okays));
+
+    // soft reset at each hclk
+    for (int i = 0; i < 3; i++) begin
+      set_hclk(hclk_periods[i]);
+      errors = 0;
+      okays = 0;
+      for (int gap = 0; gap <= 12; gap++)
+        for (int kind = DRIFT_WRITE; kind <= DELAY_COMMAND; kind++)
+          soft_reset_trial("soft reset", kind, gap, errors, okays);
+      progress($sformatf("soft reset at hclk %.1f ns, access 0 to 12 cycles later: %0d ERROR, %0d OKAY",
+                         hclk_periods[i], errors, okays));
+    end
+
+    // hresetn in a write's data phase
+    for (int i = 0; i < 3; i++) begin
+      set_hclk(hclk_periods[i]);
+      counts = '{0, 0};
+      for (int gap = 0; gap < 4; gap++)
+        for (int fall_after = 0; fall_after < 5; fall_after++)
+          for (int kind = DELAY_COMMAND; kind <= BYTE_WRITE; kind++)
+            hresetn_trial("hresetn", kind, gap, fall_after, counts);
+      progress($sformatf("hresetn in a write at hclk %.1f ns: %0d answered before it, %0d abandoned",
+                         hclk_periods[i], counts[0], counts[1]));
+    end
+    set_hclk(4.0);
+  endtask
+
+  // --------------------------------------------------------- correction flags
+
+  // reference address 0 at the first frame of the periodic stimulus
+  task automatic align_reference();
+    reg_write(REG_REF_PHASE, 32'((release_edge - stream_edge) & 1023));
+  endtask
+
+  // capture edge of the last load, from LOAD_M and the wraps since the release
+  task automatic load_edge_now(output longint load_edge, output int load_m);
+    logic [31:0] value;
+    int skips;
+    int holds;
+    reg_read(REG_LOAD_M, value);
+    load_m = frame_of(value[15:0]);
+    read_register(REG_SKIPS, skips);
+    read_register(REG_HOLDS, holds);
+    load_edge = release_edge + load_m + 9 - skips + holds;
+  endtask
+
+  // wait for the end of a TRAIN, without clearing its bits
+  task automatic wait_train(string what, real limit_us, output logic [31:0] status);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[ST_TRAIN_DONE] || !status[ST_TRAIN_BUSY])
+        break;
+      if ($realtime > deadline)
+        fail_now($sformatf("%s: TRAIN_DONE not set after %.1f us (STATUS 0x%08h)", what, limit_us, status));
+      wait_hclk(16);
+    end
+  endtask
+
+  // Start the converter stimulus of the flags case at drift 0 and F as the
+  // profile set it, and write TRAIN at the case's command frame.
+  // Frames are numbered from the release edge, one more for every skip and
+  // one less for every hold, so the counters place the stimulus on the grid.
+  task automatic start_flags_round(CaseFile parameters, longint delay, output int m_s, output longint train_edge);
+    int load_m;
+    int skips;
+    int holds;
+    longint first_edge;
+    load_delay(delay, 0, load_m);
+    read_register(REG_SKIPS, skips);
+    read_register(REG_HOLDS, holds);
+    first_edge = aligned_edge(edge_count + 28) - ((skips - holds) & 3);
+    m_s = int'(first_edge - release_edge) + skips - holds;
+    stream_once(0, int'(parameters.get("cycles")), first_edge);
+    reg_write(REG_REF_PHASE, 32'((-m_s) & 1023));
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    wait_until_edge(first_edge + int'(parameters.get("command_index")));
+    command(CMD_TRAIN);
+    train_edge = edge_count;
+  endtask
+
+  // One trained round whose CLAMPED bit must match the correction formed from
+  // the registers: EST_EPS + 4 * (LOAD_FRAMES - 1) * EST_DRIFT limited to less
+  // than 3.5 samples, and DRIFT_NOW + EST_DRIFT limited to 24 bits.
+  task automatic clamp_round(string what, longint drift_before, bit case_limited, output int train_m0);
+    logic [31:0] status;
+    longint eps;
+    longint drift;
+    longint drift_now;
+    longint value;
+    int load_m;
+    int load_frames;
+    bit limited;
+    string kind;
+
+    wait_train(what, 40.0, status);
+    read_round(train_m0, load_m, load_frames, eps, drift, drift_now);
+    value = eps + 4 * longint'(load_frames - 1) * drift;
+    limited = value > VALUE_LIMIT || value < -VALUE_LIMIT ||
+              drift_before + drift != saturate_drift(drift_before + drift);
+    progress($sformatf("%s: EST_EPS %.4f, EST_DRIFT %.1f ppm, LOAD_FRAMES %0d, correction %.4f sample, STATUS 0x%08h",
+                       what, real'(eps) / real'(ONE), real'(drift) / real'(ONE) * 1.0e6, load_frames,
+                       real'(value) / real'(ONE), status));
+    if (limited)
+      kind = "limited";
+    else
+      kind = "not limited";
+    if (limited != case_limited)
+      bench_error($sformatf("%s: the case gave a correction of %.4f sample, which is %s",
+                            what, real'(value) / real'(ONE), kind));
+    if (!status[ST_TRAIN_DONE] || !status[ST_CORRECTED])
+      bench_error($sformatf("%s: STATUS 0x%08h, expected TRAIN_DONE and CORRECTED", what, status));
+    if (status[ST_CLAMPED] != (limited ^ wrong("clamped")))
+      bench_error($sformatf("%s: CLAMPED %0d, but the loaded correction of %.4f sample was %s (STATUS 0x%08h)",
+                            what, status[ST_CLAMPED], real'(value) / real'(ONE), kind, status));
+    if (drift_now != saturate_drift(drift_before + drift))
+      bench_error($sformatf("%s: DRIFT_NOW %0d, expected %0d", what, drift_now, saturate_drift(drift_before + drift)));
+    reg_write(REG_STATUS, 32'hffff_ffff);
+  endtask
+
+  // compare a round of the flags case with the table row of its window start
+  task automatic check_flags_row(string what, CaseFile parameters, int train_m0, int m_s);
+    longint eps;
+    longint drift;
+    int row;
+    row = train_m0 - m_s - int'(parameters.get("table_first"));
+    read_estimate(eps, drift);
+    if (row < 0 || row >= int'(parameters.get("table_rows")))
+      bench_error($sformatf("%s: window start %0d outside the table", what, train_m0 - m_s));
+    else
+      check_estimate(what, row, eps, drift);
+  endtask
+
+  // A TRAIN with an ABORT written to end at a set edge. Nothing loaded must
+  // leave LOAD_FRAMES as it was, TRAIN_DONE, CORRECTED and CLAMPED clear, and
+  // a load must give LOAD_FRAMES = LOAD_M - TRAIN_M0 (one less when the
+  // correction itself skips).
+  task automatic abort_trial(string what, longint train_edge, longint abort_done_edge, int abort_length,
+                             longint settle_edge, inout int counts [3]);
+    logic [31:0] value;
+    logic [31:0] status;
+    int load_m_before;
+    int load_frames_before;
+    int skips_before;
+    int load_m;
+    int load_frames;
+    int train_m0;
+    int skips;
+    longint abort_edge;
+    string name;
+
+    reg_read(REG_LOAD_M, value);
+    load_m_before = frame_of(value[15:0]);
+    read_register(REG_LOAD_FRAMES, load_frames_before);
+    read_register(REG_SKIPS, skips_before);
+
+    if (edge_count >= abort_done_edge - abort_length)
+      fail_now($sformatf("%s: ABORT placed %0d edges in the past", what, edge_count - abort_done_edge + abort_length));
+    wait_until_edge(abort_done_edge - abort_length);
+    command(CMD_ABORT);
+    abort_edge = edge_count;
+    wait_until_edge(settle_edge);
+
+    reg_read(REG_STATUS, status);
+    reg_read(REG_LOAD_M, value);
+    load_m = frame_of(value[15:0]);
+    read_register(REG_LOAD_FRAMES, load_frames);
+    reg_read(REG_TRAIN_M0, value);
+    train_m0 = frame_of(value[15:0]);
+    read_register(REG_SKIPS, skips);
+    name = $sformatf("%s, ABORT ended %0d edges after the TRAIN write", what, abort_edge - train_edge);
+    progress($sformatf("%s: LOAD_M %0d (was %0d), LOAD_FRAMES %0d (was %0d), STATUS 0x%08h", name, load_m,
+                       load_m_before, load_frames, load_frames_before, status));
+
+    if (status[ST_TRAIN_BUSY])
+      bench_error($sformatf("%s: TRAIN still busy after the ABORT (STATUS 0x%08h)", name, status));
+    if (load_m == load_m_before) begin
+      counts[0]++;
+      if (status[ST_TRAIN_DONE] || status[ST_CORRECTED])
+        bench_error($sformatf("%s: nothing loaded, but STATUS 0x%08h", name, status));
+      if (status[ST_CLAMPED])
+        bench_error($sformatf("%s: nothing loaded, but CLAMPED is set (STATUS 0x%08h)", name, status));
+      if (load_frames != load_frames_before + wrong("load_frames"))
+        bench_error($sformatf("%s: nothing loaded, but LOAD_FRAMES reads %0d, was %0d", name, load_frames,
+                              load_frames_before));
+    end else begin
+      longint eps;
+      longint drift;
+      longint correction;
+      if (status[ST_TRAIN_DONE])
+        counts[2]++;
+      else
+        counts[1]++;
+      read_estimate(eps, drift);
+      correction = eps + 4 * longint'(load_frames - 1) * drift;
+      if (status[ST_CLAMPED] != (correction > VALUE_LIMIT || correction < -VALUE_LIMIT))
+        bench_error($sformatf("%s: loaded a correction of %.4f sample, but CLAMPED is %0d (STATUS 0x%08h)",
+                              name, real'(correction) / real'(ONE), status[ST_CLAMPED], status));
+      if (load_frames != int'(16'(load_m - train_m0)) &&
+          !(skips != skips_before && load_frames == int'(16'(load_m - 1 - train_m0))))
+        bench_error($sformatf("%s: LOAD_M %0d, TRAIN_M0 %0d, but LOAD_FRAMES %0d", name, load_m, train_m0, load_frames));
+    end
+    reg_write(REG_STATUS, 32'hffff_ffff);
+  endtask
+
+  // length of a CMD write of ABORT in ck_adc edges, with nothing running
+  task automatic abort_length(output int length);
+    longint start;
+    wait_hclk(8);
+    start = edge_count;
+    command(CMD_ABORT);
+    length = int'(edge_count - start);
+  endtask
+
+  task automatic test_correction_flags();
+    CaseFile parameters;
+    int apply_m;
+    int load_m;
+    int length;
+    int m_s;
+    int train_m0;
+    int counts [3];
+    logic [31:0] status;
+    logic [31:0] value;
+    longint train_edge;
+    longint load_edge;
+    longint span;
+    longint delay;
+    longint drift_now;
+
+    watchdog_us = $realtime / 1000.0 + 400.0;
+    case_file = case_path("flags.txt");
+    parameters = new(case_file);
+    read_profile("closed_loop_profile.hex", 0);
+    read_profile("train_pairs_profile.hex", 5);
+    $readmemh(case_path("flags_in.hex"), stimulus);
+    $readmemh(case_path("flags_est.hex"), estimates);
+    stop_on_errors();
+
+    power_on_reset();
+    load_reference();
+    store_profile(4, 0);
+    store_profile(3, 5);
+    apply_profile(4, apply_m, load_m);
+    reg_read(REG_F_NOW_LO, value);
+    delay = longint'(value);
+    reg_read(REG_F_NOW_HI, value);
+    delay += longint'(value[1:0]) << 32;
+    abort_length(length);
+    progress($sformatf("a CMD write of ABORT takes %0d ck_adc edges", length));
+
+    // a limited correction, then one within the limit
+    start_flags_round(parameters, delay, m_s, train_edge);
+    clamp_round("round 1 of the flags case", 0, 1'b1, train_m0);
+    check_flags_row("round 1 of the flags case", parameters, train_m0, m_s);
+    reg_read(REG_DRIFT_NOW, value);
+    drift_now = signed_field({32'd0, value}, 24);
+    command(CMD_TRAIN);
+    clamp_round("round 2 of the flags case", drift_now, 1'b0, train_m0);
+
+    // ABORT before the load of a limited correction
+    start_flags_round(parameters, delay, m_s, train_edge);
+    clamp_round("reference round of the flags case", 0, 1'b1, train_m0);
+    check_flags_row("reference round of the flags case", parameters, train_m0, m_s);
+    load_edge_now(load_edge, load_m);
+    span = load_edge - train_edge;
+    progress($sformatf("limited correction loaded %0d edges after the TRAIN write", span));
+    counts = '{0, 0, 0};
+    for (int k = 0; k <= 22; k++) begin
+      start_flags_round(parameters, delay, m_s, train_edge);
+      abort_trial("ABORT before a limited correction", train_edge, train_edge + span - 80 + 4 * k + 12, length,
+                  train_edge + span + 200, counts);
+    end
+    progress($sformatf("ABORT before a limited correction: %0d nothing loaded, %0d loaded without TRAIN_DONE, %0d completed",
+                       counts[0], counts[1], counts[2]));
+
+    // ABORT before the load after a soft reset, on a periodic stimulus
+    stream_periodic("train_pairs_in.hex", aligned_edge(edge_count + 8));
+    counts = '{0, 0, 0};
+    span = 0;
+    for (int k = -1; k <= 22; k++) begin
+      release_armed = 1'b1;
+      release_seen = 1'b0;
+      reg_write(REG_SOFT_RESET, 32'h1);
+      wait_release(-1);
+      wait_ready("soft reset before a training");
+      master.read_expect(REG_LOAD_FRAMES, 32'h0, 32'hffff_ffff, "LOAD_FRAMES after the soft reset");
+      align_reference();
+      apply_profile(3, apply_m, load_m);
+      command(CMD_TRAIN);
+      train_edge = edge_count;
+      if (k < 0) begin
+        wait_train("reference round after a soft reset", 40.0, status);
+        load_edge_now(load_edge, load_m);
+        span = load_edge - train_edge;
+        progress($sformatf("correction loaded %0d edges after the TRAIN write", span));
+      end else
+        abort_trial("ABORT after a soft reset", train_edge, train_edge + span - 80 + 4 * k + 12, length,
+                    train_edge + span + 200, counts);
+    end
+    progress($sformatf("ABORT after a soft reset: %0d nothing loaded, %0d loaded without TRAIN_DONE, %0d completed",
+                       counts[0], counts[1], counts[2]));
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_workload();
       "linearizer":   test_linearizer();
       "wrap_up":      test_wrap("wrap_up");
@@ -3559,8 +4250,32 @@ module tumaco_lin_tb;
       "corrections":  test_corrections();
       "ordering":     test_ordering();
       "status_polls": test_status_polls();
-      default: fail_now($sformatf("unknown test %s", test_name));
+      "port_resets":  test_port_resets();
+      "correction_flags": test_correction_flags();
+      default: fail_now($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // test selection
+  initial begin
+    string name;
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("shown_mismatches=%d", shown_mismatches));
+    void'($value$plusargs("wrong=%s", wrong_check));
+    keep_going = $test$plusargs("keep_going");
+    if (!$value$plusargs("test=%s", test_name))
+      fail_now("no +test given");
+    progress($sformatf("test %s, ck_adc %.6f ns, hclk %.3f ns, ck_pt %.6f ns",
+                       test_name, adc_period, hclk_period, pt_period));
+    // A comma-separated list runs its tests one after another, each from
+    // its own power-up reset, because sign-off takes at most twelve runs.
+    name = "";
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(name);
+        name = "";
+      end else
+        name = {name, test_name.substr(i, i)};
     finish_run();
   end
 endmodule
