@@ -50,6 +50,7 @@ build() {
     "$kit/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
     "$kit/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v" \
     "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+    "$kit/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
     "$work/fakeram_256x128.v" "$work/fakeram_256x64.v" models/fakeram7_64x256.sv \
     "${files[@]}" "${bench[@]}" > "$folder/build.log" 2>&1 || {
     tail -20 "$folder/build.log"
@@ -84,7 +85,8 @@ wanted() {
   [ -z "${ONLY:-}" ] || [[ ",$ONLY," == *",$1,"* ]]
 }
 
-# wrong expectations, one for each check of the corrections, ordering and status_polls runs, and the ID
+# wrong expectations, one for each check of the corrections, ordering and status_polls runs, the ID,
+# and the reset, CLAMPED and LOAD_FRAMES checks of port_resets and correction_flags
 if [ "$which" != copies ]; then
   build bench
   while read -r check pattern; do
@@ -126,6 +128,10 @@ hold_read HOLDS_
 LIST
   must_fail bench status_polls "(neither busy nor done|busy bit was never seen)" +wrong=busy_until_done
   must_fail bench ahb "major version" +wrong=id
+  must_fail bench port_resets "once READY is set again" +wrong=reset_effect
+  must_fail bench port_resets "(the word reads|shows a TRAIN)" +wrong=hresetn_data
+  must_fail bench correction_flags "CLAMPED" +wrong=clamped
+  must_fail bench correction_flags "nothing loaded, but LOAD_FRAMES" +wrong=load_frames
 fi
 
 # broken copies of the RTL
