@@ -3920,10 +3920,10 @@ module tumaco_lin_tb;
     errors = 0;
     okays = 0;
     for (int i = 0; i < 6; i++)
-      for (int p = 0; p < 3; p++)
+      for (int p = -3; p <= 3; p++)
         for (int kind = DRIFT_WRITE; kind <= DELAY_COMMAND; kind++)
-          rst_n_trial("62.5 MHz", kind, ANCHOR_FALL, -early_times[i], 1'b0, 0.3 * p, errors, okays);
-    progress($sformatf("rst_n at 62.5 MHz, address phase 8 to 40 ns before the fall: %0d ERROR, %0d OKAY",
+          rst_n_trial("62.5 MHz", kind, ANCHOR_FALL, -early_times[i], 1'b0, 0.6 * p, errors, okays);
+    progress($sformatf("rst_n at 62.5 MHz, address phase 6 to 42 ns before the fall: %0d ERROR, %0d OKAY",
                        errors, okays));
 
     // soft reset at each hclk
