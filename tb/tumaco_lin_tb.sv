@@ -3876,7 +3876,7 @@ module tumaco_lin_tb;
     int errors;
     int okays;
     int counts [2];
-    real early_times [6] = '{8.0, 12.0, 14.0, 20.0, 30.0, 40.0};
+    real early_times [13] = '{-2.0, 2.0, 4.0, 6.0, 8.0, 10.0, 12.0, 14.0, 16.0, 18.0, 20.0, 30.0, 40.0};
     real hclk_periods [3] = '{16.0, 5.0, 4.0};
 
     watchdog_us = $realtime / 1000.0 + 400.0;
@@ -3919,11 +3919,11 @@ module tumaco_lin_tb;
     set_hclk(16.0);
     errors = 0;
     okays = 0;
-    for (int i = 0; i < 6; i++)
-      for (int p = -3; p <= 3; p++)
+    for (int i = 0; i < 13; i++)
+      for (int p = -2; p <= 2; p++)
         for (int kind = DRIFT_WRITE; kind <= DELAY_COMMAND; kind++)
           rst_n_trial("62.5 MHz", kind, ANCHOR_FALL, -early_times[i], 1'b0, 0.6 * p, errors, okays);
-    progress($sformatf("rst_n at 62.5 MHz, address phase 6 to 42 ns before the fall: %0d ERROR, %0d OKAY",
+    progress($sformatf("rst_n at 62.5 MHz, address phase 3 ns after to 41 ns before the fall: %0d ERROR, %0d OKAY",
                        errors, okays));
 
     // soft reset at each hclk
