@@ -14,10 +14,12 @@ Bench
 The bench is three files: ``tb/ahb_port.sv`` (the module that drives the
 AHB-Lite pins), ``tb/tumaco_tb_pkg.sv`` (register map, AHB master, case reader) and
 ``tb/tumaco_lin_tb.sv`` (clocks, the design, the tests). You select one test
-with ``+test=NAME``. The sign-off command adds ``+period_ns`` of the first
-clock last, and the bench takes it as the ck_adc period, so ck_adc must be the
-first clock of the design description. hclk runs at 4 ns and ck_pt at
-0.941176 ns, asynchronous to ck_adc.
+with ``+test=NAME``, or several with a comma-separated list, which runs them
+one after another, each from its own power-up reset. The sign-off command adds
+``+period_ns`` of the first clock last, and the bench takes it as the ck_adc
+period, so ck_adc must be the first clock of the design description. hclk runs
+at 4 ns and ck_pt at 0.941176 ns, asynchronous to ck_adc. ``port_resets``
+changes the hclk period to 16 ns and 5 ns for some of its cases.
 
 The AHB master hands each list of beats to the pin module through a mailbox,
 and the pin module drives the pins from its own variables 0.1 ns after the hclk
@@ -34,7 +36,9 @@ reaches the logic clocked by that edge, so both are avoided.
      - pipelined AHB-Lite master: singles, INCR, INCR4/8/16 and WRAP4/8/16
        bursts, IDLE gaps, transfers to another slave (``ahb_hsel`` low) that
        take their own wait states and drive ``ahb_hready`` low, and
-       cancellation of a burst on the first cycle of an ERROR
+       cancellation of a burst on the first cycle of an ERROR. It records
+       the time of each beat's address phase, and like a master in reset it
+       can leave the bus at once and drive a value of its own on HWDATA
    * - AHB response monitor
      - on every hclk edge: no wait state or ERROR without a transfer in its
        data phase, ERROR in exactly two cycles, ``ahb_hreadyout`` high and
@@ -125,9 +129,13 @@ Runs
 The design description runs the bench once for each entry below. Sign-off
 accepts at most twelve runs, so ``wraps`` runs ``wrap_up`` and then
 ``wrap_down`` after a new power-up reset. Each half can still be selected on
-its own, as the lane's design description does. Times are wall-clock seconds
-for one run after the bench is built, from the top's sign-off function run on
-release 1.2's RTL and bench, with six runs side by side.
+its own, as the lane's design description does. For the same reason
+``port_resets`` runs after ``resets``, and ``correction_flags`` after
+``corrections``, in one run each. Times are wall-clock seconds for one run
+after the bench is built, from the top's sign-off function run on release
+1.2's RTL and bench, with six runs side by side. The times of ``port_resets``
+and ``correction_flags`` are from the bench run alone, outside sign-off, with
+three runs side by side.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -210,18 +218,24 @@ release 1.2's RTL and bench, with six runs side by side.
      - R6, R9
      - 0.9
      - pass
-   * - ``+test=resets``
-     - ``rst_n`` during a read in flight (ERROR within 6 hclk) and held during
-       a read (ERROR within two cycles), ``out_valid`` low in reset, every frame
-       after the release valid, registers cleared, SRAM kept; ``rst_n`` in the
-       middle of a profile load; ``hresetn`` between request and acknowledge,
-       a write abandoned in full or not at all, an access in the first cycle
-       after it, a profile load completing through it, the datapath running
-       on; soft reset followed by a read in the next cycle, dividers in
-       phase, the ID register with ``rst_n`` low
+   * - ``+test=resets,port_resets``
+     - ``resets``: ``rst_n`` during a read in flight (ERROR within 6 hclk) and
+       held during a read (ERROR within two cycles), ``out_valid`` low in
+       reset, every frame after the release valid, registers cleared, SRAM
+       kept; ``rst_n`` in the middle of a profile load; ``hresetn`` between
+       request and acknowledge, a write abandoned in full or not at all, an
+       access in the first cycle after it, a profile load completing through
+       it, the datapath running on; soft reset followed by a read in the next
+       cycle, dividers in phase, the ID register with ``rst_n`` low. Then
+       ``port_resets`` (below): DRIFT and DELAY_LOAD writes, 258 against a
+       two-cycle ``rst_n`` and 78 after a soft reset, at 250, 200 and 62.5
+       MHz, with ERROR leaving no effect and every answer within the bound,
+       and 120 writes whose data phase meets ``hresetn``
      - R5, R6
-     - 0.4
-     - pass
+     - 0.4 and 2.7
+     - ``resets`` passes. ``port_resets`` fails on release 1.2's RTL (see
+       Checks seen to fail) and passes with the mended AHB port and training
+       control
    * - ``+test=dividers``
      - after power-up, ``rst_n`` and a soft reset: the release edge 11 to 15
        edges after ``rst_n`` rises, APPLY_M and CAPTURE_M0 on capture-edge
@@ -230,16 +244,22 @@ release 1.2's RTL and bench, with six runs side by side.
      - R5
      - 0.5
      - pass (the release now falls on edge 15, the end of the window)
-   * - ``+test=corrections``
-     - three trained rounds against the lane and estimator models: a
-       correction that crosses 0 (one hold) and one that crosses 4 (one
-       skip), and a round at 100 ppm with a skip between the window and the
-       load; every output cycle to about 100 frames after the load, the
+   * - ``+test=corrections,correction_flags``
+     - ``corrections``: three trained rounds against the lane and estimator
+       models: a correction that crosses 0 (one hold) and one that crosses 4
+       (one skip), and a round at 100 ppm with a skip between the window and
+       the load; every output cycle to about 100 frames after the load, the
        estimate, DRIFT_NOW, STATUS, LOAD_M, F_NOW and every lane's SKIPS,
-       HOLDS and SATS
+       HOLDS and SATS. Then ``correction_flags`` (below): CLAMPED after a
+       limited and an unlimited correction, and 46 ABORTs over the 80 cycles
+       before the load, with LOAD_FRAMES and CLAMPED kept when nothing was
+       loaded
      - R12, R14
-     - 3.4
-     - pass
+     - 3.4 and 3.2
+     - ``corrections`` passes. ``correction_flags`` fails on release 1.2's
+       RTL (see Checks seen to fail) and passes alone with the mended AHB
+       port and training control. With those ``corrections`` fails (below),
+       and the run stops before ``correction_flags``
    * - ``+test=ordering``
      - an AHB profile write with ``rst_n`` falling at every ck_adc cycle of
        the access, 48 times with a 2-edge and 48 times with a 9-edge pulse,
@@ -257,7 +277,9 @@ release 1.2's RTL and bench, with six runs side by side.
      - 4.7
      - pass
 
-Together the runs take about 19 s after the build, in the run named above.
+Together the runs took about 19 s after the build, in the run named above,
+before ``port_resets`` and ``correction_flags`` were added. Those two add about
+6 s, measured outside sign-off.
 ``tests/top/bench_faults.sh`` runs each check of the ``corrections``,
 ``ordering`` and ``status_polls`` runs, and the ID check of ``ahb``, once with
 a wrong expectation (``+wrong=NAME``), and some of them once more on a broken
@@ -289,6 +311,67 @@ release 1.1's ``ordering``, whose record gives 3 PROFILE_LOAD phases. The
 phases that hit were found by running, not built in, so a change of the load's
 length could leave none. The run ends at 195 us of simulated time, and
 ``ordering`` now ends at 187 us.
+
+Port resets and correction flags
+--------------------------------
+
+``port_resets`` meets accesses with resets. Each case starts from a quiet bus,
+and each ``rst_n`` pulse is two ck_adc cycles long, the shortest allowed. The
+access is a DRIFT write of 0x2184B9 or a CMD write of DELAY_LOAD. Once READY
+is set again the bench reads DRIFT, or STATUS and LOAD_M. An access that ended
+with ERROR must have had no effect (DRIFT reads 0, no DELAY_DONE, LOAD_M 0),
+and an OKAY DELAY_LOAD must show both DELAY_DONE and a new LOAD_M or neither.
+After a soft reset, an OKAY access must also show its effect. The cases are:
+
+* at 250 MHz, the address phase at the second hclk edge that samples the
+  family reset, at eight phases of the ``rst_n`` fall
+* at 250 MHz, the address phase 4 to 10 ck_adc cycles after ``rst_n`` falls
+* at 200 MHz, the address phase from 21.4 ns before to 3.6 ns after the start
+  of the family reset in steps of 1.25 ns, alone and right behind a STATUS
+  read, so that the port's wait after that transfer holds its request back
+* at 62.5 MHz, the address phase from 2 ns after to 40 ns before the fall of
+  ``rst_n`` (13 points), each moved by -1.2 to +1.2 ns in steps of 0.6 ns
+* at 62.5, 200 and 250 MHz, the access 0 to 12 hclk cycles after a SOFT_RESET
+  write
+
+An access must also end within a bound, in hclk cycles from its address
+phase: the usual 12 wait states, the 11 that the port may add after the ck_d4
+end of its handshake is cleared, the time from the fall of ``rst_n`` to the
+release edge (18 ck_adc cycles), 3 edges for READY and the two cycles of
+ERROR. That is 33 cycles at 250 MHz and 30 at 62.5 MHz. A port that has not
+answered by then fails the case, and the bench frees it with ``hresetn`` and
+goes on.
+
+The ``hresetn`` cases follow an SRAM read with a write 0 to 3 hclk cycles
+later, and ``hresetn`` falls after edge A to A + 4 of the write's data phase
+(A being its address phase) and stays low for three hclk edges. The master
+then drives 0xA5A5A5A5 or 0x00000002 on HWDATA. The write is a byte write of
+0x5A to byte 1 of a reference SRAM word that holds 0x11223344, which must read
+0x11225A44 or 0x11223344 with the other half of the word kept, or a CMD write
+of DELAY_LOAD, after which STATUS must show no bit of a TRAIN. These run at
+62.5, 200 and 250 MHz.
+
+``correction_flags`` needs a Newton step whose correction is limited. Its
+case, written by ``tests/gen_flags.py``, is a converter 0.2 sample late and
+850 ppm fast against lanes at drift 0, with the closed-loop profile and the
+training reference. The model asks for at least 3.83 samples in the first
+round, at every window start of its table and every LOAD_FRAMES from 1,478 to
+1,494, and for about 3.2 samples in the second. The bench forms the correction
+from EST_EPS, EST_DRIFT and LOAD_FRAMES, as Training gives it, and CLAMPED
+must be set after a round whose correction exceeds 3.5 samples and clear
+after one that does not. The run also fails if the case does not give one
+limited round and then one within the limit. Round 1's estimate is compared
+with the model's table.
+
+The ABORTs are placed from a reference round, which gives the load's capture
+edge from LOAD_M and the skip and hold counts. Then 23 rounds each get an ABORT
+whose write ends 68 cycles before that edge to 20 after it, in steps of four.
+This is done with the limited case, and after a soft reset with a profile load
+and a periodic stimulus at drift 0, where LOAD_FRAMES reads 0. A round that
+loaded nothing (LOAD_M unchanged) must leave LOAD_FRAMES as it was and TRAIN_DONE,
+CORRECTED and CLAMPED clear. A round that loaded must give LOAD_FRAMES =
+LOAD_M - TRAIN_M0 (one less when the correction itself skipped), and CLAMPED
+must match its correction.
 
 The multicycle paths into the lanes are held by assertions in the RTL that the
 capture enable fires only in its divider phase. The bench reaches no internal
@@ -384,6 +467,33 @@ input was then restored.
      - a bound of 400 LSB on the ideal grid, and a full-scale multitone of
        1,200 LSB, in which no lane saturates
      - the generator stopped with an error
+   * - access against a short ``rst_n``, and the answer bound
+     - release 1.2's RTL, whose READY lags the family reset
+     - port_resets, ``second hclk edge in the family reset, DRIFT write, hclk
+       4.0 ns, address phase 8.0 ns after rst_n falls and 5.4 ns after the
+       family reset begins: ERROR, but DRIFT reads 0x002184b9 once READY is
+       set again``, the same for DELAY_LOAD (``STATUS 0x00000800 and LOAD_M
+       7``) in every case at 250 MHz, in 21 of the 84 at 200 MHz, and at 62.5
+       MHz ``rst_n falling 14.0 ns after the planned address phase:
+       ahb_hreadyout still low 30 hclk cycles after the address phase``
+   * - write data after ``hresetn``
+     - release 1.2's RTL, which takes the data when it raises the request
+     - port_resets, ``byte write 0 hclk cycles after an SRAM read, hresetn
+       falling after data-phase edge 3, hclk 4.0 ns: the word reads
+       0x1122a544`` and ``CMD write of DELAY_LOAD ...: STATUS 0x00000002
+       shows a TRAIN that software never wrote``
+   * - CLAMPED against the loaded correction
+     - release 1.2's RTL, which takes CLAMPED at the end of the Newton step
+     - correction_flags, ``round 1 of the flags case: CLAMPED 0, but the
+       loaded correction of 3.9656 sample was limited``, and ``ABORT before a
+       limited correction, ABORT ended 1505 edges after the TRAIN write:
+       nothing loaded, but CLAMPED is set``
+   * - LOAD_FRAMES after an ABORT
+     - release 1.2's RTL, which writes LOAD_FRAMES when the load frame is
+       chosen
+     - correction_flags, ``ABORT after a soft reset, ABORT ended 1505 edges
+       after the TRAIN write: nothing loaded, but LOAD_FRAMES reads 1484, was
+       0`` and the same at 1509
 
 Mutants
 =======
@@ -595,6 +705,22 @@ long pulse, the two-cycle minimum and a one-cycle glitch and finds no short
 ck_d2 or ck_d4 period, and by the profile writes of ``ordering`` that meet
 ``rst_n`` at every ck_adc cycle. The bench sees only ports, so it cannot
 measure a divided-clock period itself.
+
+With the mended AHB port and training control, before they were merged,
+``corrections`` fails with ``corrections round 0: the table has no window at
+120 with a load 1484 frames later``, and ``ordering`` with ``STATUS
+0x00000002: WAITING not seen between the aborted Newton step and the
+window``. Both pass on release 1.2's RTL with this bench. The longer wait
+states of the mended port move the window of the first round outside the
+table of ``corrections``, and the cause of the ``ordering`` failure was not
+traced.
+
+At 62.5 MHz the fault report gives a hang with the address phase about 30,
+20 and 14 ns before ``rst_n`` falls. On release 1.2's RTL ``port_resets``
+hangs only with the address phase 13.4 to 16 ns before the fall, and ends
+with ERROR and still takes effect with it up to 7.4 ns before or 3 ns after
+the fall. With it 18 to 40 ns before, every access ended with ERROR or OKAY
+as it should.
 
 These cases are not covered by the runs:
 
