@@ -142,6 +142,16 @@ set_multicycle_path 3 -setup -from [get_clocks ck_d4] -to $lane_delay_pins
 # The hold check goes back to the launching edge, as the lanes ignore the data at the two edges before.
 set_multicycle_path 2 -hold -end -from [get_clocks ck_d4] -to $lane_delay_pins
 
+# Delay tracker steps
+set tracker_steps [get_cells {u_delay_tracker.step_*}]
+# The top's delay tracker precomputes a load's steps as the lanes do. Its step registers take the
+# ck_d4 load values only in the cycles that end three and four ck_adc edges after the ck_d4 launch, and
+# take the tracker's own drift otherwise. The RTL assertion steps_take_ck_d4_data_in_phase checks this
+# in every bench run.
+set_multicycle_path 3 -setup -from [get_clocks ck_d4] -to $tracker_steps
+# The hold check goes back to the launching edge, as for the lanes' delay pins.
+set_multicycle_path 2 -hold -end -from [get_clocks ck_d4] -to $tracker_steps
+
 # Crossing copies from ck_adc into ck_d4
 set crossing_copies [get_cells {u_delay_tracker.frame_index* u_delay_tracker.frame_delay* u_delay_tracker.frame_pending*
     u_delay_tracker.drift* u_delay_tracker.load_m* u_delay_tracker.apply_m* u_status_counters.g_lane*.count_copy*}]

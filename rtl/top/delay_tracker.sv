@@ -171,6 +171,11 @@ module delay_tracker (
     end
   end
 
+  // The functional constraints give the ck_d4 paths into the steps three ck_adc cycles, so the steps
+  // may take ck_d4 data only in the two cycles that end three and four edges after a ck_d4 edge.
+  steps_take_ck_d4_data_in_phase: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
+    (!new_drift || divider_count == 2'd0 || divider_count == 2'd1) && (!load_soon || divider_count == 2'd0));
+
   load_at_capture_edge: assert property (@(posedge ck_adc) disable iff (checks_on !== 1'b1 || reset_n !== 1'b1)
     !load_now || capture_phase);
 
