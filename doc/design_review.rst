@@ -671,8 +671,9 @@ case is not covered yet.
        The ck_d4 end of the handshake stays in reset until then. This holds at
        any hclk up to 250 MHz and for every legal reset length, and the family
        still leaves reset without hclk.
-     - no bench test yet. A directed sweep on the RTL, not kept, of a DRIFT
-       write and a DELAY_LOAD across a two-cycle ``rst_n`` at 250, 200, 100 and
-       62.5 MHz gave ERROR with the effect in 19 of 258 cases at 250 MHz, and
-       105 such cases and 9 hangs in 645 at 62.5 MHz, before the fix, and
-       neither after it
+     - ``port_resets`` (in the ``resets,port_resets`` run): a DRIFT write and
+       a DELAY_LOAD across a two-cycle ``rst_n`` and after a soft reset at
+       62.5, 200 and 250 MHz, and writes that meet ``hresetn``. On release
+       1.2's RTL it found 134 mismatches (ERROR with the effect, a port that
+       never answered, a byte written from data driven in reset); on the
+       mended RTL it passes

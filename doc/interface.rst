@@ -1207,7 +1207,7 @@ included.
      - the wait for the load frame, after the Newton step has ended
      - nothing is loaded and no done bit sets. EST_EPS and EST_DRIFT keep the
        step's result, and LOAD_FRAMES and CLAMPED keep their values
-     - none yet
+     - ``correction_flags``
    * - CMD
      - ABORT
      - a running PROFILE_LOAD
