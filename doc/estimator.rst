@@ -157,7 +157,10 @@ In the top, the reference readout forms ``est_window`` from ``ref_valid``,
 delayed by the five ck_d4 periods from a reference word on ``ref_data`` to its
 first pair on the ``est_*`` ports. It is therefore high for exactly the 512
 cycles of the window, and an ABORT does not cut off the pairs still in the
-lanes.
+lanes. A ck_adc register passes it to the estimator, taking it at the edge
+where the divider count becomes 3, on which no divided clock rises. The
+estimator's ck_d2 capture then never samples it at an edge where it changes,
+in the layout or in a netlist simulation.
 
 Solving
 -------

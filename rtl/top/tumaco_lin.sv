@@ -72,6 +72,7 @@ module tumaco_lin (
 
   // estimator terms
   logic            est_window;
+  logic            est_window_adc;
   logic [3:0]      lane_est_valid;
   logic [4*29-1:0] lane_est_eg_sum;
   logic [4*28-1:0] lane_est_eg_last;
@@ -654,13 +655,22 @@ module tumaco_lin (
     .train_m0       (train_m0)
   );
 
+  // Hand the estimator window to ck_d2 through a ck_adc copy that changes only at the edge where the
+  // count becomes 3, on which no divided clock rises. Taken straight from ck_d4, it met ck_d2 at their
+  // common edge, where a netlist simulation sees the new value if the ck_d2 branch is the later one.
+  always_ff @(posedge ck_adc) begin
+    if (divider_count == 2'd2) begin
+      est_window_adc <= est_window;
+    end
+  end
+
   sfo_estimator u_estimator (
     .checks_on(checks_on),
     .ck_d2           (ck_d2),
     .ck_d4           (ck_d4),
     .rst_d2_n        (divided_reset_n),
     .rst_d4_n        (divided_reset_n),
-    .est_window      (est_window),
+    .est_window      (est_window_adc),
     .lane_est_valid  (lane_est_valid),
     .lane_est_eg_sum (lane_est_eg_sum),
     .lane_est_eg_last(lane_est_eg_last),
