@@ -153,14 +153,14 @@ that no window cycle steps the cascades while ``solve_busy`` is high,
 ``lanes_in_step`` checks that the four ``lane_est_valid`` bits agree, and
 ``valid_inside_window`` checks that no valid pair arrives outside the window.
 
-In the top, the reference readout forms ``est_window`` from ``ref_valid``,
-delayed by the five ck_d4 periods from a reference word on ``ref_data`` to its
-first pair on the ``est_*`` ports. It is therefore high for exactly the 512
-cycles of the window, and an ABORT does not cut off the pairs still in the
-lanes. A ck_adc register passes it to the estimator, taking it at the edge
-where the divider count becomes 3, on which no divided clock rises. The
-estimator's ck_d2 capture then never samples it at an edge where it changes,
-in the layout or in a netlist simulation.
+In the top, ``est_window`` is ``ref_valid`` delayed by the five ck_d4 periods
+from a reference word on ``ref_data`` to its first pair on the ``est_*``
+ports. It is therefore high for exactly the 512 cycles of the window, and an
+ABORT does not cut off the pairs still in the lanes. The reference readout
+delays it by four ck_d4 periods, and a ck_adc register takes it at the capture
+edge, as the lanes take ck_d4 data. It then changes at the ck_d2 edges at which
+the lanes' ``est_*`` words change, so that a netlist simulation without delays,
+which takes ck_adc data at a shared edge one cycle early, shifts both alike.
 
 Solving
 -------

@@ -13,7 +13,7 @@ module reference_readout (
   input  logic [4*64-1:0]  reference_read_data,
   output logic [4*64-1:0]  ref_data,
   output logic             ref_valid,
-  output logic             est_window,
+  output logic             est_window_early,
   output logic             reference_done
 );
 
@@ -25,8 +25,9 @@ module reference_readout (
   localparam logic [8:0] FINAL_STEP = 9'd260;
 
   // A lane sends the terms of a word's first pair on est_valid five ck_d4
-  // periods after the period in which the word is on ref_data.
-  localparam int TERM_PERIODS = 5;
+  // periods after the period in which the word is on ref_data. Four of them
+  // are delayed here.
+  localparam int TERM_PERIODS = 4;
 
   logic [8:0]  step;
   logic [9:0]  first_index;
@@ -97,8 +98,9 @@ module reference_readout (
     end
   end
 
-  // Delay the window to the lanes' est_valid. ABORT does not clear the delay,
-  // because the terms already in the lanes still arrive with est_valid.
+  // Delay the window to one ck_d4 period ahead of the lanes' est_valid, which
+  // the top's ck_adc copy makes up. ABORT does not clear the delay, because
+  // the terms already in the lanes still arrive with est_valid.
   always_ff @(posedge ck_d4) begin
     if (!reset_n) begin
       window_pipe <= '0;
@@ -107,6 +109,6 @@ module reference_readout (
     end
   end
 
-  assign est_window = window_pipe[TERM_PERIODS-1];
+  assign est_window_early = window_pipe[TERM_PERIODS-1];
 
 endmodule

@@ -71,7 +71,7 @@ module tumaco_lin (
   logic               dly_load;
 
   // estimator terms
-  logic            est_window;
+  logic            est_window_early;
   logic            est_window_adc;
   logic [3:0]      lane_est_valid;
   logic [4*29-1:0] lane_est_eg_sum;
@@ -574,7 +574,7 @@ module tumaco_lin (
     .reference_read_data(reference_read_data),
     .ref_data           (ref_data),
     .ref_valid          (ref_valid),
-    .est_window         (est_window),
+    .est_window_early   (est_window_early),
     .reference_done     (reference_done)
   );
 
@@ -655,12 +655,12 @@ module tumaco_lin (
     .train_m0       (train_m0)
   );
 
-  // Hand the estimator window to ck_d2 through a ck_adc copy that changes only at the edge where the
-  // count becomes 3, on which no divided clock rises. Taken straight from ck_d4, it met ck_d2 at their
-  // common edge, where a netlist simulation sees the new value if the ck_d2 branch is the later one.
+  // Hand the estimator window to ck_d2 through a ck_adc copy taken at the capture edge, one ck_d4 stage
+  // early, so that it changes at the ck_d2 edges at which the lanes' estimator words change. A netlist
+  // simulation without delays then shifts both alike at that common edge.
   always_ff @(posedge ck_adc) begin
-    if (divider_count == 2'd2) begin
-      est_window_adc <= est_window;
+    if (divider_count == 2'd1) begin
+      est_window_adc <= est_window_early;
     end
   end
 
