@@ -317,6 +317,17 @@ the paths, the cause and what followed.
      - 0
      - 0
      - 105,746
+   * - R4
+     - both
+     - release 1.3, the mended RTL: SIGNOFF PASS for the lane (and its
+       release bars) and the top; own checks pass but the clock targets (FF,
+       and one SS crossing pair at 100.2 ps)
+     - +3.8 (lane), +19.6 (top), +17.3 (flat), sign-off
+     - 0
+     - +1.5 (top, SS)
+     - 37 edges by the stage's estimate, routed clean
+     - 0
+     - 11,259 / 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
@@ -325,4 +336,5 @@ Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``t6_make_signoff.rst``, ``t7_make_signoff.rst``, ``b1_divider_bypass.rst``,
 ``f1_ff_insertion.rst``, ``v1_handoff_views.rst``, ``d1_rebuilds.rst``,
 ``t9_top_signoff.rst`` (with T8), ``r1_release.rst``, ``e3_status_eco.rst``,
-``r2_release.rst``, ``n1_scan_enable_tree.rst``, ``a1_spare_cells.rst``.
+``r2_release.rst``, ``n1_scan_enable_tree.rst``, ``a1_spare_cells.rst``,
+``r4_release.rst``.

@@ -8,26 +8,26 @@ tumaco_lane,exceptions,7
 tumaco_lane,hold_slack_ns,0.00805
 tumaco_lane,multicycles,12
 tumaco_lane,period_ns,0.941176
-tumaco_lane,power_mw,20.2542
+tumaco_lane,power_mw,20.2152
 tumaco_lane,setup_slack_ns,0.003812
 tumaco_lane,synth_cells,39095
 tumaco_lane,timed_endpoints,32527
 tumaco_lane,wire_length_um,187776
 tumaco_lin,bench_samples_per_kcycle,4000
-tumaco_lin,cell_area_um2,5767.69
+tumaco_lin,cell_area_um2,6400.98
 tumaco_lin,core_area_um2,104235
 tumaco_lin,die_area_um2,105746
-tumaco_lin,excepted_endpoints,15582
-tumaco_lin,exceptions,24
-tumaco_lin,hold_slack_ns,0.006842
+tumaco_lin,excepted_endpoints,15876
+tumaco_lin,exceptions,26
+tumaco_lin,hold_slack_ns,0.001508
 tumaco_lin,max_delays_ns,14.9412
 tumaco_lin,multicycles,12
 tumaco_lin,period_ns,0.941176
-tumaco_lin,power_mw,130.193
-tumaco_lin,setup_slack_ns,0.029042
-tumaco_lin,synth_cells,20716
-tumaco_lin,timed_endpoints,29821
-tumaco_lin,wire_length_um,723030
+tumaco_lin,power_mw,131.105
+tumaco_lin,setup_slack_ns,0.019614
+tumaco_lin,synth_cells,20645
+tumaco_lin,timed_endpoints,30058
+tumaco_lin,wire_length_um,735371
 tumaco_lin_eco1,bench_samples_per_kcycle,4000
 tumaco_lin_eco1,cell_area_um2,5424.97
 tumaco_lin_eco1,core_area_um2,104235
