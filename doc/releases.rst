@@ -30,8 +30,56 @@ At commit 0bb627c, ``make signoff`` rebuilds release 1.0's lane and top and
 then makes release 1.1's change on that top (``make eco1``), and signs off
 ``signoff/tumaco_lin_eco1.toml``. At commit b35f1f1 it rebuilds and signs off
 release 1.0. At commit 28cbc84 it rebuilds and signs off release 1.2's lane
-and top. The build is deterministic: run R2 rebuilt release 1.0's parasitics
+and top, and at commit d126de1 release 1.3's. The build is deterministic: run R2 rebuilt release 1.0's parasitics
 byte for byte from the same commit.
+
+Release 1.3
+===========
+
+Commit: d126de1. Release run: R4 (``runs/r4_release.rst``), made in the repository's own
+checkout with a build folder that was empty at its start, not in a clean clone.
+
+Release 1.3 mends five faults of release 1.2 at the ports, and is a new layout
+of the top from synthesis to GDS, not an ECO. The lane is release 1.2's, rebuilt
+from the same files, and the top keeps release 1.2's floor plan, pins and
+abstract. Its changes:
+
+- READY follows a port release that the reset sequencer withdraws at each
+  family reset once the port has seen it, and raises again only after the port
+  reports READY clear and no request. The ck_d4 end of the handshake stays in
+  reset until then. A write that meets a short ``rst_n`` or a soft reset now
+  ends with ERROR and no effect, or OKAY with its effect, at any hclk up to
+  250 MHz, and is always answered.
+- The port takes a write's data at the first data-phase edge, and starts the
+  request, or the soft reset of a SOFT_RESET write, only once the synchronized
+  ``hresetn`` shows that it was high at that edge. Isolated writes take two
+  more wait states, at most 12 at 250 MHz.
+- The estimator steps its cascades in every cycle of the window, and a pair
+  with ``adc_valid`` low adds nothing, so invalid frames drop only their own
+  terms (time index ``n = 4*(m - m0) + l``).
+- CLAMPED belongs to the correction that is loaded, and LOAD_FRAMES changes
+  when the correction is sent, so an ABORT that stops the load changes
+  neither.
+- The ID register reads 0x7475_0103.
+
+Verdicts of run R4:
+
+- Lane: SIGNOFF PASS, 27 checks passed, and SIGNOFF PASS with the release
+  bars, 28 checks.
+- Top: SIGNOFF PASS, 30 checks passed. The release bars were not run on the
+  top.
+- Own checks: all pass but the clock targets. At FF every insertion window is
+  missed, as in every release. At SS every window is met, and one crossing
+  pair stands at 100.2 ps against 100 ps (``u_profile_loader.coef_data[43]``
+  to a register of ``u_lane3``), which is new in this release. Both stand in
+  ``signoff/pending``.
+- Hand-off: ``make handoff`` and ``make handoff-check`` pass, and the four
+  spoiled inputs fail.
+
+Open items: the two clock target misses above; the top's thin hold margin
+(+1.5 ps at SS in sign-off); the lane's thin setup margin (+3.8 ps); no bench
+run of a SOFT_RESET write that meets ``hresetn``; and the open items of release
+1.2 below, which this release does not change.
 
 Release 1.2
 ===========
