@@ -10,14 +10,14 @@ test it from the hand-off alone. The design is described in the specification,
 and the behaviour at the ports and registers in the port and register
 description.
 
-The figures come from run R3, the release run of version 1.2: a clean clone
-built from nothing and signed off at both levels, at commit 28cbc84. The
+The figures come from run R4, the release run of version 1.3, built from an
+empty build folder and signed off at both levels, at commit d126de1. The
 tables of outline, pins, supply straps, IR drop, wiring, clock insertion, port
 timing, slack and scan chains are written by ``make integration-figures
-RUN=R3`` (``scripts/integration_figures.py``) from that build, and the power of
-run R3 is in the README. Release 1.2's abstract equals release 1.1's byte for
-byte, so its outline, pins and supply pins are unchanged for the chip, while
-its wiring, clocks and timing are those of the new layout.
+RUN=R4`` (``scripts/integration_figures.py``) from that build, and the power of
+run R4 is in the README. Release 1.3's abstract equals releases 1.1's and
+1.2's byte for byte, so its outline, pins and supply pins are unchanged for
+the chip, while its wiring, clocks and timing are those of the new layout.
 
 
 Outline and orientation
@@ -33,7 +33,7 @@ SRAM in that lane's column and the profile SRAM under the north edge. The
 pass-through crosses the lane row in the channel between ``u_lane1`` and
 ``u_lane2`` and continues north through a corridor free of SRAMs.
 
-.. list-table:: Outline (run R3)
+.. list-table:: Outline (run R4)
    :header-rows: 1
 
    * - Figure
@@ -62,7 +62,7 @@ Every signal pin lies on the die edge at two-track spacing of its layer. Pins
 on the west and east edges are on M4 and M6, and those on the north and south
 edges on M3, M5 and M7.
 
-.. list-table:: Signal pins (run R3, um)
+.. list-table:: Signal pins (run R4, um)
    :header-rows: 1
 
    * - Edge
@@ -149,7 +149,7 @@ Power
 The block's supply pins are its M7 straps, which run north and south over the
 whole core. Connect your grid to them from M8.
 
-.. list-table:: Supply pins (run R3)
+.. list-table:: Supply pins (run R4)
    :header-rows: 1
 
    * - Net
@@ -180,7 +180,7 @@ their drops add. The drop in your grid above the block's M7 pins is not part of
 this budget. The analysis is static, with ideal supplies at the level's pins, in
 percent of 0.7 V.
 
-.. list-table:: Static IR drop (run R3)
+.. list-table:: Static IR drop (run R4)
    :header-rows: 1
 
    * - Level
@@ -188,13 +188,13 @@ percent of 0.7 V.
      - Worst drop, VDD / VSS
    * - ``tumaco_lane``, from its M6 pins
      - 1.0%
-     - 0.272% (1.90 mV) / 0.272% (1.90 mV)
+     - 0.271% (1.90 mV) / 0.272% (1.90 mV)
    * - ``tumaco_lin``, from its M7 pins to the lane pins, cells and SRAMs
      - 2.0%
-     - 0.865% (6.05 mV) / 0.866% (6.06 mV)
+     - 0.863% (6.04 mV) / 0.864% (6.05 mV)
    * - Sum
      - 3.0%
-     - 1.138% (7.97 mV)
+     - 1.136% (7.95 mV)
 
 The SRAM currents in the top's analysis are the specification's assumed 4 mW
 per capture SRAM, 3 mW per reference SRAM and 2 mW for the profile SRAM, so the
@@ -210,23 +210,23 @@ lanes the top uses M7 alone, since the lanes own M1 to M6. Treat M1 to M7 as
 blocked over the whole outline. You can route over the block on M8 and M9, on
 which it has no wire.
 
-.. list-table:: Top wiring by layer (run R3)
+.. list-table:: Top wiring by layer (run R4)
    :header-rows: 1
 
    * - Layer
      - Wire (um)
    * - M2
-     - 115,705
+     - 108,873
    * - M3
-     - 103,259
+     - 110,607
    * - M4
-     - 180,382
+     - 213,398
    * - M5
-     - 75,574
+     - 92,039
    * - M6
-     - 196,556
+     - 172,213
    * - M7
-     - 51,554
+     - 38,242
    * - M1, M8, M9
      - 0
 
@@ -269,7 +269,7 @@ held to the same windows. The tree is built to these figures at SS. A
 neighbouring channel built the same way scales alike at the other corners,
 because the skew limits hold at every corner.
 
-.. list-table:: Insertion from the clock port and skew over every register (run R3, ps)
+.. list-table:: Insertion from the clock port and skew over every register (run R4, ps)
    :header-rows: 1
 
    * - Clock, registers
@@ -277,60 +277,60 @@ because the skew limits hold at every corner.
      - TT
      - FF
    * - ck_adc, lane flops
-     - 560.9 to 625.2
-     - 399.0 to 444.6
-     - 300.8 to 347.7
+     - 558.5 to 625.8
+     - 399.4 to 442.5
+     - 301.1 to 345.8
    * - ck_adc, the top's own flops
-     - 563.2 to 613.2
-     - 400.6 to 435.2
-     - 306.6 to 335.9
+     - 561.9 to 624.7
+     - 395.4 to 448.2
+     - 300.5 to 347.1
    * - ck_adc, skew
-     - 64.2
-     - 45.6
-     - 46.9
+     - 67.3
+     - 52.8
+     - 46.6
    * - ck_d2, lane flops
-     - 672.6 to 688.3
-     - 468.7 to 482.2
-     - 347.0 to 370.3
+     - 670.2 to 688.9
+     - 469.1 to 480.1
+     - 347.3 to 368.5
    * - ck_d2, the top's own flops
-     - 676.7 to 682.7
-     - 475.2 to 479.4
-     - 359.4 to 364.7
+     - 674.0 to 685.9
+     - 471.4 to 482.3
+     - 355.7 to 365.7
    * - ck_d2, skew
-     - 15.7
-     - 13.5
-     - 23.3
+     - 18.7
+     - 13.1
+     - 21.1
    * - ck_d4 (top only)
-     - 663.7 to 680.4
-     - 464.0 to 477.8
-     - 351.6 to 365.3
+     - 680.9 to 700.2
+     - 477.2 to 490.9
+     - 361.2 to 374.7
    * - ck_d4, skew
-     - 16.7
-     - 13.8
+     - 19.3
      - 13.7
+     - 13.5
    * - worst pair of crossing flops, ck_adc and a divided clock
-     - 78.0
-     - 47.7
-     - 40.8
+     - 100.2
+     - 65.2
+     - 51.4
    * - hclk
-     - 93.0 to 95.5
-     - 63.6 to 66.5
-     - 47.7 to 51.0
+     - 92.4 to 98.1
+     - 64.0 to 69.4
+     - 48.4 to 53.8
    * - hclk, skew
-     - 2.5
-     - 2.9
-     - 3.2
+     - 5.7
+     - 5.4
+     - 5.4
    * - ck_pt
-     - 196.3 to 202.1
-     - 141.9 to 148.4
-     - 111.2 to 117.9
+     - 175.5 to 189.1
+     - 126.3 to 136.8
+     - 98.3 to 108.8
    * - ck_pt, skew
-     - 5.8
-     - 6.5
-     - 6.8
+     - 13.6
+     - 10.5
+     - 10.5
 
 The SS and FF figures of the ck_adc family are those of ``make clock-targets``
-in run R3. The TT figures and those of hclk and ck_pt are measured on the same
+in run R4. The TT figures and those of hclk and ck_pt are measured on the same
 routed netlists and parasitics with the same method (the mean of the early and
 late arrival at each register's clock pin, SRAMs and divider registers left
 out). Sign-off's own extraction puts the ck_pt port registers later at SS (a
@@ -391,7 +391,7 @@ reset synchronizer with a maximum delay of one period (941.176 ps and 4 ns).
 The specification, section Ports and budgets, gives what each budget leaves
 inside the block.
 
-.. list-table:: Mean clock arrival at the port registers, the budgets' reference (run R3, ps)
+.. list-table:: Mean clock arrival at the port registers, the budgets' reference (run R4, ps)
    :header-rows: 1
 
    * - Clock
@@ -401,29 +401,29 @@ inside the block.
      - FF
      - Spread at SS, limit
    * - ck_adc
-     - 118
-     - 602.8
-     - 429.4
-     - 330.1
-     - 29.1, 47.1
+     - 119
+     - 607.1
+     - 431.6
+     - 331.3
+     - 29.6, 47.1
    * - hclk
-     - 91
-     - 94.0
-     - 65.0
-     - 49.5
-     - 1.3, 200
+     - 94
+     - 92.7
+     - 64.5
+     - 49.3
+     - 4.4, 200
    * - ck_pt
      - 512
-     - 207.6
-     - 152.7
-     - 121.3
-     - 3.1, 47.1
+     - 187.6
+     - 137.8
+     - 109.5
+     - 7.6, 47.1
 
 These are sign-off's figures, which also hold every port register within 5% of
 the period of its mean at every corner. The written constraints of the hand-off
 carry them as the virtual clocks' latencies, one file for each corner.
 
-.. list-table:: Sign-off slack of the top (run R3, ps)
+.. list-table:: Sign-off slack of the top (run R4, ps)
    :header-rows: 1
 
    * - Check
@@ -431,21 +431,21 @@ carry them as the virtual clocks' latencies, one file for each corner.
      - TT
      - FF
    * - setup, ``func``
-     - +29.0
-     - +227.9
-     - +304.2
+     - +19.6
+     - +246.1
+     - +292.1
    * - setup, ``shift``
-     - +2119.4
-     - +2609.1
-     - +2879.1
+     - +2165.6
+     - +2651.0
+     - +2913.8
    * - hold, ``func`` and ``shift``
-     - +18.5
-     - +12.4
-     - +6.8
+     - +1.5
+     - +3.7
+     - +4.6
 
 Flat timing of the top with its four lanes, in both modes at SS and FF, meets
-setup and hold as well (``make flat-timing``, run R3), with a worst setup slack
-of +17.3 ps and a worst hold slack of +6.8 ps.
+setup and hold as well (``make flat-timing``, run R4), with a worst setup slack
+of +17.3 ps and a worst hold slack of +1.6 ps.
 
 
 Resets and the divider phase
@@ -501,8 +501,7 @@ through power-up, four soft resets at drifting hclk phases, ``hresetn`` alone,
 and ``rst_n`` pulses of 32, 2 and 1 cycles dropped at each count value. It
 checks at every ck_adc edge that the five copies of ck_d2 and the top's ck_d4
 rise together, that no divided period is shortened, and that the release edge
-is a capture edge. Its log ends with ``DIVIDERS PASS``. In run R3 it passed
-with 1,292 edges, 18 releases and no error. It does not run on the netlist.
+is a capture edge. Its log ends with ``DIVIDERS PASS``, as it did in run R4. It does not run on the netlist.
 
 
 Scan
@@ -516,7 +515,7 @@ gate. A chain never mixes shift clocks, and no chain is longer than 1,000
 flops. The first stages of the synchronizers (seven at the top) are not
 scanned.
 
-.. list-table:: Scan chains (run R3)
+.. list-table:: Scan chains (run R4)
    :header-rows: 1
 
    * - ``scan_in`` / ``scan_out``
@@ -533,18 +532,18 @@ scanned.
      - ``tumaco_lin``
      - ck_adc (ck_d2 and ck_d4 bypassed)
      - 6
-     - 707, and 705 for ``[53]``
+     - 709, and 706 for ``[53]``
    * - ``[54]``
      - ``tumaco_lin``
      - hclk
      - 1
-     - 104
+     - 140
+
    * - ``[55]``
      - ``tumaco_lin``
      - ck_pt
      - 1
      - 512, both pass-through stages
-
 
 The chain files of the layout (``build/lane/scan_stitch/chains.txt`` and
 ``build/top/scan_stitch/chains.txt``) list every chain's flops in shift order.
@@ -555,8 +554,8 @@ Each SRAM's chip select and write enable are gated with ``scan_enable``, so
 the memories keep their contents through a shift and draw no access current,
 while capture cycles can still write and read them. The top's shift simulation
 fails when an SRAM is selected or written at a shift edge. On run T7's netlist,
-before the gates, it failed in 1,439 of 1,542 shift cycles; on run R3's no SRAM
-was selected or written in any of the 1,542.
+before the gates, it failed in 1,439 of 1,542 shift cycles; on run R4's no SRAM
+was selected or written in any of the 1,546.
 
 
 Memories
@@ -566,40 +565,37 @@ The nine SRAMs are the kit's fakeram_256x128 (four), fakeram_256x64 (four) and
 fakeram7_64x256 (one). The kit's views of them are typical-only, so the
 constraints derate their cell delays by 10% either way, against 5% for the
 standard cells and the wires, at every corner. Every figure on a path into or
-out of an SRAM rests on these views and is an estimate. In run R3 the top's worst setup path at
-SS runs from the AHB address register into the capture SRAM of ``u_lane3``'s
-column, with +29.0 ps. The kit ships no model of fakeram7_64x256, so
+out of an SRAM rests on these views and is an estimate. In run R3 the top's
+worst setup path at SS ran from the AHB address register into the capture SRAM
+of ``u_lane3``'s column, with +29.0 ps; in run R4 it runs into the delay
+tracker's steps, with +19.6 ps. The kit ships no model of fakeram7_64x256, so
 simulation uses the project's model (``models/fakeram7_64x256.sv``).
 
 
 Open items and known weaknesses
 ===============================
 
-Both levels end in SIGNOFF PASS in one ``make signoff`` run (run R3), and so do
-the release bars of both, but the block is not signed off while the clock
+Both levels end in SIGNOFF PASS in run R4, and so do the lane's release bars
+(the top's were not run), but the block is not signed off while the clock
 targets are missed. What is still open stands in
 ``signoff/pending``, each item with its figure.
 
-.. list-table:: Listed misses and known weaknesses (run R3 unless marked)
+.. list-table:: Listed misses and known weaknesses (run R4 unless marked)
    :header-rows: 1
 
    * - Item
      - Figure
      - Cause and state
    * - Insertion at FF (``clock-targets``, listed)
-     - 300.8 to 347.7 ps on ck_adc and 347.0 to 370.3 ps on the divided
+     - 300.5 to 347.1 ps on ck_adc and 347.3 to 374.7 ps on the divided
        clocks, against 545 to 645 and 664 to 764 ps
      - ASAP7's cells are about twice as fast at FF and the kit has one RC set.
        The tree is built to SS. Three attempts on the lane's tree (run F1)
        did not meet the FF windows; the best, SLVT clock cells, gained about
        43 ps in a full build but cost lane setup and a crossing pair.
        ``make signoff`` ends with an error on it
-   * - The top's ck_d4 at SS (``clock-targets``, listed)
-     - 663.7 to 680.4 ps against 664 to 764 ps
-     - routing took 35.4 ps off ck_d4 where the top's clock stage plans 28 ps.
-       A later build with 36 ps (run C3, not released) meets the window
    * - Insertion at TT
-     - 399.0 to 444.6 ps on ck_adc and 464.0 to 482.2 ps on the divided
+     - 395.4 to 448.2 ps on ck_adc and 469.1 to 490.9 ps on the divided
        clocks
      - the same cause. The specification sets no target at TT
    * - Divided registers early in shift mode
@@ -609,11 +605,16 @@ targets are missed. What is still open stands in
        registers are traded between the modes. Two delayed bypasses were
        tried (run B1), and each made the shift-mode hold repair larger, so
        the bypass stays as run T7 built it
-   * - Crossing pairs
-     - 78.0 ps at SS, from ``u_delay_control`` into lane 3's delay
-       accumulator, against 100 ps (98.7 ps in release 1.1)
-     - the pair follows the top's divided trees. With ck_d4 raised by 8 ps in
-       run C3 it is 96.8 ps again
+   * - Crossing pairs (``clock-targets``, listed)
+     - 100.2 ps at SS, from ``u_profile_loader.coef_data[43]`` into a
+       coefficient register of lane 3, against 100 ps (78.0 ps in release 1.2)
+     - the pair follows the top's divided trees. The ck_d4 tree, raised by
+       8 ps to meet its window (run C3), and lane 3's ck_adc branch, the
+       earliest of the four, put this one pair 0.2 ps over. Sign-off times the
+       path as a multicycle of four and passes it
+   * - Top hold at SS
+     - +1.5 ps in sign-off, +1.6 ps flat, into ``u_sample_io.frame_data[16]``
+     - thin, with no miss
    * - Typical-only SRAM views
      - 10% derate on the SRAMs' delays
      - every figure on an SRAM path, and the top's IR drop and power, are
@@ -698,5 +699,5 @@ each of ``u_lane0`` to ``u_lane3``.
 ``make handoff-check`` loads every view once in the tool that reads it: the
 LEF abstracts against the GDS in the layout viewer, and the top's netlist with
 the written constraints of both modes, its Liberty view in a chip, and the
-lane's netlist with its parasitics in timing sessions at each corner. In run R3
-every item passed, and the manifest of that run is in its record.
+lane's netlist with its parasitics in timing sessions at each corner. In runs
+R3 and R4 every item passed.
