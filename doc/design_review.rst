@@ -677,3 +677,33 @@ case is not covered yet.
        1.2's RTL it found 134 mismatches (ERROR with the effect, a port that
        never answered, a byte written from data driven in reset); on the
        mended RTL it passes
+   * - R46
+     - The port takes a write's data from HWDATA when the request rises, up to
+       four edges into the data phase, while its own reset lags ``hresetn`` by
+       two edges, so a write abandoned by ``hresetn`` can store data driven by
+       a master in reset. A SOFT_RESET write takes its bit the same way.
+     - high
+     - The port takes the data at the first data-phase edge and starts the
+       request, or the soft reset, only once the synchronized ``hresetn``
+       shows that it was high at that edge. Isolated writes take two more
+       wait states
+     - ``port_resets`` for SRAM and CMD writes. No bench run covers the
+       SOFT_RESET write
+   * - R47
+     - The estimator steps its cascades only in cycles whose pair is valid, so
+       invalid frames inside a window shift the time index of every later
+       term.
+     - high
+     - Every window cycle steps the cascades and an invalid pair adds nothing.
+       The window reaches the estimator through a ck_adc register taken at the
+       capture edge, so that it changes with the lanes' estimator words, which
+       the sign-off's netlist simulations need
+     - ``train_gaps`` (in ``closed_loops``), the estimator unit vectors with
+       invalid pairs, and the sign-off's netlist simulations
+   * - R48
+     - CLAMPED is taken from the estimator's flag for the previous N, and
+       LOAD_FRAMES is written when the load frame is chosen, also when an ABORT
+       then stops the load.
+     - medium
+     - Both are written when the correction is sent
+     - ``correction_flags`` (in ``corrections,correction_flags``)
