@@ -214,8 +214,9 @@ Domains and their resets
        and the estimator stop, every register returns to its reset value, the
        delay returns to ``F`` = 0 and drift 0, and the counters clear. The
        SRAM contents are kept
-     - READY clears at the third hclk edge that samples the family reset,
-       which is the third or fourth hclk edge after ``rst_n`` falls. Every
+     - READY clears at the third hclk edge after the family reset begins
+       (the third or fourth after ``rst_n`` falls), unless the port has not
+       yet seen the previous release (see below). Every
        access to an SRAM or a ck_d4 register, one in flight included, ends with
        ERROR and starts no request while READY is clear. READY sets again
        as after a soft reset, but never before the port has reported that it
@@ -1301,8 +1302,9 @@ included.
    * - SOFT_RESET
      - write of 1
      - ``rst_n`` holding the family in reset
-     - OKAY. SOFT_RESET reads 0, and the family is released once, as after
-       ``rst_n`` alone
+     - OKAY, and SOFT_RESET reads 0. The family is released once if the
+       synchronized soft reset is set by the release edge. Otherwise it is
+       released, reset once more and released again
      - ``ordering``
    * - SOFT_RESET
      - write of 1
