@@ -75,5 +75,9 @@ if "copy_pins" in globals() and copy_pins == "1":
                 copied += 1
     print(f"stream: {copied} pin shapes drawn on their metal")
 
-layout.write(gds_file)
+# Write no time stamps, so that the same layout always streams to the same bytes
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"stream: wrote {gds_file} with top cell {top.name}")
