@@ -196,13 +196,15 @@ dict for {clock iterm} $divider_iterms {
     set divider_buffers [delay_pin $divider_clock $divided_pins $clock_target $clock_delay_cell ${clock}_delay]
     if {[llength $divider_buffers]} {
         trim_buffers [lrange $divider_buffers end end] $divided_pins $clock_target $trim_cells
-    } else {
-        # Where the clock needs less than half a delay buffer, size the divided clock's root buffer
-        # instead, whose sizes move its registers by a few ps each
-        set root_buffer [get_cells *u_$clock?u_buffer]
-        trim_buffers [list $root_buffer] $divided_pins $clock_target \
-            [lsort -unique [concat $trim_cells [get_property $root_buffer ref_name]]]
     }
+
+    # Size the divided clock's root buffer to take up the rest
+    # A delay buffer drives only the root buffer, so its size moves the registers by a few ps at most,
+    # and a gap of up to half a delay buffer (15 ps) is left. The root buffer drives the tree, and its
+    # sizes move the registers by several ps each. Its present size is among those tried.
+    set root_buffer [get_cells *u_$clock?u_buffer]
+    trim_buffers [list $root_buffer] $divided_pins $clock_target \
+        [lsort -unique [concat $trim_cells [get_property $root_buffer ref_name]]]
 }
 
 # Delay each memory's clock to the ck_d4 registers

@@ -48,17 +48,15 @@ set trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP
 set late_branch_cell BUFx8_ASAP7_75t_R
 set late_branch_offset 30
 set lane_divided_inputs rst_n
-# The top's own trees come out faster once routed and extracted than the placement estimate shows, by
-# about 25 ps on ck_adc and 28 ps on ck_d2 and ck_d4 in run T5, while the trunk to the lanes matched it.
-# Their targets are raised by that. On ck_adc the gain fell to 12 ps in run T7 and 5 ps after the SRAM
-# deselection, where the tree came to a mean of 614.9 ps routed and the functional ECO's port clock
-# buffers took the input port registers to 645.5 ps, over the window. Raised by 10 ps, the tree put
-# the reset synchronizer at 542.1 ps, under the window. Raised by 17 ps, with the WAITING change in the
-# RTL, the ck_d4 to ck_adc crossings into the delay tracker missed setup by 20.8 ps. The raise stays
-# at 25 ps, and the ECO no longer overshoots with the port clock buffers. In release 1.2 (run R3)
-# routing took 35.4 ps off ck_d4, whose registers then started 0.3 ps under their window, so its
-# raise is 36 ps.
-set routed_gain {ck_adc 25 ck_d2 28 ck_d4 36}
+# The top's own trees come out faster once routed and extracted than the placement estimate shows:
+# about 25 ps on ck_adc and 28 ps on ck_d2, and 33 to 35 ps on ck_d4, whose registers also spread from
+# about 7 ps at placement to about 19 ps routed. The ck_adc and ck_d2 targets are raised by their
+# gain. The ck_d4 target is raised by 30 ps, less than its gain, which puts its routed registers near
+# 682 ps, so that they span about 672 to 691 ps: above the window's 664 ps floor, and under the 700 ps
+# that keeps every pair with the lanes' late crossing registers (600 ps and later) within the 100 ps
+# crossing skew. A larger ck_adc raise took the input port registers over their window after the
+# functional ECO's port clock buffers, a smaller one the reset synchronizer under it.
+set routed_gain {ck_adc 25 ck_d2 28 ck_d4 30}
 # The top's divided registers sit this far under the lanes' ck_d2, toward the ck_adc registers that they
 # exchange data with (R11). In run T5 ck_d4 stood at 696 ps and its pairs with the earliest lane's
 # coefficient registers reached 102.9 ps. At 10 ps under, ck_d4 came 2 ps above the 664 ps floor of its
