@@ -635,10 +635,13 @@ case is not covered yet.
        129.180, ``pt_in[26]`` at 235.341 and ``scan_in[0]`` at 258.204 um),
        though inside the floor plan's own columns and mouth.
      - low
-     - open. Proposed: give the spans from the floor plan's figures, or as
-       the lanes' columns and the mouth by name.
-     - none. The floor plan check's ``pass_through_mouth`` item uses the
-       lanes' own boxes
+     - The table now gives each group's span from its first to its last pin
+       shape in the pin table, and the lanes' columns and the mouth from the
+       floor plan.
+     - the spans computed from ``flow/tumaco_lin_pins.txt`` by a short
+       script, and the lane origins read from the final top's DEF. No check
+       compares the table with the layout. The floor plan check's
+       ``pass_through_mouth`` item uses the lanes' own boxes
    * - R44
      - ``revision_pairs`` computes the revision that the layout reads but does
        not require any value (``scripts/check_floorplan_tumaco_lin.tcl``, line

@@ -1273,7 +1273,7 @@ Top pins
      - Layers
    * - West
      - ``adc_data[47:0]``, ``adc_valid``, ``rst_n``
-     - y 0 to 218.43
+     - y 106.176 to 210.272
      - M4, M6
    * - West
      - ``ck_adc``
@@ -1281,32 +1281,34 @@ Top pins
      - M6
    * - East
      - ``out_data[63:0]``, ``out_valid``
-     - y 0 to 218.43
+     - y 108.240 to 217.032
      - M4, M6
    * - North
      - ``ahb_*``, ``hclk``, ``hresetn``
-     - x 129.342 to 224.452, over ``u_lane1``'s column
+     - x 129.168 to 224.046, over ``u_lane1``'s column
      - M3, M5, M7
    * - North
      - ``pt_out[255:0]``
-     - x 225.452 to 257.452, the corridor's centre +/- 16
+     - x 233.820 to 249.864, over the channel
      - M3, M5, M7
    * - North
      - ``scan_*``
-     - x 258.452 to 353.562, over ``u_lane2``'s column
+     - x 258.192 to 353.214, over ``u_lane2``'s column
      - M3, M5, M7
    * - South
      - ``pt_in[255:0]``, ``ck_pt``
-     - x 235.452 to 247.452, the channel's mouth
+     - x 235.328 to 244.134, in the channel's mouth (x 235.278 to 247.104)
      - M3, M5, M7
 
 The top has 842 signal pins, all at two-track spacing, and its supply pins are
 its M7 straps.
 
-The spans are the regions in which the pin placer put each group for releases
-1.0 and 1.1. A later revision must fit the chip's routing as the last one did,
-so from release 1.2 on the floor plan draws every pin with release 1.1's shape
-and layer, fixed, from a table generated from release 1.1's abstract
+Each span runs from the first to the last pin shape of its group, as the pin
+placer put them for releases 1.0 and 1.1. ``u_lane1``'s column runs from x =
+129.168 to 235.278 um and ``u_lane2``'s from 247.104 to 353.214 um. A later
+revision must fit the chip's routing as the last one did, so from release 1.2
+on the floor plan draws every pin with release 1.1's shape and layer, fixed,
+from a table generated from release 1.1's abstract
 (``flow/tumaco_lin_pins.txt``, written by ``make pin-table``). Left to the
 placer, release 1.2's netlist moved 736 of the 842 pins within their spans. A
 port that the table lacks stops the floor plan, so a new port needs a new row
