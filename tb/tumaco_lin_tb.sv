@@ -4045,12 +4045,227 @@ module tumaco_lin_tb;
     end
   endtask
 
+  // out_valid rises and falls, for the trials that count releases
+  int valid_rises = 0;
+  int valid_falls = 0;
+  longint last_rise_edge = 0;
+
+  always @(posedge ck_adc) begin
+    if (out_valid === 1'b1 && !previous_valid) begin
+      valid_rises <= valid_rises + 1;
+      last_rise_edge <= edge_count;
+    end
+    if (out_valid !== 1'b1 && previous_valid)
+      valid_falls <= valid_falls + 1;
+  end
+
+  // index of the first ck_adc edge at or after a time
+  function automatic longint edge_at(realtime at);
+    return edge_count - 1 + longint'($ceil((at - adc_rise) / adc_step - 1.0e-3));
+  endfunction
+
+  // Latest release edge after a SOFT_RESET write, in ck_adc edges from the
+  // end of its data phase. The soft reset can wait for the port to see the
+  // release and report it, and then to see it withdrawn. With the two edges
+  // before it is sent and the synchronizers that is 9 hclk and 9 ck_adc
+  // cycles, then 12 for the eight cycles and the capture edge, and one more
+  // hclk and three ck_adc cycles cover the phases.
+  function automatic int soft_release_bound();
+    return int'($ceil(10.0 * hclk_period / adc_step)) + 24;
+  endfunction
+
+  // A SOFT_RESET write that meets the fall of hresetn, 0.5 ns after the edge
+  // of its address phase and 0 to 4 edges later, or 0.5 ns before the edge
+  // that ends its data phase. The family must be reset exactly when the bench
+  // saw the data phase end before hresetn fell.
+  task automatic soft_reset_hresetn_trial(int fall_after, bit late, inout int counts [2], inout int latest);
+    AhbBeat beats[$];
+    AhbBeat soft_write;
+    logic [31:0] reset_data;
+    logic [31:0] data;
+    realtime data_end;
+    longint end_edge;
+    int falls_before;
+    bit expect_reset;
+    string name;
+
+    wait_hclk(6);
+    soft_write = new(REG_SOFT_RESET, 1'b1, HSIZE_WORD);
+    soft_write.wdata = 32'h1;
+    beats.push_back(soft_write);
+    name = $sformatf("SOFT_RESET write, hresetn falling %s, hclk %.1f ns",
+                     late ? "0.5 ns before the data-phase edge" :
+                            $sformatf("0.5 ns after address-phase edge + %0d", fall_after), hclk_period);
+
+    // Drive the value that turns the outcome over if the port takes it: ones
+    // where the write must not count, zero where it must.
+    reset_data = (fall_after == 0) ? 32'hffff_ffff : 32'h0;
+
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    falls_before = valid_falls;
+    fork
+      master.run(beats);
+      begin
+        do begin
+          @(posedge hclk);
+          #0.2;
+        end while (soft_write.address_time == 0.0);
+        repeat (fall_after) @(posedge hclk);
+        #(late ? hclk_period - 0.7 : 0.3);
+        hresetn = 1'b0;
+        ahb.enter_reset(reset_data);
+        repeat (3) @(posedge hclk);
+        #0.5 hresetn = 1'b1;
+      end
+    join
+    ahb.abandon = 1'b0;
+    if (soft_write.done && soft_write.resp != OKAY)
+      bench_error($sformatf("%s: the write got ERROR", name));
+
+    // expect a reset if the bench saw the data phase end before hresetn fell
+    expect_reset = soft_write.done;
+    data_end = soft_write.done ? soft_write.done_time : soft_write.address_time + hclk_period;
+    end_edge = edge_at(data_end);
+    wait_until_edge(end_edge + soft_release_bound() + 29);
+
+    if (release_seen != (expect_reset != wrong("soft_reset_hresetn"))) begin
+      if (release_seen)
+        bench_error($sformatf("%s: the family was reset (release edge %0d edges after the data phase), but hresetn fell before the data phase ended",
+                              name, release_edge - end_edge));
+      else
+        bench_error($sformatf("%s: the family was not reset (%0d out_valid falls), but the data phase ended before hresetn fell",
+                              name, valid_falls - falls_before));
+    end
+    if (release_seen && release_edge - end_edge > latest)
+      latest = int'(release_edge - end_edge);
+    if (release_seen && release_edge - end_edge > soft_release_bound())
+      bench_error($sformatf("%s: release edge %0d edges after the data phase, limit %0d", name,
+                            release_edge - end_edge, soft_release_bound()));
+    if (valid_falls - falls_before != int'(release_seen))
+      bench_error($sformatf("%s: %0d out_valid falls, %0d releases", name, valid_falls - falls_before,
+                            int'(release_seen)));
+    release_armed = 1'b0;
+    counts[release_seen]++;
+
+    // check READY, which hresetn leaves alone
+    if (expect_reset)
+      wait_ready(name);
+    else begin
+      master.read_ok(REG_HSTATUS, data);
+      if (!data[0])
+        bench_error($sformatf("%s: no soft reset, but HSTATUS reads 0x%08h after hresetn", name, data));
+    end
+    master.read_expect(REG_SOFT_RESET, 32'h0, 32'hffff_ffff, {name, ", SOFT_RESET at the end"});
+  endtask
+
+  // A SOFT_RESET write while rst_n holds the family in reset, its data phase
+  // ending about k ck_adc cycles before rst_n rises. The family must leave
+  // reset once, or be released, reset once more and released again, by a
+  // bound. A release followed by the soft reset within 20 cycles shows no
+  // out_valid, so the bench counts it as one.
+  task automatic soft_reset_rst_n_trial(int k, inout int counts [2], inout int twice_first, inout int twice_last,
+                                       inout int latest);
+    AhbBeat beats[$];
+    AhbBeat soft_write;
+    AhbBeat soft_read;
+    logic [31:0] data;
+    realtime start;
+    realtime data_end;
+    realtime rise;
+    real offset;
+    longint rise_edge;
+    longint end_edge;
+    longint limit;
+    longint last_release;
+    int rises_before;
+    int falls_before;
+    int rises;
+    int falls;
+    string name;
+
+    // hold the family in reset until READY reads clear
+    wait_hclk(6);
+    rises_before = valid_rises;
+    falls_before = valid_falls;
+    @(posedge ck_adc);
+    #0.2 rst_n = 1'b0;
+    do
+      master.read_ok(REG_HSTATUS, data);
+    while (data[0]);
+
+    // The write's address phase is two hclk edges after start, so plan the
+    // rise of rst_n 0.2 ns after the ck_adc edge nearest k cycles after the
+    // data phase.
+    @(posedge hclk);
+    start = $realtime;
+    #0.3;
+    data_end = start + 3.0 * hclk_period;
+    offset = data_end + k * adc_step - adc_rise;
+    rise = adc_rise + adc_step * $floor(offset / adc_step + 0.5) + 0.2;
+    soft_write = new(REG_SOFT_RESET, 1'b1, HSIZE_WORD);
+    soft_write.wdata = 32'h1;
+    beats.push_back(soft_write);
+    soft_read = new(REG_SOFT_RESET, 1'b0, HSIZE_WORD);
+    beats.push_back(soft_read);
+    fork
+      master.run(beats);
+      begin
+        #(rise - $realtime);
+        rst_n = 1'b1;
+        rise_edge = edge_count;
+      end
+    join
+    data_end = soft_write.done_time;
+    end_edge = edge_at(data_end);
+    name = $sformatf("SOFT_RESET write in rst_n, data phase ending %.1f ck_adc cycles before rst_n rises, hclk %.1f ns",
+                     (rise - data_end) / adc_step, hclk_period);
+    if (soft_write.resp != OKAY)
+      bench_error($sformatf("%s: the write got ERROR", name));
+    if (soft_read.done_time < rise + 11.0 * adc_step &&
+        (soft_read.resp != OKAY || soft_read.rdata !== 32'h0))
+      bench_error($sformatf("%s: the next transfer reads SOFT_RESET 0x%08h with the family in reset",
+                            name, soft_read.rdata));
+
+    // count the releases up to the bound, and a reset after the last
+    limit = rise_edge + 15;
+    if (end_edge + soft_release_bound() > limit)
+      limit = end_edge + soft_release_bound();
+    wait_until_edge(limit + 29);
+    rises = valid_rises - rises_before;
+    falls = valid_falls - falls_before;
+    last_release = last_rise_edge - 21;
+    if ((rises < 1 || rises > 2) != wrong("soft_reset_releases"))
+      bench_error($sformatf("%s: released %0d times", name, rises));
+    else if (falls != rises)
+      bench_error($sformatf("%s: %0d releases but %0d resets, left in reset", name, rises, falls));
+    else if (last_release > limit)
+      bench_error($sformatf("%s: last release edge %0d edges after the data phase, limit %0d", name,
+                            last_release - end_edge, limit - end_edge));
+    else if (out_valid !== 1'b1)
+      bench_error($sformatf("%s: out_valid low after the last release", name));
+    if (rises >= 1 && last_release - end_edge > latest)
+      latest = int'(last_release - end_edge);
+    if (rises == 2) begin
+      if (twice_first > k)
+        twice_first = k;
+      if (twice_last < k)
+        twice_last = k;
+    end
+    if (rises >= 1 && rises <= 2)
+      counts[rises - 1]++;
+
+    wait_ready(name);
+    master.read_expect(REG_SOFT_RESET, 32'h0, 32'hffff_ffff, {name, ", SOFT_RESET at the end"});
+  endtask
+
   task automatic test_port_resets();
     int errors;
     int okays;
     int counts [2];
     real early_times [13] = '{-2.0, 2.0, 4.0, 6.0, 8.0, 10.0, 12.0, 14.0, 16.0, 18.0, 20.0, 30.0, 40.0};
     real hclk_periods [3] = '{16.0, 5.0, 4.0};
+    real soft_periods [3] = '{16.0, 6.0, 4.0};
 
     watchdog_us = $realtime / 1000.0 + 400.0;
     power_on_reset();
@@ -4121,6 +4336,37 @@ module tumaco_lin_tb;
             hresetn_trial("hresetn", kind, gap, fall_after, counts);
       progress($sformatf("hresetn in a write at hclk %.1f ns: %0d answered before it, %0d abandoned",
                          hclk_periods[i], counts[0], counts[1]));
+    end
+
+    // hresetn in a SOFT_RESET write
+    for (int i = 0; i < 3; i++) begin
+      int latest;
+      set_hclk(hclk_periods[i]);
+      counts = '{0, 0};
+      latest = 0;
+      for (int fall_after = 0; fall_after < 5; fall_after++)
+        soft_reset_hresetn_trial(fall_after, 1'b0, counts, latest);
+      soft_reset_hresetn_trial(0, 1'b1, counts, latest);
+      progress($sformatf("SOFT_RESET write meeting hresetn at hclk %.1f ns: %0d reset the family, %0d left it running, release at most %0d edges after the data phase (bound %0d)",
+                         hclk_periods[i], counts[1], counts[0], latest, soft_release_bound()));
+    end
+
+    // SOFT_RESET write at the end of rst_n
+    for (int i = 0; i < 3; i++) begin
+      int twice_first;
+      int twice_last;
+      int latest;
+      set_hclk(soft_periods[i]);
+      counts = '{0, 0};
+      twice_first = 99;
+      twice_last = -99;
+      latest = 0;
+      for (int k = -2; k <= 25; k++)
+        soft_reset_rst_n_trial(k, counts, twice_first, twice_last, latest);
+      progress($sformatf("SOFT_RESET write at the end of rst_n at hclk %.1f ns: %0d released once, %0d twice%s, last release at most %0d edges after the data phase (bound %0d)",
+                         soft_periods[i], counts[0], counts[1],
+                         counts[1] > 0 ? $sformatf(" (k %0d to %0d)", twice_first, twice_last) : "",
+                         latest, soft_release_bound()));
     end
     set_hclk(4.0);
   endtask

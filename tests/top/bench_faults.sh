@@ -61,8 +61,8 @@ build() {
 }
 
 # Run a test that must fail on a mismatch or an assertion that names the
-# check. The ordering run fails on clean RTL too, so the verdict alone says
-# nothing there.
+# check. The ordering and port_resets runs fail on clean RTL too, so the
+# verdict alone says nothing there.
 failures=0
 must_fail() {
   local name=$1
@@ -87,7 +87,7 @@ wanted() {
 }
 
 # wrong expectations, one for each check of the corrections, ordering and status_polls runs, the ID,
-# and the reset, CLAMPED and LOAD_FRAMES checks of port_resets and correction_flags
+# and the reset, SOFT_RESET, CLAMPED and LOAD_FRAMES checks of port_resets and correction_flags
 if [ "$which" != copies ]; then
   build bench
   while read -r check pattern; do
@@ -131,6 +131,8 @@ LIST
   must_fail bench ahb "major version" +wrong=id
   must_fail bench port_resets "once READY is set again" +wrong=reset_effect
   must_fail bench port_resets "(the word reads|shows a TRAIN)" +wrong=hresetn_data
+  must_fail bench port_resets "the family was (not )?reset" +wrong=soft_reset_hresetn
+  must_fail bench port_resets "released [0-9]+ times" +wrong=soft_reset_releases
   must_fail bench correction_flags "CLAMPED" +wrong=clamped
   must_fail bench correction_flags "nothing loaded, but LOAD_FRAMES" +wrong=load_frames
 fi
@@ -207,6 +209,20 @@ if [ "$which" != expectations ]; then
     build waiting_in_step \
       "rtl/top/training_control.sv=s/assign waiting = state == WAIT_WINDOW \&\& !solve_busy;/assign waiting = state == WAIT_WINDOW;/"
     must_fail waiting_in_step ordering "WAITING set while TRAIN waits for the estimator" +keep_going
+  fi
+
+  if wanted soft_reset_ignores_hresetn; then
+    build soft_reset_ignores_hresetn \
+      "rtl/top/ahb_slave.sv=s/if (soft_reset_taken\[1\] \&\& reset_n) begin/if (soft_reset_taken[1]) begin/"
+    must_fail soft_reset_ignores_hresetn port_resets "the family was reset .*but hresetn fell before the data phase ended" +keep_going
+  fi
+
+  # The copy drops the soft reset only when it sees the release fall, which
+  # never happens for a write made while rst_n holds the family in reset.
+  if wanted soft_reset_waits_for_fall; then
+    build soft_reset_waits_for_fall \
+      "rtl/top/ahb_slave.sv=s/^  \/\/ keep the soft reset until the release is seen withdrawn\$/  logic release_was_seen;\n\n  always_ff @(posedge hclk) begin\n    release_was_seen <= release_seen;\n  end\n\n&/;s/end else if (!reset_n || !release_seen) begin/end else if (!reset_n || (release_was_seen \&\& !release_seen)) begin/"
+    must_fail soft_reset_waits_for_fall port_resets "released 0 times" +keep_going
   fi
 fi
 
