@@ -19,7 +19,7 @@ one after another, each from its own power-up reset. The sign-off command adds
 ``+period_ns`` of the first clock last, and the bench takes it as the ck_adc
 period, so ck_adc must be the first clock of the design description. hclk runs
 at 4 ns and ck_pt at 0.941176 ns, asynchronous to ck_adc. ``port_resets``
-changes the hclk period to 16 ns and 5 ns for some of its cases.
+changes the hclk period to 16, 6 and 5 ns for some of its cases.
 
 The AHB master hands each list of beats to the pin module through a mailbox,
 and the pin module drives the pins from its own variables 0.1 ns after the hclk
@@ -144,7 +144,8 @@ bench is built, from the top's sign-off function run on release 1.2's RTL and
 bench, with six runs side by side. The times of ``closed_loops``,
 ``port_resets`` and ``correction_flags`` were measured instead with the
 simulator build of ``tests/top/bench_faults.sh``, two or three runs side by
-side.
+side, and that of ``port_resets`` again alone once its SOFT_RESET cases were
+added (2.1 s before them).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -250,12 +251,15 @@ side.
        ``port_resets`` (below): DRIFT and DELAY_LOAD writes, 258 against a
        two-cycle ``rst_n`` and 78 after a soft reset, at 250, 200 and 62.5
        MHz, with ERROR leaving no effect and every answer within the bound,
-       and 120 writes whose data phase meets ``hresetn``
-     - R5, R6
-     - 0.4 and 2.7
+       120 writes whose data phase meets ``hresetn``, and SOFT_RESET writes,
+       18 against ``hresetn`` and 84 at the end of ``rst_n``
+     - R5, R6, R46
+     - 0.4 and 2.4
      - ``resets`` passes. ``port_resets`` fails on release 1.2's RTL (see
-       Checks seen to fail) and passes with the mended AHB port and training
-       control
+       Checks seen to fail). On release 1.3's RTL it fails in 76 of the 84
+       SOFT_RESET writes at the end of ``rst_n``, where the next transfer
+       reads SOFT_RESET as 1 with the family in reset, and its other checks
+       pass
    * - ``+test=dividers``
      - after power-up, ``rst_n`` and a soft reset: the release edge 11 to 15
        edges after ``rst_n`` rises, APPLY_M and CAPTURE_M0 on capture-edge
@@ -301,9 +305,10 @@ Together the runs took about 19 s after the build, in the run named above,
 before ``train_gaps``, ``port_resets`` and ``correction_flags`` were added.
 Those three add about 8 s, measured outside sign-off.
 ``tests/top/bench_faults.sh`` runs each check of the ``corrections``,
-``ordering`` and ``status_polls`` runs, and the ID check of ``ahb``, once with
-a wrong expectation (``+wrong=NAME``), and some of them once more on a broken
-copy of the RTL, and each must fail.
+``ordering`` and ``status_polls`` runs, the ID check of ``ahb`` and the reset
+and SOFT_RESET checks of ``port_resets``, once with a wrong expectation
+(``+wrong=NAME``), and some of them once more on a broken copy of the RTL, and
+each must fail.
 
 Release 1.1's bench was a patch to release 1.0's bench, applied with the RTL
 patch to a copy of the sources. Release 1.2 takes both into ``rtl/`` and
@@ -370,6 +375,60 @@ then drives 0xA5A5A5A5 or 0x00000002 on HWDATA. The write is a byte write of
 0x11225A44 or 0x11223344 with the other half of the word kept, or a CMD write
 of DELAY_LOAD, after which STATUS must show no bit of a TRAIN. These run at
 62.5, 200 and 250 MHz.
+
+A SOFT_RESET write of 1 meets ``hresetn`` falling 0.5 ns after its address
+phase or one to four hclk edges later, or 0.5 ns before the edge that ends its
+data phase, at 62.5, 200 and 250 MHz. ``hresetn`` stays low for three hclk
+edges. While it is low the master drives 0xFFFFFFFF on HWDATA if the data
+phase had not ended and 0 if it had, so that a port that takes the master's
+value gets the wrong outcome. The family must be reset, which the bench sees
+as a new rise of ``out_valid``, exactly when the master saw the data phase
+end before ``hresetn`` fell. Without a reset ``out_valid`` must stay high and
+the first read after ``hresetn`` must show READY, and after a reset READY
+must set again. SOFT_RESET must read 0 at the end.
+
+A SOFT_RESET write of 1 also meets the end of ``rst_n``, at 62.5, 166.7 and
+250 MHz with ``adc_valid`` high. ``rst_n`` is held low until READY reads clear,
+and the write's data phase ends ``k`` ck_adc cycles before ``rst_n`` rises,
+``k`` from -2 to 25. The write must end with OKAY. A read of SOFT_RESET in the
+next transfer must return 0 when it ends within 11 edges of the rise, while the
+family is still held in reset. The bench counts the rises and falls of
+``out_valid``, and the family must be released once, or released, reset once
+more and released again. ``out_valid`` must be high at the end, READY must set
+and SOFT_RESET must read 0.
+
+In both cases the last release edge must come within 10 hclk cycles and 24
+ck_adc cycles of the end of the data phase, or 15 edges after the first edge
+that samples ``rst_n`` high if that is later. The soft reset can wait for the
+port to see the release, report it and then see it withdrawn. With the two
+edges before it is sent and the synchronizers that takes 9 hclk and 9 ck_adc
+cycles, and the eight cycles and the capture edge add 12 more. The rest covers
+the phases of the two clocks.
+
+.. list-table:: SOFT_RESET writes on release 1.3's RTL
+   :header-rows: 1
+
+   * - Case
+     - hclk
+     - Outcome
+     - Last release after the data phase (bound)
+   * - ``hresetn``
+     - 16, 5, 4 ns
+     - at each period 4 writes reset the family and 2 left it running, as
+       the data phase required
+     - 99 (195), 41 (78), 33 (67) edges
+   * - end of ``rst_n``
+     - 16 ns
+     - 24 released once, 4 twice (``k`` from -2 to 1)
+     - 116 (195) edges
+   * - end of ``rst_n``
+     - 6 ns
+     - 28 released once
+     - 41 (88) edges
+   * - end of ``rst_n``
+     - 4 ns
+     - 28 released once
+     - 41 (67) edges
 
 ``correction_flags`` needs a Newton step whose correction is limited. Its
 case, written by ``tests/gen_flags.py``, is a converter 0.2 sample late and
@@ -539,6 +598,25 @@ input was then restored.
      - correction_flags, ``ABORT after a soft reset, ABORT ended 1505 edges
        after the TRAIN write: nothing loaded, but LOAD_FRAMES reads 1484, was
        0`` and the same at 1509
+   * - SOFT_RESET write against ``hresetn``
+     - a copy of the RTL whose port sends the soft reset without looking at
+       the synchronized ``hresetn``, and ``+wrong=soft_reset_hresetn``
+     - port_resets, ``SOFT_RESET write, hresetn falling 0.5 ns after
+       address-phase edge + 0, hclk 16.0 ns: the family was reset (release
+       edge 63 edges after the data phase), but hresetn fell before the data
+       phase ended``, in the 6 writes whose data phase had not ended
+   * - releases after a SOFT_RESET write at the end of ``rst_n``
+     - a copy of the RTL whose port drops the soft reset only when it sees
+       the release fall, and ``+wrong=soft_reset_releases``
+     - port_resets, ``SOFT_RESET write in rst_n, data phase ending 21.8 ck_adc
+       cycles before rst_n rises, hclk 16.0 ns: released 0 times``, then
+       READY not set and SOFT_RESET reading 1
+   * - SOFT_RESET read in the transfer after a write made in ``rst_n``
+     - release 1.3's RTL. This miss stands
+     - port_resets, ``SOFT_RESET write in rst_n, data phase ending 6.6 ck_adc
+       cycles before rst_n rises, hclk 16.0 ns: the next transfer reads
+       SOFT_RESET 0x00000001 with the family in reset``, in 76 of the 84
+       writes. In the other 8 the read ends too late to be checked
 
 Mutants
 =======
@@ -774,6 +852,10 @@ as it should.
 
 These cases are not covered by the runs:
 
+* A release of the family that the soft reset follows within 20 cycles
+  shows no ``out_valid``, so ``port_resets`` counts it as one release and
+  cannot tell it from a single late release. At 62.5 MHz the run sees two
+  releases only for writes that end up to one cycle before ``rst_n`` rises.
 * Round 2 of ``closed_loop`` is judged by its timing error only, because its
   window and load frames depend on round 1. Its output frames after each load
   are not compared, for the same reason. ``train_gaps`` compares its round 2
