@@ -63,7 +63,7 @@ package tumaco_tb_pkg;
   // ID fields of release 1.3
   localparam logic [15:0] ID_BLOCK    = 16'h7475;
   localparam logic [7:0]  ID_MAJOR    = 8'h01;
-  localparam logic [7:0]  ID_REVISION = 8'h03;
+  localparam logic [7:0]  ID_REVISION = 8'h04;
 
   // CMD bits
   localparam int CMD_CAPTURE       = 0;

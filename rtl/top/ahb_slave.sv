@@ -32,7 +32,7 @@ module ahb_slave (
   // metal-only revision can change it.
   localparam logic [15:0] ID_BLOCK = 16'h7475;
   localparam logic [7:0] ID_MAJOR = 8'h01;
-  localparam logic [7:0] ID_REVISION = 8'h03;
+  localparam logic [7:0] ID_REVISION = 8'h04;
 
   // The request stays low this long after it falls, so that the ck_d4 end
   // sees every low phase. After hresetn the wait is longer, to cover the
@@ -151,11 +151,13 @@ module ahb_slave (
   assign take_error = take && address_fault(phase_address, phase_size);
   assign take_hclk = take && !address_fault(phase_address, phase_size) && hclk_register(phase_address[15:2]);
 
-  // read the hclk registers, with a soft reset written in this cycle seen at once
+  // Read the hclk registers, with a soft reset written in this cycle seen at once
+  // SOFT_RESET reads 0 while the port sees the release withdrawn, so that a
+  // write made while the family is already in reset never reads 1.
   always_comb begin
     case (phase_address[3:2])
       2'b00: hclk_read_value = {ID_BLOCK, ID_MAJOR, revision};
-      2'b01: hclk_read_value = {31'd0, soft_reset_request || (soft_reset_pending && release_seen) || soft_reset_write};
+      2'b01: hclk_read_value = {31'd0, (soft_reset_request || soft_reset_pending || soft_reset_write) && release_seen};
       default: hclk_read_value = {31'd0, ready && !soft_reset_write};
     endcase
   end

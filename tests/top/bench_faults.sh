@@ -224,6 +224,14 @@ if [ "$which" != expectations ]; then
       "rtl/top/ahb_slave.sv=s/^  \/\/ keep the soft reset until the release is seen withdrawn\$/  logic release_was_seen;\n\n  always_ff @(posedge hclk) begin\n    release_was_seen <= release_seen;\n  end\n\n&/;s/end else if (!reset_n || !release_seen) begin/end else if (!reset_n || (release_was_seen \&\& !release_seen)) begin/"
     must_fail soft_reset_waits_for_fall port_resets "released 0 times" +keep_going
   fi
+
+  # The copy reads SOFT_RESET as release 1.3 did, with the write and the
+  # request shown also while the family is in reset.
+  if wanted soft_reset_reads_in_reset; then
+    build soft_reset_reads_in_reset \
+      "rtl/top/ahb_slave.sv=s/(soft_reset_request || soft_reset_pending || soft_reset_write) \&\& release_seen}/soft_reset_request || (soft_reset_pending \&\& release_seen) || soft_reset_write}/"
+    must_fail soft_reset_reads_in_reset port_resets "reads SOFT_RESET 0x00000001 with the family in reset" +keep_going
+  fi
 fi
 
 if [ "$failures" -ne 0 ]; then

@@ -267,7 +267,7 @@ module smoke_tb;
 
     $display("hclk registers");
     read_word(ID, value, 1'b0);
-    check("ID value", value === 32'h7475_0103);
+    check("ID value", value === 32'h7475_0104);
     wait_ready();
     read_word(16'h7FF0, value, 1'b1);
 

@@ -25,7 +25,7 @@ module xprop_tb;
   localparam logic [15:0] ID = 16'h7000;
   localparam logic [15:0] HSTATUS = 16'h7008;
   localparam logic [15:0] FRAME = 16'h7134;
-  localparam logic [31:0] ID_VALUE = 32'h7475_0103;
+  localparam logic [31:0] ID_VALUE = 32'h7475_0104;
 
   logic         ck_adc = 1'b0;
   logic         hclk = 1'b0;
