@@ -16,7 +16,8 @@ plan and the change. Rows from R36 on come from a second review, by the same
 reviewer, of the changes that landed after it: the shift hold stage's check,
 the top's shift ECO at the slow corner, the router marker re-route, the spare
 group and revision pair checks, and the top pin table. Row R45 is a finding of
-the second review of the amended plan that the table had left out.
+the second review of the amended plan that the table had left out. Row R49 is
+a fault that the SOFT_RESET cases of the ``port_resets`` run found.
 
 Bench runs are named by their ``+test`` plusarg, as in the test plan. Each
 row says whether its test passes on the current design, and what part of the
@@ -690,8 +691,8 @@ case is not covered yet.
        request, or the soft reset, only once the synchronized ``hresetn``
        shows that it was high at that edge. Isolated writes take two more
        wait states
-     - ``port_resets`` for SRAM and CMD writes. No bench run covers the
-       SOFT_RESET write
+     - ``port_resets`` for SRAM and CMD writes, and for SOFT_RESET writes
+       whose data phase meets ``hresetn`` (release 1.4)
    * - R47
      - The estimator steps its cascades only in cycles whose pair is valid, so
        invalid frames inside a window shift the time index of every later
@@ -710,3 +711,19 @@ case is not covered yet.
      - medium
      - Both are written when the correction is sent
      - ``correction_flags`` (in ``corrections,correction_flags``)
+   * - R49
+     - A SOFT_RESET write made while ``rst_n`` holds the family in reset reads
+       back 1, 0, 0, 1 and then 0 in the transfers after it: the write itself
+       and the one-edge pulse of the request show, while the held request is
+       masked. Software that polls for 0 can take the soft reset as done
+       before it is sent, and the soft reset can then release the family a
+       second time. Release 1.3's description says that the bit reads 1 until
+       the family has entered reset.
+     - medium
+     - SOFT_RESET reads 0 whenever the port sees the release withdrawn, and
+       the write, the held write and the request only while it sees the
+       release (release 1.4)
+     - ``port_resets``: a read in the transfer after each of 84 SOFT_RESET
+       writes at the end of ``rst_n``. It failed in 76 of them on release
+       1.3's RTL; the five reads that follow the write were traced in a probe
+       copy of the bench

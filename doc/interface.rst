@@ -600,20 +600,21 @@ table. Unused bits read 0. Signed fields are sign-extended to 32 bits on read.
    * - 0x7000
      - ID
      - RO
-     - 0x7475_0103
+     - 0x7475_0104
      - hclk
      - ``[31:16]`` block code 0x7475, ``[15:8]`` major version 0x01,
-       ``[7:0]`` revision. The register reads 0x7475_0103 in release 1.3,
-       0x7475_0102 in release 1.2 and 0x7475_0100 in releases 1.0 and 1.1
-       (see Release identification)
+       ``[7:0]`` revision. The register reads 0x7475_0104 in release 1.4,
+       0x7475_0103 in release 1.3, 0x7475_0102 in release 1.2 and
+       0x7475_0100 in releases 1.0 and 1.1 (see Release identification)
    * - 0x7004
      - SOFT_RESET
      - RW
      - 0
      - ``hresetn``
      - bit 0: write 1 to start a soft reset of the ck_adc family. The port
-       sends it two hclk edges after the write's data phase. Reads 1 until the
-       family has entered reset. Writing 0 has no effect
+       sends it two hclk edges after the write's data phase. Reads 1 from the
+       write until the family has entered reset, and 0 while the family is in
+       reset, also right after a write made then. Writing 0 has no effect
    * - 0x7008
      - HSTATUS
      - RO
@@ -793,6 +794,9 @@ changes between them.
    * - 1.3
      - 0x7475_0103
      - 0x03
+   * - 1.4
+     - 0x7475_0104
+     - 0x04
 
 Releases 1.0 and 1.1 read the same ID. If software must tell them apart, it
 can do so only by their behaviour, for example by the STATUS rule in Busy and
