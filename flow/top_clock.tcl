@@ -85,6 +85,34 @@ foreach clock {ck_d2 ck_d4} {
 
 clock_tree_synthesis -max_skew $tree_max_skew -root_buf $clock_root_cell -buf_list $clock_buffer_cells
 
+# Build each divided clock's branch again on its own, with the clock gates under it
+# The tree builder balances the branch behind each divided clock's mux against the ck_adc tree, so its
+# depth follows that tree's, which differed by 50 ps between two builds of one floor plan and took
+# ck_d4 40 ps past its target. Built alone, the branch is no deeper than its registers need, and the
+# divider's delay buffers below bring it up to its target. A clock gate's own branch is built first,
+# since a branch built behind a gate in the same call is not balanced against the rest, and one left
+# at the old depth comes late.
+foreach clock {ck_d2 ck_d4} {
+    set gate [get_cells *u_$clock?u_mux?u_gate]
+    set gate_net [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
+    set branch [get_cells -quiet clkbuf_*_$gate_net]
+    if {![llength $branch]} { error "no tree buffers behind $clock's mux on $gate_net" }
+    remove_buffers {*}[lmap cell $branch { get_full_name $cell }]
+    set gate_net [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
+    foreach pin [get_pins -of_objects [get_nets $gate_net] -filter "direction == input"] {
+        set cell [$pin instance]
+        if {![string match ICG* [get_property $cell ref_name]]} continue
+        set gated_net [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+        set gated_branch [get_cells -quiet clkbuf_*_$gated_net]
+        if {[llength $gated_branch]} { remove_buffers {*}[lmap buffer $gated_branch { get_full_name $buffer }] }
+        set gated_net [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+        puts "top: the branch behind [get_full_name $cell] built again on $gated_net"
+        clock_tree_synthesis -clk_nets $gated_net -max_skew $tree_max_skew -root_buf $clock_root_cell -buf_list $clock_buffer_cells
+    }
+    puts "top: $clock's branch of [llength $branch] buffers taken out, built again on $gate_net"
+    clock_tree_synthesis -clk_nets $gate_net -max_skew $tree_max_skew -root_buf $clock_root_cell -buf_list $clock_buffer_cells
+}
+
 # Run a buffered trunk from the port east along the strip above the lanes
 # A buffer stands next to the port and another over each lane's clock pin. The trunk is built east to
 # west, so that each new buffer drives the one after it and the lane pin at its place.

@@ -49,13 +49,12 @@ set late_branch_cell BUFx8_ASAP7_75t_R
 set late_branch_offset 30
 set lane_divided_inputs rst_n
 # The top's own trees come out faster once routed and extracted than the placement estimate shows:
-# about 25 ps on ck_adc and 28 ps on ck_d2, and 33 to 35 ps on ck_d4, whose registers also spread from
-# about 7 ps at placement to about 19 ps routed. The ck_adc and ck_d2 targets are raised by their
-# gain. The ck_d4 target is raised by 30 ps, less than its gain, which puts its routed registers near
-# 682 ps, so that they span about 672 to 691 ps: above the window's 664 ps floor, and under the 700 ps
-# that keeps every pair with the lanes' late crossing registers (600 ps and later) within the 100 ps
-# crossing skew. A larger ck_adc raise took the input port registers over their window after the
-# functional ECO's port clock buffers, a smaller one the reset synchronizer under it.
+# about 25 ps on ck_adc, 28 ps on ck_d2 and 28 to 35 ps on ck_d4. The ck_adc and ck_d2 targets are
+# raised by their gain. The ck_d4 target is raised by 30 ps, which puts its routed registers at about
+# 672 to 695 ps: above the window's 664 ps floor, and under the 700 ps that keeps every pair with the
+# lanes' late crossing registers (600 ps and later) within the 100 ps crossing skew. A larger ck_adc
+# raise took the input port registers over their window after the functional ECO's port clock
+# buffers, a smaller one the reset synchronizer under it.
 set routed_gain {ck_adc 25 ck_d2 28 ck_d4 30}
 # The top's divided registers sit this far under the lanes' ck_d2, toward the ck_adc registers that they
 # exchange data with (R11). In run T5 ck_d4 stood at 696 ps and its pairs with the earliest lane's
