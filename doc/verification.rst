@@ -258,8 +258,8 @@ added (2.1 s before them).
      - ``resets`` passes. ``port_resets`` fails on release 1.2's RTL (see
        Checks seen to fail). On release 1.3's RTL it fails in 76 of the 84
        SOFT_RESET writes at the end of ``rst_n``, where the next transfer
-       reads SOFT_RESET as 1 with the family in reset, and its other checks
-       pass
+       reads SOFT_RESET as 1 with the family in reset (review R49). It
+       passes on release 1.4's RTL
    * - ``+test=dividers``
      - after power-up, ``rst_n`` and a soft reset: the release edge 11 to 15
        edges after ``rst_n`` rises, APPLY_M and CAPTURE_M0 on capture-edge
@@ -405,7 +405,7 @@ edges before it is sent and the synchronizers that takes 9 hclk and 9 ck_adc
 cycles, and the eight cycles and the capture edge add 12 more. The rest covers
 the phases of the two clocks.
 
-.. list-table:: SOFT_RESET writes on release 1.3's RTL
+.. list-table:: SOFT_RESET writes on release 1.3's and 1.4's RTL, the same in both
    :header-rows: 1
 
    * - Case
@@ -612,7 +612,8 @@ input was then restored.
        cycles before rst_n rises, hclk 16.0 ns: released 0 times``, then
        READY not set and SOFT_RESET reading 1
    * - SOFT_RESET read in the transfer after a write made in ``rst_n``
-     - release 1.3's RTL. This miss stands
+     - release 1.3's RTL, and the copy ``soft_reset_reads_in_reset`` of the
+       bench fault script, which reads SOFT_RESET as release 1.3 does
      - port_resets, ``SOFT_RESET write in rst_n, data phase ending 6.6 ck_adc
        cycles before rst_n rises, hclk 16.0 ns: the next transfer reads
        SOFT_RESET 0x00000001 with the family in reset``, in 76 of the 84
