@@ -30,8 +30,48 @@ At commit 0bb627c, ``make signoff`` rebuilds release 1.0's lane and top and
 then makes release 1.1's change on that top (``make eco1``), and signs off
 ``signoff/tumaco_lin_eco1.toml``. At commit b35f1f1 it rebuilds and signs off
 release 1.0. At commit 28cbc84 it rebuilds and signs off release 1.2's lane
-and top, and at commit d126de1 release 1.3's. The build is deterministic: run R2 rebuilt release 1.0's parasitics
-byte for byte from the same commit.
+and top, at commit d126de1 release 1.3's, and at commit 2db7586 release 1.4's.
+The build is deterministic: run R2 rebuilt release 1.0's parasitics byte for
+byte from the same commit, and run R5 rebuilt release 1.4's top to the same DEF
+and netlist.
+
+Release 1.4
+===========
+
+Commit: 2db7586. Release run: R5 (``runs/r5_release.rst``), made in the repository's own
+checkout and a work tree of its commits, with the build folder of the session
+before, not in a clean clone.
+
+Release 1.4 mends the read-back of SOFT_RESET and meets every clock target at
+SS. It is a new layout of the top from synthesis to GDS, not an ECO, with
+release 1.3's floor plan, pins and abstract. The lane is release 1.3's,
+rebuilt from the same files to the same GDS. Its changes:
+
+- SOFT_RESET reads 0 whenever the port sees the release withdrawn. A write
+  made while ``rst_n`` holds the family in reset read back 1, 0, 0, 1 and 0
+  in release 1.3, so software polling for 0 could take the soft reset as done
+  before it was sent (review R49).
+- The ID register reads 0x7475_0104.
+- Each divided clock's branch of the top's tree is built again on its own
+  after the tree, and the divided clock's root buffer is sized after its
+  delay buffers. The top's ck_d4 registers stand at 672.5 to 694.2 ps at SS,
+  and the worst crossing pair at 89.9 ps (100.2 ps in release 1.3).
+- Layout streams carry no time stamps, so a stream of the same layout gives
+  the same bytes.
+
+Verdicts of run R5:
+
+- Lane: SIGNOFF PASS with the release bars, 28 checks.
+- Top: SIGNOFF PASS with the release bars, 31 checks. The plain run before
+  it failed only ``levels``, since the lane's report predated the RTL change.
+- Own checks: the clock targets pass at SS and miss every FF window, as in
+  every release (``signoff/pending``). The threshold mix, the floor plan
+  checks and the simulations pass. Flat timing, the IR-drop sum, the scan
+  enable check and ``make handoff-check`` were not run on this layout.
+
+Open items: the FF insertion windows, as in every release; review R20's ABORT
+windows (R27); the lane's thin setup margin (+3.8 ps); and the review rows
+that are still open (R33's flow part, R36 to R40 and R41's check item).
 
 Release 1.3
 ===========

@@ -328,6 +328,16 @@ the paths, the cause and what followed.
      - 37 edges by the stage's estimate, routed clean
      - 0
      - 11,259 / 105,746
+   * - R5
+     - both
+     - release 1.4: SIGNOFF PASS with the release bars for the lane and the
+       top; every SS clock target met, FF windows missed
+     - +3.8 (lane), +12.5 (top), sign-off
+     - 0
+     - +4.8 (top, FF shift)
+     - 0
+     - 0
+     - 11,259 / 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,

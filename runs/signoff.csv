@@ -14,20 +14,20 @@ tumaco_lane,synth_cells,39095
 tumaco_lane,timed_endpoints,32527
 tumaco_lane,wire_length_um,187776
 tumaco_lin,bench_samples_per_kcycle,4000
-tumaco_lin,cell_area_um2,6400.98
+tumaco_lin,cell_area_um2,5869.46
 tumaco_lin,core_area_um2,104235
 tumaco_lin,die_area_um2,105746
-tumaco_lin,excepted_endpoints,15876
+tumaco_lin,excepted_endpoints,15912
 tumaco_lin,exceptions,26
-tumaco_lin,hold_slack_ns,0.001508
+tumaco_lin,hold_slack_ns,0.004756
 tumaco_lin,max_delays_ns,14.9412
 tumaco_lin,multicycles,12
 tumaco_lin,period_ns,0.941176
-tumaco_lin,power_mw,131.105
-tumaco_lin,setup_slack_ns,0.019614
-tumaco_lin,synth_cells,20645
+tumaco_lin,power_mw,130.115
+tumaco_lin,setup_slack_ns,0.012516
+tumaco_lin,synth_cells,20597
 tumaco_lin,timed_endpoints,30058
-tumaco_lin,wire_length_um,735371
+tumaco_lin,wire_length_um,720931
 tumaco_lin_eco1,bench_samples_per_kcycle,4000
 tumaco_lin_eco1,cell_area_um2,5424.97
 tumaco_lin_eco1,core_area_um2,104235
