@@ -614,7 +614,9 @@ table. Unused bits read 0. Signed fields are sign-extended to 32 bits on read.
      - bit 0: write 1 to start a soft reset of the ck_adc family. The port
        sends it two hclk edges after the write's data phase. Reads 1 from the
        write until the family has entered reset, and 0 while the family is in
-       reset, also right after a write made then. Writing 0 has no effect
+       reset, also right after a write made then. A write made after the
+       release edge but before READY has set again can read 0 before its soft
+       reset begins. Writing 0 has no effect
    * - 0x7008
      - HSTATUS
      - RO
@@ -1307,8 +1309,8 @@ included.
      - write of 1
      - ``rst_n`` holding the family in reset
      - OKAY, and SOFT_RESET reads 0. The family is released once if the
-       synchronized soft reset is set by the release edge. Otherwise it is
-       released, reset once more and released again
+       synchronized soft reset is set at least two edges before the release
+       edge. Otherwise it is released, reset once more and released again
      - ``ordering``
    * - SOFT_RESET
      - write of 1

@@ -6,7 +6,8 @@ Each release of ``tumaco_lin`` is one commit of this repository. ``make``
 rebuilds every release's databases from the commit's own files, so a release is
 named here by its commit and not by a tag, which a copy of the repository may
 not carry. The sign-off verdicts are those of the release run named in each
-section, made on a clean clone with an empty build folder.
+section, made on a clean clone with an empty build folder, unless the
+release's section says otherwise.
 
 Rebuilding a release
 ====================
