@@ -131,8 +131,14 @@ $(LANE)/shift_hold/shift_hold.odb: $(LANE)/clock/clock.odb $(call sums,$(LANE_FL
 	$(call layout_step,tumaco_lane,$(@D),flow/shift_hold.tcl,INPUT_DB=$< SDC_FILE=constraints/tumaco_lane_shift.sdc $(TWO_CORNERS))
 	cat $(@D)/reports/summary.txt
 
+# Lane hold from scan_enable in shift mode, one corner a session, which must be met before routing
+$(LANE)/shift_hold/%/scan_enable_hold.txt: $(LANE)/shift_hold/shift_hold.odb $(call sums,$(LANE_FLOW) constraints/tumaco_lane_shift.sdc flow/scan_enable_hold.tcl)
+	@echo "lane: hold from scan_enable in shift mode, $* corner"
+	$(call layout_step,tumaco_lane,$(@D),flow/scan_enable_hold.tcl,INPUT_DB=$< SDC_FILE=constraints/tumaco_lane_shift.sdc CORNER=$*)
+	cat $@
+
 # Lane global route
-$(LANE)/global_route/global_route.odb: $(LANE)/shift_hold/shift_hold.odb $(call sums,$(LANE_FLOW) flow/global_route.tcl $(ROUTE_FLOW))
+$(LANE)/global_route/global_route.odb: $(LANE)/shift_hold/shift_hold.odb $(LANE)/shift_hold/slow/scan_enable_hold.txt $(LANE)/shift_hold/fast/scan_enable_hold.txt $(call sums,$(LANE_FLOW) flow/global_route.tcl $(ROUTE_FLOW))
 	@echo "lane: global route"
 	$(call layout_step,tumaco_lane,$(@D),flow/global_route.tcl,INPUT_DB=$< $(TWO_CORNERS))
 	cat $(@D)/reports/summary.txt
@@ -202,6 +208,12 @@ $(LANE)/place/floorplan_check.txt: $(LANE)/place/placed.odb $(call sums,scripts/
 	@echo "lane: floor plan check"
 	$(call check_floorplan,tumaco_lane,$(LANE)/place/placed.def,$@)
 
+# The same check on the final lane, so that what the tree, the repairs and routing did to the spare groups
+# and the pins is seen on the layout that is handed on
+$(LANE)/final/floorplan_check.txt: $(LANE)/final/final.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lane.tcl flow/tumaco_lane_settings.tcl)
+	@echo "lane: floor plan check on the final layout"
+	$(call check_floorplan,tumaco_lane,$(LANE)/final/final.def,$@)
+
 # Floor plan check on a spoiled copy of the stitched lane
 # The copy has scan_enable moved to the south edge and one scan input cut, so the check must fail on both.
 $(CI)/spoiled_lane.def: $(LANE)/scan_stitch/scan_stitch.odb
@@ -268,7 +280,7 @@ lane-scan-stitch: $(LANE)/scan_stitch/scan_stitch.odb
 lane-place: $(LANE)/place/placed.odb
 lane-abstract: $(foreach corner,slow typical fast,$(LANE)/abstract/tumaco_lane_$(corner).lib)
 lane-image: $(LANE)/place/placed.png
-lane-check: $(LANE)/place/floorplan_check.txt
+lane-check: $(LANE)/place/floorplan_check.txt $(LANE)/final/floorplan_check.txt
 lane-equivalence: $(LANE)/place/equivalent
 lane-clock-tree: $(LANE)/clock_tree/clock_tree.odb
 lane-clock: $(LANE)/clock/clock.odb
@@ -351,8 +363,14 @@ $(TOP)/shift_hold/shift_hold.odb: $(TOP)/clock/clock.odb $(call sums,$(TOP_FLOW)
 	$(call layout_step,tumaco_lin,$(@D),flow/shift_hold.tcl,$(TOP_BLOCK) INPUT_DB=$< SDC_FILE=constraints/tumaco_lin_shift.sdc $(TWO_CORNERS))
 	cat $(@D)/reports/summary.txt
 
+# Top hold from scan_enable in shift mode, one corner a session, which must be met before routing
+$(TOP)/shift_hold/%/scan_enable_hold.txt: $(TOP)/shift_hold/shift_hold.odb $(call sums,$(TOP_FLOW) constraints/tumaco_lin_shift.sdc flow/scan_enable_hold.tcl) $(LANE_VIEWS)
+	@echo "top: hold from scan_enable in shift mode, $* corner"
+	$(call layout_step,tumaco_lin,$(@D),flow/scan_enable_hold.tcl,$(TOP_BLOCK) INPUT_DB=$< SDC_FILE=constraints/tumaco_lin_shift.sdc CORNER=$*)
+	cat $@
+
 # Top global route
-$(TOP)/global_route/global_route.odb: $(TOP)/shift_hold/shift_hold.odb $(call sums,$(TOP_FLOW) flow/top_global_route.tcl $(ROUTE_FLOW))
+$(TOP)/global_route/global_route.odb: $(TOP)/shift_hold/shift_hold.odb $(TOP)/shift_hold/slow/scan_enable_hold.txt $(TOP)/shift_hold/fast/scan_enable_hold.txt $(call sums,$(TOP_FLOW) flow/top_global_route.tcl $(ROUTE_FLOW))
 	@echo "top: global route"
 	$(call layout_step,tumaco_lin,$(@D),flow/top_global_route.tcl,$(TOP_BLOCK) INPUT_DB=$< $(TWO_CORNERS))
 	cat $(@D)/reports/summary.txt
@@ -393,9 +411,10 @@ $(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt: $(TOP)/eco_
 # period, and the repair adds no delay that the functional setup cannot take. The stage times the slow
 # corner alone. There the bypass runs furthest ahead of the functional tree, so the divided registers'
 # misses are largest (up to 33.6 ps in the first build of release 1.2, against 6.3 ps at FF), and setup
-# is judged at the corner that binds it. With both corners in one session the divided clocks mix the
-# corners' latencies: in that build the repair read misses that neither corner alone has, and put
-# 112 ps of buffers on a functional path with 67 ps to spare.
+# is judged at the corner that binds it. In that build a session of both corners read misses that
+# neither corner alone has, and the repair put 112 ps of buffers on a functional path with 67 ps to
+# spare. The cause was not traced: the shift constraints create no divided clock. The fast corner is
+# timed after the stage, in a session of its own (below).
 $(TOP)/eco/final.odb: $(TOP)/eco_func/final.odb $(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt $(call sums,$(TOP_FLOW) constraints/tumaco_lin_shift.sdc flow/top_eco.tcl flow/route_markers.tcl $(ROUTE_FLOW))
 	@echo "top: shift-mode hold ECO on the routed database"
 	$(call layout_step,tumaco_lin,$(@D),flow/top_eco.tcl,$(TOP_BLOCK) INPUT_DB=$< SPEF_FILE=$(word 2,$^) \
@@ -406,20 +425,49 @@ $(TOP)/eco/final.odb: $(TOP)/eco_func/final.odb $(TOP)/eco_func/tumaco_lin.spef 
 $(TOP)/eco/final.def $(TOP)/eco/tumaco_lin.v $(TOP)/eco/tumaco_lin.spef $(TOP)/eco/reports/summary.txt: $(TOP)/eco/final.odb
 	@test -f $@
 
-# Functional timing of the final top, which must still be met after the shift-mode ECO
-$(TOP)/eco/functional/reports/summary.txt: $(TOP)/eco/final.odb $(TOP)/eco/tumaco_lin.spef $(call sums,$(TOP_FLOW) flow/top_check.tcl $(ROUTE_FLOW))
-	@echo "top: functional timing after the ECOs"
-	$(call layout_step,tumaco_lin,$(TOP)/eco/functional,flow/top_check.tcl,$(TOP_BLOCK) INPUT_DB=$< SPEF_FILE=$(word 2,$^) $(TWO_CORNERS))
-	cat $@
-	if grep -E '^(slow|fast)_(setup|hold)_worst_slack_ps -' $@; then echo "functional timing missed after the ECOs"; exit 1; fi
+# Timing of the final top in both modes, one corner a session, which must still be met after the ECOs
+# The shift-mode ECO repairs at the slow corner alone, so shift-mode hold at the fast corner is first
+# timed here. Shift mode is timed at the tester's period, and each corner in a session of its own, as
+# sign-off times them.
+TOP_FINAL_TIMING := $(foreach mode,functional shift,$(foreach corner,slow fast,$(TOP)/eco/$(mode)/$(corner)/reports/summary.txt))
+
+# $(call final_timing,folder,corner,constraints): false on a tool error or on any negative slack
+final_timing = $(call layout_step,tumaco_lin,$(1),flow/top_check.tcl,$(TOP_BLOCK) INPUT_DB=$(TOP)/eco/final.odb \
+	SPEF_FILE=$(TOP)/eco/tumaco_lin.spef CORNER=$(2) SDC_FILE=$(3)) && cat $(1)/reports/summary.txt && \
+	! grep -E '^(slow|fast)_(setup|hold)_worst_slack_ps -' $(1)/reports/summary.txt
+
+$(TOP)/eco/%/reports/summary.txt: $(TOP)/eco/final.odb $(TOP)/eco/tumaco_lin.spef $(call sums,$(TOP_FLOW) constraints/tumaco_lin_shift.sdc flow/top_check.tcl $(ROUTE_FLOW))
+	@echo "top: $(subst /, timing at the ,$*) corner after the ECOs"
+	$(call final_timing,$(TOP)/eco/$*,$(notdir $*),constraints/tumaco_lin_$(if $(filter shift/%,$*),shift,func).sdc) || \
+		{ echo "$(subst /, timing missed at the ,$*) corner after the ECOs"; exit 1; }
 
 $(TOP)/eco/final.gds: $(TOP)/eco/final.def $(LANE)/final/final.gds $(LANE)/abstract/tumaco_lane.lef flow/stream_gds.py
 	@echo "top: layout stream after the ECO"
 	$(call stream,$<,$@,$(LANE)/abstract/tumaco_lane.lef,$(LANE)/final/final.gds,0)
 
-$(TOP)/place/floorplan_check.txt: $(TOP)/place/placed.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lin.tcl flow/tumaco_lin_settings.tcl)
+$(TOP)/place/floorplan_check.txt: $(TOP)/place/placed.odb $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lin.tcl flow/tumaco_lin_settings.tcl flow/tumaco_lin_pins.txt)
 	@echo "top: floor plan check"
 	$(call check_floorplan,tumaco_lin,$(TOP)/place/placed.def,$@,LANE_LEF=$(LANE)/abstract/tumaco_lane.lef)
+
+# The same check on the top after its ECOs, the layout that is handed on
+$(TOP)/eco/floorplan_check.txt: $(TOP)/eco/final.def $(call sums,scripts/check_floorplan.tcl scripts/check_floorplan_tumaco_lin.tcl flow/tumaco_lin_settings.tcl flow/tumaco_lin_pins.txt)
+	@echo "top: floor plan check on the final layout"
+	$(call check_floorplan,tumaco_lin,$<,$@,LANE_LEF=$(LANE)/abstract/tumaco_lane.lef)
+
+# Floor plan check on the placed top with pt_in[26] one track (36 nm) east of its place in the pin table,
+# which must fail
+$(CI)/moved_pin_top.def: $(TOP)/place/placed.def
+	mkdir -p $(@D)
+	awk '/^    - pt_in\[26\] /{pin=1} pin && /\+ FIXED \(/{$$4=$$4+36; pin=0; sub(/^/,"        ")} {print}' $< > $@
+	! cmp -s $< $@
+
+.PHONY: check-pin-table-moved
+check-pin-table-moved: $(CI)/moved_pin_top.def
+	@echo "top: floor plan check on a layout with one pin off the pin table, which must fail"
+	if $(call check_floorplan,tumaco_lin,$<,$(CI)/moved_pin_check.txt,LANE_LEF=$(LANE)/abstract/tumaco_lane.lef); then \
+		echo "the floor plan check passed a pin off the pin table"; exit 1; fi
+	grep -E '^FAIL pin_table .*1 differ: pt_in\[26\]:M3,235368,0,235386,37;' $(CI)/moved_pin_check.txt
+	@echo "the floor plan check failed the moved pin, as it must"
 
 # Floor plan check on the placed top with one revision pair split and one tie cell removed, which must fail
 # Bit 3's TIEHI moves 30 um east, and bit 5 loses its TIELO, the cell that gives the bit in release 1.2.
@@ -449,14 +497,14 @@ top-global-place: $(TOP)/global_place/global_place.odb
 top-scan-stitch: $(TOP)/scan_stitch/scan_stitch.odb
 top-place: $(TOP)/place/placed.odb
 top-image: $(TOP)/place/placed.png
-top-check: $(TOP)/place/floorplan_check.txt
+top-check: $(TOP)/place/floorplan_check.txt $(TOP)/eco/floorplan_check.txt
 top-clock-tree: $(TOP)/clock_tree/clock_tree.odb
 top-clock: $(TOP)/clock/clock.odb
 top-shift-hold: $(TOP)/shift_hold/shift_hold.odb
 top-global-route: $(TOP)/global_route/global_route.odb
 top-detail-route: $(TOP)/detail_route/detail_route.odb
 top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds $(TOP)/final/final.png
-top-eco: $(TOP)/eco/final.odb $(TOP)/eco/final.gds $(TOP)/eco/final.png $(TOP)/eco/functional/reports/summary.txt
+top-eco: $(TOP)/eco/final.odb $(TOP)/eco/final.gds $(TOP)/eco/final.png $(TOP_FINAL_TIMING)
 
 # Both levels routed, with their layouts and the lane's views
 final: lane-final top-final
@@ -498,12 +546,12 @@ check-clock-targets-window: $(FINAL_TOP)/final.odb $(LANE)/final/final.odb
 	@echo "the clock target check failed the early window, as it must"
 
 # Continuous integration: the lane through global placement, scan stitch and spare cells, its equivalence
-# and its floor plan
+# and its floor plan, on the spare stage and on the final lane
 .PHONY: ci-flow
-ci-flow: $(LANE)/spares/equivalent $(LANE)/spares/floorplan_check.txt
+ci-flow: $(LANE)/spares/equivalent $(LANE)/spares/floorplan_check.txt $(LANE)/final/floorplan_check.txt
 	@mkdir -p $(CI)
 	@cp $(LANE)/spares/spares.def $(CI)/tumaco_lane.def
-	@echo "ci-flow: lane synthesized, placed, stitched, given its spare cells, proved equal to the RTL and checked against its floor plan"
+	@echo "ci-flow: lane synthesized, placed, stitched, given its spare cells, proved equal to the RTL and checked against its floor plan, there and routed"
 
 # Both levels placed
 .PHONY: place

@@ -122,6 +122,67 @@ check-scan-enable-timing-spoiled:
 	grep -E '^FAIL arrival_slow ' $(SCAN_ENABLE)/spoiled/slow.txt
 	@echo "the scan enable check failed the 500 ps limit, as it must"
 
+# The shift hold check must stop on the lane's shift hold database when scan_enable may arrive 300 ps
+# before its clock, under the hold slack that the tree gives
+.PHONY: check-scan-enable-hold-spoiled
+check-scan-enable-hold-spoiled: $(LANE)/shift_hold/shift_hold.odb
+	@echo "the shift hold check with scan_enable 300 ps early, which must fail"
+	mkdir -p $(CI)/scan_enable_hold
+	cp constraints/tumaco_lane_shift.sdc $(CI)/scan_enable_hold/early.sdc
+	echo 'set_input_delay {*}$$ck_adc_outside -min -300 [get_ports scan_enable]' >> $(CI)/scan_enable_hold/early.sdc
+	if LEVEL=tumaco_lane RESULT_DIR=$(CI)/scan_enable_hold SDC_FILE=$(CI)/scan_enable_hold/early.sdc INPUT_DB=$< CORNER=slow \
+		$(call flat_timing,flow/scan_enable_hold.tcl,$(CI)/scan_enable_hold/scan_enable_hold.log); then \
+		echo "the shift hold check passed scan_enable 300 ps early"; exit 1; fi
+	grep -E '^slow_scan_enable_hold_slack_ps -[0-9.]+ ' $(CI)/scan_enable_hold/scan_enable_hold.txt
+	grep 'scan_enable misses hold at the slow corner' $(CI)/scan_enable_hold/scan_enable_hold.log
+	@echo "the shift hold check stopped on scan_enable 300 ps early, as it must"
+
+# The final top's timing check must fail in shift mode at FF when scan_enable may arrive 300 ps before
+# its clock
+.PHONY: check-final-timing-spoiled
+check-final-timing-spoiled: $(TOP)/eco/final.odb
+	@echo "the final top's shift-mode timing at FF with scan_enable 300 ps early, which must fail"
+	mkdir -p $(CI)/final_timing
+	cp constraints/tumaco_lin_shift.sdc $(CI)/final_timing/early.sdc
+	echo 'set_input_delay {*}$$ck_adc_outside -min -300 [get_ports scan_enable]' >> $(CI)/final_timing/early.sdc
+	if $(call final_timing,$(CI)/final_timing,fast,$(CI)/final_timing/early.sdc); then \
+		echo "the final timing check passed scan_enable 300 ps early"; exit 1; fi
+	grep -E '^fast_hold_worst_slack_ps -[0-9.]+$$' $(CI)/final_timing/reports/summary.txt
+	@echo "the final timing check failed scan_enable 300 ps early, as it must"
+
+# The marker re-route must stop when a marker is left, given a stand-in router that keeps one marker:
+# at once for a marker between the supply nets, after three rounds for one on a signal net
+.PHONY: check-route-markers-left
+check-route-markers-left: THREADS = 4
+check-route-markers-left: $(LANE)/final/final.odb
+	@echo "the marker re-route with a marker that stays, which must stop"
+	mkdir -p $(CI)/route_markers
+	for case in supply signal; do \
+		if MARKER_CASE=$$case LEVEL=tumaco_lane RESULT_DIR=$(CI)/route_markers/$$case SDC_FILE=constraints/tumaco_lane_func.sdc \
+			INPUT_DB=$< $(call flat_timing,tests/cases/route_markers_left.tcl,$(CI)/route_markers/$$case.log); then \
+			echo "the marker re-route ended normally with a $$case marker left"; exit 1; fi; \
+		grep 'route markers: 1 markers left after the re-routes' $(CI)/route_markers/$$case.log || exit 1; \
+	done
+	! grep 'route markers: round' $(CI)/route_markers/supply.log
+	grep 'route markers: round 3, 1 markers' $(CI)/route_markers/signal.log
+	@echo "the marker re-route stopped on both markers left, as it must"
+
+# The shift-mode ECO must stop, naming the pin, when a hold miss lies on a kept net that it may not
+# change: with a minimum delay of 2 ns from scan_enable the enables on the scan enable tree miss hold
+.PHONY: check-shift-eco-kept-net
+check-shift-eco-kept-net: THREADS = 4
+check-shift-eco-kept-net: $(TOP)/eco_func/final.odb $(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt
+	@echo "the shift-mode ECO with a minimum delay of 2 ns from scan_enable, which must stop on a tree net"
+	mkdir -p $(CI)/shift_eco
+	cp constraints/tumaco_lin_shift.sdc $(CI)/shift_eco/early.sdc
+	echo 'set_min_delay 2000 -from [get_ports scan_enable]' >> $(CI)/shift_eco/early.sdc
+	if LEVEL=tumaco_lin RESULT_DIR=$(CI)/shift_eco $(TOP_BLOCK) INPUT_DB=$< SPEF_FILE=$(word 2,$^) \
+		SDC_FILE=$(CI)/shift_eco/early.sdc SHIFT_PERIOD=941.176 ECO_MODE=shift TIGHT_ENDPOINTS=$(word 3,$^) CORNERS=slow \
+		$(call flat_timing,flow/top_eco.tcl,$(CI)/shift_eco/top_eco.log); then \
+		echo "the shift-mode ECO went on past a miss on the scan enable tree"; exit 1; fi
+	grep -E 'misses shift-mode hold on the kept net (scan_enable_tree_net_[0-9]+|scan_enable), which this stage must not change' $(CI)/shift_eco/top_eco.log
+	@echo "the shift-mode ECO stopped on the tree net, as it must"
+
 # The stages' check of the scan enable tree must stop on a placed lane whose tree has one net freed
 .PHONY: check-scan-enable-tree-spoiled
 check-scan-enable-tree-spoiled: $(LANE)/place/placed.odb

@@ -18,7 +18,8 @@ proc read_markers {file_name} {
     return $markers
 }
 
-# Route the marked nets again, up to three rounds
+# Route the marked nets again, up to three rounds, and stop with any marker left
+# Each round's route writes its own report, so route_drc.rpt keeps the route before the first round.
 # A marker against a hardened block's edge comes back on every plain re-route. In the first build of
 # release 1.2 the functional ECO took the pass-through net pt_in[251] down from M7 to M6 beside a
 # lane, where the via's M6 stands too close to the lane's M6 obstruction, and the global route
@@ -34,6 +35,16 @@ for {set round 0} {1} {incr round} {
     detailed_route -check_only -output_drc $result_dir/reports/route_check.rpt
     set markers [read_markers $result_dir/reports/route_check.rpt]
     if {![llength $markers] || $round == 3} break
+
+    # A marker that names no signal net gets no change here, so a route would leave it as it is
+    set signal_marked 0
+    foreach marker $markers {
+        foreach name [lindex $marker 0] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { set signal_marked 1 }
+        }
+    }
+    if {!$signal_marked} break
     puts "route markers: round [expr {$round + 1}], [llength $markers] markers"
 
     # Block the marker's layer along a block edge that it touches
@@ -98,10 +109,13 @@ for {set round 0} {1} {incr round} {
             puts "route markers: $name routed again"
         }
     }
-    detailed_route -output_drc $result_dir/reports/route_drc.rpt \
+    detailed_route -output_drc $result_dir/reports/route_markers_[expr {$round + 1}].rpt \
         -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
 
     # Lift the strips
     foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 }
 puts "route markers: [llength $markers] left"
+if {[llength $markers]} {
+    error "route markers: [llength $markers] markers left after the re-routes, see $result_dir/reports/route_check.rpt"
+}

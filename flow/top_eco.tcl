@@ -195,9 +195,11 @@ if {$eco_mode eq "shift"} {
     set protected_endpoints [dict create]
     foreach pin $endpoints { dict set protected_endpoints [get_full_name $pin] 1 }
     set protected 0
+    set kept_nets [dict create]
     foreach pin [get_fanin -to $endpoints -flat] {
         foreach net [get_nets -quiet -of_objects $pin] {
             set_dont_touch $net
+            dict set kept_nets [get_full_name $net] 1
             incr protected
         }
     }
@@ -244,7 +246,8 @@ if {$eco_mode eq "shift"} {
 # short paths join long functional ones, and took functional setup to -45 ps. A buffer on the
 # register's own input delays that register's paths alone. Its net can be among those kept for the
 # tight divided paths above: a buffer at one load takes that load off the kept net and slows none of
-# the others, so the net is freed for the insertion and kept again.
+# the others, so the net is freed for the insertion and kept again. Any other kept net, the scan enable
+# tree's above all, stops the stage with the pin's name, since no stage here may change it.
 if {$eco_mode eq "shift"} {
     set mended 0
     for {set round 0} {$round < 4} {incr round} {
@@ -262,6 +265,9 @@ if {$eco_mode eq "shift"} {
         dict for {name unused} $misses {
             set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
             set kept [$net isDoNotTouch]
+            if {$kept && ![dict exists $kept_nets [$net getName]]} {
+                error "$name misses shift-mode hold on the kept net [$net getName], which this stage must not change"
+            }
             $net setDoNotTouch 0
             set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] \
                 -buffer_name shift_hold_$mended -net_name shift_hold_$mended]
@@ -298,7 +304,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $resized] resized, [llength $added] added, [llength $removed] removed"
 
-# Check hold at both corners through every changed cell, and take back a size that spends the margin
+# Check hold at each corner loaded through every changed cell, and take back a size that spends the margin
 set reverted {}
 foreach name [concat $resized $added] {
     foreach scene $corners {

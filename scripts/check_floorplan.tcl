@@ -100,13 +100,13 @@ proc signal_bterms {} {
     }
 }
 
-# Area of the standard cells, taps included, over the core
+# Area of the standard cells, taps included and fill left out, over the core
 proc utilization {} {
-    global block dbu core
+    global block dbu core fill_cells
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [$master getName] in $fill_cells} continue
         set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
     }
     set free [expr {([$core xMax] - [$core xMin]) * double([$core yMax] - [$core yMin])}]

@@ -252,6 +252,38 @@ proc level_checks {} {
             list [expr {[llength $wrong] == 0}] "[llength [signal_bterms]] signal pins, [llength $wrong] off their edge [lrange $wrong 0 3]"
         }
 
+        # Every port's one shape exactly where the pin table puts it, and every port in the table
+        check pin_table {
+            set table [open $flow_dir/tumaco_lin_pins.txt]
+            set rows 0
+            set listed [dict create]
+            set differ {}
+            while {[gets $table line] >= 0} {
+                if {[string match "#*" $line] || [string trim $line] eq ""} continue
+                if {[llength $line] != 6} { error "pin table row not understood: $line" }
+                lassign $line name layer x1 y1 x2 y2
+                incr rows
+                dict set listed $name 1
+                set bterm [$block findBTerm $name]
+                if {$bterm eq "NULL"} { lappend differ "$name:no_port"; continue }
+                set shapes {}
+                foreach bpin [$bterm getBPins] {
+                    foreach box [$bpin getBoxes] {
+                        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+                set wanted [list [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]]
+                if {$shapes ne $wanted} { lappend differ "$name:[join [lindex $shapes 0] ,]" }
+            }
+            close $table
+            set unlisted [lmap bterm [signal_bterms] {
+                if {[dict exists $listed [$bterm getName]]} continue
+                $bterm getName
+            }]
+            list [expr {$rows > 0 && [llength $differ] == 0 && [llength $unlisted] == 0}] \
+                "$rows rows; [llength $differ] differ: [join [lrange $differ 0 3]]; [llength $unlisted] ports not in the table: [join [lrange $unlisted 0 3]]"
+        }
+
         check pass_through_mouth {
             set mouth_west [lindex $lane_boxes 1 2]
             set mouth_east [lindex $lane_boxes 2 0]
