@@ -412,10 +412,15 @@ case is not covered yet.
        ``make signoff``.
      - medium
      - ``make signoff`` runs ``scan-enable-timing``, ``lane-check`` and
-       ``top-check`` with its other project checks (commit c1ce44c). The
-       spare checks still run on the placed databases, not on the final ones,
-       and CI still checks the lane's spare stage alone.
-     - the project checks of ``make signoff``
+       ``top-check`` with its other project checks (commit c1ce44c).
+       ``lane-check`` and ``top-check`` now run the floor plan check on the
+       final lane and the top after its ECOs as well as on the placed
+       databases, and CI runs it on the final lane as well as on the spare
+       stage. The utilization item leaves fill cells out, so that it reads the
+       final lane.
+     - the project checks of ``make signoff``; on the build of commit eb2b76e
+       the check passes on the final lane (25 items, utilization 64.0%) and
+       on the top after its ECOs (36 items)
    * - R31
      - The lane's sign-off slack miss from run A1 (setup/func/SS at -1.4 ps,
        ``div_phase[1]`` to ``held_ref_data[31]``) stands open for release 1.2
@@ -520,11 +525,13 @@ case is not covered yet.
        x = 235.417 um, and they stay in the stage's ``route_drc.rpt`` although
        the checker found none once the strip was lifted.
      - medium
-     - open. Proposed: confine the strip to the marker's extent along the
-       edge plus a few tracks, never on a layer that carries the block's
-       pins on that edge, and widen the guide by the same extent alone. Write
-       the re-route's report under its own name, so that ``route_drc.rpt``
-       keeps the last route without the strip.
+     - Partly done. Each round's route now writes its own report
+       (``route_markers_N.rpt``), so ``route_drc.rpt`` keeps the route before
+       the strips. Open: confine the strip to the marker's extent along the
+       edge plus a few tracks, never on a layer that carries the block's pins
+       on that edge, and widen the guide by the same extent alone. No build
+       since has had a marker to re-route, so a changed strip could not be
+       tried on a real case.
      - none. Found by reading the script. The ``pt_in[151]`` markers are in
        the functional ECO's report and log of that build, where the checker
        then found 0
@@ -538,9 +545,13 @@ case is not covered yet.
        session, but the stage then stops before saving, so no strip reaches
        a database.
      - low
-     - open. Proposed: stop the stage when markers are left after the last
-       round, and leave the loop at once when no marker names a signal net.
-     - none. The summary's ``router_markers`` count still shows what is left
+     - The stage now stops when markers are left after the re-routes, and
+       leaves the loop at once, before any route, when no marker names a
+       signal net (commit eb2b76e).
+     - ``make check-route-markers-left`` runs the re-route on the final lane
+       with a stand-in router that writes the same marker on every check. It
+       stops at once for a marker between the supply nets and after three
+       rounds for one on a signal net. It passed
    * - R38
      - The top's shift ECO now runs at the slow corner alone, so in shift
        mode nothing before sign-off looks at FF after routing. The check of
@@ -552,14 +563,22 @@ case is not covered yet.
        the functional ECO, which does time ck_d2 and ck_d4, still runs both
        corners in one session.
      - low
-     - open. Proposed: time FF in a session of its own after the repair and
-       stop below the hold margin, and show the cause of the -45 ps with a
-       one-corner and a two-corner session of the same database before the
-       comment states it.
+     - After the ECOs the final top is now timed in both modes at SS and at
+       FF, each corner in a session of its own, shift mode at the tester's
+       period, and any negative slack stops ``make top-eco`` (commit
+       eb2b76e). It stops below zero, not below the 5 ps hold margin: the
+       flow's own shift-mode FF hold is +0.3 ps on the build of that commit,
+       where sign-off read +4.8 ps on the same layout in run R5. The
+       comment on the stage's rule no longer names divided clocks as the
+       cause; it records the misses as seen and says that the cause was not
+       traced. The one-corner and two-corner sessions of the same database
+       that would show the cause have not been run.
      - STA of the ECO layout of commit 1e19668 in shift mode at FF alone, on
        its extraction: worst hold +6.9 ps (an ``SI`` of
        ``u_estimator.u_accumulator``), no endpoint below zero. The stage's own
-       SS figure is +10.5 ps
+       SS figure is +10.5 ps. ``make check-final-timing-spoiled`` lets
+       ``scan_enable`` arrive 300 ps early in shift mode at FF, and the check
+       fails at -26.5 ps
    * - R39
      - The shift hold stage's check of ``scan_enable`` (row R35) reads both
        corners in one session, and its figure at FF depends on that. On the
@@ -569,11 +588,17 @@ case is not covered yet.
        ``u_memory_bank.g_lane[2].u_reference.u_macro/ce_in``. The worst hold over all paths agreed (+15.1 ps at SS and
        +5.0 ps at FF in both). The stop has still not been seen to fire.
      - low
-     - open. Proposed: check each corner in a session of its own, and add a
-       spoiled case (for instance shift constraints that launch
-       ``scan_enable`` 200 ps late for hold) that the stage must stop on.
+     - The check has left the stage. After it, hold from ``scan_enable`` is
+       timed at SS and at FF, each in a session of its own
+       (``flow/scan_enable_hold.tcl``), and global route waits for both
+       (commit eb2b76e). On the lane one-corner sessions read +89.0 / +45.1 ps
+       where the stage's two-corner session read +86.5 / +41.9 ps; on the top
+       both read +154.7 / +86.8 ps.
      - STA of that database with the stage's check, in a session of both
-       corners and in one of each corner alone
+       corners and in one of each corner alone. ``make
+       check-scan-enable-hold-spoiled`` lets ``scan_enable`` arrive 300 ps
+       early in a copy of the lane's shift constraints, and the check stops
+       at -211.0 ps
    * - R40
      - The shift ECO's mending frees ``dont_touch`` on the net of any register
        input that misses hold (line 265), except the tight divided endpoints.
@@ -582,10 +607,13 @@ case is not covered yet.
        then stops the stage on a changed cell count, without naming the
        mending as the cause. No build has had such a miss at SS.
      - low
-     - open. Proposed: leave out every endpoint whose net is a tree net, or is
-       ``dont_touch`` and not among the nets kept for the tight divided paths,
-       and stop with the pin's name instead.
-     - none. Found by reading the script
+     - The mending now stops, naming the pin and the net, on a miss whose net
+       is kept and is not among the nets kept for the tight divided paths
+       (commit eb2b76e). The tree's nets are all kept, so a miss on the tree
+       stops the stage there.
+     - ``make check-shift-eco-kept-net`` runs the shift-mode ECO with a
+       minimum delay of 2 ns from ``scan_enable`` and stops on
+       ``u_lane1/scan_enable`` on ``scan_enable_tree_net_553``. It passed
    * - R41
      - The pin table does not reproduce release 1.1's pins exactly. Running
        ``flow/top_floorplan.tcl`` of commit cd49723 on the synthesized top of
@@ -603,12 +631,14 @@ case is not covered yet.
        compares ``ck_adc``'s computed pin with the table's and stops if they
        differ. The placed top of commit cd49723 had also failed
        ``pins_inside_die`` with 346 north pins 1 nm past the die, which the
-       exact shapes cure. No floor plan check item compares the pins with the
-       table yet, so that part stays open.
+       exact shapes cure. The top's floor plan check now has an item,
+       ``pin_table``, that requires every port's one shape exactly where the
+       table puts it and every port in the table (commit eb2b76e).
      - the floor plan stage of commit 125cf2a into a scratch folder: all 842
        pins equal to the table's shapes, all fixed, and ``pins_inside_die``
        passing. Before: the same stage of commit cd49723 (303 identical, 539
-       at 1 nm)
+       at 1 nm). ``make check-pin-table-moved`` moves ``pt_in[26]`` one track
+       east and ``pin_table`` fails naming it
    * - R42
      - ``make pin-table`` writes the table through a shell redirect, so when
        ``git show`` cannot find commit 0bb627c (a shallow clone, or a checkout

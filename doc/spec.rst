@@ -1693,13 +1693,27 @@ Timing repair
 Every net and cell of the tree is set ``dont_touch``, and the tree's cell count
 is kept in the database. Each later stage that reports timing (timing repair
 behind the clock tree, the shift-mode hold repair, global route, the final
-stage, both of the top's ECO stages and the functional check after them)
+stage, both of the top's ECO stages and the timing checks after them)
 follows the enable from the port. Every buffer or inverter on the way must be a
 kept tree cell on a kept net, and the count must match, so a repair that added,
 removed or freed a part of the tree stops the stage. The stage summaries give
 ``scan_enable_tree_cells``, 480 in the lane and 585 at the top at every stage
 of run N1. ``make check-scan-enable-tree-spoiled`` frees one tree net of the
 placed lane and checks that the report stops.
+
+No repair reaches the tree, so hold from ``scan_enable`` is checked after the
+shift-mode hold repair of each level, at SS and at FF, each corner in a session
+of its own, and global route starts only when both are met.
+``make check-scan-enable-hold-spoiled`` lets ``scan_enable`` arrive 300 ps
+early in a copy of the lane's shift constraints and checks that the check
+stops. The top's shift-mode ECO stops, naming the pin, when a hold miss lies
+on a kept net other than those kept for the tight divided paths, since a
+buffer there would change the tree (``make check-shift-eco-kept-net`` gives it
+``scan_enable`` 300 ps early and checks that it stops on a tree net). After
+the ECOs the final top is timed in both modes at SS and at FF, each corner in a
+session of its own and shift mode at the tester's period, and any negative
+slack stops ``make top-eco`` (``make check-final-timing-spoiled`` checks that
+shift mode at FF fails with ``scan_enable`` 300 ps early).
 
 Spare cells
 ===========
