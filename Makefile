@@ -404,31 +404,43 @@ $(TOP)/eco_func/final.odb: $(TOP)/final/final.odb $(TOP)/final/tumaco_lin.spef $
 $(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt: $(TOP)/eco_func/final.odb
 	@test -f $@
 
-# Top hold ECO in shift mode on the functional ECO's database
+# Top hold ECO in shift mode on the functional ECO's database, the slow corner first
 # The later port registers and the routed wires leave shift-mode hold misses that the shift-mode stage
 # before routing could not see. The divider bypass clocks the divided registers earlier in shift mode,
 # so the same paths are one-cycle paths in functional mode: the stage times shift mode at the functional
-# period, and the repair adds no delay that the functional setup cannot take. The stage times the slow
-# corner alone. There the bypass runs furthest ahead of the functional tree, so the divided registers'
+# period, and the repair adds no delay that the functional setup cannot take. Each pass times one
+# corner alone. At SS the bypass runs furthest ahead of the functional tree, so the divided registers'
 # misses are largest (up to 33.6 ps in the first build of release 1.2, against 6.3 ps at FF), and setup
 # is judged at the corner that binds it. In that build a session of both corners read misses that
 # neither corner alone has, and the repair put 112 ps of buffers on a functional path with 67 ps to
-# spare. The cause was not traced: the shift constraints create no divided clock. The fast corner is
-# timed after the stage, in a session of its own (below).
-$(TOP)/eco/final.odb: $(TOP)/eco_func/final.odb $(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt $(call sums,$(TOP_FLOW) constraints/tumaco_lin_shift.sdc flow/top_eco.tcl flow/route_markers.tcl $(ROUTE_FLOW))
-	@echo "top: shift-mode hold ECO on the routed database"
-	$(call layout_step,tumaco_lin,$(@D),flow/top_eco.tcl,$(TOP_BLOCK) INPUT_DB=$< SPEF_FILE=$(word 2,$^) \
-		SDC_FILE=constraints/tumaco_lin_shift.sdc SHIFT_PERIOD=941.176 ECO_MODE=shift \
-		TIGHT_ENDPOINTS=$(TOP)/eco_func/tight_endpoints.txt CORNERS=slow)
+# spare. The cause was not traced: the shift constraints create no divided clock.
+shift_eco = $(call layout_step,tumaco_lin,$(@D),flow/top_eco.tcl,$(TOP_BLOCK) INPUT_DB=$< SPEF_FILE=$(word 2,$^) \
+	SDC_FILE=constraints/tumaco_lin_shift.sdc SHIFT_PERIOD=941.176 ECO_MODE=shift \
+	TIGHT_ENDPOINTS=$(TOP)/eco_func/tight_endpoints.txt CORNERS=$(1) $(2))
+
+$(TOP)/eco_shift_slow/final.odb: $(TOP)/eco_func/final.odb $(TOP)/eco_func/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt $(call sums,$(TOP_FLOW) constraints/tumaco_lin_shift.sdc flow/top_eco.tcl flow/route_markers.tcl $(ROUTE_FLOW))
+	@echo "top: shift-mode hold ECO on the routed database, slow corner"
+	$(call shift_eco,slow)
+	cat $(@D)/reports/summary.txt
+
+$(TOP)/eco_shift_slow/tumaco_lin.spef: $(TOP)/eco_shift_slow/final.odb
+	@test -f $@
+
+# The same ECO at the fast corner alone, on the slow pass's database, mending register inputs only
+# A register input mended at SS can still lie under the hold margin at FF: after the slow pass of run
+# R6, u_delay_tracker.step_skip[18] had +0.3 ps of shift-mode hold at FF in the flow's own timing and
+# -0.4 ps in flat timing, while sign-off, which reads the lanes by their views, passed it.
+$(TOP)/eco/final.odb: $(TOP)/eco_shift_slow/final.odb $(TOP)/eco_shift_slow/tumaco_lin.spef $(TOP)/eco_func/tight_endpoints.txt $(call sums,$(TOP_FLOW) constraints/tumaco_lin_shift.sdc flow/top_eco.tcl flow/route_markers.tcl $(ROUTE_FLOW))
+	@echo "top: shift-mode hold ECO on the routed database, fast corner"
+	$(call shift_eco,fast,HOLD_REPAIR=0)
 	cat $(@D)/reports/summary.txt
 
 $(TOP)/eco/final.def $(TOP)/eco/tumaco_lin.v $(TOP)/eco/tumaco_lin.spef $(TOP)/eco/reports/summary.txt: $(TOP)/eco/final.odb
 	@test -f $@
 
 # Timing of the final top in both modes, one corner a session, which must still be met after the ECOs
-# The shift-mode ECO repairs at the slow corner alone, so shift-mode hold at the fast corner is first
-# timed here. Shift mode is timed at the tester's period, and each corner in a session of its own, as
-# sign-off times them.
+# Shift mode is timed at the tester's period, and each corner in a session of its own, as sign-off
+# times them.
 TOP_FINAL_TIMING := $(foreach mode,functional shift,$(foreach corner,slow fast,$(TOP)/eco/$(mode)/$(corner)/reports/summary.txt))
 
 # $(call final_timing,folder,corner,constraints): false on a tool error or on any negative slack
