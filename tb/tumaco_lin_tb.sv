@@ -4649,6 +4649,752 @@ module tumaco_lin_tb;
                        counts[0], counts[1], counts[2]));
   endtask
 
+  // ------------------------------------------------------------ abort windows
+
+  localparam int SECOND_NONE = 0;
+  localparam int SECOND_ABORT = 1;
+  localparam int SECOND_DELAY = 2;
+
+  localparam int WINDOW_FIRST = -12;
+  localparam int WINDOW_LAST = 4;
+  localparam int PROBE_FIRST = -3;
+  localparam int PROBE_LAST = 3;
+
+  // outcome classes, in the order in which a later ABORT must find them
+  localparam int OUTCOME_NONE = -1;
+  localparam int TRAIN_STOPPED = 0;
+  localparam int TRAIN_SENT = 1;
+  localparam int TRAIN_COMPLETE = 2;
+  localparam int PROFILE_STOPPED = 0;
+  localparam int PROFILE_DELAY = 1;
+  localparam int PROFILE_APPLIED = 2;
+  localparam int PROFILE_COMPLETE = 3;
+
+  // index of the last capture edge
+  longint capture_edge = 0;
+
+  always @(posedge ck_adc)
+    if ((edge_count - release_edge) % 4 == 0)
+      capture_edge <= edge_count;
+
+  // Edges from the last capture edge before the hclk edge that issues a CMD
+  // write to the capture edge that starts the ck_d4 period serving it, for
+  // each ck_adc phase of that hclk edge. -1 until measured.
+  longint serve_delay [4] = '{-1, -1, -1, -1};
+
+  // idle hclk cycles after a ck_d4 register write from which a CMD write is
+  // served as from an idle port
+  int idle_gap = -1;
+
+  // the same for a CMD write whose address phase lies in the data phase of
+  // a CMD write before it
+  longint pipeline_delay [4] = '{-1, -1, -1, -1};
+
+  // One trial: a TRAIN or PROFILE_LOAD after a soft reset, and a second CMD
+  // write (ABORT or DELAY_LOAD) issued k hclk cycles after it. Edges count
+  // from the trial's release edge.
+  typedef struct {
+    int kind;
+    int k;
+    int command_cycles;
+    longint command_edge;
+    int command_phase;
+    longint second_edge;
+    longint second_served;
+    bit second_resp;
+    logic [31:0] status;
+    int load_m_before;
+    int load_m;
+    int apply_m_before;
+    int apply_m;
+    int load_frames_before;
+    int load_frames;
+    int drift_before;
+    int drift_now;
+    int train_m0;
+    longint load_edge;
+    longint apply_edge;
+    longint reference_edge;
+    logic [64:0] out_before;
+    logic [64:0] out_after;
+    int outcome;
+  } window_trial_t;
+
+  window_trial_t train_trials[$];
+  window_trial_t profile_trials[$];
+
+  function automatic int hclk_phase();
+    return int'(edge_count - 1 - capture_edge);
+  endfunction
+
+  // Write CMD from an idle port at this hclk edge. Call right after the edge.
+  task automatic issue_now(int bit_index, output longint issue_edge, output longint served, output bit resp);
+    logic [31:0] data;
+    int phase;
+    int waits;
+    phase = hclk_phase();
+    issue_edge = edge_count - 1;
+    served = (serve_delay[phase] < 0) ? -1 : capture_edge + serve_delay[phase];
+    transfer(REG_CMD, 1'b1, HSIZE_WORD, 32'(1) << bit_index, data, resp, waits);
+  endtask
+
+  // Write CMD twice from this hclk edge, the second write's address phase in
+  // the first one's data phase. Call right after the edge.
+  task automatic issue_pair(int first_bit, int second_bit, output longint issue_edge, output longint served,
+                            output bit first_resp, output bit resp);
+    AhbBeat beats[$];
+    AhbBeat beat;
+    int phase;
+    phase = hclk_phase();
+    issue_edge = edge_count - 1;
+    served = (pipeline_delay[phase] < 0) ? -1 : capture_edge + pipeline_delay[phase];
+    beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+    beat.wdata = 32'(1) << first_bit;
+    beats.push_back(beat);
+    beat = new(REG_CMD, 1'b1, HSIZE_WORD);
+    beat.wdata = 32'(1) << second_bit;
+    beat.sequence_id = 1;
+    beats.push_back(beat);
+    master.run(beats);
+    first_resp = beats[0].resp;
+    resp = beats[1].resp;
+  endtask
+
+  // Run hclk at six ck_adc periods, its edges clear of the ck_adc edges, so
+  // that they fall at two fixed phases of the ck_d4 grid and every CMD write
+  // from an idle port is served a fixed number of periods after its edge.
+  task automatic window_clock();
+    real period;
+    real offset;
+    period = $rtoi(6000.0 * adc_step + 0.5) / 1000.0;
+    set_hclk(period);
+    forever begin
+      @(posedge hclk);
+      offset = $realtime - adc_rise;
+      if (offset > 0.15 && offset < adc_step - 0.15)
+        break;
+      hclk_period = period + 0.3;
+      wait_hclk(2);
+      hclk_period = period;
+      wait_hclk(2);
+    end
+    progress($sformatf("hclk at %.3f ns, six ck_adc periods, its edges %.3f ns after a ck_adc edge", period, offset));
+  endtask
+
+  // Measure the serve delay of both hclk phases with DELAY_LOAD. Its load is
+  // sent in the period after the one that serves it and taken at the capture
+  // edge that ends it, so that edge is the serving period's start plus 8.
+  task automatic measure_serving(int phases [2]);
+    logic [31:0] status;
+    longint issue_edge;
+    longint served;
+    longint load_edge;
+    longint measured;
+    int load_m;
+    int phase;
+    bit resp;
+
+    set_delay(ONE, 0);
+    for (int n = 0; n < 4; n++) begin
+      wait_hclk(16);
+      do
+        @(posedge hclk);
+      while (hclk_phase() != phases[n % 2]);
+      phase = hclk_phase();
+      issue_now(CMD_DELAY_LOAD, issue_edge, served, resp);
+      wait_status(ST_DELAY_DONE, 10.0, status);
+      load_edge_now(load_edge, load_m);
+      measured = load_edge - 8 - (issue_edge - phase);
+      if (resp != OKAY || measured <= 0 || measured % 4 != 0)
+        bench_error($sformatf("DELAY_LOAD at hclk phase %0d: resp %0d, load edge %0d edges after the write's capture edge",
+                              phase, resp, load_edge - (issue_edge - phase)));
+      else if (serve_delay[phase] >= 0 && serve_delay[phase] != measured)
+        bench_error($sformatf("DELAY_LOAD at hclk phase %0d served %0d edges after its capture edge, before %0d",
+                              phase, measured, serve_delay[phase]));
+      serve_delay[phase] = measured;
+    end
+    progress($sformatf("CMD writes served %0d, %0d, %0d, %0d edges after the capture edge before hclk phases 0 to 3 (-1: phase not used)",
+                       serve_delay[0], serve_delay[1], serve_delay[2], serve_delay[3]));
+
+    // shortest gap behind a PROFILE write that keeps the serve delay
+    for (int gap = 0; gap <= 12 && idle_gap < 0; gap++) begin
+      bit same;
+      same = 1'b1;
+      for (int n = 0; n < 2; n++) begin
+        realtime first_time;
+        realtime at;
+        int cycles;
+        wait_hclk(16);
+        do
+          @(posedge hclk);
+        while (hclk_phase() != phases[n]);
+        first_time = $realtime;
+        reg_write(REG_PROFILE, 0);
+        cycles = int'(($realtime - first_time) / hclk_period + 0.5);
+        at = first_time + (cycles + gap) * hclk_period;
+        do
+          @(posedge hclk);
+        while ($realtime < at - 0.01);
+        issue_now(CMD_DELAY_LOAD, issue_edge, served, resp);
+        wait_status(ST_DELAY_DONE, 10.0, status);
+        load_edge_now(load_edge, load_m);
+        if (resp != OKAY || load_edge - 8 != served)
+          same = 1'b0;
+      end
+      if (same)
+        idle_gap = gap;
+    end
+    if (idle_gap < 0)
+      bench_error("no gap of up to 12 hclk cycles behind a PROFILE write keeps the serve delay of a CMD write");
+    progress($sformatf("a CMD write %0d hclk cycles after the end of a PROFILE write is served as from an idle port",
+                       idle_gap));
+
+    // DELAY_LOAD right behind COUNTER_CLEAR, which starts nothing that runs
+    for (int n = 0; n < 4; n++) begin
+      bit first_resp;
+      wait_hclk(16);
+      do
+        @(posedge hclk);
+      while (hclk_phase() != phases[n % 2]);
+      phase = hclk_phase();
+      issue_pair(CMD_COUNTER_CLEAR, CMD_DELAY_LOAD, issue_edge, served, first_resp, resp);
+      wait_status(ST_DELAY_DONE, 10.0, status);
+      load_edge_now(load_edge, load_m);
+      measured = load_edge - 8 - (issue_edge - phase);
+      if (first_resp != OKAY || resp != OKAY || measured <= 0 || measured % 4 != 0)
+        bench_error($sformatf("COUNTER_CLEAR and DELAY_LOAD at hclk phase %0d: resp %0d %0d, load edge %0d edges after the capture edge",
+                              phase, first_resp, resp, load_edge - (issue_edge - phase)));
+      else if (pipeline_delay[phase] >= 0 && pipeline_delay[phase] != measured)
+        bench_error($sformatf("DELAY_LOAD behind COUNTER_CLEAR at hclk phase %0d served %0d edges after the capture edge, before %0d",
+                              phase, measured, pipeline_delay[phase]));
+      pipeline_delay[phase] = measured;
+    end
+    progress($sformatf("CMD writes right behind another served %0d, %0d, %0d, %0d edges after the capture edge before hclk phases 0 to 3",
+                       pipeline_delay[0], pipeline_delay[1], pipeline_delay[2], pipeline_delay[3]));
+  endtask
+
+  // soft reset issued at a fixed hclk phase, then READY
+  task automatic window_reset(int phase);
+    real deadline;
+    do
+      @(posedge hclk);
+    while (hclk_phase() != phase);
+    release_armed = 1'b1;
+    release_seen = 1'b0;
+    reg_write(REG_SOFT_RESET, 32'h1);
+    deadline = $realtime + 200.0;
+    while (!release_seen) begin
+      @(posedge ck_adc);
+      if ($realtime > deadline)
+        fail_now("out_valid never rose after the soft reset of a trial");
+    end
+    @(posedge ck_adc);
+    wait_ready_quietly();
+  endtask
+
+  task automatic apply_quietly(int slot);
+    logic [31:0] status;
+    reg_write(REG_PROFILE, slot);
+    command(CMD_PROFILE_LOAD);
+    wait_status(ST_PROFILE_DONE, 20.0, status);
+  endtask
+
+  // issue the second write k hclk cycles after the command's edge
+  task automatic second_write(inout window_trial_t trial, realtime command_time);
+    longint issue_edge;
+    longint served;
+    realtime at;
+    if (trial.kind == SECOND_NONE || trial.k == 0)
+      return;
+    at = command_time + trial.k * hclk_period;
+    if ($realtime > at - 0.01)
+      fail_now($sformatf("second write %0d hclk cycles after the command is already past", trial.k));
+    do
+      @(posedge hclk);
+    while ($realtime < at - 0.01);
+    issue_now(trial.kind == SECOND_ABORT ? CMD_ABORT : CMD_DELAY_LOAD, issue_edge, served, trial.second_resp);
+    trial.second_edge = issue_edge - release_edge;
+    trial.second_served = served - release_edge;
+    if (trial.second_edge != trial.command_edge + 6 * trial.k)
+      bench_error($sformatf("second write at edge %0d, expected %0d", trial.second_edge,
+                            trial.command_edge + 6 * trial.k));
+  endtask
+
+  // The flags case, whose correction is limited, after a soft reset. Every
+  // trial repeats the reference round exactly up to its second write.
+  task automatic train_trial(CaseFile parameters, int train_phase, longint end_edge, inout window_trial_t trial);
+    logic [31:0] value;
+    logic [31:0] status;
+    longint first_edge;
+    longint issue_edge;
+    longint served;
+    realtime command_time;
+    int m_s;
+    bit resp;
+
+    window_reset(train_phase);
+    apply_quietly(4);
+    set_delay(ONE / 2, 0);
+    first_edge = aligned_edge(edge_count + 28);
+    m_s = int'(first_edge - release_edge);
+    stream_once(0, int'(parameters.get("cycles")), first_edge);
+    reg_write(REG_REF_PHASE, 32'((-m_s) & 1023));
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_read(REG_LOAD_M, value);
+    trial.load_m_before = frame_of(value[15:0]);
+    read_register(REG_LOAD_FRAMES, trial.load_frames_before);
+    read_register(REG_DRIFT_NOW, trial.drift_before);
+
+    // TRAIN at the case's command frame, on an hclk edge of the set's phase
+    wait_until_edge(first_edge + int'(parameters.get("command_index")));
+    do
+      @(posedge hclk);
+    while (hclk_phase() != train_phase);
+    command_time = $realtime;
+    trial.command_phase = train_phase;
+    issue_now(CMD_TRAIN, issue_edge, served, resp);
+    trial.command_cycles = int'(($realtime - command_time) / hclk_period + 0.5);
+    trial.command_edge = issue_edge - release_edge;
+    if (resp != OKAY)
+      bench_error("TRAIN write of a trial got ERROR");
+    second_write(trial, command_time);
+    if (trial.kind == SECOND_NONE)
+      wait_train("reference TRAIN", 40.0, status);
+    wait_until_edge(release_edge + end_edge);
+
+    reg_read(REG_STATUS, trial.status);
+    reg_read(REG_LOAD_M, value);
+    trial.load_m = frame_of(value[15:0]);
+    read_register(REG_LOAD_FRAMES, trial.load_frames);
+    read_register(REG_DRIFT_NOW, trial.drift_now);
+    reg_read(REG_TRAIN_M0, value);
+    trial.train_m0 = frame_of(value[15:0]);
+    trial.load_edge = trial.train_m0 + 9 + trial.load_frames;
+    if (trial.kind == SECOND_DELAY && trial.second_resp == OKAY) begin
+      longint delay_edge;
+      int load_m;
+      load_edge_now(delay_edge, load_m);
+      if (delay_edge - 8 - release_edge != trial.second_served)
+        bench_error($sformatf("DELAY_LOAD %0d hclk cycles after the TRAIN served at edge %0d, expected %0d",
+                              trial.k, delay_edge - 8 - release_edge, trial.second_served));
+    end
+    reg_write(REG_STATUS, 32'hffff_ffff);
+  endtask
+
+  function automatic string train_outcome_name(int outcome);
+    case (outcome)
+      TRAIN_STOPPED:  return "stopped before the correction";
+      TRAIN_SENT:     return "correction sent, no done bit";
+      TRAIN_COMPLETE: return "complete";
+      default:        return "none of the described outcomes";
+    endcase
+  endfunction
+
+  function automatic string profile_outcome_name(int outcome);
+    case (outcome)
+      PROFILE_STOPPED:  return "nothing loaded";
+      PROFILE_DELAY:    return "delay without the apply";
+      PROFILE_APPLIED:  return "delay and apply, no done bit";
+      PROFILE_COMPLETE: return "complete";
+      default:          return "none of the described outcomes";
+    endcase
+  endfunction
+
+  // class of an aborted TRAIN against the reference round
+  function automatic int train_outcome(window_trial_t trial, window_trial_t unaborted);
+    bit done;
+    bit corrected;
+    bit clamped;
+    bit sent;
+    done = trial.status[ST_TRAIN_DONE];
+    corrected = trial.status[ST_CORRECTED];
+    clamped = trial.status[ST_CLAMPED];
+    if (trial.status[ST_TRAIN_BUSY] || trial.status[ST_SINGULAR] || trial.status[ST_DRIFT_REFUSED])
+      return OUTCOME_NONE;
+    sent = trial.load_m == unaborted.load_m && trial.load_frames == unaborted.load_frames &&
+           trial.drift_now == unaborted.drift_now && trial.train_m0 == unaborted.train_m0 &&
+           clamped == unaborted.status[ST_CLAMPED];
+    if (trial.load_m == trial.load_m_before && trial.load_frames == trial.load_frames_before &&
+        trial.drift_now == trial.drift_before && !clamped && !done && !corrected)
+      return TRAIN_STOPPED;
+    if (sent && !done && !corrected)
+      return TRAIN_SENT;
+    if (sent && done && corrected)
+      return TRAIN_COMPLETE;
+    return OUTCOME_NONE;
+  endfunction
+
+  // Check that the outcomes are described ones, come in order as the ABORT
+  // moves later, each present, and fall in the periods that the description
+  // gives them against the last step, which the DELAY_LOAD probes find.
+  task automatic judge_windows(string what, window_trial_t trials[$], int last_outcome);
+    longint last_refused;
+    longint first_accepted;
+    longint last_step;
+    longint first_served [4];
+    longint last_served [4];
+    int seen [4];
+    int previous;
+    int expected;
+    window_trial_t aborts[$];
+
+    // last step from the probes: a CMD write served in it is refused, one
+    // served in the done bit's period is taken
+    last_refused = -1000000;
+    first_accepted = 1000000;
+    foreach (trials[i])
+      if (trials[i].kind == SECOND_DELAY) begin
+        longint served;
+        served = trials[i].second_served - trials[i].reference_edge;
+        if (trials[i].second_resp == OKAY && served < first_accepted)
+          first_accepted = served;
+        if (trials[i].second_resp != OKAY && served > last_refused)
+          last_refused = served;
+      end
+    last_step = last_refused;
+    if (first_accepted != last_refused + 4)
+      bench_error($sformatf("%s: CMD writes refused up to the period at %0d edges from the load or apply edge and taken from %0d, expected adjacent periods",
+                            what, last_refused, first_accepted));
+    else
+      progress($sformatf("%s: the last step is the period that starts %0d edges from the load or apply edge (DELAY_LOAD refused there, taken in the next)",
+                         what, last_step));
+
+    // ABORTs in the order of the period that serves them
+    foreach (trials[i])
+      if (trials[i].kind == SECOND_ABORT) begin
+        window_trial_t trial;
+        int place;
+        trial = trials[i];
+        trial.second_served -= trial.reference_edge;
+        place = aborts.size();
+        while (place > 0 && aborts[place - 1].second_served > trial.second_served)
+          place--;
+        aborts.insert(place, trial);
+      end
+    seen = '{0, 0, 0, 0};
+    previous = 0;
+    foreach (aborts[i]) begin
+      string name;
+      longint period;
+      period = (aborts[i].second_served - last_step) / 4;
+      if (last_outcome == TRAIN_COMPLETE) begin
+        name = train_outcome_name(aborts[i].outcome);
+        expected = period >= 0 ? TRAIN_COMPLETE : period >= -3 ? TRAIN_SENT : TRAIN_STOPPED;
+      end else begin
+        name = profile_outcome_name(aborts[i].outcome);
+        expected = period >= 0 ? PROFILE_COMPLETE : period >= -2 ? PROFILE_APPLIED :
+                   period == -3 ? PROFILE_DELAY : PROFILE_STOPPED;
+      end
+      progress($sformatf("%s: ABORT %0d hclk cycles after the command, served %0d periods from the last step: %s",
+                         what, aborts[i].k, period, name));
+      if (aborts[i].outcome == OUTCOME_NONE)
+        continue;
+      if (aborts[i].outcome < previous)
+        bench_error($sformatf("%s: ABORT %0d hclk cycles after the command gives '%s' after a later outcome",
+                              what, aborts[i].k, name));
+      previous = aborts[i].outcome;
+      if (seen[aborts[i].outcome] == 0)
+        first_served[aborts[i].outcome] = period;
+      last_served[aborts[i].outcome] = period;
+      seen[aborts[i].outcome]++;
+      if (first_accepted == last_refused + 4 && (aborts[i].outcome != expected) != bit'(wrong("abort_period")))
+        bench_error($sformatf("%s: ABORT %0d hclk cycles after the command, served %0d periods from the last step, gives '%s', expected '%s'",
+                              what, aborts[i].k, period, name,
+                              last_outcome == TRAIN_COMPLETE ? train_outcome_name(expected) : profile_outcome_name(expected)));
+    end
+    for (int c = 0; c <= last_outcome; c++) begin
+      string name;
+      name = last_outcome == TRAIN_COMPLETE ? train_outcome_name(c) : profile_outcome_name(c);
+      if (seen[c] == 0)
+        bench_error($sformatf("%s: no ABORT gave '%s'", what, name));
+      else
+        progress($sformatf("%s: '%s' for %0d ABORTs served %0d to %0d periods from the last step",
+                           what, name, seen[c], first_served[c], last_served[c]));
+    end
+  endtask
+
+  // sweep of one TRAIN phase: reference round, DELAY_LOAD probes, ABORTs
+  task automatic train_windows(CaseFile parameters, int train_phase, output longint load_edge);
+    window_trial_t unaborted;
+    window_trial_t trial;
+    longint end_edge;
+    bit limited;
+    longint eps;
+    longint drift;
+    longint correction;
+
+    unaborted.kind = SECOND_NONE;
+    unaborted.k = 0;
+    train_trial(parameters, train_phase, 0, unaborted);
+    read_estimate(eps, drift);
+    correction = eps + 4 * longint'(unaborted.load_frames - 1) * drift;
+    limited = correction > VALUE_LIMIT || correction < -VALUE_LIMIT;
+    load_edge = unaborted.load_edge;
+    progress($sformatf("reference TRAIN at hclk phase %0d: written at edge %0d, load edge %0d, LOAD_FRAMES %0d, correction %.4f sample, STATUS 0x%08h",
+                       train_phase, unaborted.command_edge, load_edge, unaborted.load_frames,
+                       real'(correction) / real'(ONE), unaborted.status));
+    if (!unaborted.status[ST_TRAIN_DONE] || !unaborted.status[ST_CORRECTED] || !limited ||
+        !unaborted.status[ST_CLAMPED] || unaborted.status[ST_TRAIN_BUSY])
+      bench_error($sformatf("reference TRAIN: STATUS 0x%08h, correction %.4f sample, expected a limited correction with TRAIN_DONE, CORRECTED and CLAMPED",
+                            unaborted.status, real'(correction) / real'(ONE)));
+    if (unaborted.load_frames_before != 0 || unaborted.load_edge % 4 != 0)
+      bench_error($sformatf("reference TRAIN: LOAD_FRAMES %0d before it, load edge %0d not a capture edge",
+                            unaborted.load_frames_before, unaborted.load_edge));
+    end_edge = load_edge + 80;
+
+    // second writes whose serving period lies in the window
+    for (int k = 1; k < 1000; k++) begin
+      longint issue_edge;
+      longint served;
+      longint period;
+      int phase;
+      issue_edge = unaborted.command_edge + 6 * k;
+      phase = int'(issue_edge % 4);
+      served = issue_edge - phase + serve_delay[phase];
+      period = (served - load_edge) / 4;
+      if (served < load_edge + 4 * WINDOW_FIRST || k <= unaborted.command_cycles + idle_gap)
+        continue;
+      if (served > load_edge + 4 * WINDOW_LAST)
+        break;
+      for (int kind = SECOND_ABORT; kind <= SECOND_DELAY; kind++) begin
+        if (kind == SECOND_DELAY && (period < PROBE_FIRST || period > PROBE_LAST))
+          continue;
+        trial = '{default: 0};
+        trial.kind = kind;
+        trial.k = k;
+        trial.reference_edge = load_edge;
+        train_trial(parameters, train_phase, end_edge, trial);
+        if (trial.command_edge != unaborted.command_edge)
+          bench_error($sformatf("TRAIN of a trial written at edge %0d, the reference at %0d", trial.command_edge,
+                                unaborted.command_edge));
+        if (kind == SECOND_ABORT) begin
+          trial.outcome = train_outcome(trial, unaborted);
+          progress($sformatf("TRAIN at phase %0d, ABORT %0d hclk cycles later, served %0d edges from the load edge: %s (STATUS 0x%08h, LOAD_FRAMES %0d)",
+                             train_phase, k, trial.second_served - load_edge, train_outcome_name(trial.outcome),
+                             trial.status, trial.load_frames));
+          if (trial.outcome == OUTCOME_NONE)
+            bench_error($sformatf("TRAIN at phase %0d, ABORT %0d hclk cycles later: STATUS 0x%08h, LOAD_M %0d (before %0d, reference %0d), LOAD_FRAMES %0d (before %0d, reference %0d), DRIFT_NOW %0d (before %0d, reference %0d), which is none of the described outcomes",
+                                  train_phase, k, trial.status, trial.load_m, trial.load_m_before, unaborted.load_m,
+                                  trial.load_frames, trial.load_frames_before, unaborted.load_frames,
+                                  trial.drift_now, trial.drift_before, unaborted.drift_now));
+        end else begin
+          bit complete;
+          complete = trial.status[ST_TRAIN_DONE] && trial.status[ST_CORRECTED] && !trial.status[ST_TRAIN_BUSY] &&
+                     trial.load_frames == unaborted.load_frames;
+          progress($sformatf("TRAIN at phase %0d, DELAY_LOAD %0d hclk cycles later, served %0d edges from the load edge: %s (STATUS 0x%08h)",
+                             train_phase, k, trial.second_served - load_edge,
+                             trial.second_resp == OKAY ? "taken" : "refused", trial.status));
+          if (!complete || trial.status[ST_DELAY_DONE] != (trial.second_resp == OKAY))
+            bench_error($sformatf("TRAIN at phase %0d, DELAY_LOAD %0d hclk cycles later (resp %0d): STATUS 0x%08h, LOAD_FRAMES %0d, expected the TRAIN complete and DELAY_DONE only if taken",
+                                  train_phase, k, trial.second_resp, trial.status, trial.load_frames));
+        end
+        train_trials.push_back(trial);
+      end
+    end
+  endtask
+
+  // PROFILE_LOAD of a profile with a delay after a soft reset and the zero
+  // profile, on a full-scale constant input
+  task automatic profile_trial(int profile_phase, longint end_edge, inout window_trial_t trial);
+    logic [31:0] value;
+    logic [31:0] status;
+    longint issue_edge;
+    longint served;
+    realtime command_time;
+    int skips;
+    int holds;
+    bit resp;
+
+    window_reset(profile_phase);
+    apply_quietly(0);
+    set_delay(ONE / 2, 0);
+    reg_write(REG_PROFILE, 1);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_read(REG_LOAD_M, value);
+    trial.load_m_before = frame_of(value[15:0]);
+    reg_read(REG_APPLY_M, value);
+    trial.apply_m_before = frame_of(value[15:0]);
+    read_register(REG_DRIFT_NOW, trial.drift_before);
+    wait_hclk(16);
+    do
+      @(posedge hclk);
+    while (hclk_phase() != profile_phase);
+    trial.out_before = trace[edge_count - 2];
+    command_time = $realtime;
+    trial.command_phase = profile_phase;
+    if (trial.kind == SECOND_ABORT && trial.k == 0) begin
+      issue_pair(CMD_PROFILE_LOAD, CMD_ABORT, issue_edge, served, resp, trial.second_resp);
+      trial.second_edge = issue_edge - release_edge;
+      trial.second_served = served - release_edge;
+    end else
+      issue_now(CMD_PROFILE_LOAD, issue_edge, served, resp);
+    trial.command_cycles = int'(($realtime - command_time) / hclk_period + 0.5);
+    trial.command_edge = issue_edge - release_edge;
+    if (resp != OKAY)
+      bench_error("PROFILE_LOAD write of a trial got ERROR");
+    second_write(trial, command_time);
+    if (trial.kind == SECOND_NONE)
+      wait_status_bits(32'(1) << ST_PROFILE_DONE, 32'(1) << ST_PROFILE_DONE, 10.0, "reference PROFILE_LOAD", status);
+    wait_until_edge(release_edge + end_edge);
+
+    trial.out_after = trace[edge_count - 2];
+    reg_read(REG_STATUS, trial.status);
+    reg_read(REG_LOAD_M, value);
+    trial.load_m = frame_of(value[15:0]);
+    reg_read(REG_APPLY_M, value);
+    trial.apply_m = frame_of(value[15:0]);
+    read_register(REG_DRIFT_NOW, trial.drift_now);
+    read_register(REG_SKIPS, skips);
+    read_register(REG_HOLDS, holds);
+    trial.apply_edge = trial.apply_m + 9 - skips + holds;
+    if (trial.kind == SECOND_DELAY && trial.second_resp == OKAY) begin
+      longint delay_edge;
+      delay_edge = trial.load_m + 9 - skips + holds;
+      if (delay_edge - 8 != trial.second_served)
+        bench_error($sformatf("DELAY_LOAD %0d hclk cycles after the PROFILE_LOAD served at edge %0d, expected %0d",
+                              trial.k, delay_edge - 8, trial.second_served));
+    end
+    reg_write(REG_STATUS, 32'hffff_ffff);
+  endtask
+
+  function automatic int profile_outcome(window_trial_t trial, window_trial_t unaborted);
+    bit done;
+    bit loaded;
+    bit applied;
+    if (trial.status[ST_PROFILE_BUSY] || trial.out_after[64] !== 1'b1)
+      return OUTCOME_NONE;
+    done = trial.status[ST_PROFILE_DONE];
+    loaded = trial.load_m != trial.load_m_before && trial.drift_now == unaborted.drift_now;
+    applied = trial.apply_m != trial.apply_m_before && trial.out_after === unaborted.out_after &&
+              trial.load_m == trial.apply_m;
+    if (trial.load_m == trial.load_m_before && trial.drift_now == trial.drift_before &&
+        trial.apply_m == trial.apply_m_before && trial.out_after === unaborted.out_before && !done)
+      return PROFILE_STOPPED;
+    if (loaded && trial.apply_m == trial.apply_m_before && trial.out_after === unaborted.out_before && !done)
+      return PROFILE_DELAY;
+    if (loaded && applied && !done)
+      return PROFILE_APPLIED;
+    if (loaded && applied && done && trial.apply_m == unaborted.apply_m)
+      return PROFILE_COMPLETE;
+    return OUTCOME_NONE;
+  endfunction
+
+  task automatic profile_windows(int profile_phase, output longint apply_edge);
+    window_trial_t unaborted;
+    window_trial_t trial;
+    longint end_edge;
+
+    unaborted.kind = SECOND_NONE;
+    unaborted.k = 0;
+    profile_trial(profile_phase, 0, unaborted);
+    apply_edge = unaborted.apply_edge;
+    progress($sformatf("reference PROFILE_LOAD at hclk phase %0d: written at edge %0d in %0d hclk cycles, apply edge %0d, output 0x%016h before and 0x%016h after, STATUS 0x%08h",
+                       profile_phase, unaborted.command_edge, unaborted.command_cycles, apply_edge, unaborted.out_before[63:0],
+                       unaborted.out_after[63:0], unaborted.status));
+    if (!unaborted.status[ST_PROFILE_DONE] || unaborted.status[ST_PROFILE_BUSY] ||
+        unaborted.load_m != unaborted.apply_m || unaborted.drift_now == unaborted.drift_before ||
+        unaborted.out_before[64] !== 1'b1 || unaborted.out_after[64] !== 1'b1 ||
+        unaborted.out_before === unaborted.out_after || apply_edge % 4 != 0)
+      bench_error($sformatf("reference PROFILE_LOAD: STATUS 0x%08h, LOAD_M %0d, APPLY_M %0d, DRIFT_NOW %0d, output 0x%017h then 0x%017h, expected PROFILE_DONE, the delay and the apply at one capture edge and a new output",
+                            unaborted.status, unaborted.load_m, unaborted.apply_m, unaborted.drift_now,
+                            unaborted.out_before, unaborted.out_after));
+    end_edge = apply_edge + 80;
+
+    // k = 0 puts the ABORT right behind the PROFILE_LOAD write, the only way
+    // to serve it before the delay is sent
+    for (int k = 0; k < 1000; k++) begin
+      longint issue_edge;
+      longint served;
+      longint period;
+      int phase;
+      issue_edge = unaborted.command_edge + 6 * k;
+      phase = int'(issue_edge % 4);
+      served = issue_edge - phase + serve_delay[phase];
+      period = (served - apply_edge) / 4;
+      if (k > 0 && (served < apply_edge + 4 * WINDOW_FIRST || k <= unaborted.command_cycles + idle_gap))
+        continue;
+      if (k > 0 && served > apply_edge + 4 * WINDOW_LAST)
+        break;
+      for (int kind = SECOND_ABORT; kind <= SECOND_DELAY; kind++) begin
+        if (kind == SECOND_DELAY && (k == 0 || period < PROBE_FIRST || period > PROBE_LAST))
+          continue;
+        trial = '{default: 0};
+        trial.kind = kind;
+        trial.k = k;
+        trial.reference_edge = apply_edge;
+        profile_trial(profile_phase, end_edge, trial);
+        if (trial.command_edge != unaborted.command_edge)
+          bench_error($sformatf("PROFILE_LOAD of a trial written at edge %0d, the reference at %0d",
+                                trial.command_edge, unaborted.command_edge));
+        if (kind == SECOND_ABORT) begin
+          trial.outcome = profile_outcome(trial, unaborted);
+          progress($sformatf("PROFILE_LOAD at phase %0d, ABORT %0d hclk cycles later, served %0d edges from the apply edge: %s (STATUS 0x%08h)",
+                             profile_phase, k, trial.second_served - apply_edge,
+                             profile_outcome_name(trial.outcome), trial.status));
+          if (trial.outcome == OUTCOME_NONE)
+            bench_error($sformatf("PROFILE_LOAD at phase %0d, ABORT %0d hclk cycles later: STATUS 0x%08h, LOAD_M %0d (before %0d), APPLY_M %0d (before %0d, reference %0d), DRIFT_NOW %0d (before %0d), output 0x%017h, which is none of the described outcomes",
+                                  profile_phase, k, trial.status, trial.load_m, trial.load_m_before, trial.apply_m,
+                                  trial.apply_m_before, unaborted.apply_m, trial.drift_now, trial.drift_before,
+                                  trial.out_after));
+        end else begin
+          bit complete;
+          complete = trial.status[ST_PROFILE_DONE] && !trial.status[ST_PROFILE_BUSY] &&
+                     trial.apply_m == unaborted.apply_m && trial.out_after === unaborted.out_after;
+          progress($sformatf("PROFILE_LOAD at phase %0d, DELAY_LOAD %0d hclk cycles later, served %0d edges from the apply edge: %s (STATUS 0x%08h)",
+                             profile_phase, k, trial.second_served - apply_edge,
+                             trial.second_resp == OKAY ? "taken" : "refused", trial.status));
+          if (!complete || trial.status[ST_DELAY_DONE] != (trial.second_resp == OKAY))
+            bench_error($sformatf("PROFILE_LOAD at phase %0d, DELAY_LOAD %0d hclk cycles later (resp %0d): STATUS 0x%08h, APPLY_M %0d, expected the load complete and DELAY_DONE only if taken",
+                                  profile_phase, k, trial.second_resp, trial.status, trial.apply_m));
+        end
+        profile_trials.push_back(trial);
+      end
+    end
+  endtask
+
+  task automatic test_abort_windows();
+    CaseFile parameters;
+    longint reference_edges [2];
+    int phases [2];
+
+    watchdog_us = $realtime / 1000.0 + 800.0;
+    case_file = case_path("flags.txt");
+    parameters = new(case_file);
+    for (int w = 0; w < 5; w++)
+      profile[w] = '0;
+    saturating_profile(5, delay_word(ONE, 1000));
+    read_profile("closed_loop_profile.hex", 10);
+    $readmemh(case_path("flags_in.hex"), stimulus);
+    stop_on_errors();
+
+    power_on_reset();
+    load_reference();
+    store_profile(0, 0);
+    store_profile(1, 5);
+    store_profile(4, 10);
+    window_clock();
+    @(posedge hclk);
+    phases[0] = hclk_phase();
+    phases[1] = (phases[0] + 2) % 4;
+    measure_serving(phases);
+    if (serve_delay[phases[0]] < 0 || serve_delay[phases[1]] < 0)
+      fail_now("the serve delay of an hclk phase was not measured");
+
+    // TRAIN of the flags case, written at both hclk phases
+    train_trials = {};
+    for (int s = 0; s < 2; s++)
+      train_windows(parameters, phases[s], reference_edges[s]);
+    judge_windows("TRAIN", train_trials, TRAIN_COMPLETE);
+
+    // PROFILE_LOAD of a profile with a delay, at both hclk phases
+    stream_constant({4{12'h7ff}}, edge_count + 4);
+    profile_trials = {};
+    for (int s = 0; s < 2; s++)
+      profile_windows(phases[s], reference_edges[s]);
+    judge_windows("PROFILE_LOAD", profile_trials, PROFILE_COMPLETE);
+    set_hclk(4.0);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":     test_workload();
@@ -4677,6 +5423,7 @@ module tumaco_lin_tb;
       "status_polls": test_status_polls();
       "port_resets":  test_port_resets();
       "correction_flags": test_correction_flags();
+      "abort_windows": test_abort_windows();
       default: fail_now($sformatf("unknown test %s", name));
     endcase
   endtask
