@@ -87,7 +87,7 @@
       "+test=wraps",
       "+test=train_start",
       "+test=closed_loops",
-      "+test=live_profile",
+      "+test=live_profile,abort_windows",
       "+test=ahb",
       "+test=resets,port_resets",
       "+test=dividers",
