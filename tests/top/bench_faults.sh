@@ -232,6 +232,30 @@ if [ "$which" != expectations ]; then
       "rtl/top/ahb_slave.sv=s/(soft_reset_request || soft_reset_pending || soft_reset_write) \&\& release_seen}/soft_reset_request || (soft_reset_pending \&\& release_seen) || soft_reset_write}/"
     must_fail soft_reset_reads_in_reset port_resets "reads SOFT_RESET 0x00000001 with the family in reset" +keep_going
   fi
+
+  # The copy stops the correction and CLAMPED with an ABORT that reaches
+  # LOAD_SEND, so an ABORT served in the period before it loads nothing.
+  if wanted correction_stopped_early; then
+    build correction_stopped_early \
+      "rtl/top/training_control.sv=s/assign correction_load = state == LOAD_SEND;/assign correction_load = state == LOAD_SEND \&\& !abort;/;s/clamped <= state == LOAD_SEND \&\& flag_clamped;/clamped <= state == LOAD_SEND \&\& flag_clamped \&\& !abort;/"
+    must_fail correction_stopped_early abort_windows "TRAIN: ABORT .* gives 'stopped before the correction'" +keep_going
+  fi
+
+  # The copy drops every sticky bit that sets while an ABORT is taken, so an
+  # ABORT served in a command's last step loses its done bit.
+  if wanted done_lost_to_abort; then
+    build done_lost_to_abort \
+      "rtl/top/register_bank.sv=s/status_sticky <= (status_sticky \& ~sticky_clear) | sticky_set;/status_sticky <= (status_sticky \& ~sticky_clear) | (sticky_set \& ~{8{abort}});/"
+    must_fail done_lost_to_abort abort_windows "TRAIN: ABORT .* gives 'correction sent, no done bit', expected 'complete'" +keep_going
+  fi
+
+  # The copy sends a profile's delay only without an ABORT, so no ABORT
+  # loads the delay without the apply.
+  if wanted profile_delay_stopped; then
+    build profile_delay_stopped \
+      "rtl/top/profile_loader.sv=s/assign abs_request = step == APPLY_STEP \&\& profile_read_data\[255\];/assign abs_request = step == APPLY_STEP \&\& profile_read_data[255] \&\& !abort;/"
+    must_fail profile_delay_stopped abort_windows "PROFILE_LOAD: (no ABORT gave 'delay without the apply'|ABORT .* gives 'nothing loaded')" +keep_going
+  fi
 fi
 
 if [ "$failures" -ne 0 ]; then
