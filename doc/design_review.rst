@@ -265,7 +265,10 @@ case is not covered yet.
      - medium
      - Behaviour kept, as the change must keep every ABORT outcome. The
        interface description now states these endings for both releases.
-     - none in the bench beyond the existing ABORT cases of ``ordering``
+     - ``abort_windows`` passes. An ABORT served in the last step or in the
+       done bit's period of a TRAIN or a PROFILE_LOAD lets the command
+       complete with its done bit (and CORRECTED), in 6 ABORTs for each
+       command
    * - R20
      - In both releases an ABORT served in the three periods before a
        TRAIN's last step still loads its correction with no TRAIN_DONE or
@@ -276,7 +279,13 @@ case is not covered yet.
      - Kept as release 1.0 behaves, since the change keeps ABORT outcomes. The
        interface description now gives these windows. Gating both requests
        with ABORT is left to a later release and listed as a weakness.
-     - none; the reviewer's own bench showed each window
+     - ``abort_windows`` passes. It serves an ABORT in each ck_d4 period
+       near the end of both commands. A TRAIN aborted in the three periods
+       before its last step loads its correction with LOAD_FRAMES and
+       CLAMPED as the reference round and no TRAIN_DONE or CORRECTED. A
+       PROFILE_LOAD aborted in the third period before its last step loads
+       the delay alone, and in the second or first the delay and the
+       coefficients, without PROFILE_DONE. Earlier ABORTs load nothing
    * - R21
      - The ID register reads 0x7475_0100 in both releases, so software cannot
        tell a release 1.1 part from a 1.0 part by reading it.
@@ -362,8 +371,9 @@ case is not covered yet.
        too late, so that the command completes with its done bit and
        CORRECTED, as the loaded delay shows. Count that change's cells against
        the group mix in the specification's Size of a change.
-     - none. Found by following the training control and delay control RTL
-       period by period
+     - none for the change. Found by following the training control and
+       delay control RTL period by period. The bench case that the proposal
+       asks for is ``abort_windows``, which passes on the RTL as it stands
    * - R28
      - ``make scan-enable-timing`` judges only one path group.
        ``find_timing_paths -group_path_count 1`` returns the worst path of

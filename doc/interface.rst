@@ -1214,14 +1214,14 @@ included.
      - the wait for the load frame, after the Newton step has ended
      - nothing is loaded and no done bit sets. EST_EPS and EST_DRIFT keep the
        step's result, and LOAD_FRAMES and CLAMPED keep their values
-     - ``correction_flags``
+     - ``correction_flags``, ``abort_windows``
    * - CMD
      - ABORT
      - a running PROFILE_LOAD
      - the load stops before its apply. APPLY_M, LOAD_M and the delay are
        unchanged, and no PROFILE_DONE sets. Near the load's end the apply or
        the delay can still follow (see Busy and done bits)
-     - ``ordering``
+     - ``ordering``, ``abort_windows``
    * - estimator
      - TRAIN
      - a Newton step still running after an ABORT

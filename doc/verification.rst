@@ -137,15 +137,17 @@ The design description runs the bench once for each entry below. Sign-off
 accepts at most twelve runs, so ``wraps`` runs ``wrap_up`` and then
 ``wrap_down`` after a new power-up reset, ``closed_loops`` runs
 ``closed_loop`` and then ``train_gaps`` in the same way, and
-``resets,port_resets`` and ``corrections,correction_flags`` run their two tests
-one after the other. Each part can still be selected on its own, as the lane's
-design description does. Times are wall-clock seconds for one run after the
+``resets,port_resets``, ``corrections,correction_flags`` and
+``live_profile,abort_windows`` run their two tests one after the other.
+Each part can still be selected on its own, as the lane's design description
+does. Times are wall-clock seconds for one run after the
 bench is built, from the top's sign-off function run on release 1.2's RTL and
 bench, with six runs side by side. The times of ``closed_loops``,
 ``port_resets`` and ``correction_flags`` were measured instead with the
 simulator build of ``tests/top/bench_faults.sh``, two or three runs side by
 side, and that of ``port_resets`` again alone once its SOFT_RESET cases were
-added (2.1 s before them).
+added (2.1 s before them). The time of ``abort_windows`` was measured with a
+build of the same kind, the run alone (239 us of simulated time).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -217,12 +219,19 @@ added (2.1 s before them).
      - 2.3
      - pass (model: 1.80, 0.20, 0.005 sample in ``closed_loop``, and d_drift
        24.398 ppm against 24.398 ppm in floating point in ``train_gaps``)
-   * - ``+test=live_profile``
-     - profile A streaming, profile B loaded and applied while the samples
-       flow: frames before the apply match A, the 16 frames around it match
-       the model's table for the apply position, later frames match B
-     -
-     - 0.2
+   * - ``+test=live_profile,abort_windows``
+     - ``live_profile``: profile A streaming, profile B loaded and applied
+       while the samples flow: frames before the apply match A, the 16
+       frames around it match the model's table for the apply position,
+       later frames match B. Then ``abort_windows`` (below): an ABORT served
+       in every ck_d4 period from 13 periods before a TRAIN's last step to 3
+       after it, and from 3 before a PROFILE_LOAD's last step to 3 after it,
+       with one more right behind the PROFILE_LOAD write. Every outcome is
+       one of those in Busy and done bits, they come in order as the ABORT
+       moves later, each is present, and each falls in the periods that the
+       description gives it
+     - R19, R20
+     - 0.2 and 3.5
      - pass
    * - ``+test=ahb``
      - hclk registers with no wait state, the ID register field by field
@@ -303,12 +312,18 @@ added (2.1 s before them).
 
 Together the runs took about 19 s after the build, in the run named above,
 before ``train_gaps``, ``port_resets`` and ``correction_flags`` were added.
-Those three add about 8 s, measured outside sign-off.
+Those three add about 8 s, measured outside sign-off. With ``abort_windows``
+added, the twelve entries took 30 s one after the other on release 1.4's RTL,
+in a build of the bench fault script's kind on a machine that ran other work,
+and every entry passed.
 ``tests/top/bench_faults.sh`` runs each check of the ``corrections``,
 ``ordering`` and ``status_polls`` runs, the ID check of ``ahb`` and the reset
 and SOFT_RESET checks of ``port_resets``, once with a wrong expectation
 (``+wrong=NAME``), and some of them once more on a broken copy of the RTL, and
-each must fail.
+each must fail. It also runs ``abort_windows`` on three broken copies: one
+that stops the correction and CLAMPED with an ABORT that reaches LOAD_SEND,
+one that drops every sticky bit setting while an ABORT is taken, and one
+that sends a profile's delay only without an ABORT.
 
 Release 1.1's bench was a patch to release 1.0's bench, applied with the RTL
 patch to a copy of the sources. Release 1.2 takes both into ``rtl/`` and
@@ -471,6 +486,133 @@ LOAD_FRAMES when the load frame was chosen, the CLAMPED and LOAD_FRAMES
 assertions fail. The first fails on a copy that writes ``correction_frames``
 again at the start of the period that sends the correction.
 
+Aborts near a command's end
+---------------------------
+
+``abort_windows`` serves one ABORT at a time near the end of a TRAIN and of a
+PROFILE_LOAD and sorts each outcome into the classes of Busy and done bits.
+Each trial starts from a soft reset and repeats a reference command without
+an ABORT edge for edge, up to the ABORT. The TRAIN is the limited case of
+``correction_flags``, so CLAMPED sets whenever its correction is sent. The
+PROFILE_LOAD takes a saturating profile whose word 4 carries ``F`` = 1.0, a
+drift of 1,000 LSB and bit 255, after the zero profile, on a full-scale
+constant input, so the output shows whether the coefficients were applied.
+
+.. list-table:: Outcome classes
+   :header-rows: 1
+
+   * - Command
+     - Class
+     - What the ports must show, against the reference command
+   * - TRAIN
+     - stopped before the correction
+     - LOAD_M, LOAD_FRAMES and DRIFT_NOW as before the TRAIN, and no CLAMPED,
+       TRAIN_DONE or CORRECTED
+   * - TRAIN
+     - correction sent
+     - LOAD_M, LOAD_FRAMES, TRAIN_M0, DRIFT_NOW and CLAMPED as in the
+       reference, and neither TRAIN_DONE nor CORRECTED
+   * - TRAIN
+     - complete
+     - as the sent class, with TRAIN_DONE and CORRECTED
+   * - PROFILE_LOAD
+     - nothing loaded
+     - LOAD_M, APPLY_M, DRIFT_NOW and the output unchanged, no PROFILE_DONE
+   * - PROFILE_LOAD
+     - delay without the apply
+     - a new LOAD_M and the profile's drift in DRIFT_NOW, with APPLY_M and
+       the output unchanged, no PROFILE_DONE
+   * - PROFILE_LOAD
+     - delay and apply
+     - a new LOAD_M equal to a new APPLY_M, the profile's drift and the
+       reference's output, no PROFILE_DONE
+   * - PROFILE_LOAD
+     - complete
+     - as the reference, PROFILE_DONE included
+
+Every trial must also leave the busy bit clear, and a TRAIN must show neither
+SINGULAR nor DRIFT_REFUSED.
+
+You cannot see at the ports which ck_d4 period serves a CMD write, so the run
+sets hclk to six ck_adc periods (5.646 ns, 177 MHz). Its edges then fall at
+two fixed phases of the ck_d4 grid, and a CMD write from an idle port is
+served a fixed number of edges after the capture edge before its hclk edge.
+The run measures that number for both phases from the LOAD_M of a DELAY_LOAD,
+and once more for a write whose address phase lies in the data phase of a
+COUNTER_CLEAR write. It also checks that a write issued one hclk cycle after
+the end of another ck_d4 register write is served as from an idle port. Every
+DELAY_LOAD that a trial takes must then be served where the measurement
+predicts. One hclk cycle moves an ABORT by one and a half periods, and the
+command is written at both phases, so the two sweeps together reach every
+period of the window.
+
+DELAY_LOAD writes in place of the ABORT find the last step. A CMD write is
+refused while the command's steps run and taken in the done bit's period, so
+the last refused write marks the last step, and the first taken write must
+be served in the next period. Every ABORT is placed in periods from that
+last step, so a constant error in the measured serve delay drops out. The
+ABORTs of the TRAIN sweep are issued 245 to 256 hclk cycles after the TRAIN
+write, and those of the PROFILE_LOAD sweep 12 to 16 cycles after its write.
+The PROFILE_LOAD write takes 11 hclk cycles, so an ABORT served earlier
+than the third period before the last step is possible only right behind
+the write, in its data phase.
+
+.. list-table:: Outcomes in abort_windows (23 TRAIN and 12 PROFILE_LOAD ABORTs)
+   :header-rows: 1
+
+   * - Command
+     - Class
+     - ABORT served, periods from the last step
+     - ABORTs
+   * - TRAIN
+     - stopped before the correction
+     - -13 to -4
+     - 13
+   * - TRAIN
+     - correction sent
+     - -3 to -1
+     - 4
+   * - TRAIN
+     - complete
+     - 0 to 3
+     - 6
+   * - PROFILE_LOAD
+     - nothing loaded
+     - -6 (right behind the write)
+     - 2
+   * - PROFILE_LOAD
+     - delay without the apply
+     - -3
+     - 2
+   * - PROFILE_LOAD
+     - delay and apply
+     - -2 and -1
+     - 2
+   * - PROFILE_LOAD
+     - complete
+     - 0 to 3
+     - 6
+
+Period 0 is the last step and period 1 the done bit's period, so the classes
+and their counts of periods are those that Busy and done bits gives. The
+PROFILE_LOAD periods -5 and -4 are not reached, for the reason above.
+
+The run does not check the following:
+
+* The place of the last step against the capture edge of the load or the
+  apply. Measured through DELAY_LOAD as Delay load describes it (the load
+  sent in the period after the CMD write), the last step would start one
+  period after that edge, which does not agree with TRAIN_DONE and
+  PROFILE_DONE setting one period after it. The bench cannot tell which of
+  the two is off, and counts from the last step instead.
+* Other hclk periods and phases. They change only which hclk cycle serves
+  an ABORT in a given period.
+* The capture edge at which a PROFILE_LOAD that loads only its delay loads
+  it, which the description does not give.
+* The measured serve delays assume that every CMD write from an idle port,
+  and every CMD write right behind another, is served alike whatever it
+  commands.
+
 Earlier misses
 ==============
 
@@ -618,6 +760,24 @@ input was then restored.
        cycles before rst_n rises, hclk 16.0 ns: the next transfer reads
        SOFT_RESET 0x00000001 with the family in reset``, in 76 of the 84
        writes. In the other 8 the read ends too late to be checked
+   * - ABORT outcomes against the last step
+     - the copy ``correction_stopped_early`` of the bench fault script, which
+       loads nothing after an ABORT served in the period before LOAD_SEND
+     - abort_windows, ``TRAIN: ABORT 252 hclk cycles after the command,
+       served -3 periods from the last step, gives 'stopped before the
+       correction', expected 'correction sent, no done bit'``
+   * - done bit after an ABORT in the last step
+     - the copy ``done_lost_to_abort``, which drops the sticky bits that set
+       while an ABORT is taken
+     - abort_windows, ``TRAIN: ABORT 254 hclk cycles after the command,
+       served 0 periods from the last step, gives 'correction sent, no done
+       bit', expected 'complete'``
+   * - a PROFILE_LOAD's delay without the apply
+     - the copy ``profile_delay_stopped``, which sends the profile's delay
+       only without an ABORT
+     - abort_windows, ``PROFILE_LOAD: ABORT 12 hclk cycles after the
+       command, served -3 periods from the last step, gives 'nothing
+       loaded', expected 'delay without the apply'``
 
 Mutants
 =======
@@ -865,10 +1025,10 @@ These cases are not covered by the runs:
   0.014 sample at the load frame and 0.03 sample 1,024 frames later, because
   round 1 from drift 0 leaves 20 ppm. The run therefore checks only that the
   error falls, not the limit of 0.01 sample.
-* A CMD write or an owned-SRAM access served in a command's done period (R18),
-  and an ABORT served in the last step or the done period (R19) or in the
-  periods before a TRAIN's or a PROFILE_LOAD's last step (R20). The design
-  review records the outcomes from the reviewer's own bench.
+* An owned-SRAM access served in a command's done period (R18). The
+  DELAY_LOAD writes of ``abort_windows`` are taken there, but no run checks
+  an SRAM access or another command in that period. The design review
+  records the outcomes from the reviewer's own bench.
 * The PROFILE_LOAD polls of ``status_polls`` land in the done period only at
   the hclk phases found by running, and a change of the load's length can
   move them off it.
