@@ -5219,7 +5219,8 @@ module tumaco_lin_tb;
     do
       @(posedge hclk);
     while (hclk_phase() != profile_phase);
-    trial.out_before = trace[edge_count - 2];
+    // sample the output port itself, because the trace ends at TRACE_SIZE edges
+    trial.out_before = {out_valid === 1'b1, out_data};
     command_time = $realtime;
     trial.command_phase = profile_phase;
     if (trial.kind == SECOND_ABORT && trial.k == 0) begin
@@ -5237,7 +5238,7 @@ module tumaco_lin_tb;
       wait_status_bits(32'(1) << ST_PROFILE_DONE, 32'(1) << ST_PROFILE_DONE, 10.0, "reference PROFILE_LOAD", status);
     wait_until_edge(release_edge + end_edge);
 
-    trial.out_after = trace[edge_count - 2];
+    trial.out_after = {out_valid === 1'b1, out_data};
     reg_read(REG_STATUS, trial.status);
     reg_read(REG_LOAD_M, value);
     trial.load_m = frame_of(value[15:0]);
