@@ -315,7 +315,8 @@ before ``train_gaps``, ``port_resets`` and ``correction_flags`` were added.
 Those three add about 8 s, measured outside sign-off. With ``abort_windows``
 added, the twelve entries took 30 s one after the other on release 1.4's RTL,
 in a build of the bench fault script's kind on a machine that ran other work,
-and every entry passed.
+and every entry passed. ``signoff run signoff/tumaco_lin.toml --only bench -j 2`` on
+the same sources passed (17 of 17 items).
 ``tests/top/bench_faults.sh`` runs each check of the ``corrections``,
 ``ordering`` and ``status_polls`` runs, the ID check of ``ahb`` and the reset
 and SOFT_RESET checks of ``port_resets``, once with a wrong expectation
