@@ -17,7 +17,9 @@ reviewer, of the changes that landed after it: the shift hold stage's check,
 the top's shift ECO at the slow corner, the router marker re-route, the spare
 group and revision pair checks, and the top pin table. Row R45 is a finding of
 the second review of the amended plan that the table had left out. Row R49 is
-a fault that the SOFT_RESET cases of the ``port_resets`` run found.
+a fault that the SOFT_RESET cases of the ``port_resets`` run found, and row
+R50 two faults of the port and register description that the
+``abort_windows`` run found.
 
 Bench runs are named by their ``+test`` plusarg, as in the test plan. Each
 row says whether its test passes on the current design, and what part of the
@@ -576,11 +578,14 @@ case is not covered yet.
      - After the ECOs the final top is now timed in both modes at SS and at
        FF, each corner in a session of its own, shift mode at the tester's
        period, and any negative slack stops ``make top-eco`` (commit
-       eb2b76e). It stops below zero, not below the 5 ps hold margin: the
-       flow's own shift-mode FF hold is +0.3 ps on the build of that commit,
-       where sign-off read +4.8 ps on the same layout in run R5. The
+       eb2b76e). It stops below zero, not below the 5 ps hold margin. On
+       the build of that commit the flow's own shift-mode FF hold was
+       +0.3 ps, and flat timing in run R6 missed the same register input by
+       0.4 ps, while sign-off passed. The shift ECO therefore has a second
+       pass at FF alone, which buffers each register input under the margin
+       (commit fd302e3), and the flow's FF figure is now +6.1 ps. The
        comment on the stage's rule no longer names divided clocks as the
-       cause; it records the misses as seen and says that the cause was not
+       cause. It records the misses as seen and says that the cause was not
        traced. The one-corner and two-corner sessions of the same database
        that would show the cause have not been run.
      - STA of the ECO layout of commit 1e19668 in shift mode at FF alone, on
@@ -767,3 +772,18 @@ case is not covered yet.
        writes at the end of ``rst_n``. It failed in 76 of them on release
        1.3's RTL; the five reads that follow the write were traced in a probe
        copy of the bench
+   * - R50
+     - Two statements of the port and register description disagree with
+       the design and with its own section Busy and done bits. Delay load
+       said that DELAY_LOAD sends its load in the ck_d4 period after the CMD
+       write, where it is sent in the second period after the one that serves
+       the write, as every command's steps start. The Requests that meet row
+       for an ABORT in the wait for the load frame said that nothing is
+       loaded, while an ABORT served in the wait's last period, three periods
+       before the TRAIN's last step, loads the delay.
+     - low
+     - Both statements corrected in the description. The design is
+       unchanged.
+     - ``abort_windows`` measures the serve delay from DELAY_LOAD's LOAD_M
+       and counts each ABORT's period from the last step. The period of the
+       load was then read in the RTL of the delay control

@@ -1055,8 +1055,10 @@ the load frame). PROFILE_DONE sets one ck_d4 period after that edge.
 Delay load
 ----------
 
-The DELAY_LOAD command sends an absolute load of DELAY_F and DRIFT in the ck_d4
-period after the CMD write, taken at the capture edge that ends that period.
+The DELAY_LOAD command sends an absolute load of DELAY_F and DRIFT in the
+second ck_d4 period after the one that serves the CMD write, as every command's
+steps start (see Busy and done bits), taken at the capture edge that ends that
+period.
 LOAD_M records the load frame, and DELAY_DONE sets one ck_d4 period after the
 capture edge.
 
@@ -1213,7 +1215,9 @@ included.
      - ABORT
      - the wait for the load frame, after the Newton step has ended
      - nothing is loaded and no done bit sets. EST_EPS and EST_DRIFT keep the
-       step's result, and LOAD_FRAMES and CLAMPED keep their values
+       step's result, and LOAD_FRAMES and CLAMPED keep their values. An ABORT
+       served in the wait's last period comes after the correction is sent,
+       and the delay is loaded (see Busy and done bits)
      - ``correction_flags``, ``abort_windows``
    * - CMD
      - ABORT
