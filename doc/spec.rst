@@ -625,6 +625,12 @@ shift-mode repair of run T7 costs 0.1 ps of functional setup. The functional
 ECO keeps the 26 ck_adc register inputs with under 60 ps of functional setup
 slack that divided registers reach out of the shift-mode repair.
 
+The shift ECO runs at SS and then at FF, each corner in a session of its own.
+The FF pass only puts a buffer at each register input still under the 5 ps
+hold margin. In run R6 two inputs of the delay tracker that the SS pass had
+mended stood at +0.3 and +4.2 ps at FF, and flat timing missed the first by
+0.4 ps. The FF pass took the first to +11.6 ps in the flow's own timing.
+
 Dividers
 --------
 
