@@ -897,7 +897,7 @@ where the ports can show it. The table gives the survivors of the earlier runs.
        the release edge, and the first command reaches them three periods
        later at the earliest. All 12 runs pass with this change made by hand
      - survives
-   * - ``ahb_slave.sv:142`` (line 128 before release 1.2), a transfer taken
+   * - ``ahb_slave.sv:150`` (line 142 in releases 1.2 and 1.3, 128 before), a transfer taken
        in every state
      - observable only if ``ahb_hready`` is high while the port holds
        ``ahb_hreadyout`` low in its own data phase, which AHB-Lite forbids.
@@ -967,16 +967,19 @@ design,bench,mutants,coverage -j 6`` and the same with
    * - ``tumaco_lin``
      - 28 of 30
      - 18 of 20
-     - 96.8%
-     - 95.0%
-     - ``lane_error_terms.sv:127``, ``clock_gate.sv:10``, ``ahb_slave.sv:142``
+     - 97.1%
+     - 95.4%
+     - ``lane_error_terms.sv:127``, ``clock_gate.sv:10``, ``ahb_slave.sv:150``
        and ``delay_tracker.sv:156``
 
 Every survivor at both levels is in the table of survivors above and keeps
 its answer there. The top's survivors are release 1.1's, with the ID change
 moving one line in ``ahb_slave.sv``, and no mutant fell in the ID read or the
 revision cells. The whole sign-off of both levels in release 1.2's release run
-(run R3) left the same nine survivors.
+(run R3) left the same nine survivors. With ``abort_windows`` in the bench,
+``signoff run signoff/tumaco_lin.toml --only lock,design,bench,mutants,coverage``
+on commit c4ab488 passed with the top's same four survivors (bench 17 of 17
+items, lines 97.1%, branches 95.4%).
 
 Not covered
 ===========
