@@ -10,14 +10,15 @@ test it from the hand-off alone. The design is described in the specification,
 and the behaviour at the ports and registers in the port and register
 description.
 
-The figures come from run R4, the release run of version 1.3, built from an
-empty build folder and signed off at both levels, at commit d126de1. The
-tables of outline, pins, supply straps, IR drop, wiring, clock insertion, port
-timing, slack and scan chains are written by ``make integration-figures
-RUN=R4`` (``scripts/integration_figures.py``) from that build, and the power of
-run R4 is in the README. Release 1.3's abstract equals releases 1.1's and
-1.2's byte for byte, so its outline, pins and supply pins are unchanged for
-the chip, while its wiring, clocks and timing are those of the new layout.
+The figures come from run R6, the release run of version 1.4, built on a
+clean clone with an empty build folder and signed off at both levels, at
+commit b079c2a. The tables of outline, pins, supply straps, IR drop, wiring,
+clock insertion, port timing, slack and scan chains are written by ``make
+integration-figures RUN=R6`` (``scripts/integration_figures.py``) from that
+build, and the power of run R6 is in the README. Release 1.4's abstract equals
+releases 1.1's to 1.3's byte for byte, so its outline, pins and supply pins are
+unchanged for the chip, while its wiring, clocks and timing are those of the
+new layout.
 
 
 Outline and orientation
@@ -33,7 +34,7 @@ SRAM in that lane's column and the profile SRAM under the north edge. The
 pass-through crosses the lane row in the channel between ``u_lane1`` and
 ``u_lane2`` and continues north through a corridor free of SRAMs.
 
-.. list-table:: Outline (run R4)
+.. list-table:: Outline (run R6)
    :header-rows: 1
 
    * - Figure
@@ -62,7 +63,7 @@ Every signal pin lies on the die edge at two-track spacing of its layer. Pins
 on the west and east edges are on M4 and M6, and those on the north and south
 edges on M3, M5 and M7.
 
-.. list-table:: Signal pins (run R4, um)
+.. list-table:: Signal pins (run R6, um)
    :header-rows: 1
 
    * - Edge
@@ -149,7 +150,7 @@ Power
 The block's supply pins are its M7 straps, which run north and south over the
 whole core. Connect your grid to them from M8.
 
-.. list-table:: Supply pins (run R4)
+.. list-table:: Supply pins (run R6)
    :header-rows: 1
 
    * - Net
@@ -180,7 +181,7 @@ their drops add. The drop in your grid above the block's M7 pins is not part of
 this budget. The analysis is static, with ideal supplies at the level's pins, in
 percent of 0.7 V.
 
-.. list-table:: Static IR drop (run R4)
+.. list-table:: Static IR drop (run R6)
    :header-rows: 1
 
    * - Level
@@ -210,23 +211,23 @@ lanes the top uses M7 alone, since the lanes own M1 to M6. Treat M1 to M7 as
 blocked over the whole outline. You can route over the block on M8 and M9, on
 which it has no wire.
 
-.. list-table:: Top wiring by layer (run R4)
+.. list-table:: Top wiring by layer (run R6)
    :header-rows: 1
 
    * - Layer
      - Wire (um)
    * - M2
-     - 108,873
+     - 114,592
    * - M3
-     - 110,607
+     - 102,551
    * - M4
-     - 213,398
+     - 182,438
    * - M5
-     - 92,039
+     - 75,715
    * - M6
-     - 172,213
+     - 194,928
    * - M7
-     - 38,242
+     - 50,709
    * - M1, M8, M9
      - 0
 
@@ -269,7 +270,7 @@ held to the same windows. The tree is built to these figures at SS. A
 neighbouring channel built the same way scales alike at the other corners,
 because the skew limits hold at every corner.
 
-.. list-table:: Insertion from the clock port and skew over every register (run R4, ps)
+.. list-table:: Insertion from the clock port and skew over every register (run R6, ps)
    :header-rows: 1
 
    * - Clock, registers
@@ -277,67 +278,67 @@ because the skew limits hold at every corner.
      - TT
      - FF
    * - ck_adc, lane flops
-     - 558.5 to 625.8
-     - 399.4 to 442.5
-     - 301.1 to 345.8
+     - 561.5 to 625.5
+     - 399.1 to 445.0
+     - 300.9 to 348.0
    * - ck_adc, the top's own flops
-     - 561.9 to 624.7
-     - 395.4 to 448.2
-     - 300.5 to 347.1
+     - 556.5 to 623.0
+     - 397.9 to 440.7
+     - 306.7 to 340.1
    * - ck_adc, skew
-     - 67.3
-     - 52.8
-     - 46.6
+     - 69.0
+     - 47.1
+     - 47.1
    * - ck_d2, lane flops
-     - 670.2 to 688.9
-     - 469.1 to 480.1
-     - 347.3 to 368.5
+     - 673.2 to 688.6
+     - 468.8 to 482.6
+     - 347.1 to 370.6
    * - ck_d2, the top's own flops
-     - 674.0 to 685.9
-     - 471.4 to 482.3
-     - 355.7 to 365.7
+     - 693.7 to 700.8
+     - 486.5 to 493.7
+     - 368.0 to 375.9
    * - ck_d2, skew
-     - 18.7
-     - 13.1
-     - 21.1
+     - 27.6
+     - 24.8
+     - 28.8
    * - ck_d4 (top only)
-     - 680.9 to 700.2
-     - 477.2 to 490.9
-     - 361.2 to 374.7
+     - 672.5 to 694.2
+     - 471.1 to 496.6
+     - 356.8 to 386.2
    * - ck_d4, skew
-     - 19.3
-     - 13.7
-     - 13.5
+     - 21.7
+     - 25.4
+     - 29.4
    * - worst pair of crossing flops, ck_adc and a divided clock
-     - 100.2
-     - 65.2
-     - 51.4
+     - 89.9
+     - 64.7
+     - 59.8
    * - hclk
-     - 92.4 to 98.1
-     - 64.0 to 69.4
-     - 48.4 to 53.8
+     - 92.6 to 95.9
+     - 63.6 to 67.1
+     - 48.0 to 51.8
    * - hclk, skew
-     - 5.7
-     - 5.4
-     - 5.4
+     - 3.3
+     - 3.6
+     - 3.8
    * - ck_pt
-     - 175.5 to 189.1
-     - 126.3 to 136.8
-     - 98.3 to 108.8
+     - 195.0 to 201.0
+     - 142.1 to 146.2
+     - 111.2 to 115.4
    * - ck_pt, skew
-     - 13.6
-     - 10.5
-     - 10.5
+     - 6.0
+     - 4.1
+     - 4.3
 
 The SS and FF figures of the ck_adc family are those of ``make clock-targets``
-in run R4. The TT figures and those of hclk and ck_pt are measured on the same
+in run R6. The TT figures and those of hclk and ck_pt are measured on the same
 routed netlists and parasitics with the same method (the mean of the early and
 late arrival at each register's clock pin, SRAMs and divider registers left
-out). Sign-off's own extraction puts the ck_pt port registers later at SS (a
-mean of 207.6 ps against 196.3 to 202.1 ps above), as the table of mean
-arrivals in section Port timing shows. Every skew limit and every window but
-one is met at SS: the top's own ck_d4 registers start 0.3 ps under theirs, a
-listed miss. At FF and at TT the insertion lies below every window,
+out). Sign-off's own extraction puts the ck_pt port registers a little later
+at SS (a mean of 202.2 ps against 195.0 to 201.0 ps above), as the table of
+mean arrivals in section Port timing shows. Every skew limit, every crossing
+pair and every window is met at SS. At FF and at TT the insertion lies below
+every window,
 because ASAP7's cells are about twice as fast at FF and the kit has one RC set,
 so no standard-cell tree gives 595 ps and 714 ps at every corner. The FF
 insertion is a listed miss, and the specification sets no target at TT.
@@ -391,7 +392,7 @@ reset synchronizer with a maximum delay of one period (941.176 ps and 4 ns).
 The specification, section Ports and budgets, gives what each budget leaves
 inside the block.
 
-.. list-table:: Mean clock arrival at the port registers, the budgets' reference (run R4, ps)
+.. list-table:: Mean clock arrival at the port registers, the budgets' reference (run R6, ps)
    :header-rows: 1
 
    * - Clock
@@ -401,29 +402,29 @@ inside the block.
      - FF
      - Spread at SS, limit
    * - ck_adc
-     - 119
-     - 607.1
-     - 431.6
-     - 331.3
-     - 29.6, 47.1
+     - 120
+     - 615.3
+     - 437.9
+     - 336.1
+     - 32.3, 47.1
    * - hclk
      - 94
-     - 92.7
-     - 64.5
-     - 49.3
-     - 4.4, 200
+     - 94.4
+     - 65.4
+     - 50.0
+     - 1.4, 200
    * - ck_pt
      - 512
-     - 187.6
-     - 137.8
-     - 109.5
-     - 7.6, 47.1
+     - 202.2
+     - 148.4
+     - 117.7
+     - 2.7, 47.1
 
 These are sign-off's figures, which also hold every port register within 5% of
 the period of its mean at every corner. The written constraints of the hand-off
 carry them as the virtual clocks' latencies, one file for each corner.
 
-.. list-table:: Sign-off slack of the top (run R4, ps)
+.. list-table:: Sign-off slack of the top (run R6, ps)
    :header-rows: 1
 
    * - Check
@@ -431,21 +432,21 @@ carry them as the virtual clocks' latencies, one file for each corner.
      - TT
      - FF
    * - setup, ``func``
-     - +19.6
-     - +246.1
-     - +292.1
+     - +12.5
+     - +212.1
+     - +290.8
    * - setup, ``shift``
-     - +2165.6
-     - +2651.0
-     - +2913.8
+     - +2207.5
+     - +2678.3
+     - +2939.7
    * - hold, ``func`` and ``shift``
-     - +1.5
-     - +3.7
-     - +4.6
+     - +19.9
+     - +12.5
+     - +4.8
 
 Flat timing of the top with its four lanes, in both modes at SS and FF, meets
-setup and hold as well (``make flat-timing``, run R4), with a worst setup slack
-of +17.3 ps and a worst hold slack of +1.6 ps.
+setup and hold as well (``make flat-timing``, run R6), with a worst setup slack
+of +13.2 ps and a worst hold slack of +4.9 ps.
 
 
 Resets and the divider phase
@@ -501,7 +502,7 @@ through power-up, four soft resets at drifting hclk phases, ``hresetn`` alone,
 and ``rst_n`` pulses of 32, 2 and 1 cycles dropped at each count value. It
 checks at every ck_adc edge that the five copies of ck_d2 and the top's ck_d4
 rise together, that no divided period is shortened, and that the release edge
-is a capture edge. Its log ends with ``DIVIDERS PASS``, as it did in run R4. It does not run on the netlist.
+is a capture edge. Its log ends with ``DIVIDERS PASS``, as it did in run R6. It does not run on the netlist.
 
 
 Scan
@@ -515,7 +516,7 @@ gate. A chain never mixes shift clocks, and no chain is longer than 1,000
 flops. The first stages of the synchronizers (seven at the top) are not
 scanned.
 
-.. list-table:: Scan chains (run R4)
+.. list-table:: Scan chains (run R6)
    :header-rows: 1
 
    * - ``scan_in`` / ``scan_out``
@@ -538,7 +539,6 @@ scanned.
      - hclk
      - 1
      - 140
-
    * - ``[55]``
      - ``tumaco_lin``
      - ck_pt
@@ -554,7 +554,7 @@ Each SRAM's chip select and write enable are gated with ``scan_enable``, so
 the memories keep their contents through a shift and draw no access current,
 while capture cycles can still write and read them. The top's shift simulation
 fails when an SRAM is selected or written at a shift edge. On run T7's netlist,
-before the gates, it failed in 1,439 of 1,542 shift cycles; on run R4's no SRAM
+before the gates, it failed in 1,439 of 1,542 shift cycles; on run R6's no SRAM
 was selected or written in any of the 1,546.
 
 
@@ -567,27 +567,26 @@ constraints derate their cell delays by 10% either way, against 5% for the
 standard cells and the wires, at every corner. Every figure on a path into or
 out of an SRAM rests on these views and is an estimate. In run R3 the top's
 worst setup path at SS ran from the AHB address register into the capture SRAM
-of ``u_lane3``'s column, with +29.0 ps; in run R4 it runs into the delay
-tracker's steps, with +19.6 ps. The kit ships no model of fakeram7_64x256, so
+of ``u_lane3``'s column, with +29.0 ps; in run R6 it runs from
+``u_register_bank.counter_clear`` into the status counters, with +12.5 ps. The kit ships no model of fakeram7_64x256, so
 simulation uses the project's model (``models/fakeram7_64x256.sv``).
 
 
 Open items and known weaknesses
 ===============================
 
-Both levels end in SIGNOFF PASS in run R4, and so do the lane's release bars
-(the top's were not run), but the block is not signed off while the clock
-targets are missed. What is still open stands in
+Both levels end in SIGNOFF PASS with the release bars in run R6, but the
+block is not signed off while the FF insertion windows are missed. What is still open stands in
 ``signoff/pending``, each item with its figure.
 
-.. list-table:: Listed misses and known weaknesses (run R4 unless marked)
+.. list-table:: Listed misses and known weaknesses (run R6 unless marked)
    :header-rows: 1
 
    * - Item
      - Figure
      - Cause and state
    * - Insertion at FF (``clock-targets``, listed)
-     - 300.5 to 347.1 ps on ck_adc and 347.3 to 374.7 ps on the divided
+     - 300.9 to 348.0 ps on ck_adc and 347.1 to 386.2 ps on the divided
        clocks, against 545 to 645 and 664 to 764 ps
      - ASAP7's cells are about twice as fast at FF and the kit has one RC set.
        The tree is built to SS. Three attempts on the lane's tree (run F1)
@@ -595,7 +594,7 @@ targets are missed. What is still open stands in
        43 ps in a full build but cost lane setup and a crossing pair.
        ``make signoff`` ends with an error on it
    * - Insertion at TT
-     - 395.4 to 448.2 ps on ck_adc and 469.1 to 490.9 ps on the divided
+     - 397.9 to 445.0 ps on ck_adc and 468.8 to 496.6 ps on the divided
        clocks
      - the same cause. The specification sets no target at TT
    * - Divided registers early in shift mode
@@ -605,16 +604,15 @@ targets are missed. What is still open stands in
        registers are traded between the modes. Two delayed bypasses were
        tried (run B1), and each made the shift-mode hold repair larger, so
        the bypass stays as run T7 built it
-   * - Crossing pairs (``clock-targets``, listed)
-     - 100.2 ps at SS, from ``u_profile_loader.coef_data[43]`` into a
-       coefficient register of lane 3, against 100 ps (78.0 ps in release 1.2)
-     - the pair follows the top's divided trees. The ck_d4 tree, raised by
-       8 ps to meet its window (run C3), and lane 3's ck_adc branch, the
-       earliest of the four, put this one pair 0.2 ps over. Sign-off times the
-       path as a multicycle of four and passes it
-   * - Top hold at SS
-     - +1.5 ps in sign-off, +1.6 ps flat, into ``u_sample_io.frame_data[16]``
+   * - Top setup at SS
+     - +12.5 ps in sign-off, +13.2 ps flat, from
+       ``u_register_bank.counter_clear`` into the status counters
      - thin, with no miss
+   * - Top hold at FF in shift mode
+     - +4.8 ps in sign-off, +4.9 ps flat
+     - thin, with no miss. The shift ECO mends register inputs at SS and then
+       at FF; with the SS pass alone, flat timing missed one by 0.4 ps in run
+       R6's first part
    * - Typical-only SRAM views
      - 10% derate on the SRAMs' delays
      - every figure on an SRAM path, and the top's IR drop and power, are
@@ -700,4 +698,4 @@ each of ``u_lane0`` to ``u_lane3``.
 LEF abstracts against the GDS in the layout viewer, and the top's netlist with
 the written constraints of both modes, its Liberty view in a chip, and the
 lane's netlist with its parasitics in timing sessions at each corner. In runs
-R3 and R4 every item passed.
+R3, R4 and R6 every item passed.
