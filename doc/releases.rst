@@ -31,17 +31,22 @@ At commit 0bb627c, ``make signoff`` rebuilds release 1.0's lane and top and
 then makes release 1.1's change on that top (``make eco1``), and signs off
 ``signoff/tumaco_lin_eco1.toml``. At commit b35f1f1 it rebuilds and signs off
 release 1.0. At commit 28cbc84 it rebuilds and signs off release 1.2's lane
-and top, at commit d126de1 release 1.3's, and at commit 2db7586 release 1.4's.
+and top, at commit d126de1 release 1.3's, and at commit b079c2a release 1.4's.
 The build is deterministic: run R2 rebuilt release 1.0's parasitics byte for
-byte from the same commit, and run R5 rebuilt release 1.4's top to the same DEF
-and netlist.
+byte from the same commit, run R5 rebuilt release 1.4's first top to the same
+DEF and netlist, and run R6 rebuilt both levels on a clean clone to the same
+GDS as an earlier build of the same files.
 
 Release 1.4
 ===========
 
-Commit: 2db7586. Release run: R5 (``runs/r5_release.rst``), made in the repository's own
-checkout and a work tree of its commits, with the build folder of the session
-before, not in a clean clone.
+Commit: b079c2a. Release run: R6 (``runs/r6_release.rst``), on a clean clone
+with an empty build folder, in three parts. The RTL is that of commit 2db7586,
+which run R5 first signed off in the repository's own checkout with the build
+folder of the session before. That layout missed flat timing in shift mode at
+FF by 0.4 ps at one register input, a check that R5 had not run. Commit
+fd302e3 mends it with a second pass of the top's shift ECO at FF, and commit
+b079c2a commits the views of that layout.
 
 Release 1.4 mends the read-back of SOFT_RESET and meets every clock target at
 SS. It is a new layout of the top from synthesis to GDS, not an ECO, with
@@ -57,22 +62,31 @@ rebuilt from the same files to the same GDS. Its changes:
   after the tree, and the divided clock's root buffer is sized after its
   delay buffers. The top's ck_d4 registers stand at 672.5 to 694.2 ps at SS,
   and the worst crossing pair at 89.9 ps (100.2 ps in release 1.3).
+- The top's shift ECO runs at SS and then at FF, each corner in a session of
+  its own, and the FF pass buffers the register inputs still under the hold
+  margin (two in this layout).
 - Layout streams carry no time stamps, so a stream of the same layout gives
   the same bytes.
 
-Verdicts of run R5:
+Verdicts of run R6:
 
-- Lane: SIGNOFF PASS with the release bars, 28 checks.
-- Top: SIGNOFF PASS with the release bars, 31 checks. The plain run before
-  it failed only ``levels``, since the lane's report predated the RTL change.
+- Lane: SIGNOFF PASS with the release bars, 28 checks (first part, commit
+  0bcff7b; the lane's inputs are the same at commit b079c2a).
+- Top: SIGNOFF PASS with the release bars, 31 checks (third part, commit
+  b079c2a). The first part's pass, on the layout without the FF pass, and the
+  second part's, whose ``rebuilt`` check read a stale hand-off, are
+  superseded.
 - Own checks: the clock targets pass at SS and miss every FF window, as in
-  every release (``signoff/pending``). The threshold mix, the floor plan
-  checks and the simulations pass. Flat timing, the IR-drop sum, the scan
-  enable check and ``make handoff-check`` were not run on this layout.
+  every release (``signoff/pending``). Flat timing (worst hold +4.9 ps, at
+  FF in shift mode), the IR-drop sum (1.14%), the scan enable check, the
+  threshold mix, the floor plan checks of both levels on the placed and the
+  final layouts and the simulations pass.
+- Hand-off: ``make handoff``, ``make handoff-check`` and ``make
+  check-handoff-spoiled`` pass.
 
 Open items: the FF insertion windows, as in every release; review R20's ABORT
 windows (R27); the lane's thin setup margin (+3.8 ps); and the review rows
-that are still open (R33's flow part, R36 to R40 and R41's check item).
+that are still open (R33's flow part and R36's strip).
 
 Release 1.3
 ===========

@@ -338,6 +338,17 @@ the paths, the cause and what followed.
      - 0
      - 0
      - 11,259 / 105,746
+   * - R6
+     - both
+     - release 1.4 on a clean clone: SIGNOFF PASS with the release bars for
+       the lane and the top; flat timing missed FF shift hold by 0.4 ps until
+       the shift ECO's FF pass; own checks pass but the FF windows
+     - +3.8 (lane), +12.5 (top), +13.2 (flat), sign-off
+     - 0
+     - +4.8 (top, FF shift), +4.9 (flat)
+     - 0
+     - 0
+     - 11,259 / 105,746
 
 Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``l1_lane_signoff.rst``, ``t1_top_route.rst``,
@@ -347,4 +358,5 @@ Records: ``s1_farrow_taps.rst``, ``p1_placement.rst``, ``m1_mutants.rst``,
 ``f1_ff_insertion.rst``, ``v1_handoff_views.rst``, ``d1_rebuilds.rst``,
 ``t9_top_signoff.rst`` (with T8), ``r1_release.rst``, ``e3_status_eco.rst``,
 ``r2_release.rst``, ``n1_scan_enable_tree.rst``, ``a1_spare_cells.rst``,
-``r4_release.rst``.
+``r3_release.rst``, ``c1_integration.rst``, ``c2_route_markers_pins.rst``,
+``c3_ck_d4_gain.rst``, ``r4_release.rst``, ``r5_release.rst``, ``r6_release.rst``.
